@@ -1,0 +1,49 @@
+{
+  "top": "okenite_chip",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/async_fifo.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/video_pad_mux.sv",
+    "rtl/channel_mux.sv",
+    "rtl/host_port.sv",
+    "rtl/packet_parser.sv",
+    "rtl/outline_store.sv",
+    "rtl/scan_converter.sv",
+    "rtl/glyph_cache.sv",
+    "rtl/coverage_bank.sv",
+    "rtl/blitter.sv",
+    "rtl/line_buffer.sv",
+    "rtl/output_stage.sv",
+    "rtl/okenite_core.sv",
+    "rtl/okenite_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "pix_clk", "period_ns": 13.468, "target_ns": 13.468},
+    {"port": "host_clk", "period_ns": 25.0, "target_ns": 25.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "host_rst_n", "active": "low", "sync": false},
+    {"port": "pix_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "okenite_tb",
+    "files": ["tb/okenite_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/okenite_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_blit_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,110 @@
+okenite-cg design review
+========================
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. They worked concrete cases through the plan and recomputed its budgets. A second review of the plan followed, and its cases are listed after the first. Each finding below names the fix that the specification now carries and the bench run, model or layout run that covers it. Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two lookups of one set on adjacent cycles read the same old set state, so both allocate one way, or a way hit one cycle before is evicted. The second key then shows the first key's glyph.
+     - serious
+     - The next lookup of the same set takes the state from the write-back register. Every slot has an allocation number, and a render marks its slot valid only if the number still matches.
+     - lookup pipeline model (counterexample without forwarding); bench run ``dr1``
+   * - DR-2
+     - With ``vid_clk_out`` at the depth of the output registers and equal pads, falling data changes at the pins before the rising clock edge, about 0.4 ns short of hold.
+     - serious
+     - ``vid_clk_out`` is taken from a tap of the pixel tree about 2 ns (slow corner) ahead of the output registers. One mux cell type stands before every video pad.
+     - sign-off output hold in mode ``func`` at both corners; the pixel insertion script (layout issue, not yet run)
+   * - DR-3
+     - A reset of one domain alone does not reach the far end of its crossings. The host keeps sending into a core in reset, the pixel FIFO pops stale entries, and a restarted edge detector shows a false field start.
+     - serious
+     - Both ends of each crossing take one combined reset. Edge detectors load their first sample, and no event is sent after a pixel reset until a real ``vid_fld`` edge.
+     - bench run ``resets``
+   * - DR-4
+     - A host reset in the middle of a packet, or a header with a wrong length, leaves the parser reading payload as headers.
+     - serious
+     - The combined host reset clears the framing. Every header's type and length are checked, and a bad packet is consumed and dropped with a status bit and the interrupt.
+     - bench run ``packets``
+   * - DR-5
+     - Line 0 of a field was composed before the field start that applies a commit, so one field is drawn with half of an update.
+     - serious
+     - The field start stops composition, applies the commit and composes line 0 and line 1 in blanking. After a commit the parser holds further packets until it is applied.
+     - bench run ``commit``
+   * - DR-6
+     - Content beyond the cache leaves tiles missing in every field without any report.
+     - serious
+     - The content bound is stated. A failed allocation sets a status bit and a counter and raises the interrupt. Walkers prefetch the next tile row.
+     - bench run ``cache_bound``
+   * - DR-7
+     - One lookup and one read per group and layer misses the blit rate at tile boundaries at arbitrary x, and overlapping glyphs of one layer were clipped.
+     - serious
+     - Walkers look up each tile once ahead of use and keep the previous word. Ink extents come from the descriptor, and overlapping glyphs cost one extra cycle and add with saturation.
+     - bench run ``workload``, ``FIGURE blit_cycles`` against 2,016; kerned string checked against the model
+   * - DR-8
+     - Reloading a glyph code leaves its old tiles on air, and a flush blanks every glyph.
+     - moderate
+     - A descriptor write for code X invalidates only code X. Points are written before the descriptor.
+     - bench run ``reload``
+   * - DR-9
+     - The IR limit was judged at a power averaged over several lines, below the peak.
+     - serious
+     - The sign-off power window covers the peak line alone, named by ``FIGURE`` lines of the workload. The electromigration script scales those currents by 1.25.
+     - sign-off power and ir checks with that window (layout issue, not yet run)
+   * - DR-10
+     - The scan converter does not fit the logic slot of row A.
+     - serious
+     - A logic band about 200 um deep runs along the north core edge above row A.
+     - placed density map and the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 2.1
+     - A host or pixel reset that clears only part of the running core is asserted straight from its pad. The parser's or the line reader's outputs then change inside the setup window of registers that must keep their contents, such as the outline store and the shadow registers.
+     - serious
+     - On the core side of each crossing the combined reset is asserted synchronously to ``core_clk`` as well as released so. ``host_ready`` still falls at once on the host side.
+     - bench run ``resets`` (settings and outlines survive); the reset nets' timing in sign-off
+   * - 2.2
+     - The set limit of the content bound ignored prefetch. A prefetch of the next tile row could evict a key of the current line or fail when the set is full, and legal content lost tiles in every field.
+     - serious
+     - The bound is four keys of one set over any two adjacent tile rows, counting all layers, with the hash stated. A prefetch evicts only ways that were looked up neither on the current nor on the previous line.
+     - lookup pipeline model; bench run ``cache_bound``
+   * - 2.3
+     - A layer's first tile row was never prefetched, so when the field's content exceeds the cache its top lines are missing in every field.
+     - serious
+     - Walkers look eight field lines ahead, which covers the lines above a layer, and wrap into the next field using the previous field's line count. The render-time bound is stated.
+     - bench run ``cache_bound``
+   * - 2.4
+     - Old groups stay in the pixel FIFO after a pixel reset or a line cut short, and later lines are shown late by the same offset.
+     - serious
+     - Each group carries a first-group flag and a line-0 flag. Between lines the pixel side drops groups until the head is the next line's first group, and after a field start or reset until it is line 0's.
+     - bench runs ``resets`` and ``workload`` (short line)
+   * - 2.5
+     - The power window covered an all-miss line, on which the compositor processes only zeros, so it is not the peak.
+     - serious
+     - The workload also marks a line with four layers of hits while prefetched misses render. Both windows are measured and the higher power is used for the IR and electromigration checks.
+     - bench run ``workload`` (both windows); the power comparison is pending until the layout is routed
+   * - 2.6
+     - The host could not read the status bits or the counter, so it could not tell a dropped packet from a cache overflow.
+     - moderate
+     - ``IRQ_SELECT`` chooses a status bit, a counter bit or the composition time to drive ``irq``, and ``STATUS_CLEAR`` clears them.
+     - bench runs ``packets`` and ``cache_bound``, which read them through ``irq``

@@ -1,0 +1,382 @@
+okenite-cg interface
+====================
+
+This document specifies what is seen at the chip's pins: the host port and its packets, the status and interrupt, and the video port. Together with the specification it is enough to verify the chip from its pins. Where two requests can meet on one address or resource, the outcome is given in the section Ordering.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - pin
+     - dir
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     -
+     - core clock, 120 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low; also clears the host and pixel domains
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     -
+     - forces clock gates on and bypasses the reset synchronizers; 0 in functional mode
+   * - ``irq``
+     - out
+     - ``host_clk``
+     - interrupt level, see Status and interrupt
+   * - ``host_clk``
+     - in
+     -
+     - host clock, 40 MHz
+   * - ``host_rst_n``
+     - in
+     - async
+     - host reset, active low
+   * - ``host_data[15:0]``
+     - in
+     - ``host_clk``
+     - packet word; scan inputs in shift mode
+   * - ``host_valid``
+     - in
+     - ``host_clk``
+     - ``host_data`` holds a word
+   * - ``host_ready``
+     - out
+     - ``host_clk``
+     - the chip takes a word at this edge
+   * - ``pix_clk``
+     - in
+     -
+     - pixel clock, 74.25 MHz
+   * - ``pix_rst_n``
+     - in
+     - async
+     - pixel reset, active low
+   * - ``vid_de``
+     - in
+     - ``pix_clk``
+     - active video reference
+   * - ``vid_fld``
+     - in
+     - ``pix_clk``
+     - field reference
+   * - ``vid_clk_out``
+     - out
+     -
+     - forwarded pixel clock
+   * - ``vid_key[9:0]``
+     - out
+     - ``vid_clk_out``
+     - key
+   * - ``vid_fill[19:0]``
+     - out
+     - ``vid_clk_out``
+     - 4:2:2 fill, luma in [19:10], chroma in [9:0]; scan outputs on [15:0] in shift mode
+
+The three clocks are mutually asynchronous. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+Host port
+---------
+
+A word is transferred at every rising edge of ``host_clk`` at which ``host_valid`` and ``host_ready`` are both high. ``host_ready`` is a registered output, so the host sees it before the edge and may hold ``host_valid`` high across any number of edges. ``host_data`` and ``host_valid`` are valid 12 ns after a ``host_clk`` edge and held 2 ns after the next one. ``host_ready`` and ``irq`` are valid 11 ns before the next edge.
+
+``host_ready`` is low while the host domain is in reset, while the packet buffer is full, and while a commit is waiting for its field start (see Commit). A word offered at the ``host_clk`` edge at which ``host_rst_n`` or ``rst_n`` is asserted may be lost.
+
+Packets
+-------
+
+Every packet begins with a header word. The header holds the packet type in bits [15:12] and the number of payload words that follow in bits [11:0]. A multi-word value is sent least significant word first. Bits that a field table does not name are reserved, must be 0 and are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 16 60
+
+   * - type
+     - name
+     - payload words
+     - effect
+   * - 1
+     - ``OUTLINE``
+     - 1 + 4N, N ≥ 1
+     - writes N outline words from address A
+   * - 2
+     - ``DESCRIPTOR``
+     - 5
+     - writes the descriptor of glyph code X, then invalidates every cached tile of X
+   * - 3
+     - ``LAYER``
+     - 4
+     - writes one layer's shadow registers
+   * - 4
+     - ``STRING``
+     - 1 + 2N, N ≥ 1
+     - writes N shadow string entries of one layer from entry E
+   * - 5
+     - ``PALETTE``
+     - 1 + 3N, N ≥ 1
+     - writes N shadow palette entries from entry P
+   * - 6
+     - ``COMMIT``
+     - 0
+     - shadow settings take effect at the next field start
+   * - 7
+     - ``FLUSH``
+     - 0
+     - invalidates every cached tile
+   * - 8
+     - ``CONTROL``
+     - 1
+     - writes the shadow control register
+   * - 9
+     - ``IRQ_SELECT``
+     - 1
+     - selects what drives ``irq``
+   * - 10
+     - ``STATUS_CLEAR``
+     - 1
+     - clears status bits and the counter
+
+Payload fields:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - packet
+     - word
+     - fields
+   * - ``OUTLINE``
+     - 0
+     - [8:0] start address A, 64 ≤ A and A + N ≤ 512
+   * - ``OUTLINE``
+     - 1 to 4N
+     - outline words, four host words each
+   * - ``DESCRIPTOR``
+     - 0
+     - [5:0] glyph code X
+   * - ``DESCRIPTOR``
+     - 1 to 4
+     - descriptor word
+   * - ``LAYER``
+     - 0
+     - [1:0] layer L
+   * - ``LAYER``
+     - 1
+     - [10:0] top frame line ``y_top``
+   * - ``LAYER``
+     - 2
+     - [7:0] ``size``, [15:8] ``alpha``
+   * - ``LAYER``
+     - 3
+     - [3:0] ``fill`` index, [4] ``enable``, [13:8] entry ``count`` (0 to 32)
+   * - ``STRING``
+     - 0
+     - [1:0] layer L, [12:8] first entry E, E + N ≤ 32
+   * - ``STRING``
+     - 1, 3, ...
+     - [5:0] glyph ``code``
+   * - ``STRING``
+     - 2, 4, ...
+     - [12:0] ``x_q``, the glyph origin in quarter pixels (0 to 7679)
+   * - ``PALETTE``
+     - 0
+     - [3:0] first entry P, P + N ≤ 16
+   * - ``PALETTE``
+     - 1, 4, ...
+     - [9:0] Y
+   * - ``PALETTE``
+     - 2, 5, ...
+     - [9:0] Cb
+   * - ``PALETTE``
+     - 3, 6, ...
+     - [9:0] Cr
+   * - ``CONTROL``
+     - 0
+     - [0] output enable
+   * - ``IRQ_SELECT``
+     - 0
+     - [4:0] interrupt source, see Status and interrupt
+   * - ``STATUS_CLEAR``
+     - 0
+     - [3:0] status bits to clear, [4] clear the failed-allocation counter
+
+A packet is bad if its type is not in the table, if its length does not fit its type, or if a range check in the table fails (a ``LAYER`` count over 32 included). The parser takes a bad packet's header and exactly the number of payload words that the header states, changes nothing, and sets status bit 0. The next word is then read as a header. The range checks of ``OUTLINE``, ``STRING`` and ``PALETTE`` depend on word 0, which arrives before any data, so a bad packet never writes part of its payload.
+
+Outline words and descriptors
+-----------------------------
+
+The outline store holds 512 words of 64 bits. Words 0 to 63 are the descriptors of glyph codes 0 to 63, and words 64 to 511 hold outline points. An outline word is one quadratic segment. It holds two 32-bit points, the control point in bits [63:32] and the end point in bits [31:0]. The start point is the end point of the word before.
+
+.. list-table:: Point, 32 bits
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - [11:0]
+     - x in font units, 0 to 4095, increasing to the right
+   * - [27:16]
+     - y in font units, 0 to 4095, increasing downwards
+   * - [28]
+     - move, in the end point only: this word starts a new contour at its end point, and its control point is ignored
+
+A glyph's box spans font units 0 to 4095 in both axes. Contours must be closed by the host (the last end point equals the contour's move point), and their winding follows the nonzero rule. A straight edge is a segment whose control point lies on the line, for example at its middle.
+
+.. list-table:: Descriptor, 64 bits
+   :header-rows: 1
+   :widths: 16 84
+
+   * - bits
+     - field
+   * - [8:0]
+     - ``first``, address of the glyph's first outline word
+   * - [17:9]
+     - ``words``, number of outline words (0 draws nothing)
+   * - [29:18]
+     - ``ink_min``, leftmost ink in font units
+   * - [41:30]
+     - ``ink_max``, rightmost ink in font units
+
+The outline words of a glyph are read from ``first`` upwards, modulo 512. The host must write a code's outline words before its descriptor. Then a reloaded glyph never shows old tiles.
+
+Layers, strings and palette
+---------------------------
+
+There are four layers, composited from layer 0 at the bottom to layer 3 on top. A layer draws one row of text: the entries 0 to ``count`` − 1 of its string, each a glyph at horizontal position ``x_q``/4 pixels. The text is ``size`` pixels high and its top is frame line ``y_top``. ``size`` also sets the scale: font unit u lies at u · ``size``/4096 pixels. ``alpha`` scales the layer's coverage, and ``fill`` names the palette entry of its colour. A disabled layer draws nothing.
+
+Entries of one string must be in increasing order of ``x_q``, and at most two glyphs of one layer may have ink on the same pixel. The rendering rules are in the specification, section Rendering.
+
+The palette has 16 entries of 10-bit Y, Cb and Cr. After reset every entry is black (Y 64, Cb and Cr 512), every layer is disabled with all fields 0, every string entry is 0, and the output enable is 0.
+
+Commit
+------
+
+``LAYER``, ``STRING``, ``PALETTE`` and ``CONTROL`` packets write shadow registers, which the display does not use. A ``COMMIT`` packet makes every shadow register take effect together at the next field start, before line 0 of that field is composed. After a ``COMMIT`` the parser takes no further packet until the commit has been applied, so ``host_ready`` falls once the packet buffer is full. While the pixel domain is in reset the commit is applied at once.
+
+Status and interrupt
+--------------------
+
+.. list-table:: Status bits
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - bit
+     - name
+     - set by
+   * - 0
+     - bad packet
+     - a packet dropped by the parser
+   * - 1
+     - failed allocation
+     - a cache miss for which no way of the set could be taken
+   * - 2
+     - blit underrun
+     - a line handed to the output stage before the blitter finished it
+   * - 3
+     - pixel underrun
+     - a pixel group due at the output when the pixel FIFO was empty
+
+Status bits stay set until cleared by ``STATUS_CLEAR``. The failed-allocation counter has 8 bits, counts every failed allocation and stops at 255. ``IRQ_SELECT`` chooses the value that drives ``irq``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - select
+     - ``irq``
+   * - 0
+     - OR of status bits 0 to 3 (the value after reset)
+   * - 1 to 4
+     - status bit select − 1
+   * - 5
+     - a commit is waiting to be applied
+   * - 6
+     - the pixel domain is in reset
+   * - 8 to 15
+     - failed-allocation counter bit select − 8
+   * - 16 to 27
+     - bit select − 16 of the composition time of the last completed line, in core cycles
+   * - others
+     - 0
+
+The host reads a counter by selecting its bits in turn. ``irq`` follows a change within 6 ``host_clk`` cycles of the packet that causes it.
+
+Video port
+----------
+
+``vid_de`` is high during the 1920 active pixels of a line. An edge of ``vid_fld``, either way, starts a field, and the new level of ``vid_fld`` is the field bit. The first line with ``vid_de`` high after a field start is active line 0 of the field. Frame line F of field line n is F = 2n + field bit. ``vid_fld`` must change at least one line period before line 0, and horizontal blanking must be at least 64 pixel clocks. Inputs are valid 8.75 ns after a ``pix_clk`` edge at the pins.
+
+The outputs change on rising edges of ``pix_clk`` and leave with the forwarded clock ``vid_clk_out``. They are valid 8.75 ns before the next rising edge of ``vid_clk_out`` and do not change before the current one. The key/fill sample of active pixel k of a line appears at the pins after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge at which ``vid_de`` is sampled high for that line. The latency is the same on every line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output
+     - value
+   * - ``vid_key[9:0]``
+     - the pixel's 8-bit key k, as {k, k[7:6]}
+   * - ``vid_fill[19:10]``
+     - Y of the pixel's palette entry
+   * - ``vid_fill[9:0]``
+     - Cb of the palette entry at even pixels, and Cr of the entry of the even pixel before it at odd pixels
+
+Outside active pixels, and where the pixel FIFO has no proper group, the outputs show key 0 and black fill (Y 64, chroma 512). The outputs also show key 0 while the core or the pixel domain is in reset, and from a pixel reset until the first field start that follows it.
+
+Resets
+------
+
+Each reset pad is asynchronous and active low. A reset must stay asserted for at least 8 cycles of the slowest clock of the domains that it clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - reset
+     - clears
+     - keeps
+   * - ``host_rst_n``
+     - host port, packet buffer, the packet in progress (the parser restarts at a header)
+     - settings, outlines, cache, display
+   * - ``pix_rst_n``
+     - the pixel domain, the pixel FIFO, the line being sent to it, received events
+     - settings, outlines, cache, status
+   * - ``rst_n``
+     - everything
+     -
+
+A minimum length of 8 host clocks (200 ns) applies to ``rst_n`` and ``host_rst_n``, and 8 pixel clocks (108 ns) to ``pix_rst_n``. The port that a reset clears takes no word while it is asserted (``host_ready`` is low from the assertion on). After ``pix_rst_n`` the outputs stay at key 0 and no line is shown until a field start. A packet cut by ``host_rst_n`` is lost, and its shadow writes already made stay. After a release, the host may offer a word at the first edge at which ``host_ready`` is high.
+
+Ordering
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - requests that meet
+     - outcome
+   * - outline write and a render reading the same glyph's outline
+     - the order is free; the render may see old or new words. The descriptor write that must follow drops the render's result.
+   * - render write and blit read of one coverage bank in one cycle
+     - the blit read goes first; a render write that has waited 4 cycles takes the next cycle, and the blitter waits that cycle
+   * - descriptor write or flush, and a render in flight
+     - the invalidation goes first; the render's completion is dropped and the tile stays invalid
+   * - descriptor write or flush, and a lookup in the same cycle
+     - the invalidation goes first; the lookup sees the invalidated state
+   * - commit, and the field start that applies it
+     - a commit whose packet ends before the field start event reaches the core is applied at that field start, otherwise at the next
+   * - a lookup, and the allocation made by the lookup of the cycle before
+     - the second lookup sees the first one's allocation, LRU and looked-up bits (specification, section Glyph cache)
+   * - two glyphs of one layer with ink on the same group
+     - their coverages add, saturating at 255, and the group costs one more cycle

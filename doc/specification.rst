@@ -1,0 +1,342 @@
+okenite-cg specification
+========================
+
+okenite-cg keys anti-aliased text over 1080i video. The host loads glyph outlines, strings and settings as packets over a 16-bit port. The scan converter renders each glyph tile that a line needs into a coverage cache, the blitter composites up to four text layers into a line buffer one line ahead of the video, and the output stage turns each line into 10-bit key and 20-bit 4:2:2 fill, at a fixed latency from the keyer's reference and with a forwarded pixel clock. The chip is one flat design on IHP SG13G2, with 11 SRAMs and a ring of 84 pads.
+
+What the pins show is in the interface document. This document describes how the chip produces it, unit by unit, with the rules that the reference model (``model/``) follows bit for bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - module
+     - domain
+     - function
+   * - ``host_port``
+     - host
+     - input registers, write side of the host FIFO, registered ``host_ready``, ``irq`` output register
+   * - ``packet_parser``
+     - core
+     - packet framing and checks, outline and shadow writes, commit, status, interrupt select
+   * - ``outline_store``
+     - core
+     - one 512x64 SRAM of descriptors and outline words, with a write port and two read ports
+   * - ``scan_converter``
+     - core
+     - renders one 32x32 tile of 8-bit coverage per request
+   * - ``glyph_cache``
+     - core
+     - 32 tags in flip-flops, 8 sets of 4 ways, one-cycle lookup, LRU, render queue
+   * - ``coverage_bank`` (8)
+     - core
+     - one 512x64 SRAM holding four tiles, with its render/blit arbiter
+   * - ``blitter``
+     - core
+     - layer registers and string tables, tile walkers, compositor, line writer
+   * - ``line_buffer`` (2)
+     - core
+     - one 512x64 SRAM, ping-pong between blitter and output stage
+   * - ``output_stage``
+     - core, pixel
+     - line reader, palette, pixel FIFO, reference capture, events, 4:2:2 output registers
+
+Wrappers stand between the units and the kit: ``sram_512x64`` for every SRAM, ``clock_gate`` for every clock gate, ``synchronizer`` and ``reset_sync`` for crossings and resets, ``async_fifo`` for both FIFOs and ``video_pad_mux`` before every video pad.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - frequency
+     - period
+     - domain
+   * - ``core_clk``
+     - 120 MHz
+     - 8.333 ns
+     - parser, outline store, scan converter, cache, banks, blitter, line buffers, palette, write side of the pixel FIFO
+   * - ``pix_clk``
+     - 74.25 MHz
+     - 13.468 ns
+     - reference capture, events, read side of the pixel FIFO, output registers
+   * - ``host_clk``
+     - 40 MHz
+     - 25 ns
+     - input registers, write side of the host FIFO, ``host_ready`` and ``irq`` registers
+
+Five reset nets come from the three pads. Each domain's own reset is asserted asynchronously and released through a ``reset_sync``. The two crossings are cleared at both ends by the AND of the two pads concerned, so that neither end sees the other's pointers jump. On the core side of a crossing that reset is asserted synchronously too, because it clears only part of a running domain. If it were asserted straight from a pad, the parser's outputs to the outline store and the shadow registers, or the line reader's outputs, could change inside a setup window of registers that must keep their contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - net
+     - from
+     - assertion
+     - clears
+   * - ``core_rst_n``
+     - ``rst_n``
+     - asynchronous
+     - all core logic not listed below
+   * - ``host_domain_rst_n``
+     - ``host_rst_n`` and ``rst_n``
+     - asynchronous
+     - the host domain, write side of the host FIFO
+   * - ``host_link_rst_n``
+     - ``host_rst_n`` and ``rst_n``
+     - synchronous to ``core_clk``
+     - read side of the host FIFO, parser framing
+   * - ``pix_domain_rst_n``
+     - ``pix_rst_n`` and ``rst_n``
+     - asynchronous
+     - the pixel domain, read side of the pixel FIFO
+   * - ``pix_link_rst_n``
+     - ``pix_rst_n`` and ``rst_n``
+     - synchronous to ``core_clk``
+     - write side of the pixel FIFO, line reader, event receivers
+
+The minimum reset length of 8 cycles of the slower clock covers the two synchronizer stages at each end, the three-flop synchronizer of the FIFO pointers and the line reader's three-cycle read pipeline, with margin. In scan shift ``test_mode`` bypasses every reset synchronizer, so the pads act directly.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - from, to
+     - content
+     - scheme
+   * - host, core
+     - 16-bit packet words
+     - ``async_fifo``, 8 entries, Gray pointers through two-flop synchronizers, storage in flip-flops
+   * - core, pixel
+     - resolved pixel groups with line flags
+     - ``async_fifo``, 8 entries
+   * - pixel, core
+     - line end, field start with field bit, pixel underrun
+     - one toggle synchronizer for each event; the field bit is held stable until its toggle has been seen
+   * - core, host
+     - interrupt level
+     - two-flop synchronizer, then the ``irq`` register
+   * - pads, each domain
+     - resets
+     - ``reset_sync``
+
+Host port and parser
+--------------------
+
+``host_port`` registers ``host_data`` and ``host_valid`` at every ``host_clk`` edge together with the accepted flag (``host_valid`` and the current ``host_ready``), and writes an accepted word into the host FIFO one edge later. ``host_ready`` is registered and is high only when the FIFO has room for every word that may still arrive before the host sees it fall, that is, at least three free entries.
+
+The parser reads one FIFO word per core cycle. It takes a header, checks the type and length (interface, section Packets), then takes the payload. Four payload words of an ``OUTLINE`` or ``DESCRIPTOR`` packet form one 64-bit write to the outline store. After the write of a descriptor for code X has been accepted, the parser pulses the invalidation of code X to the glyph cache. Shadow writes go to the blitter (``LAYER``, ``STRING``) or to the output stage (``PALETTE``, ``CONTROL``). There is one write for each ``LAYER`` packet, ``STRING`` entry, ``PALETTE`` entry and ``CONTROL`` packet, and it carries the item's payload words in order, word k in bits [16k+15:16k] of a 48-bit value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - target
+     - code
+     - index
+     - data
+   * - layer
+     - 0
+     - [1:0] layer
+     - ``y_top``, then {``alpha``, ``size``}, then {``count``, ``enable``, ``fill``}
+   * - string
+     - 1
+     - [6:5] layer, [4:0] entry
+     - ``code``, then ``x_q``
+   * - palette
+     - 2
+     - [3:0] entry
+     - Y, then Cb, then Cr
+   * - control
+     - 3
+     - 0
+     - the control word
+
+After a ``COMMIT`` the parser holds a pending flag and reads no further word. The flag is cleared by ``commit_apply``, a one-cycle pulse that the parser asserts in the same cycle as the field start event, or in any cycle while ``pix_link_rst_n`` is low. The blitter and the output stage copy their shadow registers to the active ones at that edge.
+
+The parser also keeps the status bits, the failed-allocation counter and the interrupt select, and drives the interrupt level (interface, section Status and interrupt).
+
+Rendering
+---------
+
+A render request names a key (code, size, phase, tile row ``trow``, tile column ``tcol``) and a cache slot. The scan converter reads the descriptor, then renders the 32 pixel rows of the tile, and writes each row as four 64-bit words. The rules below are exact, and the model follows them.
+
+Coordinates are in 1/64 pixel and signed. A point (x, y) in font units maps into the tile as
+
+.. code-block:: text
+
+   X = ((x * size) >> 6) + 16 * phase - 2048 * tcol
+   Y = ((y * size) >> 6)              - 2048 * trow
+
+For each pixel row r (0 to 31) the 32 accumulators are cleared, and then every outline word of the glyph is read in order. A word with the move flag sets the current point to its end point. Any other word is a quadratic from the current point P0 through the control point P1 to the end point P2, and P2 becomes the current point. The quadratic is flattened into eight line segments Q(k) to Q(k+1), for k from 0 to 7, with
+
+.. code-block:: text
+
+   Q(k) = ((8-k)^2 * P0 + 2*k*(8-k) * P1 + k^2 * P2 + 32) >> 6      (each coordinate, arithmetic shift)
+
+A word whose three points all lie above the row (Y < 64r) or all lie at or below its bottom (Y ≥ 64r + 64) adds nothing and may be skipped without flattening.
+
+Each segment A to B adds at each of four sample lines ys = 64r + 16j + 8 (j = 0 to 3). A horizontal segment (YA = YB) adds nothing. Otherwise let d be +1 if YB > YA and −1 if not, and let (x0, y0) be the endpoint with the smaller Y and (x1, y1) the other. A sample line is crossed when y0 ≤ ys < y1, at
+
+.. code-block:: text
+
+   t  = ys - y0
+   h  = y1 - y0
+   xc = x0 + sign(x1 - x0) * floor(t * |x1 - x0| / h)
+
+With column c = xc >> 6 and fraction f = xc & 63, the crossing adds to the accumulators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - column c
+     - addition
+   * - c < 0
+     - 64·d to column 0
+   * - 0 ≤ c ≤ 31
+     - (64 − f)·d to column c, and f·d to column c + 1 if c < 31
+   * - c > 31
+     - nothing
+
+Accumulators are 16-bit two's complement and wrap. Once every word has been read, a running sum s over columns 0 to 31 (also 16 bits, wrapping) gives the coverage of each pixel as min(255, |s|). Byte i of word w of the row is the coverage of column 8w + i. A full pixel inside a contour reads 256 before the clamp, so 255 means fully covered.
+
+The scan converter has ``ACC_COLUMNS`` accumulator columns, 32 by default and 16 at least. With 16, each row is made in two passes over the outline, and a crossing left of the pass's first column adds its whole contribution to the pass's carry. The result is the same as with 32 columns, and the render time doubles.
+
+Render time
+~~~~~~~~~~~
+
+A row costs one cycle for each outline word, eight cycles for each quadratic that reaches the row, and one cycle for each sample-line crossing, plus the row's four writes. For a glyph of W words, of which at most Q reach any row, a tile takes at most 32 · (W + 8Q + 32Q + 8) cycles with 32 columns, where 32Q bounds the crossings. For the workload's glyphs (W ≤ 24, Q ≤ 6) that is at most 32 · 272 = 8,704 cycles, about 2.5 lines.
+
+Bank layout
+~~~~~~~~~~~
+
+Tile slot s lives in bank s mod 8. Row r, word w of the tile is at bank address {s[4:3], r[4:0], w[1:0]}.
+
+Glyph cache
+-----------
+
+The tags, the lookup pipeline and the protocol are described in the glyph cache section of the specification (document "okenite-cg glyph cache"). The content bound that the host must keep is: at most four distinct keys of one set over any two adjacent tile rows, counting all layers. The set of a key is given there. Content beyond the bound is still drawn, but a tile can be missing from some lines, and each miss that cannot allocate sets status bit 1 and counts.
+
+Blitter
+-------
+
+The blitter composes one line at a time, into the line buffer that the output stage is not reading. A line is 480 groups of four pixels. For each group it applies each active layer in turn, from layer 0, and writes the group once.
+
+Layer and line
+~~~~~~~~~~~~~~
+
+Composing field line n uses frame line F = 2n + field bit. Layer i is active on the line if it is enabled, its count is not 0, and its row ρ = F − ``y_top`` lies in 0 ≤ ρ < ``size``. The tile row is ρ >> 5 and the row within the tile ρ & 31.
+
+For entry j of an active layer, the glyph's origin is X0 = ``x_q`` >> 2 pixels with phase ``x_q`` & 3. From its descriptor, its ink spans the glyph's pixels lo = (``ink_min`` · ``size``) >> 12 to hi = ((``ink_max`` · ``size``) >> 12) + 1, both included. Screen pixel X lies in the glyph if X0 + lo ≤ X ≤ X0 + hi, 0 ≤ X ≤ 1919 and X − X0 < 256. Its coverage is then byte (X − X0) & 31 of row ρ & 31 of the tile with key (code, ``size``, phase, ρ >> 5, (X − X0) >> 5), if that tile was valid in the cache when the blitter looked it up for this line, and 0 if it was not. Outside every glyph the coverage is 0. Where two glyphs of a layer have ink on one pixel, its coverage is the sum of theirs, saturating at 255.
+
+Compositing
+~~~~~~~~~~~
+
+With the product of two 8-bit values rounded as
+
+.. code-block:: text
+
+   mul255(a, b) = (t + (t >> 8)) >> 8,  where t = a * b + 128
+
+each pixel's key is built over the active layers from layer 0 upwards:
+
+.. code-block:: text
+
+   a(i) = mul255(coverage(i), alpha(i))
+   key  = a(i) + mul255(key, 255 - a(i))          starting from key = 0
+
+The pixel's fill index is the ``fill`` of the highest layer with a(i) > 0, or 0 if there is none. The line buffer word of group g holds the keys of pixels 4g to 4g+3 in bits [7:0], [15:8], [23:16] and [31:24], their fill indices in bits [35:32] to [47:44], and 0 in bits [63:48].
+
+Walkers and rate
+~~~~~~~~~~~~~~~~
+
+Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A group where two glyphs of one layer have ink costs one more cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits, and must take at most 2,016 when every tile is cached and no glyphs overlap, at any x.
+
+A lookup with a miss reads as transparent for the rest of the line. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. This covers a layer's first tile row, whose lines above it have no glyph, and it wraps into the next field: beyond the last line of the field (counted in the previous field) the line ahead is line n + 8 − N of the next field, with the other field bit. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
+
+Lines and fields
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - event
+     - blitter action
+   * - field start
+     - stops any composition, applies a pending commit, takes the field bit, composes line 0, hands it to the output stage, and composes line 1
+   * - line end, after line n
+     - hands line n + 1 to the output stage and composes line n + 2 into the buffer that showed line n
+   * - line end with the next line unfinished
+     - hands it over with the number of groups written so far, stops it and sets status bit 2; the groups not written show key 0
+
+Line ends before the first field start after a reset do nothing. After the last line of a field the blitter composes a line that is never shown, until the field start stops it.
+
+Output stage
+------------
+
+The core side streams a handed-over line: it reads the line buffer's words in order, gives groups beyond the written count key 0 and fill index 0, forces every key to 0 while the output enable is 0, looks each fill index up in the active palette, and forms the 4:2:2 fill (interface, section Video port). Each group enters the pixel FIFO as four 8-bit keys and four 20-bit fills, with a first-group flag and a line-0 flag. A new handover stops the line being streamed.
+
+The pixel side samples ``vid_de`` and ``vid_fld`` into input registers. A falling edge of ``vid_de`` is a line end, and an edge of ``vid_fld`` is a field start, each sent to the core by its own toggle synchronizer. Edge detectors take their previous value from the first sample after a reset, and no event is sent after a pixel reset until a real ``vid_fld`` edge has been seen. While ``vid_de`` is high the pixel side pops a group every four pixels and shifts its pixels out. Between lines it discards groups until the head of the FIFO is the first group of a line, and after a field start until it is the first group of line 0. The remains of a line cut short, or of a line from before a reset, are dropped so, and each line starts with its own group 0. The output registers stand next to their pads, with no logic after them.
+
+The fixed latency is four pixel clocks (interface, section Video port): the input register, the pop and group select, the pixel select and the output register.
+
+Memories
+--------
+
+All eleven SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``, with BIST tied off and ``A_DLY`` tied to 1. The read data leaves the SRAM 6.4 to 6.6 ns after its clock at the slow corner, 6.9 ns with the 5% derate, so every SRAM output goes straight into a register in its wrapper. In every unit the SRAM inputs are registered too, so a read requested in cycle c returns data in cycle c + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - instance
+     - contents
+   * - ``u_outline_store``
+     - descriptors (words 0 to 63) and outline words (64 to 511)
+   * - ``g_bank[0..7].u_bank``
+     - coverage, four tiles each
+   * - ``g_line_buffer[0..1].u_line_buffer``
+     - ping-pong line buffers, 480 words a line
+
+The outline store serves three ports in fixed priority: host writes, then the blitter's descriptor reads, then the scan converter's outline reads. Each coverage bank serves blit reads first. A render write waits in the bank's input register and, after waiting 4 cycles, takes the next cycle, in which the bank tells the blitter not to read it.
+
+Unit ports and timing
+---------------------
+
+Every handshake is a valid/ready pair, with a transfer in each cycle in which both are high. The unit ports are those of ``okenite_core``. The timing that crosses unit boundaries is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - path
+     - timing
+   * - outline store reads
+     - data in cycle c + 3 for a read accepted in cycle c, with ``desc_data_valid`` or ``point_data_valid``
+   * - cache lookup
+     - result in cycle c + 1 for a lookup in cycle c, one lookup a cycle
+   * - coverage bank read
+     - ``rd_ready`` is registered; a read issued in cycle c with ``rd_ready`` high returns ``data_valid`` in c + 3, and the channel bus carries it in c + 4
+   * - coverage bank write
+     - accepted into the input register when ``wr_ready``; written within 5 cycles
+   * - line buffer
+     - a write and a read never meet in one buffer; read data in c + 3
+   * - parser events
+     - ``inval_valid``, ``cache_flush``, ``commit_apply``, shadow writes: one-cycle pulses
+   * - output stage events
+     - ``ev_line_end``, ``ev_field_start`` with ``ev_field_bit``, ``fifo_underrun``: one-cycle pulses in the core domain
+
+Floorplan and clocking
+----------------------
+
+The floorplan and clock structure are derived in the flow scripts and summarized here once the core outline is frozen. The SRAMs stand in six rows of two strips with a spine between the columns and the scan converter in a logic band along the north edge. The pads follow the sides of the interface table. ``vid_clk_out`` is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers, so the data never changes at the pins before the clock edge.

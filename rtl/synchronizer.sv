@@ -1,0 +1,24 @@
+// Two-flop synchronizer for a level or a Gray-coded bus
+
+module synchronizer #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] stage_1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_1 <= '0;
+            q       <= '0;
+        end else begin
+            stage_1 <= d;
+            q       <= stage_1;
+        end
+    end
+
+endmodule
