@@ -63,7 +63,9 @@ module async_fifo #(
         end
     end
 
-    synchronizer #(.WIDTH(ADDR_BITS + 1)) u_rd_pointer_sync (
+    // Pointers take three stages against the link reset's two, so that a
+    // pointer that jumps in a reset is never seen before the reset itself.
+    synchronizer #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_rd_pointer_sync (
         .clk   (wr_clk),
         .rst_n (wr_rst_n),
         .d     (rd_gray),
@@ -88,7 +90,7 @@ module async_fifo #(
         end
     end
 
-    synchronizer #(.WIDTH(ADDR_BITS + 1)) u_wr_pointer_sync (
+    synchronizer #(.WIDTH(ADDR_BITS + 1), .STAGES(3)) u_wr_pointer_sync (
         .clk   (rd_clk),
         .rst_n (rd_rst_n),
         .d     (wr_gray),

@@ -129,6 +129,7 @@ module okenite_core (
         .rst_n            (core_rst_n),
         .link_rst_n       (host_link_rst_n),
         .pix_link_rst_n   (pix_link_rst_n),
+        .test_mode        (test_mode),
         .fifo_rd_data     (host_fifo_rd_data),
         .fifo_rd_empty    (host_fifo_rd_empty),
         .fifo_rd_en       (host_fifo_rd_en),

@@ -1,7 +1,8 @@
-// Two-flop synchronizer for a level or a Gray-coded bus
+// Multi-flop synchronizer for a level or a Gray-coded bus
 
 module synchronizer #(
-    parameter int WIDTH = 1
+    parameter int WIDTH  = 1,
+    parameter int STAGES = 2
 ) (
     input  logic             clk,
     input  logic             rst_n,
@@ -9,16 +10,21 @@ module synchronizer #(
     output logic [WIDTH-1:0] q
 );
 
-    logic [WIDTH-1:0] stage_1;
+    logic [WIDTH-1:0] stage [STAGES];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stage_1 <= '0;
-            q       <= '0;
+            for (int i = 0; i < STAGES; i++) begin
+                stage[i] <= '0;
+            end
         end else begin
-            stage_1 <= d;
-            q       <= stage_1;
+            stage[0] <= d;
+            for (int i = 1; i < STAGES; i++) begin
+                stage[i] <= stage[i - 1];
+            end
         end
     end
+
+    assign q = stage[STAGES - 1];
 
 endmodule
