@@ -1,0 +1,102 @@
+# okenite-cg: libraries and paths for every layout stage
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+    set build_dir $::env(FLOW_BUILD_DIR)
+}
+set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the grid.
+set signal_layers {Metal1 Metal5}
+
+set_thread_count 8
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+read_lef $platform/lef/$sram.lef
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+
+# Read the previous stage's DEF, the functional constraints and the wire values. A
+# constraint that names nothing only warns in the timer, so any warning while reading
+# the constraints stops the stage.
+proc load_stage {name} {
+    global build_dir platform signal_layers
+    read_def $build_dir/$name.def
+    set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+    sta::redirect_string_begin
+    read_sdc constraints/func.sdc
+    set messages [sta::redirect_string_end]
+    if {[regexp {WARNING|Error} $messages]} {
+        puts $messages
+        error "constraints/func.sdc does not read cleanly"
+    }
+    source $platform/setRC.tcl
+    keep_fixed_cells
+
+    # Repairs must not take pads, clock gates or the signal-hold cell for buffers.
+    set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+}
+
+# Pads, SRAMs, clock gates and the video pad muxes are placed or chosen by hand, so no
+# repair may resize, buffer across or remove them. The wire from each video mux to its pad
+# stays bare too, so that data and forwarded clock leave through the same cells. DEF does
+# not keep these marks.
+proc keep_fixed_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isPad] || [$master isBlock] || [$master isCover]
+            || [$master getName] in {sg13g2_slgcp_1 sg13g2_mux2_2} && [string match *u_cell [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+        if {[$master getName] eq "sg13g2_mux2_2" && [string match *u_cell [$inst getName]]} {
+            [[$inst findITerm X] getNet] setDoNotTouch 1
+        }
+    }
+}
+
+# Setup slack of each path group (one for each clock, plus the bounded crossings and the
+# recovery checks): the worst and the sum of the negative ones, from its endpoint list.
+proc report_group_slacks {} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -group_path_count 1 -format end
+    set text [sta::redirect_string_end]
+    set groups [regexp -all -inline -line {^max_delay/setup group (.+)$} $text]
+    foreach {line group} $groups {
+        sta::redirect_string_begin
+        report_checks -path_delay max -path_group [list $group] -group_path_count 1000000 \
+            -endpoint_path_count 1 -format end -digits 3
+        set text [sta::redirect_string_end]
+        set worst ""
+        set total 0.0
+        set endpoints 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^\S.*\s(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> required arrival slack]} {
+                incr endpoints
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                }
+            }
+        }
+        if {$worst eq ""} {
+            puts [format "slack %-14s no timed endpoints" $group]
+        } else {
+            puts [format "slack %-14s WNS %8.3f ns  TNS %10.3f ns  endpoints %d" $group $worst $total $endpoints]
+        }
+    }
+}
+
+# Write this stage's DEF for the next one, and its database.
+proc save_stage {name} {
+    global build_dir
+    write_def $build_dir/$name.def
+    write_db $build_dir/$name.odb
+}
