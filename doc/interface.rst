@@ -210,7 +210,7 @@ Payload fields:
      - 0
      - [3:0] status bits to clear, [4] clear the failed-allocation counter
 
-A packet is bad if its type is not in the table, if its length does not fit its type, or if a range check in the table fails (a ``LAYER`` count over 32 included). The parser takes a bad packet's header and exactly the number of payload words that the header states, changes nothing, and sets status bit 0. The next word is then read as a header. The range checks of ``OUTLINE``, ``STRING`` and ``PALETTE`` depend on word 0, which arrives before any data, so a bad packet never writes part of its payload.
+A packet is bad if its type is not in the table, if its length does not fit its type, or if a range check fails. The range checks are those on word 0 of ``OUTLINE``, ``STRING`` and ``PALETTE`` and the ``LAYER`` count (at most 32). Other field limits, such as ``x_q`` up to 7679, are not checked. The parser takes a bad packet's header and exactly the number of payload words that the header states, changes nothing, and sets status bit 0. The next word is then read as a header. The range checks of ``OUTLINE``, ``STRING`` and ``PALETTE`` depend on word 0, which arrives before any data, so a bad packet never writes part of its payload.
 
 Outline words and descriptors
 -----------------------------
@@ -286,7 +286,7 @@ Status and interrupt
      - pixel underrun
      - a pixel group due at the output when the pixel FIFO was empty
 
-Status bits stay set until cleared by ``STATUS_CLEAR``. The failed-allocation counter has 8 bits, counts every failed allocation and stops at 255. ``IRQ_SELECT`` chooses the value that drives ``irq``:
+Status bits stay set until cleared by ``STATUS_CLEAR``. An event in the same cycle as the clear of its bit leaves the bit set, and a failed allocation in the cycle of a counter clear leaves the counter at 1. The failed-allocation counter has 8 bits, counts every failed allocation and stops at 255. ``IRQ_SELECT`` chooses the value that drives ``irq``:
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +314,7 @@ The host reads a counter by selecting its bits in turn. ``irq`` follows a change
 Video port
 ----------
 
-``vid_de`` is high during the 1920 active pixels of a line. An edge of ``vid_fld``, either way, starts a field, and the new level of ``vid_fld`` is the field bit. The first line with ``vid_de`` high after a field start is active line 0 of the field. Frame line F of field line n is F = 2n + field bit. ``vid_fld`` must change at least one line period before line 0, and horizontal blanking must be at least 64 pixel clocks. Inputs are valid 8.75 ns after a ``pix_clk`` edge at the pins.
+``vid_de`` is high during the 1920 active pixels of a line. An edge of ``vid_fld``, either way, starts a field, and the new level of ``vid_fld`` is the field bit. The first line with ``vid_de`` high after a field start is active line 0 of the field. Frame line F of field line n is F = 2n + field bit. ``vid_fld`` must change at least one line period before line 0, two edges of ``vid_fld`` must have an active line between them, and horizontal blanking must be at least 64 pixel clocks. Inputs are valid 8.75 ns after a ``pix_clk`` edge at the pins.
 
 The outputs change on rising edges of ``pix_clk`` and leave with the forwarded clock ``vid_clk_out``. They are valid 8.75 ns before the next rising edge of ``vid_clk_out`` and do not change before the current one. The key/fill sample of active pixel k of a line appears at the pins after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge at which ``vid_de`` is sampled high for that line. The latency is the same on every line.
 

@@ -100,7 +100,7 @@ Five reset nets come from the three pads. Each domain's own reset is asserted as
      - synchronous to ``core_clk``
      - write side of the pixel FIFO, line reader, event receivers
 
-The minimum reset length of 8 cycles of the slower clock covers the two synchronizer stages at each end, the three-flop synchronizer of the FIFO pointers and the line reader's three-cycle read pipeline, with margin. In scan shift ``test_mode`` bypasses every reset synchronizer, so the pads act directly.
+The FIFO pointers pass three synchronizer stages and the link resets two, so a pointer that jumps in a reset is never seen before the reset itself. The minimum reset length of 8 cycles of the slower clock covers the two synchronizer stages at each end, the pointer synchronizers and the line reader's three-cycle read pipeline, with margin. In scan shift ``test_mode`` bypasses every reset synchronizer, so the pads act directly.
 
 Crossings
 ---------
@@ -114,13 +114,13 @@ Crossings
      - scheme
    * - host, core
      - 16-bit packet words
-     - ``async_fifo``, 8 entries, Gray pointers through two-flop synchronizers, storage in flip-flops
+     - ``async_fifo``, 8 entries, Gray pointers through three-flop synchronizers, storage in flip-flops
    * - core, pixel
      - resolved pixel groups with line flags
      - ``async_fifo``, 8 entries
    * - pixel, core
      - line end, field start with field bit, pixel underrun
-     - one toggle synchronizer for each event; the field bit is held stable until its toggle has been seen
+     - one toggle synchronizer for each event; the field bit changes one pixel clock before its toggle, passes its own two-flop synchronizer and holds until the next field start
    * - core, host
      - interrupt level
      - two-flop synchronizer, then the ``irq`` register
@@ -133,7 +133,7 @@ Host port and parser
 
 ``host_port`` registers ``host_data`` and ``host_valid`` at every ``host_clk`` edge together with the accepted flag (``host_valid`` and the current ``host_ready``), and writes an accepted word into the host FIFO one edge later. ``host_ready`` is registered and is high only when the FIFO has room for every word that may still arrive before the host sees it fall, that is, at least three free entries.
 
-The parser reads one FIFO word per core cycle. It takes a header, checks the type and length (interface, section Packets), then takes the payload. Four payload words of an ``OUTLINE`` or ``DESCRIPTOR`` packet form one 64-bit write to the outline store. After the write of a descriptor for code X has been accepted, the parser pulses the invalidation of code X to the glyph cache. Shadow writes go to the blitter (``LAYER``, ``STRING``) or to the output stage (``PALETTE``, ``CONTROL``). There is one write for each ``LAYER`` packet, ``STRING`` entry, ``PALETTE`` entry and ``CONTROL`` packet, and it carries the item's payload words in order, word k in bits [16k+15:16k] of a 48-bit value.
+The parser reads one FIFO word per core cycle. It takes a header, checks the type and length (interface, section Packets), then takes the payload. It reads no word while an outline store write waits for ``wr_ready``. Four payload words of an ``OUTLINE`` or ``DESCRIPTOR`` packet form one 64-bit write to the outline store. After the write of a descriptor for code X has been accepted, the parser pulses the invalidation of code X to the glyph cache. Shadow writes go to the blitter (``LAYER``, ``STRING``) or to the output stage (``PALETTE``, ``CONTROL``). There is one write for each ``LAYER`` packet, ``STRING`` entry, ``PALETTE`` entry and ``CONTROL`` packet, and it carries the item's payload words in order, word k in bits [16k+15:16k] of a 48-bit value.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +162,7 @@ The parser reads one FIFO word per core cycle. It takes a header, checks the typ
 
 After a ``COMMIT`` the parser holds a pending flag and reads no further word. The flag is cleared by ``commit_apply``, a one-cycle pulse that the parser asserts in the same cycle as the field start event, or in any cycle while ``pix_link_rst_n`` is low. The blitter and the output stage copy their shadow registers to the active ones at that edge.
 
-The parser also keeps the status bits, the failed-allocation counter and the interrupt select, and drives the interrupt level (interface, section Status and interrupt).
+The parser also keeps the status bits, the failed-allocation counter and the interrupt select, and drives the interrupt level (interface, section Status and interrupt). A host reset does not clear a pending commit, which is applied at the next field start, or at once while the pixel domain is in reset.
 
 Rendering
 ---------
@@ -284,11 +284,13 @@ Line ends before the first field start after a reset do nothing. After the last 
 Output stage
 ------------
 
-The core side streams a handed-over line: it reads the line buffer's words in order, gives groups beyond the written count key 0 and fill index 0, forces every key to 0 while the output enable is 0, looks each fill index up in the active palette, and forms the 4:2:2 fill (interface, section Video port). Each group enters the pixel FIFO as four 8-bit keys and four 20-bit fills, with a first-group flag and a line-0 flag. A new handover stops the line being streamed.
+The core side streams a handed-over line: it reads the line buffer's words in order, gives groups beyond the written count key 0 and fill index 0, forces every key to 0 while the output enable is 0, looks each fill index up in the active palette, and forms the 4:2:2 fill (interface, section Video port). Each group enters the pixel FIFO as four 8-bit keys and four 20-bit fills, with a first-group flag and a line-0 flag. A new handover stops the line being streamed and drops every read in flight. Groups at or beyond the written count are not read from the line buffer.
 
 The pixel side samples ``vid_de`` and ``vid_fld`` into input registers. A falling edge of ``vid_de`` is a line end, and an edge of ``vid_fld`` is a field start, each sent to the core by its own toggle synchronizer. Edge detectors take their previous value from the first sample after a reset, and no event is sent after a pixel reset until a real ``vid_fld`` edge has been seen. While ``vid_de`` is high the pixel side pops a group every four pixels and shifts its pixels out. Between lines it discards groups until the head of the FIFO is the first group of a line, and after a field start until it is the first group of line 0. The remains of a line cut short, or of a line from before a reset, are dropped so, and each line starts with its own group 0. The output registers stand next to their pads, with no logic after them.
 
-The fixed latency is four pixel clocks (interface, section Video port): the input register, the pop and group select, the pixel select and the output register.
+The fixed latency is four pixel clocks (interface, section Video port). Pixel k is in the output registers 4 + k edges after the edge that first samples ``vid_de`` high, through the input register, the group register (pop and group select), the pixel register (pixel select), a staging register and the output register.
+
+When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A field start during active video ends the line in progress. The rest of it shows key 0 and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
 
 Memories
 --------
@@ -332,7 +334,7 @@ Every handshake is a valid/ready pair, with a transfer in each cycle in which bo
    * - line buffer
      - a write and a read never meet in one buffer; read data in c + 3
    * - parser events
-     - ``inval_valid``, ``cache_flush``, ``commit_apply``, shadow writes: one-cycle pulses
+     - ``inval_valid``, ``cache_flush``, ``commit_apply``, shadow writes: one-cycle pulses; ``cfg_wr_data`` bits above an item's words are undefined
    * - output stage events
      - ``ev_line_end``, ``ev_field_start`` with ``ev_field_bit``, ``fifo_underrun``: one-cycle pulses in the core domain
 

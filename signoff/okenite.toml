@@ -2,9 +2,8 @@ include = "signoff/okenite.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/okenite_chip.v"
-def = "build/flow/final/okenite_chip.def"
-gds = "build/flow/final/okenite_chip.gds"
+synth = "build/flow/synth/okenite.v"
+def = "build/flow/placed.def"
 
 # pad Liberty beside the kit's cells at each corner
 [[corner]]
@@ -19,6 +18,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the pad ring's cells and bond pads beside the kit's core cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 [[mode]]
 name = "func"
