@@ -176,7 +176,7 @@ Coordinates are in 1/64 pixel and signed. A point (x, y) in font units maps into
    X = ((x * size) >> 6) + 16 * phase - 2048 * tcol
    Y = ((y * size) >> 6)              - 2048 * trow
 
-For each pixel row r (0 to 31) the 32 accumulators are cleared, and then every outline word of the glyph is read in order. A word with the move flag sets the current point to its end point. Any other word is a quadratic from the current point P0 through the control point P1 to the end point P2, and P2 becomes the current point. The quadratic is flattened into eight line segments Q(k) to Q(k+1), for k from 0 to 7, with
+For each pixel row r (0 to 31) the 32 accumulators are cleared, the current point is set to (0, 0) in tile coordinates, and then every outline word of the glyph is read in order. A glyph whose first word has no move flag therefore starts at that point. A word with the move flag sets the current point to its end point. Any other word is a quadratic from the current point P0 through the control point P1 to the end point P2, and P2 becomes the current point. The quadratic is flattened into eight line segments Q(k) to Q(k+1), for k from 0 to 7, with
 
 .. code-block:: text
 
@@ -209,12 +209,12 @@ With column c = xc >> 6 and fraction f = xc & 63, the crossing adds to the accum
 
 Accumulators are 16-bit two's complement and wrap. Once every word has been read, a running sum s over columns 0 to 31 (also 16 bits, wrapping) gives the coverage of each pixel as min(255, |s|). Byte i of word w of the row is the coverage of column 8w + i. A full pixel inside a contour reads 256 before the clamp, so 255 means fully covered.
 
-The scan converter has ``ACC_COLUMNS`` accumulator columns, 32 by default and 16 at least. With 16, each row is made in two passes over the outline, and a crossing left of the pass's first column adds its whole contribution to the pass's carry. The result is the same as with 32 columns, and the render time doubles.
+The scan converter has ``ACC_COLUMNS`` accumulator columns, 32 by default and 16 at least. With 16, each row is made in two passes over the outline, and a crossing left of the pass's first column adds its whole contribution to the pass's carry. The result is the same as with 32 columns, and the render time doubles. A bank word is never split between passes, so ``ACC_COLUMNS`` is used rounded down to a multiple of 8.
 
 Render time
 ~~~~~~~~~~~
 
-A row costs one cycle for each outline word, eight cycles for each quadratic that reaches the row, and one cycle for each sample-line crossing, plus the row's four writes. For a glyph of W words, of which at most Q reach any row, a tile takes at most 32 · (W + 8Q + 32Q + 8) cycles with 32 columns, where 32Q bounds the crossings. For the workload's glyphs (W ≤ 24, Q ≤ 6) that is at most 32 · 272 = 8,704 cycles, about 2.5 lines.
+A row costs one cycle for each outline word, eight cycles for each quadratic that reaches the row, and one cycle for each sample-line crossing, plus the row's four writes. For a glyph of W words, of which at most Q reach any row, a tile takes at most 32 · (W + 8Q + 32Q + 8) cycles with 32 columns, where 32Q bounds the crossings, plus about 50 cycles for the descriptor read and the pipeline. A 16-word test glyph (14 quadratics, size 64) renders in 1,816 cycles with 32 columns and 3,586 with 16. For the workload's glyphs (W ≤ 24, Q ≤ 6) that is at most 32 · 272 = 8,704 cycles, about 2.5 lines.
 
 Bank layout
 ~~~~~~~~~~~
