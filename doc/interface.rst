@@ -254,7 +254,7 @@ Layers, strings and palette
 
 There are four layers, composited from layer 0 at the bottom to layer 3 on top. A layer draws one row of text: the entries 0 to ``count`` − 1 of its string, each a glyph at horizontal position ``x_q``/4 pixels. The text is ``size`` pixels high and its top is frame line ``y_top``. ``size`` also sets the scale: font unit u lies at u · ``size``/4096 pixels. ``alpha`` scales the layer's coverage, and ``fill`` names the palette entry of its colour. A disabled layer draws nothing.
 
-Entries of one string must be in increasing order of ``x_q``, and at most two glyphs of one layer may have ink on the same pixel. The rendering rules are in the specification, section Rendering.
+Entries of one string must be in increasing order of ``x_q``, no entry's ink may start left of the ink of an earlier entry, and at most two glyphs of one layer may have ink on the same pixel. The rendering rules are in the specification, section Rendering.
 
 The palette has 16 entries of 10-bit Y, Cb and Cr. After reset every entry is black (Y 64, Cb and Cr 512), every layer is disabled with all fields 0, every string entry is 0, and the output enable is 0.
 

@@ -261,7 +261,9 @@ Walkers and rate
 
 Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A group where two glyphs of one layer have ink costs one more cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits, and must take at most 2,016 when every tile is cached and no glyphs overlap, at any x.
 
-A lookup with a miss reads as transparent for the rest of the line. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. This covers a layer's first tile row, whose lines above it have no glyph, and it wraps into the next field: beyond the last line of the field (counted in the previous field) the line ahead is line n + 8 − N of the next field, with the other field bit. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
+Glyphs of a layer go to two lanes, and each new glyph takes the lane whose last glyph ends first. Two glyphs of one layer that have ink on one group are therefore drawn in one cycle, and a group costs one more cycle only when a third glyph starts in it after one of them ends. A glyph whose descriptor has no words, or whose ink has no pixel on screen, is skipped and none of its tiles is looked up. Each glyph looks up its own tiles once per line, so two glyphs with one key give two lookups. Within one string no entry's ink may start left of the ink of an earlier entry. If that rule is broken, a glyph whose ink lies wholly left of the group being composed is dropped, and the line still finishes.
+
+A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph, and it wraps into the next field: beyond the last line of the field (counted in the previous field) the line ahead is line n + 8 − N of the next field, with the other field bit. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
 
 Lines and fields
 ~~~~~~~~~~~~~~~~
@@ -279,7 +281,9 @@ Lines and fields
    * - line end with the next line unfinished
      - hands it over with the number of groups written so far, stops it and sets status bit 2; the groups not written show key 0
 
-Line ends before the first field start after a reset do nothing. After the last line of a field the blitter composes a line that is never shown, until the field start stops it.
+Line ends before the first field start after a reset do nothing. After the last line of a field the blitter composes a line that is never shown, until the field start stops it. A field start in the same cycle as a line end wins, and the line end is not counted. A line end that comes while line 0 is still being composed hands line 0 over with the groups written so far, sets status bit 2 and starts line 1. At a field start line 0 is composed into the buffer that was not shown last (buffer 1 after a reset). Before a whole field has been counted after a reset, the previous field's line count is 0, and line numbers and line counts stop at 1023.
+
+The composition time that the host reads counts the cycle after the line's start event as 1, up to and including the cycle of the write of group 479.
 
 Output stage
 ------------
