@@ -373,7 +373,9 @@ Ordering
    * - descriptor write or flush, and a render in flight
      - the invalidation goes first; the render's completion is dropped and the tile stays invalid
    * - descriptor write or flush, and a lookup in the same cycle
-     - the invalidation goes first; the lookup sees the invalidated state
+     - the invalidation goes first; the lookup sees the invalidated state. The invalidation follows the descriptor write by one cycle, so a lookup in that cycle may still hit the old tile for the rest of its line.
+   * - render completion and a blit read of the rendered tile
+     - the completion is sent six cycles after the bank took the tile's last word, after that word is in the SRAM, so a hit always reads the new tile
    * - commit, and the field start that applies it
      - a commit whose packet ends before the field start event reaches the core is applied at that field start, otherwise at the next
    * - a lookup, and the allocation made by the lookup of the cycle before

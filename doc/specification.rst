@@ -211,6 +211,31 @@ Accumulators are 16-bit two's complement and wrap. Once every word has been read
 
 The scan converter has ``ACC_COLUMNS`` accumulator columns, 32 by default and 16 at least. With 16, each row is made in two passes over the outline, and a crossing left of the pass's first column adds its whole contribution to the pass's carry. The result is the same as with 32 columns, and the render time doubles. A bank word is never split between passes, so ``ACC_COLUMNS`` is used rounded down to a multiple of 8.
 
+``ACC_COLUMNS`` is set to the value whose synthesized chip comes nearest the plan's 31,000 cells. No value reaches it, because the string tables, palette and FIFOs in flip-flops outweigh what the columns save, and 16 comes nearest:
+
+.. list-table:: First synthesis of the whole chip, slow corner
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``ACC_COLUMNS``
+     - cells
+     - registers
+     - cell area, um², SRAMs and pads included
+   * - 32
+     - 54,713
+     - 16,554
+     - 4,035,775
+   * - 24
+     - 53,924
+     - 16,426
+     - 4,022,897
+   * - 16
+     - 52,769
+     - 16,298
+     - 4,006,815
+
+The chip is built with 16 columns, so a tile takes two passes a row and about twice the render time of the figures above.
+
 Render time
 ~~~~~~~~~~~
 

@@ -233,7 +233,7 @@ module okenite_core (
     logic        bank_wr_ready;
     logic [7:0]  bank_wr_ready_each;
 
-    scan_converter #(.ACC_COLUMNS(32)) u_scan_converter (
+    scan_converter #(.ACC_COLUMNS(16)) u_scan_converter (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
         .test_mode        (test_mode),

@@ -23,8 +23,7 @@ module scan_accumulator #(
     output logic [6:0]  bank_wr_position,
     output logic [63:0] bank_wr_data,
     input  logic        bank_wr_ready,
-    output logic        finish,
-    output logic        done_valid
+    output logic        finish
 );
 
     localparam int PASS_WORDS = PASS_COLUMNS / 8;
@@ -161,9 +160,7 @@ module scan_accumulator #(
             write_pass    <= 1'b0;
             final_loaded  <= 1'b0;
             bank_wr_valid <= 1'b0;
-            done_valid    <= 1'b0;
         end else begin
-            done_valid <= finish;
             if (cell_valid & cell_marker & run) begin
                 writing <= 1'b1;
                 word    <= '0;

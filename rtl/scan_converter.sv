@@ -107,6 +107,7 @@ module scan_converter #(
     logic        quotient_negative;
     logic        quotient_down;
     logic [6:0]  write_position;
+    logic [2:0]  settle;
 
     // control
     assign render_ready = state[IDLE];
@@ -126,8 +127,24 @@ module scan_converter #(
                 state <= 4'(1 << ROWS);
             end else if (load_marker & issue_last) begin
                 state <= 4'(1 << DRAIN);
-            end else if (finish) begin
+            end else if (settle == 3'd1) begin
                 state <= 4'(1 << IDLE);
+            end
+        end
+    end
+
+    // The bank may hold the last word for up to five cycles after taking
+    // it, so completion waits six, or a hit could read the tile before it lands.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle     <= '0;
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= (settle == 3'd1);
+            if (finish) begin
+                settle <= 3'd6;
+            end else if (settle != 3'd0) begin
+                settle <= settle - 3'd1;
             end
         end
     end
@@ -361,8 +378,7 @@ module scan_converter #(
         .bank_wr_position  (write_position),
         .bank_wr_data      (bank_wr_data),
         .bank_wr_ready     (bank_wr_ready),
-        .finish            (finish),
-        .done_valid        (done_valid)
+        .finish            (finish)
     );
 
 endmodule
