@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. Area is the standard-cell area in the core, SRAMs and pads excluded. A dash marks a figure that the stage does not give yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 16 10 10 10 10 10 14
+
+   * - run
+     - commit
+     - stage reached
+     - core WNS, ns
+     - TNS, ns
+     - hold, ns
+     - overflow
+     - DRC
+     - area, mm²
+   * - 1
+     - 309eb61
+     - detailed placement
+     - +0.712
+     - 0
+     - –
+     - –
+     - –
+     - 1.35
+   * - 2
+     - 3a45318
+     - detailed placement
+     - +0.705
+     - 0
+     - –
+     - –
+     - –
+     - 1.46
+
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``.
