@@ -7,4 +7,4 @@ foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_51
 read_def $::env(PICTURE_DEF)
 
 # The supply mesh would hide the cells, so it is left out of the picture.
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -width 640 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

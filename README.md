@@ -1,0 +1,50 @@
+# okenite-cg
+
+okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: a 120 MHz core (slow corner), 11 SRAMs of 512x64, 84 pads and about 52,800 cells.
+
+![Placed chip](doc/placed.png)
+
+The chip is **not signed off**. The layout has been placed on the designed floorplan, and clock trees, routing and GDS are being built. Open items stand in `signoff/pending` and `tb/pending`.
+
+## Targets
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | +0.705 ns at detailed placement, ideal clocks | run 2, 3a45318 |
+| pixel and host clocks | 74.25 MHz, 40 MHz | +2.719 ns, +7.534 ns at detailed placement | run 2, 3a45318 |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | −0.025 ns before the clock tree (the forwarded clock has no delay yet) | run 2, 3a45318 |
+| pixel clock insertion | at most 3.5 ns | not measured (needs the clock tree) | |
+| core utilization | 52% of the core left by SRAMs, halos and pads | 48.8% placed | run 2, 3a45318 |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | not measured | |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | not measured | |
+| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,949 to 1,954 cycles in the blitter's unit bench | 08ef7fd |
+| keyer latency | at most 6 pixel clocks, fixed | 4 on every line in the output stage's unit bench | 8364a52 |
+| cells | about 31,000 | 52,769 in synthesis (ACC_COLUMNS 16) | run 2, 3a45318 |
+
+## Building and testing
+
+The project needs the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform files under `$FLOW_HOME`, OpenROAD, Verilator, Python 3 with NumPy and pytest, Rumur for the protocol models, and the sign-off command `signoff`, which judges the design. The synthesis, layout, simulation and equivalence tools, with their versions and which step each runs, are named in [tools/README.rst](tools/README.rst).
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/okenite.toml --only lock,design,bench`, the reference model's tests, the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff` (every stage from a clean checkout to GDS, then the sign-off command and the project's own scripts).
+
+`build/` holds every result and is never committed.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification, the interface, the glyph cache protocol and the design review table |
+| `rtl/` | SystemVerilog, one module per file; the top is `okenite_chip` |
+| `model/` | the bit-exact reference model and the generator of the bench's cases |
+| `models/` | Murphi models of the glyph cache protocol and lookup pipeline |
+| `tb/` | the self-checking top-level testbench |
+| `tests/cases/` | generated bench inputs and expected outputs, and planted faults for the checks |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | the layout stages in OpenROAD commands |
+| `tools/` | the tool include, the synthesis script and tool notes |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `runs/` | the table of runs and a record of each run that decided something |
