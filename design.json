@@ -8,42 +8,105 @@
     "rtl/sram_512x64.sv",
     "rtl/video_pad_mux.sv",
     "rtl/channel_mux.sv",
-    "rtl/host_port.sv",
-    "rtl/packet_parser.sv",
-    "rtl/outline_store.sv",
-    "rtl/scan_converter.sv",
-    "rtl/glyph_cache.sv",
-    "rtl/coverage_bank.sv",
+    "rtl/blit_compositor.sv",
+    "rtl/blit_lane.sv",
+    "rtl/blit_settings.sv",
+    "rtl/blit_walker.sv",
     "rtl/blitter.sv",
+    "rtl/coverage_bank.sv",
+    "rtl/glyph_cache.sv",
+    "rtl/host_port.sv",
     "rtl/line_buffer.sv",
+    "rtl/outline_store.sv",
+    "rtl/output_event_receiver.sv",
+    "rtl/output_palette.sv",
+    "rtl/output_pixel.sv",
+    "rtl/output_reader.sv",
     "rtl/output_stage.sv",
+    "rtl/packet_parser.sv",
+    "rtl/render_queue.sv",
+    "rtl/scan_accumulator.sv",
+    "rtl/scan_converter.sv",
+    "rtl/scan_crossing.sv",
+    "rtl/scan_divider.sv",
+    "rtl/scan_flattener.sv",
     "rtl/okenite_core.sv",
     "rtl/okenite_chip.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "pix_clk", "period_ns": 13.468, "target_ns": 13.468},
-    {"port": "host_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "pix_clk",
+      "period_ns": 13.468,
+      "target_ns": 13.468
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "host_rst_n", "active": "low", "sync": false},
-    {"port": "pix_rst_n", "active": "low", "sync": false}
+    {
+      "port": "host_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pix_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "okenite_tb",
-    "files": ["tb/okenite_tb.sv"],
+    "files": [
+      "tb/okenite_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 35,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=packets",
+      "+test=commit",
+      "+test=cache_bound",
+      "+test=dr1",
+      "+test=reload",
+      "+test=render"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/okenite_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_blit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_blit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1183 @@
+#!/usr/bin/env python3
+"""Writes the testbench's scripts and expected lines into tests/cases/."""
+
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import okenite_model as m  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+PIX_NS = 13.468
+HOST_NS = 25.0
+CORE_NS = 8.333
+LINE_CLOCKS = 2200
+# rising pix_clk edge at which the chip samples the generator's first position
+TICK0_NS = 2.1 + 6.734 + 13.468
+# The chip has 16 accumulator columns, so a render is taken at twice the
+# specification's time for 32 columns with a quarter in hand, plus every bank write
+# waiting its full 4 cycles.
+RENDER_SLACK = 2.5
+BANK_WAITS = 128 * 5
+MINIMUM_RESET_NS = {"core": 200.0, "host": 200.0, "pixel": 108.0}
+
+LATENCY_NS = 4 * PIX_NS
+RST = 1
+HOST_RST = 2
+PIX_RST = 4
+
+OP_SEND = 0x01
+OP_AT = 0x02
+OP_DRAIN = 0x03
+OP_DELAY = 0x04
+OP_RESET = 0x05
+OP_IRQ = 0x06
+OP_READ = 0x07
+OP_MARK = 0x08
+OP_QUIET = 0x09
+OP_HELD = 0x0A
+OP_VIDEO = 0x0B
+OP_SHORT = 0x0C
+OP_LIMIT = 0x0D
+OP_FLOWING = 0x0E
+OP_ASSERT = 0x10
+OP_RELEASE = 0x11
+OP_END = 0xFF
+
+EXACT, RELAXED, BLANK, KEY0 = 0, 1, 2, 3
+FIGURES = ["cold_line_start_ns", "cold_line_end_ns", "busy_line_start_ns", "busy_line_end_ns",
+           "blit_cycles", "failed_allocations"]
+READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE = 0, 1, 2, 3, 4
+
+
+class PlanError(Exception):
+    pass
+
+
+# font
+
+def ellipse(cx, cy, rx, ry, clockwise=True):
+    """Closed contour of eight quadratic arcs."""
+    stretch = 1 / math.cos(math.pi / 8)
+    angles = [k * math.pi / 4 for k in range(9)]
+    if not clockwise:
+        angles.reverse()
+    start = (round(cx + rx * math.cos(angles[0])), round(cy + ry * math.sin(angles[0])))
+    segments = []
+    for a, b in zip(angles, angles[1:]):
+        middle = (a + b) / 2
+        segments.append((round(cx + stretch * rx * math.cos(middle)), round(cy + stretch * ry * math.sin(middle)),
+                         round(cx + rx * math.cos(b)), round(cy + ry * math.sin(b))))
+    return [start] + segments
+
+
+def polygon(*corners):
+    return [corners[0]] + [c for c in corners[1:]]
+
+
+def rectangle(x0, y0, x1, y1, clockwise=True):
+    corners = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+    if not clockwise:
+        corners.reverse()
+    return polygon(*corners)
+
+
+def outline(*contours):
+    """Outline words and ink range of closed contours. A segment is (x, y) for a
+    straight edge or (cx, cy, x, y) for a quadratic arc."""
+    words = []
+    xs = []
+    for start, *segments in contours:
+        words.append(m.outline_word(0, m.point(*start, move=True)))
+        current = start
+        if tuple(segments[-1][-2:]) != tuple(start):
+            segments = segments + [start]
+        for segment in segments:
+            if len(segment) == 2:
+                control = ((current[0] + segment[0]) // 2, (current[1] + segment[1]) // 2)
+                end = segment
+            else:
+                control, end = segment[:2], segment[2:]
+            words.append(m.outline_word(m.point(*control), m.point(*end)))
+            xs += [control[0], end[0]]
+            current = end
+    return tuple(words), max(0, min(xs)), min(4095, max(xs))
+
+
+FONT = {
+    "box": outline(rectangle(1024, 1024, 3072, 3072)),
+    "ring": outline(ellipse(2048, 2048, 1700, 1900), ellipse(2048, 2048, 900, 1100, clockwise=False)),
+    "wedge": outline(polygon((2048, 250), (3850, 3850), (250, 3850))),
+    "slash": outline(polygon((500, 3900), (1300, 3900), (3600, 200), (2800, 200))),
+    "cross": outline(rectangle(300, 1600, 3800, 2500), rectangle(1600, 300, 2500, 3800)),
+    "frame": outline(rectangle(300, 300, 3800, 3800), rectangle(1300, 1300, 2800, 2800, clockwise=False)),
+    "wide": outline([(0, 1500), (2048, 600, 4095, 1500), (4095, 2600), (2048, 3500, 0, 2600)]),
+    "vee": outline(polygon((100, 300), (1000, 300), (2048, 2900), (3096, 300), (3996, 300),
+                           (2500, 3800), (1596, 3800))),
+    "aye": outline(polygon((1596, 300), (2500, 300), (3996, 3800), (3096, 3800), (2048, 1200),
+                           (1000, 3800), (100, 3800))),
+    "bowl": outline([(600, 300), (2000, 300), (3900, 300, 3900, 2048), (3900, 3800, 2000, 3800), (600, 3800)],
+                    [(1400, 1100), (1400, 3000), (1900, 3000), (3000, 3000, 3000, 2048), (3000, 1100, 1900, 1100)]),
+    "dot": outline(ellipse(2048, 3300, 500, 500)),
+    "star": outline(polygon(*[(round(2048 + (1900 if k % 2 == 0 else 800) * math.sin(k * math.pi / 5)),
+                                round(2048 - (1900 if k % 2 == 0 else 800) * math.cos(k * math.pi / 5)))
+                               for k in range(10)]),
+                    ellipse(2048, 2048, 500, 500)),
+    "bar": outline(rectangle(400, 0, 3700, 4095)),
+    "left": outline(rectangle(300, 400, 1900, 3700)),
+    "right": outline(rectangle(2200, 400, 3800, 3700)),
+    "empty": ((), 0, 4095),
+}
+
+
+def tile_keys(code, name, size, phase, trows):
+    words, ink_min, ink_max = FONT[name]
+    lo, hi = m.ink_range({"ink_min": ink_min, "ink_max": ink_max}, size)
+    return [(code, size, phase, trow, tcol) for trow in trows for tcol in range(lo >> 5, (min(hi, 255) >> 5) + 1)]
+
+
+def pick_codes(items, taken=(), limit=4):
+    """Distinct codes for (name, size, phase, tile rows) items, so that no set holds more
+    than limit of their keys. Returns the codes in the order of the items."""
+    counts = [0] * 8
+    codes = []
+
+    def place(i):
+        if i == len(items):
+            return True
+        name, size, phase, trows = items[i]
+        for code in range(1, 64):
+            if code in codes or code in taken:
+                continue
+            sets = [m.cache_set(key) for key in tile_keys(code, name, size, phase, trows)]
+            if all(counts[s] + sets.count(s) <= limit for s in set(sets)):
+                for s in sets:
+                    counts[s] += 1
+                codes.append(code)
+                if place(i + 1):
+                    return True
+                codes.pop()
+                for s in sets:
+                    counts[s] -= 1
+        return False
+
+    if not place(0):
+        raise PlanError(f"no codes fit {items}")
+    return codes
+
+
+# plans
+
+class Plan:
+    """One bench run: its script, and the chip's expected lines, derived from the
+    same sequence of packets, resets and video timing."""
+
+    def __init__(self, name, field_lines):
+        self.name = name
+        self.field_lines = list(field_lines)
+        self.script = []
+        self.now = 1.0
+        self.host_free = 0.0
+        self.events = []
+        self.forced = {}
+        self.short = {}
+        self.commit_apply = None
+        self.next_address = 64
+        self.pixel_reset = []
+        self.asserted = None
+        self.checked = lambda f, n: True
+        self.beyond_bound = False
+        self.cut_short = set()
+        for f, lines in enumerate(self.field_lines):
+            self.emit(OP_VIDEO, (f << 40) | lines)
+
+    # video timing
+
+    def lines_in(self, f):
+        return self.field_lines[min(f, len(self.field_lines) - 1)]
+
+    def tick(self, f, slot=0, h=0):
+        return sum((self.lines_in(i) + 1) * LINE_CLOCKS for i in range(f)) + slot * LINE_CLOCKS + h
+
+    def time(self, f, slot=0, h=0):
+        return TICK0_NS + PIX_NS * self.tick(f, slot, h)
+
+    def field_at(self, t):
+        f = 0
+        while self.time(f + 1) <= t:
+            f += 1
+        return f
+
+    def line_length(self, f, n):
+        return self.short.get((f, n), m.ACTIVE_PIXELS)
+
+    def line_end(self, f, n):
+        return self.time(f, n + 1, self.line_length(f, n))
+
+    # script words
+
+    def emit(self, op, argument=0):
+        self.script.append((argument << 8) | op)
+
+    def at(self, f, slot, h=0, after_ns=0.0):
+        t = self.time(f, slot, h)
+        if t < self.now:
+            raise PlanError(f"{self.name}: field {f} slot {slot} pixel {h} is {self.now - t:.0f} ns late")
+        self.emit(OP_AT, (f << 40) | (slot << 24) | h)
+        self.now = t
+        if after_ns:
+            self.delay(after_ns)
+
+    def delay(self, ns):
+        self.emit(OP_DELAY, round(ns * 1000))
+        self.now += ns
+
+    def send(self, words):
+        """Queue one packet and record when the parser will have acted on it."""
+        start = max(self.now, self.host_free)
+        if self.commit_apply is not None and start < self.commit_apply:
+            start = self.commit_apply
+        for i, word in enumerate(words):
+            self.emit(OP_SEND, (int(i == 0) << 16) | word)
+        self.host_free = start + HOST_NS * (len(words) + 1)
+        effect = self.host_free + 300.0
+        self.events.append((start, effect, "packet", list(words)))
+        kind = words[0] >> 12
+        if kind == m.COMMIT and (words[0] & 0xFFF) == 0:
+            if self.pixel_in_reset(effect):
+                self.commit_apply = None
+            else:
+                f = self.field_at(effect) + 1
+                if self.time(f) - effect < 1000.0:
+                    raise PlanError(f"{self.name}: commit too close to the start of field {f}")
+                self.commit_apply = self.time(f) + 500.0
+        if self.commit_apply is not None and self.commit_apply <= start:
+            self.commit_apply = None
+
+    def send_cut(self, words, count):
+        """Queue the first words of a packet that a host reset will cut. The parser
+        has made the shadow and outline writes that the words already complete."""
+        for i, word in enumerate(words[:count]):
+            self.emit(OP_SEND, (int(i == 0) << 16) | word)
+        start = max(self.now, self.host_free)
+        self.host_free = start + HOST_NS * (count + 1)
+        kind, payload = words[0] >> 12, words[1:count]
+        group = {m.OUTLINE: 4, m.STRING: 2, m.PALETTE: 3}.get(kind)
+        if group and len(payload) > group:
+            whole = (len(payload) - 1) // group
+            done = [m.header(kind, 1 + group * whole)] + payload[:1 + group * whole]
+            self.events.append((start, self.host_free + 300.0, "packet", done))
+
+    def drain(self):
+        self.emit(OP_DRAIN)
+        self.now = max(self.now, self.host_free)
+
+    def check_irq(self, select, expected=None):
+        self.blocked_check()
+        self.emit(OP_IRQ, select | ((expected or 0) << 8) | (int(expected is not None) << 9))
+        self.now = max(self.now, self.host_free) + HOST_NS * 10
+        self.host_free = self.now
+
+    def wait_irq(self, expected):
+        """irq after the last packet sent, 6 host clocks after its last word."""
+        self.emit(OP_IRQ, (expected << 8) | (1 << 9) | (1 << 10))
+        self.now = max(self.now, self.host_free) + HOST_NS * 8
+
+    def read(self, base, bits, figure, op=READ_PRINT, value=0):
+        self.blocked_check()
+        self.emit(OP_READ, base | (bits << 8) | (op << 13) | (FIGURES.index(figure) << 16) | (value << 24))
+        self.now = max(self.now, self.host_free) + HOST_NS * 10 * bits
+        self.host_free = self.now
+
+    def blocked_check(self):
+        if self.commit_apply is not None and max(self.now, self.host_free) < self.commit_apply:
+            raise PlanError(f"{self.name}: interrupt read while a commit holds the port")
+
+    def mark(self, figure):
+        self.emit(OP_MARK, FIGURES.index(figure))
+
+    def quiet(self, on):
+        self.emit(OP_QUIET, int(on))
+
+    def held(self, f):
+        """host_ready must stay low from 1 us after now until field f starts."""
+        self.emit(OP_HELD, f)
+        self.now = max(self.now, self.time(f))
+
+    def flowing(self):
+        self.emit(OP_FLOWING)
+        self.now += 2000.0
+
+    def reset(self, mask, length_ns):
+        self.emit(OP_RESET, mask | (round(length_ns * 1000) << 8))
+        self.events.append((self.now, self.now + length_ns, "reset", mask))
+        if mask & PIX_RST or mask & RST:
+            self.pixel_reset.append((self.now, self.now + length_ns))
+        if mask & (RST | HOST_RST):
+            self.host_free = max(self.host_free, self.now)
+        self.now += length_ns
+
+    def assert_reset(self, mask):
+        self.emit(OP_ASSERT, mask)
+        self.asserted = (self.now, mask)
+        if mask & (RST | HOST_RST):
+            self.host_free = max(self.host_free, self.now)
+
+    def release_reset(self):
+        start, mask = self.asserted
+        self.asserted = None
+        self.emit(OP_RELEASE, mask)
+        self.events.append((start, self.now, "reset", mask))
+        if mask & (PIX_RST | RST):
+            self.pixel_reset.append((start, self.now))
+
+    def pixel_in_reset(self, t):
+        if self.asserted and self.asserted[1] & (PIX_RST | RST) and t >= self.asserted[0]:
+            return True
+        return any(a <= t <= b for a, b in self.pixel_reset)
+
+    def short_line(self, f, n, length):
+        self.short[(f, n)] = length
+        self.emit(OP_SHORT, (f << 40) | ((n + 1) << 24) | length)
+
+    def force(self, fields, mode):
+        for f in fields:
+            self.forced[f] = mode
+
+    # content
+
+    def load_glyph(self, code, name):
+        words, ink_min, ink_max = FONT[name]
+        address = self.next_address
+        self.next_address += max(1, len(words))
+        if words:
+            self.send(m.outline_packet(address, list(words)))
+        self.send(m.descriptor_packet(code, m.descriptor(address, len(words), ink_min, ink_max)))
+
+    def end(self):
+        # neither underrun bit may be set in any run
+        self.drain()
+        self.quiet(False)
+        self.check_irq(3, 0)
+        self.check_irq(4, 0)
+        self.drain()
+        self.emit(OP_END)
+        self.end_time = self.now
+        self.script.insert(0, (round(self.now * 1.5 + 200_000) << 8) | OP_LIMIT)
+
+    # expected lines
+
+    def expected(self):
+        chip = m.Chip()
+        ready = {}
+        resident = set()
+        ghosts = {number: [] for number in range(8)}
+        last_use = {}
+        queue_free = 0.0
+        blank = True
+        records = []
+        events = sorted(self.events, key=lambda e: e[0] if e[2] == "reset" else e[1])
+        position = 0
+        resets = [(a, b) for a, b, kind, mask in self.events if kind == "reset" and mask & (RST | PIX_RST)]
+
+        def reset_release_before(t):
+            released = [b for a, b in resets if b <= t]
+            return max(released) if released else None
+
+        def in_reset(t):
+            return any(a <= t <= b for a, b in resets)
+
+        def apply_until(t):
+            nonlocal position, chip, ready, queue_free, blank
+            while position < len(events) and events[position][0 if events[position][2] == "reset" else 1] <= t:
+                start, effect, kind, data = events[position]
+                position += 1
+                if kind == "reset":
+                    if data & RST:
+                        chip = m.Chip()
+                        ready.clear()
+                        resident.clear()
+                        for number in ghosts:
+                            ghosts[number].clear()
+                    if data & (RST | PIX_RST):
+                        blank = True
+                    continue
+                applied = chip.packet(data)
+                if not applied:
+                    continue
+                kind = data[0] >> 12
+                if kind == m.COMMIT and in_reset(effect):
+                    chip.field_start()
+                elif kind == m.FLUSH:
+                    invalidate(list(resident))
+                    ready.clear()
+                    queue_free = effect
+                elif kind == m.DESCRIPTOR:
+                    code = data[1] & 0x3F
+                    invalidate([k for k in resident if k[0] == code])
+                    for key in [k for k in ready if k[0] == code]:
+                        del ready[key]
+
+        def disturbed(a, b):
+            for start, effect, kind, data in self.events:
+                if effect < a - 500.0 or start > b + 500.0:
+                    continue
+                if kind == "reset" and data & RST:
+                    return True
+                if kind == "packet" and not m.Chip.check(data[0] >> 12, data[1:]):
+                    continue
+                if kind == "packet" and (data[0] >> 12) in (m.DESCRIPTOR, m.FLUSH):
+                    return True
+                if kind == "packet" and (data[0] >> 12) == m.OUTLINE and self.touches_in_use(chip, data):
+                    return True
+            return False
+
+        def line_keys(settings, frame):
+            keys = []
+            for layer in settings.layers:
+                keys += [key for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)]
+            return keys
+
+        def request(keys, t):
+            """Lookups of one line at time t: misses queue renders, and a miss in a full set
+            evicts the way used least recently, when the order of last use tells it."""
+            nonlocal queue_free
+            batch = []
+            for key in dict.fromkeys(keys):
+                if key not in ready:
+                    if key not in resident:
+                        if not evict(key, t):
+                            continue
+                        resident.add(key)
+                        last_use[key] = t
+                    words = m.glyph_words(chip.store, key[0])
+                    queue_free = max(t, queue_free) + CORE_NS * (RENDER_SLACK * m.render_cycles(words, *key[1:]) + BANK_WAITS + 40)
+                    batch.append(key)
+
+            # the queue may take a line's misses in any order
+            for key in batch:
+                ready[key] = queue_free
+            for key in keys:
+                last_use[key] = t
+
+        def evict(key, t):
+            """The way a new key takes: the least recently used one that is invalid, or
+            valid and not yet looked up on this line. Invalidated ways keep their age."""
+            number = m.cache_set(key)
+            same = [k for k in resident if m.cache_set(k) == number]
+            old = ghosts[number]
+            if len(same) + len(old) < 4:
+                return True
+            ages = [(last_use.get(k, -1.0), k) for k in same if last_use.get(k, -1.0) < t]
+            ages += [(age, None) for age in old]
+            if ages:
+                oldest = min(age for age, _ in ages)
+                victims = [k for age, k in ages if age == oldest]
+                if all(k is None for k in victims):
+                    old.remove(oldest)
+                    return True
+                if len(victims) == 1 and victims[0] in ready and ready[victims[0]] <= t:
+                    resident.discard(victims[0])
+                    ready.pop(victims[0], None)
+                    return True
+            if not self.beyond_bound:
+                raise PlanError(f"{self.name}: key {key} evicts an unknown way at {t:.0f} ns")
+
+            # nothing known any more about this set, and the new key may find no way
+            for k in same:
+                ready.pop(k, None)
+            return False
+
+        def invalidate(keys):
+            for k in keys:
+                resident.discard(k)
+                ready.pop(k, None)
+                ghosts[m.cache_set(k)].append(last_use.get(k, -1.0))
+
+        palette = None
+        counting, counted, previous = False, 0, 0
+        last_field = self.field_at(self.end_time)
+        for f in range(last_field + 1):
+            fs = self.time(f)
+            apply_until(fs)
+            release = reset_release_before(fs)
+            seen = not in_reset(fs) and (release is None or fs - release > 8 * PIX_NS + 100.0)
+            if seen:
+                blank = False
+                if chip.commit_pending:
+                    chip.field_start()
+
+                # the line count of the field before, 0 until a whole field was counted
+                previous = counted if counting else 0
+                counting, counted = True, 0
+                self.check_bound(chip, f, previous)
+            else:
+                counting = False
+            for n in range(self.lines_in(f)):
+                if self.line_end(f, n) + 1000.0 > self.end_time:
+                    break
+                start = fs + 200.0 if n < 2 else self.line_end(f, n - 2)
+                finish = self.time(f, 1) if n == 0 else self.line_end(f, n - 1)
+                apply_until(start)
+                shown = self.line_end(f, n) + LATENCY_NS
+                if blank and not any(a <= shown and b >= start for a, b in resets):
+                    records.append((f, n, BLANK, None, None, None))
+                    continue
+                if blank or any(a <= shown and b >= start for a, b in resets):
+                    continue
+
+                # lookups of the line, then prefetch of the line eight ahead
+                frame = m.frame_line(n, f & 1)
+                keys = line_keys(chip.active, frame)
+                if not any(a <= self.line_end(f, n) and b >= fs for a, b in resets):
+                    counted += 1
+                prefetch = line_keys(chip.active, self.frame_ahead(f, n, previous))
+                request(keys + prefetch, start)
+                if disturbed(start, finish) or not self.checked(f, n):
+                    continue
+                certain = all(key in ready and ready[key] <= start for key in keys)
+                high = m.compose_line(chip.active, chip.store, frame)
+                mode = EXACT if certain else RELAXED
+                low = None
+                if not certain:
+                    low = m.compose_line(chip.active, chip.store, frame,
+                                         valid=lambda key: key in ready and ready[key] <= start)
+                mode = self.forced.get(f, mode)
+                if (f, n) in self.cut_short:
+                    mode, low = RELAXED, None
+                if mode == RELAXED and low is None:
+                    low = ([0] * m.ACTIVE_PIXELS, [0] * m.ACTIVE_PIXELS)
+                if not chip.active.output_enable:
+                    high = ([0] * m.ACTIVE_PIXELS, high[1])
+                    if mode == RELAXED:
+                        mode, low = KEY0, None
+                if chip.active.palette != palette:
+                    palette = list(chip.active.palette)
+                    records.append(("palette", palette))
+                records.append((f, n, mode, high, low, self.line_length(f, n)))
+
+            # the two lines after the last, composed but never shown
+            for n in range(self.lines_in(f), self.lines_in(f) + 2):
+                start = self.line_end(f, n - 2)
+                if blank or start + 1000.0 > self.end_time or any(a <= start + 1000.0 and b >= fs for a, b in resets):
+                    continue
+                apply_until(start)
+                request(line_keys(chip.active, m.frame_line(n, f & 1))
+                        + line_keys(chip.active, self.frame_ahead(f, n, previous)), start)
+        return records
+
+    @staticmethod
+    def frame_ahead(f, n, previous):
+        """Frame line that line n prefetches, with the line count of the field before."""
+        ahead = n + 8
+        if ahead < previous:
+            return m.frame_line(ahead, f & 1)
+        return m.frame_line(ahead - previous, 1 - (f & 1))
+
+    def frames_touched(self, f, previous):
+        """Frame lines that field f shows or prefetches."""
+        frames = set()
+        for n in range(self.lines_in(f) + 2):
+            frames.add(m.frame_line(n, f & 1))
+            frames.add(self.frame_ahead(f, n, previous))
+        return frames
+
+    def check_bound(self, chip, f, previous):
+        """At most four keys of one set over the frame lines of the field and the next,
+        which is what the specification's two adjacent tile rows amount to in fields this short."""
+        keys = set()
+        for frame in self.frames_touched(f, previous) | self.frames_touched(f + 1, self.lines_in(f)):
+            for layer in chip.active.layers:
+                keys |= {key for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)}
+        counts = [0] * 8
+        for key in keys:
+            counts[m.cache_set(key)] += 1
+        if max(counts) > 4 and not self.beyond_bound:
+            raise PlanError(f"{self.name}: field {f} has {max(counts)} keys in one set ({sorted(keys)})")
+        return counts
+
+    def touches_in_use(self, chip, words):
+        address = words[1] & 0x1FF
+        count = (len(words) - 2) // 4
+        used = set()
+        for layer in chip.active.layers + chip.shadow.layers:
+            used |= set(layer.codes[:layer.count])
+        for code in used:
+            desc = m.unpack_descriptor(chip.store[code])
+            span = {(desc["first"] + i) % 512 for i in range(desc["words"])}
+            if span & set(range(address, address + count)):
+                return True
+        return False
+
+    # files
+
+    def write(self):
+        self.end()
+        records = self.expected()
+        header = f"// {self.name}: generated by model/gen_cases.py, do not edit\n"
+        with open(os.path.join(CASES, f"{self.name}_script.hex"), "w") as out:
+            out.write(header)
+            for word in self.script:
+                out.write(f"{word:x}\n")
+        words = []
+        images = {}
+        self.run_words = 0
+        for record in records:
+            if record[0] == "palette":
+                words.append(0x1000_0000)
+                words += [(y << 20) | (cb << 10) | cr for y, cb, cr in record[1]]
+                continue
+            f, n, mode, high, low, length = record
+            begin_record = len(words)
+            words += [(0x2 << 28) | (mode << 24) | (f << 12) | n, 0, 0, 0, 0, 0]
+            for i, image in enumerate((high, low)):
+                if image is None:
+                    continue
+                runs = run_length(*image)
+                if runs not in images:
+                    images[runs] = len(words)
+                    words += [(count << 12) | (key << 4) | fill for count, key, fill in runs]
+                    self.run_words += len(runs)
+                words[begin_record + 2 + 2 * i] = len(runs)
+                words[begin_record + 3 + 2 * i] = images[runs]
+            words[begin_record + 1] = len(words) - begin_record
+        words.append(0xF000_0000)
+        with open(os.path.join(CASES, f"{self.name}_lines.hex"), "w") as out:
+            out.write(header)
+            for word in words:
+                out.write(f"{word:06x}\n" if word < 1 << 24 else f"{word:08x}\n")
+        exact = sum(1 for r in records if r[0] != "palette" and r[2] == EXACT)
+        relaxed = sum(1 for r in records if r[0] != "palette" and r[2] in (RELAXED, KEY0))
+        blank = sum(1 for r in records if r[0] != "palette" and r[2] == BLANK)
+        print(f"{self.name}: {len(self.script)} script words, {len(words)} line words, "
+              f"{exact} exact, {relaxed} relaxed, {blank} blank lines, {self.end_time / 1e6:.3f} ms")
+
+
+def run_length(keys, fills):
+    runs = []
+    for key, fill in zip(keys, fills):
+        if runs and runs[-1][1] == key and runs[-1][2] == fill:
+            runs[-1][0] += 1
+        else:
+            runs.append([1, key, fill])
+    return tuple(tuple(r) for r in runs)
+
+
+# runs
+
+PALETTE = [m.BLACK, (0x3AB, 0x0F4, 0x31C), (0x154, 0x30B, 0x0E3), (0x2C7, 0x238, 0x1A5), (0x0B8, 0x1C7, 0x25A),
+           (0x3FF, 0x000, 0x3FF), (0x000, 0x3FF, 0x000), (0x200, 0x100, 0x080)]
+
+# Most runs show two lines a field, frame lines 0 to 3, so their glyphs are a few
+# pixels high. The workload and the render run show long fields.
+SHORT = 2
+
+
+def begin(plan, reset_ns=400.0):
+    plan.reset(RST | HOST_RST | PIX_RST, reset_ns)
+    plan.delay(100.0)
+    plan.quiet(True)
+
+
+def set_layer(plan, index, y_top, size, alpha, fill, entries, enable=True):
+    if entries:
+        plan.send(m.string_packet(index, 0, entries))
+    plan.send(m.layer_packet(index, y_top, size, alpha, fill, enable, len(entries)))
+
+
+def row_of(codes, x0, pitch, phase, count):
+    return [(codes[j % len(codes)], 4 * (x0 + pitch * j) + phase) for j in range(count)]
+
+
+def two_layer_content(plan, alpha=(255, 128), fill=(1, 2), y_top=(0, 0), shift=0, count=32):
+    """Two keys only: a bar at phase 0, size 6, and a ring at phase 2, size 8."""
+    set_layer(plan, 0, y_top[0], 6, alpha[0], fill[0], row_of([1], 8 + shift, 56, 0, count))
+    set_layer(plan, 1, y_top[1], 8, alpha[1], fill[1], row_of([2], 12 + shift, 56, 2, count))
+
+
+def start_two_layers(plan, reset_ns=400.0):
+    begin(plan, reset_ns)
+    load_two_layers(plan)
+
+
+def load_two_layers(plan):
+    plan.load_glyph(1, "bar")
+    plan.load_glyph(2, "ring")
+    plan.send(m.palette_packet(0, PALETTE[:3]))
+    two_layer_content(plan)
+    plan.send(m.control_packet(True))
+    plan.send(m.commit_packet())
+
+
+def workload():
+    plan = Plan("workload", [1, 17, 17, 17])
+    begin(plan)
+
+    # Four full-width layers at odd x, two glyphs each and 32 keys, four in every set.
+    # Layer 0 is a kerned string: pairs whose ink overlaps. The glyphs are the cheap
+    # ones to render, so that a flush is rendered again within about ten lines.
+    names = ["wedge", "slash", "box", "bar", "left", "right", "cross", "wide"]
+    phases = [1, 3, 1, 3]
+    picked = pick_codes([(name, 48, phases[i // 2], (0, 1)) for i, name in enumerate(names)])
+    codes = [tuple(picked[2 * i:2 * i + 2]) for i in range(4)]
+    for code, name in zip(picked, names):
+        plan.load_glyph(code, name)
+    plan.send(m.palette_packet(0, PALETTE[:5]))
+    alphas = [255, 200, 160, 230]
+    kerned = [(codes[0][j % 2], 4 * (1 + 120 * (j // 2) + 30 * (j % 2)) + phases[0]) for j in range(32)]
+    set_layer(plan, 0, 0, 48, alphas[0], 1, kerned)
+    for i in range(1, 4):
+        set_layer(plan, i, 0, 48, alphas[i], i + 1, row_of(codes[i], 1 + 14 * i, 60, phases[i], 32))
+    plan.send(m.control_packet(True))
+    plan.send(m.commit_packet())
+
+    # every tile cached: composition time of a four-layer line, and a short line
+    plan.short_line(2, 9, 1500)
+    plan.at(2, 12, 1150)
+    plan.read(16, 12, "blit_cycles", READ_PRINT_RANGE, 1920 | (3556 << 16))
+
+    # cold line: a flush between two compositions, so that line 2 misses every tile
+    plan.at(3, 1, 1300)
+    plan.send(m.flush_packet())
+    plan.at(3, 1, 1920)
+    plan.mark("cold_line_start_ns")
+    plan.at(3, 2, 1920)
+    plan.mark("cold_line_end_ns")
+
+    # busy line: hits on tile row 0 while the prefetched tile row 1 renders
+    plan.at(3, 12, 1920)
+    plan.mark("busy_line_start_ns")
+    plan.at(3, 13, 1920)
+    plan.mark("busy_line_end_ns")
+    plan.at(4, 0, 500)
+
+    # every other line of the cached field and the line after the short one, a few others
+    plan.checked = lambda f, n: n % 2 == 0 or n in (9, 10) if f == 2 else n % 4 == 1
+    return plan
+
+
+BAD_PACKETS = [
+    # unknown types, with payloads that would be packets if read as headers
+    [0x0003, 0x5004, 0x0001, 0x03FF],
+    [0xB002, 0x6000, 0x7000],
+    [0xC000],
+    [0xD001, 0x8000],
+    [0xE004, 0x9001, 0x0005, 0xA001, 0x0001],
+    [0xF005, 0x1000, 0x2000, 0x3000, 0x4000, 0x5000],
+    # lengths that do not fit the type
+    [0x1004, 100, 0x1111, 0x2222, 0x3333],
+    [0x1000],
+    [0x1001, 100],
+    [0x1006, 100, 1, 2, 3, 4, 5],
+    [0x2004, 1, 0xFFFF, 0xFFFF, 0xFFFF],
+    [0x2006, 2, 0, 0, 0, 0, 0],
+    [0x3003, 0, 0, 0],
+    [0x3005, 1, 0, 0x0101, 0x0113, 0],
+    [0x4001, 0],
+    [0x4002, 0, 2],
+    [0x4004, 1, 2, 100, 1],
+    [0x5001, 1],
+    [0x5002, 1, 0x3FF],
+    [0x5005, 1, 0, 0, 0, 0],
+    [0x6001, 0],
+    [0x6003, 0x6000, 0x6000, 0x6000],
+    [0x7001, 0],
+    [0x7002, 0x7000, 0x7000],
+    [0x8000],
+    [0x8002, 0, 0],
+    [0x9000],
+    [0x9002, 5, 6],
+    [0xA000],
+    [0xA002, 1, 1],
+    # range checks
+    [0x1005, 1, 0, 0, 0, 0],
+    [0x1005, 63, 0, 0, 0, 0],
+    m.outline_packet(510, [0, 0, 0]),
+    m.outline_packet(509, [0, 0, 0, 0]),
+    m.string_packet(0, 30, [(2, 0), (2, 400), (2, 800)]),
+    m.string_packet(1, 31, [(1, 0), (1, 400)]),
+    m.palette_packet(14, [(0, 0, 0)] * 3),
+    m.palette_packet(15, [(0, 0, 0)] * 2),
+    m.layer_packet(0, 0, 6, 255, 5, True, 33),
+    m.layer_packet(1, 0, 8, 255, 6, True, 63),
+]
+
+
+def packets():
+    plan = Plan("packets", [1] + [SHORT] * 4)
+    start_two_layers(plan)
+
+    # each bad packet raises status bit 0 on its own, and a good shadow write follows
+    plan.at(2, 1, 0)
+    plan.quiet(False)
+    plan.check_irq(1, 0)
+    goods = [m.palette_packet(1, [PALETTE[3]]), m.palette_packet(2, [PALETTE[4]]),
+             m.layer_packet(0, 1, 6, 200, 2, True, 32), m.layer_packet(1, 0, 8, 255, 1, True, 30),
+             m.string_packet(1, 0, row_of([2], 40, 56, 2, 4)), m.palette_packet(5, [PALETTE[5]])]
+    for i, words in enumerate(BAD_PACKETS):
+        plan.send(words)
+        plan.wait_irq(1)
+        if i == 3:
+            plan.check_irq(0, 1)
+            for select in (7, 28, 31):
+                plan.check_irq(select, 0)
+            plan.check_irq(1, 1)
+        plan.send(m.status_clear_packet(1))
+        plan.wait_irq(0)
+        plan.send(goods[i % len(goods)])
+
+    # a string packet cut by a host reset keeps the two entries it completed
+    plan.drain()
+    plan.send_cut(m.string_packet(0, 0, row_of([1], 20, 56, 0, 4)), 7)
+    plan.drain()
+    plan.delay(500.3)
+    plan.reset(HOST_RST, MINIMUM_RESET_NS["host"])
+    plan.check_irq(1, 0)
+    plan.send(m.control_packet(True))
+    plan.check_irq(1, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+
+    # the bad commits must not have applied anything at field 3
+    plan.at(3, 2, 0)
+    plan.send(m.commit_packet())
+    plan.at(5, 0, 500)
+    return plan
+
+
+def commit():
+    plan = Plan("commit", [1] + [SHORT] * 7)
+    start_two_layers(plan)
+
+    # settings B in the shadow registers during field 2, with a disabled third layer
+    plan.at(2, 1, 0)
+    plan.send(m.palette_packet(1, [PALETTE[4], PALETTE[3]]))
+    two_layer_content(plan, alpha=(150, 255), fill=(2, 1), y_top=(1, 0), shift=4)
+    set_layer(plan, 2, 0, 6, 255, 3, row_of([1], 400, 40, 0, 8), enable=False)
+    plan.drain()
+    plan.at(2, 1, 1500)
+    plan.quiet(False)
+    plan.check_irq(5, 0)
+
+    # commit in the last active line, and writes C right after it
+    plan.at(2, 2, 200)
+    plan.send(m.commit_packet())
+    plan.wait_irq(1)
+    plan.send(m.palette_packet(1, [PALETTE[5], PALETTE[6], PALETTE[7]]))
+    two_layer_content(plan, alpha=(90, 60), fill=(3, 2), y_top=(0, 1), shift=8)
+    plan.send(m.control_packet(False))
+    plan.held(3)
+    plan.flowing()
+    plan.wait_irq(0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+
+    # C, with the output disabled, takes effect at field 5
+    plan.at(4, 2, 0)
+    plan.send(m.commit_packet())
+
+    # a commit after the field start event waits for the next field
+    plan.at(5, 0, 100)
+    plan.send(m.control_packet(True))
+    plan.send(m.palette_packet(3, [PALETTE[1]]))
+    two_layer_content(plan, alpha=(255, 255), fill=(3, 1), y_top=(1, 1), shift=12)
+    plan.send(m.commit_packet())
+
+    # while the pixel domain is in reset a commit applies at once
+    plan.at(6, 1, 0, after_ns=3.3)
+    plan.assert_reset(PIX_RST)
+    plan.delay(300.0)
+    plan.quiet(False)
+    plan.check_irq(6, 1)
+    plan.check_irq(5, 0)
+    plan.send(m.palette_packet(1, [PALETTE[7]]))
+    two_layer_content(plan, alpha=(40, 230), fill=(1, 3), y_top=(0, 0), shift=16)
+    plan.send(m.commit_packet())
+    plan.wait_irq(0)
+    plan.send(m.palette_packet(2, [PALETTE[6]]))
+    plan.check_irq(5, 0)
+    plan.at(6, 2, 0)
+    plan.release_reset()
+    plan.delay(500.0)
+    plan.check_irq(6, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.at(8, 0, 500)
+    return plan
+
+
+def reload():
+    plan = Plan("reload", [1] + [SHORT] * 5)
+    begin(plan)
+    plan.load_glyph(1, "bar")
+    plan.load_glyph(4, "left")
+    plan.send(m.palette_packet(0, PALETTE[:3]))
+    set_layer(plan, 0, 0, 6, 255, 1, row_of([4], 5, 40, 1, 32))
+    set_layer(plan, 1, 1, 5, 200, 2, row_of([1], 21, 40, 3, 32))
+    plan.send(m.control_packet(True))
+    plan.send(m.commit_packet())
+
+    # points, then the descriptor, of a code that is on screen
+    plan.at(2, 1, 600)
+    right = FONT["right"]
+    address = plan.next_address
+    plan.next_address += len(right[0])
+    plan.send(m.outline_packet(address, list(right[0])))
+    plan.send(m.descriptor_packet(4, m.descriptor(address, len(right[0]), right[1], right[2])))
+
+    # the same code overwritten in place, while the first renders of a new size are in flight
+    plan.at(3, 2, 0)
+    set_layer(plan, 0, 0, 7, 255, 1, row_of([4], 5, 40, 1, 32))
+    plan.send(m.commit_packet())
+    plan.at(4, 0, 150)
+    left = FONT["left"]
+    plan.send(m.outline_packet(address, list(left[0])))
+    plan.send(m.descriptor_packet(4, m.descriptor(address, len(left[0]), left[1], left[2])))
+    plan.at(6, 0, 500)
+    return plan
+
+
+def sweep_offsets(count, span_ns):
+    """Assertion points spread over a transfer, off every clock edge."""
+    return [0.37 + span_ns * k / count for k in range(count)]
+
+
+def resets():
+    plan = Plan("resets", [1] + [SHORT] * 6)
+    start_two_layers(plan, MINIMUM_RESET_NS["host"])
+    spare = 300
+
+    # host reset alone, in the middle of a long packet and of active video
+    plan.at(2, 1, 500)
+    plan.send_cut(m.outline_packet(spare, [0x0123456789ABCDEF] * 40), 161)
+    plan.delay(1500.0)
+    plan.reset(HOST_RST, MINIMUM_RESET_NS["host"])
+    plan.quiet(False)
+    plan.check_irq(1, 0)
+
+    # host reset swept over one word's transfer, each followed by a parser check
+    for offset in sweep_offsets(31, 80.0):
+        plan.send_cut(m.outline_packet(spare, [0x0F0F0F0F0F0F0F0F] * 4), 9)
+        plan.drain()
+        plan.delay(offset)
+        plan.reset(HOST_RST, MINIMUM_RESET_NS["host"])
+        plan.check_irq(1, 0)
+        plan.send([0xB000])
+        plan.wait_irq(1)
+        plan.send(m.status_clear_packet(1))
+        plan.wait_irq(0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+
+    # every reset together at the minimum length, then the core reset alone swept over a word
+    plan.at(3, 2, 100, after_ns=4.1)
+    plan.reset(RST | HOST_RST | PIX_RST, MINIMUM_RESET_NS["core"])
+    plan.check_irq(0, 0)
+    plan.quiet(False)
+    for offset in sweep_offsets(12, 80.0):
+        plan.send_cut(m.outline_packet(spare, [0x00FF00FF00FF00FF] * 4), 9)
+        plan.drain()
+        plan.delay(offset)
+        plan.reset(RST, MINIMUM_RESET_NS["core"])
+        plan.check_irq(1, 0)
+        plan.send([0xC000])
+        plan.wait_irq(1)
+        plan.check_irq(0, 1)
+    plan.reset(RST, MINIMUM_RESET_NS["core"])
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.next_address = 64
+    load_two_layers(plan)
+
+    # a pixel reset in vertical blanking blanks the whole field, then the pixel reset
+    # swept over a group transfer, eight times a line; the field after is checked
+    plan.at(5, 0, 900, after_ns=1.9)
+    plan.reset(PIX_RST, MINIMUM_RESET_NS["pixel"])
+    offsets = sweep_offsets(16, 60.0)
+    for line in range(SHORT):
+        for h in range(150, 1920, 225):
+            plan.at(5, line + 1, h, after_ns=offsets.pop(0))
+            plan.reset(PIX_RST, MINIMUM_RESET_NS["pixel"])
+    plan.quiet(False)
+    plan.check_irq(6, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.at(7, 0, 500)
+    return plan
+
+
+def dr1():
+    plan = Plan("dr1", [1] + [SHORT] * 5)
+    begin(plan)
+    size, phase = 5, 1
+
+    # five codes a set, one glyph shape each, in four sets
+    by_set = {s: [] for s in range(8)}
+    for code in range(1, 64):
+        by_set[m.cache_set((code, size, phase, 0, 0))].append(code)
+    shapes = ["left", "right", "slash", "bar", "wedge"]
+    address = {}
+    for name in shapes:
+        address[name] = plan.next_address
+        plan.next_address += len(FONT[name][0])
+        plan.send(m.outline_packet(address[name], list(FONT[name][0])))
+    codes = {}
+    sets = [0, 3, 5, 6]
+    for s in sets:
+        for k, name in enumerate(shapes):
+            code = by_set[s][k]
+            words, ink_min, ink_max = FONT[name]
+            plan.send(m.descriptor_packet(code, m.descriptor(address[name], len(words), ink_min, ink_max)))
+            codes[s, k] = code
+    plan.send(m.palette_packet(0, PALETTE[:3]))
+    plan.send(m.control_packet(True))
+
+    # Pairs of one set stand at one x on layers 0 and 1. Layer 0 keeps its key in
+    # two sets and layer 1 in the other two, while the other layer takes a new key
+    # of the set each field: first a miss beside a miss, then a miss beside a hit,
+    # and at field 4 a fifth key, which must evict the way unused longest.
+    def content(epoch):
+        first, second = [], []
+        for i, s in enumerate(sets):
+            for copy in range(4):
+                x = 4 * (40 + 450 * i + 60 * copy) + phase
+                kept, changed = codes[s, 0], codes[s, epoch + 1]
+                pair = (kept, changed) if i % 2 == 0 else (changed, kept)
+                first.append((pair[0], x))
+                second.append((pair[1], x))
+        set_layer(plan, 0, 0, size, 255, 1, first)
+        set_layer(plan, 1, 0, size, 200, 2, second)
+        plan.send(m.commit_packet())
+
+    content(0)
+    for epoch in range(1, 4):
+        plan.at(epoch, 2, 0)
+        content(epoch)
+    plan.at(6, 0, 500)
+    return plan
+
+
+def cache_bound():
+    plan = Plan("cache_bound", [1] + [SHORT] * 7)
+    begin(plan)
+    names = ["box", "left", "right", "slash", "wedge", "bar", "wide", "vee"]
+    address = {}
+    for name in names:
+        address[name] = plan.next_address
+        plan.next_address += len(FONT[name][0])
+        plan.send(m.outline_packet(address[name], list(FONT[name][0])))
+    plan.send(m.palette_packet(0, PALETTE[:5]))
+    plan.send(m.control_packet(True))
+
+    # five codes of one set for each layer, size 6 and phase i on layer i
+    sets = [1, 2, 4, 7]
+    codes = []
+    for i, target in enumerate(sets):
+        row = [c for c in range(1, 64) if m.cache_set((c, 6, i, 0, 0)) == target][:5]
+        codes.append(row)
+        for k, code in enumerate(row):
+            name = names[(k + 2 * i) % len(names)]
+            words, ink_min, ink_max = FONT[name]
+            plan.send(m.descriptor_packet(code, m.descriptor(address[name], len(words), ink_min, ink_max)))
+
+    def layers(pick, count=32, beyond_screen=0):
+        for i in range(4):
+            entries = [(pick(codes[i], j), 4 * (5 + 60 * j + 15 * i) + i) for j in range(count)]
+            entries += [(codes[i][4], 4 * (1925 + 10 * j) + i) for j in range(beyond_screen)]
+            set_layer(plan, i, 0, 6, 255 - 40 * i, i + 1, entries)
+        plan.send(m.commit_packet())
+
+    # Inside the bound: four keys in each of four sets, every set full. The fifth key
+    # of each set stands right of the screen, where no tile of it may be looked up,
+    # or it would find no way.
+    layers(lambda row, j: row[j % 4], count=30, beyond_screen=2)
+    plan.at(4, 2, 0)
+    plan.quiet(False)
+    plan.check_irq(2, 0)
+    plan.read(8, 8, "failed_allocations", READ_EQUAL, 0)
+    plan.check_irq(0, 0)
+
+    # Beyond it: each layer looks up its four cached keys first, then a fifth key of
+    # the set 28 times. No way is left for it and the render queue is empty, so each
+    # of those lookups is a failed allocation, and the counter stops at 255 within
+    # three composed lines.
+    plan.at(4, 2, 1000)
+    plan.beyond_bound = True
+    layers(lambda row, j: row[min(j, 4)])
+    plan.at(5, 2, 0)
+    plan.check_irq(2, 1)
+    plan.check_irq(0, 1)
+    plan.read(8, 8, "failed_allocations", READ_EQUAL, 255)
+    plan.at(6, 1, 0)
+    plan.read(8, 8, "failed_allocations", READ_EQUAL, 255)
+
+    # clear with every layer off
+    for i in range(4):
+        plan.send(m.layer_packet(i, 0, 8, 255, 1, False, 0))
+    plan.send(m.commit_packet())
+    plan.at(7, 1, 0)
+    plan.send(m.status_clear_packet(2, counter=True))
+    plan.check_irq(2, 0)
+    plan.read(8, 8, "failed_allocations", READ_EQUAL, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.at(8, 0, 500)
+    plan.force([5, 6], RELAXED)
+    return plan
+
+
+def render():
+    plan = Plan("render", [1, 8, 18])
+    begin(plan)
+
+    # The first field after a reset prefetches as if the field before had no lines, so
+    # the large glyphs' second tile rows count too.
+    items = [("ring", 255, 2, (0, 1)), ("dot", 100, 1, (0, 1)),
+             ("cross", 31, 0, (0,)), ("frame", 31, 1, (0,)), ("slash", 31, 2, (0,)), ("vee", 31, 3, (0,)),
+             ("aye", 5, 0, (0,)), ("star", 5, 1, (0,)), ("empty", 5, 2, (0,)), ("wedge", 5, 3, (0,))]
+    codes = pick_codes(items)
+    for code, (name, _, _, _) in zip(codes, items):
+        plan.load_glyph(code, name)
+    plan.send(m.palette_packet(0, PALETTE))
+    plan.send(m.palette_packet(9, [(100 + 60 * i, 900 - 70 * i, 64 + 80 * i) for i in range(7)]))
+    ring, dot, cross, frame, slash, vee, aye, star, empty, wedge = codes
+    set_layer(plan, 0, 0, 255, 255, 9, [(ring, 4 * 0 + 2), (ring, 4 * 1500 + 2)])
+    set_layer(plan, 1, 3, 100, 180, 10, [(dot, 4 * 200 + 1), (dot, 4 * 260 + 1), (dot, 4 * 1880 + 1)])
+    set_layer(plan, 2, 1, 31, 230, 11, [(cross, 4 * 120), (frame, 4 * 150 + 1), (slash, 4 * 172 + 2),
+                                        (vee, 4 * 195 + 3), (cross, 4 * 700), (vee, 4 * 1301 + 3)])
+    tiny = [(aye, 0), (star, 1), (empty, 2), (wedge, 3)]
+    set_layer(plan, 3, 20, 5, 255, 12, [(tiny[j % 4][0], 4 * (7 * j) + tiny[j % 4][1]) for j in range(31)]
+              + [(wedge, 7679)])
+    plan.send(m.control_packet(True))
+    plan.send(m.commit_packet())
+
+    # A line of 100 pixels leaves the blitter too little time for the next one, which
+    # is handed over unfinished: status bit 2, and key 0 where no group was written.
+    plan.short_line(2, 15, 100)
+    plan.cut_short.add((2, 16))
+    plan.at(2, 15, 0)
+    plan.quiet(False)
+    plan.at(2, 17, 0)
+    plan.check_irq(3, 1)
+    plan.send(m.status_clear_packet(4))
+    plan.check_irq(3, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.at(3, 0, 500)
+    return plan
+
+
+RUNS = [workload, resets, packets, commit, reload, dr1, cache_bound, render]
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    for run in RUNS:
+        run().write()
+
+
+if __name__ == "__main__":
+    main()

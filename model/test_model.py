@@ -1,0 +1,291 @@
+"""Hand-computed cases for the reference model."""
+
+import pytest
+
+import okenite_model as m
+
+
+def square(x0, y0, x1, y1, clockwise=True):
+    corners = [(x0, y0), (x1, y0), (x1, y1), (x0, y1), (x0, y0)]
+    if not clockwise:
+        corners.reverse()
+    words = [m.outline_word(0, m.point(*corners[0], move=True))]
+    for a, b in zip(corners, corners[1:]):
+        middle = m.point((a[0] + b[0]) // 2, (a[1] + b[1]) // 2)
+        words.append(m.outline_word(middle, m.point(*b)))
+    return tuple(words)
+
+
+def store_with(glyphs):
+    """Outline store with each glyph's words from address 64 on, glyph i as code i."""
+    store = [0] * 512
+    address = 64
+    for code, (words, ink_min, ink_max) in glyphs.items():
+        store[code] = m.descriptor(address, len(words), ink_min, ink_max)
+        for i, word in enumerate(words):
+            store[address + i] = word
+        address += len(words)
+    return store
+
+
+# rendering
+
+def test_square_covers_whole_pixels():
+    # size 32: font unit 1024 is pixel 8 and 3072 is pixel 24
+    tile = m.render_tile(square(1024, 1024, 3072, 3072), 32, 0, 0, 0)
+    for row in range(32):
+        expected = [255 if 8 <= row < 24 and 8 <= c < 24 else 0 for c in range(32)]
+        assert list(tile[row]) == expected
+
+
+def test_winding_direction_does_not_matter():
+    a = m.render_tile(square(1024, 1024, 3072, 3072), 32, 0, 0, 0)
+    b = m.render_tile(square(1024, 1024, 3072, 3072, clockwise=False), 32, 0, 0, 0)
+    assert a == b
+
+
+def test_half_covered_pixel_column():
+    # size 64 maps font units straight to 1/64 pixel; x = 544 is pixel 8 and a half
+    row = m.render_row(square(544, 0, 1024, 4095), 64, 0, 0, 0, 5)
+    assert row[7] == 0
+    assert row[8] == 128
+    assert row[9:16] == [255] * 7
+    assert row[16] == 0
+
+
+def test_half_covered_pixel_row():
+    # top edge at y = 64 * 3 + 32 crosses two of the row's four sample lines
+    row = m.render_row(square(0, 224, 1024, 4095), 64, 0, 0, 0, 3)
+    assert row[:16] == [128] * 16
+    assert row[16] == 0
+
+
+def test_phase_shifts_a_quarter_pixel():
+    # phase 2 moves the edge by 32/64 pixel
+    row = m.render_row(square(512, 0, 1024, 4095), 64, 2, 0, 0, 5)
+    assert row[8] == 128
+    assert row[16] == 128
+    assert row[9:16] == [255] * 7
+
+
+def test_crossing_left_of_tile_carries_into_column_zero():
+    # tile column 1 of a square from pixel 16 to pixel 40 at size 64
+    row = m.render_row(square(1024, 0, 2560, 4095), 64, 0, 0, 1, 0)
+    assert row[:8] == [255] * 8
+    assert row[8:] == [0] * 24
+
+
+def test_tile_row_offset():
+    tile = m.render_tile(square(0, 2048, 4095, 4095), 64, 0, 1, 0)
+    assert all(c == 255 for c in tile[0])
+    tile = m.render_tile(square(0, 2048 + 32, 4095, 4095), 64, 0, 1, 0)
+    assert tile[0][0] == 128
+
+
+def test_flatten_endpoints_and_straight_line():
+    q = m.flatten((0, 0), (320, 640), (640, 1280))
+    assert q[0] == (0, 0)
+    assert q[8] == (640, 1280)
+    assert q[4] == (320, 640)
+
+
+def test_same_winding_overlap_clamps():
+    words = square(1024, 1024, 3072, 3072) + square(2048, 1024, 4000, 3072)
+    row = m.render_row(words, 32, 0, 0, 0, 10)
+    assert row[16:24] == [255] * 8
+
+
+def test_opposite_winding_makes_a_hole():
+    words = square(512, 512, 3584, 3584) + square(1536, 1536, 2560, 2560, clockwise=False)
+    row = m.render_row(words, 32, 0, 0, 0, 16)
+    assert row[4:12] == [255] * 8
+    assert row[12:20] == [0] * 8
+    assert row[20:28] == [255] * 8
+
+
+def test_render_cycles_of_a_square():
+    # Size 32 puts the square's edges at rows 8 and 24. Every row reads 5 words and
+    # writes 4; rows 8 to 23 flatten both vertical edges (8 cycles each) and cross
+    # them 8 times; row 8 also flattens the top edge, and row 24 the bottom edge and
+    # the ends of both vertical edges, with no crossing.
+    words = square(1024, 1024, 3072, 3072)
+    assert m.render_cycles(words, 32, 0, 0, 0) == 32 * 9 + 16 * (16 + 8) + 8 + 24
+
+
+def test_bank_layout():
+    assert m.bank_address(0, 0, 0) == (0, 0)
+    assert m.bank_address(13, 31, 3) == (5, (1 << 7) | (31 << 2) | 3)
+    assert m.bank_address(31, 0, 1) == (7, 3 << 7 | 1)
+
+
+def test_cache_set():
+    # the glyph cache document's example: key 0x052053 goes to set 1
+    assert m.key_bits((5, 32, 1, 2, 3)) == 0x052053
+    assert m.cache_set((5, 32, 1, 2, 3)) == 1
+    assert m.key_bits((63, 255, 3, 7, 7)) == (1 << 22) - 1
+    assert m.cache_set((0, 0, 0, 0, 5)) == 5
+    assert m.cache_set((0, 0, 0, 2, 5)) == 7
+    assert m.cache_set((32, 0, 0, 0, 0)) == 1
+    assert m.cache_set((1, 48, 1, 0, 0)) == 0b010 ^ 0b011 ^ 0b001
+
+
+# compositing
+
+@pytest.mark.parametrize("a, b, product", [
+    (0, 0, 0), (0, 255, 0), (255, 0, 0), (255, 255, 255), (255, 128, 128),
+    (128, 128, 64), (1, 1, 0), (1, 255, 1), (254, 255, 254), (127, 2, 1),
+])
+def test_mul255(a, b, product):
+    assert m.mul255(a, b) == product
+
+
+def test_mul255_is_exact_rounding():
+    for a in range(256):
+        for b in range(256):
+            assert m.mul255(a, b) == (2 * a * b + 255) // 510
+
+
+def ink_layer(code_x_q, size=32, alpha=255, fill=1, y_top=0):
+    layer = m.Layer(y_top=y_top, size=size, alpha=alpha, fill=fill, enable=True, count=len(code_x_q))
+    for j, (code, x_q) in enumerate(code_x_q):
+        layer.codes[j], layer.x_q[j] = code, x_q
+    return layer
+
+
+def test_glyph_ink_range_clips_tile():
+    store = store_with({1: (square(0, 0, 4095, 4095), 1024, 3072)})
+    settings = m.Settings()
+    settings.layers[0] = ink_layer([(1, 4 * 100)])
+    keys, fills = m.compose_line(settings, store, 5)
+    # ink from (1024 * 32) >> 12 = 8 to ((3072 * 32) >> 12) + 1 = 25
+    assert keys[107] == 0 and keys[108] == 255
+    assert keys[125] == 255 and keys[126] == 0
+    assert fills[108] == 1 and fills[107] == 0
+
+
+def test_kerned_pair_saturates():
+    half = square(0, 0, 2048 + 32, 4095)
+    store = store_with({1: (half, 0, 2080), 2: (square(2048 + 32, 0, 4095, 4095), 2048, 4095)})
+    settings = m.Settings()
+    # glyph 1 ends half-way through pixel 16, glyph 2 starts there when both sit at x = 0
+    settings.layers[0] = ink_layer([(1, 0), (2, 0)], size=32)
+    keys, _ = m.compose_line(settings, store, 3)
+    assert keys[16] == 255
+    settings.layers[0] = ink_layer([(1, 0), (1, 0)], size=32)
+    keys, _ = m.compose_line(settings, store, 3)
+    assert keys[16] == 128 and keys[0] == 255
+
+
+def test_overlap_sums_partial_coverage():
+    a = square(0, 0, 1024 + 32, 4095)
+    store = store_with({1: (a, 0, 1056)})
+    settings = m.Settings()
+    settings.layers[0] = ink_layer([(1, 0), (1, 4 * 8)], size=64)
+    coverage = m.layer_coverage(settings.layers[0], store, 0)
+    # each glyph covers half of its last pixel
+    assert coverage[16] == 255
+    assert coverage[24] == 128
+    assert coverage[25] == 0
+
+
+def test_two_layers_composite_and_fill_index():
+    store = store_with({1: (square(0, 0, 4095, 4095), 0, 4095)})
+    settings = m.Settings()
+    settings.layers[0] = ink_layer([(1, 0)], alpha=128, fill=3)
+    settings.layers[1] = ink_layer([(1, 0)], alpha=128, fill=7)
+    keys, fills = m.compose_line(settings, store, 0)
+    assert keys[0] == 128 + m.mul255(128, 127) == 192
+    assert fills[0] == 7
+    settings.layers[1].alpha = 0
+    keys, fills = m.compose_line(settings, store, 0)
+    assert keys[0] == 128 and fills[0] == 3
+
+
+def test_missing_tile_reads_transparent():
+    store = store_with({1: (square(0, 0, 4095, 4095), 0, 4095)})
+    settings = m.Settings()
+    settings.layers[0] = ink_layer([(1, 0)], size=64)
+    keys, _ = m.compose_line(settings, store, 0, valid=lambda key: key[4] != 1)
+    assert keys[31] == 255 and keys[32] == 0 and keys[63] == 0 and keys[64] == 0
+
+
+def test_layer_rows():
+    layer = ink_layer([(1, 0)], size=20, y_top=10)
+    assert m.layer_row(layer, 9) is None
+    assert m.layer_row(layer, 10) == 0
+    assert m.layer_row(layer, 29) == 19
+    assert m.layer_row(layer, 30) is None
+
+
+# output stage
+
+def test_fill_422():
+    palette = [m.BLACK] * 16
+    palette[1] = (100, 200, 300)
+    palette[2] = (400, 500, 600)
+    fill = m.fill_pins([1, 2, 2, 1], palette)
+    assert fill == [(100 << 10) | 200, (400 << 10) | 300, (400 << 10) | 500, (100 << 10) | 600]
+
+
+def test_key_pins_and_output_enable():
+    assert m.key_pins(255) == 1023
+    assert m.key_pins(128) == 0x202
+    assert m.key_pins(0x40) == 0x101
+    settings = m.Settings()
+    assert m.output_keys([255, 3], settings) == [0, 0]
+
+
+def test_latency():
+    assert m.output_edge(100, 0) == 104
+    assert m.output_edge(100, 1919) == 2023
+
+
+# packets
+
+def test_packet_encoding():
+    assert m.layer_packet(2, 100, 48, 200, 5, True, 32) == [0x3004, 2, 100, 48 | 200 << 8, 5 | 1 << 4 | 32 << 8]
+    assert m.outline_packet(64, [0x1122334455667788]) == [0x1005, 64, 0x7788, 0x5566, 0x3344, 0x1122]
+    assert m.string_packet(1, 30, [(3, 7679), (4, 0)]) == [0x4005, 1 | 30 << 8, 3, 7679, 4, 0]
+    assert m.commit_packet() == [0x6000]
+
+
+@pytest.mark.parametrize("words", [
+    [0x0000],
+    [0xB001, 0],
+    [0x1004, 64, 0, 0, 0],
+    [0x1005, 63, 0, 0, 0, 0],
+    [0x1009, 511, 0, 0, 0, 0, 0, 0, 0, 0],
+    [0x2004, 1, 0, 0, 0],
+    m.layer_packet(0, 0, 32, 255, 1, True, 33),
+    [0x3003, 0, 0, 0],
+    [0x4005, 31 << 8, 1, 0, 2, 0],
+    [0x4002, 0, 1],
+    [0x5007, 15, 0, 0, 0, 0, 0, 0],
+    [0x6001, 0],
+    [0x7002, 0, 0],
+    [0x8000],
+])
+def test_bad_packets_change_nothing(words):
+    chip = m.Chip()
+    before = chip.shadow.copy(), list(chip.store), chip.commit_pending, chip.flushes
+    assert chip.packet(words) is False
+    assert chip.status & 1
+    assert (chip.shadow, chip.store, chip.commit_pending, chip.flushes) == before
+
+
+def test_commit_applies_at_field_start():
+    chip = m.Chip()
+    chip.packet(m.palette_packet(3, [(1, 2, 3)]))
+    chip.packet(m.commit_packet())
+    assert chip.active.palette[3] == m.BLACK
+    chip.field_start()
+    assert chip.active.palette[3] == (1, 2, 3)
+
+
+def test_wrong_model_is_caught(monkeypatch):
+    """The table of hand-computed products rejects a truncating multiply."""
+    monkeypatch.setattr(m, "mul255", lambda a, b: (a * b) >> 8)
+    with pytest.raises(AssertionError):
+        test_mul255(255, 255, 255)
+    with pytest.raises(AssertionError):
+        test_two_layers_composite_and_fill_index()
