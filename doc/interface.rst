@@ -286,7 +286,7 @@ Status and interrupt
      - pixel underrun
      - a pixel group due at the output when the pixel FIFO was empty
 
-Status bits stay set until cleared by ``STATUS_CLEAR``. An event in the same cycle as the clear of its bit leaves the bit set, and a failed allocation in the cycle of a counter clear leaves the counter at 1. The failed-allocation counter has 8 bits, counts every failed allocation and stops at 255. ``IRQ_SELECT`` chooses the value that drives ``irq``:
+Status bits stay set until cleared by ``STATUS_CLEAR``. An event in the same cycle as the clear of its bit leaves the bit set, and a failed allocation in the cycle of a counter clear leaves the counter at 1. The failed-allocation counter has 8 bits, counts every miss that finds room in the render queue but no way of its set, and stops at 255. ``IRQ_SELECT`` chooses the value that drives ``irq``:
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +309,7 @@ Status bits stay set until cleared by ``STATUS_CLEAR``. An event in the same cyc
    * - others
      - 0
 
-The host reads a counter by selecting its bits in turn. ``irq`` follows a change within 6 ``host_clk`` cycles of the packet that causes it.
+The host reads a counter by selecting its bits in turn. ``irq`` follows a change by the 6th ``host_clk`` edge after the edge that takes the last word of the packet that causes it, when the parser is not held by earlier packets.
 
 Video port
 ----------
@@ -331,7 +331,7 @@ The outputs change on rising edges of ``pix_clk`` and leave with the forwarded c
    * - ``vid_fill[9:0]``
      - Cb of the palette entry at even pixels, and Cr of the entry of the even pixel before it at odd pixels
 
-Outside active pixels, and where the pixel FIFO has no proper group, the outputs show key 0 and black fill (Y 64, chroma 512). The outputs also show key 0 while the core or the pixel domain is in reset, and from a pixel reset until the first field start that follows it.
+Outside active pixels, and where the pixel FIFO has no proper group, the outputs show key 0 and black fill (Y 64, chroma 512). The outputs also show key 0 while the core or the pixel domain is in reset, and from a pixel reset until the first field start that follows it. The fill is black from the release of the pixel domain's reset synchronizer on. A host reset does not disturb the outputs.
 
 Resets
 ------
@@ -347,7 +347,7 @@ Each reset pad is asynchronous and active low. A reset must stay asserted for at
      - keeps
    * - ``host_rst_n``
      - host port, packet buffer, the packet in progress (the parser restarts at a header)
-     - settings, outlines, cache, display
+     - settings, outlines, cache, display, status bits, failed-allocation counter, interrupt select, a pending commit
    * - ``pix_rst_n``
      - the pixel domain, the pixel FIFO, the line being sent to it, received events
      - settings, outlines, cache, status
@@ -355,7 +355,7 @@ Each reset pad is asynchronous and active low. A reset must stay asserted for at
      - everything
      -
 
-A minimum length of 8 host clocks (200 ns) applies to ``rst_n`` and ``host_rst_n``, and 8 pixel clocks (108 ns) to ``pix_rst_n``. The port that a reset clears takes no word while it is asserted (``host_ready`` is low from the assertion on). After ``pix_rst_n`` the outputs stay at key 0 and no line is shown until a field start. A packet cut by ``host_rst_n`` is lost, and its shadow writes already made stay. After a release, the host may offer a word at the first edge at which ``host_ready`` is high.
+A minimum length of 8 host clocks (200 ns) applies to ``rst_n`` and ``host_rst_n``, and 8 pixel clocks (108 ns) to ``pix_rst_n``. The port that a reset clears takes no word while it is asserted (``host_ready`` is low from the assertion on). After ``pix_rst_n`` the outputs stay at key 0 and no line is shown until a field start. A packet cut by ``host_rst_n`` is lost without setting status bit 0, and its shadow writes already made stay. After a release, the host may offer a word at the first edge at which ``host_ready`` is high.
 
 Ordering
 --------

@@ -239,7 +239,7 @@ The chip is built with 16 columns, so a tile takes two passes a row and about tw
 Render time
 ~~~~~~~~~~~
 
-A row costs one cycle for each outline word, eight cycles for each quadratic that reaches the row, and one cycle for each sample-line crossing, plus the row's four writes. For a glyph of W words, of which at most Q reach any row, a tile takes at most 32 · (W + 8Q + 32Q + 8) cycles with 32 columns, where 32Q bounds the crossings, plus about 50 cycles for the descriptor read and the pipeline. A 16-word test glyph (14 quadratics, size 64) renders in 1,816 cycles with 32 columns and 3,586 with 16. For the workload's glyphs (W ≤ 24, Q ≤ 6) that is at most 32 · 272 = 8,704 cycles, about 2.5 lines.
+A row costs one cycle for each outline word, eight cycles for each quadratic that reaches the row, and one cycle for each sample-line crossing, plus the row's four writes. For a glyph of W words, of which at most Q reach any row, a tile takes at most 32 · (W + 8Q + 32Q + 8) cycles with 32 columns, where 32Q bounds the crossings, plus about 50 cycles for the descriptor read and the pipeline. A bank write waits up to 4 more cycles when the blitter reads that bank. A 16-word test glyph (14 quadratics, size 64) renders in 1,816 cycles with 32 columns and 3,586 with 16. For the workload's glyphs (W ≤ 24, Q ≤ 6) that is at most 32 · 272 = 8,704 cycles, about 2.5 lines.
 
 Bank layout
 ~~~~~~~~~~~
@@ -288,7 +288,7 @@ Each layer has a tile walker that reads the descriptor of each glyph, looks up e
 
 Glyphs of a layer go to two lanes, and each new glyph takes the lane whose last glyph ends first. Two glyphs of one layer that have ink on one group are therefore drawn in one cycle, and a group costs one more cycle only when a third glyph starts in it after one of them ends. A glyph whose descriptor has no words, or whose ink has no pixel on screen, is skipped and none of its tiles is looked up. Each glyph looks up its own tiles once per line, so two glyphs with one key give two lookups. Within one string no entry's ink may start left of the ink of an earlier entry. If that rule is broken, a glyph whose ink lies wholly left of the group being composed is dropped, and the line still finishes.
 
-A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph, and it wraps into the next field: beyond the last line of the field (counted in the previous field) the line ahead is line n + 8 − N of the next field, with the other field bit. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
+A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph, and it wraps into the next field: beyond the last line of the field (counted in the previous field) the line ahead is line n + 8 − N of the next field, with the other field bit. The line ahead is taken as computed even when a field has fewer than eight lines. The first field after a reset counts the previous field as 0 lines, so it prefetches up to 16 frame lines beyond its last line, and the content bound applies to every frame line that a field shows or prefetches. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
 
 Lines and fields
 ~~~~~~~~~~~~~~~~
