@@ -1,0 +1,125 @@
+"""Shared by the project's own sign-off checks."""
+
+import os
+import pathlib
+import shlex
+import subprocess
+import sys
+import tomllib
+import traceback
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+CONFIG = ROOT / "signoff/okenite.toml"
+BUILD = ROOT / "build/checks"
+SIGNOFF_OUTPUT = ROOT / "build/signoff/okenite"
+
+# Exit codes: a missed limit and a check that could not run both fail, but the fault
+# cases must fail on the limit, so the two are kept apart.
+PASSED, MISSED, CANNOT_RUN = 0, 1, 2
+
+SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# Liberty of the kit's cells, pads and SRAM at each corner of the sign-off configuration
+CORNER_LIBRARIES = {
+    "slow_1p08V_125C": ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_io_slow_1p08V_3p0V_125C", f"{SRAM}_slow_1p08V_125C"],
+    "typ_1p20V_25C": ["sg13g2_stdcell_typ_1p20V_25C", "sg13g2_io_typ_1p2V_3p3V_25C", f"{SRAM}_typ_1p20V_25C"],
+    "fast_1p32V_m40C": ["sg13g2_stdcell_fast_1p32V_m40C", "sg13g2_io_fast_1p32V_3p6V_m40C", f"{SRAM}_fast_1p32V_m55C"],
+}
+LEF_FILES = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70", SRAM]
+
+
+class CannotRun(Exception):
+    pass
+
+
+def environment(name):
+    value = os.environ.get(name)
+    if not value:
+        raise CannotRun(f"the environment variable {name} is not set")
+    return value
+
+
+def platform():
+    return pathlib.Path(environment("FLOW_HOME")) / "platforms/ihp-sg13g2"
+
+
+def lef_paths():
+    return [existing(platform() / "lef" / f"{name}.lef") for name in LEF_FILES]
+
+
+def liberty_paths(corner):
+    return [existing(platform() / "lib" / f"{name}.lib") for name in CORNER_LIBRARIES[corner]]
+
+
+def configuration():
+    with open(CONFIG, "rb") as stream:
+        return tomllib.load(stream)
+
+
+def final_file(key):
+    """A file named under [files] of the sign-off configuration, or None."""
+    named = configuration().get("files", {}).get(key)
+    return ROOT / named if named else None
+
+
+def modes():
+    """Each mode of the sign-off configuration with its SDC files."""
+    return {mode["name"]: [ROOT / sdc for sdc in mode["sdc"]] for mode in configuration()["mode"]}
+
+
+def existing(path):
+    if path is None:
+        raise CannotRun("no file given, and the sign-off configuration names none")
+    path = pathlib.Path(path)
+    if not path.is_file():
+        raise CannotRun(f"{shown(path)} does not exist")
+    return path
+
+
+def shown(path):
+    path = pathlib.Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def folder(name):
+    path = BUILD / name
+    path.mkdir(parents=True, exist_ok=True)
+    return path
+
+
+def tool(variable, given):
+    """A tool's command line: the argument, else the environment variable that make exports."""
+    command = given or os.environ.get(variable)
+    if not command:
+        raise CannotRun(f"no command for {variable}: give it as an argument or in the environment")
+    return shlex.split(command)
+
+
+def run(command, log, seconds, environment=None, cwd=ROOT):
+    """Run a tool with a time limit and keep its output in log. Returns the output."""
+    try:
+        done = subprocess.run(command, cwd=cwd, env={**os.environ, **(environment or {})}, timeout=seconds,
+                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, errors="replace")
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{command[0]} ran past {seconds} s; see {shown(log)}")
+    except FileNotFoundError:
+        raise CannotRun(f"{command[0]} is not installed")
+    pathlib.Path(log).write_text(done.stdout)
+    if done.returncode != 0:
+        raise CannotRun(f"{command[0]} ended with exit code {done.returncode}; see {shown(log)}")
+    return done.stdout
+
+
+def main(name, check):
+    """Run check(), which returns (passed, text), and end with one result line."""
+    try:
+        passed, text = check()
+    except CannotRun as error:
+        print(f"{name}: FAIL, cannot run: {error}")
+        sys.exit(CANNOT_RUN)
+    except Exception:
+        traceback.print_exc()
+        print(f"{name}: FAIL, cannot run: the script stopped on an error")
+        sys.exit(CANNOT_RUN)
+    print(f"{name}: {'PASS' if passed else 'FAIL'}, {text}")
+    sys.exit(PASSED if passed else MISSED)
