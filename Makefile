@@ -55,6 +55,51 @@ $(FLOW)/placed.def: $(FLOW)/placed.stamp
 floorplan: $(FLOW)/floorplan.def
 place: $(FLOW)/placed.def
 
+# ---------------------------------------------------------------------------------------
+# Clock tree, routing, GDS and sign-off
+
+.PHONY: cts route final signoff
+
+PYTHON_EXE ?= python3
+
+STAGE_INPUTS_cts = flow/clock_tree.tcl flow/timing.tcl tools/layout_options.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/placed.def
+STAGE_INPUTS_routed = flow/route.tcl flow/timing.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/cts.def
+STAGE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(FLOW)/routed.def
+STAGE_INPUTS_gds = flow/gds.py $(FLOW)/final.def
+
+$(FLOW)/cts.def: $(FLOW)/cts.stamp
+	$(LAYOUT) flow/clock_tree.tcl > $(FLOW)/cts.log 2>&1 || { tail -20 $(FLOW)/cts.log; exit 1; }
+	@grep -E "^(slack (slow|shift_slow) +setup|slack (fast|shift_fast) +hold|clock slow +(vid_clk_out|pix_clk +insertion))" $(FLOW)/cts.log
+$(FLOW)/routed.def: $(FLOW)/routed.stamp
+	$(LAYOUT) flow/route.tcl > $(FLOW)/routed.log 2>&1 || { tail -20 $(FLOW)/routed.log; exit 1; }
+	@grep -E "^(slack (slow|shift_slow) +setup|slack (fast|shift_fast) +hold)|GRT-9010|Number of violations|ANT-0002" $(FLOW)/routed.log | tail -30
+$(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/final.stamp
+	$(LAYOUT) flow/finish.tcl > $(FLOW)/final.log 2>&1 || { tail -20 $(FLOW)/final.log; exit 1; }
+
+# The kit's seal ring, drawn to the die's size from the DEF.
+KLAYOUT_KIT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SEAL_RING_SCRIPT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+$(FLOW)/sealring.gds: $(FLOW)/final.def
+	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $<); \
+	set -- $$size; \
+	$(KLAYOUT_KIT) -r $(SEAL_RING_SCRIPT) -rd width=$$1 -rd height=$$2 -rd output=$@ > $(FLOW)/sealring.log 2>&1 \
+		|| { tail -20 $(FLOW)/sealring.log; exit 1; }
+$(FLOW)/final.gds: $(FLOW)/gds.stamp $(FLOW)/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $@ --seal $(FLOW)/sealring.gds > $(FLOW)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW)/gds.log; exit 1; }
+	@grep -E "^density" $(FLOW)/gds.log
+
+cts: $(FLOW)/cts.def
+route: $(FLOW)/routed.def
+final: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds
+
+# Every stage from a clean build folder to GDS, then the whole sign-off.
+signoff:
+	$(MAKE) clean-flow
+	rm -f $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/sealring.gds
+	$(MAKE) final
+	signoff run signoff/okenite.toml
+
 # Floorplan and scan targets, on the placed design or the DEF named by CHECK_DEF.
 CHECK_DEF ?= $(FLOW)/placed.def
 check-floorplan: $(CHECK_DEF)
@@ -78,6 +123,128 @@ doc/placed.png: $(FLOW)/placed.def flow/picture.tcl
 # constraints and taps of the placed design at every mode and corner
 early: $(FLOW)/placed.def
 	signoff run signoff/okenite.toml --early $(FLOW)/placed.def
+
+# ---------------------------------------------------------------------------------------
+# Equivalence and CI
+
+CI_DIR := $(BUILD)/ci
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+CI_STEPS := ci-signoff ci-model ci-flow check-floorplan-fault equiv equiv-fault early
+
+.PHONY: equiv equiv-fault check-floorplan-fault ci-signoff ci-model ci
+
+# netlist of the placed design
+$(FLOW)/placed.v: $(FLOW)/placed.def flow/write_netlist.tcl
+	$(LAYOUT) flow/write_netlist.tcl > $(FLOW)/write_netlist.log 2>&1 || { tail -20 $(FLOW)/write_netlist.log; exit 1; }
+
+# The placed netlist, scan chains and buffers included, against the RTL in functional
+# mode (scan_en and test_mode held at 0). The scan outputs reach vid_fill only through
+# the pad muxes, which scan_en holds on the functional side, so no port is left out.
+equiv: $(FLOW)/placed.v
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv,$<,$(RTL_FILES),equal)
+
+# The same check on a netlist with one gate changed must find the difference.
+equiv-fault: $(FLOW)/placed.def
+	@mkdir -p $(CI_DIR)
+	NETLIST_FILE=$(CI_DIR)/fault.v NETLIST_EDIT=tests/cases/equiv_fault.tcl $(LAYOUT) flow/write_netlist.tcl \
+		> $(CI_DIR)/fault.log 2>&1 || { tail -20 $(CI_DIR)/fault.log; exit 1; }
+	@grep "^fault:" $(CI_DIR)/fault.log
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv_fault,$(CI_DIR)/fault.v,$(RTL_FILES),different)
+
+# The floorplan check on the placed design with the faults of tests/cases/floorplan_faults.tcl.
+# It must fail, and name each fault: a turned SRAM, two swapped pads and a core register
+# that shifts from the pixel chain, which makes that chain fork.
+FLOORPLAN_FAULT_MISSES := "bank_3 in row C is MX" "the west pads stand as" "chain 1 forks"
+check-floorplan-fault: $(CHECK_DEF)
+	@mkdir -p $(CI_DIR)
+	@if CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=tests/cases/floorplan_faults.tcl openroad -exit -no_splash flow/check_floorplan.tcl \
+		> $(CI_DIR)/check_floorplan_fault.log 2>&1; then \
+		echo "the floorplan check passed a layout with planted faults"; exit 1; \
+	fi
+	@for miss in $(FLOORPLAN_FAULT_MISSES); do \
+		grep -q "^MISS $$miss" $(CI_DIR)/check_floorplan_fault.log \
+			|| { tail -20 $(CI_DIR)/check_floorplan_fault.log; echo "no miss for: $$miss"; exit 1; }; \
+	done
+	@echo "planted faults found: $$(grep -c '^MISS' $(CI_DIR)/check_floorplan_fault.log) misses"
+
+ci-signoff:
+	signoff run signoff/okenite.toml --only $(SIGNOFF_CI_CHECKS)
+
+ci-model:
+	python3 -m pytest -q model
+
+# Every step runs in order, and the first failure ends the run. The last line counts
+# the steps.
+ci:
+	@passed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+			echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+		else \
+			echo "ci: $$step failed after $$(($$(date +%s) - start)) s"; \
+			echo "$$passed passed, 1 failed"; \
+			exit 1; \
+		fi; \
+	done; \
+	echo "$$passed passed, 0 failed"
+
+# ---------------------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------------------
+# Protocol models of the glyph cache, outside CI (a few minutes)
+
+.PHONY: model
+model:
+	MODEL_BUILD=$(BUILD)/models sh models/run.sh
+
+# ---------------------------------------------------------------------------------------
+# Own sign-off checks
+
+# The targets that sign-off does not measure, each a script in signoff/checks/ on the final
+# files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
+# a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/.
+OWN_CHECKS := scan_shift xprop pix_insertion utilization em tm2_spacing clock_slew
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' python3 signoff/checks/$(1).py
+
+# Timing reads the parasitics of the last sign-off run. CHECKS_TIMING=--estimate takes
+# placement estimates instead, for a layout that sign-off has not extracted yet.
+CHECKS_TIMING ?=
+CHECKS_ARGS_xprop = --netlist $(FLOW)/final.v
+CHECKS_ARGS_pix_insertion = $(CHECKS_TIMING)
+CHECKS_ARGS_clock_slew = $(CHECKS_TIMING)
+
+# fault cases: each must make its script miss its limit (exit 1)
+FAULT_ARGS_scan_shift = --edit tests/cases/scan_chain_break.tcl
+FAULT_ARGS_xprop = --patch tests/cases/xprop_palette_unreset.patch
+FAULT_ARGS_pix_insertion = $(CHECKS_TIMING) --edit tests/cases/pix_clock_detour.tcl
+FAULT_ARGS_utilization = --def tests/cases/utilization_fault.def
+FAULT_ARGS_em = --def tests/cases/em_fault/layout.def --report tests/cases/em_fault/report.json --currents tests/cases/em_fault
+FAULT_ARGS_tm2_spacing = --layout tests/cases/tm2_spacing_fault.def
+FAULT_ARGS_clock_slew = $(CHECKS_TIMING) --sdc tests/cases/clock_slew_limit.sdc --edit tests/cases/pix_clock_unbuffered.tcl
+
+.PHONY: own-checks checks-faults
+
+own-checks:
+	@mkdir -p $(CHECKS_DIR); passed=0; failed=0; \
+	$(foreach check,$(OWN_CHECKS),\
+		$(call CHECKS_RUN,$(check)) $(CHECKS_ARGS_$(check)) > $(CHECKS_DIR)/$(check).log 2>&1 \
+			&& passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+		tail -1 $(CHECKS_DIR)/$(check).log;) \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# A fault case passes when its script fails on the limit. A pass, or a script that cannot
+# run, fails it.
+checks-faults:
+	@mkdir -p $(CHECKS_DIR); passed=0; failed=0; \
+	$(foreach check,$(OWN_CHECKS),\
+		$(call CHECKS_RUN,$(check)) $(FAULT_ARGS_$(check)) > $(CHECKS_DIR)/$(check).fault.log 2>&1; status=$$?; \
+		if [ $$status -eq 1 ]; then passed=$$((passed + 1)); echo "fault found: $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; \
+		else failed=$$((failed + 1)); echo "fault missed (exit $$status): $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; fi;) \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # Bench, model and sign-off targets follow here.
 
