@@ -77,7 +77,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 35,
+    "seconds": 36,
     "plusargs": [
       "+test=workload",
       "+test=resets",

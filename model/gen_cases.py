@@ -43,8 +43,10 @@ OP_VIDEO = 0x0B
 OP_SHORT = 0x0C
 OP_LIMIT = 0x0D
 OP_FLOWING = 0x0E
+OP_FIELD = 0x0F
 OP_ASSERT = 0x10
 OP_RELEASE = 0x11
+OP_TEST = 0x12
 OP_END = 0xFF
 
 EXACT, RELAXED, BLANK, KEY0 = 0, 1, 2, 3
@@ -130,6 +132,7 @@ FONT = {
     "left": outline(rectangle(300, 400, 1900, 3700)),
     "right": outline(rectangle(2200, 400, 3800, 3700)),
     "empty": ((), 0, 4095),
+    "arch": outline([(300, 1200), (300, 3900), (3800, 3900), (3800, 1200), (1000, 0, 300, 1200)]),
 }
 
 
@@ -184,6 +187,9 @@ class Plan:
         self.events = []
         self.forced = {}
         self.short = {}
+        self.begins = {}
+        self.edges = {}
+        self.starved = set()
         self.commit_apply = None
         self.next_address = 64
         self.pixel_reset = []
@@ -205,17 +211,33 @@ class Plan:
     def time(self, f, slot=0, h=0):
         return TICK0_NS + PIX_NS * self.tick(f, slot, h)
 
+    def field_time(self, f):
+        """The vid_fld edge that starts field f, which may lie in the last line of field f - 1."""
+        if f in self.edges:
+            return self.time(f - 1, *self.edges[f])
+        return self.time(f)
+
     def field_at(self, t):
         f = 0
-        while self.time(f + 1) <= t:
+        while self.field_time(f + 1) <= t:
             f += 1
         return f
 
     def line_length(self, f, n):
         return self.short.get((f, n), m.ACTIVE_PIXELS)
 
+    def line_begin(self, f, n):
+        return self.begins.get((f, n), 0)
+
     def line_end(self, f, n):
-        return self.time(f, n + 1, self.line_length(f, n))
+        return min(self.time(f, n + 1, self.line_begin(f, n) + self.line_length(f, n)), self.field_time(f + 1))
+
+    def line_cut(self, f, n):
+        """First pixel of line n of field f that a field start during the line blanks, or None."""
+        slot, h = self.edges.get(f + 1, (0, 0))
+        if slot != n + 1:
+            return None
+        return h - self.line_begin(f, n)
 
     # script words
 
@@ -251,9 +273,9 @@ class Plan:
                 self.commit_apply = None
             else:
                 f = self.field_at(effect) + 1
-                if self.time(f) - effect < 1000.0:
+                if self.field_time(f) - effect < 1000.0:
                     raise PlanError(f"{self.name}: commit too close to the start of field {f}")
-                self.commit_apply = self.time(f) + 500.0
+                self.commit_apply = self.field_time(f) + 500.0
         if self.commit_apply is not None and self.commit_apply <= start:
             self.commit_apply = None
 
@@ -304,6 +326,8 @@ class Plan:
 
     def held(self, f):
         """host_ready must stay low from 1 us after now until field f starts."""
+        if f in self.edges:
+            raise PlanError(f"{self.name}: the bench waits for field {f} by its slots, not by its moved edge")
         self.emit(OP_HELD, f)
         self.now = max(self.now, self.time(f))
 
@@ -339,9 +363,27 @@ class Plan:
             return True
         return any(a <= t <= b for a, b in self.pixel_reset)
 
-    def short_line(self, f, n, length):
+    def short_line(self, f, n, length, begin=0):
+        """Line n of field f has vid_de high for length pixel clocks from pixel clock begin of its slot."""
+        if begin + length > LINE_CLOCKS:
+            raise PlanError(f"{self.name}: line {n} of field {f} runs past its slot")
         self.short[(f, n)] = length
-        self.emit(OP_SHORT, (f << 40) | ((n + 1) << 24) | length)
+        self.begins[(f, n)] = begin
+        self.emit(OP_SHORT, (f << 40) | ((n + 1) << 24) | (begin << 12) | length)
+
+    def field_edge(self, f, n, h):
+        """The vid_fld edge that starts field f + 1 comes at pixel clock h of line n of field f."""
+        if n != self.lines_in(f) - 1 or (h - self.line_begin(f, n)) % 4:
+            raise PlanError(f"{self.name}: field edge must cut the last line of field {f} at a group")
+        self.edges[f + 1] = (n + 1, h)
+        self.emit(OP_FIELD, (f << 40) | ((n + 1) << 24) | h)
+
+    def starve(self, f, n):
+        """Line n of field f finds no proper group at its start: key 0 and black fill throughout."""
+        self.starved.add((f, n))
+
+    def test_mode(self, on):
+        self.emit(OP_TEST, int(on))
 
     def force(self, fields, mode):
         for f in fields:
@@ -501,7 +543,7 @@ class Plan:
         counting, counted, previous = False, 0, 0
         last_field = self.field_at(self.end_time)
         for f in range(last_field + 1):
-            fs = self.time(f)
+            fs = self.field_time(f)
             apply_until(fs)
             release = reset_release_before(fs)
             seen = not in_reset(fs) and (release is None or fs - release > 8 * PIX_NS + 100.0)
@@ -532,7 +574,8 @@ class Plan:
                 # lookups of the line, then prefetch of the line eight ahead
                 frame = m.frame_line(n, f & 1)
                 keys = line_keys(chip.active, frame)
-                if not any(a <= self.line_end(f, n) and b >= fs for a, b in resets):
+                cut = self.line_cut(f, n)
+                if cut is None and not any(a <= self.line_end(f, n) and b >= fs for a, b in resets):
                     counted += 1
                 prefetch = line_keys(chip.active, self.frame_ahead(f, n, previous))
                 request(keys + prefetch, start)
@@ -554,6 +597,14 @@ class Plan:
                     high = ([0] * m.ACTIVE_PIXELS, high[1])
                     if mode == RELAXED:
                         mode, low = KEY0, None
+                if cut is not None:
+                    if chip.active.palette[0] != m.BLACK:
+                        raise PlanError(f"{self.name}: line {n} of field {f} is cut, so palette entry 0 must be black")
+                    high = m.cut_line(*high, cut)
+                    if low is not None:
+                        low = m.cut_line(*low, cut)
+                if (f, n) in self.starved:
+                    mode, high, low = BLANK, None, None
                 if chip.active.palette != palette:
                     palette = list(chip.active.palette)
                     records.append(("palette", palette))
@@ -562,6 +613,8 @@ class Plan:
             # the two lines after the last, composed but never shown
             for n in range(self.lines_in(f), self.lines_in(f) + 2):
                 start = self.line_end(f, n - 2)
+                if n - 2 == self.lines_in(f) - 1 and self.line_cut(f, n - 2) is not None:
+                    continue
                 if blank or start + 1000.0 > self.end_time or any(a <= start + 1000.0 and b >= fs for a, b in resets):
                     continue
                 apply_until(start)
@@ -759,6 +812,14 @@ def workload():
     return plan
 
 
+# Length of the line before a starved one, in pixels, and the blanking after it in
+# pixel clocks. On the RTL, blanking of 5 to 7 clocks leaves groups of the cut line
+# at the head of the pixel FIFO when the next line starts, 8 and 9 leave the FIFO
+# empty, and from 10 on the line is shown. The bench cannot judge blanking of 4
+# clocks or less, which is shorter than the output latency.
+STARVED_LENGTH = 1000
+STARVED_BLANKING = 6
+
 BAD_PACKETS = [
     # unknown types, with payloads that would be packets if read as headers
     [0x0003, 0x5004, 0x0001, 0x03FF],
@@ -807,7 +868,7 @@ BAD_PACKETS = [
 
 
 def packets():
-    plan = Plan("packets", [1] + [SHORT] * 4)
+    plan = Plan("packets", [1] + [SHORT] * 6)
     start_two_layers(plan)
 
     # each bad packet raises status bit 0 on its own, and a good shadow write follows
@@ -844,7 +905,35 @@ def packets():
     # the bad commits must not have applied anything at field 3
     plan.at(3, 2, 0)
     plan.send(m.commit_packet())
-    plan.at(5, 0, 500)
+
+    # close-set glyphs from pixel 960 on, so that the groups left behind by a cut line carry ink
+    plan.at(4, 0, 500)
+    set_layer(plan, 0, 0, 6, 255, 1, row_of([1], STARVED_LENGTH - 40, 7, 0, 32))
+    set_layer(plan, 1, 0, 8, 128, 2, row_of([2], STARVED_LENGTH - 36, 7, 2, 32))
+    plan.send(m.commit_packet())
+
+    # A field start in the middle of the last line of field 4 blanks the rest of
+    # it, with no underrun and no line end, so line 0 of field 5 is whole.
+    plan.field_edge(4, 1, 960)
+    plan.at(5, 0, 200)
+    plan.quiet(False)
+    plan.check_irq(3, 0)
+    plan.check_irq(4, 0)
+
+    # Line 0 of field 5 is cut short and ends 6 pixel clocks before line 1, far
+    # below the 64 that the interface asks for. Line 1 then finds no proper group
+    # at the head of the pixel FIFO: underruns, status bit 3 and a blank line.
+    plan.short_line(5, 0, STARVED_LENGTH, LINE_CLOCKS - STARVED_BLANKING - STARVED_LENGTH)
+    plan.starve(5, 1)
+    plan.at(6, 0, 200)
+    plan.check_irq(4, 1)
+    plan.check_irq(0, 1)
+    plan.check_irq(3, 0)
+    plan.send(m.status_clear_packet(8))
+    plan.check_irq(4, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.at(6, 1, 2100)
     return plan
 
 
@@ -947,8 +1036,30 @@ def sweep_offsets(count, span_ns):
 
 def resets():
     plan = Plan("resets", [1] + [SHORT] * 6)
-    start_two_layers(plan, MINIMUM_RESET_NS["host"])
+    begin(plan, MINIMUM_RESET_NS["host"])
     spare = 300
+
+    # With test_mode high the reset pads act directly, so a host reset that starts
+    # and ends inside the window must still drop the packet in progress and empty
+    # the packet buffer: the next word is a header. The forced clock gates load
+    # registers with values that the specification leaves open, so a core reset
+    # follows before anything else is checked.
+    plan.send_cut(m.outline_packet(spare, [0x0F0F0F0F0F0F0F0F] * 4), 7)
+    plan.drain()
+    plan.delay(100.0)
+    plan.test_mode(True)
+    plan.delay(50.3)
+    plan.reset(HOST_RST, MINIMUM_RESET_NS["host"])
+    plan.delay(50.0)
+    plan.test_mode(False)
+    plan.quiet(False)
+    plan.send([0xB000])
+    plan.wait_irq(1)
+    plan.send(m.status_clear_packet(1))
+    plan.wait_irq(0)
+    plan.quiet(True)
+    plan.reset(RST | HOST_RST | PIX_RST, MINIMUM_RESET_NS["core"])
+    load_two_layers(plan)
 
     # host reset alone, in the middle of a long packet and of active video
     plan.at(2, 1, 500)
@@ -1129,6 +1240,19 @@ def cache_bound():
     return plan
 
 
+def load_wrapped(plan, code, name):
+    """A glyph whose last outline word is word 0, the descriptor of code 0, read after
+    word 511. Code 0 is never drawn, and its descriptor bits that a descriptor leaves
+    reserved (control point x above 1023 or y above 0) must stay 0."""
+    words, ink_min, ink_max = FONT[name]
+    first = 512 - (len(words) - 1)
+    if words[-1] >> 42:
+        raise PlanError(f"{plan.name}: last word of {name} does not fit a descriptor")
+    plan.send(m.outline_packet(first, list(words[:-1])))
+    plan.send(m.descriptor_packet(0, words[-1]))
+    plan.send(m.descriptor_packet(code, m.descriptor(first, len(words), ink_min, ink_max)))
+
+
 def render():
     plan = Plan("render", [1, 8, 18])
     begin(plan)
@@ -1137,22 +1261,35 @@ def render():
     # the large glyphs' second tile rows count too.
     items = [("ring", 255, 2, (0, 1)), ("dot", 100, 1, (0, 1)),
              ("cross", 31, 0, (0,)), ("frame", 31, 1, (0,)), ("slash", 31, 2, (0,)), ("vee", 31, 3, (0,)),
-             ("aye", 5, 0, (0,)), ("star", 5, 1, (0,)), ("empty", 5, 2, (0,)), ("wedge", 5, 3, (0,))]
+             ("aye", 5, 0, (0,)), ("star", 5, 1, (0,)), ("empty", 5, 2, (0,)), ("wedge", 5, 3, (0,)),
+             ("arch", 31, 0, (0,))]
     codes = pick_codes(items)
-    for code, (name, _, _, _) in zip(codes, items):
+    for code, (name, _, _, _) in zip(codes[:-1], items[:-1]):
         plan.load_glyph(code, name)
+    load_wrapped(plan, codes[-1], "arch")
     plan.send(m.palette_packet(0, PALETTE))
     plan.send(m.palette_packet(9, [(100 + 60 * i, 900 - 70 * i, 64 + 80 * i) for i in range(7)]))
-    ring, dot, cross, frame, slash, vee, aye, star, empty, wedge = codes
+    ring, dot, cross, frame, slash, vee, aye, star, empty, wedge, arch = codes
     set_layer(plan, 0, 0, 255, 255, 9, [(ring, 4 * 0 + 2), (ring, 4 * 1500 + 2)])
-    set_layer(plan, 1, 3, 100, 180, 10, [(dot, 4 * 200 + 1), (dot, 4 * 260 + 1), (dot, 4 * 1880 + 1)])
-    set_layer(plan, 2, 1, 31, 230, 11, [(cross, 4 * 120), (frame, 4 * 150 + 1), (slash, 4 * 172 + 2),
-                                        (vee, 4 * 195 + 3), (cross, 4 * 700), (vee, 4 * 1301 + 3)])
+
+    # At pixel 480 the cross on lane 0 ends and the frame behind it on the same lane
+    # starts, while the vee on lane 1 spans both: the group takes a second pass.
+    set_layer(plan, 1, 1, 31, 230, 11, [(cross, 4 * 120), (frame, 4 * 150 + 1), (slash, 4 * 172 + 2),
+                                        (vee, 4 * 195 + 3), (cross, 4 * 451), (vee, 4 * 468 + 3),
+                                        (frame, 4 * 479 + 1), (cross, 4 * 700), (vee, 4 * 1301 + 3),
+                                        (arch, 4 * 1500)])
+    set_layer(plan, 2, 3, 100, 180, 10, [(dot, 4 * 200 + 1), (dot, 4 * 260 + 1), (dot, 4 * 1880 + 1)])
     tiny = [(aye, 0), (star, 1), (empty, 2), (wedge, 3)]
     set_layer(plan, 3, 20, 5, 255, 12, [(tiny[j % 4][0], 4 * (7 * j) + tiny[j % 4][1]) for j in range(31)]
               + [(wedge, 7679)])
     plan.send(m.control_packet(True))
     plan.send(m.commit_packet())
+
+    # Host writes to unused outline words hold up descriptor reads while line 3 is
+    # composed, most of all while the four walkers start it.
+    plan.at(2, 2, 1850)
+    for _ in range(2):
+        plan.send(m.outline_packet(300, [0x0123456789ABCDEF] * 112))
 
     # A line of 100 pixels leaves the blitter too little time for the next one, which
     # is handed over unfinished: status bit 2, and key 0 where no group was written.
@@ -1170,7 +1307,31 @@ def render():
     return plan
 
 
-RUNS = [workload, resets, packets, commit, reload, dr1, cache_bound, render]
+def underrun():
+    # Kept out of the sign-off runs while the RTL fails it (testbench document, section Results on the RTL).
+    plan = Plan("underrun", [1, SHORT, 3, SHORT])
+    start_two_layers(plan)
+    set_layer(plan, 0, 0, 6, 255, 1, row_of([1], STARVED_LENGTH - 40, 7, 0, 32))
+    set_layer(plan, 1, 0, 8, 128, 2, [(2, 4 * 4 + 2)] + row_of([2], STARVED_LENGTH - 36, 7, 2, 31))
+    plan.send(m.commit_packet())
+
+    # The starved line 1 drops the rest of its own groups, so line 2, after legal
+    # blanking, starts with its own group 0 and is shown whole. A glyph at pixel 4
+    # differs between the two lines.
+    plan.short_line(2, 0, STARVED_LENGTH, LINE_CLOCKS - STARVED_BLANKING - STARVED_LENGTH)
+    plan.starve(2, 1)
+    plan.at(2, 1, 0)
+    plan.quiet(False)
+    plan.at(3, 0, 200)
+    plan.check_irq(4, 1)
+    plan.send(m.status_clear_packet(8))
+    plan.check_irq(4, 0)
+    plan.quiet(True)
+    plan.at(4, 0, 500)
+    return plan
+
+
+RUNS = [workload, resets, packets, commit, reload, dr1, cache_bound, render, underrun]
 
 
 def main():

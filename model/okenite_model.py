@@ -303,6 +303,12 @@ def frame_line(field_line, field_bit):
     return 2 * field_line + field_bit
 
 
+def cut_line(keys, fills, pixel):
+    """A line ended by a field start at the given pixel: key 0 and fill index 0, kept black by the runs, from there on."""
+    rest = len(keys) - pixel
+    return list(keys[:pixel]) + [0] * rest, list(fills[:pixel]) + [0] * rest
+
+
 def output_edge(first_de_edge, pixel):
     """Pixel clock edge after which active pixel k is at the pins."""
     return first_de_edge + LATENCY + pixel

@@ -240,6 +240,24 @@ def test_latency():
     assert m.output_edge(100, 1919) == 2023
 
 
+def test_field_start_cuts_the_line():
+    keys, fills = m.cut_line([9] * 8, [3] * 8, 4)
+    assert keys == [9, 9, 9, 9, 0, 0, 0, 0]
+    assert fills == [3, 3, 3, 3, 0, 0, 0, 0]
+    palette = list(m.Settings().palette)
+    palette[3] = (100, 200, 300)
+    assert m.fill_pins(fills, palette)[4:] == [m.BLANK_FILL] * 4
+
+
+def test_outline_wraps_into_descriptors():
+    store = [0] * 512
+    store[0] = m.outline_word(m.point(1000, 0), m.point(300, 1200))
+    store[5] = m.descriptor(510, 3, 300, 3800)
+    store[510] = m.outline_word(0, m.point(300, 3900, move=True))
+    store[511] = m.outline_word(m.point(2000, 3900), m.point(3800, 3900))
+    assert m.glyph_words(store, 5) == (store[510], store[511], store[0])
+
+
 # packets
 
 def test_packet_encoding():

@@ -25,8 +25,10 @@ module okenite_tb;
     localparam logic [7:0] OP_SHORT = 8'h0C;
     localparam logic [7:0] OP_LIMIT = 8'h0D;
     localparam logic [7:0] OP_FLOWING = 8'h0E;
+    localparam logic [7:0] OP_FIELD = 8'h0F;
     localparam logic [7:0] OP_ASSERT = 8'h10;
     localparam logic [7:0] OP_RELEASE = 8'h11;
+    localparam logic [7:0] OP_TEST = 8'h12;
     localparam logic [7:0] OP_END = 8'hFF;
 
     // line check modes
@@ -45,6 +47,7 @@ module okenite_tb;
     logic        rst_n;
     logic        host_rst_n;
     logic        pix_rst_n;
+    logic        test_mode;
     logic [15:0] host_data;
     logic        host_valid;
     logic        host_ready;
@@ -59,7 +62,7 @@ module okenite_tb;
         .core_clk    (core_clk),
         .rst_n       (rst_n),
         .scan_en     (1'b0),
-        .test_mode   (1'b0),
+        .test_mode   (test_mode),
         .irq         (irq),
         .host_clk    (host_clk),
         .host_rst_n  (host_rst_n),
@@ -151,6 +154,7 @@ module okenite_tb;
     initial begin
         reset_release_time = 0;
         video_blanked = 1'b1;
+        test_mode = 1'b0;
     end
 
     // host packet driver
@@ -212,6 +216,8 @@ module okenite_tb;
     // video reference generator
     // The position is advanced at the falling edge, so that the chip samples
     // at the rising edge the line, slot and pixel held in gen_field, gen_slot, gen_h.
+    // A line may be given its own start and length, and the vid_fld edge that
+    // starts field f + 1 may be moved into a line of field f.
     int unsigned lines_per_field;
     int unsigned video_field[$];
     int unsigned video_lines[$];
@@ -221,7 +227,11 @@ module okenite_tb;
     bit          gen_started;
     int unsigned short_field[$];
     int unsigned short_slot[$];
+    int unsigned short_start[$];
     int unsigned short_length[$];
+    int unsigned edge_field[$];
+    int unsigned edge_slot[$];
+    int unsigned edge_h[$];
 
     function automatic int unsigned field_lines(input int unsigned f);
         int unsigned lines;
@@ -232,12 +242,39 @@ module okenite_tb;
         return lines;
     endfunction
 
+    function automatic int unsigned line_begin(input int unsigned f, input int unsigned s);
+        for (int i = 0; i < short_field.size(); i++)
+            if (short_field[i] == f && short_slot[i] == s)
+                return short_start[i];
+        return 0;
+    endfunction
+
     function automatic int unsigned line_length(input int unsigned f, input int unsigned s);
         for (int i = 0; i < short_field.size(); i++)
             if (short_field[i] == f && short_slot[i] == s)
                 return short_length[i];
         return ACTIVE;
     endfunction
+
+    function automatic bit edge_here(input int unsigned f, input int unsigned s, input int unsigned h);
+        for (int i = 0; i < edge_field.size(); i++)
+            if (edge_field[i] == f && edge_slot[i] == s && edge_h[i] == h)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    function automatic bit edge_moved(input int unsigned f);
+        for (int i = 0; i < edge_field.size(); i++)
+            if (edge_field[i] + 1 == f)
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    task automatic toggle_field();
+        vid_fld = ~vid_fld;
+        if (rst_n && pix_rst_n && $realtime > reset_release_time + 8 * 13.468)
+            video_blanked = 1'b0;
+    endtask
 
     initial begin
         lines_per_field = 4;
@@ -264,11 +301,13 @@ module okenite_tb;
             end
             if (gen_slot == 0 && gen_h == 0) begin
                 lines_per_field = field_lines(gen_field);
-                vid_fld = ~vid_fld;
-                if (rst_n && pix_rst_n && $realtime > reset_release_time + 8 * 13.468)
-                    video_blanked = 1'b0;
+                if (!edge_moved(gen_field))
+                    toggle_field();
+            end else if (edge_here(gen_field, gen_slot, gen_h)) begin
+                toggle_field();
             end
-            vid_de = gen_slot != 0 && gen_h < line_length(gen_field, gen_slot);
+            vid_de = gen_slot != 0 && gen_h >= line_begin(gen_field, gen_slot)
+                     && gen_h < line_begin(gen_field, gen_slot) + line_length(gen_field, gen_slot);
         end
     end
 
@@ -689,8 +728,15 @@ module okenite_tb;
                 OP_SHORT: begin
                     short_field.push_back(int'(arg[55:40]));
                     short_slot.push_back(int'(arg[39:24]));
-                    short_length.push_back(int'(arg[15:0]));
+                    short_start.push_back(int'(arg[23:12]));
+                    short_length.push_back(int'(arg[11:0]));
                 end
+                OP_FIELD: begin
+                    edge_field.push_back(int'(arg[55:40]));
+                    edge_slot.push_back(int'(arg[39:24]));
+                    edge_h.push_back(int'(arg[23:0]));
+                end
+                OP_TEST: test_mode = arg[0];
                 OP_LIMIT: limit_ns = real'(arg[39:0]);
                 OP_END: return;
                 default: begin
