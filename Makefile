@@ -128,7 +128,7 @@ early: $(FLOW)/placed.def
 # Equivalence and CI
 
 CI_DIR := $(BUILD)/ci
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff ci-model ci-flow check-floorplan-fault equiv equiv-fault early
 
 .PHONY: equiv equiv-fault check-floorplan-fault ci-signoff ci-model ci

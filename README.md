@@ -29,7 +29,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/okenite.toml --only lock,design,bench`, the reference model's tests, the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff` (every stage from a clean checkout to GDS, then the sign-off command and the project's own scripts).
+It runs `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff` (every stage from a clean checkout to GDS, then the sign-off command and the project's own scripts).
 
 `build/` holds every result and is never committed.
 
