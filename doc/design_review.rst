@@ -108,3 +108,38 @@ Second review
      - moderate
      - ``IRQ_SELECT`` chooses a status bit, a counter bit or the composition time to drive ``irq``, and ``STATUS_CLEAR`` clears them.
      - bench runs ``packets`` and ``cache_bound``, which read them through ``irq``
+
+Findings during design
+----------------------
+
+Later work found these faults in the design as it was being built. None changes the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D-1
+     - A flushed pending slot could be allocated again while its old render was still queued. After 16 flushes the 4-bit allocation number comes round, the old render's completion matches the new allocation, and the slot shows a tile of the old outline.
+     - serious
+     - A flushed or invalidated pending slot is cancelled. It matches no lookup and cannot be allocated until its own completion arrives, which makes it invalid.
+     - message model (counterexample at 4 bits); unit bench of the cache
+   * - D-2
+     - The scan converter sent its completion when the bank took the tile's last word, but a bank may hold a write for five cycles behind blit reads, so the first hit could read the tile before it landed.
+     - serious
+     - The completion is sent six cycles after the last word is taken.
+     - scan converter unit bench; bench run ``render``
+   * - D-3
+     - With the FIFO pointers and the link reset both behind two flops, the core side could see a pointer jump one cycle before its own reset, and pop a stale word.
+     - moderate
+     - The pointers pass three synchronizer stages, one more than the link reset.
+     - bench run ``resets``
+   * - D-4
+     - Synthesis built each reset synchronizer's test bypass with a consensus term, so a raw reset pad reached registers directly in functional mode, and the crossings check found 12,147 unlisted crossings.
+     - moderate
+     - The bypass is one mux cell behind the ``reset_sync`` wrapper, kept by synthesis.
+     - sign-off crossings check

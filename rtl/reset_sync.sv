@@ -31,7 +31,14 @@ module reset_sync #(
         end
     end
 
-    // scan shift drives the reset pads directly
-    assign rst_n = test_mode ? async_rst_n : stage_2;
+    // Scan shift drives the reset pads directly. The bypass is one mux cell, because
+    // synthesis otherwise adds a consensus term that lets the raw pad reach the
+    // registers in functional mode too.
+    sg13g2_mux2_1 u_cell (
+        .X  (rst_n),
+        .A0 (stage_2),
+        .A1 (async_rst_n),
+        .S  (test_mode)
+    );
 
 endmodule

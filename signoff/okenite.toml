@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/okenite.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # pad Liberty beside the kit's cells at each corner
 [[corner]]
@@ -41,3 +42,20 @@ reason = "scan flops are swapped and stitched in the layout"
 workload = "test=workload"
 from_ns = "cold_line_start_ns"
 to_ns = "cold_line_end_ns"
+
+# crossings between the three clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_fifo.rd_gray", "u_core.u_host_fifo.wr_gray", "u_core.u_output_stage.u_pixel_fifo.rd_gray", "u_core.u_output_stage.u_pixel_fifo.wr_gray", "u_core.u_output_stage.u_pixel.field_toggle", "u_core.u_output_stage.u_pixel.line_end_toggle", "u_core.u_output_stage.u_pixel.underrun_toggle", "u_core.u_output_stage.u_pixel.field_bit", "u_core.u_parser.irq_level"]
+reason = "Gray-coded FIFO pointers; event toggles; the field bit, which changes one pixel clock before its toggle and holds until the next field start; the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_fifo.storage", "u_core.u_output_stage.u_pixel_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "reset pads, each into reset synchronizers only"
