@@ -86,7 +86,7 @@ $(FLOW)/sealring.gds: $(FLOW)/final.def
 		|| { tail -20 $(FLOW)/sealring.log; exit 1; }
 $(FLOW)/final.gds: $(FLOW)/gds.stamp $(FLOW)/sealring.gds
 	$(PYTHON_EXE) flow/gds.py $(FLOW)/final.def $@ --seal $(FLOW)/sealring.gds > $(FLOW)/gds.log 2>&1 \
-		|| { tail -20 $(FLOW)/gds.log; exit 1; }
+		|| { rm -f $@; tail -20 $(FLOW)/gds.log; exit 1; }
 	@grep -E "^density" $(FLOW)/gds.log
 
 cts: $(FLOW)/cts.def

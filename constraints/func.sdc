@@ -21,10 +21,14 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source constraints/common.sdc
-source /opt/signoff/sdc.tcl
+
+# Every port budget is the specification's at the pins, so it counts from its clock's
+# edge at the clock pad, not from the registers behind the tree.
+set host_edge {-clock host_clk}
+set pix_edge {-clock pix_clk}
+set core_edge {-clock core_clk}
 
 # host port
-set host_edge [at_mean_arrival host_clk]
 set host_inputs [get_ports {host_data[*] host_valid}]
 set host_outputs [get_ports {host_ready irq}]
 set_input_delay {*}$host_edge -max 12.0 $host_inputs
@@ -33,7 +37,6 @@ set_output_delay {*}$host_edge -max 11.0 $host_outputs
 set_output_delay {*}$host_edge -min 0.0 $host_outputs
 
 # video references
-set pix_edge [at_mean_arrival pix_clk]
 set_input_delay {*}$pix_edge -max 8.75 [get_ports {vid_de vid_fld}]
 set_input_delay {*}$pix_edge -min 0.0 [get_ports {vid_de vid_fld}]
 
@@ -58,7 +61,6 @@ set_false_path -hold -from $core_scan_inputs -to [get_clocks core_clk]
 # their test bypass gates, the reset trees behind them. Release is synchronized, so the
 # bound of 20 ns only keeps these paths finite. The input delays only tie each pad to the
 # clock of its own domain.
-set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$host_edge 0.0 [get_ports host_rst_n]
 set_input_delay {*}$pix_edge 0.0 [get_ports pix_rst_n]

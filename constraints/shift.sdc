@@ -16,11 +16,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/common.sdc
-source /opt/signoff/sdc.tcl
 
-set host_edge [at_mean_arrival host_clk]
-set pix_edge [at_mean_arrival pix_clk]
-set core_edge [at_mean_arrival core_clk]
+# Every port budget is the tester's at the pins, so it counts from its clock's edge at
+# the clock pad, not from the registers behind the tree.
+set host_edge {-clock host_clk}
+set pix_edge {-clock pix_clk}
+set core_edge {-clock core_clk}
 
 # scan chains
 # Chain k enters on host_data[k] and leaves on vid_fill[k]. Chain 0 holds the host domain,

@@ -18,9 +18,23 @@ read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
 read_lef $platform/lef/$sram.lef
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+# Stages from the clock tree on repair hold at the fast corner too. They name their
+# corners before sourcing this file, since corners can't be added once a library is read.
+set corner_libraries [dict create \
+    slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C ${sram}_slow_1p08V_125C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C ${sram}_fast_1p32V_m55C]]
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [dict get $corner_libraries $corner] {
+            read_liberty -corner $corner $platform/lib/$library.lib
+        }
+    }
+} else {
+    foreach library [dict get $corner_libraries slow] {
+        read_liberty $platform/lib/$library.lib
+    }
+}
 
 # Read the previous stage's DEF, the functional constraints and the wire values. A
 # constraint that names nothing only warns in the timer, so any warning while reading

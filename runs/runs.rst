@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. Area is the standard-cell area in the core, SRAMs and pads excluded. A dash marks a figure that the stage does not give yet.
+Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. A dash marks a figure that the stage does not give yet.
 
 .. list-table::
    :header-rows: 1
@@ -34,5 +34,32 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - –
      - –
      - 1.46
+   * - 3
+     - after c7f5867
+     - clock trees
+     - +1.045
+     - 0
+     - +0.100
+     - –
+     - –
+     - 1.55
+   * - 4
+     - after c7f5867
+     - global route
+     - +0.860
+     - 0
+     - +0.006
+     - 7 (adjusted capacity)
+     - –
+     - 1.55
+   * - 5
+     - after c7f5867
+     - detailed route
+     - +1.202
+     - 0
+     - +0.038
+     - 7 (adjusted capacity)
+     - 0
+     - 1.57
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``.

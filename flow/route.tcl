@@ -1,0 +1,60 @@
+# okenite-cg global and detailed routing
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/timing.tcl
+load_stage cts
+time_both_modes
+
+# global route
+# Capacity held back on each layer for the detailed router. Metal1 is mostly cell pins
+# and rails, Metal2 takes every via down to them, and Metal4 and Metal5 keep most of
+# theirs. The global router stops with an error where a gcell edge needs more tracks
+# than it has.
+set_global_routing_layer_adjustment Metal1 0.6
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+
+# timing on global routes
+estimate_parasitics -global_routing
+foreach scene {slow fast shift_slow shift_fast} {
+    report_corner_slacks $scene
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# antennas
+repair_antennas sg13g2_antennanp -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+foreach scene {slow fast shift_slow shift_fast} {
+    report_corner_slacks $scene
+}
+
+# detailed route
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $build_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $build_dir/antenna.rpt
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage routed
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_taps slow
+report_clock_taps fast
+foreach scene {slow fast shift_slow shift_fast} {
+    report_corner_slacks $scene
+}
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
