@@ -61,3 +61,12 @@ tool-versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+
+# Every machine tool that the checks call. None can be installed by CI, so it stops
+# at once with the missing name.
+MACHINE_TOOLS = gatesyn laypnr poppy eqcheck openroad signoff verilator
+.PHONY: tool-check
+tool-check:
+	@for tool in $(MACHINE_TOOLS); do \
+		command -v $$tool >/dev/null 2>&1 || { echo "$$tool is not on PATH"; exit 1; }; \
+	done
