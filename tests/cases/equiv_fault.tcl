@@ -1,7 +1,7 @@
 # Fault for the equivalence check: the gate nearest the host_ready register that has a
 # twin of another function with the same pins (AND and OR, NAND and NOR, A21OI and
 # O21AI) becomes that twin, so host_ready differs a clock later.
-# NETLIST_EDIT=tests/cases/equiv_fault.tcl laypnr -exit flow/write_netlist.tcl
+# make equiv-fault runs it inside flow/write_netlist.tcl (NETLIST_EDIT)
 
 set block [ord::get_db_block]
 
