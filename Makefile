@@ -200,6 +200,11 @@ ci:
 model:
 	MODEL_BUILD=$(BUILD)/models sh models/run.sh
 
+# picture of the routed chip, for the README
+routed-picture: $(FLOW)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
+		|| { tail -20 $(FLOW)/routed_picture.log; exit 1; }
+
 # ---------------------------------------------------------------------------------------
 # Own sign-off checks
 

@@ -2,23 +2,26 @@
 
 okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: a 120 MHz core (slow corner), 11 SRAMs of 512x64, 84 pads and about 52,800 cells.
 
-![Placed chip](doc/placed.png)
+![Routed chip](doc/routed.png)
 
-The chip is **not signed off**. The layout has been placed on the designed floorplan, and clock trees, routing and GDS are being built. Open items stand in `signoff/pending` and `tb/pending`.
+The chip is **not signed off**. It has been placed, clock-tree built and routed on the designed floorplan (0 router violations), and a GDS with seal ring exists, but no sign-off run has yet given SIGNOFF PASS. Open items stand in `signoff/pending` and `tb/pending`.
 
 ## Targets
 
+Layout figures are from run 5 (the routed chip, flow at commit 96e0c34 on the RTL of c7f5867), at the slow corner unless stated, from the router's own extraction. See `runs/` for each run.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | +0.705 ns at detailed placement, ideal clocks | run 2, 3a45318 |
-| pixel and host clocks | 74.25 MHz, 40 MHz | +2.719 ns, +7.534 ns at detailed placement | run 2, 3a45318 |
-| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | −0.025 ns before the clock tree (the forwarded clock has no delay yet) | run 2, 3a45318 |
-| pixel clock insertion | at most 3.5 ns | not measured (needs the clock tree) | |
-| core utilization | 52% of the core left by SRAMs, halos and pads | 48.8% placed | run 2, 3a45318 |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | not measured | |
-| electromigration at 1.25 × peak | 70% of the limit at 125 C | not measured | |
-| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,949 to 1,954 cycles in the blitter's unit bench | 08ef7fd |
-| keyer latency | at most 6 pixel clocks, fixed | 4 on every line in the output stage's unit bench | 8364a52 |
+| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | +1.202 ns setup, +0.038 ns hold (fast corner) | run 5 |
+| pixel and host clocks | 74.25 MHz, 40 MHz | pix_clk +1.273 ns, host_clk +7.642 ns setup; hold +0.104 and +0.158 ns fast; scan shift positive throughout | run 5 |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | tap 2.04 ns ahead; setup +1.473 ns slow, hold +0.370 ns fast | run 5 |
+| pixel clock insertion | at most 3.5 ns | 2.35 ns (tree report), 2.24 ns (own script, own extraction) | run 3 |
+| core utilization | 52% of the core left by SRAMs, halos and pads | 48.8% placed, 52.4% with clock tree and repair buffers | runs 2 and 5 |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | not measured yet (needs the sign-off power) | |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | 56% at 0.15 W of default activity, not the workload's power | own script, estimate |
+| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles, top-level bench) | d6acbf2 |
+| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | d6acbf2 |
+| testbench, coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% and 99.5%; 30/30 and 19/20 | d6acbf2 |
 | cells | about 31,000 | 52,769 in synthesis (ACC_COLUMNS 16) | run 2, 3a45318 |
 
 ## Building and testing
