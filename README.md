@@ -4,7 +4,7 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 ![Routed chip](doc/routed.png)
 
-The chip is **not signed off**. It has been placed, clock-tree built and routed on the designed floorplan (0 router violations), and a GDS with seal ring exists, but no sign-off run has yet given SIGNOFF PASS. Open items stand in `signoff/pending` and `tb/pending`.
+The chip is **not signed off**. It has been placed, clock-tree built and routed on the designed floorplan (0 router violations), and a GDS with seal ring exists, but no sign-off run has yet given SIGNOFF PASS. Open items stand in `signoff/pending`.
 
 ## Targets
 
