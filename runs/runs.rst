@@ -62,4 +62,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 0
      - 1.57
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``.
+   * - 6
+     - 96e0c34 (layout of run 5)
+     - sign-off, FAIL
+     - +1.037
+     - 0
+     - +0.050
+     - –
+     - 63,741 (fill)
+     - 1.57
+
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``.

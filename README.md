@@ -4,7 +4,7 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 ![Routed chip](doc/routed.png)
 
-The chip is **not signed off**. It has been placed, clock-tree built and routed on the designed floorplan (0 router violations), and a GDS with seal ring exists, but no sign-off run has yet given SIGNOFF PASS. Open items stand in `signoff/pending`.
+The chip is **not signed off**. It has been placed, clock-tree built and routed on the designed floorplan (0 router violations), and a GDS with seal ring exists, but the first whole sign-off run (run 6) gave SIGNOFF FAIL on crossings, fill DRC, pad electrical limits and the port-budget form. Timing, LVS, routing, antenna, grid, power and IR passed there. Open items stand in `signoff/pending`.
 
 ## Targets
 
@@ -12,12 +12,12 @@ Layout figures are from run 5 (the routed chip, flow at commit 96e0c34 on the RT
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | +1.202 ns setup, +0.038 ns hold (fast corner) | run 5 |
+| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | sign-off: +1.037 ns setup (slow), +0.050 ns hold (fast), both modes; the router's own figures +1.202 and +0.038 ns | runs 5 and 6 |
 | pixel and host clocks | 74.25 MHz, 40 MHz | pix_clk +1.273 ns, host_clk +7.642 ns setup; hold +0.104 and +0.158 ns fast; scan shift positive throughout | run 5 |
 | video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | tap 2.04 ns ahead; setup +1.473 ns slow, hold +0.370 ns fast | run 5 |
 | pixel clock insertion | at most 3.5 ns | 2.35 ns (tree report), 2.24 ns (own script, own extraction) | run 3 |
 | core utilization | 52% of the core left by SRAMs, halos and pads | 48.8% placed, 52.4% with clock tree and repair buffers | runs 2 and 5 |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | not measured yet (needs the sign-off power) | |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.21% (2.5 mV) at the cold-cache line's 46.0 mW; the busy line is not yet measured | run 6 (sign-off) |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 56% at 0.15 W of default activity, not the workload's power | own script, estimate |
 | blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles, top-level bench) | d6acbf2 |
 | keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | d6acbf2 |
