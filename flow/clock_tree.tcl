@@ -84,11 +84,11 @@ puts [format "pixel tree: %d delay cells, lead %.3f ns" $delays $lead]
 
 # SRAM clock taps
 # Each SRAM clock pin is driven by a buffer of its own, which stands beside a net of the
-# core tree and takes its clock there. The net is picked among the tree's nets ahead of
-# every clock gate and near the SRAM, so that the pin is clocked about 0.5 ns (slow
-# corner) before the mean register leaf. The read data then has 0.5 ns more before its
-# register, and the SRAM inputs need less hold buffering. The buffer keeps the wire to
-# the SRAM off the tree.
+# core tree and takes its clock there. The net is picked among the tree's nets that lie
+# ahead of every clock gate and carry the clock unturned, near the SRAM, so that the pin
+# is clocked about 0.5 ns (slow corner) before the mean register leaf. The read data then
+# has 0.5 ns more before its register, and the SRAM inputs need less hold buffering. The
+# buffer keeps the wire to the SRAM off the tree.
 estimate_parasitics -placement
 set core_mean [mean [dict values [register_latencies core_clk slow]]]
 set sram_target [expr {$core_mean - 0.5}]
@@ -100,13 +100,19 @@ while {[llength $search]} {
     set driver [$net getFirstOutput]
     if {$net ne $core_root} {
         set arrival [rise_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" core_clk slow]
-        lassign [$driver getAvgXY] found x y
-        lappend tree_nets [list $net [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}] $x $y]
+        if {$arrival ne ""} {
+            lassign [$driver getAvgXY] found x y
+            lappend tree_nets [list $net [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}] $x $y]
+        }
     }
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]]} {
-            lappend search [[[$iterm getInst] findITerm X] getNet]
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend search [$output getNet]
+                }
+            }
         }
     }
 }

@@ -21,14 +21,15 @@ EDGE_SEAL, DFPAD, NO_METAL_FILL, BOUNDARY = (39, 0), (41, 0), (160, 0), (189, 0)
 FILL_DATATYPE, NO_FILL_DATATYPE, SLIT_DATATYPE = 22, 23, 24
 
 # Metal fill: layer, square side and pitch in um, and whether it may go over the SRAMs.
-# Squares keep 0.5 um from drawn metal (MFil.c asks 0.42) and stay under the 5 um that
-# MFil.a2 allows. Where a square does not fit, squares of 1 um at a 1.5 um pitch fill
-# the gaps between routes, since the routed channels offer few gaps of 4 um. The pitches
-# aim each layer at 40 to 50 % of the die, inside the 35 to 60 % of Mn.j and Mn.k. Over
-# the SRAMs only Metal5 is filled, since their own metal below it is dense (38 to 48 %)
-# and their array is no place for stray shapes. TopMetal2 fill keeps 3.2 um from drawn
-# TopMetal2 (TM2Fil.c asks 3) and is no wider than 5 um, so that the wide-line spacing
-# of TM2.bR never applies to it. TopMetal1 is dense enough without.
+# Squares keep 0.5 um from drawn metal and from each other (MFil.c and MnFil.b ask 0.42)
+# and are 1 to 5 um wide (MnFil.a1, MFil.a2). Where a square does not fit, squares of
+# 1 um at a 1.5 um pitch fill the gaps between routes, since the routed channels offer
+# few gaps of 4 um. The pitches aim each layer at 40 to 50 % of the die, inside the 35
+# to 60 % of Mn.j and Mn.k. Over the SRAMs only Metal5 is filled, since their own metal
+# below it is dense (38 to 48 %) and their array is no place for stray shapes. TopMetal2
+# fill is exactly 5 um wide (TM2Fil.a), keeps 3.2 um from drawn TopMetal2 and from
+# itself (TM2Fil.b and c ask 3), and so is never wide enough for the spacing of TM2.bR.
+# TopMetal1 is dense enough without.
 METAL_FILL = [
     ("Metal1", 8, 2.0, 2.8, False),
     ("Metal2", 10, 3.0, 4.0, False),
@@ -151,18 +152,18 @@ def fill(layout, top):
     # Activ and GatPoly fill may stand only outside every cell. It keeps 1.5 um from the
     # cells' outlines, and 1.2 um from the seal ring's front-end shapes, the only ones
     # outside the cells, above the 1.0 and 1.1 um of AFil.c to AFil.e and GFil.d to
-    # GFil.e. One pattern of 5.0 x 7.2 um holds an Activ square of 4.6 x 3.05 and a
-    # GatPoly bar of 4.6 x 1.95, 1.1 um apart within it and from the next one up, so that
-    # both reach their global densities (AFil.g 35 %, GFil.g 15 %) in the room that the
-    # cells leave.
+    # GFil.e. One pattern of 5.0 x 7.2 um holds an Activ square of 4.5 x 2.95 and a
+    # GatPoly bar of 4.2 x 2.05, 1.1 um apart within it and from the next one up. Side by
+    # side they keep the 0.42 and 0.8 um of AFil.b and GFil.c. Both then reach their
+    # global densities (AFil.g 35 %, GFil.g 15 %) in the room that the cells leave.
     seal_ring = layout.cell(SEAL_RING)
     near = db.Region()
     for number, datatype in (ACTIV, GATPOLY, CONT, NWELL, PSD, NSD_BLOCK, SALBLOCK, TRANS):
         near += db.Region(seal_ring.begin_shapes_rec(layer(layout, number, datatype)))
     room = inner - cells.sized(um(1.5)) - near.sized(um(1.2))
     pattern = fill_cell(layout, "okenite_fill_front_end", [
-        ((ACTIV[0], FILL_DATATYPE), (0.2, 0.55, 4.8, 3.6)),
-        ((GATPOLY[0], FILL_DATATYPE), (0.2, 4.7, 4.8, 6.65)),
+        ((ACTIV[0], FILL_DATATYPE), (0.25, 0.55, 4.75, 3.5)),
+        ((GATPOLY[0], FILL_DATATYPE), (0.4, 4.6, 4.6, 6.65)),
     ])
     place(top, room, pattern, db.Box(0, 0, um(5.0), um(7.2)), um(5.0), um(7.2))
     print(f"fill front end: {100.0 * room.area() / die.area():.1f} % of the die has room", flush=True)

@@ -24,7 +24,7 @@ proc rise_arrival {pin clock corner} {
     sta::redirect_string_begin
     report_arrival -scene $corner -digits 4 $pin
     set text [sta::redirect_string_end]
-    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9\]+\\.\[0-9\]+):(-?\[0-9\]+\\.\[0-9\]+)" $text -> early late]} {
         return [list $early $late]
     }
     return {}
