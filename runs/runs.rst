@@ -71,5 +71,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - –
      - 63,741 (fill)
      - 1.57
+   * - 7
+     - after 5393d2f
+     - sign-off, FAIL on stale pending rows only
+     - +0.686
+     - 0
+     - +0.043
+     - 9 (adjusted capacity)
+     - 0
+     - 1.57
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``.
