@@ -4,25 +4,27 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 ![Routed chip](doc/routed.png)
 
-The chip is **not signed off**. It has been placed, clock-tree built and routed on the designed floorplan (0 router violations), and a GDS with seal ring exists, but the first whole sign-off run (run 6) gave SIGNOFF FAIL on crossings, fill DRC, pad electrical limits and the port-budget form. Timing, LVS, routing, antenna, grid, power and IR passed there. Open items stand in `signoff/pending`.
+The chip is **not signed off**. The second whole sign-off run (run 7, a clean rebuild at 5393d2f) passed every check that judges the design, and failed only on pending rows under which nothing failed any more. Those rows are now removed, but no run on the present tree has given SIGNOFF PASS yet. Of the project's own scripts, utilization misses (52.2% against 52%), and the busy-line power window has not been measured. Open items stand in `signoff/pending`.
 
 ## Targets
 
-Layout figures are from run 5 (the routed chip, flow at commit 96e0c34 on the RTL of c7f5867), at the slow corner unless stated, from the router's own extraction. See `runs/` for each run.
+Figures are from sign-off run 7 at the slow corner unless stated. Figures named as own come from the project's scripts in `signoff/checks/` on the same layout. See `runs/` for each run.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | sign-off: +1.037 ns setup (slow), +0.050 ns hold (fast), both modes; the router's own figures +1.202 and +0.038 ns | runs 5 and 6 |
-| pixel and host clocks | 74.25 MHz, 40 MHz | pix_clk +1.273 ns, host_clk +7.642 ns setup; hold +0.104 and +0.158 ns fast; scan shift positive throughout | run 5 |
-| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | tap 2.04 ns ahead; setup +1.473 ns slow, hold +0.370 ns fast | run 5 |
-| pixel clock insertion | at most 3.5 ns | 2.35 ns (tree report), 2.24 ns (own script, own extraction) | run 3 |
-| core utilization | 52% of the core left by SRAMs, halos and pads | 48.8% placed, 52.4% with clock tree and repair buffers | runs 2 and 5 |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.21% (2.5 mV) at the cold-cache line's 46.0 mW; the busy line is not yet measured | run 6 (sign-off) |
-| electromigration at 1.25 × peak | 70% of the limit at 125 C | 56% at 0.15 W of default activity, not the workload's power | own script, estimate |
-| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles, top-level bench) | d6acbf2 |
-| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | d6acbf2 |
-| testbench, coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% and 99.5%; 30/30 and 19/20 | d6acbf2 |
-| cells | about 31,000 | 52,769 in synthesis (ACC_COLUMNS 16) | run 2, 3a45318 |
+| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | +0.686 ns setup (func), +3.53 ns (shift); hold +0.043 ns (fast, both modes) | run 7 |
+| clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.332 ns, latency 2.22 ns, slew 66 ps | run 7 |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | tap 1.83 ns ahead (slow), hold at the pins +0.356 ns (fast); sign-off slack passes | run 7 |
+| pixel clock insertion | at most 3.5 ns | 2.13 ns from the pad (tree report on extracted wires) | run 7 |
+| core utilization | 52% of the core left by SRAMs, halos and pads | 52.2% (own) | run 7 |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.22% at the cold-cache line's 45.7 mW; 0.26% VDD and 0.27% VSS at 1.25 × (own); busy line not measured | run 7 |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | 69.1% worst segment (VDD, Metal1), no segment over (own) | run 7 |
+| TopMetal2 wide-line spacing | 5 um | no place closer (own) | run 7 |
+| DRC, LVS, antenna, routing | clean | clean (0 router violations) | run 7 |
+| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles) | run 7 |
+| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | run 7 |
+| testbench, coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% and 99.5%; 30/30 and 19/20 | run 7 |
+| cells | about 31,000 | 52,719 synthesized (ACC_COLUMNS 16) | run 7 |
 
 ## Building and testing
 
