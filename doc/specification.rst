@@ -370,4 +370,39 @@ Every handshake is a valid/ready pair, with a transfer in each cycle in which bo
 Floorplan and clocking
 ----------------------
 
-The floorplan and clock structure are derived in the flow scripts and summarized here once the core outline is frozen. The SRAMs stand in six rows of two strips with a spine between the columns and the scan converter in a logic band along the north edge. The pads follow the sides of the interface table. ``vid_clk_out`` is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers, so the data never changes at the pins before the clock edge.
+Outline
+~~~~~~~
+
+The core is a square of 2,240 um and the die a square of 3,000 um. Both follow from the utilization rule of the requirements: the standard cells take at most 52% of the core that the SRAMs, their halos and the pad ring leave.
+
+.. list-table:: Outline from the utilization rule
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - standard-cell area of the routed chip
+     - 1.566 mm² (72,475 cells)
+     - sign-off run 7, at the earlier 2,220 um core; scan flops, clock trees, repair buffers, tie cells and antenna diodes counted, fillers and taps not
+   * - free core that the rule asks for
+     - 1.566 / 0.52 = 3.012 mm²
+     -
+   * - SRAMs with 20 um halos on their three pinless sides
+     - 11 × 824.48 × 211.34 um; about 1.92 mm² of the core's rows
+     - the utilization script's union of keep-outs
+   * - least core
+     - 1.92 + 3.012 = 4.94 mm², a square of 2,223 um
+     -
+   * - core chosen
+     - 2,240 um (rows 2,240 × 2,237.76 um), 3.095 mm² free
+     - 1.4 points of utilization kept for the spread of repair between layouts
+   * - die
+     - 2,240 + 2 × (60 core ring + 180 pad cells + 140 bond pads and seal ring) = 3,000 um
+     - the pads alone need 2,640 um, so the die is core-limited
+
+The first layout on this outline holds 72,673 cells of 1.580 mm², 51.0% of its free core (run 8). The outline is fixed from RTL freeze on; it grows only if a later layout's cells pass 52%.
+
+Structure
+~~~~~~~~~
+
+The SRAMs stand in six rows of two strips with a spine between the columns and the scan converter in a logic band along the north edge. The pads follow the sides of the interface table. ``vid_clk_out`` is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers, so the data never changes at the pins before the clock edge.

@@ -7,21 +7,25 @@ read_verilog $build_dir/synth/okenite.v
 link_design okenite_chip
 
 # outline
-# The utilization rule puts the standard cells at 52% of the core that the SRAMs, their
-# halos and the pad ring leave. Each SRAM with its 20 um halos on three sides takes
-# 824.48 x 211.34 um, 0.1742 mm2, so the eleven take 1.917 mm2.
+# The utilization rule puts the standard cells at 52% at most of the core that the SRAMs,
+# their halos and the pad ring leave. Each SRAM with its 20 um halos on three sides takes
+# 824.48 x 211.34 um, 0.1742 mm2. On the row grid the eleven keep about 1.92 mm2 of the
+# core's rows from cells (the union of keep-outs that the utilization script takes: 1.926
+# at a 2,220 um core, 1.917 at 2,240 um, as the rows fall).
 #
 # The plan's 31,000 cells at 16.4 um2 (0.51 mm2) asked for 1.917 + 0.51 / 0.52 = 2.89 mm2,
-# less than the SRAM rows need (1,718 um high and 1,829 um wide at the least), so the plan
-# took a 1.95 mm core. The RTL synthesizes to 52,000 cells of 1.106 mm2, 15,300 of them
-# flip-flops, and scan flops, tie cells and placement repair raise that by 27% to 1.41 mm2.
-# With 0.15 mm2 more for the glyph cache's tag store the cells take 1.56 mm2, and the rule
-# asks for 1.917 + 1.56 / 0.52 = 4.92 mm2: a square core of 2,220 um.
+# less than the SRAM rows need (1,718 um high and 1,829 um wide at the least). The RTL
+# synthesizes to 52,000 cells, and the routed layout of sign-off run 7 held 72,475 cells
+# of 1.566 mm2 (scan flops, clock trees, repair buffers, tie cells and antenna diodes
+# counted; fillers and taps not). The rule then asks for at least 1.566 / 0.52 = 3.012 mm2
+# of free core and 1.926 + 3.012 = 4.938 mm2 in all: a square of 2,223 um. The core is
+# 2,240 um (rows of 5.013 mm2, 3.095 mm2 free, 50.6% at run 7's cell area), which leaves
+# 1.4 points for the spread of repair between layouts.
 #
 # The die adds 60 um for the core ring, 180 um of pad cells and 140 um for bond pads and
-# seal ring on each side: 2,220 + 2 x 380 = 2,980 um. The pads alone need 2,640 um (25 on
+# seal ring on each side: 2,240 + 2 x 380 = 3,000 um. The pads alone need 2,640 um (25 on
 # the east side at 80 um, with the corners), so the die is core-limited.
-set core_size 2220.0
+set core_size 2240.0
 set core_margin 60.0
 set pad_depth 180.0
 set pad_offset 140.0
@@ -103,9 +107,9 @@ set sram_rows {
     F line_buffer_0 line_buffer_1 MX
 }
 
-# The 500 um of height and 390 um of width that the core has over the SRAMs' least needs
+# The 520 um of height and 410 um of width that the core has over the SRAMs' least needs
 # are shared as in the plan: channels of 190 um, a south band of 90 um and a north band of
-# the rest (about 290 um), and a spine and two side bands of about 190 um each.
+# the rest (about 310 um), and a spine of 190 um and two side bands of about 200 um each.
 set south_band 90.0
 set channel 190.0
 set halo 20.0

@@ -6,6 +6,10 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 The chip is **not signed off**. The second whole sign-off run (run 7, a clean rebuild at 5393d2f) passed every check that judges the design, and failed only on pending rows under which nothing failed any more. Those rows are now removed, but no run on the present tree has given SIGNOFF PASS yet. Of the project's own scripts, utilization misses (52.2% against 52%), and the busy-line power window has not been measured. Open items stand in `signoff/pending`.
 
+## RTL freeze
+
+The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is built on the outline that the utilization rule gives from then on (doc/specification.rst, section Floorplan and clocking): a core of 2,240 um and a die of 3,000 um. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it. None has been made.
+
 ## Targets
 
 Figures are from sign-off run 7 at the slow corner unless stated. Figures named as own come from the project's scripts in `signoff/checks/` on the same layout. See `runs/` for each run.
