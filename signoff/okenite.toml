@@ -1,6 +1,12 @@
 include = "signoff/okenite.limits.toml"
 design = "design.json"
 
+# The power window: the workload's busy line (four layers of hits while prefetched misses
+# render), whose power is the higher of its two marked lines; -D window=cold_line takes
+# the cold-cache line, whose core supplies carry more current.
+[vars]
+window = "busy_line"
+
 [files]
 synth = "build/flow/synth/okenite.v"
 def = "build/flow/final.def"
@@ -40,8 +46,8 @@ reason = "scan flops are swapped and stitched in the layout"
 
 [power]
 workload = "test=workload"
-from_ns = "cold_line_start_ns"
-to_ns = "cold_line_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # crossings between the three clocks
 [[crossing]]
