@@ -93,12 +93,45 @@ cts: $(FLOW)/cts.def
 route: $(FLOW)/routed.def
 final: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds
 
-# Every stage from a clean build folder to GDS, then the whole sign-off.
+# hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and both modes'
+# constraints, in build/views
+VIEWS := $(BUILD)/views
+VIEW_SESSIONS := slow:func typ:func fast:func slow:shift
+.PHONY: views
+views: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds flow/views.tcl
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	@for session in $(VIEW_SESSIONS); do \
+		corner=$${session%:*}; mode=$${session#*:}; \
+		VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
+			> $(VIEWS)/views_$${corner}_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$${corner}_$$mode.log; exit 1; }; \
+	done
+	cp $(FLOW)/final.gds $(VIEWS)/okenite_chip.gds
+	cp $(FLOW)/final.v $(VIEWS)/okenite_chip.v
+	@ls $(VIEWS) | grep -v '\.log$$'
+
+# Sign-off's power window is the workload's busy line, whose power is the higher. The core
+# supplies carry more current on the cold-cache line, so power and drop are measured there
+# too, in a folder of their own, for the own drop and electromigration script.
+COLD_SIGNOFF := $(BUILD)/signoff-cold
+.PHONY: power-cold
+power-cold:
+	signoff run signoff/okenite.toml --only power,ir -D window=cold_line --out $(COLD_SIGNOFF)
+
+# Every stage from a clean build folder to GDS, then the whole sign-off, the project's own
+# scripts and the hand-off views. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv. Each part runs even when one before it fails, and the target fails
+# when any did.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	rm -f $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/sealring.gds
 	$(MAKE) final
-	signoff run signoff/okenite.toml
+	@status=0; \
+	signoff run signoff/okenite.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory power-cold || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 # Floorplan and scan targets, on the placed design or the DEF named by CHECK_DEF.
 CHECK_DEF ?= $(FLOW)/placed.def
@@ -211,9 +244,11 @@ routed-picture: $(FLOW)/final.def flow/picture.tcl
 # The targets that sign-off does not measure, each a script in signoff/checks/ on the final
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/.
-OWN_CHECKS := scan_shift xprop pix_insertion utilization em tm2_spacing clock_slew
+OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew
 CHECKS_DIR := $(BUILD)/checks
-CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' python3 signoff/checks/$(1).py
+CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
+# em_cold: the drop and electromigration script on the cold-cache line's currents
+CHECKS_SCRIPT_em_cold = em
 
 # Timing reads the parasitics of the last sign-off run. CHECKS_TIMING=--estimate takes
 # placement estimates instead, for a layout that sign-off has not extracted yet.
@@ -221,6 +256,7 @@ CHECKS_TIMING ?=
 CHECKS_ARGS_xprop = --netlist $(FLOW)/final.v
 CHECKS_ARGS_pix_insertion = $(CHECKS_TIMING)
 CHECKS_ARGS_clock_slew = $(CHECKS_TIMING)
+CHECKS_ARGS_em_cold = --report $(COLD_SIGNOFF)/report.json --currents $(COLD_SIGNOFF)/ir
 
 # fault cases: each must make its script miss its limit (exit 1)
 FAULT_ARGS_scan_shift = --edit tests/cases/scan_chain_break.tcl
@@ -228,6 +264,7 @@ FAULT_ARGS_xprop = --patch tests/cases/xprop_palette_unreset.patch
 FAULT_ARGS_pix_insertion = $(CHECKS_TIMING) --edit tests/cases/pix_clock_detour.tcl
 FAULT_ARGS_utilization = --def tests/cases/utilization_fault.def
 FAULT_ARGS_em = --def tests/cases/em_fault/layout.def --report tests/cases/em_fault/report.json --currents tests/cases/em_fault
+FAULT_ARGS_em_cold = $(FAULT_ARGS_em)
 FAULT_ARGS_tm2_spacing = --layout tests/cases/tm2_spacing_fault.def
 FAULT_ARGS_clock_slew = $(CHECKS_TIMING) --sdc tests/cases/clock_slew_limit.sdc --edit tests/cases/pix_clock_unbuffered.tcl
 

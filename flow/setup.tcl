@@ -22,6 +22,7 @@ read_lef $platform/lef/$sram.lef
 # corners before sourcing this file, since corners can't be added once a library is read.
 set corner_libraries [dict create \
     slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C ${sram}_slow_1p08V_125C] \
+    typ [list sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C ${sram}_typ_1p20V_25C] \
     fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C ${sram}_fast_1p32V_m55C]]
 if {[info exists corners]} {
     define_corners {*}$corners
