@@ -339,7 +339,7 @@ All eleven SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind ``sram_512x64``,
    * - ``g_line_buffer[0..1].u_line_buffer``
      - ping-pong line buffers, 480 words a line
 
-The outline store serves three ports in fixed priority: host writes, then the blitter's descriptor reads, then the scan converter's outline reads. Each coverage bank serves blit reads first. A render write waits in the bank's input register and, after waiting 4 cycles, takes the next cycle, in which the bank tells the blitter not to read it.
+An SRAM is selected (``A_MEN`` high) only in the cycle that carries an access, so an idle memory draws only leakage. The outline store serves three ports in fixed priority: host writes, then the blitter's descriptor reads, then the scan converter's outline reads. Each coverage bank serves blit reads first. A render write waits in the bank's input register and, after waiting 4 cycles, takes the next cycle, in which the bank tells the blitter not to read it.
 
 Unit ports and timing
 ---------------------
