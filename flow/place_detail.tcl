@@ -98,6 +98,9 @@ foreach group $groups {
     puts "scan enable: [llength $members] video pad muxes on [$feed_net getName] behind scan_en_mux_buffer_$group_index"
     incr group_index
 }
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # buffering
 # Both modes hold scan_en constant, and repairs leave a constant net alone. Lift the case
