@@ -58,8 +58,8 @@ First review
    * - DR-9
      - The IR limit was judged at a power averaged over several lines, below the peak.
      - serious
-     - The sign-off power window covers the peak line alone, named by ``FIGURE`` lines of the workload. The electromigration script scales those currents by 1.25.
-     - sign-off power and ir checks with that window (layout issue, not yet run)
+     - The sign-off power window covers one line alone, named by ``FIGURE`` lines of the workload. The electromigration script scales those currents by 1.25.
+     - sign-off power and ir checks on one line (runs 7 and 9); the own ``em`` script on both marked lines
    * - DR-10
      - The scan converter does not fit the logic slot of row A.
      - serious
@@ -102,7 +102,7 @@ Second review
      - The power window covered an all-miss line, on which the compositor processes only zeros, so it is not the peak.
      - serious
      - The workload also marks a line with four layers of hits while prefetched misses render. Both windows are measured and the higher power is used for the IR and electromigration checks.
-     - bench run ``workload`` (both windows); the power comparison is pending until the layout is routed
+     - bench run ``workload`` (both windows); on run 7's layout the busy line drew 52.1 mW and the cold-cache line 45.7 mW, but the core supplies carried more on the cold line (run 8). Sign-off uses the busy line, and ``make signoff`` measures the cold line too, so that the own ``em`` script judges drop and electromigration on both
    * - 2.6
      - The host could not read the status bits or the counter, so it could not tell a dropped packet from a cache overflow.
      - moderate

@@ -80,5 +80,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 9 (adjusted capacity)
      - 0
      - 1.57
+   * - 8
+     - b9edb12
+     - sign-off slack and electrical only, on the 2,240 um core
+     - +1.082
+     - 0
+     - +0.066
+     - –
+     - –
+     - 1.57
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``.
