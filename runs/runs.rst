@@ -82,12 +82,21 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 1.57
    * - 8
      - b9edb12
-     - sign-off slack and electrical only, on the 2,240 um core
+     - sign-off slack and electrical only (incremental build), 2,240 um core
      - +1.082
      - 0
      - +0.066
      - –
      - –
      - 1.57
+   * - 9
+     - 3627ed4
+     - sign-off, PASS
+     - +1.088
+     - 0
+     - +0.055
+     - 3 (adjusted capacity)
+     - 0
+     - 1.57
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``.
