@@ -71,3 +71,22 @@ reason = "reset pads, each into reset synchronizers only"
 [[timing.macro_pin]]
 name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad_vid_key_*/pad", "u_pad_vid_fill_*/pad"]
 reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"
+
+# The outline from the utilization rule, fixed at RTL freeze (the specification, section
+# Floorplan and clocking). The core is on the site and row grid inside 2,240 um.
+[[goal]]
+figure = "die_width_um"
+min = 3000
+max = 3000
+[[goal]]
+figure = "die_height_um"
+min = 3000
+max = 3000
+[[goal]]
+figure = "core_width_um"
+min = 2239
+max = 2240
+[[goal]]
+figure = "core_height_um"
+min = 2237
+max = 2240
