@@ -4,11 +4,11 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 ![Routed chip](doc/routed.png)
 
-The chip is **signed off** at commit 3627ed4: `make signoff` on a clean checkout of that commit rebuilt every result to GDS and ended `SIGNOFF PASS okenite: 28 passed` (run 9, `runs/009-signoff-pass.rst`), and the project's own scripts passed, 8 of 8. Later commits change records and documents only. What is still open stands in `signoff/pending` and under Known weaknesses below.
+The chip is **signed off** at commit 3627ed4: `make signoff` on a clean checkout of that commit rebuilt every result to GDS and ended `SIGNOFF PASS okenite: 28 passed` (run 9, `runs/009-signoff-pass.rst`), and the project's own scripts passed, 8 of 8. Later commits change records and documents, and add the outline to the sign-off configuration as goals, which pass on run 9's layout (`--only placement,goals`). What is still open stands in `signoff/pending` and under Known weaknesses below.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is built on the outline that the utilization rule gives from then on (the specification, section Floorplan and clocking): a core of 2,240 um and a die of 3,000 um. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it. None has been made.
+The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is built on the outline that the utilization rule gives from then on (the specification, section Floorplan and clocking): a core of 2,240 um and a die of 3,000 um, held by goals in `signoff/okenite.toml`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it. None has been made.
 
 ## Targets
 
