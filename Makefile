@@ -153,6 +153,11 @@ doc/placed.png: $(FLOW)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW)/picture.log; exit 1; }
 
+# picture of the routed chip, for the README
+routed-picture: $(FLOW)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
+		|| { tail -20 $(FLOW)/routed_picture.log; exit 1; }
+
 # constraints and taps of the placed design at every mode and corner
 early: $(FLOW)/placed.def
 	signoff run signoff/okenite.toml --early $(FLOW)/placed.def
@@ -162,7 +167,7 @@ early: $(FLOW)/placed.def
 
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-model ci-flow check-floorplan-fault equiv equiv-fault early
+CI_STEPS := ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault early
 
 .PHONY: equiv equiv-fault check-floorplan-fault ci-signoff ci-model ci
 
@@ -224,7 +229,16 @@ ci:
 	done; \
 	echo "$$passed passed, 0 failed"
 
-# ---------------------------------------------------------------------------------------
+# Unit testbench of the glyph cache: adjacent lookups of one set and the protocol models'
+# counterexamples. The kit's clock gate comes from the own checks' cell models.
+UNIT_DIR := $(BUILD)/unit
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR)
+	$(SIMULATE) tb/unit/glyph_cache_tb.sv $(RTL_FILES) signoff/checks/clock_gate_cells.v --top glyph_cache_tb \
+		> $(UNIT_DIR)/glyph_cache.log 2>&1 || { tail -20 $(UNIT_DIR)/glyph_cache.log; exit 1; }
+	@tail -1 $(UNIT_DIR)/glyph_cache.log
+	@grep -q "^glyph_cache_tb: [0-9]* passed, 0 failed$$" $(UNIT_DIR)/glyph_cache.log
 
 # ---------------------------------------------------------------------------------------
 # Protocol models of the glyph cache, outside CI (a few minutes)
@@ -232,11 +246,6 @@ ci:
 .PHONY: model
 model:
 	MODEL_BUILD=$(BUILD)/models sh models/run.sh
-
-# picture of the routed chip, for the README
-routed-picture: $(FLOW)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
-		|| { tail -20 $(FLOW)/routed_picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------------------
 # Own sign-off checks
@@ -288,7 +297,8 @@ checks-faults:
 		else failed=$$((failed + 1)); echo "fault missed (exit $$status): $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; fi;) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Bench, model and sign-off targets follow here.
+# ---------------------------------------------------------------------------------------
+# Clean
 
 clean-flow:
 	rm -rf $(FLOW)/synth
