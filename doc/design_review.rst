@@ -19,12 +19,12 @@ First review
      - Two lookups of one set on adjacent cycles read the same old set state, so both allocate one way, or a way hit one cycle before is evicted. The second key then shows the first key's glyph.
      - serious
      - The next lookup of the same set takes the state from the write-back register. Every slot has an allocation number, and a render marks its slot valid only if the number still matches.
-     - lookup pipeline model (counterexample without forwarding); bench run ``dr1``
+     - lookup pipeline model (counterexample without forwarding); bench run ``dr1``; the glyph cache's unit testbench (``make unit``, in CI), which fails when the forwarding is cut
    * - DR-2
      - With ``vid_clk_out`` at the depth of the output registers and equal pads, falling data changes at the pins before the rising clock edge, about 0.4 ns short of hold.
      - serious
      - ``vid_clk_out`` is taken from a tap of the pixel tree about 2 ns (slow corner) ahead of the output registers. One mux cell type stands before every video pad.
-     - sign-off output hold in mode ``func`` at both corners; the pixel insertion script (layout issue, not yet run)
+     - sign-off output setup and hold in mode ``func`` at every corner (run 9: video outputs +1.354 ns setup at the slow corner, +0.453 ns hold at the fast one) and the pixel insertion script (run 9: 2.339 ns from the pad at the slow corner)
    * - DR-3
      - A reset of one domain alone does not reach the far end of its crossings. The host keeps sending into a core in reset, the pixel FIFO pops stale entries, and a restarted edge detector shows a false field start.
      - serious
@@ -82,7 +82,7 @@ Second review
      - A host or pixel reset that clears only part of the running core is asserted straight from its pad. The parser's or the line reader's outputs then change inside the setup window of registers that must keep their contents, such as the outline store and the shadow registers.
      - serious
      - On the core side of each crossing the combined reset is asserted synchronously to ``core_clk`` as well as released so. ``host_ready`` still falls at once on the host side.
-     - bench run ``resets`` (settings and outlines survive); the reset nets' timing in sign-off
+     - bench run ``resets`` (settings and outlines survive); recovery and removal in sign-off (run 9: +1.918 ns recovery at the slow corner, +0.245 ns removal at the fast one)
    * - 2.2
      - The set limit of the content bound ignored prefetch. A prefetch of the next tile row could evict a key of the current line or fail when the set is full, and legal content lost tiles in every field.
      - serious
@@ -127,12 +127,12 @@ Later work found these faults in the design as it was being built. None changes 
      - A flushed pending slot could be allocated again while its old render was still queued. After 16 flushes the 4-bit allocation number comes round, the old render's completion matches the new allocation, and the slot shows a tile of the old outline.
      - serious
      - A flushed or invalidated pending slot is cancelled. It matches no lookup and cannot be allocated until its own completion arrives, which makes it invalid.
-     - message model (counterexample at 4 bits); unit bench of the cache
+     - message model (counterexample at 4 bits); the glyph cache's unit testbench (``make unit``)
    * - D-2
      - The scan converter sent its completion when the bank took the tile's last word, but a bank may hold a write for five cycles behind blit reads, so the first hit could read the tile before it landed.
      - serious
      - The completion is sent six cycles after the last word is taken.
-     - scan converter unit bench; bench run ``render``
+     - bench run ``render``
    * - D-3
      - With the FIFO pointers and the link reset both behind two flops, the core side could see a pointer jump one cycle before its own reset, and pop a stale word.
      - moderate

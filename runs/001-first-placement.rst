@@ -24,6 +24,6 @@ Synthesis gave 47,848 cells with 15,158 registers, against the plan's 31,000. Th
      - −0.025
      - ``vid_fill[9]`` register to its pad
 
-The vid_clk_out miss is a figure of ideal clocks. Before the clock tree the forwarded clock has no delay through its mux and pad, about 3.6 ns, so the data looks late. The tree's early tap (DR-2) is built in the layout issue. One round of setup repair in the detailed placement stage moved core_clk from −0.57 ns to −0.31 ns on an earlier snapshot of the RTL, and the later RTL placed at +0.712 ns.
+The vid_clk_out miss is a figure of ideal clocks. Before the clock tree the forwarded clock has no delay through its mux and pad, about 3.6 ns, so the data looks late. The tree's early tap (DR-2) is built with the clock tree (run 3). One round of setup repair in the detailed placement stage moved core_clk from −0.57 ns to −0.31 ns on an earlier snapshot of the RTL, and the later RTL placed at +0.712 ns.
 
 Unchecked here: hold (needs the tree), routing, IR drop.
