@@ -20,6 +20,7 @@ Figures are from sign-off run 9 (commit 3627ed4) at the slow corner unless state
 | clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.309 ns, latency 2.18 ns, slew 67 ps | run 9 |
 | video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | tap 2.07 ns ahead (slow); output setup +1.354 ns (slow), output hold +0.453 ns (fast) | run 9 |
 | pixel clock insertion | at most 3.5 ns | 2.339 / 1.501 / 1.038 ns at slow / typical / fast (own) | run 9 |
+| die area | at most 9,000,000 um2 (3,000 um square, fixed at RTL freeze) | 9,000,000 um2 | run 9 |
 | core utilization | 52% of the core left by SRAMs, halos and pads | 50.7% (own), on a 2,240 um core and 3,000 um die | run 9 |
 | power | the higher of the workload's two marked lines | 52.5 mW on the busy line (sign-off window); 46.1 mW on the cold-cache line | run 9 |
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.211% busy, 0.223% cold-cache line at sign-off; at 1.25 × at most 0.28% (VSS, cold-cache line, own) | run 9 |
@@ -52,7 +53,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff`. That last one rebuilds every stage from a clean build folder to GDS, runs the whole sign-off, measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and both modes' SDC). `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
+It runs `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the glyph cache's unit testbench (`make unit`), the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff`. That last one rebuilds every stage from a clean build folder to GDS, runs the whole sign-off, measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and both modes' SDC). `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 `build/` holds every result and is never committed.
 
