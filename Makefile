@@ -93,21 +93,54 @@ cts: $(FLOW)/cts.def
 route: $(FLOW)/routed.def
 final: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds
 
-# hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and both modes'
-# constraints, in build/views
+# hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
+# each corner, both modes' constraints, the pad order table, and drop and electromigration
+# on both marked lines. Each view is then read back, and a manifest lists every file.
+# The SPEF views are sign-off's own extraction, the parasitics that it timed, and each
+# mode's SDC has common.sdc written into it and its clocks propagated, as sign-off times it.
 VIEWS := $(BUILD)/views
-VIEW_SESSIONS := slow:func typ:func fast:func slow:shift
-.PHONY: views
-views: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds flow/views.tcl
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	@for session in $(VIEW_SESSIONS); do \
-		corner=$${session%:*}; mode=$${session#*:}; \
-		VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
-			> $(VIEWS)/views_$${corner}_$$mode.log 2>&1 || { tail -20 $(VIEWS)/views_$${corner}_$$mode.log; exit 1; }; \
+SIGNOFF_DIR := $(BUILD)/signoff/okenite
+VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+PAD_TABLE = python3 flow/pad_table.py --def $(FLOW)/final.def --pads flow/pads.tcl
+.PHONY: views views-readback pad-table
+views: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds flow/views.tcl flow/pad_table.py
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
+	@for pair in $(VIEW_CORNERS); do \
+		corner=$${pair%%:*}; spef=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef; \
+		test -f $$spef || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
+		cp $$spef $(VIEWS)/okenite_chip_$$corner.spef; \
+		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
+			> $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@for mode in func shift; do \
+		awk '$$1 == "source" { while ((found = (getline line < $$2)) > 0) print line; if (found < 0) exit 1; next } { print }' \
+			constraints/$$mode.sdc > $(VIEWS)/okenite_chip_$$mode.sdc || { echo "constraints/$$mode.sdc sources a missing file"; exit 1; }; \
+		printf '\n# built clock trees\nset_propagated_clock [all_clocks]\n' >> $(VIEWS)/okenite_chip_$$mode.sdc; \
 	done
 	cp $(FLOW)/final.gds $(VIEWS)/okenite_chip.gds
 	cp $(FLOW)/final.v $(VIEWS)/okenite_chip.v
-	@ls $(VIEWS) | grep -v '\.log$$'
+	cp $(CHECKS_DIR)/em/busy_line.txt $(VIEWS)/ir_em_busy_line.txt
+	cp $(CHECKS_DIR)/em/cold_line.txt $(VIEWS)/ir_em_cold_line.txt
+	$(PAD_TABLE) $(VIEWS)/pad_order.rst
+	@cmp -s $(VIEWS)/pad_order.rst doc/pad_order.rst \
+		|| { diff doc/pad_order.rst $(VIEWS)/pad_order.rst | head -20; echo "doc/pad_order.rst is not the layout's: make pad-table"; exit 1; }
+	$(MAKE) --no-print-directory views-readback
+	@commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
+	cd $(VIEWS) && { echo "file,bytes,sha256,commit"; \
+		for file in *; do \
+			test -f $$file && test $$file != MANIFEST.csv || continue; \
+			echo "$$file,$$(stat -c %s $$file),$$(sha256sum $$file | cut -d ' ' -f 1),$$commit"; \
+		done; } > MANIFEST.csv
+	@cat $(VIEWS)/MANIFEST.csv
+
+# Each view once in sta, openroad and KLayout, against sign-off's figures and the final DEF
+views-readback:
+	$(PYTHON_EXE) flow/views_readback.py --views $(VIEWS) --def $(FLOW)/final.def \
+		--signoff $(SIGNOFF_DIR)/report.json --cold $(COLD_SIGNOFF)/report.json
+
+# the committed pad order table, from the final layout
+pad-table: $(FLOW)/final.def
+	$(PAD_TABLE) doc/pad_order.rst
 
 # Sign-off's power window is the workload's busy line, whose power is the higher. The core
 # supplies carry more current on the cold-cache line, so power and drop are measured there
@@ -265,7 +298,18 @@ CHECKS_TIMING ?=
 CHECKS_ARGS_xprop = --netlist $(FLOW)/final.v
 CHECKS_ARGS_pix_insertion = $(CHECKS_TIMING)
 CHECKS_ARGS_clock_slew = $(CHECKS_TIMING)
-CHECKS_ARGS_em_cold = --report $(COLD_SIGNOFF)/report.json --currents $(COLD_SIGNOFF)/ir
+CHECKS_ARGS_em = --table $(CHECKS_DIR)/em/busy_line.txt
+CHECKS_ARGS_em_cold = --report $(COLD_SIGNOFF)/report.json --currents $(COLD_SIGNOFF)/ir --table $(CHECKS_DIR)/em/cold_line.txt
+
+# The views take both lines' drop and electromigration tables from the em runs of own-checks,
+# or run them here when those are missing or older than their inputs.
+$(CHECKS_DIR)/em/busy_line.txt: $(FLOW)/final.def $(SIGNOFF_DIR)/report.json signoff/checks/em.py
+	@mkdir -p $(@D)
+	$(call CHECKS_RUN,em) $(CHECKS_ARGS_em) > $(CHECKS_DIR)/em.log 2>&1 || { tail -1 $(CHECKS_DIR)/em.log; exit 1; }
+$(CHECKS_DIR)/em/cold_line.txt: $(FLOW)/final.def $(COLD_SIGNOFF)/report.json signoff/checks/em.py
+	@mkdir -p $(@D)
+	$(call CHECKS_RUN,em_cold) $(CHECKS_ARGS_em_cold) > $(CHECKS_DIR)/em_cold.log 2>&1 || { tail -1 $(CHECKS_DIR)/em_cold.log; exit 1; }
+views: $(CHECKS_DIR)/em/busy_line.txt $(CHECKS_DIR)/em/cold_line.txt
 
 # fault cases: each must make its script miss its limit (exit 1)
 FAULT_ARGS_scan_shift = --edit tests/cases/scan_chain_break.tcl

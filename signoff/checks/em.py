@@ -123,6 +123,30 @@ def supply_shapes(net, design, library):
     return wires, vias, blocks
 
 
+def write_table(arguments, measured, worst_by_layer, factor):
+    """Each supply's drop from the sign-off report and each layer's worst segment, in a text table."""
+    figures = json.loads(common.existing(arguments.report).read_text()).get("figures", {})
+    if "power_mw" not in figures:
+        raise common.CannotRun(f"{common.shown(arguments.report)} gives no power_mw")
+    power = figures["power_mw"]
+    lines = [f"Static drop and electromigration of the core supplies, from {common.shown(arguments.report)}",
+             f"power {power:.2f} mW, judged at {arguments.scale:g} times that ({arguments.scale * power:.2f} mW)",
+             f"limits: drop {arguments.drop:g}% and current {100 * arguments.share:.0f}% of the kit's limit at "
+             f"{arguments.temperature:g} C ({factor:.2f} of its figures), both at {arguments.scale:g} times the power",
+             "",
+             f"{'supply':8}{'sign-off drop %':>17}{f'at {arguments.scale:g} x %':>14}{'limit %':>10}"]
+    for net in arguments.nets.split(","):
+        lines.append(f"{net:8}{measured[net]:17.3f}{measured[net] * arguments.scale:14.3f}{arguments.drop:10g}")
+    lines += ["", f"worst share of the current limit on each layer, at the line's power and at {arguments.scale:g} times it",
+              f"{'supply':8}{'layer':10}{'segments':>10}{f'over {100 * arguments.share:.0f}%':>10}{'% at line':>12}"
+              f"{f'% at {arguments.scale:g} x':>13}  worst segment from (um)"]
+    for (net, layer), (entry, count, over) in sorted(worst_by_layer.items(), key=lambda item: (item[0][0], -item[1][0][0])):
+        share, _layer, first = entry[:3]
+        lines.append(f"{net:8}{layer:10}{count:10d}{over:10d}{100 * share / arguments.scale:12.1f}"
+                     f"{100 * share:13.1f}  {first[0]} ({first[1]:.1f}, {first[2]:.1f})")
+    common.pathlib.Path(arguments.table).write_text("\n".join(lines) + "\n")
+
+
 def check():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="layout", help="layout (default: the final DEF of the sign-off configuration)")
@@ -135,6 +159,7 @@ def check():
     parser.add_argument("--temperature", type=float, default=125.0, help="C")
     parser.add_argument("--activation-energy", type=float, default=0.9, help="eV")
     parser.add_argument("--exponent", type=float, default=2.0, help="current exponent of Black's equation")
+    parser.add_argument("--table", help="also write each supply's drop and each layer's worst segment to this file")
     arguments = parser.parse_args()
 
     nets = arguments.nets.split(",")
@@ -159,6 +184,7 @@ def check():
     cut_between = {(below, above): cut for below, cut, above in zip(stack, stack[1:], stack[2:])
                    if library.layers[cut]["type"] == "CUT"}
     folder = common.folder("em")
+    worst_by_layer = {}
     for net in nets:
         wires, vias, blocks = supply_shapes(net, design, library)
         path = common.existing(common.pathlib.Path(arguments.currents) / f"{net}.current.csv")
@@ -221,12 +247,18 @@ def check():
                              f"{second[0]}({second[1]:.3f},{second[2]:.3f}) {size:.3f} {amperes:.4e}\n")
         if not judged:
             raise common.CannotRun(f"{common.shown(path)} holds no segment")
+        for entry in judged:
+            layer_entry = worst_by_layer.setdefault((net, entry[1]), [entry, 0, 0])
+            layer_entry[1] += 1
+            layer_entry[2] += entry[0] > arguments.share
         share, layer, first, second, _size, _amperes = judged[0]
         passed &= not over
         texts.append(f"{net} worst {100 * share:.1f}% of the limit on {layer} at ({first[1]:.1f}, {first[2]:.1f}), "
                      f"{len(over)} of {len(judged)} segments over {100 * arguments.share:.0f}%"
                      + (f", {assumed} judged at the narrowest width or one cut" if assumed else "")
                      + (f", {inside} inside pads and SRAMs left out" if inside else ""))
+    if arguments.table:
+        write_table(arguments, measured, worst_by_layer, factor)
     return passed, f"at {arguments.scale:g} times the peak power: " + "; ".join(texts) + f" (limits at {arguments.temperature:g} C, {factor:.2f} of the kit's)"
 
 

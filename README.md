@@ -43,7 +43,7 @@ The own clock-slew script found no `set_max_transition -clock_path` in the const
 - After a line starved of pixel groups, which only blanking shorter than the interface allows was seen to cause, the next lines are misaligned until the next field start (`signoff/pending`, row bench_underrun).
 - The bench's eight runs took 44 s together in run 9 on a loaded machine, over the 40 s that keep gatesim and mutants quick.
 - Global routing leaves 3 tracks over the adjusted capacity near the SRAM pin edges, all with free tracks; detailed routing is clean.
-- The Liberty views leave out path exceptions with `-through` or `-to`, so they can be tighter than the chip (tools/README.rst).
+- The Liberty views leave out path exceptions with `-through` or `-to` (tools/README.rst). The scan chain heads `host_data[1]` to `host_data[15]` then keep arcs to `pix_clk` and `core_clk` that only the chip's own SDC bounds, so a top that does not read it must bound them itself.
 
 ## Building and testing
 
@@ -53,7 +53,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the glyph cache's unit testbench (`make unit`), the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff`. That last one rebuilds every stage from a clean build folder to GDS, runs the whole sign-off, measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and both modes' SDC). `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
+It runs `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests, the glyph cache's unit testbench (`make unit`), the flow through placement with the floorplan and scan check, the equivalence proof of the placed netlist against the RTL, and `signoff run --early` on the placed design. Other targets: `make place` (the flow through detailed placement), `make picture`, `make model` (the protocol models, outside CI) and `make signoff`. That last one rebuilds every stage from a clean build folder to GDS, runs the whole sign-off, measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines). `make views` reads each view back with sta, OpenROAD and KLayout (`make views-readback`, report in `build/views/readback.txt`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make pad-table` writes `doc/pad_order.rst` from the final layout, and `make views` fails while that file differs from the layout. `make signoff SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`.
 
 `build/` holds every result and is never committed.
 
@@ -61,7 +61,7 @@ It runs `signoff run signoff/okenite.toml --only lock,design,bench,coverage,muta
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification, the interface, the glyph cache protocol and the design review table |
+| `doc/` | the specification, the interface, the glyph cache protocol, the design review table and the pad order table |
 | `rtl/` | SystemVerilog, one module per file; the top is `okenite_chip` |
 | `model/` | the bit-exact reference model and the generator of the bench's cases |
 | `models/` | Murphi models of the glyph cache protocol and lookup pipeline |
