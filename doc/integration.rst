@@ -1,0 +1,466 @@
+okenite-cg integration notes
+============================
+
+okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
+
+Measured figures come from sign-off run 9, a clean rebuild of commit 3627ed4 (see the record of run 9), and each table names the run that made its figures. Timing uses three corners:
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - VDD
+     - IOVDD
+     - temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - −40 C
+
+Pads
+----
+
+Each side of the ring is split into equal shares, one per pad, and I/O fillers close the gaps. The west side carries the host port with its clock and reset. The north side has ``core_clk``, ``rst_n``, the two test pads and ``irq``. The south end of the east side holds the pixel clock, its reset, the video references and ``vid_clk_out``, and the upper fill bits and the key follow. The south side carries ``vid_fill[15:0]``, which are also the scan outputs. Supply pads stand between the signal groups, and on the east side each group of video outputs lies between an IOVDD and an IOVSS pad.
+
+Inputs use ``sg13g2_IOPadIn`` and outputs use the 16 mA ``sg13g2_IOPadOut16mA``. Both are 3.3 V pads on IOVDD.
+
+The table below is generated from the final DEF. Pads are numbered counter-clockwise as seen from above, from 1 at the north end of the west side (the IOVDD pad above ``host_ready``). The count runs down the west side, east along the south side, up the east side and west along the north side. Bond pad centres are in um from the lower left corner of the die.
+
+.. include:: pad_order.rst
+
+Supplies
+--------
+
+.. list-table:: Supply pads by side
+   :header-rows: 1
+
+   * - side
+     - VDD
+     - VSS
+     - IOVDD
+     - IOVSS
+     - signal pads
+   * - west
+     - 1
+     - 1
+     - 1
+     - 1
+     - 20
+   * - north
+     - 2
+     - 2
+     - 1
+     - 1
+     - 5
+   * - east
+     - 1
+     - 1
+     - 2
+     - 2
+     - 19
+   * - south
+     - 2
+     - 2
+     - 2
+     - 2
+     - 16
+   * - chip
+     - 6
+     - 6
+     - 6
+     - 6
+     - 60
+
+VDD and VSS feed only the core ring on TopMetal1 and TopMetal2 and the grid inside it. IOVDD and IOVSS run around the pad ring through the abutting pad cells. The drop figures take each of the six VDD and six VSS bond pads as an ideal source, and all twelve must be bonded for them to hold. Package and bond wire resistance are not part of those figures.
+
+Power was measured at the typical corner over two lines of the workload bench, one line (29.63 us) each. The busy line composites four layers of cache hits while the second tile row renders in the background. The cold-cache line follows a flush and misses every tile. The busy line draws more in total, mostly in the output pads. The cold-cache line draws more from the core supplies. The power and IR checks of sign-off judge the busy line, which has the higher power. ``make power-cold`` repeats them on the cold-cache line, and the project's own drop and electromigration script judges both lines at 1.25 times their power. Its current limit is the one in the kit, derated to 125 C.
+
+.. list-table:: Supply figures, run 9
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - busy line
+     - cold-cache line
+     - from
+   * - power, whole chip
+     -
+     - 52.5 mW
+     - 46.1 mW
+     - sign-off power
+   * - of which pad cells
+     -
+     - 22.5 mW
+     - 13.9 mW
+     - sign-off power
+   * - of which core supplies
+     -
+     - 29.9 mW
+     - 32.3 mW
+     - sign-off power
+   * - static drop at the line's power
+     - 1.6%
+     - 0.211% (VDD, 2.53 mV)
+     - 0.223% (VSS, 2.68 mV)
+     - sign-off ir
+   * - static drop at 1.25 times the power
+     - 2% per rail
+     - VDD 0.26%, VSS 0.26%
+     - VDD 0.27%, VSS 0.28%
+     - own script
+   * - worst current density at 1.25 times the power
+     - 70% of the limit at 125 C
+     - VDD 60.2%, VSS 51.6%, both on Metal1
+     - VDD 64.0%, VSS 57.9%, both on Metal1
+     - own script
+
+Clocks
+------
+
+.. list-table:: Clock pads
+   :header-rows: 1
+
+   * - pad
+     - side
+     - frequency
+     - period
+     - domain
+   * - ``core_clk``
+     - north
+     - 120 MHz
+     - 8.333 ns
+     - parser, rendering, cache, blitter, line buffers, palette
+   * - ``pix_clk``
+     - east
+     - 74.25 MHz
+     - 13.468 ns
+     - video references, output registers, ``vid_clk_out``
+   * - ``host_clk``
+     - west
+     - 40 MHz
+     - 25 ns
+     - host port registers, ``host_ready``, ``irq``
+
+The three clocks are mutually asynchronous, and the board need not relate their phases. Every crossing between them goes through a FIFO with Gray-coded pointers or a synchronizer (specification, section Crossings).
+
+``vid_clk_out`` is ``pix_clk`` forwarded to the keyer, which samples key and fill on its rising edge. It is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers. It then passes the same mux cell and pad type as the data, and the outputs do not change at the pins before the rising edge that samples the previous value. The table gives where the data sits against ``vid_clk_out`` at the pins. The values are the latest arrival at the slow corner and the earliest at the fast corner from sign-off timing. They include on-chip variation but not the clock uncertainty (0.405 ns for setup, 0.05 ns for hold) that sign-off takes off before it reports slack. Routing ``vid_clk_out`` beside the key and fill lines and matching their lengths keeps this window at the keyer.
+
+.. list-table:: Pixel clock and video outputs at the pins, run 9
+   :header-rows: 1
+
+   * - figure
+     - required
+     - measured
+     - from
+   * - pixel clock insertion, ``pix_clk`` pad to the pixel registers
+     - at most 3.5 ns
+     - 2.339 ns slow, 1.501 ns typical, 1.038 ns fast
+     - own script, sign-off parasitics
+   * - ``vid_clk_out`` after ``pix_clk`` at the pins
+     -
+     - 3.67 to 4.08 ns slow, 1.53 to 1.71 ns fast
+     - sign-off timing
+   * - latest output change after a rising edge of ``vid_clk_out``
+     -
+     - 2.972 ns (slow, ``vid_fill[9]``)
+     - sign-off timing
+   * - earliest output change after a rising edge of ``vid_clk_out``
+     - not before the edge
+     - 0.498 ns (fast, ``vid_fill[15]``)
+     - sign-off timing
+   * - outputs valid before the next rising edge
+     - 8.75 ns
+     - 10.496 ns (slow)
+     - sign-off timing
+   * - data valid window in each pixel period
+     -
+     - 10.994 ns of 13.468 ns
+     - slow and fast together
+
+Board timing
+------------
+
+Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load and every input, clocks included, with a 0.5 ns transition. A heavier load or a slower edge on the board uses up the slack below. The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 9).
+
+.. list-table:: Board timing in functional mode, worst corner, run 9
+   :header-rows: 1
+
+   * - interface
+     - pins
+     - budget at the pins
+     - setup slack
+     - hold slack
+   * - host inputs
+     - ``host_data[15:0]``, ``host_valid``
+     - valid 12 ns after a ``host_clk`` edge, held 2 ns after the next
+     - +9.762 ns (slow)
+     - +1.288 ns (slow)
+   * - host outputs
+     - ``host_ready``, ``irq``
+     - valid 11 ns before the next ``host_clk`` edge, no change before the current one
+     - +6.480 ns (slow)
+     - +1.789 ns (fast)
+   * - video inputs
+     - ``vid_de``, ``vid_fld``
+     - valid 8.75 ns after a ``pix_clk`` edge, held until the next
+     - +1.088 ns (slow)
+     - +0.447 ns (fast)
+   * - video outputs
+     - ``vid_key[9:0]``, ``vid_fill[19:0]``
+     - valid 8.75 ns before the next ``vid_clk_out`` edge, no change before the current one
+     - +1.354 ns (slow)
+     - +0.453 ns (fast)
+
+The video input setup slack is also the worst setup slack of the chip in functional mode. Every slack is counted after clock uncertainty.
+
+The keyer latency is fixed at four pixel clocks. The key and fill of active pixel k of a line leave the chip after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge that samples ``vid_de`` high for that line. The keyer then takes them on the next rising edge of ``vid_clk_out``. The latency is the same on every line (interface, section Video port), and the workload bench asserts it on every line it runs.
+
+Resets
+------
+
+Each of the three reset pads is asynchronous and active low. Assertion takes effect at once. Release passes a two-stage reset synchronizer in each domain that the pad clears. Because of that, the clocks must run while a reset is held, and the minimum length counts cycles of the slowest clock involved.
+
+.. list-table:: Reset pads
+   :header-rows: 1
+
+   * - pad
+     - side
+     - least low time
+     - clears
+     - keeps
+   * - ``rst_n``
+     - north
+     - 8 host clocks, 200 ns
+     - everything, including the host and pixel domains and both crossings
+     -
+   * - ``host_rst_n``
+     - west
+     - 8 host clocks, 200 ns
+     - host port, host FIFO, the packet in progress
+     - settings, outlines, cache, display, status, counter, interrupt select, a pending commit
+   * - ``pix_rst_n``
+     - east
+     - 8 pixel clocks, 108 ns
+     - pixel domain, pixel FIFO, the line being sent, received events
+     - settings, outlines, cache, status
+
+A reset of one domain alone leaves the other domains running. While ``host_rst_n`` is low, ``host_ready`` stays low and the video outputs are not disturbed. A packet that the reset cuts is lost without setting the bad-packet status bit, and any shadow writes it already made stay. While ``pix_rst_n`` is low, the outputs show key 0, and the host port keeps taking packets. A pending commit is applied at once while the pixel domain is in reset. After the release, the fill is black, and the key stays 0 until the first field start. The two ends of each crossing are reset together, so neither end sees the other's pointers jump (specification, section Clocks and resets).
+
+No order is required between the three pads. They can be asserted and released together or one at a time in any order. A board can drive all three from one power-on reset that stays low for at least 200 ns after the supplies and all three clocks are stable. After the release, bring-up goes as follows:
+
+#. Wait for ``host_ready`` high, then send packets (interface, section Packets).
+#. Load the palette, outlines, descriptors, layers and strings.
+#. Set the output enable with ``CONTROL``, then send ``COMMIT``.
+#. The settings take effect at the next field start. Until then the key is 0, because the output enable is 0 after reset.
+
+During bring-up, ``IRQ_SELECT`` 6 puts on ``irq`` whether the pixel domain is in reset, and select 5 shows a commit that is still waiting for its field start.
+
+Test
+----
+
+``test_mode`` forces every clock gate open and sends each reset pad straight to its registers, past the synchronizers. ``scan_en`` turns every register into a stage of its scan chain and switches the video pad muxes to the scan side. Both pads must be 0 in functional use. In scan shift the tester holds both at 1 and clocks each of the three clock pads at 25 MHz (40 ns). A single tester clock can drive all three pads, because no chain mixes domains.
+
+Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are stitched in the layout. A full load or unload takes as many shift cycles as the longest chain.
+
+.. list-table:: Scan chains, run 9
+   :header-rows: 1
+
+   * - chain
+     - domain and clock
+     - scan in
+     - scan out
+     - registers
+   * - 0
+     - host, ``host_clk``
+     - ``host_data[0]``
+     - ``vid_fill[0]``
+     - 171
+   * - 1
+     - pixel, ``pix_clk``
+     - ``host_data[1]``
+     - ``vid_fill[1]``
+     - 244
+   * - 2
+     - core, ``core_clk``
+     - ``host_data[2]``
+     - ``vid_fill[2]``
+     - 1,134
+   * - 3
+     - core, ``core_clk``
+     - ``host_data[3]``
+     - ``vid_fill[3]``
+     - 1,135
+   * - 4
+     - core, ``core_clk``
+     - ``host_data[4]``
+     - ``vid_fill[4]``
+     - 1,135
+   * - 5
+     - core, ``core_clk``
+     - ``host_data[5]``
+     - ``vid_fill[5]``
+     - 1,134
+   * - 6
+     - core, ``core_clk``
+     - ``host_data[6]``
+     - ``vid_fill[6]``
+     - 1,135
+   * - 7
+     - core, ``core_clk``
+     - ``host_data[7]``
+     - ``vid_fill[7]``
+     - 1,135
+   * - 8
+     - core, ``core_clk``
+     - ``host_data[8]``
+     - ``vid_fill[8]``
+     - 1,135
+   * - 9
+     - core, ``core_clk``
+     - ``host_data[9]``
+     - ``vid_fill[9]``
+     - 1,134
+   * - 10
+     - core, ``core_clk``
+     - ``host_data[10]``
+     - ``vid_fill[10]``
+     - 1,135
+   * - 11
+     - core, ``core_clk``
+     - ``host_data[11]``
+     - ``vid_fill[11]``
+     - 1,135
+   * - 12
+     - core, ``core_clk``
+     - ``host_data[12]``
+     - ``vid_fill[12]``
+     - 1,134
+   * - 13
+     - core, ``core_clk``
+     - ``host_data[13]``
+     - ``vid_fill[13]``
+     - 1,135
+   * - 14
+     - core, ``core_clk``
+     - ``host_data[14]``
+     - ``vid_fill[14]``
+     - 1,135
+   * - 15
+     - core, ``core_clk``
+     - ``host_data[15]``
+     - ``vid_fill[15]``
+     - 1,135
+
+In run 9, all 16 chains shifted a pattern through the final netlist, 16,301 registers in all. Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 9 met these budgets with a setup slack of +3.876 ns (slow) and a hold slack of +0.055 ns (fast). The other pads are held during shift as follows:
+
+.. list-table:: Other pads during scan shift
+   :header-rows: 1
+
+   * - pads
+     - state
+   * - ``test_mode``, ``scan_en``
+     - 1
+   * - ``rst_n``, ``host_rst_n``, ``pix_rst_n``
+     - 1. With ``test_mode`` high a low reset clears the chains directly.
+   * - ``host_valid``, ``vid_de``, ``vid_fld``
+     - any constant (0 in the shift test of the project). No register takes them during shift.
+   * - ``vid_key[9:0]``, ``vid_fill[19:16]``, ``vid_clk_out``
+     - driven to 0 by the pad muxes
+   * - ``host_ready``, ``irq``
+     - toggle with the contents of chain 0, of which their registers are stages. The tester masks them.
+
+Only shift is constrained and checked. Capture with ``test_mode`` high has no constraints of its own.
+
+Hand-off views
+--------------
+
+``make views`` is the last step of ``make signoff``. It writes the hand-off views of the final layout to ``build/views/`` and then reads each one back. Files are named after the top cell ``okenite_chip``, with the corner or mode as a suffix (``okenite_chip_slow.lib``, ``okenite_chip_func.sdc``).
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - view
+     - contents
+     - corner, mode
+     - read back
+   * - GDS
+     - the whole layout with the kit's cells, SRAMs, pads and bond pads, the seal ring and metal fill, top cell ``okenite_chip``
+     - all
+     - top cell and bounding box against the die of the final DEF
+   * - LEF
+     - abstract of the die with its pins on Metal5 at the bond pads
+     - all
+     - read with the kit's technology LEF
+   * - Liberty
+     - timing model of the chip at its ports, one file per corner
+     - slow, typical, fast; func
+     - port timing at 5 pF and 0.5 ns against the port budgets
+   * - netlist
+     - final Verilog netlist, scan chains and repair buffers included. Bond pads, corners and fillers have no logic and are left out.
+     - all
+     - with SPEF and SDC in the timer
+   * - SPEF
+     - parasitics from the sign-off extraction, one file per corner
+     - slow, typical, fast
+     - with the netlist and SDC in the timer
+   * - SDC
+     - the functional and scan shift constraints with the board constraints written in and every clock propagated
+     - func, shift
+     - the timer at each corner in both modes, against the worst setup and hold slack of sign-off
+   * - pad order
+     - the pad table of section Pads, generated from the final DEF
+     - all
+     -
+   * - supply reports
+     - for each marked line, sign-off's static drop per supply and the own script's worst segment per layer and supply, in percent of the limit
+     - busy line, cold-cache line
+     -
+   * - manifest
+     - every file of the folder with its SHA-256 checksum, the commit and the run
+     -
+     -
+
+.. list-table:: Read-back of the views
+   :header-rows: 1
+
+   * - read-back
+     - passes when
+     - run 9
+   * - netlist, SPEF and SDC in the timer
+     - worst setup and hold slack of each mode and corner within 2% of the clock period of sign-off's
+     - all 12 figures (two modes, three corners, setup and hold) equal to sign-off's within 0.1 ps
+   * - LEF with the kit's technology LEF
+     - one block of the die's size with all 64 pins
+     - block of 3,000 × 3,000 um, 60 signal pins and 4 supply pins
+   * - Liberty port timing
+     - every port group at 5 pF and 0.5 ns within its budget at every corner
+     - met at every corner; at the slow corner host inputs +9.763 ns setup and +1.288 ns hold, host outputs +6.471 ns, video inputs +1.088 ns, video outputs against ``vid_clk_out`` +1.337 ns setup and +1.547 ns hold
+   * - GDS top cell and size
+     - one top cell ``okenite_chip`` of the DEF's die size
+     - ``okenite_chip``, 3,000 × 3,000 um, as in the DEF
+
+The views have limits:
+
+* The Liberty models cover functional mode only. They leave out path exceptions given with ``-through`` or ``-to``. The functional constraints use that form to bound the scan chain heads and the clock crossings. Those paths appear in the models as ordinary single-cycle paths, and the models can be tighter than the chip.
+* The LEF is an abstract. It has the outline, the pins, and obstructions that cover every layer over the whole die. It carries no cell or grid geometry. It serves to place the chip, not to check it.
+* The SDC files set every clock propagated, as sign-off times the chip. A timer that reads them without the netlist and SPEF sees ideal clocks with no tree, and its slack will not match.
+* The Liberty models were written with the SPEF of their corner read and the clocks propagated. Models written without either had no clock tree, and their clock-to-output times were about 2.3 ns short at the slow corner.
+
+Known weaknesses and open items
+-------------------------------
+
+* The chip has 52,749 synthesized cells against the 31,000 that the plan estimated. Most of the difference is the flip-flops of the shadow string tables, the palette and the FIFOs.
+* One control mutant survives, the outline store's SRAM selected while it is idle. No pin shows it, and sign-off keeps the bench out of the design.
+* A line starved of pixel groups leaves the lines after it misaligned until the next field start. Only horizontal blanking shorter than the interface allows (64 pixel clocks) was seen to cause it. The failing bench run stands on the sign-off pending list.
+* The eight runs of the bench took 44 s together in run 9 on a loaded machine. That is over the 40 s that keeps the gate-level and mutant runs quick.
+* Global routing leaves 3 tracks over the adjusted capacity near the SRAM pin edges. The router still finds free tracks on those edges, and detailed routing is clean.
+* The Liberty views leave out exceptions given with ``-through`` or ``-to`` (section Hand-off views).
+* The project's own clock slew script measured nothing, because neither mode's constraints set ``set_max_transition -clock_path``. The clock pin slew target of 150 ps at the typical corner is judged by sign-off's clocks check alone (67 ps in run 9).
