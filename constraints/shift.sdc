@@ -58,8 +58,8 @@ set_output_delay {*}$pix_edge -max 10.0 $video_outputs
 set_output_delay {*}$pix_edge -min 0.0 $video_outputs
 
 # reset pads
-# With test_mode high the reset pads drive their registers directly. They stay asynchronous,
-# so each keeps the tester's budget on the clock of its own domain, a bound and no hold check.
+# With test_mode high the reset pads drive their registers directly. Each keeps the tester's
+# budget on the clock of its own domain.
 set_input_delay {*}$core_edge -max 10.0 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
 set_input_delay {*}$host_edge -max 10.0 [get_ports host_rst_n]
@@ -67,12 +67,20 @@ set_input_delay {*}$host_edge -min 0.0 [get_ports host_rst_n]
 set_input_delay {*}$pix_edge -max 10.0 [get_ports pix_rst_n]
 set_input_delay {*}$pix_edge -min 0.0 [get_ports pix_rst_n]
 set reset_pads [get_ports {rst_n host_rst_n pix_rst_n}]
-set_max_delay 20.0 -ignore_clock_latency -from $reset_pads
-set_false_path -hold -from $reset_pads
+# The paths into the reset pins of the registers and into the first stage of each link reset
+# synchronizer stay asynchronous, with a bound and no hold check. The bound names those pins
+# with -through, because -to would also bound the assertion edge, which no check times. The
+# clock gate enables and data inputs that the link resets reach through the commit logic keep
+# the port budget, or the crossing bound below where the pad belongs to another domain.
+set reset_pins [concat [all_registers -async_pins] [get_pins {u_core.u_host_link_reset.stage_1*/D u_core.u_pix_link_reset.stage_1*/D}]]
+set_max_delay 20.0 -ignore_clock_latency -from $reset_pads -through $reset_pins
+set_false_path -hold -from $reset_pads -through $reset_pins
 
 # clock domain crossings
 # The functional crossings carry nothing during shift, because every register takes its scan
-# input. They keep a bound of half the shift period, which leaves room for the 10 ns port
+# input and test_mode holds every clock gate open. The same goes for the pixel reset pad,
+# whose link reset reaches core clock gates and registers through the commit logic. The
+# crossings keep a bound of half the shift period, which leaves room for the 10 ns port
 # budgets of scan inputs that also feed another domain's input registers.
 foreach {launch capture} {host_clk core_clk  core_clk host_clk  pix_clk core_clk  core_clk pix_clk} {
     set_max_delay 20.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
