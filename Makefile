@@ -163,6 +163,7 @@ signoff:
 	signoff run signoff/okenite.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory power-cold || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory path-groups || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -340,6 +341,43 @@ checks-faults:
 		if [ $$status -eq 1 ]; then passed=$$((passed + 1)); echo "fault found: $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; \
 		else failed=$$((failed + 1)); echo "fault missed (exit $$status): $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; fi;) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------------------
+# Path groups and exceptions
+
+# The worst path of each path group in both modes, setup at the slow corner and hold at the
+# fast one, and the endpoints that each exception reaches, as RST tables for a run record.
+# They time the final layout with the parasitics of the last sign-off run (PATH_GROUPS_SIGNOFF).
+# A group that matches nothing or finds no path fails the target.
+REPORTS := $(BUILD)/reports
+PATH_GROUPS_SIGNOFF ?= $(BUILD)/signoff/okenite
+PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
+
+# fault case: one group names a register that the netlist does not hold, another joins
+# objects that no path joins, and the report must fail on both
+PATH_GROUPS_FAULTS := "old register name in func at slow_1p08V_125C: -from matches nothing" \
+	"SRAM read into the pixel domain in func at slow_1p08V_125C: finds no path"
+
+.PHONY: path-groups path-groups-fault
+
+path-groups:
+	@mkdir -p $(REPORTS)
+	$(PATH_GROUPS_RUN) --out $(REPORTS)/path_groups.rst > $(REPORTS)/path_groups.log 2>&1 \
+		|| { tail -20 $(REPORTS)/path_groups.log; exit 1; }
+	@tail -1 $(REPORTS)/path_groups.log
+
+path-groups-fault:
+	@mkdir -p $(REPORTS)
+	@$(PATH_GROUPS_RUN) --edit tests/cases/path_groups_faults.tcl --out $(REPORTS)/path_groups_fault.rst \
+		> $(REPORTS)/path_groups_fault.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ]; then \
+		tail -20 $(REPORTS)/path_groups_fault.log; echo "the report ended with exit $$status on planted faults, not 2"; exit 1; \
+	fi
+	@for fault in $(PATH_GROUPS_FAULTS); do \
+		grep -qF "$$fault" $(REPORTS)/path_groups_fault.log \
+			|| { tail -20 $(REPORTS)/path_groups_fault.log; echo "no error for: $$fault"; exit 1; }; \
+	done
+	@echo "planted faults found: $$(grep -c '^path_groups: error:' $(REPORTS)/path_groups_fault.log) errors"
 
 # ---------------------------------------------------------------------------------------
 # Clean
