@@ -160,17 +160,26 @@ module okenite_tb;
     // host packet driver
     // Bit 16 of a queued word marks a packet header. A reset of the host port
     // drops the rest of the packet in progress, as the chip does.
+    // The bus changes 5 ns after a rising edge. An idle bus skips that step, which would
+    // cost a simulator time step in every host clock, and a word queued within 5 ns of
+    // the edge wakes the driver for it. The driver waits for the next edge only from
+    // 5 ns on, so that a script process waiting on the same edge runs before it.
     logic [16:0] host_queue[$];
     int          host_pushed;
     int          host_accepted;
+    bit          host_idle;
+    realtime     host_edge;
+    event        host_wake;
 
     initial begin
         host_valid = 1'b0;
         host_data = 16'h0000;
         host_pushed = 0;
         host_accepted = 0;
+        host_idle = 1'b0;
+        host_edge = 0;
+        @(posedge host_clk);
         forever begin
-            @(posedge host_clk);
             if (host_valid && host_ready && rst_n && host_rst_n) begin
                 if (host_queue.size() == 0 || host_queue[0][15:0] != host_data)
                     fail("host driver lost its word");
@@ -178,7 +187,15 @@ module okenite_tb;
                     void'(host_queue.pop_front());
                 host_accepted++;
             end
-            #5ns;
+            host_edge = $realtime;
+            if (host_queue.size() == 0 && !host_valid) begin
+                host_idle = 1'b1;
+                @(posedge host_clk or host_wake);
+                host_idle = 1'b0;
+                if ($realtime > host_edge + 5.0)
+                    continue;
+            end
+            #((host_edge + 5.0 - $realtime) * 1ns);
             if (host_queue.size() > 0) begin
                 host_valid = 1'b1;
                 host_data = host_queue[0][15:0];
@@ -186,6 +203,7 @@ module okenite_tb;
                 host_valid = 1'b0;
                 host_data = 16'h0000;
             end
+            @(posedge host_clk);
         end
     end
 
@@ -199,6 +217,8 @@ module okenite_tb;
     task automatic send(input logic [16:0] word);
         host_queue.push_back(word);
         host_pushed++;
+        if (host_idle && $realtime <= host_edge + 5.0)
+            -> host_wake;
     endtask
 
     task automatic drain();
@@ -514,17 +534,13 @@ module okenite_tb;
     end
 
     // forwarded clock
-    always @(posedge pix_clk) begin
-        #3ns;
-        if (judging && vid_clk_out !== 1'b1)
-            fail("vid_clk_out does not follow pix_clk");
-    end
+    // Each level is judged as sampled at the pix_clk edge that ends it, so the check
+    // needs no time step of its own.
+    assert property (@(posedge pix_clk) disable iff (!judging) !vid_clk_out)
+        else fail("vid_clk_out does not follow pix_clk");
 
-    always @(negedge pix_clk) begin
-        #3ns;
-        if (judging && vid_clk_out !== 1'b0)
-            fail("vid_clk_out does not follow pix_clk");
-    end
+    assert property (@(negedge pix_clk) disable iff (!judging) vid_clk_out)
+        else fail("vid_clk_out does not follow pix_clk");
 
     // reset and interrupt rules
     bit irq_quiet;
