@@ -98,5 +98,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 3 (adjusted capacity)
      - 0
      - 1.57
+   * - 10
+     - ee27555 (layout of run 9)
+     - sign-off at the release bars, PASS
+     - +1.088
+     - 0
+     - +0.055
+     - –
+     - 0
+     - 1.57
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``.
