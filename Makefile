@@ -320,7 +320,7 @@ FAULT_ARGS_utilization = --def tests/cases/utilization_fault.def
 FAULT_ARGS_em = --def tests/cases/em_fault/layout.def --report tests/cases/em_fault/report.json --currents tests/cases/em_fault
 FAULT_ARGS_em_cold = $(FAULT_ARGS_em)
 FAULT_ARGS_tm2_spacing = --layout tests/cases/tm2_spacing_fault.def
-FAULT_ARGS_clock_slew = $(CHECKS_TIMING) --sdc tests/cases/clock_slew_limit.sdc --edit tests/cases/pix_clock_unbuffered.tcl
+FAULT_ARGS_clock_slew = $(CHECKS_TIMING) --edit tests/cases/pix_clock_unbuffered.tcl
 
 .PHONY: own-checks checks-faults
 

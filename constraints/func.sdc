@@ -15,6 +15,14 @@ set_clock_uncertainty -setup 0.405 [get_clocks {pix_clk vid_clk_out}]
 set_clock_uncertainty -setup 0.750 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
+# clock tree slew
+# The slow-corner equivalent of 150 ps at the register clock pins at the typical corner
+# (the specification, section Floorplan and clocking). vid_clk_out gets no limit. It is
+# defined on the port, so its only pins are on the board side of the output pad, which
+# drives the 5 pF board load and is held to the pad's own tables. The timer still reports
+# that pad pin and its bond pad over the limit of pix_clk.
+set_max_transition -clock_path 0.232 [get_clocks {core_clk pix_clk host_clk}]
+
 # mode
 # Scan shift and the test bypasses are off in functional use.
 set_case_analysis 0 [get_ports scan_en]

@@ -9,6 +9,10 @@ create_clock -name host_clk -period 40.0 [get_ports host_clk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
+# clock tree slew
+# The same limit as in functional mode (the specification, section Floorplan and clocking).
+set_max_transition -clock_path 0.232 [get_clocks {core_clk pix_clk host_clk}]
+
 # mode
 # Shift holds scan_en high. test_mode forces every clock gate open and hands each reset pad
 # straight to its registers, past the reset synchronizers.

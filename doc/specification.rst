@@ -406,3 +406,40 @@ Structure
 ~~~~~~~~~
 
 The SRAMs stand in six rows of two strips with a spine between the columns and the scan converter in a logic band along the north edge. The pads follow the sides of the interface table. ``vid_clk_out`` is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers, so the data never changes at the pins before the clock edge.
+
+Clock slew
+~~~~~~~~~~
+
+Sign-off holds the slew at every register clock pin to 150 ps at the typical corner. Both modes carry the same bound for the slow corner as a clock-path limit of 0.232 ns on ``core_clk``, ``pix_clk`` and ``host_clk``, so that the layout and any later integration hold every pin of the trees to it, not only the leaves.
+
+The limit is the slow-corner edge of the tree's buffer at the load where it gives 150 ps at the typical corner. ``sg13g2_buf_4`` (the SRAM taps, and many leaves) gives a rising edge of 150 ps into 135.8 fF when its input edge is 150 ps too (``rise_transition`` of the typical Liberty, interpolated). At the same load the slow Liberty gives 230.7 ps for the same input edge. In a chain of such stages each takes its predecessor's edge, and the edge settles at 231.6 ps, which we round to 0.232 ns. Falling edges are sharper at both corners. The other cells of the clock path land within a picosecond of it or below:
+
+.. list-table:: Slow-corner edge at the load that gives 150 ps at the typical corner
+   :header-rows: 1
+
+   * - cell
+     - load
+     - slow, 150 ps in
+     - slow, settled
+   * - ``sg13g2_buf_4``
+     - 135.8 fF
+     - 230.7 ps
+     - 231.6 ps
+   * - ``sg13g2_buf_8``
+     - 275.9 fF
+     - 230.6 ps
+     - 231.3 ps
+   * - ``sg13g2_inv_4``
+     - 124.7 fF
+     - 212.9 ps
+     - 229.1 ps
+   * - ``sg13g2_mux2_2`` (forwarded clock)
+     - 67.3 fF
+     - 231.5 ps
+     - 232.2 ps
+
+The kit's core cells measure slew from 20% to 80% of the swing and its pads from 10% to 90%, and the timer holds each pin to the limit in the measure of its own library. The same edge therefore reads 4/3 longer at a pad pin. The forwarded clock's mux drives the core-side pin of its output pad with an edge of 0.173 ns in the core cells' measure, which reads 0.231 ns there, the closest pin to the limit in run 9. The outer pins of the clock input pads take the board's edge, and the 0.5 ns of the data inputs would read 0.667 ns. The constraints therefore give the three clock inputs an edge of 0.15 ns from 20% to 80%. It reads 0.20 ns at the pad pins, or 0.228 ns with the 1.6 pF of the bond pad's metal extracted, and the board must drive its clocks at least that sharply.
+
+``vid_clk_out`` has no limit. It is defined on its port, so its only pins lie on the board side of the output pad, whose pad pin drives the 5 pF board load (2.08 ns at the slow corner) and is held to the pad's own tables, as every output pad is. The timer still holds that pad pin and its bond pad to the limit of ``pix_clk`` and reports both over it. These two and the port are the only clock pins left out.
+
+The tree builder aims the leaves at 83.6 ps at the slow corner, which keeps register clock pins under 70 ps at the typical corner. The aim is well inside the limit on purpose, because a tree aimed at the limit itself came out later and cost setup slack. On run 9's layout, with its sign-off parasitics, every clock pin met the limit at each corner in both modes. The worst was the forwarded clock's pad pin above, and the worst pin of a tree cell read 0.219 ns.
