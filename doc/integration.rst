@@ -188,7 +188,7 @@ The three clocks are mutually asynchronous, and the board need not relate their 
 Board timing
 ------------
 
-Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load and every input, clocks included, with a 0.5 ns transition. A heavier load or a slower edge on the board uses up the slack below. The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 9).
+Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load, every data input with a 0.5 ns transition and the three clock inputs with 0.15 ns (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock edges are a board requirement, because the clock pads' outer pins are held to the clock-path slew limit (specification, section Floorplan and clocking). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 9).
 
 .. list-table:: Board timing in functional mode, worst corner, run 9
    :header-rows: 1
@@ -463,4 +463,3 @@ Known weaknesses and open items
 * The eight runs of the bench took 44 s together in run 9 on a loaded machine. That is over the 40 s that keeps the gate-level and mutant runs quick.
 * Global routing leaves 3 tracks over the adjusted capacity near the SRAM pin edges. The router still finds free tracks on those edges, and detailed routing is clean.
 * The Liberty views leave out exceptions given with ``-through`` or ``-to`` (section Hand-off views).
-* The project's own clock slew script measured nothing, because neither mode's constraints set ``set_max_transition -clock_path``. The clock pin slew target of 150 ps at the typical corner is judged by sign-off's clocks check alone (67 ps in run 9).
