@@ -58,13 +58,14 @@ place: $(FLOW)/placed.def
 # ---------------------------------------------------------------------------------------
 # Clock tree, routing, GDS and sign-off
 
-.PHONY: cts route final signoff
+.PHONY: cts route eco eco-fault final signoff
 
 PYTHON_EXE ?= python3
 
 STAGE_INPUTS_cts = flow/clock_tree.tcl flow/timing.tcl tools/layout_options.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/placed.def
-STAGE_INPUTS_routed = flow/route.tcl flow/timing.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/cts.def
-STAGE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(FLOW)/routed.def
+STAGE_INPUTS_routed = flow/route.tcl flow/timing.tcl tools/repair_options.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/cts.def
+STAGE_INPUTS_eco = flow/eco.tcl flow/timing.tcl tools/repair_options.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/routed.def
+STAGE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(FLOW)/eco.def
 STAGE_INPUTS_gds = flow/gds.py $(FLOW)/final.def
 
 $(FLOW)/cts.def: $(FLOW)/cts.stamp
@@ -73,6 +74,10 @@ $(FLOW)/cts.def: $(FLOW)/cts.stamp
 $(FLOW)/routed.def: $(FLOW)/routed.stamp
 	$(LAYOUT) flow/route.tcl > $(FLOW)/routed.log 2>&1 || { tail -20 $(FLOW)/routed.log; exit 1; }
 	@grep -E "^(slack (slow|shift_slow) +setup|slack (fast|shift_fast) +hold)|GRT-9010|Number of violations|ANT-0002" $(FLOW)/routed.log | tail -30
+$(FLOW)/eco.def: $(FLOW)/eco.stamp
+	$(LAYOUT) flow/eco.tcl > $(FLOW)/eco.log 2>&1 || { tail -20 $(FLOW)/eco.log; exit 1; }
+	@grep -E "^eco " $(FLOW)/eco.log
+	@grep -E "DRT-0199|ANT-0002" $(FLOW)/eco.log | tail -2
 $(FLOW)/final.def $(FLOW)/final.v &: $(FLOW)/final.stamp
 	$(LAYOUT) flow/finish.tcl > $(FLOW)/final.log 2>&1 || { tail -20 $(FLOW)/final.log; exit 1; }
 
@@ -91,7 +96,25 @@ $(FLOW)/final.gds: $(FLOW)/gds.stamp $(FLOW)/sealring.gds
 
 cts: $(FLOW)/cts.def
 route: $(FLOW)/routed.def
+eco: $(FLOW)/eco.def
 final: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds
+
+# The repair stage on the routed design with the edit of tests/cases/eco_fault.tcl, into
+# $(FLOW)/eco_fault.*. The edit must make setup miss at the slow corner and hold at the
+# fast one, and after the repair every scene must meet both.
+ECO_FAULT_EDIT ?= tests/cases/eco_fault.tcl
+eco-fault: $(FLOW)/routed.def
+	ECO_EDIT=$(ECO_FAULT_EDIT) ECO_STAGE=eco_fault $(LAYOUT) flow/eco.tcl > $(FLOW)/eco_fault.log 2>&1 \
+		|| { tail -20 $(FLOW)/eco_fault.log; exit 1; }
+	@grep -E "^(fault:|eco )" $(FLOW)/eco_fault.log
+	@awk '/^eco (setup|hold) WNS / { \
+			summaries++; \
+			if ($$8 < 0) { print "still missed after the repair: " $$2 " " $$4 " " $$8 " ns"; failed = 1 } } \
+		/^eco setup WNS slow:/ && $$5 >= 0 { print "setup at the slow corner met before the repair"; failed = 1 } \
+		/^eco hold WNS fast:/ && $$5 >= 0 { print "hold at the fast corner met before the repair"; failed = 1 } \
+		END { if (summaries != 8) { print "no summary of the repair in $(FLOW)/eco_fault.log"; exit 2 } exit failed }' \
+		$(FLOW)/eco_fault.log
+	@echo "planted setup and hold misses found and repaired"
 
 # hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
 # each corner, both modes' constraints, the pad order table, and drop and electromigration

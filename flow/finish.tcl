@@ -1,7 +1,7 @@
 # okenite-cg fillers, final DEF and netlist
 
 source flow/setup.tcl
-load_stage routed
+load_stage eco
 
 # fillers
 # Only the kit's plain fill cells. Its decap cells break rule M1.b beside some neighbours.

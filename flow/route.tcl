@@ -3,6 +3,7 @@
 set corners {slow fast}
 source flow/setup.tcl
 source flow/timing.tcl
+source tools/repair_options.tcl
 load_stage cts
 time_both_modes
 
@@ -49,7 +50,7 @@ check_antennas -report_file $build_dir/antenna.rpt
 # The database and DEF are written ahead of extraction, which drops the router's patches.
 save_stage routed
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_taps slow
 report_clock_taps fast

@@ -1,0 +1,189 @@
+# okenite-cg post-route repair of slew, load, setup and hold
+
+set corners {slow fast}
+source flow/setup.tcl
+source flow/timing.tcl
+source tools/repair_options.tcl
+load_stage routed
+time_both_modes
+
+set block [ord::get_db_block]
+set stage eco
+if {[info exists ::env(ECO_STAGE)]} {
+    set stage $::env(ECO_STAGE)
+}
+
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]
+}
+
+proc net_pins {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $nets
+}
+
+# Pins of pads and SRAMs are left out of the counts. The board load lies beyond the output
+# pads' own limits, and the SRAM's Liberty gives A_DOUT a capacitance limit of 6.4e-14 in
+# a library counted in pF, which every load breaks. No repair may change either cell.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+        dict set fixed_cells [string map {\\ ""} [$inst getName]] 1
+    }
+}
+
+proc limit_violations {limit} {
+    global fixed_cells
+    sta::redirect_string_begin
+    report_check_types -max_$limit -violators
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)/[^/\s]+\s.*\(VIOLATED\)$} $line -> cell] && ![dict exists $fixed_cells $cell]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc eco_figures {} {
+    set figures {}
+    foreach scene {slow fast shift_slow shift_fast} {
+        dict set figures "setup WNS $scene" [format "%.3f ns" [worst_slack -max -scene $scene]]
+        dict set figures "setup TNS $scene" [format "%.3f ns" [total_negative_slack -max -scene $scene]]
+        dict set figures "hold WNS $scene" [format "%.3f ns" [worst_slack -min -scene $scene]]
+        dict set figures "hold TNS $scene" [format "%.3f ns" [total_negative_slack -min -scene $scene]]
+    }
+    foreach limit {slew capacitance fanout} {
+        dict set figures "max $limit violations" [limit_violations $limit]
+    }
+    return $figures
+}
+
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [net_pins]
+
+# planted edit of the fault test
+if {[info exists ::env(ECO_EDIT)]} {
+    source $::env(ECO_EDIT)
+}
+
+# before
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+foreach scene {slow fast shift_slow shift_fast} {
+    report_corner_slacks $scene
+}
+set before [eco_figures]
+
+# margins
+# On this layout the flow's extraction reads setup worse than sign-off, by 81 ps in
+# functional mode (1.007 against 1.088 ns at the slow corner) and 185 ps in shift mode
+# (3.691 against 3.876 ns), and hold at the fast corner 20 ps better (0.075 against
+# 0.055 ns). Setup is repaired to 0 and hold to those 20 ps.
+set setup_margin 0.0
+set hold_margin 0.02
+
+# repair
+# repair_design runs only where a limit is broken, since it also buffers reset nets
+# against crosstalk, which no limit asks for.
+global_route -start_incremental
+if {[dict get $before "max slew violations"] || [dict get $before "max capacitance violations"]
+    || [dict get $before "max fanout violations"]} {
+    repair_design
+}
+repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+
+# legalize new, resized and moved cells
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changes against the routed design
+set added 0
+set resized 0
+set moved 0
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        incr added
+        dict set changed_cells $name 1
+        continue
+    }
+    lassign [dict get $cells_before $name] master origin orient
+    if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+        dict set changed_cells $name 1
+    }
+    if {$origin ne [$inst getOrigin] || $orient ne [$inst getOrient]} {
+        incr moved
+        dict set changed_cells $name 1
+    }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+
+set changed_nets {}
+dict for {name pins} [net_pins] {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {[dict exists $changed_cells [string range $pin 0 [string last / $pin]-1]]} {
+            set changed 1
+        }
+    }
+    if {$changed} {
+        lappend changed_nets [$block findNet $name]
+    }
+}
+
+# route the changed nets
+if {[llength $changed_nets]} {
+    foreach net $changed_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $build_dir/${stage}_drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/${stage}_antenna.rpt
+}
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage $stage
+
+# after
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+foreach scene {slow fast shift_slow shift_fast} {
+    report_corner_slacks $scene
+}
+set after [eco_figures]
+report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+
+# summary
+dict for {figure value} $before {
+    puts [format "eco %-30s %10s -> %s" "$figure:" $value [dict get $after $figure]]
+}
+puts "eco changes: $added cells added, $resized resized, $moved moved, $removed removed,\
+    [llength $changed_nets] nets rerouted"
