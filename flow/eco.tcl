@@ -28,12 +28,13 @@ proc net_pins {} {
     return $nets
 }
 
-# Pins of pads and SRAMs are left out of the counts. The board load lies beyond the output
-# pads' own limits, and the SRAM's Liberty gives A_DOUT a capacitance limit of 6.4e-14 in
-# a library counted in pF, which every load breaks. No repair may change either cell.
+# Pins of pads, bond pads and SRAMs are left out of the counts. The board load lies beyond
+# the output pads' own limits, and the SRAM's Liberty gives A_DOUT a capacitance limit of
+# 6.4e-14 in a library counted in pF, which every load breaks. No repair may change them.
 set fixed_cells {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isPad] || [$master isCover] || [$master isBlock]} {
         dict set fixed_cells [string map {\\ ""} [$inst getName]] 1
     }
 }

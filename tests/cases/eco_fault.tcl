@@ -1,6 +1,6 @@
-# Fault for the post-route repair. On the worst core_clk path at the slow corner, each cell
-# drops to its smallest size and each buffer becomes a delay cell, until setup misses by
-# 0.3 ns or no cell is left to change. The hold buffers come off the path into a register
+# Fault for the post-route repair. On the worst core_clk path through logic at the slow
+# corner, each cell drops to its smallest size and each buffer becomes a delay cell, until
+# setup misses by 0.3 ns or no cell is left to change. The hold buffers come off the path into a register
 # that loses the most by it at the fast corner.
 # make eco-fault runs it inside flow/eco.tcl (ECO_EDIT)
 
@@ -29,10 +29,23 @@ proc path_cells {path_end} {
     return $cells
 }
 
+# The worst core_clk path through logic. An SRAM read path holds no cell to slow down.
+proc worst_logic_path {} {
+    global sram
+    foreach path [find_timing_paths -path_delay max -scenes slow -path_group core_clk \
+                      -group_path_count 500 -endpoint_path_count 1] {
+        set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {$start ne "" && [get_property $start ref_name] ne $sram} {
+            return $path
+        }
+    }
+    error "no core_clk path starts at a register"
+}
+
 # setup
 set downsized 0
 while 1 {
-    set path [lindex [find_timing_paths -path_delay max -scenes slow -path_group core_clk] 0]
+    set path [worst_logic_path]
     set changed 0
     foreach cell [path_cells $path] {
         set master [get_property $cell ref_name]
@@ -48,7 +61,7 @@ while 1 {
     incr downsized $changed
     if {$changed == 0 || [get_property $path slack] < -0.3} break
 }
-set path [lindex [find_timing_paths -path_delay max -scenes slow -path_group core_clk] 0]
+set path [worst_logic_path]
 puts [format "fault: %d cells downsized or delayed, core_clk setup slack at slow %.3f ns at %s" $downsized \
     [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 
