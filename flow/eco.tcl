@@ -86,12 +86,14 @@ foreach scene {slow fast shift_slow shift_fast} {
 set before [eco_figures]
 
 # margins
-# On this layout the flow's extraction reads setup worse than sign-off, by 81 ps in
-# functional mode (1.007 against 1.088 ns at the slow corner) and 185 ps in shift mode
-# (3.691 against 3.876 ns), and hold at the fast corner 20 ps better (0.075 against
-# 0.055 ns). Setup is repaired to 0 and hold to those 20 ps.
+# The flow extracts nominal wires at both corners, while sign-off takes 1.12 times the
+# capacitance at the slow corner and 0.88 times at the fast one. Setup therefore reads
+# worse here than at sign-off (1.007 against 1.088 ns on run 9's layout) and is repaired
+# to 0. Hold at the fast corner reads better here, by 20 ps on run 9's worst path and by
+# 61 ps on a scan input path of run 11 (+0.032 here, -0.029 ns at sign-off), so hold is
+# repaired to 0.1 ns, the margin of the routing stage.
 set setup_margin 0.0
-set hold_margin 0.02
+set hold_margin 0.1
 
 # repair
 # repair_design runs only where a limit is broken, since it also buffers reset nets
