@@ -37,8 +37,13 @@ foreach inst [$block getInsts] {
 }
 
 # trees
+# The tree is built from drive strengths up to 8. A 16-drive inverter high in the core
+# tree drew 50 uA through its supply pin, and the Metal1 rail beside it reached 79% of
+# the current limit at 1.25 times the peak power, over the 70% target.
 estimate_parasitics -placement
+set_dont_use {sg13g2_inv_16 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size 8 {*}$clock_tree_options
+unset_dont_use {sg13g2_inv_16 sg13g2_buf_16}
 
 # pixel tree delay
 # vid_clk_out leaves from the root of the pixel tree, right behind the pix_clk pad, and
