@@ -107,5 +107,23 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - –
      - 0
      - 1.57
+   * - 11
+     - 41be08c
+     - sign-off at the release bars, FAIL on one hold path (stopped)
+     - +1.020
+     - 0
+     - −0.029
+     - –
+     - –
+     - 1.57
+   * - 12
+     - f34780e
+     - sign-off at the release bars, PASS; own EM script FAIL (79.0%)
+     - +1.020
+     - 0
+     - +0.065
+     - –
+     - 0
+     - 1.58
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``.
