@@ -24,7 +24,7 @@ First review
      - With ``vid_clk_out`` at the depth of the output registers and equal pads, falling data changes at the pins before the rising clock edge, about 0.4 ns short of hold.
      - serious
      - ``vid_clk_out`` is taken from a tap of the pixel tree about 2 ns (slow corner) ahead of the output registers. One mux cell type stands before every video pad.
-     - sign-off output setup and hold in mode ``func`` at every corner (run 9: video outputs +1.354 ns setup at the slow corner, +0.453 ns hold at the fast one) and the pixel insertion script (run 9: 2.339 ns from the pad at the slow corner)
+     - sign-off output setup and hold in mode ``func`` at every corner (run 13, the release: video outputs +1.340 ns setup at the slow corner, +0.375 ns hold at the fast one) and the pixel insertion script (run 13: 2.331 ns from the pad at the slow corner)
    * - DR-3
      - A reset of one domain alone does not reach the far end of its crossings. The host keeps sending into a core in reset, the pixel FIFO pops stale entries, and a restarted edge detector shows a false field start.
      - serious
@@ -59,7 +59,7 @@ First review
      - The IR limit was judged at a power averaged over several lines, below the peak.
      - serious
      - The sign-off power window covers one line alone, named by ``FIGURE`` lines of the workload. The electromigration script scales those currents by 1.25.
-     - sign-off power and ir checks on one line (runs 7 and 9); the own ``em`` script on both marked lines
+     - sign-off power and ir checks on one line (runs 7, 9 and 13); the own ``em`` script on both marked lines (run 13: worst segment 55.5% and 57.1% of the limit at 1.25 times the power)
    * - DR-10
      - The scan converter does not fit the logic slot of row A.
      - serious
@@ -82,7 +82,7 @@ Second review
      - A host or pixel reset that clears only part of the running core is asserted straight from its pad. The parser's or the line reader's outputs then change inside the setup window of registers that must keep their contents, such as the outline store and the shadow registers.
      - serious
      - On the core side of each crossing the combined reset is asserted synchronously to ``core_clk`` as well as released so. ``host_ready`` still falls at once on the host side.
-     - bench run ``resets`` (settings and outlines survive); recovery and removal in sign-off (run 9: +1.918 ns recovery at the slow corner, +0.245 ns removal at the fast one)
+     - bench run ``resets`` (settings and outlines survive); recovery and removal in sign-off (run 13: +1.739 ns recovery at the slow corner, +0.107 ns removal at the fast one)
    * - 2.2
      - The set limit of the content bound ignored prefetch. A prefetch of the next tile row could evict a key of the current line or fail when the set is full, and legal content lost tiles in every field.
      - serious

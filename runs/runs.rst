@@ -125,5 +125,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - –
      - 0
      - 1.58
+   * - 13
+     - 4f2139b
+     - release 1.0: sign-off at the release bars, PASS; own scripts 8 of 8
+     - +1.076
+     - 0
+     - +0.055
+     - –
+     - 0
+     - 1.58
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``).
