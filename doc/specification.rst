@@ -442,4 +442,4 @@ The kit's core cells measure slew from 20% to 80% of the swing and its pads from
 
 ``vid_clk_out`` has no limit. It is defined on its port, so its only pins lie on the board side of the output pad, whose pad pin drives the 5 pF board load (2.08 ns at the slow corner) and is held to the pad's own tables, as every output pad is. The timer still holds that pad pin and its bond pad to the limit of ``pix_clk`` and reports both over it. These two and the port are the only clock pins left out.
 
-The trees are built from buffers and inverters of drive strength 8 at most. A 16-drive inverter high in the core tree drew 50 uA through its supply pin, and the Metal1 rail beside it carried 79% of the current limit at 1.25 times the peak power, over the 70% target. The tree builder aims the leaves at 83.6 ps at the slow corner, which keeps register clock pins under 70 ps at the typical corner. The aim is well inside the limit on purpose, because a tree aimed at the limit itself came out later and cost setup slack. On the released layout (run 13), with its sign-off parasitics, every clock pin met the limit at each corner in both modes. The worst was the forwarded clock's pad pin above (0.2308 ns), and the worst other pin read 0.212 ns, the pixel clock pad's core-side pin in shift mode.
+The trees are built from buffers and inverters of drive strength 8 at most. A 16-drive inverter high in the core tree drew 50 uA through its supply pin, and the Metal1 rail beside it carried 79% of the current limit at 1.25 times the peak power, over the 70% target. The tree builder aims the leaves at 83.6 ps at the slow corner, which keeps register clock pins under 70 ps at the typical corner. The aim is well inside the limit on purpose, because a tree aimed at the limit itself came out later and cost setup slack. On the released layout (run 13), with its sign-off parasitics, every clock pin met the limit at each corner in both modes. The worst was the forwarded clock's pad pin above (0.2308 ns), and the worst other pin read 0.212 ns, the pixel clock pad's core-side pin, in both modes.
