@@ -59,7 +59,7 @@ Figures
      - sign-off clocks
    * - worst clock-path slew, limit 0.232 ns
      - not limited
-     - 0.2308 ns at ``u_pad_vid_clk_out/c2p``; worst tree cell 0.2116 ns (shift, ``u_pad_pix_clk/p2c``)
+     - 0.2308 ns at ``u_pad_vid_clk_out/c2p``; next 0.2116 ns at ``u_pad_pix_clk/p2c``
      - own ``clock_slew``
    * - pixel clock insertion, slow / typical / fast
      - 2.339 / 1.501 / 1.038 ns

@@ -39,7 +39,7 @@ Figures are from run 13, the release run on commit 4f2139b, at the slow corner u
 |---|---|---|---|
 | core clock at the slow corner | 120 MHz, setup slack ≥ 0 | +1.076 ns setup (func), +4.304 ns (shift); hold +0.055 ns (fast, both modes); recovery +1.739 ns, removal +0.107 ns (fast) | run 13 |
 | clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.423 ns, latency 2.83 ns, slew 57 ps | run 13 |
-| clock-path slew | 0.232 ns at every tree pin, each corner and mode (derived in the specification) | 0.2308 ns at worst, at the forwarded clock's pad input; 0.2116 ns in shift mode; every pin of every tree read at each corner and mode (own) | run 13 |
+| clock-path slew | 0.232 ns at every tree pin, each corner and mode (derived in the specification) | 0.2308 ns at worst, at the forwarded clock's pad input, and 0.212 ns or less at every other pin; every pin of every tree read at each corner and mode (own) | run 13 |
 | video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.340 ns (slow), output hold +0.375 ns (fast) | run 13 |
 | pixel clock insertion | at most 3.5 ns | 2.331 / 1.443 / 0.953 ns at slow / typical / fast (own) | run 13 |
 | die area | at most 9,000,000 um2 (3,000 um square, fixed at RTL freeze) | 9,000,000 um2 | run 13 |
