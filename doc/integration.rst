@@ -3,7 +3,7 @@ okenite-cg integration notes
 
 okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
 
-Measured figures come from sign-off run 9, a clean rebuild of commit 3627ed4 (see the record of run 9), and each table names the run that made its figures. Timing uses three corners:
+Measured figures come from run 13, the release run: ``make signoff`` with the release bars on a clean checkout of commit 4f2139b (see the record of run 13). Each table names the run that made its figures. Timing uses three corners:
 
 .. list-table:: Corners
    :header-rows: 1
@@ -83,7 +83,7 @@ VDD and VSS feed only the core ring on TopMetal1 and TopMetal2 and the grid insi
 
 Power was measured at the typical corner over two lines of the workload bench, one line (29.63 us) each. The busy line composites four layers of cache hits while the second tile row renders in the background. The cold-cache line follows a flush and misses every tile. The busy line draws more in total, mostly in the output pads. The cold-cache line draws more from the core supplies. The power and IR checks of sign-off judge the busy line, which has the higher power. ``make power-cold`` repeats them on the cold-cache line, and the project's own drop and electromigration script judges both lines at 1.25 times their power. Its current limit is the one in the kit, derated to 125 C.
 
-.. list-table:: Supply figures, run 9
+.. list-table:: Supply figures, run 13
    :header-rows: 1
 
    * - figure
@@ -94,7 +94,7 @@ Power was measured at the typical corner over two lines of the workload bench, o
    * - power, whole chip
      -
      - 52.5 mW
-     - 46.1 mW
+     - 46.3 mW
      - sign-off power
    * - of which pad cells
      -
@@ -103,23 +103,23 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - sign-off power
    * - of which core supplies
      -
-     - 29.9 mW
-     - 32.3 mW
+     - 30.0 mW
+     - 32.5 mW
      - sign-off power
    * - static drop at the line's power
      - 1.6%
-     - 0.211% (VDD, 2.53 mV)
-     - 0.223% (VSS, 2.68 mV)
+     - 0.212% (VDD, 2.54 mV)
+     - 0.219% (VSS, 2.63 mV)
      - sign-off ir
    * - static drop at 1.25 times the power
      - 2% per rail
-     - VDD 0.26%, VSS 0.26%
-     - VDD 0.27%, VSS 0.28%
+     - VDD 0.26%, VSS 0.25%
+     - VDD 0.27%, VSS 0.27%
      - own script
    * - worst current density at 1.25 times the power
      - 70% of the limit at 125 C
-     - VDD 60.2%, VSS 51.6%, both on Metal1
-     - VDD 64.0%, VSS 57.9%, both on Metal1
+     - VDD 51.7%, VSS 55.5%, both on Metal1
+     - VDD 57.1%, VSS 54.8%, both on Metal1
      - own script
 
 Clocks
@@ -153,7 +153,7 @@ The three clocks are mutually asynchronous, and the board need not relate their 
 
 ``vid_clk_out`` is ``pix_clk`` forwarded to the keyer, which samples key and fill on its rising edge. It is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers. It then passes the same mux cell and pad type as the data, and the outputs do not change at the pins before the rising edge that samples the previous value. The table gives where the data sits against ``vid_clk_out`` at the pins. The values are the latest arrival at the slow corner and the earliest at the fast corner from sign-off timing. They include on-chip variation but not the clock uncertainty (0.405 ns for setup, 0.05 ns for hold) that sign-off takes off before it reports slack. Routing ``vid_clk_out`` beside the key and fill lines and matching their lengths keeps this window at the keyer.
 
-.. list-table:: Pixel clock and video outputs at the pins, run 9
+.. list-table:: Pixel clock and video outputs at the pins, run 13
    :header-rows: 1
 
    * - figure
@@ -162,35 +162,35 @@ The three clocks are mutually asynchronous, and the board need not relate their 
      - from
    * - pixel clock insertion, ``pix_clk`` pad to the pixel registers
      - at most 3.5 ns
-     - 2.339 ns slow, 1.501 ns typical, 1.038 ns fast
+     - 2.331 ns slow, 1.443 ns typical, 0.953 ns fast
      - own script, sign-off parasitics
    * - ``vid_clk_out`` after ``pix_clk`` at the pins
      -
-     - 3.67 to 4.08 ns slow, 1.53 to 1.71 ns fast
+     - 3.66 to 4.07 ns slow, 1.53 to 1.70 ns fast
      - sign-off timing
    * - latest output change after a rising edge of ``vid_clk_out``
      -
-     - 2.972 ns (slow, ``vid_fill[9]``)
+     - 2.986 ns (slow, ``vid_fill[9]``)
      - sign-off timing
    * - earliest output change after a rising edge of ``vid_clk_out``
      - not before the edge
-     - 0.498 ns (fast, ``vid_fill[15]``)
+     - 0.420 ns (fast, ``vid_key[8]``)
      - sign-off timing
    * - outputs valid before the next rising edge
      - 8.75 ns
-     - 10.496 ns (slow)
+     - 10.482 ns (slow)
      - sign-off timing
    * - data valid window in each pixel period
      -
-     - 10.994 ns of 13.468 ns
+     - 10.902 ns of 13.468 ns
      - slow and fast together
 
 Board timing
 ------------
 
-Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load, every data input with a 0.5 ns transition and the three clock inputs with 0.15 ns (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock edges are a board requirement, because the clock pads' outer pins are held to the clock-path slew limit (specification, section Floorplan and clocking). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 9).
+Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load, every data input with a 0.5 ns transition and the three clock inputs with 0.15 ns (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock edges are a board requirement, because the clock pads' outer pins are held to the clock-path slew limit (specification, section Floorplan and clocking). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 13).
 
-.. list-table:: Board timing in functional mode, worst corner, run 9
+.. list-table:: Board timing in functional mode, worst corner, run 13
    :header-rows: 1
 
    * - interface
@@ -201,25 +201,25 @@ Every budget is specified at the pins and counts from the edge of its clock at t
    * - host inputs
      - ``host_data[15:0]``, ``host_valid``
      - valid 12 ns after a ``host_clk`` edge, held 2 ns after the next
-     - +9.762 ns (slow)
-     - +1.288 ns (slow)
+     - +8.063 ns (slow)
+     - +1.213 ns (slow)
    * - host outputs
      - ``host_ready``, ``irq``
      - valid 11 ns before the next ``host_clk`` edge, no change before the current one
-     - +6.480 ns (slow)
-     - +1.789 ns (fast)
+     - +7.657 ns (slow)
+     - +1.701 ns (fast)
    * - video inputs
      - ``vid_de``, ``vid_fld``
      - valid 8.75 ns after a ``pix_clk`` edge, held until the next
-     - +1.088 ns (slow)
-     - +0.447 ns (fast)
+     - +1.676 ns (slow)
+     - +0.419 ns (fast)
    * - video outputs
      - ``vid_key[9:0]``, ``vid_fill[19:0]``
      - valid 8.75 ns before the next ``vid_clk_out`` edge, no change before the current one
-     - +1.354 ns (slow)
-     - +0.453 ns (fast)
+     - +1.340 ns (slow)
+     - +0.375 ns (fast)
 
-The video input setup slack is also the worst setup slack of the chip in functional mode. Every slack is counted after clock uncertainty.
+Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode (+1.076 ns, slow) lies between core registers, so every interface has more.
 
 The keyer latency is fixed at four pixel clocks. The key and fill of active pixel k of a line leave the chip after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge that samples ``vid_de`` high for that line. The keyer then takes them on the next rising edge of ``vid_clk_out``. The latency is the same on every line (interface, section Video port), and the workload bench asserts it on every line it runs.
 
@@ -270,7 +270,7 @@ Test
 
 Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are stitched in the layout. A full load or unload takes as many shift cycles as the longest chain.
 
-.. list-table:: Scan chains, run 9
+.. list-table:: Scan chains, run 13
    :header-rows: 1
 
    * - chain
@@ -359,7 +359,7 @@ Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are
      - ``vid_fill[15]``
      - 1,135
 
-In run 9, all 16 chains shifted a pattern through the final netlist, 16,301 registers in all. Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 9 met these budgets with a setup slack of +3.876 ns (slow) and a hold slack of +0.055 ns (fast). The other pads are held during shift as follows:
+In run 13, all 16 chains shifted a pattern through the final netlist, 16,301 registers in all. Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 13 met these budgets with a setup slack of +4.304 ns (slow) and a hold slack of +0.055 ns (fast). Recovery at the register reset pins passed by +3.420 ns (slow). The other pads are held during shift as follows:
 
 .. list-table:: Other pads during scan shift
    :header-rows: 1
@@ -382,7 +382,7 @@ Only shift is constrained and checked. Capture with ``test_mode`` high has no co
 Hand-off views
 --------------
 
-``make views`` is the last step of ``make signoff``. It writes the hand-off views of the final layout to ``build/views/`` and then reads each one back. Files are named after the top cell ``okenite_chip``, with the corner or mode as a suffix (``okenite_chip_slow.lib``, ``okenite_chip_func.sdc``).
+``make views`` is the last step of ``make signoff``. It writes the hand-off views of the final layout to ``build/views/`` and then reads each one back. The design views are named after the top cell ``okenite_chip``, with the corner or mode as a suffix (``okenite_chip_slow.lib``, ``okenite_chip_func.sdc``).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -402,7 +402,7 @@ Hand-off views
    * - Liberty
      - timing model of the chip at its ports, one file per corner
      - slow, typical, fast; func
-     - port timing at 5 pF and 0.5 ns against the port budgets
+     - port timing under the functional SDC against the port budgets
    * - netlist
      - final Verilog netlist, scan chains and repair buffers included. Bond pads, corners and fillers have no logic and are left out.
      - all
@@ -420,11 +420,15 @@ Hand-off views
      - all
      -
    * - supply reports
-     - for each marked line, sign-off's static drop per supply and the own script's worst segment per layer and supply, in percent of the limit
+     - for each marked line, sign-off's static drop and the own script's drop at 1.25 times the power per supply, and the worst segment per layer and supply in percent of the current limit
      - busy line, cold-cache line
      -
+   * - read-back record
+     - the results of the read-back below (``readback.txt``), with the tool logs in ``logs/``
+     - all
+     -
    * - manifest
-     - every file of the folder with its SHA-256 checksum, the commit and the run
+     - ``MANIFEST.csv``, every other file at the top of the folder with its size, SHA-256 checksum and commit
      -
      -
 
@@ -433,33 +437,37 @@ Hand-off views
 
    * - read-back
      - passes when
-     - run 9
+     - run 13
    * - netlist, SPEF and SDC in the timer
-     - worst setup and hold slack of each mode and corner within 2% of the clock period of sign-off's
+     - worst setup and hold slack of each mode and corner within 2% of the clock period (0.167 ns) of sign-off's
      - all 12 figures (two modes, three corners, setup and hold) equal to sign-off's within 0.1 ps
    * - LEF with the kit's technology LEF
-     - one block of the die's size with all 64 pins
-     - block of 3,000 × 3,000 um, 60 signal pins and 4 supply pins
+     - one block of the die's size with the DEF's 64 pins and their 84 ports
+     - block of 3,000 × 3,000 um, 60 signal pins and 4 supply pins with 84 ports, as in the DEF
    * - Liberty port timing
-     - every port group at 5 pF and 0.5 ns within its budget at every corner
-     - met at every corner; at the slow corner host inputs +9.763 ns setup and +1.288 ns hold, host outputs +6.471 ns, video inputs +1.088 ns, video outputs against ``vid_clk_out`` +1.337 ns setup and +1.547 ns hold
+     - every port group within its budget at every corner, with the 5 pF loads and input edges of the functional SDC
+     - met at every corner; at the slow corner host inputs +8.062 ns setup and +1.214 ns hold, host outputs +7.654 ns, video inputs +1.675 ns, video outputs against ``vid_clk_out`` +1.332 ns setup and +1.479 ns hold
    * - GDS top cell and size
      - one top cell ``okenite_chip`` of the DEF's die size
      - ``okenite_chip``, 3,000 × 3,000 um, as in the DEF
+   * - sign-off runs behind the views
+     - the sign-off runs of both marked lines read the final DEF of the views, and the busy line's run read their GDS
+     - both agree (the cold-cache run checks power and drop only)
 
 The views have limits:
 
-* The Liberty models cover functional mode only. They leave out path exceptions given with ``-through`` or ``-to``. The functional constraints use that form to bound the scan chain heads and the clock crossings. Those paths appear in the models as ordinary single-cycle paths, and the models can be tighter than the chip.
-* The LEF is an abstract. It has the outline, the pins, and obstructions that cover every layer over the whole die. It carries no cell or grid geometry. It serves to place the chip, not to check it.
+* The Liberty models cover functional mode only. They leave out path exceptions given with ``-through`` or ``-to``. The functional constraints use that form to bound the scan chain heads and the clock crossings. The crossings stay inside the chip, but the scan heads appear in the models as ordinary single-cycle paths: ``host_data[1]`` with arcs to ``pix_clk``, and ``host_data[2]`` to ``host_data[15]`` with arcs to ``core_clk``. A top that does not read the chip's own SDC must bound them itself.
+* The LEF is an abstract. It has the outline, the pins, and obstructions that cover every layer over the whole die (on Metal5 all but the outer 70 um). It carries no cell or grid geometry. It serves to place the chip, not to check it.
 * The SDC files set every clock propagated, as sign-off times the chip. A timer that reads them without the netlist and SPEF sees ideal clocks with no tree, and its slack will not match.
 * The Liberty models were written with the SPEF of their corner read and the clocks propagated. Models written without either had no clock tree, and their clock-to-output times were about 2.3 ns short at the slow corner.
 
 Known weaknesses and open items
 -------------------------------
 
+* After a line starved of pixel groups, the lines that follow are misaligned until the next field start. On the line after the starved one the bench saw 6 lit pixels where the model has 227. Only horizontal blanking of 6 pixel clocks, under the 64 that the interface requires, was seen to cause it. The failing bench run stands on sign-off's pending list.
+* One control mutant survives, so 19 of 20 are caught. It selects the outline store's SRAM while the store is idle. No pin shows it, and sign-off keeps the bench out of the design.
+* Sign-off reads the cell Liberty of the platform (dated 13 June 2025). With the kit's newer one (``libs.ref``, dated 4 November 2025) in its place, hold at the fast corner reads −0.0095 ns on the scan inputs of 10 registers in both modes, where the platform's gives +0.055 ns. This was measured on the layout of run 13 with sign-off's parasitics and has not been repaired.
+* The clock mux drives the input pin of the ``vid_clk_out`` pad with an edge of 0.2308 ns at the slow corner, against the clock-path limit of 0.232 ns (run 13).
 * The chip has 52,749 synthesized cells against the 31,000 that the plan estimated. Most of the difference is the flip-flops of the shadow string tables, the palette and the FIFOs.
-* One control mutant survives, the outline store's SRAM selected while it is idle. No pin shows it, and sign-off keeps the bench out of the design.
-* A line starved of pixel groups leaves the lines after it misaligned until the next field start. Only horizontal blanking shorter than the interface allows (64 pixel clocks) was seen to cause it. The failing bench run stands on the sign-off pending list.
-* The eight runs of the bench took 44 s together in run 9 on a loaded machine. That is over the 40 s that keeps the gate-level and mutant runs quick.
-* Global routing leaves 3 tracks over the adjusted capacity near the SRAM pin edges. The router still finds free tracks on those edges, and detailed routing is clean.
-* The Liberty views leave out exceptions given with ``-through`` or ``-to`` (section Hand-off views).
+* The Liberty views leave out exceptions given with ``-through`` or ``-to``, so the scan chain heads ``host_data[1]`` to ``host_data[15]`` keep arcs to ``pix_clk`` and ``core_clk`` that only the chip's own SDC bounds (section Hand-off views).
+* Global routing in run 13 leaves 8 tracks over the adjusted capacity on 8 gcell edges beside the SRAMs. The router finds free tracks on every one of them, and detailed routing is clean.

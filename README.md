@@ -24,6 +24,7 @@ Open at the release, each with its figure:
 - One control mutant survives, 19 of 20 caught: the outline store's SRAM selected while idle (`rtl/outline_store.sv`, line 42). No pin shows it, and sign-off keeps the bench out of the design (testbench README).
 - With the kit's newer cell Liberty (`libs.ref`, dated 4 November 2025) in place of the platform's (13 June 2025), which sign-off reads, hold at the fast corner reads −0.0095 ns on the scan inputs of 10 registers, in both modes (sta on run 13's layout and sign-off parasitics, where the platform's gives +0.055 ns). It was not repaired.
 - The forwarded clock's mux drives the core-side pin of its output pad at 0.2308 ns against the clock-path limit of 0.232 ns (slow corner). The edge is set by the mux cell and its short wire, so it does not move with the tree.
+- Global routing leaves 8 tracks over the adjusted capacity on 8 gcell edges beside the SRAMs (run 13). Detailed routing is clean.
 - The chip has 52,749 cells against the plan's 31,000, mostly the flip-flops of the shadow string tables, the palette and the FIFOs.
 - The Liberty views leave out path exceptions with `-through` or `-to` (tools/README.rst). The scan chain heads `host_data[1]` to `host_data[15]` then keep arcs to `pix_clk` and `core_clk` that only the chip's own SDC bounds, so a top that does not read it must bound them itself.
 
