@@ -1,7 +1,8 @@
 # Fault for the post-route repair. On the worst core_clk path through logic at the slow
 # corner, each cell drops to its smallest size and each buffer becomes a delay cell, until
-# setup misses by 0.3 ns or no cell is left to change. The hold buffers come off the path into a register
-# that loses the most by it at the fast corner.
+# setup misses by 0.3 ns or no cell is left to change. Delay cells then go in before the
+# path's end point until it misses by 0.3 ns. The hold buffers come off the path into a
+# register that loses the most by it at the fast corner.
 # make eco-fault runs it inside flow/eco.tcl (ECO_EDIT)
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
@@ -61,9 +62,19 @@ while 1 {
     incr downsized $changed
     if {$changed == 0 || [get_property $path slack] < -0.3} break
 }
-set path [worst_logic_path]
-puts [format "fault: %d cells downsized or delayed, core_clk setup slack at slow %.3f ns at %s" $downsized \
-    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+
+# Where every cell of the path is at its smallest already, delay cells go in before its end.
+set endpoint [get_property [worst_logic_path] endpoint]
+set delays 0
+while {[get_property [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0] slack] > -0.3
+       && $delays < 8} {
+    insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0] -load_pins $endpoint \
+        -buffer_name eco_fault_delay -net_name eco_fault_delay
+    incr delays
+}
+set path [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0]
+puts [format "fault: %d cells downsized or delayed, %d delay cells added, core_clk setup slack at slow %.3f ns at %s" \
+    $downsized $delays [get_property $path slack] [get_full_name $endpoint]]
 
 # hold
 # Each path's loss is the delay through its hold buffers, from their input to their output.
