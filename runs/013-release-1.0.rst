@@ -128,6 +128,16 @@ Hand-off views
     (d) GDS in KLayout: top cell okenite_chip, (0, 0) to (3000, 3000) um, as the DEF die
     (e) the sign-off runs behind the views read the same final.def and GDS
 
+Fault cases
+-----------
+
+On the build of this run, after it ended, ``make checks-faults`` found the planted fault of each own script (8 of 8, ``clock_slew`` with 661 slews over the limit on an unbuffered pixel clock net), and ``make path-groups-fault`` failed as it must, with 8 errors for a missing register and a group with no path. ``make eco-fault`` first failed on this layout: downsizing the worst core path through logic left it at +0.491 ns, so no setup miss was planted. The fault case now adds delay cells before that path's end point, and the stage then repaired both planted misses::
+
+    fault: 5 cells downsized or delayed, 2 delay cells added, core_clk setup slack at slow -0.692 ns at ...u_flattener.slope_y[18]$_DFF_P_/D
+    eco setup WNS slow:                 -0.687 ns -> 0.323 ns
+    eco hold WNS fast:                  -0.847 ns -> 0.091 ns
+    planted setup and hold misses found and repaired
+
 What was not run
 ----------------
 
