@@ -12,6 +12,15 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # layout stages: each script reads the previous stage's DEF
 LAYOUT = laypnr -exit -no_splash -threads 8
 
+# one-corner timing sessions of the library ECO, four side by side
+TIMING_SESSION = laypnr -exit -no_splash -threads 2
+
+# OpenROAD itself, where laypnr does not serve: it draws no picture, and its extraction
+# read setup at the slow corner 87 ps (functional mode) and 160 ps (shift mode) short of
+# sign-off's on release 1.0's layout, where OpenROAD's extraction equals sign-off's. The
+# floorplan check reads the placed DEF there too.
+OPEN_LAYOUT = openroad -exit -no_splash -threads 4
+
 # simulation and equivalence
 SIMULATE = poppy sim
 EQUIVALENCE = eqcheck --config
