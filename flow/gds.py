@@ -252,7 +252,10 @@ def main():
     add_seal_ring(layout, top, arguments.seal)
     fill(layout, top)
     broken = check_densities(layout, top)
-    layout.write(arguments.gds_file)
+    # no time stamps, so that a rebuild of one layout has the same checksum
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.gds_file, options)
     if broken:
         sys.exit(f"density limits broken: {', '.join(broken)}")
 
