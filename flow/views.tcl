@@ -9,7 +9,7 @@ source flow/setup.tcl
 set view_dir $::env(VIEW_DIR)
 set corner [lindex $corners 0]
 
-read_def $build_dir/final.def
+read_def $::env(VIEW_DEF)
 read_sdc constraints/func.sdc
 
 # The model's arcs must hold the clock trees and the wires that sign-off timed. Clocks

@@ -12,12 +12,11 @@ from pathlib import Path
 
 import klayout.db as db
 
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2")
-KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2/libs.ref")
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "signoff/checks"))
+import common  # noqa: E402
+
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-PAD_CORNERS = {"slow": "slow_1p08V_3p0V_125C", "typ": "typ_1p2V_3p3V_25C", "fast": "fast_1p32V_3p6V_m40C"}
-SRAM_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m55C"}
 MODES = ["func", "shift"]
 TOLERANCE = 0.02
 SECONDS = 900
@@ -32,15 +31,8 @@ class Refused(Exception):
 
 
 def libraries(corner):
-    """Liberty as sign-off read it: the platform's cells and SRAM, the kit's pads.
-
-    The kit's own copy of the cells (libs.ref) is a later characterization. On it the same
-    netlist and SPEF read 0.28 ns less setup slack at the slow corner, and hold at the fast
-    corner fails by 0.027 ns at scan data pins.
-    """
-    return [PLATFORM / f"lib/sg13g2_stdcell_{CORNERS[corner]}.lib",
-            KIT / f"sg13g2_io/lib/sg13g2_io_{PAD_CORNERS[corner]}.lib",
-            PLATFORM / f"lib/{SRAM}_{SRAM_CORNERS[corner]}.lib"]
+    """Liberty as sign-off read it, for the cell revision of the hand-off."""
+    return common.liberty_paths(CORNERS[corner])
 
 
 def run(command, log, **variables):
@@ -201,26 +193,30 @@ def gds(views, die):
                     f"DEF die (0, 0) to ({die[0]:g}, {die[1]:g}) um  {'agrees' if passed else 'DIFFERS'}"]
 
 
-def record(views, layout, reports):
+def record(views, layout, gds_file, reports):
     """(e) The sign-off runs whose parasitics, figures and currents the views carry judged this layout."""
     layout_digest, gds_digest = sha256(layout), sha256(views / "okenite_chip.gds")
-    lines, passed = ["(e) sign-off runs behind the views"], True
+    layout_key, gds_key = common.shown(layout), common.shown(gds_file)
+    lines, passed = ["(e) sign-off runs behind the views"], sha256(gds_file) == gds_digest
+    if not passed:
+        lines.append(f"the GDS view is not {gds_key}  DIFFERS")
     for path, report in reports.items():
         judged = report.get("inputs", {})
-        same = judged.get("build/flow/final.def") == layout_digest and judged.get("build/flow/final.gds", gds_digest) == gds_digest
+        same = judged.get(layout_key) == layout_digest and judged.get(gds_key, gds_digest) == gds_digest
         passed &= same
-        lines.append(f"{path}: {report.get('verdict')}, final.def {judged.get('build/flow/final.def', 'none')[:12]}"
-                     + (f", final.gds {judged['build/flow/final.gds'][:12]}" if "build/flow/final.gds" in judged else "")
-                     + f"; views from final.def {layout_digest[:12]}, GDS {gds_digest[:12]}  {'agrees' if same else 'DIFFERS'}")
+        lines.append(f"{path}: {report.get('verdict')}, {layout_key} {judged.get(layout_key, 'none')[:12]}"
+                     + (f", {gds_key} {judged[gds_key][:12]}" if gds_key in judged else "")
+                     + f"; views from {layout_key} {layout_digest[:12]}, GDS {gds_digest[:12]}  {'agrees' if same else 'DIFFERS'}")
     return passed, lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default="build/views")
-    parser.add_argument("--def", dest="layout", default="build/flow/final.def")
-    parser.add_argument("--signoff", default="build/signoff/okenite/report.json", help="busy line, sign-off's window")
-    parser.add_argument("--cold", default="build/signoff-cold/report.json", help="cold-cache line")
+    parser.add_argument("--def", dest="layout", default=common.final_file("def"))
+    parser.add_argument("--gds", default=common.final_file("gds"))
+    parser.add_argument("--signoff", default=str(common.SIGNOFF_OUTPUT / "report.json"), help="busy line, sign-off's window")
+    parser.add_argument("--cold", required=True, help="cold-cache line")
     arguments = parser.parse_args()
 
     views = Path(arguments.views)
@@ -239,7 +235,7 @@ def main():
                   ("(b) LEF", lambda: lef(views, logs, die, pins)),
                   ("(c) Liberty", lambda: liberty(views, logs)),
                   ("(d) GDS", lambda: gds(views, die)),
-                  ("(e) sign-off runs", lambda: record(views, arguments.layout, reports))]
+                  ("(e) sign-off runs", lambda: record(views, arguments.layout, arguments.gds, reports))]
         for name, check in checks:
             try:
                 passed, text = check()

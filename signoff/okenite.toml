@@ -1,4 +1,5 @@
-include = "signoff/okenite.limits.toml"
+include = ["signoff/okenite.limits.toml", "signoff/cells_$cells.toml"]
+name = "okenite-$cells"
 design = "design.json"
 
 # The power window: the workload's busy line (four layers of hits while prefetched misses
@@ -6,22 +7,22 @@ design = "design.json"
 # the cold-cache line, whose core supplies carry more current.
 [vars]
 window = "busy_line"
+# The core cells' Liberty: "platform" reads the flow platform's, revision 0.1.3 of 13 June
+# 2025, which every stage up to release 1.0 was built with; "kit" reads the kit's own,
+# revision 0.1.4 of 4 November 2025. Each file cells_NAME.toml names them by corner.
+cells = "platform"
+# The layout: release 1.1's library ECO, or "final" for release 1.0's final stage.
+layout = "eco_library"
 
 [files]
 synth = "build/flow/synth/okenite.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "build/flow/$layout.def"
+gds = "build/flow/$layout.gds"
 
-# pad Liberty beside the kit's cells at each corner
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+# Release 1.1 is a timing ECO on release 1.0's final layout.
+[frozen]
+start = "build/flow/final.def"
+keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

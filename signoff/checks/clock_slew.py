@@ -88,7 +88,7 @@ def check():
     over, texts, board = [], [], set()
     for mode in common.modes():
         worst = None
-        for corner in common.CORNER_LIBRARIES:
+        for corner in common.SRAM_LIBRARIES:
             lines = timing.session(arguments, "clock_slew", corner, mode,
                                    environment={"CHECK_OUTPUT": str(folder / f"{mode}_{corner}.sdc")})
             counts, kinds, missed = measure(lines, mode, corner)

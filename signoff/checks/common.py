@@ -10,22 +10,44 @@ import traceback
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 CONFIG = ROOT / "signoff/okenite.toml"
-BUILD = ROOT / "build/checks"
-SIGNOFF_OUTPUT = ROOT / "build/signoff/okenite"
 
 # Exit codes: a missed limit and a check that could not run both fail, but the fault
 # cases must fail on the limit, so the two are kept apart.
 PASSED, MISSED, CANNOT_RUN = 0, 1, 2
 
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Liberty of the kit's cells, pads and SRAM at each corner of the sign-off configuration
-CORNER_LIBRARIES = {
-    "slow_1p08V_125C": ["sg13g2_stdcell_slow_1p08V_125C", "sg13g2_io_slow_1p08V_3p0V_125C", f"{SRAM}_slow_1p08V_125C"],
-    "typ_1p20V_25C": ["sg13g2_stdcell_typ_1p20V_25C", "sg13g2_io_typ_1p2V_3p3V_25C", f"{SRAM}_typ_1p20V_25C"],
-    "fast_1p32V_m40C": ["sg13g2_stdcell_fast_1p32V_m40C", "sg13g2_io_fast_1p32V_3p6V_m40C", f"{SRAM}_fast_1p32V_m55C"],
+SRAM_LIBRARIES = {
+    "slow_1p08V_125C": f"{SRAM}_slow_1p08V_125C",
+    "typ_1p20V_25C": f"{SRAM}_typ_1p20V_25C",
+    "fast_1p32V_m40C": f"{SRAM}_fast_1p32V_m55C",
 }
 LEF_FILES = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70", SRAM]
+
+
+def _configuration():
+    with open(CONFIG, "rb") as stream:
+        return tomllib.load(stream)
+
+
+# The sign-off variables: each [vars] entry of the configuration, or SIGNOFF_VAR_NAME
+# from the environment, as signoff run -D NAME=VALUE gives it.
+VARIABLES = {name: os.environ.get(f"SIGNOFF_VAR_{name.upper()}") or value
+             for name, value in _configuration().get("vars", {}).items()}
+
+
+def expand(text):
+    """A configuration string with the sign-off variables and $FLOW_HOME or $PDK_ROOT filled in."""
+    for name, value in sorted(VARIABLES.items(), key=lambda item: -len(item[0])):
+        text = text.replace("${" + name + "}", value).replace("$" + name, value)
+    for name in ("FLOW_HOME", "PDK_ROOT"):
+        if "$" + name in text:
+            text = text.replace("$" + name, environment(name))
+    return text
+
+
+NAME = expand(_configuration().get("name", CONFIG.stem))
+BUILD = ROOT / "build/checks" / VARIABLES.get("cells", "")
+SIGNOFF_OUTPUT = ROOT / "build/signoff" / NAME
 
 
 class CannotRun(Exception):
@@ -48,18 +70,31 @@ def lef_paths():
 
 
 def liberty_paths(corner):
-    return [existing(platform() / "lib" / f"{name}.lib") for name in CORNER_LIBRARIES[corner]]
+    """The cell and pad Liberty that the sign-off configuration gives a corner, and the SRAM's."""
+    libraries = []
+    for path in ["signoff/okenite.toml", *included()]:
+        with open(ROOT / path, "rb") as stream:
+            for entry in tomllib.load(stream).get("corner", []):
+                if entry.get("name") == corner:
+                    libraries += [pathlib.Path(expand(lib)) for lib in entry.get("lib", []) + entry.get("extra_lib", [])]
+    if not libraries:
+        raise CannotRun(f"the sign-off configuration gives the corner {corner} no Liberty")
+    return [existing(path) for path in libraries + [platform() / "lib" / f"{SRAM_LIBRARIES[corner]}.lib"]]
+
+
+def included():
+    named = _configuration().get("include", [])
+    return [expand(path) for path in ([named] if isinstance(named, str) else named)]
 
 
 def configuration():
-    with open(CONFIG, "rb") as stream:
-        return tomllib.load(stream)
+    return _configuration()
 
 
 def final_file(key):
     """A file named under [files] of the sign-off configuration, or None."""
     named = configuration().get("files", {}).get(key)
-    return ROOT / named if named else None
+    return ROOT / expand(named) if named else None
 
 
 def modes():
