@@ -116,23 +116,134 @@ eco-fault: $(FLOW)/routed.def
 		$(FLOW)/eco_fault.log
 	@echo "planted setup and hold misses found and repaired"
 
+# ---------------------------------------------------------------------------------------
+# Release 1.1: the library ECO on release 1.0's final layout
+
+# Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
+# 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4. RELEASE=1.0
+# builds and signs off the released layout alone.
+RELEASE ?= 1.1
+LAYOUT_STAGE_1.0 = final
+LAYOUT_STAGE_1.1 = eco_library
+LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
+FINAL := $(FLOW)/$(LAYOUT_STAGE)
+
+# The platform with the kit's cell Liberty in place of its own, for the stages and
+# checks that time with revision 0.1.4. Pads, SRAM, LEF and wire values stay the
+# platform's.
+KIT_CELLS := $(abspath $(BUILD))/cells_kit
+KIT_CELL_LIBRARY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+CELLS_HOME_platform = $(FLOW_HOME)
+CELLS_HOME_kit = $(KIT_CELLS)
+CELL_REVISIONS := platform kit
+$(KIT_CELLS)/platforms/ihp-sg13g2/lib: Makefile
+	rm -rf $(KIT_CELLS) && mkdir -p $@
+	for entry in $(FLOW_HOME)/platforms/ihp-sg13g2/*; do \
+		test "$${entry##*/}" = lib || ln -s $$entry $(KIT_CELLS)/platforms/ihp-sg13g2/; \
+	done
+	ln -s $(FLOW_HOME)/platforms/ihp-sg13g2/lib/* $@/
+	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		test -f $(KIT_CELL_LIBRARY)/sg13g2_stdcell_$$corner.lib || { echo "no kit Liberty for $$corner"; exit 1; }; \
+		ln -sfn $(KIT_CELL_LIBRARY)/sg13g2_stdcell_$$corner.lib $@/; \
+	done
+kit-cells: $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+
+# Parasitics as sign-off extracts them: nominal RC from the layout tool of the open flow,
+# whose extraction sign-off uses, and the nominal capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one. $(call EXTRACT,DEF,PREFIX) writes PREFIX_{typ,slow,fast}.spef.
+define EXTRACT
+EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2)_typ.spef $(OPEN_LAYOUT) flow/extract.tcl > $(2)_extract.log 2>&1 \
+	|| { tail -20 $(2)_extract.log; exit 1; }
+sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 1.12 PF/' $(2)_typ.spef > $(2)_slow.spef
+sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT 0.88 PF/' $(2)_typ.spef > $(2)_fast.spef
+grep -q '^\*C_UNIT 1.12 PF$$' $(2)_slow.spef && grep -q '^\*C_UNIT 0.88 PF$$' $(2)_fast.spef \
+	|| { echo "$(2)_typ.spef has no capacitance unit of 1 PF to scale"; exit 1; }
+endef
+
+# Every mode and corner under both cell revisions, one session each, as sign-off times
+# them. $(call ECO_TIMING,DEF,SPEF_PREFIX,FOLDER) leaves CELLS_MODE_CORNER.log in FOLDER.
+define ECO_TIMING
+mkdir -p $(3)
+for cells in $(CELL_REVISIONS); do for mode in func shift; do for corner in slow typ fast; do \
+	echo $$cells $$mode $$corner; done; done; done | \
+	xargs -P 4 -L 1 sh -c 'home=$(CELLS_HOME_platform); test $$0 = kit && home=$(CELLS_HOME_kit); \
+		TIMING_CELLS=$$0 TIMING_MODE=$$1 TIMING_CORNER=$$2 TIMING_DEF=$(1) TIMING_SPEF=$(2)_$$2.spef \
+		FLOW_HOME=$$home $(TIMING_SESSION) flow/eco_timing.tcl > $(3)/$$0_$$1_$$2.log 2>&1 \
+		|| { tail -5 $(3)/$$0_$$1_$$2.log; exit 255; }'
+endef
+
+ECO_LIBRARY := $(FLOW)/eco_library
+STAGE_INPUTS_eco_library = flow/eco_library.tcl flow/extract.tcl flow/eco_timing.tcl flow/eco_library_table.py \
+	flow/timing.tcl tools/eco_library_options.tcl $(LAYOUT_SETUP) $(CONSTRAINTS) $(FLOW)/final.def
+STAGE_INPUTS_eco_library_gds = flow/gds.py $(FLOW)/eco_library.def
+
+# The ECO on the final layout, with the figures before and after it in $(ECO_LIBRARY)/figures.rst.
+# The stage fails where a figure after it misses its limit.
+$(FLOW)/eco_library.def $(FLOW)/eco_library.v &: $(FLOW)/eco_library.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	rm -rf $(ECO_LIBRARY) && mkdir -p $(ECO_LIBRARY)
+	$(call EXTRACT,$(FLOW)/final.def,$(ECO_LIBRARY)/start)
+	$(call ECO_TIMING,$(FLOW)/final.def,$(ECO_LIBRARY)/start,$(ECO_LIBRARY)/before)
+	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_library.tcl > $(FLOW)/eco_library.log 2>&1 \
+		|| { rm -f $(FLOW)/eco_library.def; tail -20 $(FLOW)/eco_library.log; exit 1; }
+	$(call EXTRACT,$(FLOW)/eco_library.def,$(ECO_LIBRARY)/after)
+	$(call ECO_TIMING,$(FLOW)/eco_library.def,$(ECO_LIBRARY)/after,$(ECO_LIBRARY)/after)
+	$(PYTHON_EXE) flow/eco_library_table.py figures --before $(ECO_LIBRARY)/before --after $(ECO_LIBRARY)/after \
+		--log $(FLOW)/eco_library.log --out $(ECO_LIBRARY)/figures.rst \
+		|| { rm -f $(FLOW)/eco_library.def; exit 1; }
+$(FLOW)/eco_library.gds: $(FLOW)/eco_library_gds.stamp $(FLOW)/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/eco_library.def $@ --seal $(FLOW)/sealring.gds > $(FLOW)/eco_library_gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW)/eco_library_gds.log; exit 1; }
+	@grep -E "^density" $(FLOW)/eco_library_gds.log
+
+.PHONY: eco-library layout kit-cells eco-correlation eco-library-fault
+eco-library: $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/eco_library.gds
+
+# the release's final layout, netlist and GDS
+layout: $(FINAL).def $(FINAL).v $(FINAL).gds
+
+# The ECO stage's figures against those of the sign-off runs of its layout, under both
+# revisions: hold within 5 ps, setup within 20 ps, at every mode and corner.
+eco-correlation:
+	$(PYTHON_EXE) flow/eco_library_table.py correlation --after $(ECO_LIBRARY)/after \
+		$(foreach cells,$(CELL_REVISIONS),--signoff $(cells)=$(BUILD)/signoff/okenite-$(cells)/report.json) \
+		--out $(ECO_LIBRARY)/correlation.rst
+
+# Fault cases of the two tables. The released layout's own figures, given as the figures
+# after the ECO, must miss hold under the kit's revision, and as the ECO stage's figures
+# they must miss the correlation with sign-off's runs of the ECO layout.
+eco-library-fault:
+	@$(PYTHON_EXE) flow/eco_library_table.py figures --before $(ECO_LIBRARY)/before --after $(ECO_LIBRARY)/before \
+		--log $(FLOW)/eco_library.log --out $(ECO_LIBRARY)/figures_fault.rst > $(ECO_LIBRARY)/figures_fault.log; \
+	test $$? -eq 1 && grep -q "^eco_library_table: MISS kit func fast: hold -" $(ECO_LIBRARY)/figures_fault.log \
+		|| { tail -5 $(ECO_LIBRARY)/figures_fault.log; echo "the figures table passed the released layout"; exit 1; }
+	@$(PYTHON_EXE) flow/eco_library_table.py correlation --after $(ECO_LIBRARY)/before \
+		$(foreach cells,$(CELL_REVISIONS),--signoff $(cells)=$(BUILD)/signoff/okenite-$(cells)/report.json) \
+		--out $(ECO_LIBRARY)/correlation_fault.rst > $(ECO_LIBRARY)/correlation_fault.log; \
+	test $$? -eq 1 && grep -q "^eco_library_table: MISS kit func fast hold" $(ECO_LIBRARY)/correlation_fault.log \
+		|| { tail -5 $(ECO_LIBRARY)/correlation_fault.log; echo "the correlation table passed figures of another layout"; exit 1; }
+	@grep -h "^eco_library_table: MISS" $(ECO_LIBRARY)/figures_fault.log $(ECO_LIBRARY)/correlation_fault.log
+	@echo "both tables failed on the released layout's figures"
+
 # hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
 # each corner, both modes' constraints, the pad order table, and drop and electromigration
 # on both marked lines. Each view is then read back, and a manifest lists every file.
 # The SPEF views are sign-off's own extraction, the parasitics that it timed, and each
 # mode's SDC has common.sdc written into it and its clocks propagated, as sign-off times it.
 VIEWS := $(BUILD)/views
-SIGNOFF_DIR := $(BUILD)/signoff/okenite
+# The hand-off is timed with the kit's own cell Liberty, revision 0.1.4, which a chip that
+# takes this block signs off with. CELLS=platform gives revision 0.1.3 instead.
+CELLS ?= kit
+SIGNOFF_DIR = $(BUILD)/signoff/okenite-$(CELLS)
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-PAD_TABLE = python3 flow/pad_table.py --def $(FLOW)/final.def --pads flow/pads.tcl
+PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl
 .PHONY: views views-readback pad-table
-views: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds flow/views.tcl flow/pad_table.py
+views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	@for pair in $(VIEW_CORNERS); do \
 		corner=$${pair%%:*}; spef=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef; \
 		test -f $$spef || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
 		cp $$spef $(VIEWS)/okenite_chip_$$corner.spef; \
-		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl \
+		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DEF=$(FINAL).def VIEW_DIR=$(VIEWS) FLOW_HOME=$(CELLS_HOME_$(CELLS)) $(LAYOUT) flow/views.tcl \
 			> $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in func shift; do \
@@ -140,8 +251,8 @@ views: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds flow/views.tcl flow/p
 			constraints/$$mode.sdc > $(VIEWS)/okenite_chip_$$mode.sdc || { echo "constraints/$$mode.sdc sources a missing file"; exit 1; }; \
 		printf '\n# built clock trees\nset_propagated_clock [all_clocks]\n' >> $(VIEWS)/okenite_chip_$$mode.sdc; \
 	done
-	cp $(FLOW)/final.gds $(VIEWS)/okenite_chip.gds
-	cp $(FLOW)/final.v $(VIEWS)/okenite_chip.v
+	cp $(FINAL).gds $(VIEWS)/okenite_chip.gds
+	cp $(FINAL).v $(VIEWS)/okenite_chip.v
 	cp $(CHECKS_DIR)/em/busy_line.txt $(VIEWS)/ir_em_busy_line.txt
 	cp $(CHECKS_DIR)/em/cold_line.txt $(VIEWS)/ir_em_cold_line.txt
 	$(PAD_TABLE) $(VIEWS)/pad_order.rst
@@ -158,42 +269,48 @@ views: $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.gds flow/views.tcl flow/p
 
 # Each view once in sta, openroad and KLayout, against sign-off's figures and the final DEF
 views-readback:
-	$(PYTHON_EXE) flow/views_readback.py --views $(VIEWS) --def $(FLOW)/final.def \
+	SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
+		$(PYTHON_EXE) flow/views_readback.py --views $(VIEWS) --def $(FINAL).def --gds $(FINAL).gds \
 		--signoff $(SIGNOFF_DIR)/report.json --cold $(COLD_SIGNOFF)/report.json
 
 # the committed pad order table, from the final layout
-pad-table: $(FLOW)/final.def
+pad-table: $(FINAL).def
 	$(PAD_TABLE) doc/pad_order.rst
 
 # Sign-off's power window is the workload's busy line, whose power is the higher. The core
 # supplies carry more current on the cold-cache line, so power and drop are measured there
 # too, in a folder of their own, for the own drop and electromigration script.
-COLD_SIGNOFF := $(BUILD)/signoff-cold
+COLD_SIGNOFF = $(BUILD)/signoff-cold-$(CELLS)
 .PHONY: power-cold
 power-cold:
-	signoff run signoff/okenite.toml --only power,ir -D window=cold_line --out $(COLD_SIGNOFF)
+	signoff run signoff/okenite.toml --only power,ir -D window=cold_line -D cells=$(CELLS) -D layout=$(LAYOUT_STAGE) \
+		--out $(COLD_SIGNOFF)
 
-# Every stage from a clean build folder to GDS, then the whole sign-off, the project's own
-# scripts and the hand-off views. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv. Each part runs even when one before it fails, and the target fails
-# when any did.
+# Every stage from a clean build folder to the release's GDS, then under each cell
+# revision the whole sign-off, the cold line's power, the project's own scripts and the
+# path group report, and last the hand-off views. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv. Each part runs even when one before it fails, and
+# the target fails when any did.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
-	rm -f $(FLOW)/final.v $(FLOW)/final.gds $(FLOW)/sealring.gds
-	$(MAKE) final
+	rm -f $(FLOW)/*.v $(FLOW)/*.gds
+	$(MAKE) layout
 	@status=0; \
-	signoff run signoff/okenite.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory power-cold || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory path-groups || status=1; \
+	for cells in $(CELL_REVISIONS); do \
+		echo "sign-off with the $$cells cell Liberty"; \
+		signoff run signoff/okenite.toml -D cells=$$cells -D layout=$(LAYOUT_STAGE) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
+		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
+		$(MAKE) --no-print-directory path-groups CELLS=$$cells || status=1; \
+	done; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
 # Floorplan and scan targets, on the placed design or the DEF named by CHECK_DEF.
 CHECK_DEF ?= $(FLOW)/placed.def
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_splash flow/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1 \
+	CHECK_DEF=$(CHECK_DEF) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1 \
 		|| { grep -E "^(MISS|Error)" $(FLOW)/check_floorplan.log; exit 1; }
 	@grep -E "^(utilization|floorplan)" $(FLOW)/check_floorplan.log
 
@@ -207,12 +324,12 @@ ci-flow: $(FLOW)/placed.def
 # picture of the placed design
 picture: doc/placed.png
 doc/placed.png: $(FLOW)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW)/picture.log; exit 1; }
 
 # picture of the routed chip, for the README
-routed-picture: $(FLOW)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/routed.png QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
+routed-picture: $(FINAL).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/routed.png QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
 		|| { tail -20 $(FLOW)/routed_picture.log; exit 1; }
 
 # constraints and taps of the placed design at every mode and corner
@@ -252,7 +369,7 @@ equiv-fault: $(FLOW)/placed.def
 FLOORPLAN_FAULT_MISSES := "bank_3 in row C is MX" "the west pads stand as" "chain 1 forks"
 check-floorplan-fault: $(CHECK_DEF)
 	@mkdir -p $(CI_DIR)
-	@if CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=tests/cases/floorplan_faults.tcl openroad -exit -no_splash flow/check_floorplan.tcl \
+	@if CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=tests/cases/floorplan_faults.tcl $(OPEN_LAYOUT) flow/check_floorplan.tcl \
 		> $(CI_DIR)/check_floorplan_fault.log 2>&1; then \
 		echo "the floorplan check passed a layout with planted faults"; exit 1; \
 	fi
@@ -311,15 +428,16 @@ model:
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/.
 OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew
-CHECKS_DIR := $(BUILD)/checks
-CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
+CHECKS_DIR = $(BUILD)/checks/$(CELLS)
+CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
+	python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
 # em_cold: the drop and electromigration script on the cold-cache line's currents
 CHECKS_SCRIPT_em_cold = em
 
 # Timing reads the parasitics of the last sign-off run. CHECKS_TIMING=--estimate takes
 # placement estimates instead, for a layout that sign-off has not extracted yet.
 CHECKS_TIMING ?=
-CHECKS_ARGS_xprop = --netlist $(FLOW)/final.v
+CHECKS_ARGS_xprop = --netlist $(FINAL).v
 CHECKS_ARGS_pix_insertion = $(CHECKS_TIMING)
 CHECKS_ARGS_clock_slew = $(CHECKS_TIMING)
 CHECKS_ARGS_em = --table $(CHECKS_DIR)/em/busy_line.txt
@@ -327,10 +445,10 @@ CHECKS_ARGS_em_cold = --report $(COLD_SIGNOFF)/report.json --currents $(COLD_SIG
 
 # The views take both lines' drop and electromigration tables from the em runs of own-checks,
 # or run them here when those are missing or older than their inputs.
-$(CHECKS_DIR)/em/busy_line.txt: $(FLOW)/final.def $(SIGNOFF_DIR)/report.json signoff/checks/em.py
+$(CHECKS_DIR)/em/busy_line.txt: $(FINAL).def $(SIGNOFF_DIR)/report.json signoff/checks/em.py
 	@mkdir -p $(@D)
 	$(call CHECKS_RUN,em) $(CHECKS_ARGS_em) > $(CHECKS_DIR)/em.log 2>&1 || { tail -1 $(CHECKS_DIR)/em.log; exit 1; }
-$(CHECKS_DIR)/em/cold_line.txt: $(FLOW)/final.def $(COLD_SIGNOFF)/report.json signoff/checks/em.py
+$(CHECKS_DIR)/em/cold_line.txt: $(FINAL).def $(COLD_SIGNOFF)/report.json signoff/checks/em.py
 	@mkdir -p $(@D)
 	$(call CHECKS_RUN,em_cold) $(CHECKS_ARGS_em_cold) > $(CHECKS_DIR)/em_cold.log 2>&1 || { tail -1 $(CHECKS_DIR)/em_cold.log; exit 1; }
 views: $(CHECKS_DIR)/em/busy_line.txt $(CHECKS_DIR)/em/cold_line.txt
@@ -372,9 +490,10 @@ checks-faults:
 # fast one, and the endpoints that each exception reaches, as RST tables for a run record.
 # They time the final layout with the parasitics of the last sign-off run (PATH_GROUPS_SIGNOFF).
 # A group that matches nothing or finds no path fails the target.
-REPORTS := $(BUILD)/reports
-PATH_GROUPS_SIGNOFF ?= $(BUILD)/signoff/okenite
-PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
+REPORTS = $(BUILD)/reports/$(CELLS)
+PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
+PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
+	python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
 
 # fault case: one group names a register that the netlist does not hold, another joins
 # objects that no path joins, and the report must fail on both
@@ -407,6 +526,7 @@ path-groups-fault:
 
 clean-flow:
 	rm -rf $(FLOW)/synth
+	rm -rf $(FLOW)/eco_library
 	rm -f $(FLOW)/*.def $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/scan_chains.txt
 
 FORCE:
