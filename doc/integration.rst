@@ -3,7 +3,7 @@ okenite-cg integration notes
 
 okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
 
-Measured figures come from run 13, the release run: ``make signoff`` with the release bars on a clean checkout of commit 4f2139b (see the record of run 13). Each table names the run that made its figures. Timing uses three corners:
+Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 15, the release run, which was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 059e218 (see the record of run 15). They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
 
 .. list-table:: Corners
    :header-rows: 1
@@ -81,9 +81,9 @@ Supplies
 
 VDD and VSS feed only the core ring on TopMetal1 and TopMetal2 and the grid inside it. IOVDD and IOVSS run around the pad ring through the abutting pad cells. The drop figures take each of the six VDD and six VSS bond pads as an ideal source, and all twelve must be bonded for them to hold. Package and bond wire resistance are not part of those figures.
 
-Power was measured at the typical corner over two lines of the workload bench, one line (29.63 us) each. The busy line composites four layers of cache hits while the second tile row renders in the background. The cold-cache line follows a flush and misses every tile. The busy line draws more in total, mostly in the output pads. The cold-cache line draws more from the core supplies. The power and IR checks of sign-off judge the busy line, which has the higher power. ``make power-cold`` repeats them on the cold-cache line, and the project's own drop and electromigration script judges both lines at 1.25 times their power. Its current limit is the one in the kit, derated to 125 C.
+Power was measured at the typical corner over two lines of the workload bench, one line (29.63 us) each. The busy line composites four layers of cache hits while the second tile row renders in the background. The cold-cache line follows a flush and misses every tile. The busy line draws more in total, mostly in the output pads. The cold-cache line draws more from the core supplies. The power and IR checks of sign-off judge the busy line, which has the higher power. ``make power-cold`` repeats them on the cold-cache line, and the project's own drop and electromigration script judges both lines at 1.25 times their power. Its current limit is the one in the kit, derated to 125 C. Under revision 0.1.3 each line draws about 0.35 mW less, all of it from the core supplies.
 
-.. list-table:: Supply figures, run 13
+.. list-table:: Supply figures, revision 0.1.4, run 15
    :header-rows: 1
 
    * - figure
@@ -93,8 +93,8 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - from
    * - power, whole chip
      -
-     - 52.5 mW
-     - 46.3 mW
+     - 52.9 mW
+     - 46.7 mW
      - sign-off power
    * - of which pad cells
      -
@@ -103,23 +103,23 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - sign-off power
    * - of which core supplies
      -
-     - 30.0 mW
-     - 32.5 mW
+     - 30.3 mW
+     - 32.9 mW
      - sign-off power
    * - static drop at the line's power
      - 1.6%
-     - 0.212% (VDD, 2.54 mV)
-     - 0.219% (VSS, 2.63 mV)
+     - 0.214% (VDD, 2.57 mV)
+     - 0.222% (VSS, 2.66 mV)
      - sign-off ir
    * - static drop at 1.25 times the power
      - 2% per rail
-     - VDD 0.26%, VSS 0.25%
-     - VDD 0.27%, VSS 0.27%
+     - VDD 0.27%, VSS 0.25%
+     - VDD 0.27%, VSS 0.28%
      - own script
    * - worst current density at 1.25 times the power
      - 70% of the limit at 125 C
-     - VDD 51.7%, VSS 55.5%, both on Metal1
-     - VDD 57.1%, VSS 54.8%, both on Metal1
+     - VDD 52.4%, VSS 55.9%, both on Metal1
+     - VDD 57.9%, VSS 55.3%, both on Metal1
      - own script
 
 Clocks
@@ -151,9 +151,9 @@ Clocks
 
 The three clocks are mutually asynchronous, and the board need not relate their phases. Every crossing between them goes through a FIFO with Gray-coded pointers or a synchronizer (specification, section Crossings).
 
-``vid_clk_out`` is ``pix_clk`` forwarded to the keyer, which samples key and fill on its rising edge. It is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers. It then passes the same mux cell and pad type as the data, and the outputs do not change at the pins before the rising edge that samples the previous value. The table gives where the data sits against ``vid_clk_out`` at the pins. The values are the latest arrival at the slow corner and the earliest at the fast corner from sign-off timing. They include on-chip variation but not the clock uncertainty (0.405 ns for setup, 0.05 ns for hold) that sign-off takes off before it reports slack. Routing ``vid_clk_out`` beside the key and fill lines and matching their lengths keeps this window at the keyer.
+``vid_clk_out`` is ``pix_clk`` forwarded to the keyer, which samples key and fill on its rising edge. It is taken from a tap of the pixel clock tree about 2 ns (slow corner) ahead of the output registers. It then passes a mux of the same type as the data's and the same pad type. From release 1.1 on, an ``sg13g2_buf_4`` between the mux and the pad drives the pad's core-side pin, which keeps that pin well inside the clock-path slew limit (specification, section Clock slew). Data and clock therefore no longer leave through exactly the same cells, and the clock leaves 11 ps (fast corner) to 43 ps (slow corner) later than in release 1.0. The outputs still do not change at the pins before the rising edge that samples the previous value. The table gives where the data sits against ``vid_clk_out`` at the pins under revision 0.1.4. The values are the latest arrival at the slow corner and the earliest at the fast corner from sign-off timing. They include on-chip variation but not the clock uncertainty (0.405 ns for setup, 0.05 ns for hold) that sign-off takes off before it reports slack. Under revision 0.1.3 the data has more setup and hold slack at the pins (section Board timing). Routing ``vid_clk_out`` beside the key and fill lines and matching their lengths keeps this window at the keyer.
 
-.. list-table:: Pixel clock and video outputs at the pins, run 13
+.. list-table:: Pixel clock and video outputs at the pins, revision 0.1.4, run 15
    :header-rows: 1
 
    * - figure
@@ -162,35 +162,35 @@ The three clocks are mutually asynchronous, and the board need not relate their 
      - from
    * - pixel clock insertion, ``pix_clk`` pad to the pixel registers
      - at most 3.5 ns
-     - 2.331 ns slow, 1.443 ns typical, 0.953 ns fast
+     - 2.382 ns slow, 1.487 ns typical, 0.991 ns fast
      - own script, sign-off parasitics
    * - ``vid_clk_out`` after ``pix_clk`` at the pins
      -
-     - 3.66 to 4.07 ns slow, 1.53 to 1.70 ns fast
+     - 3.70 to 4.11 ns slow, 1.54 to 1.71 ns fast
      - sign-off timing
    * - latest output change after a rising edge of ``vid_clk_out``
      -
-     - 2.986 ns (slow, ``vid_fill[9]``)
+     - 2.990 ns (slow, ``vid_fill[9]``)
      - sign-off timing
    * - earliest output change after a rising edge of ``vid_clk_out``
      - not before the edge
-     - 0.420 ns (fast, ``vid_key[8]``)
+     - 0.394 ns (fast, ``vid_key[8]``)
      - sign-off timing
    * - outputs valid before the next rising edge
      - 8.75 ns
-     - 10.482 ns (slow)
+     - 10.478 ns (slow)
      - sign-off timing
    * - data valid window in each pixel period
      -
-     - 10.902 ns of 13.468 ns
+     - 10.872 ns of 13.468 ns
      - slow and fast together
 
 Board timing
 ------------
 
-Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load, every data input with a 0.5 ns transition and the three clock inputs with 0.15 ns (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock edges are a board requirement, because the clock pads' outer pins are held to the clock-path slew limit (specification, section Floorplan and clocking). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 13).
+Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load, every data input with a 0.5 ns transition and the three clock inputs with 0.15 ns (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock edges are a board requirement, because the clock pads' outer pins are held to the clock-path slew limit (specification, section Floorplan and clocking). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 15).
 
-.. list-table:: Board timing in functional mode, worst corner, run 13
+.. list-table:: Board timing in functional mode, worst corner, revision 0.1.4, run 15
    :header-rows: 1
 
    * - interface
@@ -201,25 +201,25 @@ Every budget is specified at the pins and counts from the edge of its clock at t
    * - host inputs
      - ``host_data[15:0]``, ``host_valid``
      - valid 12 ns after a ``host_clk`` edge, held 2 ns after the next
-     - +8.063 ns (slow)
-     - +1.213 ns (slow)
+     - +8.012 ns (slow)
+     - +1.169 ns (slow)
    * - host outputs
      - ``host_ready``, ``irq``
      - valid 11 ns before the next ``host_clk`` edge, no change before the current one
-     - +7.657 ns (slow)
-     - +1.701 ns (fast)
+     - +7.589 ns (slow)
+     - +1.684 ns (fast)
    * - video inputs
      - ``vid_de``, ``vid_fld``
      - valid 8.75 ns after a ``pix_clk`` edge, held until the next
-     - +1.676 ns (slow)
-     - +0.419 ns (fast)
+     - +1.639 ns (slow)
+     - +0.394 ns (fast)
    * - video outputs
      - ``vid_key[9:0]``, ``vid_fill[19:0]``
      - valid 8.75 ns before the next ``vid_clk_out`` edge, no change before the current one
-     - +1.340 ns (slow)
-     - +0.375 ns (fast)
+     - +1.339 ns (slow)
+     - +0.350 ns (fast)
 
-Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode (+1.076 ns, slow) lies between core registers, so every interface has more.
+Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.679 ns under revision 0.1.4 and +1.076 ns under 0.1.3 (slow corner), so every interface has more. Under revision 0.1.3 the video outputs have +1.383 ns of setup slack (slow) and +0.364 ns of hold slack (fast).
 
 The keyer latency is fixed at four pixel clocks. The key and fill of active pixel k of a line leave the chip after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge that samples ``vid_de`` high for that line. The keyer then takes them on the next rising edge of ``vid_clk_out``. The latency is the same on every line (interface, section Video port), and the workload bench asserts it on every line it runs.
 
@@ -270,7 +270,7 @@ Test
 
 Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are stitched in the layout. A full load or unload takes as many shift cycles as the longest chain.
 
-.. list-table:: Scan chains, run 13
+.. list-table:: Scan chains, run 15
    :header-rows: 1
 
    * - chain
@@ -359,7 +359,7 @@ Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are
      - ``vid_fill[15]``
      - 1,135
 
-In run 13, all 16 chains shifted a pattern through the final netlist, 16,301 registers in all. Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 13 met these budgets with a setup slack of +4.304 ns (slow) and a hold slack of +0.055 ns (fast). Recovery at the register reset pins passed by +3.420 ns (slow). The other pads are held during shift as follows:
+In run 15, all 16 chains shifted a pattern through the final netlist, 16,301 registers in all. Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 15 met these budgets with a setup slack of +4.232 ns (slow) and a hold slack of +0.020 ns (fast) under revision 0.1.4, and with +4.304 ns and +0.078 ns under 0.1.3. Recovery at the register reset pins passed by +3.389 ns (slow). The other pads are held during shift as follows:
 
 .. list-table:: Other pads during scan shift
    :header-rows: 1
@@ -382,7 +382,7 @@ Only shift is constrained and checked. Capture with ``test_mode`` high has no co
 Hand-off views
 --------------
 
-``make views`` is the last step of ``make signoff``. It writes the hand-off views of the final layout to ``build/views/`` and then reads each one back. The design views are named after the top cell ``okenite_chip``, with the corner or mode as a suffix (``okenite_chip_slow.lib``, ``okenite_chip_func.sdc``).
+``make views`` is the last step of ``make signoff``. It writes the hand-off views of the final layout to ``build/views/`` and then reads each one back. The design views are named after the top cell ``okenite_chip``, with the corner or mode as a suffix (``okenite_chip_slow.lib``, ``okenite_chip_func.sdc``). The views are timed with the kit's own cell Liberty, revision 0.1.4, because a chip that takes this block signs off against the kit's current library. ``make views CELLS=platform`` writes and reads back the same views with revision 0.1.3.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -400,7 +400,7 @@ Hand-off views
      - all
      - read with the kit's technology LEF
    * - Liberty
-     - timing model of the chip at its ports, one file per corner
+     - timing model of the chip at its ports under cell revision 0.1.4, one file per corner
      - slow, typical, fast; func
      - port timing under the functional SDC against the port budgets
    * - netlist
@@ -437,7 +437,7 @@ Hand-off views
 
    * - read-back
      - passes when
-     - run 13
+     - run 15
    * - netlist, SPEF and SDC in the timer
      - worst setup and hold slack of each mode and corner within 2% of the clock period (0.167 ns) of sign-off's
      - all 12 figures (two modes, three corners, setup and hold) equal to sign-off's within 0.1 ps
@@ -446,12 +446,12 @@ Hand-off views
      - block of 3,000 × 3,000 um, 60 signal pins and 4 supply pins with 84 ports, as in the DEF
    * - Liberty port timing
      - every port group within its budget at every corner, with the 5 pF loads and input edges of the functional SDC
-     - met at every corner; at the slow corner host inputs +8.062 ns setup and +1.214 ns hold, host outputs +7.654 ns, video inputs +1.675 ns, video outputs against ``vid_clk_out`` +1.332 ns setup and +1.479 ns hold
+     - met at every corner, and at the slow corner host inputs have +8.011 ns setup and +1.170 ns hold, host outputs +7.586 ns, video inputs +1.638 ns, and video outputs against ``vid_clk_out`` +1.328 ns setup and +1.413 ns hold
    * - GDS top cell and size
      - one top cell ``okenite_chip`` of the DEF's die size
      - ``okenite_chip``, 3,000 × 3,000 um, as in the DEF
    * - sign-off runs behind the views
-     - the sign-off runs of both marked lines read the final DEF of the views, and the busy line's run read their GDS
+     - the sign-off runs of both marked lines under revision 0.1.4 read the final DEF of the views, and the busy line's run read their GDS
      - both agree (the cold-cache run checks power and drop only)
 
 The views have limits:
@@ -466,8 +466,8 @@ Known weaknesses and open items
 
 * After a line starved of pixel groups, the lines that follow are misaligned until the next field start. On the line after the starved one the bench saw 6 lit pixels where the model has 227. Only horizontal blanking of 6 pixel clocks, under the 64 that the interface requires, was seen to cause it. The failing bench run stands on sign-off's pending list.
 * One control mutant survives, so 19 of 20 are caught. It selects the outline store's SRAM while the store is idle. No pin shows it, and sign-off keeps the bench out of the design.
-* Sign-off reads the cell Liberty of the platform (dated 13 June 2025). With the kit's newer one (``libs.ref``, dated 4 November 2025) in its place, hold at the fast corner reads −0.0095 ns on the scan inputs of 10 registers in both modes, where the platform's gives +0.055 ns. This was measured on the layout of run 13 with sign-off's parasitics and has not been repaired.
-* The clock mux drives the input pin of the ``vid_clk_out`` pad with an edge of 0.2308 ns at the slow corner, against the clock-path limit of 0.232 ns (run 13).
+* Release 1.1 is signed off under both revisions of the cell Liberty, the platform's 0.1.3 (dated 13 June 2025) and the kit's own 0.1.4 (``libs.ref``, dated 4 November 2025). Hold at the fast corner lies closest to its limit. In both modes it reads +0.0203 ns under 0.1.4 and +0.0778 ns under 0.1.3, on the scan input of a blitter lane register, where release 1.0 read −0.0095 ns under 0.1.4. The ECO repaired hold to 20 ps against 0.1.4, and that margin is all that 0.1.4 leaves.
+* An ``sg13g2_buf_4`` now drives the core-side pin of the ``vid_clk_out`` pad, which reads 0.123 ns at the slow corner against the clock-path limit of 0.232 ns (0.2308 ns in release 1.0). The clock-path pin nearest the limit is now the core-side pin of a clock input pad at the slow corner. Under revision 0.1.4 it is that of ``u_pad_host_clk`` at 0.2156 ns, and under 0.1.3 that of ``u_pad_pix_clk`` at 0.2116 ns, both with the 0.15 ns clock edges of section Board timing.
 * The chip has 52,749 synthesized cells against the 31,000 that the plan estimated. Most of the difference is the flip-flops of the shadow string tables, the palette and the FIFOs.
 * The Liberty views leave out exceptions given with ``-through`` or ``-to``, so the scan chain heads ``host_data[1]`` to ``host_data[15]`` keep arcs to ``pix_clk`` and ``core_clk`` that only the chip's own SDC bounds (section Hand-off views).
-* Global routing in run 13 leaves 8 tracks over the adjusted capacity on 8 gcell edges beside the SRAMs. The router finds free tracks on every one of them, and detailed routing is clean.
+* Global routing of release 1.0 (run 13) leaves 8 tracks over the adjusted capacity on 8 gcell edges beside the SRAMs. Release 1.1 keeps that routing and reroutes only the nets of the ECO. The router finds free tracks on every one of those edges, and detailed routing is clean.

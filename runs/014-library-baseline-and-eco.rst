@@ -36,8 +36,8 @@ Under revision 0.1.4 only hold at the fast corner fails, on the scan data pins o
      - -0.0095
      - -0.064
    * - output setup (slow), output hold (fast), func
-     - +1.350, +0.376
-     - +1.307, +0.363
+     - +1.340, +0.375
+     - +1.297, +0.362
      - -0.043, -0.013
    * - clock latency, core_clk, slow
      - 2.8293
@@ -105,7 +105,7 @@ On the setup path each of the 30 stages slows by a few picoseconds because the g
 The ECO stage
 -------------
 
-``make eco-library`` (``flow/eco_library.tcl``) starts from the final DEF. It extracts the layout as sign-off does, with OpenROAD, the kit's nominal rules and 1.12 and 0.88 times the capacitance at the slow and fast corners, and times every mode and corner under both revisions in sessions of one corner each. Before the ECO these figures equalled sign-off's baseline to within 1 ps (0.4 ps on the failing hold path). The repair session loads both modes at the slow and fast corners under revision 0.1.4, whose hold lies below 0.1.3's at every corner, and repairs hold to 20 ps where it is missed. It inserts an ``sg13g2_buf_4`` between the forwarded clock's mux and its pad. New cells go into the sites of the fillers that come out; every filler that no new cell covers goes back under its own name, and new fillers fill the gaps. Released cells are locked, and the stage stops if one moves. The nets whose pins changed are rerouted.
+``make eco-library`` (``flow/eco_library.tcl``) starts from the final DEF. It extracts the layout as sign-off does, with OpenROAD, the kit's nominal rules and 1.12 and 0.88 times the capacitance at the slow and fast corners, and times every mode and corner under both revisions in sessions of one corner each. Before the ECO its internal setup and hold figures equalled sign-off's baseline to within 1 ps (0.4 ps on the failing hold path). The repair session loads both modes at the slow and fast corners under revision 0.1.4, whose hold lies below 0.1.3's at every corner, and repairs hold to 20 ps where it is missed. It inserts an ``sg13g2_buf_4`` between the forwarded clock's mux and its pad. New cells go into the sites of the fillers that come out; every filler that no new cell covers goes back under its own name, and new fillers fill the gaps. Released cells are locked, and the stage stops if one moves. The nets whose pins changed are rerouted.
 
 ::
 
@@ -168,7 +168,7 @@ The one resized cell is a hold delay cell of release 1.0 that the repair traded 
      - +1.6843 -> +1.6843
      -
 
-The full table of both revisions at every mode and corner is ``build/flow/eco_library/figures.rst``, and the stage fails where a figure after the ECO misses its limit. The buffer delays the forwarded clock by 11 ps at the fast corner and 43 ps at the slow one, so output hold loses 11 to 33 ps and output setup gains 14 to 43 ps. The pad input now reads 0.123 ns against the clock-path limit of 0.232 ns.
+The full table of both revisions at every mode and corner is ``build/flow/eco_library/figures.rst``, and the stage fails where a figure after the ECO misses its limit. The output checks of these sessions read setup about 10 ps above sign-off's at the output pads and hold within 1.2 ps, so the output setup figures above are the stage's and not sign-off's (+1.340 ns under 0.1.3 and +1.297 ns under 0.1.4 before the ECO, at sign-off). The sessions load the ports with the constraints alone, and sign-off's own port settings add the difference. Every internal figure agreed with sign-off's to within 1 ps. The buffer delays the forwarded clock by 11 ps at the fast corner and 43 ps at the slow one, so output hold loses 11 to 33 ps and output setup gains 14 to 43 ps. The pad input now reads 0.123 ns against the clock-path limit of 0.232 ns.
 
 On the way
 ----------
