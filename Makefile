@@ -426,7 +426,7 @@ model:
 
 # The targets that sign-off does not measure, each a script in signoff/checks/ on the final
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
-# a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/.
+# a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/CELLS/.
 OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew
 CHECKS_DIR = $(BUILD)/checks/$(CELLS)
 CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \

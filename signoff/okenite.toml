@@ -1,4 +1,4 @@
-include = ["signoff/okenite.limits.toml", "signoff/cells_$cells.toml"]
+include = ["signoff/okenite.limits.toml", "signoff/cells_$cells.toml", "signoff/layout_$layout.toml"]
 name = "okenite-$cells"
 design = "design.json"
 
@@ -11,18 +11,14 @@ window = "busy_line"
 # 2025, which every stage up to release 1.0 was built with; "kit" reads the kit's own,
 # revision 0.1.4 of 4 November 2025. Each file cells_NAME.toml names them by corner.
 cells = "platform"
-# The layout: release 1.1's library ECO, or "final" for release 1.0's final stage.
+# The layout: release 1.1's library ECO, or "final" for release 1.0's final stage. Each
+# file layout_NAME.toml holds what belongs to that layout alone.
 layout = "eco_library"
 
 [files]
 synth = "build/flow/synth/okenite.v"
 def = "build/flow/$layout.def"
 gds = "build/flow/$layout.gds"
-
-# Release 1.1 is a timing ECO on release 1.0's final layout.
-[frozen]
-start = "build/flow/final.def"
-keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
