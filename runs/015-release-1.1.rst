@@ -175,6 +175,15 @@ Figures
      - clean
      - sign-off
 
+Release 1.0 from the same tree
+------------------------------
+
+Release 1.0's layout is the final stage of the same build, and ``RELEASE=1.0`` stops every target there. In the clone, after it was brought to commit b68a905, sign-off ran on release 1.0's final DEF and its GDS under revision 0.1.3 at the release bars (``signoff run signoff/okenite.toml -D layout=final -D cells=platform --release``)::
+
+    SIGNOFF PASS okenite-platform: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+An earlier run of the same kind in the project's own build, with commit 059e218's configuration, passed every check but frozen, which stopped on a start that is the final layout itself (``frozen.start is the final layout itself``). The frozen table now stands in ``signoff/layout_eco_library.toml``, which only the ECO layout includes. Under revision 0.1.4, release 1.0's layout misses hold as run 14 shows, which is why release 1.1 exists.
+
 Left open or not checked
 ------------------------
 
