@@ -1,7 +1,7 @@
 Run 15: release 1.1
 ===================
 
-``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 059e218, with an empty build folder. The clone rebuilt synthesis and every stage of release 1.0 to its final layout, ran the library ECO on it and wrote the ECO layout's GDS. Then, for the platform's cell Liberty (revision 0.1.3) and the kit's (0.1.4) in turn, it ran the whole sign-off at the release bars, the cold-cache line's power and drop, the project's own scripts and the path group report, and last the hand-off views under revision 0.1.4 with their read-back. The whole command took 100 minutes: 3 to release 1.0's final layout, 1 for the ECO and 13 for its GDS, 36 and 31 minutes for the two sign-off runs, where LVS and DRC finished last, 8 minutes after each for the cold-cache line, the own scripts and the path groups, and under a minute for the views. ``make eco-correlation`` ran in the same clone afterwards.
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 059e218, with an empty build folder. The clone rebuilt synthesis and every stage of release 1.0 to its final layout, ran the library ECO on it and wrote the ECO layout's GDS. Then, for the platform's cell Liberty (revision 0.1.3) and the kit's (0.1.4) in turn, it ran the whole sign-off at the release bars, the cold-cache line's power and drop, the project's own scripts and the path group report, and last the hand-off views under revision 0.1.4 with their read-back. The whole command took 100 minutes: 3 to release 1.0's final layout, 1 for the ECO and 13 for its GDS, 36 and 31 minutes for the two sign-off runs, where LVS and DRC finished last, 8 minutes after each for the cold-cache line, the own scripts and the path groups, and under a minute for the views. ``make eco-correlation`` ran in the same clone afterwards. The path group reports of both revisions are ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``.
 
 Verdicts::
 
