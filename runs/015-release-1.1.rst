@@ -190,5 +190,5 @@ Left open or not checked
 * Hold under revision 0.1.4 is +0.020 ns, the ECO's margin and no more. A later change to the kit's Liberty needs this stage again.
 * The stages up to release 1.0's final one still repair with revision 0.1.3 (the specification, section Cell Liberty).
 * The SPEF views carry sign-off's ``*DATE`` line, so a rebuild matches them only without it.
-* The views' Liberty models are written under revision 0.1.4 alone. ``make views CELLS=platform`` writes 0.1.3's, and was not run for this release.
+* The hand-off views are revision 0.1.4's. ``make views CELLS=platform`` in the same clone wrote revision 0.1.3's, which also read back 5 of 5, and they are not part of the hand-off.
 * The global route overflow beside the SRAMs (8 tracks on 8 gcell edges) is run 13's. The ECO routed only its own nets incrementally and did not report a new figure.
