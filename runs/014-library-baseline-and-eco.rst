@@ -173,7 +173,7 @@ The full table of both revisions at every mode and corner is ``build/flow/eco_li
 On the way
 ----------
 
-* laypnr's own extraction, with the same rules file and via resistances, gave setup at the slow corner 87 ps (functional mode) and 160 ps (shift mode) below sign-off's, while its timer read sign-off's SPEF to within 1 ps. OpenROAD's extraction of the same DEF equals sign-off's SPEF apart from its date, so the ECO extracts there (tools/README.rst).
+* The layout tool's own extraction, with the same rules file and via resistances, gave setup at the slow corner 87 ps (functional mode) and 160 ps (shift mode) below sign-off's, while its timer read sign-off's SPEF to within 1 ps. OpenROAD's extraction of the same DEF equals sign-off's SPEF apart from its date, so the ECO extracts there (tools/README.rst).
 * The first repair session added the shift scenes without parasitics. They read SRAM input hold at -0.546 ns, and the repair put 472 buffers on misses that sign-off does not see. Every scene now names its parasitics, and the repair found the 32 endpoints below 20 ps that the one-corner sessions show.
 * Without its cell-move option the repair moved released hold buffers, which the stage's own check stopped.
 
