@@ -6,6 +6,10 @@ BUILD := build
 FLOW := $(BUILD)/flow
 NETLIST := $(FLOW)/synth/okenite.v
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# Releases 1.0 and 1.1 were built from the RTL that release/1.1/rtl.f lists: today's files
+# but for those changed since, whose released text is kept in release/1.1/. Every stage up
+# to release 1.1's layout, and the CI checks of that flow, read this list.
+RELEASED_RTL_FILES := $(shell cat release/1.1/rtl.f)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYOUT_SETUP := flow/setup.tcl
 
@@ -21,10 +25,10 @@ $(FLOW)/%.stamp: $$(STAGE_INPUTS_$$*) FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # synthesis
-STAGE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+STAGE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RELEASED_RTL_FILES)
 $(NETLIST): $(FLOW)/synth.stamp
 	@mkdir -p $(FLOW)/synth
-	$(SYNTHESIZE) $@ $(FLOW)/synth constraints/func.sdc $(RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 \
+	$(SYNTHESIZE) $@ $(FLOW)/synth constraints/func.sdc $(RELEASED_RTL_FILES) > $(FLOW)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW)/synth/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(FLOW)/synth/synth.log
 synth: $(NETLIST)
@@ -353,7 +357,7 @@ $(FLOW)/placed.v: $(FLOW)/placed.def flow/write_netlist.tcl
 # mode (scan_en and test_mode held at 0). The scan outputs reach vid_fill only through
 # the pad muxes, which scan_en holds on the functional side, so no port is left out.
 equiv: $(FLOW)/placed.v
-	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv,$<,$(RTL_FILES),equal)
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv,$<,$(RELEASED_RTL_FILES),equal)
 
 # The same check on a netlist with one gate changed must find the difference.
 equiv-fault: $(FLOW)/placed.def
@@ -361,7 +365,7 @@ equiv-fault: $(FLOW)/placed.def
 	NETLIST_FILE=$(CI_DIR)/fault.v NETLIST_EDIT=tests/cases/equiv_fault.tcl $(LAYOUT) flow/write_netlist.tcl \
 		> $(CI_DIR)/fault.log 2>&1 || { tail -20 $(CI_DIR)/fault.log; exit 1; }
 	@grep "^fault:" $(CI_DIR)/fault.log
-	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv_fault,$(CI_DIR)/fault.v,$(RTL_FILES),different)
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv_fault,$(CI_DIR)/fault.v,$(RELEASED_RTL_FILES),different)
 
 # The floorplan check on the placed design with the faults of tests/cases/floorplan_faults.tcl.
 # It must fail, and name each fault: a turned SRAM, two swapped pads and a core register

@@ -4,8 +4,10 @@
 // events, which leave as toggles. While vid_de is high a group is due every
 // four pixels, and a line takes its group 0 only if the FIFO head is the first
 // group of a line (of line 0 after a field start), while any other head is
-// dropped as long as no line is being shown. Pixel k reaches the output
-// registers 4 + k edges after vid_de is first sampled high.
+// dropped as long as no line is being shown. A line that starts without its
+// group 0 counts as owed, and the first group that arrives for it later is
+// dropped too, so that each line starts with its own group 0. Pixel k reaches
+// the output registers 4 + k edges after vid_de is first sampled high.
 
 module output_pixel (
     input  logic         clk,
@@ -34,6 +36,7 @@ module output_pixel (
     logic [1:0]   warm;
     logic         field_seen;
     logic         need_line0;
+    logic [1:0]   owed_first;
     logic         line_open;
     logic         in_line;
     logic [1:0]   phase;
@@ -57,7 +60,10 @@ module output_pixel (
     logic         due;
     logic         head_line0;
     logic         head_first;
+    logic         head_proper;
     logic         head_first_ok;
+    logic         drop_late;
+    logic         starve_first;
     logic         take;
     logic         discard;
     logic         group_clk;
@@ -102,6 +108,7 @@ module output_pixel (
             phase      <= '0;
             field_seen <= 1'b0;
             need_line0 <= 1'b1;
+            owed_first <= '0;
             line_open  <= 1'b0;
             in_line    <= 1'b0;
         end else begin
@@ -113,8 +120,21 @@ module output_pixel (
 
             if (field_edge) begin
                 need_line0 <= 1'b1;
-            end else if (take && line_start) begin
+            end else if ((take && line_start) || drop_late) begin
                 need_line0 <= 1'b0;
+            end
+
+            // Lines that started without their group 0: each first group that
+            // arrives while one is owed belongs to such a line and is dropped.
+            // The count holds at 3.
+            if (field_edge) begin
+                owed_first <= '0;
+            end else if (starve_first && !drop_late) begin
+                if (owed_first != 2'd3) begin
+                    owed_first <= owed_first + 2'd1;
+                end
+            end else if (drop_late && !starve_first) begin
+                owed_first <= owed_first - 2'd1;
             end
 
             // a field start ends the line in progress
@@ -135,13 +155,16 @@ module output_pixel (
     // FIFO head
     assign head_line0    = fifo_rd_data[113];
     assign head_first    = fifo_rd_data[112];
-    assign head_first_ok = ~fifo_rd_empty & head_first & (head_line0 | ~need_line0);
+    assign head_proper   = ~fifo_rd_empty & head_first & (head_line0 | ~need_line0);
+    assign head_first_ok = head_proper & (owed_first == 2'd0);
+    assign drop_late     = ~in_line & head_proper & (owed_first != 2'd0);
 
     // Group 0 of a line must be a proper first group, every later group must
     // not be one. A line that misses a group shows key 0 to its end.
     assign take = due & (line_start ? head_first_ok : (in_line & ~fifo_rd_empty & ~head_first));
 
-    assign discard    = ~in_line & ~fifo_rd_empty & ~head_first_ok;
+    assign starve_first = due & line_start & ~take;
+    assign discard      = ~in_line & ~fifo_rd_empty & ~head_first_ok;
     assign fifo_rd_en = take | discard;
 
     // group register
