@@ -86,7 +86,8 @@
       "+test=cache_bound",
       "+test=dr1",
       "+test=reload",
-      "+test=render"
+      "+test=render",
+      "+test=underrun"
     ]
   },
   "spec": "doc/specification.rst",

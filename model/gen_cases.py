@@ -1308,25 +1308,36 @@ def render():
 
 
 def underrun():
-    # Kept out of the sign-off runs while the RTL fails it (testbench document, section Results on the RTL).
-    plan = Plan("underrun", [1, SHORT, 3, SHORT])
+    plan = Plan("underrun", [1, SHORT, 4, SHORT])
     start_two_layers(plan)
     set_layer(plan, 0, 0, 6, 255, 1, row_of([1], STARVED_LENGTH - 40, 7, 0, 32))
     set_layer(plan, 1, 0, 8, 128, 2, [(2, 4 * 4 + 2)] + row_of([2], STARVED_LENGTH - 36, 7, 2, 31))
     plan.send(m.commit_packet())
 
-    # The starved line 1 drops the rest of its own groups, so line 2, after legal
-    # blanking, starts with its own group 0 and is shown whole. A glyph at pixel 4
-    # differs between the two lines.
+    # The starved line 1 drops the rest of its own groups, so lines 2 and 3, after
+    # legal blanking, start with their own group 0 and are shown whole. A glyph at
+    # pixel 4 differs between the lines.
     plan.short_line(2, 0, STARVED_LENGTH, LINE_CLOCKS - STARVED_BLANKING - STARVED_LENGTH)
     plan.starve(2, 1)
-    plan.at(2, 1, 0)
+
+    # status bit 3 still clear near the end of the cut line
+    plan.at(2, 1, 2000)
+    plan.check_irq(4, 0)
+    plan.check_irq(0, 0)
+
+    # The starved line sets status bit 3 and irq. They are cleared before line 2,
+    # so that irq with select 0 shows any underrun of a later line.
+    plan.at(2, 2, 0)
     plan.quiet(False)
-    plan.at(3, 0, 200)
+    plan.at(2, 2, 1924)
     plan.check_irq(4, 1)
+    plan.check_irq(0, 1)
+    plan.check_irq(3, 0)
     plan.send(m.status_clear_packet(8))
     plan.check_irq(4, 0)
+    plan.check_irq(0, 0)
     plan.quiet(True)
+    plan.at(2, 3, 0)
     plan.at(4, 0, 500)
     return plan
 
