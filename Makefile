@@ -126,9 +126,10 @@ eco-fault: $(FLOW)/routed.def
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
 # 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4. RELEASE=1.0
 # builds and signs off the released layout alone.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
+LAYOUT_STAGE_1.2 = eco_function
 LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
 FINAL := $(FLOW)/$(LAYOUT_STAGE)
 
@@ -207,10 +208,13 @@ layout: $(FINAL).def $(FINAL).v $(FINAL).gds
 
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
 # revisions: hold within 5 ps, setup within 20 ps, at every mode and corner.
+ECO_DIR_1.1 = $(ECO_LIBRARY)
+ECO_DIR_1.2 = $(ECO_FUNCTION)
 eco-correlation:
-	$(PYTHON_EXE) flow/eco_library_table.py correlation --after $(ECO_LIBRARY)/after \
+	@test -n "$(ECO_DIR_$(RELEASE))" || { echo "release $(RELEASE) has no ECO stage"; exit 1; }
+	$(PYTHON_EXE) flow/eco_library_table.py --stage $(LAYOUT_STAGE) correlation --after $(ECO_DIR_$(RELEASE))/after \
 		$(foreach cells,$(CELL_REVISIONS),--signoff $(cells)=$(BUILD)/signoff/okenite-$(cells)/report.json) \
-		--out $(ECO_LIBRARY)/correlation.rst
+		--out $(ECO_DIR_$(RELEASE))/correlation.rst
 
 # Fault cases of the two tables. The released layout's own figures, given as the figures
 # after the ECO, must miss hold under the kit's revision, and as the ECO stage's figures
@@ -227,6 +231,86 @@ eco-library-fault:
 		|| { tail -5 $(ECO_LIBRARY)/correlation_fault.log; echo "the correlation table passed figures of another layout"; exit 1; }
 	@grep -h "^eco_library_table: MISS" $(ECO_LIBRARY)/figures_fault.log $(ECO_LIBRARY)/correlation_fault.log
 	@echo "both tables failed on the released layout's figures"
+
+# ---------------------------------------------------------------------------------------
+# Release 1.2: the functional ECO on release 1.1's layout
+
+# The RTL of today, synthesized with the kit's cell Liberty (revision 0.1.4), which the
+# specification names for new logic. Sign-off proves the ECO's netlist against it.
+FUNCTION_NETLIST := $(FLOW)/synth_function/okenite.v
+STAGE_INPUTS_synth_function = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+$(FUNCTION_NETLIST): $(FLOW)/synth_function.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	@mkdir -p $(@D)
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+synth-function: $(FUNCTION_NETLIST)
+
+# The patch: endpoints whose logic differs between release 1.1's netlist and the new
+# synthesis, with the new logic down to the nets that the layout already has.
+ECO_FUNCTION := $(FLOW)/eco_function
+KIT_LIBERTY_SLOW = $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+PATCH_ARGS = --layout $(FLOW)/eco_library.v --synth $(FUNCTION_NETLIST) \
+	--liberty $(KIT_LIBERTY_SLOW)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--liberty $(KIT_LIBERTY_SLOW)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	--liberty $(KIT_LIBERTY_SLOW)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(foreach size,1 2,--scan-twin sg13g2_dfrbp_$(size):sg13g2_sdfrbp_$(size) --scan-twin sg13g2_dfrbpq_$(size):sg13g2_sdfrbpq_$(size)) \
+	--ignore-pin SCD --ignore-pin SCE --hold u_pad_scan_en/p2c=0
+
+STAGE_INPUTS_eco_function = flow/eco_function.tcl flow/eco_function_patch.py flow/eco_unchanged.py flow/extract.tcl \
+	flow/eco_timing.tcl flow/eco_library_table.py flow/timing.tcl tools/eco_library_options.tcl $(LAYOUT_SETUP) \
+	$(CONSTRAINTS) $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/scan_stitch.def $(FUNCTION_NETLIST)
+STAGE_INPUTS_eco_function_gds = flow/gds.py $(FLOW)/eco_function.def
+
+# The ECO on release 1.1's layout, timed from the parasitics and figures of release 1.1's
+# stage, with the figures before and after it in $(ECO_FUNCTION)/figures.rst and the
+# comparison of the unchanged netlist in $(ECO_FUNCTION)/unchanged.rst. The stage fails
+# where a figure after it misses its limit or the netlist changed beyond its record.
+$(FLOW)/eco_function.def $(FLOW)/eco_function.v &: $(FLOW)/eco_function.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	@for file in after_slow.spef after_fast.spef; do \
+		test -f $(ECO_LIBRARY)/$$file || { echo "no $(ECO_LIBRARY)/$$file: make eco-library again"; exit 1; }; \
+	done
+	rm -rf $(ECO_FUNCTION) && mkdir -p $(ECO_FUNCTION)
+	cp $(ECO_LIBRARY)/after_slow.spef $(ECO_FUNCTION)/start_slow.spef
+	cp $(ECO_LIBRARY)/after_fast.spef $(ECO_FUNCTION)/start_fast.spef
+	$(PYTHON_EXE) flow/eco_function_patch.py $(PATCH_ARGS) --out $(ECO_FUNCTION)/patch.tcl > $(ECO_FUNCTION)/patch.log 2>&1 \
+		|| { tail -5 $(ECO_FUNCTION)/patch.log; exit 1; }
+	@cut -c 1-160 $(ECO_FUNCTION)/patch.log
+	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_function.tcl > $(FLOW)/eco_function.log 2>&1 \
+		|| { rm -f $(FLOW)/eco_function.def; tail -20 $(FLOW)/eco_function.log; exit 1; }
+	@grep -E "^eco_function (changes|spares)" $(FLOW)/eco_function.log
+	$(call EXTRACT,$(FLOW)/eco_function.def,$(ECO_FUNCTION)/after)
+	$(call ECO_TIMING,$(FLOW)/eco_function.def,$(ECO_FUNCTION)/after,$(ECO_FUNCTION)/after)
+	$(PYTHON_EXE) flow/eco_library_table.py --stage eco_function figures --before $(ECO_LIBRARY)/after \
+		--after $(ECO_FUNCTION)/after --log $(FLOW)/eco_function.log --out $(ECO_FUNCTION)/figures.rst \
+		|| { rm -f $(FLOW)/eco_function.def; exit 1; }
+	$(PYTHON_EXE) flow/eco_unchanged.py --released $(FLOW)/eco_library.v --eco $(FLOW)/eco_function.v \
+		--changes $(ECO_FUNCTION)/changes.json --out $(ECO_FUNCTION)/unchanged.rst \
+		|| { rm -f $(FLOW)/eco_function.def; exit 1; }
+$(FLOW)/eco_function.gds: $(FLOW)/eco_function_gds.stamp $(FLOW)/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/eco_function.def $@ --seal $(FLOW)/sealring.gds > $(FLOW)/eco_function_gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW)/eco_function_gds.log; exit 1; }
+	@grep -E "^density" $(FLOW)/eco_function_gds.log
+
+.PHONY: synth-function eco-function eco-unchanged-fault
+eco-function: $(FLOW)/eco_function.def $(FLOW)/eco_function.v $(FLOW)/eco_function.gds
+
+# Fault cases of the comparison: a pin moved to another net, a master swapped and a new
+# cell on an untouched released net, each planted in memory. Each must fail with one miss
+# naming it.
+eco-unchanged-fault: $(FLOW)/eco_function.v
+	@for kind in pin master tap; do \
+		log=$(ECO_FUNCTION)/unchanged_fault_$$kind.log; \
+		$(PYTHON_EXE) flow/eco_unchanged.py --released $(FLOW)/eco_library.v --eco $(FLOW)/eco_function.v \
+			--changes $(ECO_FUNCTION)/changes.json --out $(ECO_FUNCTION)/unchanged_fault_$$kind.rst --plant $$kind > $$log; \
+		status=$$?; \
+		name=$$(sed -n 's/^eco_unchanged: planted: \(new cell \)\{0,1\}\([^ ]*\) .*/\2/p' $$log); \
+		test $$status -eq 1 && test -n "$$name" && test $$(grep -c "^eco_unchanged: MISS" $$log) -eq 1 \
+			&& grep "^eco_unchanged: MISS" $$log | grep -qF " $$name " \
+			|| { tail -5 $$log; echo "no single miss naming the planted $$kind change"; exit 1; }; \
+		grep -h "^eco_unchanged: \(planted\|MISS\)" $$log; \
+	done
+	@echo "planted pin, master and tap changes found"
 
 # hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
 # each corner, both modes' constraints, the pad order table, and drop and electromigration
@@ -530,7 +614,7 @@ path-groups-fault:
 
 clean-flow:
 	rm -rf $(FLOW)/synth
-	rm -rf $(FLOW)/eco_library
+	rm -rf $(FLOW)/eco_library $(FLOW)/eco_function $(FLOW)/synth_function
 	rm -f $(FLOW)/*.def $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/scan_chains.txt
 
 FORCE:

@@ -319,7 +319,7 @@ The pixel side samples ``vid_de`` and ``vid_fld`` into input registers. A fallin
 
 The fixed latency is four pixel clocks (interface, section Video port). Pixel k is in the output registers 4 + k edges after the edge that first samples ``vid_de`` high, through the input register, the group register (pop and group select), the pixel register (pixel select), a staging register and the output register.
 
-When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A field start during active video ends the line in progress. The rest of it shows key 0 and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
+When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A line that starts this way (a starved line) was still handed over, so its group 0 arrives later. The pixel side counts such lines in ``owed_first``, which holds at 3, and for each of them drops the next first group that reaches the head between lines, clearing the wait for line 0 if that group was line 0's. The line after a starved one then starts with its own group 0. A field start clears the count. Release 1.1 and earlier lack the count, so there the line after a starved one shows the starved line's first 32 pixels, and every later line of the field starves. A field start during active video ends the line in progress. The rest of it shows key 0 and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
 
 Memories
 --------

@@ -1,4 +1,4 @@
-"""Figures of the library ECO before and after it, and against sign-off's."""
+"""Figures of an ECO stage before and after it, and against sign-off's."""
 
 import argparse
 import json
@@ -14,6 +14,7 @@ LINE = re.compile(r"^timing (\S+) (\S+) (\S+) (\S+) (-?[0-9.]+) ns at (\S+)$")
 
 # differences allowed between the stage's figures and sign-off's
 TOLERANCE_NS = {"setup": 0.020, "hold": 0.005}
+TITLES = {"eco_library": "Library ECO", "eco_function": "Functional ECO"}
 
 
 class CannotRun(Exception):
@@ -66,7 +67,7 @@ def figures(arguments):
     after = read_folder(arguments.after)
     limit = clock_path_limit()
     log = pathlib.Path(arguments.log).read_text(errors="replace")
-    changes = re.search(r"^eco_library changes: (.*)$", log, re.M)
+    changes = re.search(rf"^{arguments.stage} changes: (.*)$", log, re.M)
     if not changes:
         raise CannotRun(f"{arguments.log} has no line of changes")
 
@@ -89,7 +90,7 @@ def figures(arguments):
 
     header = ["cells", "mode", "corner", "setup (ns)", "hold (ns)", "output setup (ns)", "output hold (ns)",
               "vid_clk_out c2p slew (ns)"]
-    text = ["Library ECO: worst slacks before -> after", "", f"Changes: {changes.group(1)}", ""]
+    text = [f"{TITLES[arguments.stage]}: worst slacks before -> after", "", f"Changes: {changes.group(1)}", ""]
     text += table(header, rows)
     pathlib.Path(arguments.out).write_text("\n".join(text))
     print("\n".join(text))
@@ -128,7 +129,7 @@ def correlation(arguments):
                         misses.append(f"{cells} {mode} {corner} {check}: {difference * 1000:+.1f} ps")
     header = ["cells", "mode", "corner", "check", "ECO stage (ns)", "sign-off (ns)", "difference (ps)",
               "allowed (ps)", "within"]
-    text = ["Library ECO against sign-off, worst slack of the layout after the ECO", ""] + table(header, rows)
+    text = [f"{TITLES[arguments.stage]} against sign-off, worst slack of the layout after the ECO", ""] + table(header, rows)
     pathlib.Path(arguments.out).write_text("\n".join(text))
     print("\n".join(text))
     for miss in misses:
@@ -138,6 +139,7 @@ def correlation(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", choices=sorted(TITLES), default="eco_library")
     commands = parser.add_subparsers(dest="command", required=True)
     before_after = commands.add_parser("figures")
     before_after.add_argument("--before", required=True)

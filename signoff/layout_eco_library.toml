@@ -2,3 +2,6 @@
 [frozen]
 start = "build/flow/final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[files]
+synth = "build/flow/synth/okenite.v"

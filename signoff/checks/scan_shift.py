@@ -9,6 +9,11 @@ import common
 CHAINS = 16
 
 
+# The functional ECO of release 1.2 added registers to a chain and wrote the list again.
+CHAIN_LISTS = {"eco_function": "build/flow/eco_function/scan_chains.txt"}
+SPARE_PREFIX = "spare_"
+
+
 def read_chains(path):
     """{chain: length} from the chain list that the stitch stage writes."""
     chains, names = {}, 0
@@ -44,7 +49,8 @@ def cell_models(folder, yosys, corner="typ_1p20V_25C"):
 def check():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", help="layout (default: the final DEF of the sign-off configuration)")
-    parser.add_argument("--chains", default=common.ROOT / "build/flow/scan_chains.txt", help="chain list of the stitch stage")
+    parser.add_argument("--chains", default=common.ROOT / CHAIN_LISTS.get(common.VARIABLES.get("layout"), "build/flow/scan_chains.txt"),
+                        help="chain list of the stitch stage, or of the last stage that changed the chains")
     parser.add_argument("--edit", help="a script that changes the design before its netlist is written (fault cases)")
     parser.add_argument("--timer", help="the layout tool's command line (default: $LAYOUT)")
     parser.add_argument("--yosys", default="yosys", help="Yosys, which turns Liberty into cell models")
@@ -71,8 +77,10 @@ def check():
     if "written" not in output.splitlines():
         raise common.CannotRun(f"no netlist was written; see {common.shown(folder / 'netlist.log')}")
 
-    # Every scan register of the netlist must stand on a listed chain.
-    registers = len(re.findall(r"^\s*sg13g2_sdfrbp\w*\s", netlist.read_text(), re.M))
+    # Every scan register of the netlist must stand on a listed chain, but for the spare
+    # flops, which stand on none and have their clocks tied.
+    registers = len([name for name in re.findall(r"^\s*sg13g2_sdfrbp\w*\s+(\S+)", netlist.read_text(), re.M)
+                     if not name.lstrip("\\").startswith(SPARE_PREFIX)])
     listed = sum(lengths.values())
 
     # simulation
