@@ -257,7 +257,8 @@ PATCH_ARGS = --layout $(FLOW)/eco_library.v --synth $(FUNCTION_NETLIST) \
 	$(foreach size,1 2,--scan-twin sg13g2_dfrbp_$(size):sg13g2_sdfrbp_$(size) --scan-twin sg13g2_dfrbpq_$(size):sg13g2_sdfrbpq_$(size)) \
 	--ignore-pin SCD --ignore-pin SCE --hold u_pad_scan_en/p2c=0
 
-STAGE_INPUTS_eco_function = flow/eco_function.tcl flow/eco_function_patch.py flow/eco_unchanged.py flow/extract.tcl \
+STAGE_INPUTS_eco_function = flow/eco_function.tcl flow/eco_function_repair.tcl flow/eco_steps.tcl flow/eco_function_patch.py \
+	flow/eco_unchanged.py flow/extract.tcl \
 	flow/eco_timing.tcl flow/eco_library_table.py flow/timing.tcl tools/eco_library_options.tcl $(LAYOUT_SETUP) \
 	$(CONSTRAINTS) $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/scan_stitch.def $(FUNCTION_NETLIST)
 STAGE_INPUTS_eco_function_gds = flow/gds.py $(FLOW)/eco_function.def
@@ -276,9 +277,13 @@ $(FLOW)/eco_function.def $(FLOW)/eco_function.v &: $(FLOW)/eco_function.stamp $(
 	$(PYTHON_EXE) flow/eco_function_patch.py $(PATCH_ARGS) --out $(ECO_FUNCTION)/patch.tcl > $(ECO_FUNCTION)/patch.log 2>&1 \
 		|| { tail -5 $(ECO_FUNCTION)/patch.log; exit 1; }
 	@cut -c 1-160 $(ECO_FUNCTION)/patch.log
-	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_function.tcl > $(FLOW)/eco_function.log 2>&1 \
+	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_function.tcl > $(FLOW)/eco_function_patch.log 2>&1 \
+		|| { tail -20 $(FLOW)/eco_function_patch.log; exit 1; }
+	@grep -E "^eco_function(_patch changes| spares)" $(FLOW)/eco_function_patch.log
+	$(call EXTRACT,$(FLOW)/eco_function_patch.def,$(ECO_FUNCTION)/patched)
+	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_function_repair.tcl > $(FLOW)/eco_function.log 2>&1 \
 		|| { rm -f $(FLOW)/eco_function.def; tail -20 $(FLOW)/eco_function.log; exit 1; }
-	@grep -E "^eco_function (changes|spares)" $(FLOW)/eco_function.log
+	@grep -E "^eco_function (changes|repair)" $(FLOW)/eco_function.log
 	$(call EXTRACT,$(FLOW)/eco_function.def,$(ECO_FUNCTION)/after)
 	$(call ECO_TIMING,$(FLOW)/eco_function.def,$(ECO_FUNCTION)/after,$(ECO_FUNCTION)/after)
 	$(PYTHON_EXE) flow/eco_library_table.py --stage eco_function figures --before $(ECO_LIBRARY)/after \

@@ -449,7 +449,45 @@ Cell Liberty
 
 The kit ships two revisions of its core cell Liberty. The flow platform's copy is revision 0.1.3 of 13 June 2025, and the kit's own (``libs.ref``) is revision 0.1.4 of 4 November 2025. The timing tables of the cells in the netlist are the same in both to within 15 ps at the tables' far corners, and their setup and hold tables are identical. Revision 0.1.4 gives the input pins a range of capacitance, about 10% below and above the earlier value, where 0.1.3 gave one value. The timer takes the upper end on late paths and the lower end on early ones. A clock therefore arrives later at one end of a check than at the other, and on the released layout this costs 0.40 ns of setup at the slow corner and 0.06 to 0.11 ns of hold, so that hold at the fast corner misses by 9.5 ps.
 
-Every stage up to the final one (release 1.0) is built with revision 0.1.3, so that the released layout rebuilds exactly. Release 1.1 adds a timing ECO on that layout, which repairs hold against revision 0.1.4 and is signed off under both. A future full build, after a change to the RTL or the floorplan, reads revision 0.1.4 at every stage from synthesis on, since the chip goes to the foundry signed off against the kit's current library.
+Every stage up to the final one (release 1.0) is built with revision 0.1.3, so that the released layout rebuilds exactly. Release 1.1 adds a timing ECO on that layout, which repairs hold against revision 0.1.4 and is signed off under both. Release 1.2 changes the RTL and is built as a functional ECO on release 1.1's layout, whose new logic is synthesized with revision 0.1.4. A future full build, after a change to the floorplan or a change to the RTL that an ECO cannot carry, reads revision 0.1.4 at every stage from synthesis on, since the chip goes to the foundry signed off against the kit's current library.
 
 The ECO times each corner with the parasitics that sign-off gives it. The kit's extraction rules are nominal, so sign-off takes their capacitance times 1.12 at the slow corner and times 0.88 at the fast one. The ECO's extraction is the same as sign-off's and reads each of its figures within a picosecond of sign-off's on the same layout. Hold is repaired to 20 ps at both corners in both modes. The margin stands against sign-off's own figures and covers the wires of the new cells, which are routed after the repair has timed them from the placement, and the correlation bound of 5 ps between the two.
 
+Functional ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 carries the starved-line fix of section Output stage as a change to release 1.1's layout, the way a taped-out chip is fixed. The RTL is synthesized again with the project's script and revision 0.1.4. We simulate release 1.1's netlist and the new one with the same random values on every register, macro and pad output and every input port, with ``scan_en`` held at 0, and compare what reaches each register, clock gate, pad and output port. Thirteen endpoints differ: ``need_line0``, ``in_line``, ``group_ok`` and ``underrun_toggle`` of the pixel side, the enable of its group clock gate, and the four binary and four Gray bits of the pixel FIFO's read pointer. Their new logic is copied from the new netlist gate by gate, down to the first nets that the layout already carries, and the two ``owed_first`` registers are added. Release 1.1's gates that then drive nothing are taken out. The new cells go into free sites next to the cells that they connect, released cells keep their names, masters and places, and the changed nets are routed again. Sign-off proves the result against the new synthesis and the RTL. The ECO's own comparison shows that every other cell of release 1.1 keeps its name, master and nets.
+
+The new registers take the clock, reset and scan enable leaf nets of ``de_in``, the released register beside them on the same trees, and join the pixel chain (chain 1) right after it, so the chain grows from 244 to 246 registers and the other chains keep their order. The trees are not built again.
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 on, the core carries spare-cell groups for later metal-only changes. A group holds an ``sg13g2_nand2_1``, an ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an ``sg13g2_buf_1``, an ``sg13g2_mux2_1``, an ``sg13g2_a21o_1`` (AND-OR) and two ``sg13g2_sdfrbpq_1`` scan flops, the register type of the design, with three ``sg13g2_tielo`` and one ``sg13g2_tiehi`` of its own. Every input is tied, so that no tie drives more than eight pins, the flops' clock, data, scan and scan enable pins low and their resets high. The outputs are left open. The groups stand on a 200 um grid over the standard-cell rows, none over an SRAM or within 30 um of one, plus one beside each register that the grid leaves more than 140 um from a group. All their instances are named ``spare_N_CELL``, so ``spare_*`` finds them, and they carry the do-not-touch mark so that repairs leave them alone.
+
+To use a spare, a metal-only ECO disconnects the input pins it needs from the group's tie net and connects them, and the output, to the logic being changed. A spare flop needs a leaf net of the clock tree of its new domain, its reset from the reset tree, and a place in a scan chain or a listed exception. Base layers do not change.
+
+The checks treat the spares as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - treatment of the spares
+   * - scan
+     - on no chain. The own scan shift check leaves flops named ``spare_*`` out of its register count, and every chain still shifts.
+   * - timing
+     - the flops' clock pins are constant, so they are no clock sinks in the timer and no endpoint is timed. The ties are checked like any other net, under eight loads each.
+   * - electrical
+     - open outputs drive no load, and the tie nets meet the fanout limit of 8.
+   * - power
+     - counted in leakage and switching at every corner: their inputs never toggle, so they draw only leakage.
+   * - LVS and DRC
+     - laid out and extracted like every other cell, and the decks see them as ordinary instances.
+   * - equivalence
+     - no register of the RTL or of the synthesized netlist matches them, and their outputs reach nothing, so neither proof sees them.
+   * - frozen
+     - the spare flops count as new clock pins against release 1.1, and the ``[frozen]`` table's ``except`` names ``spare_*`` with that reason.
+   * - utilization
+     - left out of the own utilization check's 52% bound, which sizes the core for the design's logic and its routing. The spares stand in sites that fillers held in release 1.1 and carry only their tie nets. The check prints both figures, 51.2% without the spares and 52.1% with them on the ECO stage's layout.

@@ -3,71 +3,21 @@
 set corners {slow fast}
 source flow/setup.tcl
 source flow/timing.tcl
-source tools/eco_library_options.tcl
+source flow/eco_steps.tcl
 
-# The output ports are read as sign-off reads them: port budgets that follow the built
-# tree, on-chip variation, and propagated clocks for the real clocks alone.
 set ::clock_tree_built 1
 load_stage eco_library
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set stage eco_function
-set work_dir $build_dir/$stage
+set stage eco_function_patch
+set work_dir $build_dir/eco_function
 
-# scenes
-foreach {corner rc} {slow rc_max fast rc_min} {
-    read_spef -corner $corner $work_dir/start_$corner.spef
-    read_spef -name $rc $work_dir/start_$corner.spef
-}
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
-foreach {corner rc} {slow rc_max fast rc_min} {
-    set libraries [lmap library [dict get $corner_libraries $corner] {string cat $platform/lib/$library.lib}]
-    define_scene $corner -mode func -liberty $libraries -spef $rc
-    define_scene shift_$corner -mode shift -liberty $libraries -spef $rc
-}
-foreach mode {shift func} {
-    set_mode $mode
-    foreach clock [all_clocks] {
-        if {![$clock is_virtual]} {
-            set_propagated_clock $clock
-        }
-    }
-}
-set_operating_conditions -analysis_type on_chip_variation
-set ::sta_recovery_removal_checks_enabled 1
-set ::sta_gated_clock_checks_enabled 1
-
-proc scene_figures {} {
-    set figures {}
-    foreach scene {slow fast shift_slow shift_fast} {
-        dict set figures "setup WNS $scene" [format "%.4f ns" [worst_slack -max -scene $scene]]
-        dict set figures "hold WNS $scene" [format "%.4f ns" [worst_slack -min -scene $scene]]
-    }
-    return $figures
-}
-set before [scene_figures]
-
-# released cells and nets
-set released {}
-foreach inst [$block getInsts] {
-    dict set released [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
-}
-set net_pins_before {}
-foreach net [$block getNets] {
-    dict set net_pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-}
-
-# fillers
-set fillers {}
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
-        odb::dbInst_destroy $inst
-    }
-}
-
+eco_scenes $work_dir/start
+set before [eco_figures]
+set released [eco_cells]
+set net_pins_before [eco_net_pins]
+set fillers [eco_remove_fillers]
 global_route -start_incremental
 
 # patch
@@ -196,13 +146,15 @@ foreach net [$block getNets] {
     }
 }
 
-# new cells start at the middle of the released pins that they connect
-proc released_centre {inst} {
-    global released
+# placement
+# New gates start at the middle of the placed cells that they connect, and new registers
+# at the middle of the cells on their data input and output, which by then are placed.
+proc placed_centre {inst {pins {}}} {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
+        if {[llength $pins] && [[$iterm getMTerm] getName] ni $pins} continue
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
@@ -217,22 +169,22 @@ proc released_centre {inst} {
     }
     return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
 }
-# A new register starts beside the released register whose clock and reset it shares.
-foreach pair $patch_registers {
-    lassign $pair inst neighbour
-    $inst setLocation {*}[$neighbour getLocation]
-    $inst setPlacementStatus PLACED
-}
-set new_cells [concat $patch_cells [lmap pair $patch_registers {lindex $pair 0}]]
-for {set round 0} {$round < 4} {incr round} {
-    foreach inst $patch_cells {
-        set centre [released_centre $inst]
+proc place_at_centre {insts {pins {}}} {
+    foreach inst $insts {
+        set centre [placed_centre $inst $pins]
         if {$centre ne ""} {
             $inst setLocation {*}$centre
             $inst setPlacementStatus PLACED
         }
     }
 }
+set new_registers [lmap pair $patch_registers {lindex $pair 0}]
+set new_cells [concat $patch_cells $new_registers]
+for {set round 0} {$round < 4} {incr round} {
+    place_at_centre $patch_cells
+}
+place_at_centre $new_registers {D Q}
+place_at_centre $patch_cells
 foreach inst $new_cells {
     if {[$inst getPlacementStatus] eq "NONE"} {
         error "patch: [$inst getName] connects to no placed cell"
@@ -249,14 +201,19 @@ proc distance {a b} {
 # A new register hangs on the leaf nets of the nearest released register of the same
 # clock tree and reset, so that no tree is rebuilt.
 proc tree_root {net} {
+    set inverted 0
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
-        set master [[$driver getInst] getMaster]
-        if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+            break
+        }
         set net [[[$driver getInst] findITerm A] getNet]
     }
-    return $net
+    return [list $net $inverted]
 }
 foreach pair $patch_registers {
     lassign $pair inst neighbour
@@ -279,6 +236,34 @@ foreach pair $patch_registers {
     }
     puts "clock: [$inst getName] hangs on [[[$source findITerm CLK] getNet] getName] beside [$source getName],\
         [expr {[lindex $best 0] / 1000.0}] um away"
+}
+
+# fanout
+# A released net that the new logic reads can pass the Liberty limit of eight loads. A
+# buffer beside the new cells then takes their loads off it.
+set fanout_limit 8
+set fanout_buffers {}
+foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $patch_cells {$inst getITerms}]] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    $iterm getNet
+}]] {
+    if {![dict exists $net_pins_before [$net getName]]} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        set iterm
+    }]
+    if {[llength $loads] <= $fanout_limit} continue
+    set new_loads [lmap iterm $loads {if {[$iterm getInst] ni $patch_cells} continue; set iterm}]
+    set xs [lmap iterm $new_loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $new_loads {lindex [[$iterm getInst] getLocation] 1}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_1 \
+        -load_pins [lmap iterm $new_loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] \
+        -buffer_name eco_function_fanout -net_name eco_function_fanout_net \
+        -location [list [expr {[mean $xs] / 1000.0}] [expr {[mean $ys] / 1000.0}]]]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend patch_cells $buffer
+    lappend new_cells $buffer
+    puts "fanout: [$net getName] had [llength $loads] loads, [llength $new_loads] of the patch now behind [$buffer getName]"
 }
 
 # scan
@@ -448,30 +433,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# legalize the new cells only
-proc legalize_new {} {
-    global released
-    set status {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $released [$inst getName]]} {
-            dict set status [$inst getName] [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    dict for {name placement} $status {
-        [[ord::get_db_block] findInst $name] setPlacementStatus $placement
-    }
-}
-legalize_new
-
-# repair
-# Setup and hold at both corners in both modes, with the margin of release 1.1. New nets
-# are timed from placement until they are routed.
-set hold_margin 0.02
-repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin {*}$eco_library_hold_options
-legalize_new
+eco_legalize_new $released
 
 # changes
 set added {}
@@ -493,117 +455,33 @@ foreach inst [$block getInsts] {
         lappend moved $name
     }
 }
-if {[llength $moved]} {
-    error "released cells moved: [lrange $moved 0 9]"
+if {[llength $moved] || [llength $resized]} {
+    error "released cells moved or resized: [lrange [concat $moved $resized] 0 9]"
 }
 
-# fillers back
-set covered {}
-foreach inst [$block getInsts] {
-    if {![dict exists $released [$inst getName]] || [[$inst getMaster] getName] ne [lindex [dict get $released [$inst getName]] 0]} {
-        lappend covered [$inst getBBox]
-    }
-}
-proc overlaps {box boxes} {
-    foreach other $boxes {
-        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
-            && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-set fill_removed {}
-foreach filler $fillers {
-    lassign $filler name master origin orient
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setOrient $orient
-    $inst setOrigin {*}$origin
-    $inst setPlacementStatus PLACED
-    if {[overlaps [$inst getBBox] $covered]} {
-        odb::dbInst_destroy $inst
-        lappend fill_removed $name
-    }
-}
-filler_placement -prefix ECO_FUNCTION_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# route the nets whose pins changed
-set changed_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-    set name [$net getName]
-    if {![dict exists $net_pins_before $name] || [dict get $net_pins_before $name] ne $pins} {
-        lappend changed_nets $net
-    }
-}
-foreach net $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $build_dir/${stage}_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/${stage}_antenna.rpt
-
+set fill_removed [eco_fillers_back $fillers $released ECO_FUNCTION_FILLER_]
+set rerouted [eco_route_changed $net_pins_before $stage]
 report_design_area
 save_stage $stage
 
-# netlist
-set physical_only {}
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-    if {[get_lib_cells -quiet */$master] eq "" || [string match sg13g2_fill_* $master]} {
-        lappend physical_only $master
-    }
-}
-write_verilog -remove_cells $physical_only $build_dir/$stage.v
-
 # change record
-# What the stage took out, added, resized and rewired, for the comparison of the unchanged
-# netlist with release 1.1's.
-proc json_list {items} {
-    set quoted [lmap item $items {string cat \" [string map {\\[ [ \\] ] \" \\\"} $item] \"}]
-    return "\[[join $quoted {, }]\]"
-}
+# What the patch took out, added and rewired, and the released nets that new cells read,
+# for the repair pass, which adds its own changes and writes the record in full.
 set patch_names [lmap inst $new_cells {$inst getName}]
-set repair_names [lmap inst $added {set name [$inst getName]; if {$name in $patch_names} continue; set name}]
-
-# Released pins that repair buffers now drive are rewired too, and the released nets
-# that new cells read are tapped.
 set tapped {}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        if {[dict exists $net_pins_before [$net getName]]} {
+        if {$net ne "NULL" && ![$net isSpecial] && [dict exists $net_pins_before [$net getName]]} {
             lappend tapped [$net getName]
-        }
-        if {[$inst getName] in $repair_names && [$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[dict exists $released [[$load getInst] getName]]} {
-                    lappend rewired [[$load getInst] getName]/[[$load getMTerm] getName]
-                }
-            }
         }
     }
 }
-set tapped [lsort -unique $tapped]
-set rewired [lsort -unique $rewired]
-set file [open $work_dir/changes.json w]
-puts $file "\{"
-puts $file "  \"removed\": [json_list $removed],"
-puts $file "  \"added\": [json_list [concat $patch_names $repair_names]],"
-puts $file "  \"resized\": [json_list $resized],"
-puts $file "  \"rewired\": [json_list $rewired],"
-puts $file "  \"tapped\": [json_list $tapped],"
-puts $file "  \"spares\": \"spare_*\""
-puts $file "\}"
+set file [open $work_dir/patch_record.tcl w]
+puts $file [list set patch_record [dict create removed $removed added $patch_names rewired [lsort -unique $rewired] \
+    tapped [lsort -unique $tapped] diodes_removed $diodes_removed fill_removed [llength $fill_removed] \
+    fill_added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ECO_FUNCTION_FILLER_*]] \
+    rerouted $rerouted]]
 close $file
 
 # spare reach: the farthest register from its nearest group
@@ -641,16 +519,12 @@ foreach inst [$block getInsts] {
 }
 
 # summary
-set after [scene_figures]
+set after [eco_figures]
 dict for {figure value} $before {
-    puts [format "eco_function %-24s %12s -> %s (new wires before routing)" "$figure:" $value [dict get $after $figure]]
+    puts [format "eco_function_patch %-24s %12s -> %s (new wires routed, not yet extracted)" "$figure:" $value [dict get $after $figure]]
 }
-set fill_added [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ECO_FUNCTION_FILLER_*]]
-puts "eco_function changes: [llength $added] cells added ([llength $new_cells] of the patch,\
-    [llength $repair_names] by repair), [llength $removed] removed, [llength $resized] resized,\
-    [llength $moved] moved, $diodes_removed antenna diodes removed, [llength $fill_removed] fillers removed\
-    under new cells and $fill_added placed in the gaps, [llength $changed_nets] nets rerouted"
+puts "eco_function_patch changes: [llength $added] cells added, [llength $removed] removed ($diodes_removed of them antenna diodes),\
+    [llength $fill_removed] fillers removed under new cells, $rerouted nets rerouted"
 puts [format "eco_function spares: %d groups, %d cells, %.1f um2, farthest register %.1f um from a group (%s)" \
     [llength $spare_groups] $spare_count $spare_area [expr {$farthest / 1000.0}] $farthest_name]
-puts "eco_function resized: $resized"
 puts "eco_function removed: $removed"

@@ -8,6 +8,9 @@ import common
 import lefdef
 
 
+SPARE_PREFIX = "spare_"
+
+
 def halo_setting(script):
     settings = re.findall(r"^\s*set halo ([0-9.]+)\s*$", common.existing(script).read_text(), re.M)
     if len(set(settings)) != 1:
@@ -53,7 +56,7 @@ def check():
     # SRAMs with halos on their pinless sides
     # The SRAM's pins lie on the south edge of its LEF, so they face south in R0 and MY and
     # north in MX and R180. The halo grows every other edge.
-    keepouts, cell_area, cells = [], 0.0, 0
+    keepouts, cell_area, cells, spare_area, spares = [], 0.0, 0, 0.0, 0
     for name, (master, x, y, orientation, status) in design.instances.items():
         if master not in library.macros:
             raise common.CannotRun(f"{name} is a {master}, which no LEF describes")
@@ -68,14 +71,22 @@ def check():
             box = (x0 - halo, y0 if pins_south else y0 - halo, x1 + halo, y1 + halo if pins_south else y1)
             keepouts.append((max(box[0], left), max(box[1], bottom), min(box[2], right), min(box[3], top)))
         elif macro.kind.startswith("CORE") and macro.kind not in ("CORE SPACER", "CORE WELLTAP"):
+            # Spare groups stand in sites that fillers held and are no logic of the design,
+            # so the bound, which sizes the core for the logic and its routing, leaves them out.
+            if name.startswith(SPARE_PREFIX):
+                spare_area += macro.width * macro.height
+                spares += 1
+                continue
             cell_area += macro.width * macro.height
             cells += 1
 
     free = (right - left) * (top - bottom) - union_area([box for box in keepouts if box[0] < box[2] and box[1] < box[3]])
     utilization = 100.0 * cell_area / free
     passed = utilization <= arguments.limit
+    with_spares = 100.0 * (cell_area + spare_area) / free
     return passed, (f"{utilization:.1f}% ({cells} cells, {cell_area:,.0f} um2 over {free:,.0f} um2 of core left by "
-                    f"{len(keepouts)} SRAMs with {halo:g} um halos; at most {arguments.limit:g}%) in {common.shown(layout)}")
+                    f"{len(keepouts)} SRAMs with {halo:g} um halos; at most {arguments.limit:g}%), "
+                    f"{with_spares:.1f}% with {spares} spare cells ({spare_area:,.0f} um2) in {common.shown(layout)}")
 
 
 if __name__ == "__main__":
