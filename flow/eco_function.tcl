@@ -199,7 +199,9 @@ proc distance {a b} {
 
 # clock, reset and scan enable
 # A new register hangs on the leaf nets of the nearest released register of the same
-# clock tree and reset, so that no tree is rebuilt.
+# clock tree and reset whose clock, reset and scan enable nets can take one more load
+# under the Liberty limit of eight, so that no tree is rebuilt.
+set fanout_limit 8
 proc tree_root {net} {
     set inverted 0
     while {$net ne "NULL"} {
@@ -215,20 +217,32 @@ proc tree_root {net} {
     }
     return [list $net $inverted]
 }
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
+        set iterm
+    }]
+}
 foreach pair $patch_registers {
     lassign $pair inst neighbour
     set clock_root [tree_root [[$neighbour findITerm CLK] getNet]]
     set reset_root [tree_root [[$neighbour findITerm RESET_B] getNet]]
+    foreach pin {CLK RESET_B SCE} {
+        [$inst findITerm $pin] disconnect
+    }
     set best ""
     foreach other [$block getInsts] {
         if {![dict exists $released [$other getName]] || ![string match sg13g2_sdfrb* [[$other getMaster] getName]]} continue
-        set clock [[$other findITerm CLK] getNet]
-        set reset [[$other findITerm RESET_B] getNet]
-        if {$clock eq "NULL" || $reset eq "NULL"} continue
         set gap [distance $inst $other]
         if {$best ne "" && $gap >= [lindex $best 0]} continue
-        if {[tree_root $clock] ne $clock_root || [tree_root $reset] ne $reset_root} continue
+        set nets [lmap pin {CLK RESET_B SCE} {[$other findITerm $pin] getNet}]
+        if {"NULL" in $nets} continue
+        if {[llength [lmap net $nets {if {[load_count $net] < $fanout_limit} continue; set net}]]} continue
+        if {[tree_root [lindex $nets 0]] ne $clock_root || [tree_root [lindex $nets 1]] ne $reset_root} continue
         set best [list $gap $other]
+    }
+    if {$best eq ""} {
+        error "clock: no released register with room on its leaf nets for [$inst getName]"
     }
     set source [lindex $best 1]
     foreach pin {CLK RESET_B SCE} {
@@ -241,7 +255,6 @@ foreach pair $patch_registers {
 # fanout
 # A released net that the new logic reads can pass the Liberty limit of eight loads. A
 # buffer beside the new cells then takes their loads off it.
-set fanout_limit 8
 set fanout_buffers {}
 foreach net [lsort -unique [lmap iterm [concat {*}[lmap inst $patch_cells {$inst getITerms}]] {
     if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -321,7 +334,9 @@ set file [open $work_dir/scan_chains.txt w]
 dict for {chain entry} $chains {
     set header [dict get $entry header]
     set names [dict get $entry names]
-    puts $file [lreplace $header 3 3 [llength $names]]
+    set fields [split $header " "]
+    lset fields 3 [llength $names]
+    puts $file [join $fields " "]
     foreach name $names {
         puts $file "  $name"
     }
