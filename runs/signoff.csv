@@ -4,34 +4,34 @@ okenite-kit,bench_busy_line_end_ns,1.53699e+06
 okenite-kit,bench_busy_line_start_ns,1.50736e+06
 okenite-kit,bench_cold_line_end_ns,1.21106e+06
 okenite-kit,bench_cold_line_start_ns,1.18144e+06
-okenite-kit,cell_area_um2,1.58394e+06
+okenite-kit,cell_area_um2,1.61342e+06
 okenite-kit,core_area_um2,5.01187e+06
 okenite-kit,die_area_um2,9e+06
-okenite-kit,excepted_endpoints,20216
+okenite-kit,excepted_endpoints,20232
 okenite-kit,exceptions,16
-okenite-kit,hold_slack_ns,0.020305
+okenite-kit,hold_slack_ns,0.020302
 okenite-kit,max_delays_ns,28.333
 okenite-kit,period_ns,8.333
-okenite-kit,power_mw,52.8783
-okenite-kit,setup_slack_ns,0.678774
-okenite-kit,synth_cells,52749
-okenite-kit,timed_endpoints,86058
-okenite-kit,wire_length_um,5.36925e+06
+okenite-kit,power_mw,52.8931
+okenite-kit,setup_slack_ns,0.672202
+okenite-kit,synth_cells,52815
+okenite-kit,timed_endpoints,86070
+okenite-kit,wire_length_um,5.39073e+06
 okenite-platform,bench_blit_cycles,1946
 okenite-platform,bench_busy_line_end_ns,1.53699e+06
 okenite-platform,bench_busy_line_start_ns,1.50736e+06
 okenite-platform,bench_cold_line_end_ns,1.21106e+06
 okenite-platform,bench_cold_line_start_ns,1.18144e+06
-okenite-platform,cell_area_um2,1.58394e+06
+okenite-platform,cell_area_um2,1.61342e+06
 okenite-platform,core_area_um2,5.01187e+06
 okenite-platform,die_area_um2,9e+06
-okenite-platform,excepted_endpoints,20216
+okenite-platform,excepted_endpoints,20232
 okenite-platform,exceptions,16
-okenite-platform,hold_slack_ns,0.07781
+okenite-platform,hold_slack_ns,0.077811
 okenite-platform,max_delays_ns,28.333
 okenite-platform,period_ns,8.333
-okenite-platform,power_mw,52.542
-okenite-platform,setup_slack_ns,1.07641
-okenite-platform,synth_cells,52749
-okenite-platform,timed_endpoints,86058
-okenite-platform,wire_length_um,5.36925e+06
+okenite-platform,power_mw,52.5567
+okenite-platform,setup_slack_ns,1.06994
+okenite-platform,synth_cells,52815
+okenite-platform,timed_endpoints,86070
+okenite-platform,wire_length_um,5.39073e+06
