@@ -3,7 +3,7 @@ okenite-cg integration notes
 
 okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
 
-Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 15, the release run, which was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 059e218 (see the record of run 15). They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
+Release 1.2 changes the pixel side's logic so that a starved line no longer disturbs the lines after it (section Starved lines), as a functional ECO on release 1.1's layout, and adds spare-cell groups for later metal-only changes (section Spare cells). Pads, pin order, outline, clock trees and the place of every released cell stay as in release 1.1. Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 15, the release run, which was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 059e218 (see the record of run 15). They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
 
 .. list-table:: Corners
    :header-rows: 1
@@ -263,6 +263,11 @@ No order is required between the three pads. They can be asserted and released t
 
 During bring-up, ``IRQ_SELECT`` 6 puts on ``irq`` whether the pixel domain is in reset, and select 5 shows a commit that is still waiting for its field start.
 
+Starved lines
+-------------
+
+The pixel side takes a line's group 0 from the pixel FIFO when the line starts. A line that finds no proper group then (a starved line) shows key 0 and black fill to its end, sends an underrun event for each group that is due, and sets status bit 3. The core hands such a line over all the same, so its group 0 reaches the FIFO late. From release 1.2 on, the pixel side counts lines that started without their group 0 and drops one late first group for each, between lines, so the next line starts with its own group 0 and shows as composed. Only the starved line is lost. In releases 1.0 and 1.1 the late group 0 stayed at the head of the FIFO: the next line showed the starved line's first 32 pixels, and every later line of the field starved until the next field start. Within the interface's timing (64 pixel clocks of horizontal blanking or more) no line was seen to starve, so a board that keeps to it sees no difference. The bench's ``underrun`` run breaks the blanking on purpose to show both behaviours.
+
 Test
 ----
 
@@ -464,7 +469,7 @@ The views have limits:
 Known weaknesses and open items
 -------------------------------
 
-* After a line starved of pixel groups, the lines that follow are misaligned until the next field start. On the line after the starved one the bench saw 6 lit pixels where the model has 227. Only horizontal blanking of 6 pixel clocks, under the 64 that the interface requires, was seen to cause it. The failing bench run stands on sign-off's pending list.
+* Releases 1.0 and 1.1 misalign the lines after a starved line until the next field start (section Starved lines). Release 1.2 fixes it.
 * One control mutant survives, so 19 of 20 are caught. It selects the outline store's SRAM while the store is idle. No pin shows it, and sign-off keeps the bench out of the design.
 * Release 1.1 is signed off under both revisions of the cell Liberty, the platform's 0.1.3 (dated 13 June 2025) and the kit's own 0.1.4 (``libs.ref``, dated 4 November 2025). Hold at the fast corner lies closest to its limit. In both modes it reads +0.0203 ns under 0.1.4 and +0.0778 ns under 0.1.3, on the scan input of a blitter lane register, where release 1.0 read −0.0095 ns under 0.1.4. The ECO repaired hold to 20 ps against 0.1.4, and that margin is all that 0.1.4 leaves.
 * An ``sg13g2_buf_4`` now drives the core-side pin of the ``vid_clk_out`` pad, which reads 0.123 ns at the slow corner against the clock-path limit of 0.232 ns (0.2308 ns in release 1.0). The clock-path pin nearest the limit is now the core-side pin of a clock input pad at the slow corner. Under revision 0.1.4 it is that of ``u_pad_host_clk`` at 0.2156 ns, and under 0.1.3 that of ``u_pad_pix_clk`` at 0.2116 ns, both with the 0.15 ns clock edges of section Board timing.

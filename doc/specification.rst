@@ -458,7 +458,7 @@ Functional ECO
 
 Release 1.2 carries the starved-line fix of section Output stage as a change to release 1.1's layout, the way a taped-out chip is fixed. The RTL is synthesized again with the project's script and revision 0.1.4. We simulate release 1.1's netlist and the new one with the same random values on every register, macro and pad output and every input port, with ``scan_en`` held at 0, and compare what reaches each register, clock gate, pad and output port. Thirteen endpoints differ: ``need_line0``, ``in_line``, ``group_ok`` and ``underrun_toggle`` of the pixel side, the enable of its group clock gate, and the four binary and four Gray bits of the pixel FIFO's read pointer. Their new logic is copied from the new netlist gate by gate, down to the first nets that the layout already carries, and the two ``owed_first`` registers are added. Release 1.1's gates that then drive nothing are taken out. The new cells go into free sites next to the cells that they connect, released cells keep their names, masters and places, and the changed nets are routed again. Sign-off proves the result against the new synthesis and the RTL. The ECO's own comparison shows that every other cell of release 1.1 keeps its name, master and nets.
 
-The new registers take the clock, reset and scan enable leaf nets of ``de_in``, the released register beside them on the same trees, and join the pixel chain (chain 1) right after it, so the chain grows from 244 to 246 registers and the other chains keep their order. The trees are not built again.
+Each new register starts at the middle of the cells on its data input and output. It takes the clock, reset and scan enable nets of the nearest released register on the same trees whose three nets each have room for one more load under the Liberty fanout limit of 8, and joins the scan chain right after that register. ``owed_first[0]`` and ``owed_first[1]`` so hang on leaf 18 of the pixel clock tree, beside ``phase[0]`` and ``phase[1]``, 36 and 53 um away, and follow ``phase[0]`` in the pixel chain (chain 1), which grows from 244 to 246 registers. The other chains keep their order, and the trees are not built again. A released net that the new logic reads beyond eight loads gets a buffer for the new loads (one net, ``_005510_``).
 
 Spare cells
 ~~~~~~~~~~~

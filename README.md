@@ -50,7 +50,13 @@ Release 1.0 was signed off with the platform's cell Liberty alone (revision 0.1.
 
 ## RTL freeze
 
-The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is built on the outline that the utilization rule gives from then on (the specification, section Floorplan and clocking): a core of 2,240 um and a die of 3,000 um, held by the locked die area goal and by goals in `signoff/okenite.toml`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it. None has been made.
+The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is built on the outline that the utilization rule gives from then on (the specification, section Floorplan and clocking): a core of 2,240 um and a die of 3,000 um, held by the locked die area goal and by goals in `signoff/okenite.toml`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
+
+| commit | change | reason |
+|---|---|---|
+| 2c1b0ad | `rtl/output_pixel.sv`: a line that starts without its group 0 is counted in `owed_first` (two bits, held at 3), and the first group that arrives for it later is dropped between lines, so the next line starts with its own group 0 | the failing bench run `underrun` (pending row bench_underrun of releases 1.0 and 1.1): after a starved line the next line showed 6 lit pixels against the model's 227, and every later line of the field starved |
+
+The change is carried into the layout as a functional ECO (release 1.2), not a new layout, and the outline stays. The released text of the changed file stands in `release/1.1/`, and `release/1.1/rtl.f` lists the RTL that releases 1.0 and 1.1 are built from.
 
 ## Targets
 
