@@ -3,7 +3,7 @@ okenite-cg integration notes
 
 okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
 
-Release 1.2 changes the pixel side's logic so that a starved line no longer disturbs the lines after it (section Starved lines), as a functional ECO on release 1.1's layout, and adds spare-cell groups for later metal-only changes (section Spare cells). Pads, pin order, outline, clock trees and the place of every released cell stay as in release 1.1. Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 15, the release run, which was ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit 059e218 (see the record of run 15). They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
+Release 1.2 changes the pixel side's logic so that a starved line no longer disturbs the lines after it (section Starved lines), as a functional ECO on release 1.1's layout, and adds spare-cell groups for later metal-only changes (section Spare cells). Pads, pin order, outline, clock trees and the place of every released cell stay as in release 1.1. Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 16, the release 1.2 run (see its record), where a table names it, and from run 15, the release 1.1 run, where a table names that. Release 1.2 moves those figures by a few picoseconds at most, as the record of run 16 shows, but for the scan chain lengths and the supply figures, which are given for run 16. They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
 
 .. list-table:: Corners
    :header-rows: 1
@@ -83,7 +83,7 @@ VDD and VSS feed only the core ring on TopMetal1 and TopMetal2 and the grid insi
 
 Power was measured at the typical corner over two lines of the workload bench, one line (29.63 us) each. The busy line composites four layers of cache hits while the second tile row renders in the background. The cold-cache line follows a flush and misses every tile. The busy line draws more in total, mostly in the output pads. The cold-cache line draws more from the core supplies. The power and IR checks of sign-off judge the busy line, which has the higher power. ``make power-cold`` repeats them on the cold-cache line, and the project's own drop and electromigration script judges both lines at 1.25 times their power. Its current limit is the one in the kit, derated to 125 C. Under revision 0.1.3 each line draws about 0.35 mW less, all of it from the core supplies.
 
-.. list-table:: Supply figures, revision 0.1.4, run 15
+.. list-table:: Supply figures, revision 0.1.4, run 16
    :header-rows: 1
 
    * - figure
@@ -103,12 +103,12 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - sign-off power
    * - of which core supplies
      -
-     - 30.3 mW
+     - 30.4 mW
      - 32.9 mW
      - sign-off power
    * - static drop at the line's power
      - 1.6%
-     - 0.214% (VDD, 2.57 mV)
+     - 0.214% (VDD, 2.56 mV)
      - 0.222% (VSS, 2.66 mV)
      - sign-off ir
    * - static drop at 1.25 times the power
@@ -118,8 +118,8 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - own script
    * - worst current density at 1.25 times the power
      - 70% of the limit at 125 C
-     - VDD 52.4%, VSS 55.9%, both on Metal1
-     - VDD 57.9%, VSS 55.3%, both on Metal1
+     - VDD 59.1%, VSS 58.3%, both on Metal1
+     - VDD 69.7%, VSS 57.5%, both on Metal1
      - own script
 
 Clocks
@@ -216,10 +216,10 @@ Every budget is specified at the pins and counts from the edge of its clock at t
    * - video outputs
      - ``vid_key[9:0]``, ``vid_fill[19:0]``
      - valid 8.75 ns before the next ``vid_clk_out`` edge, no change before the current one
-     - +1.339 ns (slow)
-     - +0.350 ns (fast)
+     - +1.343 ns (slow; run 16, +1.339 ns in run 15)
+     - +0.351 ns (fast; run 16, +0.350 ns in run 15)
 
-Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.679 ns under revision 0.1.4 and +1.076 ns under 0.1.3 (slow corner), so every interface has more. Under revision 0.1.3 the video outputs have +1.383 ns of setup slack (slow) and +0.364 ns of hold slack (fast).
+Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.672 ns under revision 0.1.4 and +1.070 ns under 0.1.3 (slow corner, run 16), so every interface has more. Under revision 0.1.3 the video outputs have +1.387 ns of setup slack (slow) and +0.365 ns of hold slack (fast) in run 16.
 
 The keyer latency is fixed at four pixel clocks. The key and fill of active pixel k of a line leave the chip after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge that samples ``vid_de`` high for that line. The keyer then takes them on the next rising edge of ``vid_clk_out``. The latency is the same on every line (interface, section Video port), and the workload bench asserts it on every line it runs.
 
@@ -275,7 +275,7 @@ Test
 
 Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are stitched in the layout. A full load or unload takes as many shift cycles as the longest chain.
 
-.. list-table:: Scan chains, run 15
+.. list-table:: Scan chains, run 16
    :header-rows: 1
 
    * - chain
@@ -292,7 +292,7 @@ Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are
      - pixel, ``pix_clk``
      - ``host_data[1]``
      - ``vid_fill[1]``
-     - 244
+     - 246
    * - 2
      - core, ``core_clk``
      - ``host_data[2]``
@@ -364,7 +364,7 @@ Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are
      - ``vid_fill[15]``
      - 1,135
 
-In run 15, all 16 chains shifted a pattern through the final netlist, 16,301 registers in all. Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 15 met these budgets with a setup slack of +4.232 ns (slow) and a hold slack of +0.020 ns (fast) under revision 0.1.4, and with +4.304 ns and +0.078 ns under 0.1.3. Recovery at the register reset pins passed by +3.389 ns (slow). The other pads are held during shift as follows:
+In run 16, all 16 chains shifted a pattern through the final netlist, 16,303 registers in all, with the spare flops on no chain (section Spare cells). Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 16 met these budgets with a setup slack of +4.231 ns (slow) and a hold slack of +0.020 ns (fast) under revision 0.1.4. Recovery at the register reset pins passed by +3.348 ns (slow), 41 ps less than in run 15. Run 15 read +4.304 ns and +0.078 ns under 0.1.3. The other pads are held during shift as follows:
 
 .. list-table:: Other pads during scan shift
    :header-rows: 1
@@ -383,6 +383,11 @@ In run 15, all 16 chains shifted a pattern through the final netlist, 16,301 reg
      - toggle with the contents of chain 0, of which their registers are stages. The tester masks them.
 
 Only shift is constrained and checked. Capture with ``test_mode`` high has no constraints of its own.
+
+Spare cells
+-----------
+
+From release 1.2 on, the core holds 133 spare-cell groups for metal-only changes, on a 200 um grid over the standard-cell rows and beside every register that the grid leaves further than 140 um from a group, so that every register has a group within 150.1 um. Each group has a two-input NAND and NOR, two inverters, a buffer, a 2:1 mux, an AND-OR (``sg13g2_a21o_1``) and two scan flip-flops (``sg13g2_sdfrbpq_1``), 1,729 cells and 29,199 um2 in all. Their instances are named ``spare_N_CELL`` (``spare_*`` finds them all), and their inputs hang on tie cells of their own group: the flops' clock, data, scan data and scan enable low, their resets high. The outputs are open. A change that uses a spare reconnects its pins in metal and leaves the base layers as they are. The specification (section Spare cells) says how each check treats them.
 
 Hand-off views
 --------------

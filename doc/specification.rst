@@ -484,9 +484,9 @@ The checks treat the spares as follows.
    * - power
      - counted in leakage and switching at every corner: their inputs never toggle, so they draw only leakage.
    * - LVS and DRC
-     - laid out and extracted like every other cell, and the decks see them as ordinary instances.
+     - laid out and extracted like every other cell. Sign-off's LVS and DRC (main rules) pass with them, with no entry.
    * - equivalence
-     - no register of the RTL or of the synthesized netlist matches them, and their outputs reach nothing, so neither proof sees them.
+     - no register of the RTL or of the synthesized netlist matches them, and their outputs reach nothing. Sign-off's equivalence and RTL checks pass with them in the netlist and need no entry for them.
    * - frozen
      - the spare flops count as new clock pins against release 1.1, and the ``[frozen]`` table's ``except`` names ``spare_*`` with that reason.
    * - utilization
