@@ -3,7 +3,7 @@ rtl/blit_compositor.sv
 rtl/blit_lane.sv
 rtl/blit_settings.sv
 rtl/blit_walker.sv
-rtl/blitter.sv
+release/1.2/blitter.sv
 rtl/channel_mux.sv
 rtl/clock_gate.sv
 rtl/coverage_bank.sv
@@ -16,7 +16,7 @@ rtl/outline_store.sv
 rtl/output_event_receiver.sv
 rtl/output_palette.sv
 release/1.1/output_pixel.sv
-rtl/output_reader.sv
+release/1.2/output_reader.sv
 rtl/output_stage.sv
 rtl/packet_parser.sv
 rtl/render_queue.sv
