@@ -333,6 +333,24 @@ The outputs change on rising edges of ``pix_clk`` and leave with the forwarded c
 
 Outside active pixels, and where the pixel FIFO has no proper group, the outputs show key 0 and black fill (Y 64, chroma 512). The outputs also show key 0 while the core or the pixel domain is in reset, and from a pixel reset until the first field start that follows it. The fill is black from the release of the pixel domain's reset synchronizer on. A host reset does not disturb the outputs.
 
+A reference that breaks these rules for a moment, as one does when a router switches or a cable is plugged in, disturbs at most the rest of its field. Each high stretch of ``vid_de`` counts as a line, and every line that starts before the chip has its data shows key 0 and black fill, sets status bit 3 and raises ``irq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - outputs
+   * - ``vid_de`` low for one to a few pixel clocks inside line n, then high again, once or twice
+     - line n ends at the first gap, and each high stretch after a gap, up to the line's normal end, is a line of its own that shows key 0. The lines of the field are numbered on from there, so the field has more lines than the reference, and every later line is right. Status bit 2 is set too, for the lines handed over unfinished.
+   * - three or more such gaps within about 100 ns, the time that a line end takes to bring a first group back to the pixel side
+     - as above up to the gaps. The lines after them may show groups of the line before them, with underruns, until the next field start. The next field is right.
+   * - line 0 cut short, so that it ends while or just after line 0 is composed
+     - line 0 shows key 0. Line 1 shows what was composed of it by the end of line 0, which is nothing when line 0 was still being composed, and status bit 2 is set. The field is right from line 2 on.
+   * - a ``vid_fld`` edge a few pixel clocks before line 0, in place of one line period
+     - line 0 shows key 0, since it is composed while it is shown (at most 16.8 us of its 25.9 us). The field is right from line 1 on.
+
+
 Resets
 ------
 

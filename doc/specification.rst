@@ -306,7 +306,7 @@ Lines and fields
    * - line end with the next line unfinished
      - hands it over with the number of groups written so far, stops it and sets status bit 2; the groups not written show key 0
 
-Line ends before the first field start after a reset do nothing. After the last line of a field the blitter composes a line that is never shown, until the field start stops it. A field start in the same cycle as a line end wins, and the line end is not counted. A line end that comes while line 0 is still being composed hands line 0 over with the groups written so far, sets status bit 2 and starts line 1. At a field start line 0 is composed into the buffer that was not shown last (buffer 1 after a reset). Before a whole field has been counted after a reset, the previous field's line count is 0, and line numbers and line counts stop at 1023.
+Line ends before the first field start after a reset do nothing. After the last line of a field the blitter composes a line that is never shown, until the field start stops it. A field start in the same cycle as a line end wins, and the line end is not counted. A line end that comes while line 0 is still being composed hands line 0 over with the groups written so far and sets status bit 2. Pixel line 0 has then started without it, so the blitter also hands line 1 over in the next cycle, with no group written, and composes line 2. Line 0 starves, line 1 shows key 0 like any group that was not written, and the field is exact from line 2 on. Release 1.2 and earlier hand over only line 0 there, which leaves the blitter one line behind the pixel side, so that every later line of the field starves. At a field start line 0 is composed into the buffer that was not shown last (buffer 1 after a reset). Before a whole field has been counted after a reset, the previous field's line count is 0, and line numbers and line counts stop at 1023.
 
 The composition time that the host reads counts the cycle after the line's start event as 1, up to and including the cycle of the write of group 479.
 
@@ -315,11 +315,13 @@ Output stage
 
 The core side streams a handed-over line: it reads the line buffer's words in order, gives groups beyond the written count key 0 and fill index 0, forces every key to 0 while the output enable is 0, looks each fill index up in the active palette, and forms the 4:2:2 fill (interface, section Video port). Each group enters the pixel FIFO as four 8-bit keys and four 20-bit fills, with a first-group flag and a line-0 flag. A new handover stops the line being streamed and drops every read in flight. Groups at or beyond the written count are not read from the line buffer.
 
+Every handover puts exactly one first group into the FIFO. When a handover cuts a stream whose group 0 has not yet been written into the FIFO (two line ends a few core cycles apart, or line 0 handed over just before the first line end), the line reader writes a stand-in first group for the cut line, with that line's line-0 flag, into the first free entry, before any read of the new stream. The line it stands for has always started by then without its group 0, so the pixel side drops the stand-in as that line's late group 0, and its keys are never shown. One stand-in waits at a time, in ``cut_first`` and ``cut_line0``: a third handover within the same wait for a free entry (three line ends within about 10 core cycles) leaves no stand-in for the second cut.
+
 The pixel side samples ``vid_de`` and ``vid_fld`` into input registers. A falling edge of ``vid_de`` is a line end, and an edge of ``vid_fld`` is a field start, each sent to the core by its own toggle synchronizer. Edge detectors take their previous value from the first sample after a reset, and no event is sent after a pixel reset until a real ``vid_fld`` edge has been seen. While ``vid_de`` is high the pixel side pops a group every four pixels and shifts its pixels out. Between lines it discards groups until the head of the FIFO is the first group of a line, and after a field start until it is the first group of line 0. The remains of a line cut short, or of a line from before a reset, are dropped so, and each line starts with its own group 0. The output registers stand next to their pads, with no logic after them.
 
 The fixed latency is four pixel clocks (interface, section Video port). Pixel k is in the output registers 4 + k edges after the edge that first samples ``vid_de`` high, through the input register, the group register (pop and group select), the pixel register (pixel select), a staging register and the output register.
 
-When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A line that starts this way (a starved line) was still handed over, so its group 0 arrives later. The pixel side counts such lines in ``owed_first``, which holds at 3, and for each of them drops the next first group that reaches the head between lines, clearing the wait for line 0 if that group was line 0's. The line after a starved one then starts with its own group 0. A field start clears the count. Release 1.1 and earlier lack the count, so there the line after a starved one shows the starved line's first 32 pixels, and every later line of the field starves. A field start during active video ends the line in progress. The rest of it shows key 0 and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
+When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A line that starts this way (a starved line) was still handed over, so its group 0, or the stand-in for it, reaches the FIFO later. The pixel side counts such lines in ``owed_first``, which holds at 3, and for each of them drops the next first group that reaches the head between lines, clearing the wait for line 0 if that group was line 0's. The line after a starved one then starts with its own group 0. A field start clears the count. Four lines that start within one round trip from a line end to its first group in the FIFO (about 100 ns, three or more short gaps of ``vid_de`` in one line) pass the count, so that one first group too many stays, and the lines after them may show groups of the line before them until the next field start. Release 1.1 and earlier lack the count, so there the line after a starved one shows the starved line's first 32 pixels, and every later line of the field starves. Releases 1.2 and earlier lack the stand-in, so there a handover that cuts a stream before its group 0 leaves the count one too high, and every later line of the field drops its own group 0 and starves. A field start during active video ends the line in progress. The rest of it shows key 0 and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
 
 Memories
 --------

@@ -66,6 +66,7 @@ module blitter (
     logic [9:0]  written_now;
     logic        complete_now;
     logic        line_end;
+    logic        show_again;
     logic        handover;
     logic        restart;
     logic [11:0] elapsed;
@@ -192,7 +193,10 @@ module blitter (
     assign written_now  = {1'b0, written} + {9'b0, lb_wr_valid};
     assign complete_now = lb_wr_valid && lb_wr_addr == 9'd479;
     assign line_end     = started && ev_line_end && !ev_field_start;
-    assign handover     = line_end || (auto_show && complete_now && !ev_field_start);
+    // A line end that finds line 0 unfinished comes after pixel line 0 has started without
+    // it. Line 1 is then handed over in the next cycle with no group written, so that the
+    // pixel side and the blitter agree on the line again and line 2 is composed in time.
+    assign handover     = line_end || (auto_show && complete_now && !ev_field_start) || (show_again && !ev_field_start);
     assign restart      = ev_field_start || handover;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -209,9 +213,11 @@ module blitter (
             show_count     <= '0;
             blit_underrun  <= 1'b0;
             line_start     <= 1'b0;
+            show_again     <= 1'b0;
         end else begin
             line_start    <= restart;
             show_valid    <= handover;
+            show_again    <= line_end && auto_show;
             blit_underrun <= line_end && written_now != 10'd480;
 
             if (ev_field_start) begin

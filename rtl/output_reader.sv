@@ -5,7 +5,8 @@
 // already in flight, so no read data is ever dropped for want of room.
 // Groups beyond the written count are not read and leave with key 0 and fill
 // index 0. Each group's fill indices are resolved into 4:2:2 fill on the way
-// into the FIFO.
+// into the FIFO. Every handover puts exactly one first group into the FIFO:
+// a stream cut before its group 0 is pushed leaves a stand-in first group.
 
 module output_reader (
     input  logic         clk,
@@ -41,6 +42,8 @@ module output_reader (
     logic        group_valid;
     logic        group_first;
     logic        group_line0;
+    logic        cut_first;
+    logic        cut_line0;
     logic [31:0] group_keys;
     logic [15:0] group_fills;
 
@@ -50,7 +53,10 @@ module output_reader (
     logic [8:0]  issue_address;
     logic        issue_blank;
     logic [2:0]  in_flight;
+    logic        slot_free;
     logic        issue;
+    logic        stand_in;
+    logic        first_unpushed;
     logic [47:0] read_data;
     logic [3:0]  fill_index [4];
     logic [79:0] fills;
@@ -90,7 +96,8 @@ module output_reader (
     assign issue_blank   = (issue_address >= count);
     assign in_flight     = 3'(stage_valid[0]) + 3'(stage_valid[1]) + 3'(stage_valid[2])
                          + 3'(stage_valid[3]) + 3'(group_valid);
-    assign issue         = streaming & ~show_valid & (fifo_wr_free > 4'(in_flight));
+    assign slot_free     = streaming & ~show_valid & (fifo_wr_free > 4'(in_flight));
+    assign issue         = slot_free & ~cut_first;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,6 +175,27 @@ module output_reader (
         end
     end
 
+    // cut streams
+    // The pixel side counts a line that started without its group 0 and drops
+    // one first group for it later. A handover that cuts the stream before its
+    // group 0 is pushed would leave that count one too high for the rest of
+    // the field, so the cut stream's first group is pushed as a stand-in, with
+    // its line-0 flag, in the first free slot before the new stream's reads.
+    assign first_unpushed = first_pending | (group_valid & group_first);
+    assign stand_in       = cut_first & slot_free;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cut_first <= 1'b0;
+            cut_line0 <= 1'b0;
+        end else if (show_valid) begin
+            cut_first <= first_unpushed;
+            cut_line0 <= line_is_0;
+        end else if (stand_in) begin
+            cut_first <= 1'b0;
+        end
+    end
+
     // 4:2:2 fill: the odd pixel takes Cr of the even pixel before it
     for (genvar p = 0; p < 4; p++) begin : g_index
         assign fill_index[p] = group_fills[4 * p +: 4];
@@ -179,7 +207,9 @@ module output_reader (
     assign fills[79:60] = {active_y[fill_index[3]], active_cr[fill_index[2]]};
 
     // push
-    assign fifo_wr_en   = group_valid & ~show_valid;
-    assign fifo_wr_data = {group_line0, group_first, group_keys, fills};
+    // A stand-in is offered while cut_first is set. Nothing is in flight then, so the FIFO
+    // takes it exactly when slot_free rises, which also clears cut_first.
+    assign fifo_wr_en   = (group_valid | cut_first) & ~show_valid;
+    assign fifo_wr_data = {cut_first ? cut_line0 : group_line0, group_first | cut_first, group_keys, fills};
 
 endmodule
