@@ -87,7 +87,10 @@
       "+test=dr1",
       "+test=reload",
       "+test=render",
-      "+test=underrun"
+      "+test=underrun",
+      "+test=dr11",
+      "+test=dr12",
+      "+test=dr13"
     ]
   },
   "spec": "doc/specification.rst",

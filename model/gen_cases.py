@@ -186,10 +186,11 @@ class Plan:
         self.host_free = 0.0
         self.events = []
         self.forced = {}
-        self.short = {}
-        self.begins = {}
+        self.pulses = {}
         self.edges = {}
         self.starved = set()
+        self.unwritten = set()
+        self.black_unwritten = set()
         self.commit_apply = None
         self.next_address = 64
         self.pixel_reset = []
@@ -223,21 +224,34 @@ class Plan:
             f += 1
         return f
 
-    def line_length(self, f, n):
-        return self.short.get((f, n), m.ACTIVE_PIXELS)
+    def slot_pulses(self, f, slot):
+        """(begin, length) of each high stretch of vid_de in a slot of field f."""
+        return self.pulses.get((f, slot), [(0, m.ACTIVE_PIXELS)])
 
-    def line_begin(self, f, n):
-        return self.begins.get((f, n), 0)
+    def lines(self, f):
+        """(slot, begin, length) of each line of field f. Every high stretch of vid_de is a line."""
+        return [(slot, *pulse) for slot in range(1, self.lines_in(f) + 1) for pulse in self.slot_pulses(f, slot)]
+
+    def line_count(self, f):
+        return len(self.lines(f))
+
+    def line_length(self, f, n):
+        return self.lines(f)[n][2]
 
     def line_end(self, f, n):
-        return min(self.time(f, n + 1, self.line_begin(f, n) + self.line_length(f, n)), self.field_time(f + 1))
+        slot, begin, length = self.lines(f)[n]
+        return min(self.time(f, slot, begin + length), self.field_time(f + 1))
 
     def line_cut(self, f, n):
         """First pixel of line n of field f that a field start during the line blanks, or None."""
         slot, h = self.edges.get(f + 1, (0, 0))
-        if slot != n + 1:
+        line_slot, begin, _ = self.lines(f)[n]
+        if slot != line_slot:
             return None
-        return h - self.line_begin(f, n)
+        starts = [b for b, _ in self.slot_pulses(f, slot) if b <= h]
+        if starts and starts[-1] != begin:
+            return None
+        return h - begin
 
     # script words
 
@@ -367,20 +381,51 @@ class Plan:
         """Line n of field f has vid_de high for length pixel clocks from pixel clock begin of its slot."""
         if begin + length > LINE_CLOCKS:
             raise PlanError(f"{self.name}: line {n} of field {f} runs past its slot")
-        self.short[(f, n)] = length
-        self.begins[(f, n)] = begin
+        self.pulses[(f, n + 1)] = [(begin, length)]
         self.emit(OP_SHORT, (f << 40) | ((n + 1) << 24) | (begin << 12) | length)
+
+    def split_line(self, f, n, h, pulses):
+        """vid_de of line n of field f falls at pixel clock h, then rises and falls for one
+        pixel clock pulses times, and rises again until the line's normal end. Each high
+        stretch is a line, so the slot holds pulses + 2 lines and later lines are numbered on."""
+        slot = n + 1
+        rest = h + 1 + 2 * pulses
+        if (f, slot) in self.pulses or self.lines(f)[n][0] != slot or not 0 < h < rest < m.ACTIVE_PIXELS:
+            raise PlanError(f"{self.name}: line {n} of field {f} cannot be split at pixel clock {h}")
+        self.pulses[(f, slot)] = [(0, h)] + [(h + 1 + 2 * i, 1) for i in range(pulses)] + [(rest, m.ACTIVE_PIXELS - rest)]
+        for begin, length in self.pulses[(f, slot)]:
+            self.emit(OP_SHORT, (f << 40) | (slot << 24) | (begin << 12) | length)
 
     def field_edge(self, f, n, h):
         """The vid_fld edge that starts field f + 1 comes at pixel clock h of line n of field f."""
-        if n != self.lines_in(f) - 1 or (h - self.line_begin(f, n)) % 4:
+        if n != self.lines_in(f) - 1 or (h - self.slot_pulses(f, n + 1)[0][0]) % 4:
             raise PlanError(f"{self.name}: field edge must cut the last line of field {f} at a group")
         self.edges[f + 1] = (n + 1, h)
         self.emit(OP_FIELD, (f << 40) | ((n + 1) << 24) | h)
 
+    def late_field_start(self, f, h):
+        """The vid_fld edge that starts field f comes at pixel clock h of the blanking line before line 0."""
+        if f in self.edges or not 0 < h < LINE_CLOCKS:
+            raise PlanError(f"{self.name}: field {f} already has its edge moved, or pixel clock {h} is outside the line")
+        self.edges[f] = (self.lines_in(f - 1) + 1, h)
+        self.emit(OP_FIELD, (f << 40) | h)
+
     def starve(self, f, n):
         """Line n of field f finds no proper group at its start: key 0 and black fill throughout."""
         self.starved.add((f, n))
+
+    def nothing_written(self, f, n):
+        """Line n of field f is handed over before its first group is written: key 0 and fill index 0 throughout."""
+        self.unwritten.add((f, n))
+
+    def line0_unfinished(self, f):
+        """The first line end of field f finds line 0 still being composed. Line 0 is handed
+        over with the groups written so far, but pixel line 0 has started without it and
+        starves. Line 1 is handed over in the next cycle with no group written and shows
+        key 0 and black fill, and the field is the model's from line 2 on."""
+        self.starve(f, 0)
+        self.nothing_written(f, 1)
+        self.black_unwritten.add((f, 1))
 
     def test_mode(self, on):
         self.emit(OP_TEST, int(on))
@@ -558,7 +603,7 @@ class Plan:
                 self.check_bound(chip, f, previous)
             else:
                 counting = False
-            for n in range(self.lines_in(f)):
+            for n in range(self.line_count(f)):
                 if self.line_end(f, n) + 1000.0 > self.end_time:
                     break
                 start = fs + 200.0 if n < 2 else self.line_end(f, n - 2)
@@ -603,6 +648,10 @@ class Plan:
                     high = m.cut_line(*high, cut)
                     if low is not None:
                         low = m.cut_line(*low, cut)
+                if (f, n) in self.black_unwritten and chip.active.palette[0] != m.BLACK:
+                    raise PlanError(f"{self.name}: line {n} of field {f} must show black fill, so palette entry 0 must be black")
+                if (f, n) in self.unwritten:
+                    mode, high, low = EXACT, ([0] * m.ACTIVE_PIXELS, [0] * m.ACTIVE_PIXELS), None
                 if (f, n) in self.starved:
                     mode, high, low = BLANK, None, None
                 if chip.active.palette != palette:
@@ -611,9 +660,9 @@ class Plan:
                 records.append((f, n, mode, high, low, self.line_length(f, n)))
 
             # the two lines after the last, composed but never shown
-            for n in range(self.lines_in(f), self.lines_in(f) + 2):
+            for n in range(self.line_count(f), self.line_count(f) + 2):
                 start = self.line_end(f, n - 2)
-                if n - 2 == self.lines_in(f) - 1 and self.line_cut(f, n - 2) is not None:
+                if n - 2 == self.line_count(f) - 1 and self.line_cut(f, n - 2) is not None:
                     continue
                 if blank or start + 1000.0 > self.end_time or any(a <= start + 1000.0 and b >= fs for a, b in resets):
                     continue
@@ -633,7 +682,7 @@ class Plan:
     def frames_touched(self, f, previous):
         """Frame lines that field f shows or prefetches."""
         frames = set()
-        for n in range(self.lines_in(f) + 2):
+        for n in range(self.line_count(f) + 2):
             frames.add(m.frame_line(n, f & 1))
             frames.add(self.frame_ahead(f, n, previous))
         return frames
@@ -642,7 +691,7 @@ class Plan:
         """At most four keys of one set over the frame lines of the field and the next,
         which is what the specification's two adjacent tile rows amount to in fields this short."""
         keys = set()
-        for frame in self.frames_touched(f, previous) | self.frames_touched(f + 1, self.lines_in(f)):
+        for frame in self.frames_touched(f, previous) | self.frames_touched(f + 1, self.line_count(f)):
             for layer in chip.active.layers:
                 keys |= {key for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)}
         counts = [0] * 8
@@ -815,8 +864,7 @@ def workload():
 # Length of the line before a starved one, in pixels, and the blanking after it in
 # pixel clocks. On the RTL, blanking of 5 to 7 clocks leaves groups of the cut line
 # at the head of the pixel FIFO when the next line starts, 8 and 9 leave the FIFO
-# empty, and from 10 on the line is shown. The bench cannot judge blanking of 4
-# clocks or less, which is shorter than the output latency.
+# empty, and from 10 on the line is shown.
 STARVED_LENGTH = 1000
 STARVED_BLANKING = 6
 
@@ -1342,7 +1390,122 @@ def underrun():
     return plan
 
 
-RUNS = [workload, resets, packets, commit, reload, dr1, cache_bound, render, underrun]
+# The broken-reference runs have ink on frame lines 0 to 15, different on every line.
+# A vid_fld edge moved to LATE_EDGE_LEAD pixel clocks before line 0 starves line 0.
+# Line 0 of DR12_LENGTH pixels then ends just after the blitter hands it over, before
+# its group 0 is pushed. On the RTL only lengths of 607 to 610 do that: a shorter
+# line 0 ends while it is still composed, and a longer one lets group 0 through.
+# Line 0 of DR12_SHORT_LENGTH pixels ends about 170 core cycles before its
+# composition of 989 cycles would be done.
+LATE_EDGE_LEAD = 6
+DR12_LENGTH = 609
+DR12_SHORT_LENGTH = 500
+GLITCH_PIXEL = 100
+
+
+def broken_reference_content(plan):
+    begin(plan)
+    plan.load_glyph(1, "ring")
+    plan.load_glyph(2, "slash")
+    plan.send(m.palette_packet(0, PALETTE[:3]))
+    set_layer(plan, 0, 0, 16, 255, 1, row_of([1], 8, 28, 0, 32))
+    set_layer(plan, 1, 0, 16, 200, 2, row_of([2], 1000, 28, 2, 32))
+    plan.send(m.control_packet(True))
+    plan.send(m.commit_packet())
+
+
+def status_clear_before(plan, f, slot, h=1930):
+    plan.at(f, slot, h)
+    plan.check_irq(4, 0)
+    plan.check_irq(3, 0)
+    plan.check_irq(0, 0)
+
+
+def status_after(plan, f, slot, h, unfinished):
+    """Underrun and irq set, bit 2 as given, then both cleared so that irq stays low to the end."""
+    plan.at(f, slot, h)
+    plan.check_irq(4, 1)
+    plan.check_irq(3, int(unfinished))
+    plan.check_irq(0, 1)
+    plan.send(m.status_clear_packet(12))
+    plan.check_irq(4, 0)
+    plan.check_irq(3, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+
+
+def dr11():
+    plan = Plan("dr11", [1, SHORT, 4, SHORT, 4, SHORT])
+    broken_reference_content(plan)
+
+    # A one-clock glitch of vid_de ends line 1 at the cut and makes lines 2 and 3,
+    # both starved. Line 2 is handed over a few core cycles before line 3, so its
+    # stream is cut before its group 0 reaches the pixel FIFO.
+    plan.split_line(2, 1, GLITCH_PIXEL, 1)
+    plan.starve(2, 2)
+    plan.starve(2, 3)
+    status_clear_before(plan, 2, 1)
+    plan.quiet(False)
+    status_after(plan, 2, 3, 200, unfinished=True)
+
+    # Three one-clock pulses start four starved lines within one round trip to the
+    # core, one more than owed_first can count. The lines after the glitch show
+    # groups of the line before them until the next field start, so they are not
+    # judged, and the status is read and cleared only after that field start.
+    plan.split_line(4, 1, GLITCH_PIXEL, 3)
+    for n in range(2, 6):
+        plan.starve(4, n)
+    plan.checked = lambda f, n: f != 4 or n < 6
+    status_clear_before(plan, 4, 1)
+    plan.quiet(False)
+    status_after(plan, 5, 0, 1000, unfinished=True)
+    plan.at(6, 0, 500)
+    return plan
+
+
+def dr12():
+    plan = Plan("dr12", [1, SHORT, 4, SHORT, 4, SHORT])
+    broken_reference_content(plan)
+
+    # Line 0 starts right after a late field start and starves. It is handed over
+    # a few core cycles before it ends, and the line end hands over line 1 before
+    # any group of it is written. Both bits are cleared before line 1, which must
+    # not starve.
+    plan.late_field_start(2, LINE_CLOCKS - LATE_EDGE_LEAD)
+    plan.short_line(2, 0, DR12_LENGTH)
+    plan.starve(2, 0)
+    plan.nothing_written(2, 1)
+    status_clear_before(plan, 2, 0, 1000)
+    plan.quiet(False)
+    status_after(plan, 2, 1, 1000, unfinished=True)
+
+    # A shorter line 0 ends while it is still being composed
+    plan.late_field_start(4, LINE_CLOCKS - LATE_EDGE_LEAD)
+    plan.short_line(4, 0, DR12_SHORT_LENGTH)
+    plan.line0_unfinished(4)
+    status_clear_before(plan, 4, 0, 1000)
+    plan.quiet(False)
+    status_after(plan, 4, 1, 1000, unfinished=True)
+    plan.at(6, 0, 500)
+    return plan
+
+
+def dr13():
+    plan = Plan("dr13", [1, SHORT, 4, SHORT])
+    broken_reference_content(plan)
+
+    # Only line 0 starves: it is handed over long before it ends, and line 1 is
+    # composed in time.
+    plan.late_field_start(2, LINE_CLOCKS - LATE_EDGE_LEAD)
+    plan.starve(2, 0)
+    status_clear_before(plan, 2, 0, 1000)
+    plan.quiet(False)
+    status_after(plan, 2, 1, 1930, unfinished=False)
+    plan.at(4, 0, 500)
+    return plan
+
+
+RUNS = [workload, resets, packets, commit, reload, dr1, cache_bound, render, underrun, dr11, dr12, dr13]
 
 
 def main():

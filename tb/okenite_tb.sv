@@ -236,8 +236,9 @@ module okenite_tb;
     // video reference generator
     // The position is advanced at the falling edge, so that the chip samples
     // at the rising edge the line, slot and pixel held in gen_field, gen_slot, gen_h.
-    // A line may be given its own start and length, and the vid_fld edge that
-    // starts field f + 1 may be moved into a line of field f.
+    // A slot may be given lines of its own start and length, each high stretch of
+    // vid_de counting as a line, and the vid_fld edge that starts field f + 1 may
+    // be moved into a line of field f or later into the blanking line of field f + 1.
     int unsigned lines_per_field;
     int unsigned video_field[$];
     int unsigned video_lines[$];
@@ -245,6 +246,8 @@ module okenite_tb;
     int unsigned gen_slot;
     int unsigned gen_h;
     bit          gen_started;
+    int unsigned gen_line;
+    int unsigned gen_lines;
     int unsigned short_field[$];
     int unsigned short_slot[$];
     int unsigned short_start[$];
@@ -262,18 +265,17 @@ module okenite_tb;
         return lines;
     endfunction
 
-    function automatic int unsigned line_begin(input int unsigned f, input int unsigned s);
+    // Every entry of a slot is one pulse of vid_de, and a slot with no entry has a whole line.
+    function automatic bit de_at(input int unsigned f, input int unsigned s, input int unsigned h);
+        bit listed;
+        listed = 1'b0;
         for (int i = 0; i < short_field.size(); i++)
-            if (short_field[i] == f && short_slot[i] == s)
-                return short_start[i];
-        return 0;
-    endfunction
-
-    function automatic int unsigned line_length(input int unsigned f, input int unsigned s);
-        for (int i = 0; i < short_field.size(); i++)
-            if (short_field[i] == f && short_slot[i] == s)
-                return short_length[i];
-        return ACTIVE;
+            if (short_field[i] == f && short_slot[i] == s) begin
+                if (h >= short_start[i] && h < short_start[i] + short_length[i])
+                    return 1'b1;
+                listed = 1'b1;
+            end
+        return !listed && h < ACTIVE;
     endfunction
 
     function automatic bit edge_here(input int unsigned f, input int unsigned s, input int unsigned h);
@@ -283,9 +285,10 @@ module okenite_tb;
         return 1'b0;
     endfunction
 
+    // An edge at slot 0 of field f comes late, in the blanking line before line 0.
     function automatic bit edge_moved(input int unsigned f);
         for (int i = 0; i < edge_field.size(); i++)
-            if (edge_field[i] + 1 == f)
+            if ((edge_slot[i] != 0 && edge_field[i] + 1 == f) || (edge_slot[i] == 0 && edge_field[i] == f))
                 return 1'b1;
         return 1'b0;
     endfunction
@@ -302,6 +305,8 @@ module okenite_tb;
         gen_slot = 0;
         gen_h = 0;
         gen_started = 1'b0;
+        gen_line = 0;
+        gen_lines = 0;
         vid_de = 1'b0;
         vid_fld = 1'b1;
         forever begin
@@ -321,13 +326,19 @@ module okenite_tb;
             end
             if (gen_slot == 0 && gen_h == 0) begin
                 lines_per_field = field_lines(gen_field);
+                gen_lines = 0;
                 if (!edge_moved(gen_field))
                     toggle_field();
             end else if (edge_here(gen_field, gen_slot, gen_h)) begin
                 toggle_field();
             end
-            vid_de = gen_slot != 0 && gen_h >= line_begin(gen_field, gen_slot)
-                     && gen_h < line_begin(gen_field, gen_slot) + line_length(gen_field, gen_slot);
+            if (gen_slot != 0 && de_at(gen_field, gen_slot, gen_h)) begin
+                if (!vid_de)
+                    gen_line = gen_lines++;
+                vid_de = 1'b1;
+            end else begin
+                vid_de = 1'b0;
+            end
         end
     end
 
@@ -406,9 +417,14 @@ module okenite_tb;
 
     // output monitor
     // hist[i] describes the sample taken i rising edges ago; the outputs after
-    // a rising edge show the sample taken LATENCY edges before it.
+    // a rising edge show the sample taken LATENCY edges before it. A line's
+    // expectation is loaded when its pixel 0 reaches the outputs, because lines
+    // may start less than LATENCY edges apart.
     bit          hist_de[LATENCY + 1];
     int          hist_pixel[LATENCY + 1];
+    int unsigned hist_field[LATENCY + 1];
+    int unsigned hist_line[LATENCY + 1];
+    bit          hist_blanked[LATENCY + 1];
     bit          de_before;
     int          pixel;
     int unsigned mon_field;
@@ -420,6 +436,9 @@ module okenite_tb;
         for (int i = 0; i <= LATENCY; i++) begin
             hist_de[i] = 1'b0;
             hist_pixel[i] = 0;
+            hist_field[i] = 0;
+            hist_line[i] = 0;
+            hist_blanked[i] = 1'b1;
         end
         de_before = 1'b0;
         pixel = 0;
@@ -438,24 +457,29 @@ module okenite_tb;
         for (int i = LATENCY; i > 0; i--) begin
             hist_de[i] = hist_de[i - 1];
             hist_pixel[i] = hist_pixel[i - 1];
+            hist_field[i] = hist_field[i - 1];
+            hist_line[i] = hist_line[i - 1];
+            hist_blanked[i] = hist_blanked[i - 1];
         end
-        if (vid_de && !de_before) begin
+        if (vid_de && !de_before)
             pixel = 0;
-            mon_field = gen_field;
-            mon_line = gen_slot - 1;
-        end else if (vid_de) begin
+        else if (vid_de)
             pixel++;
-        end
         hist_de[0] = vid_de;
         hist_pixel[0] = pixel;
+        hist_field[0] = gen_field;
+        hist_line[0] = gen_line;
+        hist_blanked[0] = video_blanked;
         de_before = vid_de;
-        if (pixel == 0 && vid_de) begin
+        if (hist_de[LATENCY] && hist_pixel[LATENCY] == 0) begin
+            mon_field = hist_field[LATENCY];
+            mon_line = hist_line[LATENCY];
             if (trace)
                 $display("line: field %0d line %0d at %0.1f ns, previous line %0d lit pixels", mon_field, mon_line,
                          $realtime, lit_pixels);
             lit_pixels = 0;
             load_line(mon_field, mon_line);
-            line_mode = video_blanked ? MODE_BLANK : exp_mode;
+            line_mode = hist_blanked[LATENCY] ? MODE_BLANK : exp_mode;
         end
     end
 
