@@ -8,6 +8,8 @@ export FLOW_HOME
 
 # synthesis: gatesyn tools/synth.tcl NETLIST REPORT_DIR SDC RTL_FILES...
 SYNTHESIZE = gatesyn tools/synth.tcl
+# an ECO patch onto the spare cell types: gatesyn tools/synth_patch.tcl NETLIST TOP SOURCE
+SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
 
 # layout stages: each script reads the previous stage's DEF
 LAYOUT = laypnr -exit -no_splash -threads 8
