@@ -108,14 +108,15 @@ def supply_shapes(net, design, library):
             else:
                 wires.add(layer, box)
 
-    # pins of pads, bond pads and SRAMs on this net
+    # Pins of every instance on this net, standard cells too. The solver merges the cells'
+    # rails and fingers with the wiring before it slices the mesh, so its links can run
+    # through a finger, off the rail's centre line.
     listed = set(design.connections.get(net, []))
     blocks = []
     for name, (master, *_rest) in design.instances.items():
         macro = library.macros[master]
-        if not macro.kind.startswith(("BLOCK", "PAD", "COVER")):
-            continue
-        blocks.append(lefdef.instance_box(design, library, name))
+        if macro.kind.startswith(("BLOCK", "PAD", "COVER")):
+            blocks.append(lefdef.instance_box(design, library, name))
         for pin in macro.pins:
             if ("*", pin) in listed and pin in macro.supplies or (name, pin) in listed:
                 for layer, *box in lefdef.instance_shapes(design, library, name, pin):
