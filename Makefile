@@ -10,6 +10,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # but for those changed since, whose released text is kept in release/1.1/. Every stage up
 # to release 1.1's layout, and the CI checks of that flow, read this list.
 RELEASED_RTL_FILES := $(shell cat release/1.1/rtl.f)
+# Release 1.2 was synthesized from release/1.2/rtl.f, which its functional ECO reads.
+RELEASE_1_2_RTL_FILES := $(shell cat release/1.2/rtl.f)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYOUT_SETUP := flow/setup.tcl
 
@@ -126,10 +128,11 @@ eco-fault: $(FLOW)/routed.def
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
 # 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4. RELEASE=1.0
 # builds and signs off the released layout alone.
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
 LAYOUT_STAGE_1.2 = eco_function
+LAYOUT_STAGE_1.3 = eco_metal
 LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
 FINAL := $(FLOW)/$(LAYOUT_STAGE)
 
@@ -210,6 +213,7 @@ layout: $(FINAL).def $(FINAL).v $(FINAL).gds
 # revisions: hold within 5 ps, setup within 20 ps, at every mode and corner.
 ECO_DIR_1.1 = $(ECO_LIBRARY)
 ECO_DIR_1.2 = $(ECO_FUNCTION)
+ECO_DIR_1.3 = $(ECO_METAL)
 eco-correlation:
 	@test -n "$(ECO_DIR_$(RELEASE))" || { echo "release $(RELEASE) has no ECO stage"; exit 1; }
 	$(PYTHON_EXE) flow/eco_library_table.py --stage $(LAYOUT_STAGE) correlation --after $(ECO_DIR_$(RELEASE))/after \
@@ -235,13 +239,13 @@ eco-library-fault:
 # ---------------------------------------------------------------------------------------
 # Release 1.2: the functional ECO on release 1.1's layout
 
-# The RTL of today, synthesized with the kit's cell Liberty (revision 0.1.4), which the
+# Release 1.2's RTL, synthesized with the kit's cell Liberty (revision 0.1.4), which the
 # specification names for new logic. Sign-off proves the ECO's netlist against it.
 FUNCTION_NETLIST := $(FLOW)/synth_function/okenite.v
-STAGE_INPUTS_synth_function = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+STAGE_INPUTS_synth_function = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RELEASE_1_2_RTL_FILES)
 $(FUNCTION_NETLIST): $(FLOW)/synth_function.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	@mkdir -p $(@D)
-	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RELEASE_1_2_RTL_FILES) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 synth-function: $(FUNCTION_NETLIST)
@@ -300,14 +304,21 @@ $(FLOW)/eco_function.gds: $(FLOW)/eco_function_gds.stamp $(FLOW)/sealring.gds
 .PHONY: synth-function eco-function eco-unchanged-fault
 eco-function: $(FLOW)/eco_function.def $(FLOW)/eco_function.v $(FLOW)/eco_function.gds
 
-# Fault cases of the comparison: a pin moved to another net, a master swapped and a new
-# cell on an untouched released net, each planted in memory. Each must fail with one miss
-# naming it.
-eco-unchanged-fault: $(FLOW)/eco_function.v
-	@for kind in pin master tap; do \
-		log=$(ECO_FUNCTION)/unchanged_fault_$$kind.log; \
-		$(PYTHON_EXE) flow/eco_unchanged.py --released $(FLOW)/eco_library.v --eco $(FLOW)/eco_function.v \
-			--changes $(ECO_FUNCTION)/changes.json --out $(ECO_FUNCTION)/unchanged_fault_$$kind.rst --plant $$kind > $$log; \
+# Fault cases of the comparison: a pin moved to another net, a master swapped and, where
+# the ECO adds cells, a new cell on an untouched released net, each planted in memory. Each
+# must fail with one miss naming it. RELEASE picks the ECO: 1.2 against release 1.1's
+# netlist, 1.3 against release 1.2's.
+UNCHANGED_1.2 = $(FLOW)/eco_library.v $(FLOW)/eco_function.v $(ECO_FUNCTION)
+UNCHANGED_1.3 = $(FLOW)/eco_function.v $(FLOW)/eco_metal.v $(ECO_METAL)
+UNCHANGED_KINDS_1.2 = pin master tap
+UNCHANGED_KINDS_1.3 = pin master
+eco-unchanged-fault:
+	@test -n "$(UNCHANGED_$(RELEASE))" || { echo "release $(RELEASE) has no ECO netlist to compare"; exit 1; }
+	@set -- $(UNCHANGED_$(RELEASE)); released=$$1; eco=$$2; folder=$$3; \
+	for kind in $(UNCHANGED_KINDS_$(RELEASE)); do \
+		log=$$folder/unchanged_fault_$$kind.log; \
+		$(PYTHON_EXE) flow/eco_unchanged.py --released $$released --eco $$eco \
+			--changes $$folder/changes.json --out $$folder/unchanged_fault_$$kind.rst --plant $$kind > $$log; \
 		status=$$?; \
 		name=$$(sed -n 's/^eco_unchanged: planted: \(new cell \)\{0,1\}\([^ ]*\) .*/\2/p' $$log); \
 		test $$status -eq 1 && test -n "$$name" && test $$(grep -c "^eco_unchanged: MISS" $$log) -eq 1 \
@@ -315,7 +326,72 @@ eco-unchanged-fault: $(FLOW)/eco_function.v
 			|| { tail -5 $$log; echo "no single miss naming the planted $$kind change"; exit 1; }; \
 		grep -h "^eco_unchanged: \(planted\|MISS\)" $$log; \
 	done
-	@echo "planted pin, master and tap changes found"
+	@echo "planted changes found: $(UNCHANGED_KINDS_$(RELEASE))"
+
+# ---------------------------------------------------------------------------------------
+# Release 1.3: the metal-only ECO on release 1.2's spare cells
+
+# Today's RTL with the kit's cell Liberty, which sign-off proves the ECO's netlist against
+METAL_NETLIST := $(FLOW)/synth_metal/okenite.v
+STAGE_INPUTS_synth_metal = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+$(METAL_NETLIST): $(FLOW)/synth_metal.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	@mkdir -p $(@D)
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+		|| { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+synth-metal: $(METAL_NETLIST)
+
+# The patch: the changed logic on release 1.2's nets, synthesized onto the spare groups'
+# cell types alone.
+METAL_PATCH := $(FLOW)/eco_metal_patch.v
+STAGE_INPUTS_eco_metal_patch = flow/eco_metal_patch.sv tools/synth_patch.tcl tools/tools.mk
+$(METAL_PATCH): $(FLOW)/eco_metal_patch.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE_PATCH) $@ eco_metal_patch flow/eco_metal_patch.sv > $(FLOW)/eco_metal_patch.log 2>&1 \
+		|| { tail -20 $(FLOW)/eco_metal_patch.log; exit 1; }
+	@grep -E "sg13g2_|cells$$" $(FLOW)/eco_metal_patch.log
+
+ECO_METAL := $(FLOW)/eco_metal
+STAGE_INPUTS_eco_metal = flow/eco_metal.tcl flow/eco_metal_check.tcl flow/eco_steps.tcl flow/extract.tcl \
+	flow/eco_timing.tcl flow/eco_library_table.py flow/eco_unchanged.py flow/timing.tcl $(LAYOUT_SETUP) \
+	$(CONSTRAINTS) $(FLOW)/eco_function.def $(FLOW)/eco_function.v $(METAL_PATCH) $(METAL_NETLIST)
+STAGE_INPUTS_eco_metal_gds = flow/gds.py $(FLOW)/eco_metal.def
+
+# The ECO on release 1.2's layout: the patch onto free spares, routed again on the signal
+# layers, then extracted and timed as sign-off times it, with the figures before and after
+# it in $(ECO_METAL)/figures.rst, the spares used in $(ECO_METAL)/spares.rst and the
+# comparison of the unchanged netlist in $(ECO_METAL)/unchanged.rst.
+$(FLOW)/eco_metal.def $(FLOW)/eco_metal.v &: $(FLOW)/eco_metal.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	@for file in after_slow.spef after_fast.spef scan_chains.txt; do \
+		test -f $(ECO_FUNCTION)/$$file || { echo "no $(ECO_FUNCTION)/$$file: make eco-function again"; exit 1; }; \
+	done
+	rm -rf $(ECO_METAL) && mkdir -p $(ECO_METAL)
+	cp $(METAL_PATCH) $(ECO_METAL)/patch.v
+	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_metal.tcl > $(FLOW)/eco_metal.log 2>&1 \
+		|| { rm -f $(FLOW)/eco_metal.def; tail -20 $(FLOW)/eco_metal.log; exit 1; }
+	@grep -E "^(eco_metal (changes|spares:)|clock:|scan:)" $(FLOW)/eco_metal.log
+	$(call EXTRACT,$(FLOW)/eco_metal.def,$(ECO_METAL)/after)
+	FLOW_HOME=$(KIT_CELLS) $(LAYOUT) flow/eco_metal_check.tcl > $(ECO_METAL)/check.log 2>&1 \
+		|| { rm -f $(FLOW)/eco_metal.def; tail -20 $(ECO_METAL)/check.log; exit 1; }
+	@grep -E "^eco_metal check" $(ECO_METAL)/check.log
+	$(call ECO_TIMING,$(FLOW)/eco_metal.def,$(ECO_METAL)/after,$(ECO_METAL)/after)
+	$(PYTHON_EXE) flow/eco_library_table.py --stage eco_metal figures --before $(ECO_FUNCTION)/after \
+		--after $(ECO_METAL)/after --log $(FLOW)/eco_metal.log --out $(ECO_METAL)/figures.rst \
+		|| { rm -f $(FLOW)/eco_metal.def; exit 1; }
+	$(PYTHON_EXE) flow/eco_unchanged.py --released $(FLOW)/eco_function.v --eco $(FLOW)/eco_metal.v \
+		--changes $(ECO_METAL)/changes.json --out $(ECO_METAL)/unchanged.rst \
+		|| { rm -f $(FLOW)/eco_metal.def; exit 1; }
+$(FLOW)/eco_metal.gds: $(FLOW)/eco_metal_gds.stamp $(FLOW)/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/eco_metal.def $@ --seal $(FLOW)/sealring.gds > $(FLOW)/eco_metal_gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW)/eco_metal_gds.log; exit 1; }
+	@grep -E "^density" $(FLOW)/eco_metal_gds.log
+
+.PHONY: synth-metal eco-metal drc-extra
+eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
+
+# The kit's extra DRC rules, which a release run of this size leaves out, on the release's
+# GDS in a run of its own (over an hour), with the time-outs stretched.
+drc-extra: $(FINAL).gds
+	signoff run signoff/drc_extra.toml --only drc -D cells=$(CELLS) -D layout=$(LAYOUT_STAGE) --out $(BUILD)/signoff-drc-extra
 
 # hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
 # each corner, both modes' constraints, the pad order table, and drop and electromigration
@@ -552,7 +628,7 @@ FAULT_ARGS_xprop = --patch tests/cases/xprop_palette_unreset.patch
 FAULT_ARGS_pix_insertion = $(CHECKS_TIMING) --edit tests/cases/pix_clock_detour.tcl
 FAULT_ARGS_utilization = --def tests/cases/utilization_fault.def
 FAULT_ARGS_em = --def tests/cases/em_fault/layout.def --report tests/cases/em_fault/report.json --currents tests/cases/em_fault
-FAULT_ARGS_em_cold = $(FAULT_ARGS_em)
+FAULT_ARGS_em_cold = --def tests/cases/em_finger_fault/layout.def --report tests/cases/em_finger_fault/report.json --currents tests/cases/em_finger_fault
 FAULT_ARGS_tm2_spacing = --layout tests/cases/tm2_spacing_fault.def
 FAULT_ARGS_clock_slew = $(CHECKS_TIMING) --edit tests/cases/pix_clock_unbuffered.tcl
 

@@ -11,10 +11,10 @@ window = "busy_line"
 # 2025, which every stage up to release 1.0 was built with; "kit" reads the kit's own,
 # revision 0.1.4 of 4 November 2025. Each file cells_NAME.toml names them by corner.
 cells = "platform"
-# The layout: release 1.2's functional ECO, "eco_library" for release 1.1's library ECO,
-# or "final" for release 1.0's final stage. Each file layout_NAME.toml holds what belongs
+# The layout: release 1.3's metal-only ECO, "eco_function" for release 1.2's functional
+# ECO, "eco_library" for release 1.1's library ECO, or "final" for release 1.0's final stage. Each file layout_NAME.toml holds what belongs
 # to that layout alone, the synthesized netlist that it is proved against among them.
-layout = "eco_function"
+layout = "eco_metal"
 
 [files]
 def = "build/flow/$layout.def"

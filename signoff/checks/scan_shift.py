@@ -2,6 +2,7 @@
 """Scan shift simulation of the final netlist: a pattern through all 16 chains, from host_data[k] to vid_fill[k]."""
 
 import argparse
+import pathlib
 import re
 
 import common
@@ -10,7 +11,7 @@ CHAINS = 16
 
 
 # The functional ECO of release 1.2 added registers to a chain and wrote the list again.
-CHAIN_LISTS = {"eco_function": "build/flow/eco_function/scan_chains.txt"}
+CHAIN_LISTS = {"eco_function": "build/flow/eco_function/scan_chains.txt", "eco_metal": "build/flow/eco_metal/scan_chains.txt"}
 SPARE_PREFIX = "spare_"
 
 
@@ -78,9 +79,10 @@ def check():
         raise common.CannotRun(f"no netlist was written; see {common.shown(folder / 'netlist.log')}")
 
     # Every scan register of the netlist must stand on a listed chain, but for the spare
-    # flops, which stand on none and have their clocks tied.
+    # flops that no patch uses, which stand on none and have their clocks tied.
+    chained = {line.strip() for line in pathlib.Path(arguments.chains).read_text().splitlines() if line.startswith(" ")}
     registers = len([name for name in re.findall(r"^\s*sg13g2_sdfrbp\w*\s+(\S+)", netlist.read_text(), re.M)
-                     if not name.lstrip("\\").startswith(SPARE_PREFIX)])
+                     if not name.lstrip("\\").startswith(SPARE_PREFIX) or name.lstrip("\\") in chained])
     listed = sum(lengths.values())
 
     # simulation

@@ -1,0 +1,7 @@
+# The chip with the kit's extra DRC rules, which a release run of over 10,000 cells leaves
+# out. make drc-extra runs its drc check alone, with every time-out stretched six times.
+include = ["signoff/okenite.toml"]
+patience = 6
+
+[decks]
+extra_rules = true
