@@ -143,3 +143,38 @@ Later work found these faults in the design as it was being built. None changes 
      - moderate
      - The bypass is one mux cell behind the ``reset_sync`` wrapper, kept by synthesis.
      - sign-off crossings check
+
+Starved-line change of release 1.2
+----------------------------------
+
+A reading of release 1.2's starved-line change against the specification and the interface, at limits and errors, found these cases. Each needs a reference that breaks the interface's rules for a moment, as one does when a router switches. The reading gave estimates only, so each case was then run on the bench, on release 1.2's RTL and on release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-11
+     - A ``vid_de`` glitch inside line 1 (one pixel clock low, high, low) gives two line ends two pixel clocks apart and two handovers 3 core cycles apart. The second drops the first stream's reads before its group 0 reaches the FIFO, so ``owed_first`` counts a group 0 that never comes, and every later line of the field drops its own group 0 and starves.
+     - serious
+     - Every handover puts exactly one first group into the FIFO: the line reader writes a stand-in first group, with the cut line's line-0 flag, for a stream cut before its group 0 (release 1.3, specification section Output stage).
+     - bench run ``dr11``, field 2. On release 1.2 it fails at field 2 line 4 pixel 9 (key 000 against 27e).
+   * - DR-12
+     - Line 0 is handed over a few core cycles before the first line end, whose handover cuts its stream before group 0. ``need_line0`` is never cleared and the field is blank (release 1.1 too). The same happens when the first line end comes while line 0 is still being composed: line 0 is then handed over at the line end, and the blitter stays one line behind the pixel side for the field.
+     - serious
+     - The stand-in of DR-11 carries line 0's flag. A line end that finds line 0 unfinished also hands line 1 over, with no group written, in the next cycle, so the field is right from line 2 (release 1.3, specification section Lines and fields).
+     - bench run ``dr12``: line 0 cut to 609 pixels (line end 4 core cycles after line 0's handover), and in field 4 to 500 pixels (line end while line 0 is composed). On release 1.2 it fails with ``irq`` raised before line 1, and the video first differs at field 2 line 2 pixel 9.
+   * - DR-13
+     - A ``vid_fld`` edge a few pixel clocks before line 0 would leave the blitter one line behind for the field, if line 0 were handed over only at its own line end.
+     - moderate
+     - No change. Line 0 is composed while it is shown, at most 2,016 core cycles (16.8 us) against 25.9 us of active video, so it is handed over inside line 0 and its group 0 is dropped for it, and line 1 is composed in time. The run showed line 0 handed over 609 pixel clocks into the line, after 989 core cycles. The specification states the outcome (interface, section Video port).
+     - bench run ``dr13``, which passes on release 1.2 and 1.3: line 0 blank with status bit 3, lines 1 to 3 exact
+   * - DR-14
+     - ``owed_first`` holds at 3. Four lines that start within one round trip from a line end to its first group (about 100 ns) lose a count, and one first group too many stays in the FIFO.
+     - moderate
+     - No change. It needs three or more short gaps of ``vid_de`` within one line. The lines after them may show groups of the line before them until the next field start, which clears the count (specification, section Output stage, and interface, section Video port).
+     - bench run ``dr11``, field 4: three one-pixel pulses start lines 2 to 5 within 81 ns and reach the branch; lines 6 and 7 are not judged, and the next field is exact

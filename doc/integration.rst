@@ -268,6 +268,25 @@ Starved lines
 
 The pixel side takes a line's group 0 from the pixel FIFO when the line starts. A line that finds no proper group then (a starved line) shows key 0 and black fill to its end, sends an underrun event for each group that is due, and sets status bit 3. The core hands such a line over all the same, so its group 0 reaches the FIFO late. From release 1.2 on, the pixel side counts lines that started without their group 0 and drops one late first group for each, between lines, so the next line starts with its own group 0 and shows as composed. Only the starved line is lost. In releases 1.0 and 1.1 the late group 0 stayed at the head of the FIFO: the next line showed the starved line's first 32 pixels, and every later line of the field starved until the next field start. Within the interface's timing (64 pixel clocks of horizontal blanking or more) no line was seen to starve, so a board that keeps to it sees no difference. The bench's ``underrun`` run breaks the blanking on purpose to show both behaviours.
 
+A reference that breaks the interface's rules for a moment, as one does when a router switches or a cable is plugged in, disturbs at most the rest of its field, and from release 1.3 on in most cases only a line or two. The chip counts every high stretch of ``vid_de`` as a line, so a glitch inside a line adds lines to the field. Lines that start before their data is there show key 0, and status bit 3 tells the host. The interface (section Video port) gives, for each kind of break, what the outputs show and from which line they are right again. In short, with release 1.3:
+
+.. list-table:: After a broken reference, release 1.3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - break
+     - the video
+   * - one or two short gaps of ``vid_de`` inside a line
+     - the high stretches after the gaps show key 0, and every later line of the field is right, numbered from the stretches
+   * - three or more short gaps within about 100 ns
+     - the lines after them may show groups of the line before them until the next field start
+   * - line 0 cut short, ending while or just after line 0 is composed
+     - lines 0 and 1 show key 0, and the field is right from line 2
+   * - ``vid_fld`` a few pixel clocks before line 0
+     - line 0 shows key 0, and the field is right from line 1
+
+In releases 1.2 and earlier the first and third kinds left the rest of the field blank. The bench runs ``dr11``, ``dr12`` and ``dr13`` show each case on the RTL and on both netlists.
+
 Test
 ----
 
@@ -388,6 +407,8 @@ Spare cells
 -----------
 
 From release 1.2 on, the core holds 133 spare-cell groups for metal-only changes, on a 200 um grid over the standard-cell rows and beside every register that the grid leaves further than 140 um from a group, so that every register has a group within 150.1 um. Each group has a two-input NAND and NOR, two inverters, a buffer, a 2:1 mux, an AND-OR (``sg13g2_a21o_1``) and two scan flip-flops (``sg13g2_sdfrbpq_1``), 1,729 cells and 29,199 um2 in all. Their instances are named ``spare_N_CELL`` (``spare_*`` finds them all), and their inputs hang on tie cells of their own group: the flops' clock, data, scan data and scan enable low, their resets high. The outputs are open. A change that uses a spare reconnects its pins in metal and leaves the base layers as they are. The specification (section Spare cells) says how each check treats them.
+
+Release 1.3 uses 24 of them in 8 groups, near the line reader and the blitter: ``spare_4`` (NAND2, NOR2), ``spare_13`` (inverter, NAND2), ``spare_16`` (flop, NAND2, NOR2), ``spare_19`` (inverter, NAND2), ``spare_22`` (NAND2), ``spare_85`` (flop, two inverters, mux, NAND2, NOR2), ``spare_88`` (NOR2) and ``spare_94`` (AND-OR, flop, two inverters, mux, NAND2, NOR2). The three flops used (``spare_16_flop0``, ``spare_85_flop0``, ``spare_94_flop0``) are on scan chains 9 and 14 and on clock leaf nets of the core clock. The other 125 groups are whole, and every used group still holds a buffer and a flop. Those 125 leave one register 318.6 um from a whole group, in the blitter's settings, against 150.1 um from any group before.
 
 Hand-off views
 --------------

@@ -462,6 +462,15 @@ Release 1.2 carries the starved-line fix of section Output stage as a change to 
 
 Each new register starts at the middle of the cells on its data input and output. It takes the clock, reset and scan enable nets of the nearest released register on the same trees whose three nets each have room for one more load under the Liberty fanout limit of 8, and joins the scan chain right after that register. ``owed_first[0]`` and ``owed_first[1]`` so hang on leaf 18 of the pixel clock tree, beside ``phase[0]`` and ``phase[1]``, 36 and 53 um away, and follow ``phase[0]`` in the pixel chain (chain 1), which grows from 244 to 246 registers. The other chains keep their order, and the trees are not built again. A released net that the new logic reads beyond eight loads gets a buffer for the new loads (one net, ``_005510_``).
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.3 carries the stand-in first group and the second handover of sections Output stage and Lines and fields as a metal-only change to release 1.2's layout, on its spare cells. The changed logic is written once more as a patch on release 1.2's nets (``flow/eco_metal_patch.sv``). Its inputs are released nets, such as the line reader's registers, the net that enables its reads and the blitter's inverted handover, and each output takes over a list of released loads. The patch is synthesized with every cell barred but the types that a spare group holds, which gives 24 cells: 7 NAND2, 5 NOR2, 6 inverters, 2 MUX2, 1 AND-OR and 3 flops. The flops become the groups' scan flops.
+
+Each patch cell that drives released loads stands at those loads. The other cells settle, over 20 rounds, at the middle of the patch cells on their nets and of the nearest pin of each released net that they read, and each cell then takes the nearest free spare of its type. Their inputs leave the groups' tie nets for the patch's nets, and the listed loads move to the patch's outputs. Each spare flop takes the clock, reset and scan enable nets of the nearest released register on the clock and reset trees of a named register (the line reader's ``first_pending`` or the blitter's ``show_valid``) whose three nets have room under the fanout limit of 8, and joins that register's scan chain right after it, never right after a synchronizer stage. No cell is added, removed, moved or resized, fillers included, and the changed nets are routed again on Metal1 to Metal5. Sign-off proves the result against the new synthesis and the RTL, and the ECO's own comparison shows that every other pin of release 1.2 keeps its net.
+
+A group holds one NAND2 and one NOR2, so the patch spreads over 8 groups, and its longest connection between two cells runs about 500 um. The check session times every path through a patch net in both modes at both corners, with sign-off's parasitics, on-chip variation and port settings. The worst such path, from the blitter's handover to a walker register, keeps 1.40 ns of setup at the slow corner, and hold at the fast corner stays at 20 ps in both modes, so no repair was needed.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -478,7 +487,7 @@ The checks treat the spares as follows.
    * - check
      - treatment of the spares
    * - scan
-     - on no chain. The own scan shift check leaves flops named ``spare_*`` out of its register count, and every chain still shifts.
+     - on no chain while unused. The own scan shift check leaves unused flops named ``spare_*`` out of its register count, and counts a spare flop that a patch uses and that stands on a chain, as release 1.3's three do.
    * - timing
      - the flops' clock pins are constant, so they are no clock sinks in the timer and no endpoint is timed. The ties are checked like any other net, under eight loads each.
    * - electrical
@@ -490,6 +499,6 @@ The checks treat the spares as follows.
    * - equivalence
      - no register of the RTL or of the synthesized netlist matches them, and their outputs reach nothing. Sign-off's equivalence and RTL checks pass with them in the netlist and need no entry for them.
    * - frozen
-     - the spare flops count as new clock pins against release 1.1, and the ``[frozen]`` table's ``except`` names ``spare_*`` with that reason.
+     - the spare flops count as new clock pins against release 1.1, and release 1.2's ``[frozen]`` table's ``except`` names ``spare_*`` with that reason. Against release 1.2, release 1.3's table names only the three spare flops that its patch puts on clock leaf nets.
    * - utilization
      - left out of the own utilization check's 52% bound, which sizes the core for the design's logic and its routing. The spares stand in sites that fillers held in release 1.1 and carry only their tie nets. The check prints both figures, 51.2% without the spares and 52.1% with them on the ECO stage's layout.
