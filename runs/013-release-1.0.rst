@@ -141,4 +141,4 @@ On the build of this run, after it ended, ``make checks-faults`` found the plant
 What was not run
 ----------------
 
-The kit's extra DRC rules are left out at a release of this size, by sign-off's own rule. Hold was not judged with the kit's newer cell Liberty, which sign-off does not read. Measured with sta on this layout and sign-off's parasitics, it reads −0.0095 ns on the scan inputs of 10 registers in both modes at the fast corner, where the platform's Liberty gives +0.055 ns (README, Release 1.0). Gate-level simulation used zero-delay cells, as sign-off runs it.
+The kit's extra DRC rules are left out at a release of this size, by sign-off's own rule. Hold was not judged with the kit's newer cell Liberty, which sign-off does not read. Measured with sta on this layout and sign-off's parasitics, it reads −0.0095 ns on the scan inputs of 10 registers in both modes at the fast corner, where the platform's Liberty gives +0.055 ns (release notes, section Release 1.0). Gate-level simulation used zero-delay cells, as sign-off runs it.

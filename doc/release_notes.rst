@@ -1,0 +1,122 @@
+okenite-cg release notes
+========================
+
+Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1 and 1.2 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit d317150, a functional ECO on release 1.1's layout. It fixes the one function miss that releases 1.0 and 1.1 carried, a starved video line that misaligned every later line of its field. It also places spare-cell groups for later metal-only changes. ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit rebuilt releases 1.0 and 1.1 exactly from the released RTL, ran the ECO and ended SIGNOFF PASS under both cell revisions (run 16).
+
+.. list-table:: Release 1.2
+   :widths: 22 78
+
+   * - commit
+     - d317150
+   * - run
+     - 16, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, 115 minutes
+   * - start
+     - release 1.1's layout, rebuilt exactly from ``release/1.1/rtl.f`` (``eco_library.def`` sha256 3e0f64f5..., its netlist 4f087e2a..., both as in run 15)
+   * - RTL change
+     - ``rtl/output_pixel.sv`` (commit 2c1b0ad, README, section RTL freeze). A line that starts without its group 0 is counted, and the group 0 that arrives late is dropped, so the next line starts with its own.
+   * - change
+     - ``make eco-function`` (``flow/eco_function.tcl``, ``flow/eco_function_repair.tcl``). 13 endpoints are given new logic from 44 gates, 2 registers and a fanout buffer, 28 gates are removed, and the repair on extracted parasitics adds 1 hold buffer. 0 released cells are resized or moved. 133 spare groups of 13 cells each are placed (1,729 cells, 29,199 um2).
+   * - unchanged
+     - outside the change record, the spares and the fillers, 73,964 cells keep their names, masters and nets, with 0 misses (``flow/eco_unchanged.py``). ``make eco-unchanged-fault`` plants a moved pin, a changed master and a new cell on an untouched net, and each makes the comparison fail.
+   * - verdict, cell Liberty 0.1.3 (platform)
+     - ``SIGNOFF PASS okenite-platform: 30 passed; not applicable: lock, rebuilt, levels, faults``
+   * - verdict, cell Liberty 0.1.4 (kit)
+     - ``SIGNOFF PASS okenite-kit: 30 passed; not applicable: lock, rebuilt, levels, faults`` (lock compares nothing in a clone and passes in CI)
+   * - frozen
+     - against release 1.1's final layout, pins, pin order, outline, placement and clock tree are kept, with the 28 removed gates, the 2 new registers and the spare flops as listed exceptions. Logic is not kept, because the RTL changed.
+   * - own scripts
+     - 8 of 8 under each revision
+   * - hand-off
+     - ``build/views/``, timed with revision 0.1.4, each view read back (5 of 5), manifest in ``build/views/MANIFEST.csv``
+
+The bench's ``underrun`` run is now one of the sign-off runs. It starves a line by cutting the line before it 6 pixel clocks short of the next, and checks that the line after is the model's and that the starved line sets status bit 3 (testbench README). On the released RTL it fails at line 2, pixel 5 (key 0x115 against 0x199).
+
+The ECO's worst slacks agree with sign-off's to within 0.2 ps for hold and 6.6 ps for setup at every mode and corner under both revisions (``make eco-correlation``, run 16).
+
+Open at release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* One control mutant survives, so 19 of 20 are caught. It selects the outline store's SRAM while idle (``rtl/outline_store.sv``, line 42), and no pin shows it (testbench README).
+* Hold at the fast corner is +0.0203 ns under revision 0.1.4 and +0.0778 ns under 0.1.3, as in release 1.1. Under 0.1.4 that is the repair margin of 20 ps and no more.
+* The clock pin nearest the clock-path limit of 0.232 ns is the host clock pad's core-side pin, at 0.2156 ns under revision 0.1.4, as in release 1.1.
+* The forwarded clock leaves through its buffer 11 to 43 ps later than in release 1.0. The output window against ``vid_clk_out`` is +1.343 ns setup (slow) and +0.351 ns hold (fast) under 0.1.4 (release 1.1: +1.339 and +0.350 ns).
+* The ECO's one-corner timing sessions read output setup at the typical corner 6.6 ps (0.1.4) and 4.6 ps (0.1.3) above sign-off, inside the 20 ps allowed, as in release 1.1. Those sessions leave out sign-off's on-chip variation and port settings, which the repair pass sets. The difference was not traced further.
+* The cold-cache line's worst Metal1 supply segment at 1.25 times the power reads 69.7% of the current limit under 0.1.4 and 69.0% under 0.1.3 (release 1.1: 57.9%), under the 70% target. It is a short link of the drop solver's mesh to a node at (503.5, 2100.9) that release 1.1's mesh did not have, and it carries 44.6 uA at the line's power. No drawn supply shape covers it, so the own script judges it at the layer's minimum width. The spare tie cell ``spare_24_tie_low_a`` now stands 1 um from it, where a filler stood (record of run 16).
+* The spare groups are left out of the own utilization check's 52% bound. Utilization is 51.2% without them and 52.1% with them, and the specification gives the reason (section Spare cells).
+* The branch that holds ``owed_first`` at 3 is the one new branch that the runs leave uncovered, since no run starves four lines in a row before their first groups arrive. Coverage is 99.7% of lines and 99.3% of branches.
+* The chip has 52,815 synthesized cells against the plan's 31,000, and 75,646 placed with the spares. Global routing left 8 tracks over capacity beside the SRAMs in run 13. Both ECOs rerouted only their own nets, with clean detailed routing.
+* The Liberty views leave out ``-through`` and ``-to`` exceptions, and the SPEF views keep sign-off's ``*DATE`` line, both as in release 1.1.
+* The stages up to release 1.1 still time with revision 0.1.3 where they did, so that those releases rebuild exactly. Release 1.2's new logic is synthesized with 0.1.4.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 059e218, a library ECO on release 1.0's final layout that repairs hold under the kit's newer cell Liberty.
+
+.. list-table:: Release 1.1
+   :widths: 22 78
+
+   * - commit
+     - 059e218
+   * - run
+     - 15, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, 100 minutes
+   * - start
+     - release 1.0's final layout, rebuilt exactly (``final.def`` sha256 92552b99..., its netlist b015ef6b..., and its GDS without time stamps cfe94449... in two builds)
+   * - change
+     - ``make eco-library`` (``flow/eco_library.tcl``) adds 32 hold buffers and a buffer before the ``vid_clk_out`` pad, resizes 1 cell, moves 0 and reroutes 76 nets. ``[frozen]`` keeps logic, pins, pin order, outline, clock tree and placement against release 1.0.
+   * - verdict, cell Liberty 0.1.3 (platform)
+     - ``SIGNOFF PASS okenite-platform: 30 passed; not applicable: lock, rebuilt, levels, faults``
+   * - verdict, cell Liberty 0.1.4 (kit)
+     - ``SIGNOFF PASS okenite-kit: 30 passed; not applicable: lock, rebuilt, levels, faults`` (lock compares nothing in a clone and passes in CI)
+   * - own scripts
+     - 8 of 8 under each revision
+   * - hand-off
+     - ``build/views/``, timed with revision 0.1.4, which is the kit's own and the one that a chip taking this block signs off with. Each view was read back (5 of 5). ``make views CELLS=platform`` gives revision 0.1.3's views.
+
+Sign-off reads whichever cell Liberty its configuration names. ``-D cells=platform`` takes the flow platform's copy, revision 0.1.3 of 13 June 2025, and ``-D cells=kit`` takes the kit's own (``libs.ref``), revision 0.1.4 of 4 November 2025 (``signoff/cells_platform.toml``, ``signoff/cells_kit.toml``).
+
+Under 0.1.4, release 1.0 missed hold at the fast corner by 9.5 ps on the scan inputs of 10 registers (run 14). That revision gives input pins a range of capacitance, and the timer loads each side of a check with the bound that works against it.
+
+The ECO stage extracts and times every mode and corner as sign-off does. Its worst slacks agree with sign-off's to within 0.2 ps for hold and 7 ps for setup, at every mode and corner under both revisions (run 15).
+
+Open at release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* After a line starved of pixel groups, the next lines are misaligned until the next field start. The line after shows 6 lit pixels against the model's 227. Only blanking of 6 pixel clocks, under the interface's 64, was seen to cause it (``signoff/pending``, row bench_underrun).
+* One control mutant survives, so 19 of 20 are caught. It selects the outline store's SRAM while idle (``rtl/outline_store.sv``, line 42). No pin shows it, and sign-off keeps the bench out of the design (testbench README).
+* Hold at the fast corner is +0.020 ns under revision 0.1.4 and +0.078 ns under 0.1.3 (release 1.0: −0.0095 and +0.055 ns). The ECO repaired to 20 ps against sign-off's figures, so 0.1.4 leaves that margin and no more.
+* The clock pin nearest the clock-path limit of 0.232 ns is now the host clock pad's core-side pin, at 0.2156 ns under revision 0.1.4. Under 0.1.3 it is the pixel clock pad's, at 0.2116 ns. The forwarded clock's pad input, 0.2308 ns in release 1.0, reads 0.123 ns behind its new buffer.
+* The forwarded clock leaves through a buffer that the data does not pass, 11 ps (fast) to 43 ps (slow) later than in release 1.0. The output window against ``vid_clk_out`` is +1.339 ns setup (slow) and +0.350 ns hold (fast) under 0.1.4 (release 1.0: +1.340 and +0.375 ns).
+* Global routing left 8 tracks over the adjusted capacity on 8 gcell edges beside the SRAMs (run 13). The ECO rerouted only its own nets, and detailed routing is clean.
+* The chip has 52,749 synthesized cells against the plan's 31,000, mostly the flip-flops of the shadow string tables, the palette and the FIFOs, and 73,897 placed (release 1.0: 73,864).
+* The Liberty views leave out path exceptions with ``-through`` or ``-to`` (Tools README, section Steps). The scan chain heads ``host_data[1]`` to ``host_data[15]`` therefore keep arcs to ``pix_clk`` and ``core_clk`` that only the chip's own SDC bounds, so a top that does not read it must bound them itself.
+* The SPEF views are sign-off's extraction and carry its ``*DATE`` line, so a rebuild matches them by checksum only without that line. The GDS is written without time stamps.
+* Every stage up to release 1.0's final one still times with revision 0.1.3, so that the released layout rebuilds exactly. A full build after a change to the RTL or the floorplan is to read 0.1.4 from synthesis on (the specification, section Cell Liberty).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4f2139b, the first release.
+
+.. list-table:: Release 1.0
+   :widths: 22 78
+
+   * - commit
+     - 4f2139b
+   * - run
+     - 13, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, 66 minutes
+   * - verdict
+     - ``SIGNOFF PASS okenite: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults`` (lock compares nothing in a clone and passes in CI)
+   * - own scripts
+     - 8 of 8 pass (scan shift, reset X-propagation, pixel insertion, utilization, drop and electromigration on both marked lines, TopMetal2 spacing, clock slew)
+   * - hand-off
+     - ``build/views/`` with GDS, LEF, Liberty and SPEF at three corners, the netlist, both modes' SDC, the pad order, the drop and electromigration reports and the manifest. Each view was read back (``build/views/readback.txt``).
+
+What is signed off is the whole chip at the release bars. That takes in the testbench on the RTL and both netlists, coverage and mutants counted by the chip's own bench, equivalence and crossings. It also takes in setup, hold, recovery and removal in both modes at three corners on extracted wires, slew, capacitance and fanout, placement, routing, antennas, the grid and its static drop, DRC and LVS. The integration notes give the board and bring-up view of the same figures.
+
+Release 1.0 was signed off with the platform's cell Liberty alone (revision 0.1.3). Its open items are those of release 1.1, with release 1.0's figures given there in parentheses. One more applies to it alone. Under the kit's revision 0.1.4 its hold at the fast corner reads −0.0095 ns, which release 1.1 repairs.
