@@ -7,16 +7,16 @@ okenite-kit,bench_cold_line_start_ns,1.18144e+06
 okenite-kit,cell_area_um2,1.61342e+06
 okenite-kit,core_area_um2,5.01187e+06
 okenite-kit,die_area_um2,9e+06
-okenite-kit,excepted_endpoints,20232
+okenite-kit,excepted_endpoints,20242
 okenite-kit,exceptions,16
-okenite-kit,hold_slack_ns,0.020302
+okenite-kit,hold_slack_ns,0.020285
 okenite-kit,max_delays_ns,28.333
 okenite-kit,period_ns,8.333
-okenite-kit,power_mw,52.8931
-okenite-kit,setup_slack_ns,0.672202
-okenite-kit,synth_cells,52815
-okenite-kit,timed_endpoints,86070
-okenite-kit,wire_length_um,5.39073e+06
+okenite-kit,power_mw,52.9231
+okenite-kit,setup_slack_ns,0.672207
+okenite-kit,synth_cells,52728
+okenite-kit,timed_endpoints,86088
+okenite-kit,wire_length_um,5.39753e+06
 okenite-platform,bench_blit_cycles,1946
 okenite-platform,bench_busy_line_end_ns,1.53699e+06
 okenite-platform,bench_busy_line_start_ns,1.50736e+06
@@ -25,13 +25,13 @@ okenite-platform,bench_cold_line_start_ns,1.18144e+06
 okenite-platform,cell_area_um2,1.61342e+06
 okenite-platform,core_area_um2,5.01187e+06
 okenite-platform,die_area_um2,9e+06
-okenite-platform,excepted_endpoints,20232
+okenite-platform,excepted_endpoints,20242
 okenite-platform,exceptions,16
-okenite-platform,hold_slack_ns,0.077811
+okenite-platform,hold_slack_ns,0.077796
 okenite-platform,max_delays_ns,28.333
 okenite-platform,period_ns,8.333
-okenite-platform,power_mw,52.5567
+okenite-platform,power_mw,52.5866
 okenite-platform,setup_slack_ns,1.06994
-okenite-platform,synth_cells,52815
-okenite-platform,timed_endpoints,86070
-okenite-platform,wire_length_um,5.39073e+06
+okenite-platform,synth_cells,52728
+okenite-platform,timed_endpoints,86088
+okenite-platform,wire_length_um,5.39753e+06
