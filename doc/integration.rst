@@ -3,7 +3,7 @@ okenite-cg integration notes
 
 okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
 
-Release 1.2 changes the pixel side's logic so that a starved line no longer disturbs the lines after it (section Starved lines), as a functional ECO on release 1.1's layout, and adds spare-cell groups for later metal-only changes (section Spare cells). Pads, pin order, outline, clock trees and the place of every released cell stay as in release 1.1. Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 16, the release 1.2 run (see its record), where a table names it, and from run 15, the release 1.1 run, where a table names that. Release 1.2 moves those figures by a few picoseconds at most, as the record of run 16 shows, but for the scan chain lengths and the supply figures, which are given for run 16. They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
+Release 1.3 changes the line reader and the blitter so that a reference that breaks the interface's rules for a moment disturbs only a line or two (section Starved lines), as a metal-only ECO on release 1.2's spare cells (section Spare cells). Every cell, fill and the supply layers stay as in release 1.2, and only signal wiring on Metal1 to Metal5 changes. Release 1.2 changes the pixel side's logic so that a starved line no longer disturbs the lines after it, as a functional ECO on release 1.1's layout, and adds the spare-cell groups. Pads, pin order, outline, clock trees and the place of every released cell stay as in release 1.1. Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 17, the release 1.3 run (see its record), where a table names it, and from runs 16 and 15, the release 1.2 and 1.1 runs, where a table names those. Releases 1.2 and 1.3 move those figures by a few picoseconds at most, as the records of runs 16 and 17 show, but for the scan chain lengths and the supply figures, which are given for run 17. They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
 
 .. list-table:: Corners
    :header-rows: 1
@@ -83,7 +83,7 @@ VDD and VSS feed only the core ring on TopMetal1 and TopMetal2 and the grid insi
 
 Power was measured at the typical corner over two lines of the workload bench, one line (29.63 us) each. The busy line composites four layers of cache hits while the second tile row renders in the background. The cold-cache line follows a flush and misses every tile. The busy line draws more in total, mostly in the output pads. The cold-cache line draws more from the core supplies. The power and IR checks of sign-off judge the busy line, which has the higher power. ``make power-cold`` repeats them on the cold-cache line, and the project's own drop and electromigration script judges both lines at 1.25 times their power. Its current limit is the one in the kit, derated to 125 C. Under revision 0.1.3 each line draws about 0.35 mW less, all of it from the core supplies.
 
-.. list-table:: Supply figures, revision 0.1.4, run 16
+.. list-table:: Supply figures, revision 0.1.4, run 17
    :header-rows: 1
 
    * - figure
@@ -94,7 +94,7 @@ Power was measured at the typical corner over two lines of the workload bench, o
    * - power, whole chip
      -
      - 52.9 mW
-     - 46.7 mW
+     - 46.8 mW
      - sign-off power
    * - of which pad cells
      -
@@ -108,7 +108,7 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - sign-off power
    * - static drop at the line's power
      - 1.6%
-     - 0.214% (VDD, 2.56 mV)
+     - 0.214% (VDD, 2.57 mV)
      - 0.222% (VSS, 2.66 mV)
      - sign-off ir
    * - static drop at 1.25 times the power
@@ -118,9 +118,11 @@ Power was measured at the typical corner over two lines of the workload bench, o
      - own script
    * - worst current density at 1.25 times the power
      - 70% of the limit at 125 C
-     - VDD 59.1%, VSS 58.3%, both on Metal1
-     - VDD 69.7%, VSS 57.5%, both on Metal1
+     - VDD 23.4% (Metal1), VSS 30.9% (TopMetal1)
+     - VDD 25.4% (Metal1), VSS 36.8% (TopMetal1)
      - own script
+
+From release 1.3 on, the own script reads the supply pins of every cell as drawn metal. Before, it read only the supply wiring and the pins of pads and SRAMs, and judged a few short links of the drop solver's mesh through the cells' supply fingers at Metal1's minimum width. Release 1.2's layout then read 69.7% on the cold-cache line (record of run 17).
 
 Clocks
 ------
@@ -216,10 +218,10 @@ Every budget is specified at the pins and counts from the edge of its clock at t
    * - video outputs
      - ``vid_key[9:0]``, ``vid_fill[19:0]``
      - valid 8.75 ns before the next ``vid_clk_out`` edge, no change before the current one
-     - +1.343 ns (slow; run 16, +1.339 ns in run 15)
-     - +0.351 ns (fast; run 16, +0.350 ns in run 15)
+     - +1.343 ns (slow; runs 17 and 16, +1.339 ns in run 15)
+     - +0.351 ns (fast; runs 17 and 16, +0.350 ns in run 15)
 
-Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.672 ns under revision 0.1.4 and +1.070 ns under 0.1.3 (slow corner, run 16), so every interface has more. Under revision 0.1.3 the video outputs have +1.387 ns of setup slack (slow) and +0.365 ns of hold slack (fast) in run 16.
+Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.672 ns under revision 0.1.4 and +1.070 ns under 0.1.3 (slow corner, runs 16 and 17), so every interface has more. Under revision 0.1.3 the video outputs have +1.387 ns of setup slack (slow) and +0.365 ns of hold slack (fast) in runs 16 and 17.
 
 The keyer latency is fixed at four pixel clocks. The key and fill of active pixel k of a line leave the chip after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge that samples ``vid_de`` high for that line. The keyer then takes them on the next rising edge of ``vid_clk_out``. The latency is the same on every line (interface, section Video port), and the workload bench asserts it on every line it runs.
 
@@ -294,7 +296,7 @@ Test
 
 Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are stitched in the layout. A full load or unload takes as many shift cycles as the longest chain.
 
-.. list-table:: Scan chains, run 16
+.. list-table:: Scan chains, run 17
    :header-rows: 1
 
    * - chain
@@ -351,7 +353,7 @@ Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are
      - core, ``core_clk``
      - ``host_data[9]``
      - ``vid_fill[9]``
-     - 1,134
+     - 1,135
    * - 10
      - core, ``core_clk``
      - ``host_data[10]``
@@ -376,14 +378,14 @@ Chain k enters on ``host_data[k]`` and leaves on ``vid_fill[k]``. The chains are
      - core, ``core_clk``
      - ``host_data[14]``
      - ``vid_fill[14]``
-     - 1,135
+     - 1,137
    * - 15
      - core, ``core_clk``
      - ``host_data[15]``
      - ``vid_fill[15]``
      - 1,135
 
-In run 16, all 16 chains shifted a pattern through the final netlist, 16,303 registers in all, with the spare flops on no chain (section Spare cells). Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 16 met these budgets with a setup slack of +4.231 ns (slow) and a hold slack of +0.020 ns (fast) under revision 0.1.4. Recovery at the register reset pins passed by +3.348 ns (slow), 41 ps less than in run 15. Run 15 read +4.304 ns and +0.078 ns under 0.1.3. The other pads are held during shift as follows:
+In run 17, all 16 chains shifted a pattern through the final netlist, 16,306 registers in all, with the three spare flops that release 1.3 uses on chains 9 and 14 and the other spare flops on no chain (section Spare cells). Sign-off timed shift with the tester budgets that the shift constraints give every pad on the clock of its own chain. Each input is valid 10 ns after the rising edge and held until the next edge. Each output is valid from 10 ns before the next rising edge until that edge. Run 16 met these budgets with a setup slack of +4.231 ns (slow) and a hold slack of +0.020 ns (fast) under revision 0.1.4. Recovery at the register reset pins passed by +3.348 ns (slow) in run 16, 41 ps less than in run 15, and by +3.336 ns in run 17. Run 15 read +4.304 ns and +0.078 ns under 0.1.3. The other pads are held during shift as follows:
 
 .. list-table:: Other pads during scan shift
    :header-rows: 1

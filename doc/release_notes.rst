@@ -1,7 +1,55 @@
 okenite-cg release notes
 ========================
 
-Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1 and 1.2 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 3941229, a metal-only ECO on release 1.2's layout, built from release 1.2's spare cells. It fixes the cases of the review of release 1.2's starved-line change in which a reference that breaks the interface's rules for a moment left the rest of a field blank. The line reader now writes a stand-in first group for a stream cut before its group 0, and a line end that finds line 0 unfinished also hands line 1 over (specification, sections Output stage and Lines and fields). ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit rebuilt releases 1.0, 1.1 and 1.2 exactly, ran the ECO and ended SIGNOFF PASS under both cell revisions (run 17).
+
+.. list-table:: Release 1.3
+   :widths: 22 78
+
+   * - commit
+     - 3941229
+   * - run
+     - 17, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, 132 minutes
+   * - start
+     - release 1.2's layout, rebuilt exactly from ``release/1.2/rtl.f`` (``eco_function.def`` sha256 eea2250f..., its netlist a8d89a78..., both as in run 16), and releases 1.0 and 1.1 with their checksums of run 16
+   * - RTL change
+     - ``rtl/output_reader.sv`` and ``rtl/blitter.sv`` (commit fd82e74, README, section RTL freeze), for the failing runs ``dr11`` and ``dr12``
+   * - change
+     - ``make eco-metal`` (``flow/eco_metal.tcl``). The patch, synthesized onto the spare types, takes 24 spares in 8 groups (7 NAND2, 5 NOR2, 6 inverters, 2 MUX2, 1 AND-OR, 3 flops), 101 pins are rewired and 66 nets rerouted on Metal1 to Metal5. 0 cells are added, removed, resized or moved, fillers included. The three flops join scan chains 9 and 14 (1,135 and 1,137 registers).
+   * - unchanged
+     - 75,741 cells of release 1.2 keep their names, masters and nets but for the 101 rewired pins, with 0 misses (``flow/eco_unchanged.py``). ``make eco-unchanged-fault RELEASE=1.3`` plants a moved pin and a changed master, and each makes the comparison fail.
+   * - verdict, cell Liberty 0.1.3 (platform)
+     - ``SIGNOFF PASS okenite-platform: 30 passed; not applicable: lock, rebuilt, levels, faults``
+   * - verdict, cell Liberty 0.1.4 (kit)
+     - ``SIGNOFF PASS okenite-kit: 30 passed; not applicable: lock, rebuilt, levels, faults`` (lock compares nothing in a clone and passes in the checkout)
+   * - frozen
+     - against release 1.2's final layout, base layers (the same cells in the same places, fill too), pins, pin order, outline, placement and clock tree are kept, and the supply layers above the routing (TopVia1, TopMetal1, TopVia2, TopMetal2) keep their wires, vias and fill. Metal1 to Metal5 and Via1 to Via4 carry the rerouted nets. Logic is not kept, because the patch changes it, and the three spare flops that become clock sinks are the only exceptions.
+   * - own scripts
+     - 8 of 8 under each revision
+   * - hand-off
+     - ``build/views/``, timed with revision 0.1.4, each view read back (5 of 5), manifest in ``build/views/MANIFEST.csv``
+   * - extra DRC rules
+     - ``make drc-extra`` on the release's GDS: ``PASS drc 3 of 3`` in 87 minutes, each of the 272 extra rules with 0 markers (release 1.2's GDS: the same, in 89 minutes)
+
+Against release 1.2 (0.1.4): the video output window is +1.343 ns setup (slow) and +0.351 ns hold (fast), as in release 1.2; the latency stays 4, asserted by the bench; hold at the fast corner is +0.0203 ns in both modes, as in release 1.2; the worst clock-path pin reads 0.2156 ns of 0.232 ns, as in release 1.2; the ECO stage's figures agree with sign-off's to within 0.2 ps for hold and 6.6 ps for setup at every mode and corner under both revisions (``make eco-correlation``). The spares leave 125 groups whole, and every register is within 318.6 um of one (release 1.2: 150.1 um from any group).
+
+Open at release 1.3
+~~~~~~~~~~~~~~~~~~~
+
+* Three or more short gaps of ``vid_de`` within about 100 ns start four lines before a first group can return. The count of owed lines holds at 3, and the lines after them may show groups of the line before them until the next field start. The bench's ``dr11`` reaches the branch and leaves those lines unjudged (testbench README).
+* The patch spreads over 8 spare groups, whose cells connect over up to 515 um, because a group holds one NAND2 and one NOR2 and the patch needs 7 and 5. It costs the blitter's handover path 0.31 ns and leaves 1.40 ns of setup on its paths.
+* One control mutant survives, so 19 of 20 are caught, as before.
+* Hold at the fast corner is +0.0203 ns under revision 0.1.4 and +0.0778 ns under 0.1.3, the repair margin and no more, as in releases 1.1 and 1.2.
+* The reset pads' shift-mode bound lost 41 ps in release 1.2 to a detour around two spare flops and to coupling to spare tie nets (record of run 17), and 11 ps more in release 1.3. It keeps +3.336 ns under 0.1.4.
+* The ECO's one-corner sessions read output setup at the typical corner 6.6 ps (0.1.4) and 4.6 ps (0.1.3) above sign-off, inside the 20 ps allowed.
+* The own drop and electromigration script now reads the cells' supply pins. It still judges 2,523 VDD and 2,353 VSS segments at the narrowest width or one cut, mostly vias.
+* The spare groups are left out of the own utilization check's 52% bound (51.2% without them, 52.1% with them).
+* 52,728 synthesized cells against the plan's 31,000. Run 13's global-route overflow beside the SRAMs stands, and each ECO rerouted only its own nets. The Liberty views leave out ``-through`` and ``-to`` exceptions, and the SPEF views keep sign-off's ``*DATE`` line. The stages up to release 1.1 still time with revision 0.1.3.
 
 Release 1.2
 -----------
@@ -46,7 +94,7 @@ Open at release 1.2
 * The clock pin nearest the clock-path limit of 0.232 ns is the host clock pad's core-side pin, at 0.2156 ns under revision 0.1.4, as in release 1.1.
 * The forwarded clock leaves through its buffer 11 to 43 ps later than in release 1.0. The output window against ``vid_clk_out`` is +1.343 ns setup (slow) and +0.351 ns hold (fast) under 0.1.4 (release 1.1: +1.339 and +0.350 ns).
 * The ECO's one-corner timing sessions read output setup at the typical corner 6.6 ps (0.1.4) and 4.6 ps (0.1.3) above sign-off, inside the 20 ps allowed, as in release 1.1. Those sessions leave out sign-off's on-chip variation and port settings, which the repair pass sets. The difference was not traced further.
-* The cold-cache line's worst Metal1 supply segment at 1.25 times the power reads 69.7% of the current limit under 0.1.4 and 69.0% under 0.1.3 (release 1.1: 57.9%), under the 70% target. It is a short link of the drop solver's mesh to a node at (503.5, 2100.9) that release 1.1's mesh did not have, and it carries 44.6 uA at the line's power. No drawn supply shape covers it, so the own script judges it at the layer's minimum width. The spare tie cell ``spare_24_tie_low_a`` now stands 1 um from it, where a filler stood (record of run 16).
+* The cold-cache line's worst Metal1 supply segment at 1.25 times the power reads 69.7% of the current limit under 0.1.4 and 69.0% under 0.1.3 (release 1.1: 57.9%), under the 70% target. It is a short link of the drop solver's mesh to a node at (503.5, 2100.9) that release 1.1's mesh did not have, and it carries 44.6 uA at the line's power. No drawn supply shape was found to cover it, so the own script judges it at the layer's minimum width. The spare tie cell ``spare_24_tie_low_a`` now stands 1 um from it, where a filler stood (record of run 16). Release 1.3 traced it: the node lies in a flop's VDD finger, where ``spare_24_mux2``'s finger meets it, and the script had not read the cells' supply pins (record of run 17).
 * The spare groups are left out of the own utilization check's 52% bound. Utilization is 51.2% without them and 52.1% with them, and the specification gives the reason (section Spare cells).
 * The branch that holds ``owed_first`` at 3 is the one new branch that the runs leave uncovered, since no run starves four lines in a row before their first groups arrive. Coverage is 99.7% of lines and 99.3% of branches.
 * The chip has 52,815 synthesized cells against the plan's 31,000, and 75,646 placed with the spares. Global routing left 8 tracks over capacity beside the SRAMs in run 13. Both ECOs rerouted only their own nets, with clean detailed routing.

@@ -207,7 +207,7 @@ With column c = xc >> 6 and fraction f = xc & 63, the crossing adds to the accum
    * - c > 31
      - nothing
 
-Accumulators are 16-bit two's complement and wrap. Once every word has been read, a running sum s over columns 0 to 31 (also 16 bits, wrapping) gives the coverage of each pixel as min(255, |s|). Byte i of word w of the row is the coverage of column 8w + i. A full pixel inside a contour reads 256 before the clamp, so 255 means fully covered.
+Accumulators are 16-bit two's complement and wrap. Once every word has been read, a running sum s over columns 0 to 31 (also 16 bits, wrapping) gives the coverage of each pixel as min(255, ``abs(s)``). Byte i of word w of the row is the coverage of column 8w + i. A full pixel inside a contour reads 256 before the clamp, so 255 means fully covered.
 
 The scan converter has ``ACC_COLUMNS`` accumulator columns, 32 by default and 16 at least. With 16, each row is made in two passes over the outline, and a crossing left of the pass's first column adds its whole contribution to the pass's carry. The result is the same as with 32 columns, and the render time doubles. A bank word is never split between passes, so ``ACC_COLUMNS`` is used rounded down to a multiple of 8.
 

@@ -1,6 +1,6 @@
 # okenite-cg
 
-okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: a 120 MHz core (slow corner), 11 SRAMs of 512x64, 84 pads and 52,815 synthesized cells.
+okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: a 120 MHz core (slow corner), 11 SRAMs of 512x64, 84 pads and 52,728 synthesized cells.
 
 ![Routed chip](doc/routed.png)
 
@@ -10,57 +10,59 @@ Each figure comes from the run and commit in the last column, at the slow corner
 
 | target | limit or goal | measured, 0.1.4; 0.1.3 | run, commit |
 |---|---|---|---|
-| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | setup +0.672; +1.070 ns (func); shift +3.348; +3.378 ns, the reset pads' 20 ns bound with the recovery time (sign-off's shift figure; setup checks alone +4.231 ns under 0.1.4); hold +0.020; +0.078 ns (fast, both modes); recovery +1.606 ns, removal +0.059 ns (fast, 0.1.4) | 16, d317150 |
-| clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.424; 0.423 ns, latency 2.83 ns, slew 59; 57 ps | 16, d317150 |
-| clock-path slew | 0.232 ns at every tree pin, each corner and mode (derived in the specification) | 0.2156 ns at worst (host clock pad's core-side pin, 0.1.4); the forwarded clock's pad input 0.123 ns; every pin of every tree read at each corner and mode (own) | 16, d317150 |
-| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.343; +1.387 ns (slow), output hold +0.351; +0.365 ns (fast) | 16, d317150 |
-| pixel clock insertion | at most 3.5 ns | 2.383 / 1.487 / 0.992 ns at slow / typical / fast (own, 0.1.4) | 16, d317150 |
-| die area | at most 9,000,000 um2 (3,000 um square, fixed at RTL freeze) | 9,000,000 um2 | 16, d317150 |
-| core utilization | 52% of the core left by SRAMs, halos and pads | 51.2% without the spare groups, 52.1% with them (own), on a 2,240 um core and 3,000 um die | 16, d317150 |
-| power | the higher of the workload's two marked lines | 52.9; 52.6 mW on the busy line (sign-off window); 46.7 mW on the cold-cache line (0.1.4) | 16, d317150 |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.214%; 0.212% busy, 0.222% cold-cache line at sign-off (0.1.4); at 1.25 × at most 0.28% (own) | 16, d317150 |
-| electromigration at 1.25 × peak | 70% of the limit at 125 C | 69.7% worst segment (VDD, Metal1, cold-cache line, 0.1.4), 59.1% on the busy line, no segment over (own) | 16, d317150 |
-| TopMetal2 wide-line spacing | 5 um | no place closer (own) | 16, d317150 |
-| DRC, LVS, antenna, routing | clean | clean (0 router violations, 0 DRC markers of the main rules, LVS clean, 0 antenna violations) | 16, d317150 |
-| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,135 registers, the pixel chain 246 with the ECO's registers (own) | 16, d317150 |
-| control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | 16, d317150 |
-| starved line | the next line shows its own group 0 | the bench's `underrun` run passes on the RTL and both netlists | 16, d317150 |
-| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles) | 16, d317150 |
-| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | 16, d317150 |
-| testbench, coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.7% and 99.3%; 30/30 and 19/20 | 16, d317150 |
-| testbench time | all runs under 40 s together | 26.6 s (0.1.4) and 29.0 s (0.1.3) of simulation for the nine runs | 16, d317150 |
-| spare cells | a group within about 150 um of every register | 133 groups, farthest register 150.1 um away | 16, d317150 |
-| cells | about 31,000 | 52,815 synthesized, 75,646 placed with 1,729 spare cells | 16, d317150 |
+| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | setup +0.672; +1.070 ns (func); shift +3.336; +3.367 ns, the reset pads' 20 ns bound with the recovery time; hold +0.020; +0.078 ns (fast, both modes); recovery +1.598 ns, removal +0.058 ns (fast, 0.1.4) | 17, 3941229 |
+| clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.423; 0.423 ns, latency 2.83 ns, slew 61; 59 ps | 17, 3941229 |
+| clock-path slew | 0.232 ns at every tree pin, each corner and mode (derived in the specification) | 0.2156 ns at worst (host clock pad's core-side pin, 0.1.4); every pin of every tree read at each corner and mode (own) | 17, 3941229 |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.343; +1.387 ns (slow), output hold +0.351; +0.365 ns (fast), as in release 1.2 | 17, 3941229 |
+| pixel clock insertion | at most 3.5 ns | 2.384 / 1.487 / 0.992 ns at slow / typical / fast (own, 0.1.4) | 17, 3941229 |
+| die area | at most 9,000,000 um2 (3,000 um square, fixed at RTL freeze) | 9,000,000 um2 | 17, 3941229 |
+| core utilization | 52% of the core left by SRAMs, halos and pads | 51.2% without the spare groups, 52.1% with them (own), on a 2,240 um core and 3,000 um die | 17, 3941229 |
+| power | the higher of the workload's two marked lines | 52.9; 52.6 mW on the busy line (sign-off window); 46.8 mW on the cold-cache line (0.1.4) | 17, 3941229 |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.214%; 0.212% busy, 0.222% cold-cache line at sign-off (0.1.4); at 1.25 × at most 0.28% (own) | 17, 3941229 |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.8% worst segment (VSS, TopMetal1, cold-cache line, 0.1.4), 30.9% on the busy line; VDD Metal1 at most 25.4% (own, with the cells' supply pins read) | 17, 3941229 |
+| TopMetal2 wide-line spacing | 5 um | no place closer (own) | 17, 3941229 |
+| DRC, LVS, antenna, routing | clean | clean (0 router violations, 0 DRC markers of the main rules, LVS clean, 0 antenna violations); the kit's extra rules, 272 of them, 0 markers (`make drc-extra`, 87 minutes) | 17, 3941229 |
+| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,137 registers, with the three spare flops that the ECO uses (own) | 17, 3941229 |
+| control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | 17, 3941229 |
+| starved line and broken reference | the next line shows its own group 0; after a broken reference the field is right again from the line that the interface names | the bench's `underrun`, `dr11`, `dr12` and `dr13` runs pass on the RTL and both netlists | 17, 3941229 |
+| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles) | 17, 3941229 |
+| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | 17, 3941229 |
+| testbench, coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.74% and 99.47%; 30/30 and 19/20 | 17, 3941229 |
+| testbench time | all runs under 40 s together | 30.1 s (0.1.4) and 32.1 s (0.1.3) of simulation for the twelve runs | 17, 3941229 |
+| spare cells | a group within about 150 um of every register | 24 of 1,729 spare cells used, in 8 of 133 groups; every register within 318.6 um of a whole group | 17, 3941229 |
+| cells | about 31,000 | 52,728 synthesized, 75,646 placed with 1,729 spare cells | 17, 3941229 |
 
-Every exception, the worst path of each path group and the ECOs' figures before and after are in the records of runs 14, 15 and 16.
+Every exception, the worst path of each path group and the ECOs' figures before and after are in the records of runs 14 to 17.
 
 ## Open items
 
-These stand at release 1.2, and the release notes give each in full.
+These stand at release 1.3, and the release notes give each in full.
 
+- Three or more short gaps of `vid_de` within about 100 ns pass the count of owed lines, which holds at 3, and the lines after them may show groups of the line before them until the next field start (specification, section Output stage). The run `dr11` reaches that branch and leaves those lines unjudged.
+- The metal-only patch spreads over 8 spare groups with connections of up to 515 um, since a group holds one NAND2 and one NOR2. It costs the blitter's handover path 0.31 ns, and 125 groups stay whole.
 - One control mutant survives (19 of 20 caught). It selects the outline store's SRAM while idle (`rtl/outline_store.sv`, line 42), and no pin shows it.
 - Hold at the fast corner is +0.0203 ns under revision 0.1.4 (+0.0778 ns under 0.1.3), the repair margin of 20 ps and no more.
 - The host clock pad's core-side pin reads 0.2156 ns against the clock-path limit of 0.232 ns (0.1.4).
-- The forwarded clock leaves through its buffer 11 to 43 ps later than in release 1.0, and the output window against `vid_clk_out` is +1.343 ns setup and +0.351 ns hold (0.1.4).
-- The ECO's one-corner sessions read output setup at the typical corner up to 6.6 ps above sign-off, inside the 20 ps allowed. The difference was not traced further.
-- Electromigration on the cold-cache line reads 69.7% of the limit (0.1.4) against the 70% target, up from 57.9% in release 1.1. The worst segment is a short link of the drop solver's mesh that no drawn supply shape covers, and the record of run 16 gives the cause of the rise.
+- The reset pads' shift-mode bound lost 41 ps in release 1.2 and 11 ps in release 1.3 to reroutes around spare cells (record of run 17), and keeps +3.336 ns.
+- The ECO stages' one-corner sessions read output setup at the typical corner up to 6.6 ps above sign-off, inside the 20 ps allowed. The difference was not traced further.
+- The own drop and electromigration script judges 2,523 VDD and 2,353 VSS segments, mostly vias, at the narrowest width or one cut.
 - The spare groups are left out of the 52% utilization bound (51.2% without them, 52.1% with them).
-- The branch that holds `owed_first` at 3 is not reached by any run (coverage 99.7% of lines, 99.3% of branches).
-- 52,815 synthesized cells stand against the plan's 31,000. Global routing of run 13 left 8 tracks over capacity beside the SRAMs, and both ECOs rerouted only their own nets.
+- 52,728 synthesized cells stand against the plan's 31,000. Global routing of run 13 left 8 tracks over capacity beside the SRAMs, and the ECOs rerouted only their own nets.
 - The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
-- The stages up to release 1.1 time with revision 0.1.3 so that those releases rebuild exactly. Release 1.2's new logic is synthesized with 0.1.4.
+- The stages up to release 1.1 time with revision 0.1.3 so that those releases rebuild exactly. New logic of releases 1.2 and 1.3 is synthesized with 0.1.4.
 
 ## Releases
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
+| 1.3 | 3941229 | 17 | metal-only ECO on release 1.2's spare cells: a stand-in first group for a cut stream and a second handover after an unfinished line 0, so that a broken reference disturbs a line or two instead of the rest of the field | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each, frozen base layers; own scripts 8 of 8 under each |
 | 1.2 | d317150 | 16 | functional ECO on release 1.1's layout that fixes the starved line and places 133 spare-cell groups | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 8 of 8 under each |
 | 1.1 | 059e218 | 15 | library ECO on release 1.0's layout that repairs hold under cell Liberty 0.1.4 and buffers the `vid_clk_out` pad | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 8 of 8 under each |
 | 1.0 | 4f2139b | 13 | first release, the whole chip from the RTL frozen at 4dab5e9 | SIGNOFF PASS under cell Liberty 0.1.3 alone, 29 checks; own scripts 8 of 8 (hold −0.0095 ns at fast under 0.1.4, run 14) |
 
 Each release's changes, figures and open items of its time are in the [release notes](doc/release_notes.rst), and the record of its run in `runs/` gives the full account.
 
-`RELEASE=1.1` and `RELEASE=1.0` stop every target at those releases' final stages. Their layouts rebuild exactly from this tree, and their sign-off stands in runs 15 and 13 on their own commits. The RTL of today no longer matches their netlists, so they are not signed off again from this tree.
+`RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` stop every target at those releases' final stages. Their layouts rebuild exactly from this tree (run 17 checked every checksum), and their sign-off stands in runs 16, 15 and 13 on their own commits. The RTL of today no longer matches their netlists, so they are not signed off again from this tree.
 
 ## RTL freeze
 
@@ -69,7 +71,6 @@ The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is bu
 | commit | change | reason |
 |---|---|---|
 | 2c1b0ad | `rtl/output_pixel.sv`: a line that starts without its group 0 is counted in `owed_first` (two bits, held at 3), and the first group that arrives for it later is dropped between lines, so the next line starts with its own group 0 | the failing bench run `underrun` (pending row bench_underrun of releases 1.0 and 1.1): after a starved line the next line showed 6 lit pixels against the model's 227, and every later line of the field starved |
-
 | fd82e74 | `rtl/output_reader.sv`: a handover that cuts a stream before its group 0 reaches the pixel FIFO leaves a stand-in first group with the cut line's line-0 flag (`cut_first`, `cut_line0`). `rtl/blitter.sv`: a line end that finds line 0 unfinished also hands line 1 over, with no group written, in the next cycle (`show_again`) | the failing bench runs `dr11` (field 2 line 4 pixel 9, key 000 against 27e) and `dr12` (`irq` raised before line 1, video first wrong at field 2 line 2 pixel 9) on release 1.2's RTL: after a `vid_de` glitch or a line 0 cut short, every later line of the field starved |
 
 The first change is carried into the layout as a functional ECO (release 1.2) and the second as a metal-only ECO on release 1.2's spare cells (release 1.3), not as new layouts, and the outline stays. The released text of each changed file stands in `release/`, whose file lists `release/1.1/rtl.f` and `release/1.2/rtl.f` name the RTL that releases 1.0 and 1.1, and 1.2, are built from.
@@ -84,7 +85,7 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
 Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), the flow through placement with the floorplan and scan check, the same check failing on planted faults, the equivalence proof of the placed netlist against the RTL that `release/1.1/rtl.f` lists, the same proof finding a changed gate, and `signoff run --early` on the placed design.
 
-`make signoff` rebuilds every stage from a clean build folder to GDS: release 1.0's stages with the post-route ECO stage (`make eco`; `make eco-fault` plants a setup and a hold miss on the routed design and requires the stage to repair both), then the library ECO of release 1.1 (`make eco-library`, with its figures before and after in `build/flow/eco_library/figures.rst`), and last the functional ECO of release 1.2 (`make eco-function`: synthesis of today's RTL with revision 0.1.4, the patch, the spare groups, the repair on extracted parasitics, the figures before and after in `build/flow/eco_function/figures.rst` and the comparison of the unchanged netlist in `build/flow/eco_function/unchanged.rst`; `make eco-unchanged-fault` shows that comparison failing on three planted changes). The stages up to release 1.1 read the RTL that `release/1.1/rtl.f` lists. For each cell revision in turn it runs the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Last it writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines). `make views` reads each view back with sta, OpenROAD and KLayout (`make views-readback`, report in `build/views/readback.txt`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make pad-table` writes `doc/pad_order.rst` from the final layout, and `make views` fails while that file differs from the layout. After `make signoff`, `make eco-correlation` sets the release's ECO figures against both sign-off runs in `build/flow/eco_function/correlation.rst` (`build/flow/eco_library/` with `RELEASE=1.1`) and fails beyond 5 ps of hold or 20 ps of setup (`make eco-library-fault` shows both of the stage's tables failing on the released layout's figures). The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`, and `RELEASE=1.1` or `RELEASE=1.0` stops every target at that release's final stage. Other targets: `make place` (the flow through detailed placement), `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
+`make signoff` rebuilds every stage from a clean build folder to GDS: release 1.0's stages with the post-route ECO stage (`make eco`; `make eco-fault` plants a setup and a hold miss on the routed design and requires the stage to repair both), then the library ECO of release 1.1 (`make eco-library`, with its figures before and after in `build/flow/eco_library/figures.rst`), then the functional ECO of release 1.2 (`make eco-function`: synthesis of release 1.2's RTL with revision 0.1.4, the patch, the spare groups, the repair on extracted parasitics, the figures before and after in `build/flow/eco_function/figures.rst` and the comparison of the unchanged netlist in `build/flow/eco_function/unchanged.rst`), and last the metal-only ECO of release 1.3 (`make eco-metal`: synthesis of today's RTL and of the patch onto the spare cell types, the patch on free spares with the reroute of the changed nets, the check of every path through the patch on extracted parasitics, the figures before and after in `build/flow/eco_metal/figures.rst`, the spares used in `build/flow/eco_metal/spares.rst` and the comparison of the unchanged netlist in `build/flow/eco_metal/unchanged.rst`; `make eco-unchanged-fault` shows that comparison failing on planted changes, and `RELEASE=1.2` picks release 1.2's). The stages up to release 1.1 read the RTL that `release/1.1/rtl.f` lists, and release 1.2's synthesis the list `release/1.2/rtl.f`. For each cell revision in turn it runs the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Last it writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines). `make views` reads each view back with sta, OpenROAD and KLayout (`make views-readback`, report in `build/views/readback.txt`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make pad-table` writes `doc/pad_order.rst` from the final layout, and `make views` fails while that file differs from the layout. After `make signoff`, `make eco-correlation` sets the release's ECO figures against both sign-off runs in `build/flow/eco_metal/correlation.rst` (`build/flow/eco_function/` with `RELEASE=1.2`, `build/flow/eco_library/` with `RELEASE=1.1`) and fails beyond 5 ps of hold or 20 ps of setup (`make eco-library-fault` shows both of the stage's tables failing on the released layout's figures). `make drc-extra` runs the kit's extra DRC rules, which a release run of this size leaves out, on the release's GDS (over an hour). The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`, and `RELEASE=1.2`, `RELEASE=1.1` or `RELEASE=1.0` stops every target at that release's final stage. Other targets: `make place` (the flow through detailed placement), `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
 
 `build/` holds every result and is never committed.
 
@@ -100,7 +101,7 @@ Its steps run in order, and the first failure ends the run: `signoff run signoff
 | `tb/` | the self-checking top-level testbench and the glyph cache's unit testbench |
 | `tests/cases/` | generated bench inputs and expected outputs, and planted faults for the checks |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout stages in OpenROAD commands, the post-route, library and functional ECO stages with the patch and unchanged-netlist scripts, the Liberty comparison, the path group report and the hand-off views |
+| `flow/` | the layout stages in OpenROAD commands, the post-route, library, functional and metal-only ECO stages with the patches and the unchanged-netlist script, the Liberty comparison, the path group report and the hand-off views |
 | `tools/` | the tool include, the synthesis script and tool notes |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list and the own scripts |
 | `runs/` | the table of runs and a record of each run that decided something |
