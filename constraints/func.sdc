@@ -1,7 +1,15 @@
 # okenite-cg: functional mode
 
+# The core period and its setup uncertainty (3% of the period, rounded up): 120 MHz, unless
+# a speed grade's file has set both before reading this one. Every bound that follows the
+# core period is derived from core_period below.
+if {![info exists core_period]} {
+    set core_period 8.333
+    set core_setup_uncertainty 0.250
+}
+
 # clocks
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name pix_clk -period 13.468 [get_ports pix_clk]
 create_clock -name host_clk -period 25.0 [get_ports host_clk]
 
@@ -10,7 +18,7 @@ create_clock -name host_clk -period 25.0 [get_ports host_clk]
 # are timed against the clock as it leaves the chip.
 create_generated_clock -name vid_clk_out -source [get_ports pix_clk] -divide_by 1 [get_ports vid_clk_out]
 
-set_clock_uncertainty -setup 0.250 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -setup 0.405 [get_clocks {pix_clk vid_clk_out}]
 set_clock_uncertainty -setup 0.750 [get_clocks host_clk]
 set_clock_uncertainty -hold 0.050 [all_clocks]
@@ -88,6 +96,6 @@ set_output_delay -clock pix_clk -min 0.0 [get_ports vid_clk_out]
 # Each is bounded by one core period, the faster end's, so that no bit of a pointer or held
 # word arrives a whole core cycle after the others, and has no hold check.
 foreach {launch capture} {host_clk core_clk  core_clk host_clk  pix_clk core_clk  core_clk pix_clk} {
-    set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }

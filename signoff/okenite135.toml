@@ -1,0 +1,93 @@
+include = ["signoff/okenite135.limits.toml", "signoff/cells_$cells.toml"]
+name = "okenite135-$cells"
+# The grade's own design file: core_clk at 7.407 ns, so that the bench, the netlist
+# simulations, coverage, mutants and the power workload run at the grade's clock.
+design = "design135.json"
+
+# The power window and the core cells' Liberty, as for the 120 MHz grade (signoff/okenite.toml).
+# Release 2.0 is built with the kit's revision 0.1.4 from synthesis on and signed off
+# under both.
+[vars]
+window = "busy_line"
+cells = "kit"
+
+# Release 2.0's layout: a full rebuild from synthesis at 7.407 ns, in build/flow135.
+[files]
+def = "build/flow135/final.def"
+gds = "build/flow135/final.gds"
+synth = "build/flow135/synth/okenite.v"
+
+# The same die, pad ring and pad order as release 1.3, so that the grade drops into the
+# same package and board. The core inside is built anew.
+[frozen]
+start = "build/flow/eco_metal.def"
+keep = ["pins", "pin_order"]
+reason = "release 2.0 is a full rebuild of the core at 7.407 ns inside release 1.3's die and pad ring; only the pins and their order are kept"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# the pad ring's cells and bond pads beside the kit's core cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func135.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan flops and chain wiring come from the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout"
+
+[power]
+workload = "test=workload"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+
+# crossings between the three clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_fifo.rd_gray", "u_core.u_host_fifo.wr_gray", "u_core.u_output_stage.u_pixel_fifo.rd_gray", "u_core.u_output_stage.u_pixel_fifo.wr_gray", "u_core.u_output_stage.u_pixel.field_toggle", "u_core.u_output_stage.u_pixel.line_end_toggle", "u_core.u_output_stage.u_pixel.underrun_toggle", "u_core.u_output_stage.u_pixel.field_bit", "u_core.u_parser.irq_level"]
+reason = "Gray-coded FIFO pointers; event toggles; the field bit, which changes one pixel clock before its toggle and holds until the next field start; the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_fifo.storage", "u_core.u_output_stage.u_pixel_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "reset pads, each into reset synchronizers only"
+
+# The output pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) lie below the
+# 5 pF board load of the specification, while their delay tables reach 30 pF.
+[[timing.macro_pin]]
+name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad_vid_key_*/pad", "u_pad_vid_fill_*/pad"]
+reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"
+
+# Release 1.3's die. The core stays 2,240 um while the grade's utilization, spare groups
+# left out, is at most 52% (the specification, section Floorplan and clocking).
+[[goal]]
+figure = "die_width_um"
+min = 3000
+max = 3000
+[[goal]]
+figure = "die_height_um"
+min = 3000
+max = 3000
+[[goal]]
+figure = "core_width_um"
+min = 2239
+max = 2240
+[[goal]]
+figure = "core_height_um"
+min = 2237
+max = 2240
