@@ -393,6 +393,78 @@ eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
 drc-extra: $(FINAL).gds
 	signoff run signoff/drc_extra.toml --only drc -D cells=$(CELLS) -D layout=$(LAYOUT_STAGE) --out $(BUILD)/signoff-drc-extra
 
+# ---------------------------------------------------------------------------------------
+# Release 2.0: the 135 MHz speed grade
+
+# A full rebuild of today's RTL at 7.407 ns in $(FLOW135), timed with the kit's cell
+# Liberty (revision 0.1.4) from synthesis on. It runs release 1.0's stages with the
+# grade's constraints, with spare groups and reset trees as stages of their own between
+# the scan chains and detailed placement.
+FLOW135 := $(BUILD)/flow135
+GRADE_SDC := constraints/func135.sdc
+GRADE_CONSTRAINTS := $(GRADE_SDC) $(CONSTRAINTS)
+GRADE_NETLIST := $(FLOW135)/synth/okenite.v
+GRADE_LAYOUT = FLOW_HOME=$(KIT_CELLS) FLOW_BUILD_DIR=$(FLOW135) FLOW_FUNC_SDC=$(GRADE_SDC) \
+	FLOW_INPUT_placed=reset_tree $(LAYOUT)
+
+$(FLOW135)/%.stamp: $$(GRADE_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GRADE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+GRADE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(GRADE_CONSTRAINTS) $(RTL_FILES)
+$(GRADE_NETLIST): $(FLOW135)/synth.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	@mkdir -p $(FLOW135)/synth
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(FLOW135)/synth $(GRADE_SDC) $(RTL_FILES) > $(FLOW135)/synth/synth.log 2>&1 \
+		|| { tail -20 $(FLOW135)/synth/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(FLOW135)/synth/synth.log
+
+# $(call GRADE_STAGE,STAGE,SCRIPT,MORE_INPUTS,SUMMARY) runs SCRIPT into STAGE.def and prints
+# the log lines that match SUMMARY. MORE_INPUTS holds the DEF that it reads.
+GRADE_STAGES :=
+define GRADE_STAGE
+GRADE_STAGES += $(1)
+GRADE_INPUTS_$(1) = $(2) $(3) $(LAYOUT_SETUP) flow/timing.tcl tools/layout_options.tcl tools/repair_options.tcl \
+	$(GRADE_CONSTRAINTS)
+$(FLOW135)/$(1).def: $(FLOW135)/$(1).stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	$$(GRADE_LAYOUT) $(2) > $(FLOW135)/$(1).log 2>&1 || { tail -20 $(FLOW135)/$(1).log; exit 1; }
+	@grep -E "$(4)" $(FLOW135)/$(1).log | tail -30 || true
+endef
+GRADE_SLACKS := ^(slack (slow|shift_slow) +setup|slack (fast|shift_fast) +hold)|^slack
+$(eval $(call GRADE_STAGE,floorplan,flow/floorplan.tcl,flow/pads.tcl $(GRADE_NETLIST),^floorplan))
+$(eval $(call GRADE_STAGE,scan_swap,flow/scan_swap.tcl,$(FLOW135)/floorplan.def,^scan))
+$(eval $(call GRADE_STAGE,grid,flow/grid.tcl,$(FLOW135)/scan_swap.def,^grid))
+$(eval $(call GRADE_STAGE,place_global,flow/place_global.tcl,flow/scan_trace.tcl $(FLOW135)/grid.def,^slack))
+$(eval $(call GRADE_STAGE,scan_stitch,flow/scan_stitch.tcl,flow/scan_trace.tcl $(FLOW135)/place_global.def,^scan chain))
+$(eval $(call GRADE_STAGE,spares,flow/spares.tcl,$(FLOW135)/scan_stitch.def,^spares))
+$(eval $(call GRADE_STAGE,reset_tree,flow/reset_tree.tcl,$(FLOW135)/spares.def,^reset))
+$(eval $(call GRADE_STAGE,placed,flow/place_detail.tcl,$(FLOW135)/reset_tree.def,^slack))
+$(eval $(call GRADE_STAGE,cts,flow/clock_tree.tcl,$(FLOW135)/placed.def,$(GRADE_SLACKS)|^clock slow))
+$(eval $(call GRADE_STAGE,routed,flow/route.tcl,$(FLOW135)/cts.def,$(GRADE_SLACKS)|GRT-9010|Number of violations|ANT-0002))
+$(eval $(call GRADE_STAGE,eco,flow/eco.tcl,$(FLOW135)/routed.def,^eco |DRT-0199|ANT-0002))
+
+GRADE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(FLOW135)/eco.def
+$(FLOW135)/final.def $(FLOW135)/final.v &: $(FLOW135)/final.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	$(GRADE_LAYOUT) flow/finish.tcl > $(FLOW135)/final.log 2>&1 || { tail -20 $(FLOW135)/final.log; exit 1; }
+
+GRADE_INPUTS_gds = flow/gds.py $(FLOW135)/final.def
+$(FLOW135)/sealring.gds: $(FLOW135)/final.def
+	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $<); \
+	set -- $$size; \
+	$(KLAYOUT_KIT) -r $(SEAL_RING_SCRIPT) -rd width=$$1 -rd height=$$2 -rd output=$@ > $(FLOW135)/sealring.log 2>&1 \
+		|| { tail -20 $(FLOW135)/sealring.log; exit 1; }
+$(FLOW135)/final.gds: $(FLOW135)/gds.stamp $(FLOW135)/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW135)/final.def $@ --seal $(FLOW135)/sealring.gds > $(FLOW135)/gds.log 2>&1 \
+		|| { rm -f $@; tail -20 $(FLOW135)/gds.log; exit 1; }
+	@grep -E "^density" $(FLOW135)/gds.log
+
+.PHONY: grade-synth grade-place grade-cts grade-route grade
+grade-synth: $(GRADE_NETLIST)
+grade-place: $(FLOW135)/placed.def
+grade-cts: $(FLOW135)/cts.def
+grade-route: $(FLOW135)/routed.def
+grade: $(FLOW135)/final.def $(FLOW135)/final.v $(FLOW135)/final.gds
+
 # hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
 # each corner, both modes' constraints, the pad order table, and drop and electromigration
 # on both marked lines. Each view is then read back, and a manifest lists every file.

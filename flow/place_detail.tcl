@@ -1,7 +1,7 @@
 # okenite-cg buffering and detailed placement
 
 source flow/setup.tcl
-load_stage scan_stitch
+load_stage [stage_input placed scan_stitch]
 
 # ties
 # The SRAMs' test and mask pins, unreset flops and the spare video mux inputs are tied.

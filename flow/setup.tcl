@@ -7,6 +7,12 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 }
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
+# functional constraints of the grade being built
+set func_sdc constraints/func.sdc
+if {[info exists ::env(FLOW_FUNC_SDC)]} {
+    set func_sdc $::env(FLOW_FUNC_SDC)
+}
+
 # Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the grid.
 set signal_layers {Metal1 Metal5}
 
@@ -41,15 +47,15 @@ if {[info exists corners]} {
 # constraint that names nothing only warns in the timer, so any warning while reading
 # the constraints stops the stage.
 proc load_stage {name} {
-    global build_dir platform signal_layers
+    global build_dir platform signal_layers func_sdc
     read_def $build_dir/$name.def
     set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
     sta::redirect_string_begin
-    read_sdc constraints/func.sdc
+    read_sdc $func_sdc
     set messages [sta::redirect_string_end]
     if {[regexp {WARNING|Error} $messages]} {
         puts $messages
-        error "constraints/func.sdc does not read cleanly"
+        error "$func_sdc does not read cleanly"
     }
     source $platform/setRC.tcl
     keep_fixed_cells
@@ -107,6 +113,15 @@ proc report_group_slacks {} {
             puts [format "slack %-14s WNS %8.3f ns  TNS %10.3f ns  endpoints %d" $group $worst $total $endpoints]
         }
     }
+}
+
+# The stage that a stage reads: its usual one, unless a grade with stages of its own in
+# between names another in FLOW_INPUT_STAGE.
+proc stage_input {stage usual} {
+    if {[info exists ::env(FLOW_INPUT_$stage)]} {
+        return $::env(FLOW_INPUT_$stage)
+    }
+    return $usual
 }
 
 # Write this stage's DEF for the next one, and its database.

@@ -5,8 +5,8 @@
 # times the shift paths of the reset pads and scan chains, which functional mode holds
 # off, so the repairs must see them too.
 proc time_both_modes {} {
-    global platform corner_libraries
-    read_sdc -mode func constraints/func.sdc
+    global platform corner_libraries func_sdc
+    read_sdc -mode func $func_sdc
     read_sdc -mode shift constraints/shift.sdc
     foreach corner {slow fast} {
         set libraries [lmap library [dict get $corner_libraries $corner] {string cat $platform/lib/$library.lib}]

@@ -10,7 +10,7 @@ set view_dir $::env(VIEW_DIR)
 set corner [lindex $corners 0]
 
 read_def $::env(VIEW_DEF)
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 
 # The model's arcs must hold the clock trees and the wires that sign-off timed. Clocks
 # stay ideal unless they are propagated, and an extraction in this session would reach
