@@ -4,14 +4,17 @@ include tools/tools.mk
 
 BUILD := build
 FLOW := $(BUILD)/flow
+FLOW135 := $(BUILD)/flow135
 NETLIST := $(FLOW)/synth/okenite.v
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # Releases 1.0 and 1.1 were built from the RTL that release/1.1/rtl.f lists: today's files
 # but for those changed since, whose released text is kept in release/1.1/. Every stage up
 # to release 1.1's layout, and the CI checks of that flow, read this list.
 RELEASED_RTL_FILES := $(shell cat release/1.1/rtl.f)
-# Release 1.2 was synthesized from release/1.2/rtl.f, which its functional ECO reads.
+# Release 1.2 was synthesized from release/1.2/rtl.f, which its functional ECO reads, and
+# release 1.3's metal-only ECO from release/1.3/rtl.f.
 RELEASE_1_2_RTL_FILES := $(shell cat release/1.2/rtl.f)
+RELEASE_1_3_RTL_FILES := $(shell cat release/1.3/rtl.f)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYOUT_SETUP := flow/setup.tcl
 
@@ -127,14 +130,27 @@ eco-fault: $(FLOW)/routed.def
 
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
 # 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4. RELEASE=1.0
-# builds and signs off the released layout alone.
-RELEASE ?= 1.3
+# builds and signs off the released layout alone. Release 2.0, the 135 MHz speed grade,
+# is a full rebuild in $(FLOW135) with a sign-off level of its own.
+RELEASE ?= 2.0
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
 LAYOUT_STAGE_1.2 = eco_function
 LAYOUT_STAGE_1.3 = eco_metal
 LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
+ifeq ($(RELEASE),2.0)
+FINAL := $(FLOW135)/final
+SIGNOFF_CONFIG := signoff/okenite135.toml
+SIGNOFF_LEVEL := okenite135
+SIGNOFF_LAYOUT :=
+RELEASE_FUNC_SDC := constraints/func135.sdc
+else
 FINAL := $(FLOW)/$(LAYOUT_STAGE)
+SIGNOFF_CONFIG := signoff/okenite.toml
+SIGNOFF_LEVEL := okenite
+SIGNOFF_LAYOUT := -D layout=$(LAYOUT_STAGE)
+RELEASE_FUNC_SDC := constraints/func.sdc
+endif
 
 # The platform with the kit's cell Liberty in place of its own, for the stages and
 # checks that time with revision 0.1.4. Pads, SRAM, LEF and wire values stay the
@@ -208,6 +224,10 @@ eco-library: $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/eco_library.g
 
 # the release's final layout, netlist and GDS
 layout: $(FINAL).def $(FINAL).v $(FINAL).gds
+# Release 2.0's pins and pad order are judged against release 1.3's layout.
+ifeq ($(RELEASE),2.0)
+layout: $(FLOW)/eco_metal.def
+endif
 
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
 # revisions: hold within 5 ps, setup within 20 ps, at every mode and corner.
@@ -333,10 +353,10 @@ eco-unchanged-fault:
 
 # Today's RTL with the kit's cell Liberty, which sign-off proves the ECO's netlist against
 METAL_NETLIST := $(FLOW)/synth_metal/okenite.v
-STAGE_INPUTS_synth_metal = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+STAGE_INPUTS_synth_metal = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RELEASE_1_3_RTL_FILES)
 $(METAL_NETLIST): $(FLOW)/synth_metal.stamp $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	@mkdir -p $(@D)
-	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RTL_FILES) > $(@D)/synth.log 2>&1 \
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RELEASE_1_3_RTL_FILES) > $(@D)/synth.log 2>&1 \
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 synth-metal: $(METAL_NETLIST)
@@ -474,22 +494,23 @@ VIEWS := $(BUILD)/views
 # The hand-off is timed with the kit's own cell Liberty, revision 0.1.4, which a chip that
 # takes this block signs off with. CELLS=platform gives revision 0.1.3 instead.
 CELLS ?= kit
-SIGNOFF_DIR = $(BUILD)/signoff/okenite-$(CELLS)
+SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)-$(CELLS)
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl
 .PHONY: views views-readback pad-table
-views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py
+views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flow/flatten_sdc.py
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
 	@for pair in $(VIEW_CORNERS); do \
 		corner=$${pair%%:*}; spef=$(SIGNOFF_DIR)/parasitics/$${pair#*:}.spef; \
 		test -f $$spef || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
 		cp $$spef $(VIEWS)/okenite_chip_$$corner.spef; \
-		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DEF=$(FINAL).def VIEW_DIR=$(VIEWS) FLOW_HOME=$(CELLS_HOME_$(CELLS)) $(LAYOUT) flow/views.tcl \
+		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DEF=$(FINAL).def VIEW_DIR=$(VIEWS) FLOW_HOME=$(CELLS_HOME_$(CELLS)) \
+			FLOW_FUNC_SDC=$(RELEASE_FUNC_SDC) $(LAYOUT) flow/views.tcl \
 			> $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
-	@for mode in func shift; do \
-		awk '$$1 == "source" { while ((found = (getline line < $$2)) > 0) print line; if (found < 0) exit 1; next } { print }' \
-			constraints/$$mode.sdc > $(VIEWS)/okenite_chip_$$mode.sdc || { echo "constraints/$$mode.sdc sources a missing file"; exit 1; }; \
+	@for pair in func:$(RELEASE_FUNC_SDC) shift:constraints/shift.sdc; do \
+		mode=$${pair%%:*}; \
+		$(PYTHON_EXE) flow/flatten_sdc.py $${pair#*:} > $(VIEWS)/okenite_chip_$$mode.sdc || exit 1; \
 		printf '\n# built clock trees\nset_propagated_clock [all_clocks]\n' >> $(VIEWS)/okenite_chip_$$mode.sdc; \
 	done
 	cp $(FINAL).gds $(VIEWS)/okenite_chip.gds
@@ -510,7 +531,7 @@ views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py
 
 # Each view once in sta, openroad and KLayout, against sign-off's figures and the final DEF
 views-readback:
-	SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
+	SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 		$(PYTHON_EXE) flow/views_readback.py --views $(VIEWS) --def $(FINAL).def --gds $(FINAL).gds \
 		--signoff $(SIGNOFF_DIR)/report.json --cold $(COLD_SIGNOFF)/report.json
 
@@ -521,10 +542,10 @@ pad-table: $(FINAL).def
 # Sign-off's power window is the workload's busy line, whose power is the higher. The core
 # supplies carry more current on the cold-cache line, so power and drop are measured there
 # too, in a folder of their own, for the own drop and electromigration script.
-COLD_SIGNOFF = $(BUILD)/signoff-cold-$(CELLS)
+COLD_SIGNOFF = $(BUILD)/signoff-cold-$(SIGNOFF_LEVEL)-$(CELLS)
 .PHONY: power-cold
 power-cold:
-	signoff run signoff/okenite.toml --only power,ir -D window=cold_line -D cells=$(CELLS) -D layout=$(LAYOUT_STAGE) \
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -D window=cold_line -D cells=$(CELLS) $(SIGNOFF_LAYOUT) \
 		--out $(COLD_SIGNOFF)
 
 # Every stage from a clean build folder to the release's GDS, then under each cell
@@ -540,7 +561,7 @@ signoff:
 	@status=0; \
 	for cells in $(CELL_REVISIONS); do \
 		echo "sign-off with the $$cells cell Liberty"; \
-		signoff run signoff/okenite.toml -D cells=$$cells -D layout=$(LAYOUT_STAGE) $(SIGNOFF_FLAGS) || status=1; \
+		signoff run $(SIGNOFF_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory path-groups CELLS=$$cells || status=1; \
@@ -670,7 +691,7 @@ model:
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/CELLS/.
 OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew
 CHECKS_DIR = $(BUILD)/checks/$(CELLS)
-CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
+CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
 # em_cold: the drop and electromigration script on the cold-cache line's currents
 CHECKS_SCRIPT_em_cold = em
@@ -733,7 +754,7 @@ checks-faults:
 # A group that matches nothing or finds no path fails the target.
 REPORTS = $(BUILD)/reports/$(CELLS)
 PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
-PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
+PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
 
 # fault case: one group names a register that the netlist does not hold, another joins
@@ -766,6 +787,7 @@ path-groups-fault:
 # Clean
 
 clean-flow:
+	rm -rf $(FLOW135)
 	rm -rf $(FLOW)/synth
 	rm -rf $(FLOW)/eco_library $(FLOW)/eco_function $(FLOW)/synth_function
 	rm -f $(FLOW)/*.def $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/scan_chains.txt

@@ -18,12 +18,12 @@
     "rtl/host_port.sv",
     "rtl/line_buffer.sv",
     "rtl/outline_store.sv",
-    "rtl/output_event_receiver.sv",
+    "release/1.3/output_event_receiver.sv",
     "rtl/output_palette.sv",
     "rtl/output_pixel.sv",
     "rtl/output_reader.sv",
     "rtl/output_stage.sv",
-    "rtl/packet_parser.sv",
+    "release/1.3/packet_parser.sv",
     "rtl/render_queue.sv",
     "rtl/scan_accumulator.sv",
     "rtl/scan_converter.sv",

@@ -20,10 +20,18 @@ module output_event_receiver (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             toggle_last <= 1'b0;
-            pulse       <= 1'b0;
         end else begin
             toggle_last <= toggle_now;
-            pulse       <= toggle_now ^ toggle_last;
+        end
+    end
+
+    // The pulse clears on a clock edge, so that one under way when the link reset
+    // asserts lasts its whole cycle in the units that read it.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            pulse <= 1'b0;
+        end else begin
+            pulse <= toggle_now ^ toggle_last;
         end
     end
 

@@ -282,8 +282,6 @@ module packet_parser (
     always_ff @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             outline_wr_valid <= 1'b0;
-            inval_valid      <= 1'b0;
-            cache_flush      <= 1'b0;
             cfg_wr_valid     <= 1'b0;
             cfg_wr_target    <= TARGET_LAYER;
         end else begin
@@ -292,9 +290,6 @@ module packet_parser (
             end else if (pop && item_done && (packet_type == TYPE_OUTLINE || packet_type == TYPE_DESCRIPTOR)) begin
                 outline_wr_valid <= 1'b1;
             end
-
-            inval_valid <= outline_accept & (packet_type == TYPE_DESCRIPTOR);
-            cache_flush <= pop & (frame == HEADER) & (header_type == TYPE_FLUSH) & header_good;
 
             cfg_wr_valid <= pop & item_done
                           & (packet_type == TYPE_STRING
@@ -305,6 +300,19 @@ module packet_parser (
             if (pop && frame == HEADER) begin
                 cfg_wr_target <= header_target;
             end
+        end
+    end
+
+    // The cache's pulses clear on a clock edge. A pulse under way when the link reset
+    // asserts then lasts its whole cycle, and the tag update behind it, which runs
+    // through the lookup, never sees it end inside the cycle.
+    always_ff @(posedge clk) begin
+        if (!link_rst_n) begin
+            inval_valid <= 1'b0;
+            cache_flush <= 1'b0;
+        end else begin
+            inval_valid <= outline_accept & (packet_type == TYPE_DESCRIPTOR);
+            cache_flush <= pop & (frame == HEADER) & (header_type == TYPE_FLUSH) & header_good;
         end
     end
 

@@ -13,12 +13,12 @@ rtl/line_buffer.sv
 rtl/okenite_chip.sv
 rtl/okenite_core.sv
 rtl/outline_store.sv
-rtl/output_event_receiver.sv
+release/1.3/output_event_receiver.sv
 rtl/output_palette.sv
 rtl/output_pixel.sv
 release/1.2/output_reader.sv
 rtl/output_stage.sv
-rtl/packet_parser.sv
+release/1.3/packet_parser.sv
 rtl/render_queue.sv
 rtl/reset_sync.sv
 rtl/scan_accumulator.sv
