@@ -424,8 +424,8 @@ FLOW135 := $(BUILD)/flow135
 GRADE_SDC := constraints/func135.sdc
 GRADE_CONSTRAINTS := $(GRADE_SDC) $(CONSTRAINTS)
 GRADE_NETLIST := $(FLOW135)/synth/okenite.v
-GRADE_LAYOUT = FLOW_HOME=$(KIT_CELLS) FLOW_BUILD_DIR=$(FLOW135) FLOW_FUNC_SDC=$(GRADE_SDC) \
-	FLOW_INPUT_placed=reset_tree $(LAYOUT)
+GRADE_SETTINGS := flow/grade135.tcl
+GRADE_LAYOUT = FLOW_HOME=$(KIT_CELLS) FLOW_BUILD_DIR=$(FLOW135) FLOW_GRADE=$(GRADE_SETTINGS) $(LAYOUT)
 
 $(FLOW135)/%.stamp: $$(GRADE_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -444,14 +444,14 @@ $(GRADE_NETLIST): $(FLOW135)/synth.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 GRADE_STAGES :=
 define GRADE_STAGE
 GRADE_STAGES += $(1)
-GRADE_INPUTS_$(1) = $(2) $(3) $(LAYOUT_SETUP) flow/timing.tcl tools/layout_options.tcl tools/repair_options.tcl \
+GRADE_INPUTS_$(1) = $(2) $(3) $(LAYOUT_SETUP) $(GRADE_SETTINGS) flow/timing.tcl tools/layout_options.tcl tools/repair_options.tcl \
 	$(GRADE_CONSTRAINTS)
 $(FLOW135)/$(1).def: $(FLOW135)/$(1).stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	$$(GRADE_LAYOUT) $(2) > $(FLOW135)/$(1).log 2>&1 || { tail -20 $(FLOW135)/$(1).log; exit 1; }
 	@grep -E "$(4)" $(FLOW135)/$(1).log | tail -30 || true
 endef
 GRADE_SLACKS := ^(slack (slow|shift_slow) +setup|slack (fast|shift_fast) +hold)|^slack
-$(eval $(call GRADE_STAGE,floorplan,flow/floorplan.tcl,flow/pads.tcl $(GRADE_NETLIST),^floorplan))
+$(eval $(call GRADE_STAGE,floorplan,flow/floorplan.tcl,flow/pads.tcl flow/channel_mouths.tcl $(GRADE_NETLIST),^floorplan))
 $(eval $(call GRADE_STAGE,scan_swap,flow/scan_swap.tcl,$(FLOW135)/floorplan.def,^scan))
 $(eval $(call GRADE_STAGE,grid,flow/grid.tcl,$(FLOW135)/scan_swap.def,^grid))
 $(eval $(call GRADE_STAGE,place_global,flow/place_global.tcl,flow/scan_trace.tcl $(FLOW135)/grid.def,^slack))
@@ -463,7 +463,7 @@ $(eval $(call GRADE_STAGE,cts,flow/clock_tree.tcl,$(FLOW135)/placed.def,$(GRADE_
 $(eval $(call GRADE_STAGE,routed,flow/route.tcl,$(FLOW135)/cts.def,$(GRADE_SLACKS)|GRT-9010|Number of violations|ANT-0002))
 $(eval $(call GRADE_STAGE,eco,flow/eco.tcl,$(FLOW135)/routed.def,^eco |DRT-0199|ANT-0002))
 
-GRADE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(FLOW135)/eco.def
+GRADE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(GRADE_SETTINGS) $(FLOW135)/eco.def
 $(FLOW135)/final.def $(FLOW135)/final.v &: $(FLOW135)/final.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	$(GRADE_LAYOUT) flow/finish.tcl > $(FLOW135)/final.log 2>&1 || { tail -20 $(FLOW135)/final.log; exit 1; }
 
@@ -505,7 +505,7 @@ views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flo
 		test -f $$spef || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
 		cp $$spef $(VIEWS)/okenite_chip_$$corner.spef; \
 		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DEF=$(FINAL).def VIEW_DIR=$(VIEWS) FLOW_HOME=$(CELLS_HOME_$(CELLS)) \
-			FLOW_FUNC_SDC=$(RELEASE_FUNC_SDC) $(LAYOUT) flow/views.tcl \
+			$(if $(filter 2.0,$(RELEASE)),FLOW_GRADE=$(GRADE_SETTINGS)) $(LAYOUT) flow/views.tcl \
 			> $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@for pair in func:$(RELEASE_FUNC_SDC) shift:constraints/shift.sdc; do \

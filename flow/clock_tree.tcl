@@ -190,7 +190,7 @@ foreach iterm $sram_pins {
 time_both_modes
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $early_hold_margin
 
 detailed_placement
 check_placement -verbose

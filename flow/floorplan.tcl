@@ -199,4 +199,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# a grade's own additions to the floorplan
+foreach script $floorplan_additions {
+    source $script
+}
+
 save_stage floorplan

@@ -27,7 +27,7 @@ foreach scene {slow fast shift_slow shift_fast} {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin $early_hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -7,10 +7,16 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 }
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# functional constraints of the grade being built
+# Settings that a speed grade may change, in the file that FLOW_GRADE names: the
+# functional constraints, the hold margin of the repairs ahead of the post-route stage
+# (which keeps its own), stages of its own between the released ones, and additions to
+# the floorplan.
 set func_sdc constraints/func.sdc
-if {[info exists ::env(FLOW_FUNC_SDC)]} {
-    set func_sdc $::env(FLOW_FUNC_SDC)
+set early_hold_margin 0.1
+set stage_inputs {}
+set floorplan_additions {}
+if {[info exists ::env(FLOW_GRADE)]} {
+    source $::env(FLOW_GRADE)
 }
 
 # Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the grid.
@@ -78,6 +84,12 @@ proc keep_fixed_cells {} {
         if {[$master getName] eq "sg13g2_mux2_2" && [string match *u_cell [$inst getName]]} {
             [[$inst findITerm X] getNet] setDoNotTouch 1
         }
+
+        # The reset trees keep their shape: repairs may buffer their wires, but not
+        # resize or remove their buffers.
+        if {[regexp {^reset_[a-z_]+_(top|l[0-9]+_[0-9]+)$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
     }
 }
 
@@ -115,11 +127,11 @@ proc report_group_slacks {} {
     }
 }
 
-# The stage that a stage reads: its usual one, unless a grade with stages of its own in
-# between names another in FLOW_INPUT_STAGE.
+# The stage that a stage reads: its usual one, unless the grade puts one of its own in
+# between.
 proc stage_input {stage usual} {
-    if {[info exists ::env(FLOW_INPUT_$stage)]} {
-        return $::env(FLOW_INPUT_$stage)
+    if {[dict exists $::stage_inputs $stage]} {
+        return [dict get $::stage_inputs $stage]
     }
     return $usual
 }
