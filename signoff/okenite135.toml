@@ -91,3 +91,11 @@ max = 2240
 figure = "core_height_um"
 min = 2237
 max = 2240
+
+# The locked dr12 case is timed for core_clk at 8.333 ns, where line 0 ends 4 core cycles
+# after its handover, so it runs at that period. Its place among the bench runs is taken
+# by dr12_135, which reaches the same corners at 7.407 ns.
+[[extra_bench]]
+top = "okenite_tb"
+files = ["tb/okenite_tb.sv"]
+plusargs = ["+test=dr12 +period_ns=8.333"]
