@@ -12,7 +12,7 @@
     "rtl/blit_lane.sv",
     "rtl/blit_settings.sv",
     "rtl/blit_walker.sv",
-    "rtl/blitter.sv",
+    "release/1.3/blitter.sv",
     "rtl/coverage_bank.sv",
     "rtl/glyph_cache.sv",
     "rtl/host_port.sv",

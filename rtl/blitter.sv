@@ -218,7 +218,9 @@ module blitter (
             line_start    <= restart;
             show_valid    <= handover;
             show_again    <= line_end && auto_show;
-            blit_underrun <= line_end && written_now != 10'd480;
+            // A line end in the very cycle of line 0's last write still finds it not
+            // handed over, and line 1 goes out empty as for an unfinished line 0.
+            blit_underrun <= line_end && (written_now != 10'd480 || auto_show);
 
             if (ev_field_start) begin
                 started        <= 1'b1;

@@ -3,7 +3,7 @@ rtl/blit_compositor.sv
 rtl/blit_lane.sv
 rtl/blit_settings.sv
 rtl/blit_walker.sv
-rtl/blitter.sv
+release/1.3/blitter.sv
 rtl/channel_mux.sv
 rtl/clock_gate.sv
 rtl/coverage_bank.sv
