@@ -9,7 +9,9 @@ import tomllib
 import traceback
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
-CONFIG = ROOT / "signoff/okenite.toml"
+# The sign-off configuration, relative to the project root. SIGNOFF_CONFIG can name
+# another, such as a speed grade's.
+CONFIG = ROOT / (os.environ.get("SIGNOFF_CONFIG") or "signoff/okenite.toml")
 
 # Exit codes: a missed limit and a check that could not run both fail, but the fault
 # cases must fail on the limit, so the two are kept apart.
@@ -46,7 +48,10 @@ def expand(text):
 
 
 NAME = expand(_configuration().get("name", CONFIG.stem))
-BUILD = ROOT / "build/checks" / VARIABLES.get("cells", "")
+# Another configuration's timer logs go to a folder of their own, so that both grades can
+# be checked in one work tree.
+GRADE = "" if CONFIG == ROOT / "signoff/okenite.toml" else CONFIG.stem
+BUILD = ROOT / "build/checks" / GRADE / VARIABLES.get("cells", "")
 SIGNOFF_OUTPUT = ROOT / "build/signoff" / NAME
 
 
@@ -72,7 +77,7 @@ def lef_paths():
 def liberty_paths(corner):
     """The cell and pad Liberty that the sign-off configuration gives a corner, and the SRAM's."""
     libraries = []
-    for path in ["signoff/okenite.toml", *included()]:
+    for path in [CONFIG, *included()]:
         with open(ROOT / path, "rb") as stream:
             for entry in tomllib.load(stream).get("corner", []):
                 if entry.get("name") == corner:

@@ -1,0 +1,169 @@
+# okenite-cg: assertion edge of the link resets, from the project root: DEF=L.def SPEF=slow.spef SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAM.lib" $LAYOUT flow/reset_assertion.tcl
+
+# Both link resets are asserted on a core_clk edge, so that the registers they clear never
+# change the running core inside a setup window. The edge runs from the synchronizer
+# through its reset tree to the clear pins, and through each cleared register into the
+# logic behind it, which must settle before the next core_clk edge. The timer ends every
+# path at a clear pin unless its preset and clear arcs are on.
+set ::sta_preset_clear_arcs_enabled 1
+
+set ::env(CHECK_LEFS) [lmap name {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist} {
+    string cat $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$name.lef
+}]
+set ::env(CHECK_LIBS) $::env(LIBS)
+set ::env(CHECK_DEF) $::env(DEF)
+set ::env(CHECK_SPEF) $::env(SPEF)
+set ::env(CHECK_SDC) $::env(SDC)
+source signoff/checks/load_layout.tcl
+
+set period [format %g [get_property [get_clocks core_clk] period]]
+puts "core_clk period $period ns, preset and clear arcs [expr {$::sta_preset_clear_arcs_enabled ? {on} : {off}}]"
+
+proc ns {seconds} {
+    format %.3f [expr {$seconds * 1e9}]
+}
+
+# The loads of a reset net, through buffers, inverters and delay cells: clear pins, tree
+# cells and any other input.
+proc reset_tree {driver} {
+    set clear {}
+    set cells {}
+    set other {}
+    set waiting [list $driver]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting pin]
+        foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+            set cell [get_cells -of_objects $load]
+            set master [get_property $cell ref_name]
+            if {[get_property $load lib_pin_name] in {RESET_B SET_B}} {
+                lappend clear $load
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+                lappend cells $cell
+                lappend waiting {*}[get_pins -of_objects $cell -filter "direction==output"]
+            } elseif {![string match sg13g2_antenna* $master]} {
+                lappend other $load
+            }
+        }
+    }
+    list $clear $cells $other
+}
+
+proc worst_of {paths pattern} {
+    set first ""
+    set count 0
+    dict for {name end} $paths {
+        if {![regexp $pattern $name]} continue
+        incr count
+        if {$first eq "" || [$end slack] < [$first slack]} {
+            set first $end
+        }
+    }
+    list $first $count
+}
+
+proc path_text {end} {
+    set start [get_full_name [get_property $end startpoint]]
+    format "slack %s ns, arrival %s ns, required %s ns, %s to %s" [ns [$end slack]] [ns [$end data_arrival_time]] \
+        [ns [$end data_required_time]] $start [get_full_name [[$end path] pin]]
+}
+
+# the two link resets
+# The logic that the resets must leave intact is picked out by endpoint name. The pixel
+# FIFO's words are left out: a word is read only once the write pointer has passed its
+# entry, and the link reset clears both pointers, so no word written in the reset's first
+# cycle is ever read.
+set ignored {^u_core\.u_output_stage\.u_pixel_fifo\.storage}
+set protected {
+    "outline store" {^u_core\.u_outline_store\.}
+    "shadow registers" {^u_core\.(u_blitter\.u_settings|u_output_stage\.u_palette)\..*shadow}
+}
+set failed {}
+set worst ""
+foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link_rst_n u_core.u_pix_link_reset} {
+    set driver [get_pins $synchronizer.u_cell/X]
+    lassign [reset_tree $driver] clear cells other
+    if {![llength $clear]} {
+        puts "reset_assertion: FAIL, $signal reaches no clear pin from [get_full_name $driver]"
+        exit 2
+    }
+
+    # tree insertion delay
+    # Arrivals of the falling, asserting edge, from the core_clk edge at its pad and from
+    # the synchronizer's mux.
+    set start [get_property $driver arrival_max_fall]
+    set arrivals [lsort -real [lmap pin $clear {get_property $pin arrival_max_fall}]]
+    set earliest [lsort -real [lmap pin $clear {get_property $pin arrival_min_fall}]]
+    puts [format "tree %s: %d clear pins, %d tree cells, %d other loads; late arrival %.3f to %.3f ns, early from %.3f ns; after the mux %.3f to %.3f ns" \
+        $signal [llength $clear] [llength $cells] [llength $other] [lindex $arrivals 0] [lindex $arrivals end] \
+        [lindex $earliest 0] [expr {[lindex $arrivals 0] - $start}] [expr {[lindex $arrivals end] - $start}]]
+    foreach pin [lrange $other 0 4] {
+        puts "  other load [get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name])"
+    }
+
+    # assertion edge
+    # The worst path into each endpoint past the clear pins. Paths that end at a clear pin
+    # are recovery checks, which sign-off times already. A register that the same reset
+    # clears is still held at the next edge, so its inputs are left out.
+    set cleared [lmap pin $clear {get_full_name [get_cells -of_objects $pin]}]
+    set paths {}
+    set left_out {}
+    foreach end [sta::find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 \
+            -from [get_cells $synchronizer.stage_2*] -fall_through $driver -through $clear] {
+        set pin [[$end path] pin]
+        if {![get_property $pin is_port]} {
+            if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} continue
+            if {[get_full_name [get_cells -of_objects $pin]] in $cleared} continue
+        }
+        set name [get_full_name $pin]
+        if {[regexp $ignored $name]} {
+            dict set left_out $name 1
+            continue
+        }
+        if {![dict exists $paths $name] || [$end slack] < [[dict get $paths $name] slack]} {
+            dict set paths $name $end
+        }
+    }
+    if {![dict size $paths]} {
+        puts "reset_assertion: FAIL, no path of $signal passes a clear pin; the timer may not have taken its preset and clear arcs"
+        exit 2
+    }
+    lassign [worst_of $paths .] first count
+    puts "assertion $signal: $count endpoints past the clear pins, [path_text $first]; [dict size $left_out] pixel FIFO words left out"
+    foreach {label pattern} $protected {
+        lassign [worst_of $paths $pattern] end count
+        if {$end eq ""} {
+            puts "  $label: no endpoint"
+        } else {
+            puts "  $label: $count endpoints, [path_text $end]"
+        }
+    }
+
+    # failing endpoints by unit
+    set failing 0
+    set counts {}
+    set unit_worst {}
+    dict for {name end} $paths {
+        if {[$end slack] >= 0} continue
+        incr failing
+        regexp {^[^.]+\.[^.]+} $name unit
+        dict incr counts $unit
+        if {![dict exists $unit_worst $unit] || [$end slack] < [dict get $unit_worst $unit]} {
+            dict set unit_worst $unit [$end slack]
+        }
+    }
+    dict for {unit count} $counts {
+        puts "  failing in $unit: $count endpoints, worst [ns [dict get $unit_worst $unit]] ns"
+    }
+    if {$failing} {
+        lappend failed "$signal $failing endpoints"
+    }
+    if {$worst eq "" || [$first slack] < [$worst slack]} {
+        set worst $first
+    }
+}
+
+if {[llength $failed]} {
+    puts "reset_assertion: FAIL, the assertion edge misses core_clk at $period ns: [join $failed {, }]; worst [path_text $worst]"
+    exit 1
+}
+puts "reset_assertion: PASS, the assertion edge settles within core_clk at $period ns; worst [path_text $worst]"
