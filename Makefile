@@ -192,7 +192,7 @@ for cells in $(CELL_REVISIONS); do for mode in func shift; do for corner in slow
 	echo $$cells $$mode $$corner; done; done; done | \
 	xargs -P 4 -L 1 sh -c 'home=$(CELLS_HOME_platform); test $$0 = kit && home=$(CELLS_HOME_kit); \
 		TIMING_CELLS=$$0 TIMING_MODE=$$1 TIMING_CORNER=$$2 TIMING_DEF=$(1) TIMING_SPEF=$(2)_$$2.spef \
-		FLOW_HOME=$$home $(TIMING_SESSION) flow/eco_timing.tcl > $(3)/$$0_$$1_$$2.log 2>&1 \
+		FLOW_HOME=$$home $(ECO_TIMING_ENV) $(TIMING_SESSION) flow/eco_timing.tcl > $(3)/$$0_$$1_$$2.log 2>&1 \
 		|| { tail -5 $(3)/$$0_$$1_$$2.log; exit 255; }'
 endef
 
@@ -451,7 +451,7 @@ $(FLOW135)/$(1).def: $(FLOW135)/$(1).stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/l
 	@grep -E "$(4)" $(FLOW135)/$(1).log | tail -30 || true
 endef
 GRADE_SLACKS := ^(slack (slow|shift_slow) +setup|slack (fast|shift_fast) +hold)|^slack
-$(eval $(call GRADE_STAGE,floorplan,flow/floorplan.tcl,flow/pads.tcl flow/channel_mouths.tcl $(GRADE_NETLIST),^floorplan))
+$(eval $(call GRADE_STAGE,floorplan,flow/floorplan.tcl,flow/pads.tcl $(GRADE_NETLIST),^floorplan))
 $(eval $(call GRADE_STAGE,scan_swap,flow/scan_swap.tcl,$(FLOW135)/floorplan.def,^scan))
 $(eval $(call GRADE_STAGE,grid,flow/grid.tcl,$(FLOW135)/scan_swap.def,^grid))
 $(eval $(call GRADE_STAGE,place_global,flow/place_global.tcl,flow/scan_trace.tcl $(FLOW135)/grid.def,^slack))
@@ -461,7 +461,24 @@ $(eval $(call GRADE_STAGE,reset_tree,flow/reset_tree.tcl,$(FLOW135)/spares.def,^
 $(eval $(call GRADE_STAGE,placed,flow/place_detail.tcl,$(FLOW135)/reset_tree.def,^slack))
 $(eval $(call GRADE_STAGE,cts,flow/clock_tree.tcl,$(FLOW135)/placed.def,$(GRADE_SLACKS)|^clock slow))
 $(eval $(call GRADE_STAGE,routed,flow/route.tcl,$(FLOW135)/cts.def,$(GRADE_SLACKS)|GRT-9010|Number of violations|ANT-0002))
-$(eval $(call GRADE_STAGE,eco,flow/eco.tcl,$(FLOW135)/routed.def,^eco |DRT-0199|ANT-0002))
+
+# The post-route ECO on sign-off's parasitics, extracted and scaled here, with every mode
+# and corner timed before and after it under both cell revisions. The figures are in
+# $(GRADE_ECO)/figures.rst, and the stage fails where one after it misses its limit.
+GRADE_ECO := $(FLOW135)/eco
+GRADE_INPUTS_eco = flow/eco.tcl flow/eco_steps.tcl flow/extract.tcl flow/eco_timing.tcl flow/eco_library_table.py \
+	$(LAYOUT_SETUP) $(GRADE_SETTINGS) flow/timing.tcl tools/repair_options.tcl $(GRADE_CONSTRAINTS) $(FLOW135)/routed.def
+$(FLOW135)/eco.def: ECO_TIMING_ENV = FLOW_GRADE=$(GRADE_SETTINGS)
+$(FLOW135)/eco.def: $(FLOW135)/eco.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	rm -rf $(GRADE_ECO) && mkdir -p $(GRADE_ECO)
+	$(call EXTRACT,$(FLOW135)/routed.def,$(GRADE_ECO)/start)
+	$(call ECO_TIMING,$(FLOW135)/routed.def,$(GRADE_ECO)/start,$(GRADE_ECO)/before)
+	$(GRADE_LAYOUT) flow/eco.tcl > $(FLOW135)/eco.log 2>&1 || { rm -f $@; tail -20 $(FLOW135)/eco.log; exit 1; }
+	@grep -E "^eco changes|DRT-0199|ANT-0002" $(FLOW135)/eco.log | tail -3
+	$(call EXTRACT,$(FLOW135)/eco.def,$(GRADE_ECO)/after)
+	$(call ECO_TIMING,$(FLOW135)/eco.def,$(GRADE_ECO)/after,$(GRADE_ECO)/after)
+	$(PYTHON_EXE) flow/eco_library_table.py --stage eco figures --before $(GRADE_ECO)/before --after $(GRADE_ECO)/after \
+		--log $(FLOW135)/eco.log --out $(GRADE_ECO)/figures.rst || { rm -f $@; exit 1; }
 
 GRADE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(GRADE_SETTINGS) $(FLOW135)/eco.def
 $(FLOW135)/final.def $(FLOW135)/final.v &: $(FLOW135)/final.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
@@ -564,6 +581,7 @@ signoff:
 		signoff run $(SIGNOFF_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
+		$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1;) \
 		$(MAKE) --no-print-directory path-groups CELLS=$$cells || status=1; \
 	done; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -689,7 +707,7 @@ model:
 # The targets that sign-off does not measure, each a script in signoff/checks/ on the final
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/CELLS/.
-OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew
+OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew crossing_bound
 CHECKS_DIR = $(BUILD)/checks/$(CELLS)
 CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
@@ -724,6 +742,7 @@ FAULT_ARGS_em = --def tests/cases/em_fault/layout.def --report tests/cases/em_fa
 FAULT_ARGS_em_cold = --def tests/cases/em_finger_fault/layout.def --report tests/cases/em_finger_fault/report.json --currents tests/cases/em_finger_fault
 FAULT_ARGS_tm2_spacing = --layout tests/cases/tm2_spacing_fault.def
 FAULT_ARGS_clock_slew = $(CHECKS_TIMING) --edit tests/cases/pix_clock_unbuffered.tcl
+FAULT_ARGS_crossing_bound = --mode func --constraints tests/cases/crossing_bound_fault.sdc
 
 .PHONY: own-checks checks-faults
 
@@ -744,6 +763,29 @@ checks-faults:
 		if [ $$status -eq 1 ]; then passed=$$((passed + 1)); echo "fault found: $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; \
 		else failed=$$((failed + 1)); echo "fault missed (exit $$status): $$(tail -1 $(CHECKS_DIR)/$(check).fault.log)"; fi;) \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# ---------------------------------------------------------------------------------------
+# Link reset assertion
+
+# The link resets' assertion edge, from the synchronizer through the reset tree, the
+# clear pins and the cleared registers into the logic behind them, must settle within one
+# core period (the specification, section Clocks and resets). It is timed with preset and
+# clear arcs on, in functional mode at the slow corner, on sign-off's parasitics. The
+# fault case times it at a core period of 5 ns and must fail.
+RESET_ASSERTION_LIBS = $(foreach lib,sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C \
+	RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C,$(CELLS_HOME_$(CELLS))/platforms/ihp-sg13g2/lib/$(lib).lib)
+RESET_ASSERTION = DEF=$(FINAL).def SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef LIBS="$(RESET_ASSERTION_LIBS)" \
+	FLOW_HOME=$(CELLS_HOME_$(CELLS)) $(LAYOUT) flow/reset_assertion.tcl
+.PHONY: reset-assertion reset-assertion-fault
+reset-assertion:
+	@mkdir -p $(REPORTS)
+	@SDC=$(RELEASE_FUNC_SDC) $(RESET_ASSERTION) > $(REPORTS)/reset_assertion.log 2>&1; status=$$?; \
+	grep -E "^(tree|assertion|  [a-z])" $(REPORTS)/reset_assertion.log; tail -1 $(REPORTS)/reset_assertion.log; exit $$status
+reset-assertion-fault:
+	@mkdir -p $(REPORTS)
+	@SDC=tests/cases/reset_assertion_fault.sdc $(RESET_ASSERTION) > $(REPORTS)/reset_assertion_fault.log 2>&1; status=$$?; \
+	tail -1 $(REPORTS)/reset_assertion_fault.log; \
+	if [ $$status -ne 1 ]; then echo "the assertion check ended with exit $$status at a 5 ns core period, not 1"; exit 1; fi
 
 # ---------------------------------------------------------------------------------------
 # Path groups and exceptions

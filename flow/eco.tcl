@@ -3,9 +3,20 @@
 set corners {slow fast}
 source flow/setup.tcl
 source flow/timing.tcl
+source flow/eco_steps.tcl
 source tools/repair_options.tcl
-load_stage routed
-time_both_modes
+
+# A grade that names eco_parasitics times the routed layout on sign-off's parasitics,
+# which the flow extracts and scales ahead of this stage, and reads it as sign-off does.
+# Otherwise the stage extracts nominal wires itself.
+if {$eco_parasitics eq ""} {
+    load_stage routed
+    time_both_modes
+} else {
+    set ::clock_tree_built 1
+    load_stage routed
+    eco_scenes $eco_parasitics
+}
 
 set block [ord::get_db_block]
 set stage eco
@@ -78,8 +89,30 @@ if {[info exists ::env(ECO_EDIT)]} {
     source $::env(ECO_EDIT)
 }
 
+# forwarded clock
+# The pad's input pin is measured at 10 to 90% of the swing, so the mux's edge reads a
+# third slower there, over the clock-path limit on the grade's first layouts (0.2332 ns).
+# As from release 1.1, a buffer beside the mux drives the pin.
+if {$forwarded_clock_buffer} {
+    set pad_pin [$block findITerm u_pad_vid_clk_out/c2p]
+    set clock_net [$pad_pin getNet]
+    set pad [$pad_pin getInst]
+    $clock_net setDoNotTouch 0
+    $pad setDoNotTouch 0
+    lassign [[$block findInst u_mux_vid_clk.u_cell] getLocation] mux_x mux_y
+    set clock_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins u_pad_vid_clk_out/c2p \
+        -buffer_name vid_clk_out_buffer -net_name vid_clk_out_pad \
+        -location [list [expr {$mux_x / 1000.0 + 6}] [expr {$mux_y / 1000.0}]]]
+    $clock_net setDoNotTouch 1
+    $pad setDoNotTouch 1
+    [$pad_pin getNet] setDoNotTouch 1
+    [$block findInst [get_full_name $clock_buffer]] setDoNotTouch 1
+}
+
 # before
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+if {$eco_parasitics eq ""} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+}
 foreach scene {slow fast shift_slow shift_fast} {
     report_corner_slacks $scene
 }
@@ -91,9 +124,10 @@ set before [eco_figures]
 # worse here than at sign-off (1.007 against 1.088 ns on run 9's layout) and is repaired
 # to 0. Hold at the fast corner reads better here, by 20 ps on run 9's worst path and by
 # 61 ps on a scan input path of run 11 (+0.032 here, -0.029 ns at sign-off), so hold is
-# repaired to 0.1 ns, the margin of the routing stage.
-set setup_margin 0.0
-set hold_margin 0.1
+# repaired to 0.1 ns, the margin of the routing stage. On sign-off's parasitics a grade
+# sets margins of its own.
+set setup_margin $eco_setup_margin
+set hold_margin $eco_hold_margin
 
 # repair
 # repair_design runs only where a limit is broken, since it also buffers reset nets
@@ -176,17 +210,24 @@ if {[llength $changed_nets]} {
 save_stage $stage
 
 # after
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
-foreach scene {slow fast shift_slow shift_fast} {
-    report_corner_slacks $scene
+# On sign-off's parasitics the layout after the stage is extracted and timed by the flow.
+if {$eco_parasitics eq ""} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extraction_options
+    foreach scene {slow fast shift_slow shift_fast} {
+        report_corner_slacks $scene
+    }
+    set after [eco_figures]
+    report_checks -path_delay max -scenes slow -group_path_count 3 -format end
+    report_checks -path_delay min -scenes fast -group_path_count 3 -format end
+    dict for {figure value} $before {
+        puts [format "eco %-30s %10s -> %s" "$figure:" $value [dict get $after $figure]]
+    }
+} else {
+    dict for {figure value} $before {
+        puts [format "eco %-30s %10s before" "$figure:" $value]
+    }
 }
-set after [eco_figures]
-report_checks -path_delay max -scenes slow -group_path_count 3 -format end
-report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 
 # summary
-dict for {figure value} $before {
-    puts [format "eco %-30s %10s -> %s" "$figure:" $value [dict get $after $figure]]
-}
 puts "eco changes: $added cells added, $resized resized, $moved moved, $removed removed,\
     [llength $changed_nets] nets rerouted"

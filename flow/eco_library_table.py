@@ -14,7 +14,8 @@ LINE = re.compile(r"^timing (\S+) (\S+) (\S+) (\S+) (-?[0-9.]+) ns at (\S+)$")
 
 # differences allowed between the stage's figures and sign-off's
 TOLERANCE_NS = {"setup": 0.020, "hold": 0.005}
-TITLES = {"eco_library": "Library ECO", "eco_function": "Functional ECO", "eco_metal": "Metal-only ECO"}
+TITLES = {"eco_library": "Library ECO", "eco_function": "Functional ECO", "eco_metal": "Metal-only ECO",
+          "eco": "Post-route ECO"}
 
 
 class CannotRun(Exception):

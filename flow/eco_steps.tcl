@@ -5,12 +5,12 @@
 # on-chip variation, and propagated clocks for the real clocks alone. Set
 # ::clock_tree_built before the stage is loaded, since loading reads the constraints.
 proc eco_scenes {spef_prefix} {
-    global corner_libraries platform
+    global corner_libraries platform func_sdc
     foreach {corner rc} {slow rc_max fast rc_min} {
         read_spef -corner $corner ${spef_prefix}_$corner.spef
         read_spef -name $rc ${spef_prefix}_$corner.spef
     }
-    read_sdc -mode func constraints/func.sdc
+    read_sdc -mode func $func_sdc
     read_sdc -mode shift constraints/shift.sdc
     foreach {corner rc} {slow rc_max fast rc_min} {
         set libraries [lmap library [dict get $corner_libraries $corner] {string cat $platform/lib/$library.lib}]

@@ -8,7 +8,7 @@ set label "$::env(TIMING_CELLS) $mode $::env(TIMING_CORNER)"
 read_def $::env(TIMING_DEF)
 read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Worst slack of every endpoint, setup and hold. Ports are the board's checks and are

@@ -25,8 +25,14 @@ link_design okenite_chip
 # The die adds 60 um for the core ring, 180 um of pad cells and 140 um for bond pads and
 # seal ring on each side: 2,240 + 2 x 380 = 3,000 um. The pads alone need 2,640 um (25 on
 # the east side at 80 um, with the corners), so the die is core-limited.
-set core_size 2240.0
-set core_margin 60.0
+# A grade whose cells need more core sets its own size, and a margin that keeps the die.
+if {![info exists grade_core_size]} {
+    set core_size 2240.0
+    set core_margin 60.0
+} else {
+    set core_size $grade_core_size
+    set core_margin [expr {60.0 - ($grade_core_size - 2240.0) / 2.0}]
+}
 set pad_depth 180.0
 set pad_offset 140.0
 set core_offset [expr {$pad_offset + $pad_depth + $core_margin}]
@@ -149,7 +155,7 @@ set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 # The columns stand apart by the spine and both halos, centred on the core, on the site grid.
 set middle [expr {($core_left + $core_right) / 2.0}]
 set west_x [expr {$core_left + floor(($middle - $spine / 2.0 - $halo - $sram_width - $core_left) / $site_width) * $site_width}]
-set east_x [expr {$core_left + ceil(($middle + $spine / 2.0 + $halo - $core_left) / $site_width) * $site_width}]
+set east_x [expr {$core_left + ceil(($middle + $spine / 2.0 + $halo + $east_column_shift - $core_left) / $site_width) * $site_width}]
 
 # Stack the rows from the south band up, each on the row grid. Above an MX row comes a
 # channel, above an R0 row the two halos of rows that stand back to back. The north band
@@ -197,11 +203,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         $inst setPlacementStatus FIRM
         set_dont_touch [$inst getName]
     }
-}
-
-# a grade's own additions to the floorplan
-foreach script $floorplan_additions {
-    source $script
 }
 
 save_stage floorplan

@@ -1,4 +1,4 @@
-# okenite-cg: setup cost of a core period, from the project root: DEF=L.def SPEF=slow.spef SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAM.lib" $LAYOUT flow/grade_cost.tcl
+# okenite-cg: setup cost of a core period, from the project root: DEF=L.def [SPEF=slow.spef] SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAM.lib" $LAYOUT flow/grade_cost.tcl
 
 # The path groups of the report are set up by its own script, which loads the layout and
 # prints its lines at setup first. The rows of this script follow them, each with the
@@ -8,7 +8,10 @@ set ::env(CHECK_LEFS) [lmap name {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_7
 }]
 set ::env(CHECK_LIBS) $::env(LIBS)
 set ::env(CHECK_DEF) $::env(DEF)
-set ::env(CHECK_SPEF) $::env(SPEF)
+# Without SPEF the layout is timed on placement estimates.
+if {[info exists ::env(SPEF)]} {
+    set ::env(CHECK_SPEF) $::env(SPEF)
+}
 set ::env(CHECK_SDC) $::env(SDC)
 set ::env(PATH_GROUPS_CHECK) setup
 source flow/path_groups.tcl

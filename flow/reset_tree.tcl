@@ -53,10 +53,21 @@ proc clusters {loads} {
     concat [clusters [lrange $sorted 0 [expr {$split - 1}]]] [clusters [lrange $sorted $split end]]
 }
 
-# Buffers by level: short wires at the leaves, stronger cells toward the root, where a
-# buffer drives up to eight others across a unit or the core.
-proc level_master {level} {
-    lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_8} $level
+# Each buffer is sized by the spread of its loads: a small cluster of registers takes a
+# 2-drive buffer, and one whose loads lie across a unit or the core a 4- or 8-drive one.
+# The link resets' few loads lie far apart, and on 2-drive leaves their trees reached
+# 1.6 ns at the slow corner with a 1 ns slew at the last load.
+proc cluster_master {cluster} {
+    set xs [lmap load $cluster {lindex $load 1}]
+    set ys [lmap load $cluster {lindex $load 2}]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+    if {$span <= 150.0} {
+        return sg13g2_buf_2
+    } elseif {$span <= 400.0} {
+        return sg13g2_buf_4
+    }
+    return sg13g2_buf_8
 }
 
 set trees {}
@@ -110,7 +121,7 @@ foreach {domain mux_name} $reset_muxes {
         set index 0
         foreach cluster [clusters $loads] {
             set name reset_${domain}_l${level}_$index
-            set buffer [odb::dbInst_create $block [$db findMaster [level_master $level]] $name]
+            set buffer [odb::dbInst_create $block [$db findMaster [cluster_master $cluster]] $name]
             set net [odb::dbNet_create $block ${name}_net]
             set sum_x 0.0
             set sum_y 0.0

@@ -8,13 +8,17 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
 # Settings that a speed grade may change, in the file that FLOW_GRADE names: the
-# functional constraints, the hold margin of the repairs ahead of the post-route stage
-# (which keeps its own), stages of its own between the released ones, and additions to
-# the floorplan.
+# functional constraints, the hold margin of the repairs ahead of the post-route stage,
+# stages of its own between the released ones, the core and a shift of the east SRAM
+# column, and the post-route stage's parasitics, margins and forwarded clock buffer.
 set func_sdc constraints/func.sdc
 set early_hold_margin 0.1
 set stage_inputs {}
-set floorplan_additions {}
+set east_column_shift 0.0
+set eco_parasitics {}
+set eco_setup_margin 0.0
+set eco_hold_margin 0.1
+set forwarded_clock_buffer 0
 if {[info exists ::env(FLOW_GRADE)]} {
     source $::env(FLOW_GRADE)
 }

@@ -73,8 +73,8 @@ reason = "reset pads, each into reset synchronizers only"
 name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad_vid_key_*/pad", "u_pad_vid_fill_*/pad"]
 reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"
 
-# Release 1.3's die. The core stays 2,240 um while the grade's utilization, spare groups
-# left out, is at most 52% (the specification, section Floorplan and clocking).
+# Release 1.3's die. The core is 2,260 um, from the utilization rule at the grade's RTL
+# freeze (the specification, section Speed grade 135 MHz), on the site and row grid.
 [[goal]]
 figure = "die_width_um"
 min = 3000
@@ -85,12 +85,12 @@ min = 3000
 max = 3000
 [[goal]]
 figure = "core_width_um"
-min = 2239
-max = 2240
+min = 2259
+max = 2260
 [[goal]]
 figure = "core_height_um"
-min = 2237
-max = 2240
+min = 2257
+max = 2260
 
 # The locked dr12 case is timed for core_clk at 8.333 ns, where line 0 ends 4 core cycles
 # after its handover, so it runs at that period. Its place among the bench runs is taken

@@ -37,9 +37,12 @@ if {[info exists ::env(CHECK_SPEF)]} {
     estimate_parasitics -placement
 }
 
-# constraints, as on the built tree
-set ::clock_tree_built 1
+# constraints, as on the built tree, or with ideal clocks on a placement that has no tree
+set ideal [expr {[info exists ::env(CHECK_IDEAL_CLOCKS)] && $::env(CHECK_IDEAL_CLOCKS)}]
+set ::clock_tree_built [expr {!$ideal}]
 foreach sdc $::env(CHECK_SDC) {
     read_sdc $sdc
 }
-set_propagated_clock [all_clocks]
+if {!$ideal} {
+    set_propagated_clock [all_clocks]
+}
