@@ -100,8 +100,11 @@ module packet_parser (
     endfunction
 
     // Stop reading while an outline write waits, so that the gather register
-    // and the address stay put until the store takes them.
-    assign pop        = ~fifo_rd_empty & ~commit_pending & ~outline_wr_valid;
+    // and the address stay put until the store takes them. The link reset
+    // stops reading at once: it clears the FIFO's read side through clear pins,
+    // and the empty flag and read data that follow would otherwise reach the
+    // commit and status registers, which it does not clear, within that cycle.
+    assign pop        = ~fifo_rd_empty & ~commit_pending & ~outline_wr_valid & link_rst_n;
     assign fifo_rd_en = pop;
 
     // header checks
