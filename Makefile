@@ -566,24 +566,32 @@ power-cold:
 		--out $(COLD_SIGNOFF)
 
 # Every stage from a clean build folder to the release's GDS, then under each cell
-# revision the whole sign-off, the cold line's power, the project's own scripts and the
-# path group report, and last the hand-off views. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv. Each part runs even when one before it fails, and
-# the target fails when any did.
+# revision the whole sign-off, the cold line's power, the project's own scripts, the link
+# resets' assertion edge (release 2.0) and the path group report, and last the hand-off
+# views. The two revisions run side by side, each into build/signoff-CELLS.log, which is
+# printed when both have ended. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv. Each part runs even when one before it fails, and the target fails
+# when any did.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	rm -f $(FLOW)/*.v $(FLOW)/*.gds
-	$(MAKE) layout
-	@status=0; \
+	$(MAKE) -j2 layout
+	@pids=; \
 	for cells in $(CELL_REVISIONS); do \
+		( status=0; \
 		echo "sign-off with the $$cells cell Liberty"; \
 		signoff run $(SIGNOFF_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
 		$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1;) \
 		$(MAKE) --no-print-directory path-groups CELLS=$$cells || status=1; \
+		exit $$status ) > $(BUILD)/signoff-$$cells.log 2>&1 & \
+		pids="$$pids $$!"; \
 	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for cells in $(CELL_REVISIONS); do cat $(BUILD)/signoff-$$cells.log; done; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -621,9 +629,9 @@ early: $(FLOW)/placed.def
 
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault early
+CI_STEPS := ci-signoff-grade ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault early
 
-.PHONY: equiv equiv-fault check-floorplan-fault ci-signoff ci-model ci
+.PHONY: equiv equiv-fault check-floorplan-fault ci-signoff ci-signoff-grade ci-model ci
 
 # netlist of the placed design
 $(FLOW)/placed.v: $(FLOW)/placed.def flow/write_netlist.tcl
@@ -661,6 +669,10 @@ check-floorplan-fault: $(CHECK_DEF)
 
 ci-signoff:
 	signoff run signoff/okenite.toml --only $(SIGNOFF_CI_CHECKS)
+
+# the 135 MHz grade's bench, coverage and mutants at 7.407 ns
+ci-signoff-grade:
+	signoff run signoff/okenite135.toml --only $(SIGNOFF_CI_CHECKS)
 
 ci-model:
 	python3 -m pytest -q model

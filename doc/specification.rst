@@ -502,3 +502,42 @@ The checks treat the spares as follows.
      - the spare flops count as new clock pins against release 1.1, and release 1.2's ``[frozen]`` table's ``except`` names ``spare_*`` with that reason. Against release 1.2, release 1.3's table names only the three spare flops that its patch puts on clock leaf nets.
    * - utilization
      - left out of the own utilization check's 52% bound, which sizes the core for the design's logic and its routing. The spares stand in sites that fillers held in release 1.1 and carry only their tie nets. The check prints both figures, 51.2% without the spares and 52.1% with them on the ECO stage's layout.
+
+Speed grade 135 MHz
+-------------------
+
+Release 2.0 runs ``core_clk`` at 135 MHz (7.407 ns) on release 1.3's die, pads and pad order, so it drops into the same package and board. ``pix_clk``, ``host_clk``, scan shift, every port budget, the board load and the keyer's latency stay as above. It is a full rebuild of today's RTL, synthesized, placed, clocked and routed at the new period with the kit's cell Liberty (revision 0.1.4) from synthesis on. Its sign-off level is ``okenite135``, with a design file of its own whose ``core_clk`` is 7.407 ns, so the bench, the netlist simulations, coverage, mutants and the power workload all run at the grade's clock.
+
+Clock and bounds
+~~~~~~~~~~~~~~~~
+
+The functional constraints of the grade set the core period to 7.407 ns and its setup uncertainty to 0.223 ns (3% of the period, rounded up), and then read those of the 120 MHz grade, which derive every bound that follows the core period from it. Those bounds are the four max-delays between the clocks. A Gray pointer of a FIFO can step in every core cycle, so the bits of one pointer value must all arrive within one core period of each other, or the far side could see a pointer two steps on. Sign-off does not judge Gray coding, so this bound is the only guard, and it is 7.407 ns in this grade. The own check ``crossing_bound`` reads every max-delay between two clocks back from the timer and fails where one exceeds the core period. The reset pads' and scan inputs' bounds of 20 ns only keep those paths finite and do not follow the core clock.
+
+A 1080i line of 2,200 pixel clocks lasts 29.63 us, 4,000 core cycles at 135 MHz (4,004 at 74.176 MHz) against 3,556 at 120 MHz. The blitter's 12-bit composition counter holds 4,095 and restarts at each line end, so the longer line fits. The blit rate is stated in cycles and does not change. A tile's render cost is fixed in cycles too, so the renderer does 12.5% more per line. After the cache is emptied, the ``render`` run's first field has tiles missing on 8 lines at 8.333 ns and 7 at 7.407 ns, and the ``workload`` run after its flush on 7 and 6 lines.
+
+Link resets
+~~~~~~~~~~~
+
+The link resets assert on a ``core_clk`` edge (section Clocks and resets). The edge runs from the synchronizer's second stage through the bypass mux and the reset tree to the clear pins, and on through each cleared register into the logic behind it, and all of it must settle within one core period. Two groups of registers did not. The parser's ``inval_valid`` reaches the glyph cache's tag update through the lookup, and the output stage's field start pulse reaches the blitter's walkers, and on the grade's first routed layout these paths missed 7.407 ns by 0.830 and 0.434 ns with the timer's preset and clear arcs on (release 1.3's layout misses at 8.333 ns too). Both pulses, with ``cache_flush`` and the line end and underrun pulses, now clear on the next clock edge rather than through their clear pins. A pulse under way when the reset asserts then lasts its whole cycle, which is a legal event, and the paths behind it are ordinary one-cycle paths. The parser's read enable also takes the host link reset itself, so that the FIFO's read side, which the reset clears through clear pins, cannot reach the commit and status registers through the empty flag and the read data in that cycle (0.554 ns late without it). The reset tree of each link reset has a budget of 2.0 ns from the bypass mux to its last clear pin at the slow corner, which leaves the logic behind a cleared register about 4.5 ns of the period. ``make reset-assertion`` times the edge with preset and clear arcs on, in functional mode at the slow corner on sign-off's parasitics, and checks the budget. Where the reset enters logic directly, as at the read enable, that input is taken as held low once it arrives no later than the earliest change that a cleared register brings to the gate's other inputs. Two kinds of register may take any value in the reset's first cycle and are left out: the pixel FIFO's words, read only once the write pointer has passed their entry, and the line reader's group data, pushed only with ``group_valid``, which the reset clears.
+
+Reset trees
+~~~~~~~~~~~
+
+Each of the five synchronized resets is distributed by a balanced buffer tree, built as a stage of its own between the scan chains and detailed placement. The stage first takes off the buffers that placement put on the reset net. It then splits the loads by position, the wider side first, into clusters of at most eight (the Liberty fanout limit), puts a buffer at the centre of each cluster and makes the buffers the loads of the next level, until eight or fewer remain. An 8-drive buffer beside the bypass mux drives the top. Each buffer is sized by the spread of its loads: a 2-drive buffer for loads within 150 um, a 4-drive one within 400 um, and an 8-drive one beyond. Later repairs may buffer the trees' wires but keep their cells. The core reset's tree has 8,911 loads in four levels of 1,276 buffers. Release 1.x distributed it through a chain of about twenty repair buffers of 6.3 ns.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The die is 3,000 um square with the pads on release 1.3's sites, and sign-off's frozen table keeps the pins and their order against release 1.3's layout. The utilization rule sets the core at the grade's RTL freeze, with the spare groups left out as above. The first routed layouts on release 1.3's core of 2,240 um held 1.608 to 1.620 mm² of cells, 52.3% of the free core. They carry more hold cells than release 1.0, since revision 0.1.4 bounds input pin capacitance, and a clock tree of buffers where release 1.0's had inverters. The rule asks for 1.620 / 0.52 = 3.115 mm² of free core and, with the SRAMs' 1.917 mm², 5.032 mm² in all, a square of 2,243 um. The core is 2,260 um, 3.190 mm² free, which keeps the 1.4 points of release 1.0 for the spread of repair, and the core ring's margin to the pads shrinks from 60 to 50 um.
+
+The SRAM rows, channels and spine keep their order and orientations. The east column stands 7 um east of the middle. The TopMetal1 straps stand in pairs every 60 um, and their via stacks down to every Metal1 rail take tracks on Metal2 to Metal5. On the first layouts the global route overflowed only in gcells of an SRAM halo that held such a pair, where the SRAMs' data turn out of the channels, and with the column 7 um east both of its halos fall between two pairs, as the west column's already do.
+
+Spare groups
+~~~~~~~~~~~~
+
+The groups of this grade are placed with the logic, after global placement and before detailed placement, and each holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an ``sg13g2_buf_1``, an ``sg13g2_mux2_1``, an ``sg13g2_a21o_1`` and two ``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The make-up follows what the ECOs of releases 1.2 and 1.3 used, and release 1.3's patch spread over eight groups for its seven NAND2 and five NOR2. The groups stand on a 180 um grid, none over an SRAM or within 30 um of one, plus one beside each register that the grid leaves more than 125 um from a group, so that every register has a whole group within 150 um after legalization.
+
+Repairs
+~~~~~~~
+
+The stages before routing repair setup with the margins of release 1.0 and hold only where it misses on estimated wires. The post-route stage times the routed layout on the flow's extraction scaled as sign-off scales it (1.12 times the capacitance at the slow corner and 0.88 times at the fast one), with sign-off's on-chip variation and port settings, in both modes at both corners, and repairs setup and hold to 0.03 ns: sign-off's bar, the 20 ps of hold that the grade keeps above it, and 10 ps for the stage's own wires. Every mode and corner is timed before and after it under both cell revisions. As from release 1.1, a 4-drive buffer beside the forwarded clock's mux drives the ``vid_clk_out`` pad.

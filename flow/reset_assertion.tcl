@@ -68,11 +68,16 @@ proc path_text {end} {
 }
 
 # the two link resets
-# The logic that the resets must leave intact is picked out by endpoint name. The pixel
-# FIFO's words are left out: a word is read only once the write pointer has passed its
-# entry, and the link reset clears both pointers, so no word written in the reset's first
-# cycle is ever read.
-set ignored {^u_core\.u_output_stage\.u_pixel_fifo\.storage}
+# The logic that the resets must leave intact is picked out by endpoint name. Two kinds
+# of register may take any value in the reset's first cycle and are left out. The pixel
+# FIFO's words are read only once the write pointer has passed their entry, and the link
+# reset clears both pointers. The line reader's group data are pushed only with
+# group_valid, which the reset clears, and are loaded again before it is set.
+set ignored {^u_core\.u_output_stage\.(u_pixel_fifo\.storage|u_reader\.group_(keys|fills))}
+
+# The reset tree of each link reset, from the bypass mux to its last clear pin at the slow
+# corner (the specification, section Speed grade 135 MHz).
+set tree_budget 2.0
 set protected {
     "outline store" {^u_core\.u_outline_store\.}
     "shadow registers" {^u_core\.(u_blitter\.u_settings|u_output_stage\.u_palette)\..*shadow}
@@ -96,8 +101,37 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
     puts [format "tree %s: %d clear pins, %d tree cells, %d other loads; late arrival %.3f to %.3f ns, early from %.3f ns; after the mux %.3f to %.3f ns" \
         $signal [llength $clear] [llength $cells] [llength $other] [lindex $arrivals 0] [lindex $arrivals end] \
         [lindex $earliest 0] [expr {[lindex $arrivals 0] - $start}] [expr {[lindex $arrivals end] - $start}]]
-    foreach pin [lrange $other 0 4] {
-        puts "  other load [get_full_name $pin] ([get_property [get_cells -of_objects $pin] ref_name])"
+    set depth [expr {[lindex $arrivals end] - $start}]
+    if {$depth > $tree_budget} {
+        lappend failed [format "%s tree %.3f ns over its budget of %.1f ns" $signal $depth $tree_budget]
+    }
+
+    # logic that the reset itself holds
+    # Where the reset enters logic directly, such as the parser's read enable, that input
+    # holds the gate once it is low. It is timed at 0 when it arrives no later than the
+    # earliest change that a cleared register can bring to the gate's other inputs.
+    foreach pin $other {
+        set arrival [get_property $pin arrival_max_fall]
+        set cell [get_cells -of_objects $pin]
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        set others [lsearch -all -inline -not -exact [lmap input $inputs {get_full_name $input}] [get_full_name $pin]]
+        set glitch ""
+        if {[llength $others]} {
+            foreach end [sta::find_timing_paths -path_delay min -through $clear -to [get_pins $others] \
+                    -group_path_count 1 -endpoint_path_count 1] {
+                set glitch [ns [$end data_arrival_time]]
+            }
+        }
+        if {$glitch ne "" && $arrival > $glitch} {
+            puts [format "reset_assertion: FAIL, %s reaches %s at %.3f ns, after a cleared register's change at %.3f ns" \
+                $signal [get_full_name $pin] $arrival $glitch]
+            exit 1
+        }
+        puts [format "  other load %s at %.3f ns, held at 0; earliest change from a clear pin at its other inputs %s" \
+            [get_full_name $pin] $arrival [expr {$glitch eq "" ? "none" : "$glitch ns"}]]
+    }
+    if {[llength $other]} {
+        set_case_analysis 0 $other
     }
 
     # assertion edge
@@ -128,7 +162,7 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
         exit 2
     }
     lassign [worst_of $paths .] first count
-    puts "assertion $signal: $count endpoints past the clear pins, [path_text $first]; [dict size $left_out] pixel FIFO words left out"
+    puts "assertion $signal: $count endpoints past the clear pins, [path_text $first]; [dict size $left_out] FIFO words and line reader data left out"
     foreach {label pattern} $protected {
         lassign [worst_of $paths $pattern] end count
         if {$end eq ""} {
@@ -159,6 +193,9 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
     }
     if {$worst eq "" || [$first slack] < [$worst slack]} {
         set worst $first
+    }
+    if {[llength $other]} {
+        unset_case_analysis $other
     }
 }
 

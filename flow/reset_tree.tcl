@@ -114,6 +114,25 @@ foreach {domain mux_name} $reset_muxes {
     }
     set buffers_out {}
     set sinks [llength $loads]
+
+    # The synchronizer and its bypass mux move to the middle of their loads. Placement
+    # puts them near the reset pad and the clock, which left the link resets' trees
+    # 1.4 to 1.8 ns deep on the first layouts, against their budget of 1.0 ns.
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set middle_x [expr {round($sum_x / $sinks)}]
+    set middle_y [expr {round($sum_y / $sinks)}]
+    regsub {\.u_cell$} $mux_name {} synchronizer
+    foreach inst [$block getInsts] {
+        if {$inst eq $mux || [string match "$synchronizer.stage_*" [$inst getName]]} {
+            $inst setLocation $middle_x $middle_y
+            $inst setPlacementStatus PLACED
+        }
+    }
     set level 0
     set buffers 0
     while {[llength $loads] > $cluster_size} {
