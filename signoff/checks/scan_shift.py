@@ -50,7 +50,10 @@ def cell_models(folder, yosys, corner="typ_1p20V_25C"):
 def check():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", help="layout (default: the final DEF of the sign-off configuration)")
-    parser.add_argument("--chains", default=common.ROOT / CHAIN_LISTS.get(common.VARIABLES.get("layout"), "build/flow/scan_chains.txt"),
+    # The chains as stitched: the ECO's list, or the one beside the final layout.
+    stitched = CHAIN_LISTS.get(common.VARIABLES.get("layout"))
+    parser.add_argument("--chains", default=common.ROOT / stitched if stitched else (common.final_file("def") or
+                        common.ROOT / "build/flow/final.def").parent / "scan_chains.txt",
                         help="chain list of the stitch stage, or of the last stage that changed the chains")
     parser.add_argument("--edit", help="a script that changes the design before its netlist is written (fault cases)")
     parser.add_argument("--timer", help="the layout tool's command line (default: $LAYOUT)")
