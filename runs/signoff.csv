@@ -35,3 +35,37 @@ okenite-platform,setup_slack_ns,1.06994
 okenite-platform,synth_cells,52728
 okenite-platform,timed_endpoints,86088
 okenite-platform,wire_length_um,5.39753e+06
+okenite135-kit,bench_blit_cycles,1946
+okenite135-kit,bench_busy_line_end_ns,1.53699e+06
+okenite135-kit,bench_busy_line_start_ns,1.50736e+06
+okenite135-kit,bench_cold_line_end_ns,1.21106e+06
+okenite135-kit,bench_cold_line_start_ns,1.18144e+06
+okenite135-kit,cell_area_um2,1.64046e+06
+okenite135-kit,core_area_um2,5.09969e+06
+okenite135-kit,die_area_um2,9e+06
+okenite135-kit,excepted_endpoints,20260
+okenite135-kit,exceptions,16
+okenite135-kit,hold_slack_ns,0.030529
+okenite135-kit,max_delays_ns,27.407
+okenite135-kit,period_ns,7.407
+okenite135-kit,power_mw,57.3098
+okenite135-kit,setup_slack_ns,0.092682
+okenite135-kit,synth_cells,52966
+okenite135-kit,wire_length_um,5.46162e+06
+okenite135-platform,bench_blit_cycles,1946
+okenite135-platform,bench_busy_line_end_ns,1.53699e+06
+okenite135-platform,bench_busy_line_start_ns,1.50736e+06
+okenite135-platform,bench_cold_line_end_ns,1.21106e+06
+okenite135-platform,bench_cold_line_start_ns,1.18144e+06
+okenite135-platform,cell_area_um2,1.64046e+06
+okenite135-platform,core_area_um2,5.09969e+06
+okenite135-platform,die_area_um2,9e+06
+okenite135-platform,excepted_endpoints,20260
+okenite135-platform,exceptions,16
+okenite135-platform,hold_slack_ns,0.057548
+okenite135-platform,max_delays_ns,27.407
+okenite135-platform,period_ns,7.407
+okenite135-platform,power_mw,56.9748
+okenite135-platform,setup_slack_ns,0.291415
+okenite135-platform,synth_cells,52966
+okenite135-platform,wire_length_um,5.46162e+06

@@ -74,7 +74,8 @@ name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad
 reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"
 
 # Release 1.3's die. The core is 2,260 um, from the utilization rule at the grade's RTL
-# freeze (the specification, section Speed grade 135 MHz), on the site and row grid.
+# freeze (the specification, section Speed grade 135 MHz), on the site and row grid: 597
+# rows of 3.78 um are 2,256.66 um high.
 [[goal]]
 figure = "die_width_um"
 min = 3000
@@ -89,7 +90,7 @@ min = 2259
 max = 2260
 [[goal]]
 figure = "core_height_um"
-min = 2257
+min = 2256
 max = 2260
 
 # The locked dr12 case is timed for core_clk at 8.333 ns, where line 0 ends 4 core cycles
