@@ -178,3 +178,48 @@ A reading of release 1.2's starved-line change against the specification and the
      - moderate
      - No change. It needs three or more short gaps of ``vid_de`` within one line. The lines after them may show groups of the line before them until the next field start, which clears the count (specification, section Output stage, and interface, section Video port).
      - bench run ``dr11``, field 4: three one-pixel pulses start lines 2 to 5 within 81 ns and reach the branch; lines 6 and 7 are not judged, and the next field is exact
+
+Speed grade of release 2.0
+--------------------------
+
+A reading of the plan for the 135 MHz grade against the requirements, the specification, the interface, the integration notes, the constraints and the RTL looked for what breaks or silently changes when the core clock goes from 120 to 135 MHz while every other clock and interface timing stays. It was a reading only, so each finding names the run that then measured it. Runs are those of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - Release 1.3 already reads 52.1% utilization with its spare groups counted (51.2% without), and the grade's larger groups and closure add area.
+     - serious
+     - Utilization is judged as the specification says, spare groups left out, with the figure with them beside it. The first routed layouts on the 2,240 um core read 52.3%, so the utilization rule sets a core of 2,260 um inside the same pad ring (specification, section Speed grade 135 MHz).
+     - own utilization script: 47.5% and 48.7% with spares on the first placement on release 1.3's floorplan, 52.3% after repair on that core, 50.5% and 51.7% with spares on the 2,260 um core (run 18)
+   * - DR-16
+     - With only the 120 MHz design file, the bench, netlist simulations, coverage, mutants and power would run at 8.333 ns, and power, drop and electromigration would rest on 120 MHz switching.
+     - serious
+     - ``okenite135`` names a design file of its own with ``core_clk`` at 7.407 ns. The twelve runs ran at 7.407 ns before synthesis. ``dr12`` failed there because its line ends are timed in core cycles for 8.333 ns, and the chip showed what the specification asks for at the corner that then happens. Its corners are covered at 7.407 ns by ``dr12_135``, which the case generator writes with the core period as an input, and ``dr12`` runs beside the twelve at 8.333 ns.
+     - the twelve runs at 7.407 ns, each command line with ``+period_ns=7.407``: eleven passed and ``dr12`` failed at field 2 line 1 pixel 11 (run 18)
+   * - DR-17
+     - ``constraints/func.sdc`` bounded the four clock pairs by 8.333 ns, more than one core period of the grade, which lets a Gray pointer show two steps on.
+     - moderate
+     - The functional constraints derive the bound from the core period, 7.407 ns in the grade.
+     - own check ``crossing_bound``: every max-delay between two clocks as the timer holds it, against the core period; it fails on a planted 8.333 ns bound
+   * - DR-18
+     - The one-cycle tag lookup keeps about 17 ps at 7.407 ns on release 1.3's layout.
+     - moderate
+     - No change to the lookup. On release 1.3's routed layout at 7.407 ns it keeps +0.016 ns and only the flattener misses (-0.228 ns, 10 of 12 failing endpoints). The grade's own synthesis and layout close both.
+     - release 1.3's routed database timed at 7.407 ns under revision 0.1.4: the lookup, the flattener and all eleven SRAM read registers (+0.300 to +0.469 ns), run 18
+   * - DR-19
+     - The link resets' assertion edge is not timed, and their trees have no delay budget.
+     - moderate
+     - A budget of 2.0 ns for each link tree. With preset and clear arcs on, the edge missed in three places, and the RTL changed for each: the cache's and the event receivers' pulses clear on a clock edge, and the parser's read enable takes the host link reset (specification, section Speed grade 135 MHz).
+     - ``make reset-assertion``: release 1.3's layout misses by 0.390 and 0.481 ns at 8.333 ns; the grade's layout passes (run 18)
+   * - DR-20
+     - The plan gave the render gain as 27%; renders run in every cycle, so the gain is 4,000 / 3,556, 12.5%.
+     - moderate
+     - The plan and the specification say 12.5%.
+     - ``render`` at 8.333 and 7.407 ns: tiles miss on 8 and 7 lines of the first field after the cache is emptied by the reset (the run has no flush); ``workload`` after its flush on 7 and 6 lines

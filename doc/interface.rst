@@ -17,7 +17,7 @@ Pins
    * - ``core_clk``
      - in
      -
-     - core clock, 120 MHz
+     - core clock, 120 MHz (releases 1.0 to 1.3) or 135 MHz (release 2.0)
    * - ``rst_n``
      - in
      - async

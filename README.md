@@ -1,6 +1,6 @@
 # okenite-cg
 
-okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: a 120 MHz core (slow corner), 11 SRAMs of 512x64, 84 pads and 52,728 synthesized cells.
+okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: 11 SRAMs of 512x64, 84 pads and about 53,000 synthesized cells. Release 2.0 is the 135 MHz speed grade of the core (slow corner), a full rebuild on the same die, pads and pin order as the 120 MHz line of releases 1.0 to 1.3, which stays released and rebuilds from this tree.
 
 ![Routed chip](doc/routed.png)
 
@@ -70,6 +70,9 @@ The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is bu
 
 | commit | change | reason |
 |---|---|---|
+| da0bf4f | `rtl/packet_parser.sv`: `inval_valid` and `cache_flush` clear on a clock edge. `rtl/output_event_receiver.sv`: the line end, field start and underrun pulses clear on a clock edge | the link resets' assertion edge, timed with preset and clear arcs on (review finding DR-19), missed 7.407 ns by 0.830 ns into the glyph cache and by 0.434 ns into the walkers on the grade's first routed layout |
+| ba80fb5 | `rtl/blitter.sv`: a line end in the cycle of line 0's last write sets status bit 2, as for an unfinished line 0 | the failing bench run `dr12_135` at 7.407 ns: `irq 0 with select 3, expected 1` in its field 6 |
+| 941653b | `rtl/packet_parser.sv`: the read enable takes the host link reset | the host link reset's assertion edge reached the commit and status registers through the FIFO read side 0.554 ns after the 7.407 ns period |
 | 2c1b0ad | `rtl/output_pixel.sv`: a line that starts without its group 0 is counted in `owed_first` (two bits, held at 3), and the first group that arrives for it later is dropped between lines, so the next line starts with its own group 0 | the failing bench run `underrun` (pending row bench_underrun of releases 1.0 and 1.1): after a starved line the next line showed 6 lit pixels against the model's 227, and every later line of the field starved |
 | fd82e74 | `rtl/output_reader.sv`: a handover that cuts a stream before its group 0 reaches the pixel FIFO leaves a stand-in first group with the cut line's line-0 flag (`cut_first`, `cut_line0`). `rtl/blitter.sv`: a line end that finds line 0 unfinished also hands line 1 over, with no group written, in the next cycle (`show_again`) | the failing bench runs `dr11` (field 2 line 4 pixel 9, key 000 against 27e) and `dr12` (`irq` raised before line 1, video first wrong at field 2 line 2 pixel 9) on release 1.2's RTL: after a `vid_de` glitch or a line 0 cut short, every later line of the field starved |
 
