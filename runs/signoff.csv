@@ -51,6 +51,7 @@ okenite135-kit,period_ns,7.407
 okenite135-kit,power_mw,57.3098
 okenite135-kit,setup_slack_ns,0.092682
 okenite135-kit,synth_cells,52966
+okenite135-kit,timed_endpoints,86078
 okenite135-kit,wire_length_um,5.46162e+06
 okenite135-platform,bench_blit_cycles,1946
 okenite135-platform,bench_busy_line_end_ns,1.53699e+06
@@ -68,4 +69,5 @@ okenite135-platform,period_ns,7.407
 okenite135-platform,power_mw,56.9748
 okenite135-platform,setup_slack_ns,0.291415
 okenite135-platform,synth_cells,52966
+okenite135-platform,timed_endpoints,86078
 okenite135-platform,wire_length_um,5.46162e+06
