@@ -777,6 +777,18 @@ checks-faults:
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ---------------------------------------------------------------------------------------
+# Spare reach
+
+# Every register of release 2.0 within 150 um of the centre of a whole spare group, on the
+# final layout. The fault case asks for 100 um, which the layout does not meet.
+.PHONY: spare-reach spare-reach-fault
+spare-reach: $(FLOW135)/final.def
+	$(PYTHON_EXE) flow/spare_reach.py $<
+spare-reach-fault: $(FLOW135)/final.def
+	@$(PYTHON_EXE) flow/spare_reach.py $< --limit 100; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the spare reach ended with exit $$status at 100 um, not 1"; exit 1; fi
+
+# ---------------------------------------------------------------------------------------
 # Link reset assertion
 
 # The link resets' assertion edge, from the synchronizer through the reset tree, the
