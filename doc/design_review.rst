@@ -197,7 +197,7 @@ A reading of the plan for the 135 MHz grade against the requirements, the specif
      - Release 1.3 already reads 52.1% utilization with its spare groups counted (51.2% without), and the grade's larger groups and closure add area.
      - serious
      - Utilization is judged as the specification says, spare groups left out, with the figure with them beside it. The first routed layouts on the 2,240 um core read 52.3%, so the utilization rule sets a core of 2,260 um inside the same pad ring (specification, section Speed grade 135 MHz).
-     - own utilization script: 47.5% and 48.7% with spares on the first placement on release 1.3's floorplan, 52.3% after repair on that core, 50.5% and 51.7% with spares on the 2,260 um core (run 18)
+     - own utilization script: 47.5% and 48.7% with spares on the first placement on release 1.3's floorplan, 52.3% after repair on that core, 50.3% and 51.5% with spares on the 2,260 um core (run 18)
    * - DR-16
      - With only the 120 MHz design file, the bench, netlist simulations, coverage, mutants and power would run at 8.333 ns, and power, drop and electromigration would rest on 120 MHz switching.
      - serious

@@ -518,24 +518,24 @@ A 1080i line of 2,200 pixel clocks lasts 29.63 us, 4,000 core cycles at 135 MHz 
 Link resets
 ~~~~~~~~~~~
 
-The link resets assert on a ``core_clk`` edge (section Clocks and resets). The edge runs from the synchronizer's second stage through the bypass mux and the reset tree to the clear pins, and on through each cleared register into the logic behind it, and all of it must settle within one core period. Two groups of registers did not. The parser's ``inval_valid`` reaches the glyph cache's tag update through the lookup, and the output stage's field start pulse reaches the blitter's walkers, and on the grade's first routed layout these paths missed 7.407 ns by 0.830 and 0.434 ns with the timer's preset and clear arcs on (release 1.3's layout misses at 8.333 ns too). Both pulses, with ``cache_flush`` and the line end and underrun pulses, now clear on the next clock edge rather than through their clear pins. A pulse under way when the reset asserts then lasts its whole cycle, which is a legal event, and the paths behind it are ordinary one-cycle paths. The parser's read enable also takes the host link reset itself, so that the FIFO's read side, which the reset clears through clear pins, cannot reach the commit and status registers through the empty flag and the read data in that cycle (0.554 ns late without it). The reset tree of each link reset has a budget of 2.0 ns from the bypass mux to its last clear pin at the slow corner, which leaves the logic behind a cleared register about 4.5 ns of the period. ``make reset-assertion`` times the edge with preset and clear arcs on, in functional mode at the slow corner on sign-off's parasitics, and checks the budget. Where the reset enters logic directly, as at the read enable, that input is taken as held low once it arrives no later than the earliest change that a cleared register brings to the gate's other inputs. Two kinds of register may take any value in the reset's first cycle and are left out: the pixel FIFO's words, read only once the write pointer has passed their entry, and the line reader's group data, pushed only with ``group_valid``, which the reset clears.
+The link resets assert on a ``core_clk`` edge (section Clocks and resets). The edge runs from the synchronizer's second stage through the bypass mux and the reset tree to the clear pins, and on through each cleared register into the logic behind it, and all of it must settle within one core period. On the grade's first layouts it did not, in three places. The parser's ``inval_valid`` reaches the glyph cache's tag update through the lookup, and the output stage's field start pulse reaches the blitter's walkers, and on the grade's first routed layout these paths missed 7.407 ns by 0.830 and 0.434 ns with the timer's preset and clear arcs on (release 1.3's layout misses at 8.333 ns too). Both pulses, with ``cache_flush`` and the line end and underrun pulses, now clear on the next clock edge rather than through their clear pins. A pulse under way when the reset asserts then lasts its whole cycle, which is a legal event, and the paths behind it are ordinary one-cycle paths. The parser's read enable also takes the host link reset itself, so that the FIFO's read side, which the reset clears through clear pins, cannot reach the commit and status registers through the empty flag and the read data in that cycle (0.554 ns late without it). The reset tree of each link reset has a budget of 2.0 ns from the bypass mux to its last clear pin at the slow corner, which leaves the logic behind a cleared register about 4.5 ns of the period. ``make reset-assertion`` times the edge with preset and clear arcs on, in functional mode at the slow corner on sign-off's parasitics, and checks the budget. Where the reset enters logic directly, as at the read enable, that input is taken as held low once it arrives no later than the earliest change that a cleared register brings to the gate's other inputs. Two kinds of register may take any value in the reset's first cycle and are left out: the pixel FIFO's words, read only once the write pointer has passed their entry, and the line reader's group data, pushed only with ``group_valid``, which the reset clears.
 
 Reset trees
 ~~~~~~~~~~~
 
-Each of the five synchronized resets is distributed by a balanced buffer tree, built as a stage of its own between the scan chains and detailed placement. The stage first takes off the buffers that placement put on the reset net. It then splits the loads by position, the wider side first, into clusters of at most eight (the Liberty fanout limit), puts a buffer at the centre of each cluster and makes the buffers the loads of the next level, until eight or fewer remain. An 8-drive buffer beside the bypass mux drives the top. Each buffer is sized by the spread of its loads: a 2-drive buffer for loads within 150 um, a 4-drive one within 400 um, and an 8-drive one beyond. Later repairs may buffer the trees' wires but keep their cells. The core reset's tree has 8,911 loads in four levels of 1,276 buffers. Release 1.x distributed it through a chain of about twenty repair buffers of 6.3 ns.
+Each of the five synchronized resets is distributed by a balanced buffer tree, built as a stage of its own between the scan chains and detailed placement. The stage first takes off the buffers that placement put on the reset net and moves the synchronizer and its bypass mux to the middle of the loads. It then splits the loads by position, the wider side first, into clusters of at most eight (the Liberty fanout limit), puts a buffer at the centre of each cluster and makes the buffers the loads of the next level, until eight or fewer remain. An 8-drive buffer beside the bypass mux drives the top. Each buffer is sized by the spread of its loads: a 2-drive buffer for loads within 150 um, a 4-drive one within 400 um, and an 8-drive one beyond. Later repairs may buffer the trees' wires but keep their cells. The core reset's tree has 8,911 loads in four levels of 1,276 buffers. Release 1.x distributed it through a chain of about twenty repair buffers of 6.3 ns.
 
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The die is 3,000 um square with the pads on release 1.3's sites, and sign-off's frozen table keeps the pins and their order against release 1.3's layout. The utilization rule sets the core at the grade's RTL freeze, with the spare groups left out as above. The first routed layouts on release 1.3's core of 2,240 um held 1.608 to 1.620 mm² of cells, 52.3% of the free core. They carry more hold cells than release 1.0, since revision 0.1.4 bounds input pin capacitance, and a clock tree of buffers where release 1.0's had inverters. The rule asks for 1.620 / 0.52 = 3.115 mm² of free core and, with the SRAMs' 1.917 mm², 5.032 mm² in all, a square of 2,243 um. The core is 2,260 um, 3.190 mm² free, which keeps the 1.4 points of release 1.0 for the spread of repair, and the core ring's margin to the pads shrinks from 60 to 50 um.
 
-The SRAM rows, channels and spine keep their order and orientations. The east column stands 7 um east of the middle. The TopMetal1 straps stand in pairs every 60 um, and their via stacks down to every Metal1 rail take tracks on Metal2 to Metal5. On the first layouts the global route overflowed only in gcells of an SRAM halo that held such a pair, where the SRAMs' data turn out of the channels, and with the column 7 um east both of its halos fall between two pairs, as the west column's already do.
+The SRAM rows, channels and spine keep their order and orientations. The east column stands 7 um east of the middle. The TopMetal1 straps stand in pairs every 60 um, and their via stacks down to every Metal1 rail take tracks on Metal2 to Metal5. On the first layouts the global route overflowed only in gcells of an SRAM halo that held such a pair, where the SRAMs' data turn out of the channels, and with the column 7 um east both of its halos fall between two pairs, as the west column's already do. The global route of the released layout still ends with one gcell edge one track over, beside the east halo of bank 4, where detailed routing finds the track.
 
 Spare groups
 ~~~~~~~~~~~~
 
-The groups of this grade are placed with the logic, after global placement and before detailed placement, and each holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an ``sg13g2_buf_1``, an ``sg13g2_mux2_1``, an ``sg13g2_a21o_1`` and two ``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The make-up follows what the ECOs of releases 1.2 and 1.3 used, and release 1.3's patch spread over eight groups for its seven NAND2 and five NOR2. The groups stand on a 180 um grid, none over an SRAM or within 30 um of one, plus one beside each register that the grid leaves more than 125 um from a group, so that every register has a whole group within 150 um after legalization.
+The groups of this grade are placed with the logic, after global placement and before detailed placement, and each holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, an ``sg13g2_buf_1``, an ``sg13g2_mux2_1``, an ``sg13g2_a21o_1`` and two ``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The make-up follows what the ECOs of releases 1.2 and 1.3 used, and release 1.3's patch spread over eight groups for its seven NAND2 and five NOR2. The groups stand on a 180 um grid, none over an SRAM or within 30 um of one, plus one beside each register that the grid leaves more than 125 um from a group, so that every register has a whole group within 150 um after legalization. The placement's tie repair may give some of a group's cells tie cells of their own. ``make spare-reach`` measures the distance from every register to the centre of the nearest whole group on the final layout.
 
 Repairs
 ~~~~~~~

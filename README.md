@@ -86,9 +86,11 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
     make ci
 
-Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite.toml --only lock,design,bench,coverage,mutants`, the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), the flow through placement with the floorplan and scan check, the same check failing on planted faults, the equivalence proof of the placed netlist against the RTL that `release/1.1/rtl.f` lists, the same proof finding a changed gate, and `signoff run --early` on the placed design.
+Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite135.toml --only lock,design,bench,coverage,mutants` (the 135 MHz grade's bench at 7.407 ns), the same for `signoff/okenite.toml` at 8.333 ns, the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), release 1.0's flow through placement with the floorplan and scan check, the same check failing on planted faults, the equivalence proof of that placed netlist against the RTL that `release/1.1/rtl.f` lists, the same proof finding a changed gate, and `signoff run --early` on the placed design.
 
-`make signoff` rebuilds every stage from a clean build folder to GDS: release 1.0's stages with the post-route ECO stage (`make eco`; `make eco-fault` plants a setup and a hold miss on the routed design and requires the stage to repair both), then the library ECO of release 1.1 (`make eco-library`, with its figures before and after in `build/flow/eco_library/figures.rst`), then the functional ECO of release 1.2 (`make eco-function`: synthesis of release 1.2's RTL with revision 0.1.4, the patch, the spare groups, the repair on extracted parasitics, the figures before and after in `build/flow/eco_function/figures.rst` and the comparison of the unchanged netlist in `build/flow/eco_function/unchanged.rst`), and last the metal-only ECO of release 1.3 (`make eco-metal`: synthesis of today's RTL and of the patch onto the spare cell types, the patch on free spares with the reroute of the changed nets, the check of every path through the patch on extracted parasitics, the figures before and after in `build/flow/eco_metal/figures.rst`, the spares used in `build/flow/eco_metal/spares.rst` and the comparison of the unchanged netlist in `build/flow/eco_metal/unchanged.rst`; `make eco-unchanged-fault` shows that comparison failing on planted changes, and `RELEASE=1.2` picks release 1.2's). The stages up to release 1.1 read the RTL that `release/1.1/rtl.f` lists, and release 1.2's synthesis the list `release/1.2/rtl.f`. For each cell revision in turn it runs the whole sign-off (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Last it writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines). `make views` reads each view back with sta, OpenROAD and KLayout (`make views-readback`, report in `build/views/readback.txt`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make pad-table` writes `doc/pad_order.rst` from the final layout, and `make views` fails while that file differs from the layout. After `make signoff`, `make eco-correlation` sets the release's ECO figures against both sign-off runs in `build/flow/eco_metal/correlation.rst` (`build/flow/eco_function/` with `RELEASE=1.2`, `build/flow/eco_library/` with `RELEASE=1.1`) and fails beyond 5 ps of hold or 20 ps of setup (`make eco-library-fault` shows both of the stage's tables failing on the released layout's figures). `make drc-extra` runs the kit's extra DRC rules, which a release run of this size leaves out, on the release's GDS (over an hour). The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`, and `RELEASE=1.2`, `RELEASE=1.1` or `RELEASE=1.0` stops every target at that release's final stage. Other targets: `make place` (the flow through detailed placement), `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
+`make signoff` builds release 2.0 from a clean build folder to GDS (`make grade`, in `build/flow135`): synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, release 1.0's stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, and a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`. Beside it, `make -j2 layout` rebuilds release 1.3's layout, whose pins and pin order the grade's frozen table keeps. Then, for both cell revisions side by side, it runs the whole sign-off of `signoff/okenite135.toml` (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. Last it writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make spare-reach` measures every register's distance to a whole spare group (`make spare-reach-fault` fails at 100 um).
+
+`RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` take every target to that release of the 120 MHz line instead: `make signoff RELEASE=1.3` rebuilds release 1.0's stages, the library ECO of release 1.1 (`make eco-library`), the functional ECO of release 1.2 (`make eco-function`) and the metal-only ECO of release 1.3 (`make eco-metal`) and signs off `signoff/okenite.toml`, and `make eco-correlation`, `make eco-unchanged-fault`, `make eco-library-fault` and `make drc-extra` serve those ECOs as before. The stages up to release 1.1 read the RTL that `release/1.1/rtl.f` lists, and release 1.2's and 1.3's syntheses `release/1.2/rtl.f` and `release/1.3/rtl.f`. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make place` (release 1.0's flow through detailed placement), `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
 
 `build/` holds every result and is never committed.
 
@@ -103,8 +105,8 @@ Its steps run in order, and the first failure ends the run: `signoff run signoff
 | `models/` | Murphi models of the glyph cache protocol and lookup pipeline |
 | `tb/` | the self-checking top-level testbench and the glyph cache's unit testbench |
 | `tests/cases/` | generated bench inputs and expected outputs, and planted faults for the checks |
-| `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | the layout stages in OpenROAD commands, the post-route, library, functional and metal-only ECO stages with the patches and the unchanged-netlist script, the Liberty comparison, the path group report and the hand-off views |
+| `constraints/` | SDC for the functional and scan shift modes, and the 135 MHz grade's functional mode |
+| `flow/` | the layout stages in OpenROAD commands, the 135 MHz grade's settings, spare groups, reset trees, link reset assertion and spare reach, the post-route, library, functional and metal-only ECO stages with the patches and the unchanged-netlist script, the Liberty comparison, the path group report and the hand-off views |
 | `tools/` | the tool include, the synthesis script and tool notes |
 | `signoff/` | the sign-off configuration, the locked limits, the pending list and the own scripts |
 | `runs/` | the table of runs and a record of each run that decided something |
