@@ -145,7 +145,9 @@ def write_table(arguments, measured, worst_by_layer, factor):
         share, _layer, first = entry[:3]
         lines.append(f"{net:8}{layer:10}{count:10d}{over:10d}{100 * share / arguments.scale:12.1f}"
                      f"{100 * share:13.1f}  {first[0]} ({first[1]:.1f}, {first[2]:.1f})")
-    common.pathlib.Path(arguments.table).write_text("\n".join(lines) + "\n")
+    table = common.pathlib.Path(arguments.table)
+    table.parent.mkdir(parents=True, exist_ok=True)
+    table.write_text("\n".join(lines) + "\n")
 
 
 def check():
