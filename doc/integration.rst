@@ -25,6 +25,50 @@ Release 1.3 changes the line reader and the blitter so that a reference that bre
      - 3.6 V
      - −40 C
 
+Release 2.0
+-----------
+
+Release 2.0 is the 135 MHz speed grade of the chip. A board sees no change at the pins: the die, the pads, their sites and order, every port budget, the board load and the video timing are those of release 1.3, so the same package and board serve both grades. The board supplies ``core_clk`` at 135 MHz instead of 120 MHz, with the same edge as the other clock inputs (section Board timing). ``pix_clk`` and ``host_clk``, the reset lengths in host and pixel clocks, scan shift at 25 MHz and the keyer's latency of 4 pixel clocks stay as they are. The figures of the other sections are release 1.3's unless a table names run 18, and this section gives the grade's own.
+
+.. list-table:: Release 2.0 against release 1.3, revision 0.1.4
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (run 18)
+     - release 1.3 (run 17)
+   * - core clock at the slow corner
+     - 135 MHz, setup slack +0.093 ns
+     - 120 MHz, setup slack +0.672 ns
+   * - hold at the fast corner, both modes
+     - +0.031 ns
+     - +0.020 ns
+   * - power, busy line
+     - 57.3 mW (0.1.3: 57.0 mW)
+     - 52.9 mW
+   * - power, cold-cache line
+     - 51.9 mW (0.1.3: 51.6 mW)
+     - 46.8 mW
+   * - static drop at 1.25 times the peak
+     - 0.30% VDD and 0.28% VSS on the busy line, 0.31% on both on the cold-cache line (own); 0.24% at sign-off
+     - at most 0.28%
+   * - worst supply segment at 1.25 times the peak
+     - 40.1% (VSS, TopMetal1, cold-cache line), 35.0% on the busy line; VDD Metal1 at most 31.9% (own)
+     - 36.8% (VSS, TopMetal1, cold-cache line)
+   * - pixel clock insertion, slow / typical / fast
+     - 2.283 / 1.418 / 0.938 ns (own)
+     - 2.384 / 1.487 / 0.992 ns
+   * - video outputs against ``vid_clk_out``, output setup (slow) and hold (fast)
+     - +1.462 ns and +0.302 ns
+     - +1.343 ns and +0.351 ns
+   * - scan chains
+     - 16 chains of 171 to 1,135 registers
+     - 16 chains of 171 to 1,137 registers
+   * - spare groups
+     - 161 groups of 11 cells, every register within 124.5 um of a whole group
+     - 133 groups of 9 cells, 24 cells used by release 1.3's patch
+
+Inside the chip the core is 2,260 um square instead of 2,240 um, the east SRAM column stands 7 um further east, and every cell is placed anew (specification, section Speed grade 135 MHz). The behaviour at the pins changes in two places, each a fix. Status bit 2 is now also set when a line end comes in the very cycle of line 0's last group write, where release 1.3 sent line 1 out empty without it. When a link reset asserts, a cache invalidation or an event already under way completes instead of being cut inside its cycle, and the parser takes no FIFO word in that cycle. The hand-off views of release 2.0 come from ``make views`` on its layout, timed with revision 0.1.4.
+
 Pads
 ----
 

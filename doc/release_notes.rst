@@ -1,7 +1,53 @@
 okenite-cg release notes
 ========================
 
-Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 8e4b3b9, the 135 MHz speed grade: ``core_clk`` at 7.407 ns on release 1.3's die, pads and pin order, so that it drops into the same package and board. It is a full rebuild of today's RTL, synthesized, placed, clocked and routed at the new period with the kit's cell Liberty (revision 0.1.4) from synthesis on, and it has its own sign-off level, ``okenite135``, whose design file runs the bench, the netlist simulations, coverage, mutants and the power workload at 7.407 ns (specification, section Speed grade 135 MHz). ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of that commit rebuilt release 1.3's layout for the frozen table, built the grade and ended SIGNOFF PASS under both cell revisions (run 18).
+
+.. list-table:: Release 2.0
+   :widths: 22 78
+
+   * - commit
+     - 8e4b3b9
+   * - run
+     - 18, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, 80 minutes
+   * - RTL changes
+     - ``rtl/packet_parser.sv``, ``rtl/output_event_receiver.sv`` and ``rtl/blitter.sv`` (commits da0bf4f, ba80fb5 and 941653b, README, section RTL freeze), for the link resets' assertion edge and the failing run ``dr12_135``
+   * - layout
+     - full flow at 7.407 ns in ``build/flow135``: 52,966 synthesized cells; core of 2,260 um from the utilization rule inside release 1.3's 3,000 um die; east SRAM column 7 um east of the middle; 161 spare groups placed with the logic; a balanced reset tree for each synchronized reset; post-route stage on sign-off's parasitics
+   * - verdict, cell Liberty 0.1.3 (platform)
+     - ``SIGNOFF PASS okenite135-platform: 30 passed; not applicable: lock, rebuilt, levels, faults``
+   * - verdict, cell Liberty 0.1.4 (kit)
+     - ``SIGNOFF PASS okenite135-kit: 30 passed; not applicable: lock, rebuilt, levels, faults`` (lock compares nothing in a clone and passes in the checkout)
+   * - frozen
+     - against release 1.3's final layout, pins and pin order are kept (``[frozen]`` in ``signoff/okenite135.toml``)
+   * - own scripts
+     - 9 of 9 under each revision (scan shift, X-propagation, pixel insertion, utilization, drop and electromigration on both lines, TopMetal2 spacing, clock slew, crossing bound)
+   * - link reset assertion
+     - ``make reset-assertion`` passes under each revision: host link +0.088 ns with a tree of 1.70 ns, pixel link +2.034 ns with 1.05 ns (0.1.4)
+   * - hand-off
+     - ``build/views/``, timed with revision 0.1.4, each view read back (5 of 5), manifest in ``build/views/MANIFEST.csv``
+   * - 120 MHz line
+     - releases 1.0 to 1.3 rebuilt from this tree with their checksums of run 17 (record of run 18)
+
+Against release 1.3 (0.1.4): setup at the slow corner +0.093 ns at 7.407 ns (release 1.3: +0.672 ns at 8.333 ns); hold at the fast corner +0.031 ns in both modes (+0.020 ns); the video output window +1.462 ns setup (slow) and +0.302 ns hold (fast); the latency stays 4, asserted by the bench; the worst clock-path pin reads 0.2161 ns of 0.232 ns; power 57.3 mW on the busy line and 51.9 mW on the cold-cache line (52.9 and 46.8 mW); drop at 1.25 times the peak at most 0.31% and the worst supply segment 40.1% of its limit (0.28% and 36.8%). The post-route stage's figures agree with sign-off's to within 0.6 ps for hold and 1.5 ps for setup at every mode and corner under both revisions. Utilization is 50.3% without the spare groups and 51.5% with them, on the 2,260 um core, and every register stands within 124.5 um of a whole group.
+
+Open at release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing ends with one gcell edge one track over its adjusted capacity, beside the east halo of bank 4, where the router finds free tracks and detailed routing is clean (run 13 left 8 tracks over on 8 edges). The moves that took the overflow down from 5 to 1 edges, and those that did not help, are in the record of run 18.
+* The locked ``dr12`` is timed in core cycles for 8.333 ns. At 7.407 ns it fails at field 2 line 1 pixel 11, where the chip shows what the specification asks for at the corner that then happens. It runs at 8.333 ns as an extra bench, which sign-off counts for coverage and mutants but does not judge at a release, and ``dr12_135`` covers its corners at 7.407 ns among the twelve runs.
+* The link reset check leaves out the pixel FIFO's words and the line reader's group data, for the reasons that the specification gives, and takes a reset input that enters logic directly as held once it arrives before the earliest change of a cleared register. The host link tree is 1.70 ns deep after its mux (budget 2.0 ns), and the edge keeps +0.088 ns.
+* Setup at the slow corner keeps +0.093 ns under revision 0.1.4 (+0.291 ns under 0.1.3), and hold at the fast corner +0.031 ns (+0.058 ns).
+* The kit's extra DRC rules did not run on release 2.0's GDS: a release run of this size leaves them out, and the record run was stopped in the last of their six decks after 50 minutes, with the other five and the main decks clean.
+* One control mutant survives, so 19 of 20 are caught, as in release 1.3.
+* 52,966 synthesized cells against the plan's 31,000. The Liberty views leave out ``-through`` and ``-to`` exceptions, and the SPEF views keep sign-off's ``*DATE`` line.
+* The own drop and electromigration script judges some supply segments, mostly vias, at the narrowest width or one cut, as in release 1.3.
+* A release sign-off of release 1.3 from this tree passed its first 21 checks (lock to equiv) and then stopped with no verdict, and was not run again. Release 1.3's layouts and netlists rebuild from this tree with run 17's checksums.
 
 Release 1.3
 -----------

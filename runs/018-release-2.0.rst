@@ -1,7 +1,7 @@
 Run 18: release 2.0, the 135 MHz speed grade
 ============================================
 
-Release 2.0 runs ``core_clk`` at 7.407 ns on release 1.3's die and pads. This record follows the grade from the bench at the new period through the cost on release 1.3's layout, the first placement and the layouts that led to the released one, to the sign-off runs. Unless a table says otherwise, figures are at the slow corner in functional mode under the kit's cell Liberty (revision 0.1.4), with scan flops, clock gates, 5% OCV and the grade's 0.223 ns of setup uncertainty in.
+Release 2.0 runs ``core_clk`` at 7.407 ns on release 1.3's die and pads. Release 2.0 is commit 8e4b3b9, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it (section Release run). This record follows the grade from the bench at the new period through the cost on release 1.3's layout, the first placement and the layouts that led to the released one, to the sign-off runs. Unless a table says otherwise, figures are at the slow corner in functional mode under the kit's cell Liberty (revision 0.1.4), with scan flops, clock gates, 5% OCV and the grade's 0.223 ns of setup uncertainty in.
 
 The bench at 7.407 ns
 ---------------------
@@ -197,3 +197,86 @@ Link reset assertion
      - +2.034 ns; tree 0.509 to 1.048 ns after the mux
 
 The check fails at a core period of 5 ns (``make reset-assertion-fault``).
+
+Global route
+------------
+
+The one edge left over lies beside the east halo of bank 4, at (1404, 1282) um, with a capacity of 14 tracks and 15 used, and the router finds a free track there. Before the released layout the overflow stood where an SRAM's pin edge cuts a gcell deep or where a TopMetal1 strap pair's via stacks sit in an SRAM halo. The east column's 7 um move cleared the halos. Moving each row so that its pin edge met a gcell boundary cleared the pin edges but left 8 edges at the SRAMs' corners, and aligning the side edges as well left 12, so neither was kept.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit 8e4b3b9 with an empty build folder took 80 minutes. It rebuilt release 1.3's layout beside the grade's (``make -j2 layout``), ran both cell revisions side by side, and wrote the hand-off views under revision 0.1.4.
+
+Verdicts::
+
+    SIGNOFF PASS okenite135-platform: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS okenite135-kit: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS  frozen       2 of 2 items passed (both runs)
+    PASS  drc          3 of 3 items passed (both runs; the kit's extra rules not run, a release of over 10,000 cells)
+    PASS  lvs          24 of 24 items passed (both runs)
+    own scripts, 0.1.3: 9 passed, 0 failed
+    own scripts, 0.1.4: 9 passed, 0 failed
+    reset_assertion: PASS (0.1.4: worst slack 0.088 ns; 0.1.3: 0.292 ns)
+    path_groups: wrote build/reports/kit/path_groups.rst: 18 groups, 24 exceptions, 20,260 excepted endpoints
+    path_groups: wrote build/reports/platform/path_groups.rst: 18 groups, 24 exceptions, 20,260 excepted endpoints
+    readback: PASS, 5 of 5 read-backs agree (views under revision 0.1.4)
+
+The lock check had nothing to compare in the clone; it passes in the project's checkout.
+
+Two release runs came before. The run of commit f2d648f passed 29 checks under each revision and failed the record check: ``timed_endpoints`` was not in ``runs/signoff.csv``, because the subset of checks that recorded the grade's figures had left out the constrained check. Its own scripts passed 7 of 9 under each revision, and both drop and electromigration runs stopped on a missing folder for their tables, which the check no longer made once another configuration's timer logs had a folder of their own. The same runs passed when ``make views`` ran them after the folder existed. Commit 5e38d09 recorded the figure, commit 8e4b3b9 made the check create the folder, and a run of 7c660fc was stopped in its layout stages for the second fix.
+
+The release's layout files: ``final.def`` sha256 01291662..., ``final.v`` e0d8ee4e..., ``final.gds`` 75cdfc44..., synthesis 5f1f6a9f..., the same in every run of this commit's RTL and flow.
+
+.. list-table:: Release 2.0 at sign-off, revision 0.1.4 and 0.1.3
+   :header-rows: 1
+
+   * - figure
+     - 0.1.4 (kit)
+     - 0.1.3 (platform)
+   * - setup, slow corner, func / shift
+     - +0.0927 / +1.0795 ns
+     - +0.2914 / +1.1639 ns
+   * - hold, fast corner, func / shift
+     - +0.0305 / +0.0305 ns
+     - +0.0575 / +0.0576 ns
+   * - clock skew, latency, slew
+     - 0.346 ns, 3.27 ns, 57 ps
+     - 0.345 ns, 3.27 ns, 55 ps
+   * - power, busy line / cold-cache line
+     - 57.31 / 51.93 mW
+     - 56.97 / 51.57 mW
+   * - static drop at sign-off, busy / cold-cache line
+     - 0.242% / 0.247%
+     - 0.239% / 0.245%
+   * - bench time, twelve runs
+     - 36.9 s
+     - 37.9 s
+   * - coverage, mutants, control mutants
+     - 99.74% lines, 99.48% branches; 100%; 95%
+     - the same
+   * - cells
+     - 52,966 synthesized, 77,048 placed
+     - the same
+   * - post-route stage against sign-off
+     - within 0.6 ps of hold and 1.5 ps of setup
+     - within 0.6 ps of hold and 1.3 ps of setup
+
+The 120 MHz line
+----------------
+
+The clone rebuilt releases 1.0 to 1.3 on the way to the frozen table's start, and every layout and netlist has run 17's checksum: synthesis 50aff09f, ``final.def`` 92552b99, ``final.v`` b015ef6b, ``eco_library.def`` 3e0f64f5, ``eco_library.v`` 4f087e2a, release 1.2's synthesis 7800dd00, ``eco_function.def`` eea2250f, ``eco_function.v`` a8d89a78, release 1.3's synthesis 48cc1ba9, ``eco_metal.def`` 47962db2 and ``eco_metal.v`` 76d413ac. The project's checkout rebuilt ``eco_metal.gds`` with run 17's checksum 7ec4587f. A release sign-off of release 1.3 from this tree (``signoff run signoff/okenite.toml -D layout=eco_metal --release`` under revision 0.1.4, in the project's checkout) passed its first 21 checks, lock to equiv, and then stopped with no verdict while three sign-off runs and CI shared the machine. It was not run again in this session.
+
+The post-route stage against sign-off
+-------------------------------------
+
+``flow/eco_library_table.py --stage eco correlation`` set the post-route stage's figures (``build/flow135/eco/after``) against both sign-off runs of the first release run, whose layout is the same file::
+
+    0.1.4 (kit)       func   slow    setup  +0.0921  +0.0927  -0.6 ps
+    0.1.4 (kit)       func   fast    hold   +0.0305  +0.0305  -0.0 ps
+    0.1.4 (kit)       shift  slow    setup  +1.0788  +1.0795  -0.7 ps
+    0.1.3 (platform)  func   slow    setup  +0.2907  +0.2914  -0.7 ps
+    0.1.3 (platform)  shift  slow    setup  +1.1626  +1.1639  -1.3 ps
+    0.1.3 (platform)  func   fast    hold   +0.0576  +0.0575  +0.1 ps
+
+Every mode and corner lies within 0.6 ps of hold and 1.5 ps of setup, against 5 and 20 ps allowed. The post-route stage itself added 71 cells, resized 7 and moved 3, and rerouted 140 nets. The path group reports of both revisions are ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``.

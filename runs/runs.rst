@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. Runs 14 to 17 give the figures under cell revision 0.1.4, and their records give 0.1.3's. A dash marks a figure that the stage does not give yet.
+Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. Runs 14 to 18 give the figures under cell revision 0.1.4, and their records give 0.1.3's. Run 18 is the 135 MHz grade, at 7.407 ns. A dash marks a figure that the stage does not give yet.
 
 .. list-table::
    :header-rows: 1
@@ -170,5 +170,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - –
      - 0
      - 1.61
+   * - 18
+     - 8e4b3b9
+     - release 2.0: the 135 MHz grade, a full rebuild at 7.407 ns on a 2,260 um core; sign-off at the release bars under revisions 0.1.3 and 0.1.4; own scripts 9 of 9 under each
+     - +0.093
+     - 0
+     - +0.031
+     - 1 edge, 1 track
+     - 0
+     - 1.60
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``).
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``).

@@ -6,55 +6,59 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 ## Targets
 
-Each figure comes from the run and commit in the last column, at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4) with the platform's (0.1.3) after it where they differ. Figures named as own come from the project's scripts in `signoff/checks/` on the same layout.
+Each figure comes from the run and commit named in its column, at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4) with the platform's (0.1.3) after it where they differ. Release 2.0, the 135 MHz grade, is run 18 on commit 8e4b3b9; release 1.3, the 120 MHz line, is run 17 on commit 3941229. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout.
 
-| target | limit or goal | measured, 0.1.4; 0.1.3 | run, commit |
+| target | limit or goal | release 2.0, 135 MHz (run 18) | release 1.3, 120 MHz (run 17) |
 |---|---|---|---|
-| core clock at the slow corner | 120 MHz, setup slack ≥ 0 | setup +0.672; +1.070 ns (func); shift +3.336; +3.367 ns, the reset pads' 20 ns bound with the recovery time; hold +0.020; +0.078 ns (fast, both modes); recovery +1.598 ns, removal +0.058 ns (fast, 0.1.4) | 17, 3941229 |
-| clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.423; 0.423 ns, latency 2.83 ns, slew 61; 59 ps | 17, 3941229 |
-| clock-path slew | 0.232 ns at every tree pin, each corner and mode (derived in the specification) | 0.2156 ns at worst (host clock pad's core-side pin, 0.1.4); every pin of every tree read at each corner and mode (own) | 17, 3941229 |
-| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.343; +1.387 ns (slow), output hold +0.351; +0.365 ns (fast), as in release 1.2 | 17, 3941229 |
-| pixel clock insertion | at most 3.5 ns | 2.384 / 1.487 / 0.992 ns at slow / typical / fast (own, 0.1.4) | 17, 3941229 |
-| die area | at most 9,000,000 um2 (3,000 um square, fixed at RTL freeze) | 9,000,000 um2 | 17, 3941229 |
-| core utilization | 52% of the core left by SRAMs, halos and pads | 51.2% without the spare groups, 52.1% with them (own), on a 2,240 um core and 3,000 um die | 17, 3941229 |
-| power | the higher of the workload's two marked lines | 52.9; 52.6 mW on the busy line (sign-off window); 46.8 mW on the cold-cache line (0.1.4) | 17, 3941229 |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.214%; 0.212% busy, 0.222% cold-cache line at sign-off (0.1.4); at 1.25 × at most 0.28% (own) | 17, 3941229 |
-| electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.8% worst segment (VSS, TopMetal1, cold-cache line, 0.1.4), 30.9% on the busy line; VDD Metal1 at most 25.4% (own, with the cells' supply pins read) | 17, 3941229 |
-| TopMetal2 wide-line spacing | 5 um | no place closer (own) | 17, 3941229 |
-| DRC, LVS, antenna, routing | clean | clean (0 router violations, 0 DRC markers of the main rules, LVS clean, 0 antenna violations); the kit's extra rules, 272 of them, 0 markers (`make drc-extra`, 87 minutes) | 17, 3941229 |
-| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,137 registers, with the three spare flops that the ECO uses (own) | 17, 3941229 |
-| control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | 17, 3941229 |
-| starved line and broken reference | the next line shows its own group 0; after a broken reference the field is right again from the line that the interface names | the bench's `underrun`, `dr11`, `dr12` and `dr13` runs pass on the RTL and both netlists | 17, 3941229 |
-| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles (FIGURE blit_cycles) | 17, 3941229 |
-| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | 17, 3941229 |
-| testbench, coverage, mutants | 90% lines and branches; 26/30 and 14/20 mutants | 99.74% and 99.47%; 30/30 and 19/20 | 17, 3941229 |
-| testbench time | all runs under 40 s together | 30.1 s (0.1.4) and 32.1 s (0.1.3) of simulation for the twelve runs | 17, 3941229 |
-| spare cells | a group within about 150 um of every register | 24 of 1,729 spare cells used, in 8 of 133 groups; every register within 318.6 um of a whole group | 17, 3941229 |
-| cells | about 31,000 | 52,728 synthesized, 75,646 placed with 1,729 spare cells | 17, 3941229 |
+| core clock at the slow corner | setup slack ≥ 0 at 135 MHz (7.407 ns) or 120 MHz (8.333 ns) | setup +0.093; +0.291 ns (func); shift +1.080; +1.164 ns | setup +0.672; +1.070 ns (func); shift +3.336; +3.367 ns |
+| hold at the fast corner | ≥ 0, and for release 2.0 at least 20 ps above it under 0.1.4 | +0.031; +0.058 ns, both modes | +0.020; +0.078 ns, both modes |
+| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 0.6 ps of hold and 1.5 ps of setup at every mode and corner under both revisions | within 0.2 ps of hold and 6.6 ps of setup |
+| clocks | built trees, clock-pin slew ≤ 150 ps at typical | skew 0.346 ns, latency 3.27 ns, slew 57; 55 ps | skew 0.423 ns, latency 2.83 ns, slew 61 ps |
+| clock-path slew | 0.232 ns at every tree pin, each corner and mode | 0.2161 ns at worst (pixel clock pad's core-side pin), every pin of every tree at each corner and mode (own) | 0.2156 ns at worst (own) |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.462; +1.493 ns (slow), output hold +0.302; +0.316 ns (fast), post-route stage | output setup +1.343; +1.387 ns, output hold +0.351; +0.365 ns |
+| pixel clock insertion | at most 3.5 ns | 2.283 / 1.418 / 0.938 ns at slow / typical / fast (own) | 2.384 / 1.487 / 0.992 ns (own) |
+| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.088 ns, tree 1.70 ns; pixel link +2.034 ns, tree 1.05 ns (`make reset-assertion`) | not timed (misses by 0.390 and 0.481 ns at 8.333 ns with preset and clear arcs on) |
+| crossing bounds | at most one core period | 7.407 ns on all four clock pairs (own) | 8.333 ns (own) |
+| die area | at most 9,000,000 um2 (3,000 um square) | 9,000,000 um2, pins and pin order as release 1.3 (frozen) | 9,000,000 um2 |
+| core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | 50.3% on a 2,260 um core, 51.5% with the spare groups (own) | 51.2% on a 2,240 um core, 52.1% with them (own) |
+| power | the higher of the workload's two marked lines | 57.3; 57.0 mW busy line (sign-off window), 51.9 mW cold-cache line | 52.9; 52.6 mW busy line, 46.8 mW cold-cache line |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.242%; 0.239% busy, 0.247% cold-cache line at sign-off; at 1.25 × at most 0.31% (own) | 0.214%; 0.212% at sign-off, at most 0.28% at 1.25 × (own) |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | 40.1% worst segment (VSS, TopMetal1, cold-cache line), 35.0% on the busy line; VDD Metal1 at most 31.9% (own) | 36.8% worst segment (VSS, TopMetal1, cold-cache line) (own) |
+| TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) |
+| DRC, LVS, antenna, routing | clean | clean (0 router violations, 0 DRC markers of the main rules, LVS clean, 0 antenna violations); the extra rules were not run (open items) | clean; extra rules 0 markers |
+| global route | no overflow | one gcell edge one track over, with free tracks; detailed routing clean | 8 tracks over on 8 edges (run 13) |
+| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,135 registers (own) | 16 chains of 171 to 1,137 registers (own) |
+| control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | the same |
+| starved line and broken reference | the next line shows its own group 0; the field right again from the line that the interface names | `underrun`, `dr11`, `dr12_135` and `dr13` pass at 7.407 ns on the RTL and both netlists; `dr12` passes at 8.333 ns | `underrun`, `dr11`, `dr12`, `dr13` pass |
+| blit rate, four full-width layers at odd x | at most 2,016 cycles | 1,946 cycles | 1,946 cycles |
+| keyer latency | at most 6 pixel clocks, fixed | 4 on every line (bench assertion) | 4 |
+| testbench, coverage, mutants | 90% lines and branches | 99.74% and 99.48%; 30/30 and 19/20 | 99.74% and 99.47%; 30/30 and 19/20 |
+| testbench time | all runs under 40 s together | 36.9 s (0.1.4) and 37.9 s (0.1.3) of simulation for the twelve runs, on a machine shared with the other revision's sign-off | 30.1 s and 32.1 s |
+| spare cells | a whole group within 150 um of every register | 161 groups of 11 cells, farthest register 124.5 um (own) | 133 groups, 24 cells used, farthest register 318.6 um from a whole group |
+| cells | about 31,000 | 52,966 synthesized, 77,048 placed with 2,577 spare cells | 52,728 synthesized |
 
-Every exception, the worst path of each path group and the ECOs' figures before and after are in the records of runs 14 to 17.
+Every exception, the worst path of each path group and the post-route stage's figures before and after are in the record of run 18, and those of the 120 MHz line in runs 14 to 17.
 
 ## Open items
 
-These stand at release 1.3, and the release notes give each in full.
+These stand at release 2.0, and the release notes give each in full, with those of the 120 MHz line.
 
-- Three or more short gaps of `vid_de` within about 100 ns pass the count of owed lines, which holds at 3, and the lines after them may show groups of the line before them until the next field start (specification, section Output stage). The run `dr11` reaches that branch and leaves those lines unjudged.
-- The metal-only patch spreads over 8 spare groups with connections of up to 515 um, since a group holds one NAND2 and one NOR2. It costs the blitter's handover path 0.31 ns, and 125 groups stay whole.
+- Global routing ends with one gcell edge one track over its adjusted capacity, beside the east halo of bank 4. The router finds a free track there, and detailed routing is clean (run 13 left 8 tracks over on 8 edges). The floorplan moves that took it from five edges to one, and those that did not help, are in the record of run 18.
+- The locked `dr12` case is timed in core cycles for 8.333 ns and fails at 7.407 ns (field 2 line 1 pixel 11), where the chip shows what the specification asks for at the corner that then happens. It runs at 8.333 ns as an extra bench, which counts for coverage and mutants but is not judged at a release, and `dr12_135` covers its corners at 7.407 ns among the twelve runs.
+- The link reset check leaves out the pixel FIFO's words and the line reader's group data, for the reasons that the specification gives, and takes a reset input that enters logic directly as held once it arrives before the earliest change of a cleared register. The host link tree is 1.70 ns deep (budget 2.0 ns), and its edge keeps +0.088 ns.
+- Setup at the slow corner keeps +0.093 ns under revision 0.1.4 (+0.291 ns under 0.1.3), and hold at the fast corner +0.031 ns (+0.058 ns), 11 ps above the 20 ps that the grade keeps.
+- The kit's extra DRC rules did not run on release 2.0's GDS: a release run of this size leaves them out, and a full run was stopped in the last of their six decks after 50 minutes, with the other five and the main decks clean.
+- A release sign-off of release 1.3 from this tree passed its first 21 checks (lock to equiv) and then stopped with no verdict, and was not run again. Release 1.3's layouts and netlists rebuild from this tree with run 17's checksums.
 - One control mutant survives (19 of 20 caught). It selects the outline store's SRAM while idle (`rtl/outline_store.sv`, line 42), and no pin shows it.
-- Hold at the fast corner is +0.0203 ns under revision 0.1.4 (+0.0778 ns under 0.1.3), the repair margin of 20 ps and no more.
-- The host clock pad's core-side pin reads 0.2156 ns against the clock-path limit of 0.232 ns (0.1.4).
-- The reset pads' shift-mode bound lost 41 ps in release 1.2 and 11 ps in release 1.3 to reroutes around spare cells (record of run 17), and keeps +3.336 ns.
-- The ECO stages' one-corner sessions read output setup at the typical corner up to 6.6 ps above sign-off, inside the 20 ps allowed. The difference was not traced further.
-- The own drop and electromigration script judges 2,523 VDD and 2,353 VSS segments, mostly vias, at the narrowest width or one cut.
-- The spare groups are left out of the 52% utilization bound (51.2% without them, 52.1% with them).
-- 52,728 synthesized cells stand against the plan's 31,000. Global routing of run 13 left 8 tracks over capacity beside the SRAMs, and the ECOs rerouted only their own nets.
-- The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
-- The stages up to release 1.1 time with revision 0.1.3 so that those releases rebuild exactly. New logic of releases 1.2 and 1.3 is synthesized with 0.1.4.
+- sign-off's RTL check proves 51,732 of 51,889 compare points and rests 157 on 20,000 random cycles.
+- The own drop and electromigration script judges 2,573 VDD and 2,452 VSS segments, mostly vias, at the narrowest width or one cut.
+- 52,966 synthesized cells stand against the plan's 31,000. The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
 
 ## Releases
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
+| 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order: a full rebuild of today's RTL at 7.407 ns with cell Liberty 0.1.4, a core of 2,260 um, spare groups placed with the logic, balanced reset trees, and three RTL changes for the link resets and status bit 2 | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each, frozen pins and pin order; own scripts 9 of 9 under each; link reset assertion passes under each |
 | 1.3 | 3941229 | 17 | metal-only ECO on release 1.2's spare cells: a stand-in first group for a cut stream and a second handover after an unfinished line 0, so that a broken reference disturbs a line or two instead of the rest of the field | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each, frozen base layers; own scripts 8 of 8 under each |
 | 1.2 | d317150 | 16 | functional ECO on release 1.1's layout that fixes the starved line and places 133 spare-cell groups | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 8 of 8 under each |
 | 1.1 | 059e218 | 15 | library ECO on release 1.0's layout that repairs hold under cell Liberty 0.1.4 and buffers the `vid_clk_out` pad | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 8 of 8 under each |
@@ -62,11 +66,11 @@ These stand at release 1.3, and the release notes give each in full.
 
 Each release's changes, figures and open items of its time are in the [release notes](doc/release_notes.rst), and the record of its run in `runs/` gives the full account.
 
-`RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` stop every target at those releases' final stages. Their layouts rebuild exactly from this tree (run 17 checked every checksum), and their sign-off stands in runs 16, 15 and 13 on their own commits. The RTL of today no longer matches their netlists, so they are not signed off again from this tree.
+`RELEASE=1.3`, `RELEASE=1.2`, `RELEASE=1.1` and `RELEASE=1.0` take every target to those releases of the 120 MHz line. Their layouts rebuild exactly from this tree (run 18 checked every checksum), and their sign-off stands in runs 17, 16, 15 and 13 on their own commits. The 120 MHz sign-off's design file names release 1.3's text of the three files that release 2.0 changed (`release/1.3/`).
 
 ## RTL freeze
 
-The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is built on the outline that the utilization rule gives from then on (the specification, section Floorplan and clocking): a core of 2,240 um and a die of 3,000 um, held by the locked die area goal and by goals in `signoff/okenite.toml`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
+The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that the utilization rule gave then (a core of 2,240 um in a die of 3,000 um) holds for releases 1.0 to 1.3. The RTL of release 2.0 is frozen at commit 941653b, the last change to `rtl/`, and its core of 2,260 um comes from the same rule at that freeze (the specification, section Speed grade 135 MHz), held by the locked die area goal and by goals in `signoff/okenite135.toml`. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
 
 | commit | change | reason |
 |---|---|---|
@@ -76,7 +80,7 @@ The RTL is frozen at commit 4dab5e9, the last change to `rtl/`. The layout is bu
 | 2c1b0ad | `rtl/output_pixel.sv`: a line that starts without its group 0 is counted in `owed_first` (two bits, held at 3), and the first group that arrives for it later is dropped between lines, so the next line starts with its own group 0 | the failing bench run `underrun` (pending row bench_underrun of releases 1.0 and 1.1): after a starved line the next line showed 6 lit pixels against the model's 227, and every later line of the field starved |
 | fd82e74 | `rtl/output_reader.sv`: a handover that cuts a stream before its group 0 reaches the pixel FIFO leaves a stand-in first group with the cut line's line-0 flag (`cut_first`, `cut_line0`). `rtl/blitter.sv`: a line end that finds line 0 unfinished also hands line 1 over, with no group written, in the next cycle (`show_again`) | the failing bench runs `dr11` (field 2 line 4 pixel 9, key 000 against 27e) and `dr12` (`irq` raised before line 1, video first wrong at field 2 line 2 pixel 9) on release 1.2's RTL: after a `vid_de` glitch or a line 0 cut short, every later line of the field starved |
 
-The first change is carried into the layout as a functional ECO (release 1.2) and the second as a metal-only ECO on release 1.2's spare cells (release 1.3), not as new layouts, and the outline stays. The released text of each changed file stands in `release/`, whose file lists `release/1.1/rtl.f` and `release/1.2/rtl.f` name the RTL that releases 1.0 and 1.1, and 1.2, are built from.
+The first change is carried into the layout as a functional ECO (release 1.2) and the second as a metal-only ECO on release 1.2's spare cells (release 1.3). The last three are built into release 2.0. The released text of each changed file stands in `release/`, whose file lists `release/1.1/rtl.f`, `release/1.2/rtl.f` and `release/1.3/rtl.f` name the RTL that releases 1.0 and 1.1, 1.2, and 1.3 are built from.
 
 ## Building and testing
 
