@@ -409,9 +409,11 @@ $(FLOW)/eco_metal.gds: $(FLOW)/eco_metal_gds.stamp $(FLOW)/sealring.gds
 eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
 
 # The kit's extra DRC rules, which a release run of this size leaves out, on the release's
-# GDS in a run of its own (over an hour), with the time-outs stretched.
+# GDS in a run of its own (over an hour), with the time-outs stretched: release 2.0 through
+# signoff/drc_extra135.toml, the 120 MHz releases through signoff/drc_extra.toml.
+DRC_EXTRA_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/drc_extra135.toml,signoff/drc_extra.toml)
 drc-extra: $(FINAL).gds
-	signoff run signoff/drc_extra.toml --only drc -D cells=$(CELLS) -D layout=$(LAYOUT_STAGE) --out $(BUILD)/signoff-drc-extra
+	signoff run $(DRC_EXTRA_CONFIG) --only drc -D cells=$(CELLS) $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff-drc-extra-$(RELEASE)
 
 # ---------------------------------------------------------------------------------------
 # Release 2.0: the 135 MHz speed grade
