@@ -1,11 +1,12 @@
 # okenite-cg synthesis
 # gatesyn tools/synth.tcl NETLIST REPORT_DIR SDC RTL_FILES...
+# Verilog defines come from SYNTH_DEFINES in the environment, as NAME=VALUE words.
 
 lassign $argv netlist report_dir sdc
 set rtl_files [lrange $argv 3 end]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram RM_IHPSG13_1P_512x64_c2_bm_bist
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist}
 
 set_thread_count 8
 
@@ -13,7 +14,9 @@ set_thread_count 8
 # The first Liberty file sets the units, so the standard cells come first and the macros last.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+foreach sram $srams {
+    read_liberty $platform/lib/${sram}_slow_1p08V_125C.lib
+}
 
 # Without the technology LEF the library's wire load model is used, which
 # more than doubles the estimated wire delay on this kit.
@@ -32,7 +35,13 @@ set_design_rules -same_polarity
 
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-read_rtl -top okenite_chip {*}$rtl_files
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach define $::env(SYNTH_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top okenite_chip {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir constraints $sdc
 
 # Clock gates and video pad muxes are cells that the wrappers instantiate as u_cell. The

@@ -7,6 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # synthesis: gatesyn tools/synth.tcl NETLIST REPORT_DIR SDC RTL_FILES...
+# Verilog defines reach it as NAME=VALUE words in the environment variable SYNTH_DEFINES
+# (SYNTH_DEFINES=OKENITE_CACHE_SETS=16 for the 64-tile build).
 SYNTHESIZE = gatesyn tools/synth.tcl
 # an ECO patch onto the spare cell types: gatesyn tools/synth_patch.tcl NETLIST TOP SOURCE
 SYNTHESIZE_PATCH = gatesyn tools/synth_patch.tcl
