@@ -15,6 +15,9 @@ RELEASED_RTL_FILES := $(shell cat release/1.1/rtl.f)
 # release 1.3's metal-only ECO from release/1.3/rtl.f.
 RELEASE_1_2_RTL_FILES := $(shell cat release/1.2/rtl.f)
 RELEASE_1_3_RTL_FILES := $(shell cat release/1.3/rtl.f)
+# Release 2.0 is synthesized from release/2.0/rtl.f, so that the cache size configuration
+# in rtl/ stays out of it.
+RELEASE_2_0_RTL_FILES := $(shell cat release/2.0/rtl.f)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYOUT_SETUP := flow/setup.tcl
 
@@ -418,7 +421,7 @@ drc-extra: $(FINAL).gds
 # ---------------------------------------------------------------------------------------
 # Release 2.0: the 135 MHz speed grade
 
-# A full rebuild of today's RTL at 7.407 ns in $(FLOW135), timed with the kit's cell
+# A full rebuild of release/2.0/rtl.f at 7.407 ns in $(FLOW135), timed with the kit's cell
 # Liberty (revision 0.1.4) from synthesis on. It runs release 1.0's stages with the
 # grade's constraints, with spare groups and reset trees as stages of their own between
 # the scan chains and detailed placement.
@@ -434,10 +437,10 @@ $(FLOW135)/%.stamp: $$(GRADE_INPUTS_$$*) FORCE
 	@sha256sum $(GRADE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-GRADE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(GRADE_CONSTRAINTS) $(RTL_FILES)
+GRADE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(GRADE_CONSTRAINTS) $(RELEASE_2_0_RTL_FILES)
 $(GRADE_NETLIST): $(FLOW135)/synth.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	@mkdir -p $(FLOW135)/synth
-	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(FLOW135)/synth $(GRADE_SDC) $(RTL_FILES) > $(FLOW135)/synth/synth.log 2>&1 \
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(FLOW135)/synth $(GRADE_SDC) $(RELEASE_2_0_RTL_FILES) > $(FLOW135)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW135)/synth/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(FLOW135)/synth/synth.log
 
@@ -633,7 +636,7 @@ CI_DIR := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-signoff-grade ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault early
 
-.PHONY: equiv equiv-fault check-floorplan-fault ci-signoff ci-signoff-grade ci-model ci
+.PHONY: equiv equiv-fault equiv-release-2.0 equiv-release-2.0-fault check-floorplan-fault ci-signoff ci-signoff-grade ci-model ci
 
 # netlist of the placed design
 $(FLOW)/placed.v: $(FLOW)/placed.def flow/write_netlist.tcl
@@ -652,6 +655,29 @@ equiv-fault: $(FLOW)/placed.def
 		> $(CI_DIR)/fault.log 2>&1 || { tail -20 $(CI_DIR)/fault.log; exit 1; }
 	@grep "^fault:" $(CI_DIR)/fault.log
 	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv_fault,$(CI_DIR)/fault.v,$(RELEASED_RTL_FILES),different)
+
+# rtl/ without the cache size define must be release 2.0's design. The equivalence checker
+# compares a netlist with RTL, so the two texts meet at release 2.0's netlist: it is proved
+# against release/2.0/rtl.f, and against rtl/ at 32 tiles once the bank SRAMs take the path
+# that rtl/ gives them (g_sram, the block that picks the SRAM of the bank's size).
+EQUIV_2_0 := $(BUILD)/equiv-release-2.0
+EQUIV_2_0_NETLIST := $(EQUIV_2_0)/netlist.v
+$(EQUIV_2_0_NETLIST): $(GRADE_NETLIST)
+	@mkdir -p $(@D)
+	sed 's/\.u_bank\.u_sram\./.u_bank.g_sram.u_sram./g' $< > $@
+equiv-release-2.0: $(GRADE_NETLIST) $(EQUIV_2_0_NETLIST)
+	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/release,$(GRADE_NETLIST),$(RELEASE_2_0_RTL_FILES),equal)
+	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/rtl,$(EQUIV_2_0_NETLIST),$(RTL_FILES),equal)
+
+# The proof against rtl/ must find the host_ready pad driven inverted. A fault in the set
+# hash lies too far behind the host link for the checker to find a trace: it ended without
+# an answer, which fails the proof above but proves nothing here.
+EQUIV_2_0_FAULT_SOURCE := $(EQUIV_2_0)/fault_source/okenite_chip.sv
+equiv-release-2.0-fault: $(EQUIV_2_0_NETLIST)
+	@mkdir -p $(dir $(EQUIV_2_0_FAULT_SOURCE))
+	sed 's/\.c2p(host_ready_core)/.c2p(~host_ready_core)/' rtl/okenite_chip.sv > $(EQUIV_2_0_FAULT_SOURCE)
+	@! cmp -s rtl/okenite_chip.sv $(EQUIV_2_0_FAULT_SOURCE) || { echo "no fault planted"; exit 1; }
+	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/fault,$<,$(patsubst rtl/okenite_chip.sv,$(EQUIV_2_0_FAULT_SOURCE),$(RTL_FILES)),different)
 
 # The floorplan check on the placed design with the faults of tests/cases/floorplan_faults.tcl.
 # It must fail, and name each fault: a turned SRAM, two swapped pads and a core register

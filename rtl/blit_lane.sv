@@ -5,43 +5,46 @@
 // after it selects the group's four bytes from the two, masked to the ink, so
 // a group straddling two words or two tiles costs no extra cycle.
 
-module blit_lane (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
-    input  logic        flush,
-    input  logic [7:0]  size,
-    input  logic [2:0]  tile_row,
-    input  logic [4:0]  row,
-    input  logic [8:0]  group,
-    input  logic        records_done,
-    input  logic        push_valid,
-    input  logic [5:0]  push_code,
-    input  logic [1:0]  push_phase,
-    input  logic [4:0]  push_first_word,
-    input  logic [4:0]  push_last_word,
-    input  logic [7:0]  push_offset,
-    input  logic [10:0] push_start,
-    input  logic [10:0] push_end,
-    output logic        push_ready,
-    output logic        lookup_request,
-    output logic [21:0] lookup_key,
-    input  logic        lookup_grant,
-    input  logic        result_valid,
-    input  logic        result_hit,
-    input  logic [4:0]  result_slot,
-    output logic        read_request,
-    output logic [2:0]  read_bank,
-    output logic [8:0]  read_addr,
-    output logic        read_zero,
-    input  logic        read_grant,
-    input  logic        return_valid,
-    input  logic [63:0] return_data,
-    input  logic        pass,
-    input  logic        pass_final,
-    output logic        pass_ready,
-    output logic        pass_hold,
-    output logic [31:0] coverage
+module blit_lane #(
+    parameter int  SLOT_BITS = 5,
+    localparam int ADDR_BITS = SLOT_BITS + 4
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
+    input  logic                 flush,
+    input  logic [7:0]           size,
+    input  logic [2:0]           tile_row,
+    input  logic [4:0]           row,
+    input  logic [8:0]           group,
+    input  logic                 records_done,
+    input  logic                 push_valid,
+    input  logic [5:0]           push_code,
+    input  logic [1:0]           push_phase,
+    input  logic [4:0]           push_first_word,
+    input  logic [4:0]           push_last_word,
+    input  logic [7:0]           push_offset,
+    input  logic [10:0]          push_start,
+    input  logic [10:0]          push_end,
+    output logic                 push_ready,
+    output logic                 lookup_request,
+    output logic [21:0]          lookup_key,
+    input  logic                 lookup_grant,
+    input  logic                 result_valid,
+    input  logic                 result_hit,
+    input  logic [SLOT_BITS-1:0] result_slot,
+    output logic                 read_request,
+    output logic [2:0]           read_bank,
+    output logic [ADDR_BITS-1:0] read_addr,
+    output logic                 read_zero,
+    input  logic                 read_grant,
+    input  logic                 return_valid,
+    input  logic [63:0]          return_data,
+    input  logic                 pass,
+    input  logic                 pass_final,
+    output logic                 pass_ready,
+    output logic                 pass_hold,
+    output logic [31:0]          coverage
 );
 
     // record queue: glyph code and phase, first and last ink word in the
@@ -76,26 +79,26 @@ module blit_lane (
     logic        tail_clk;
 
     // fetcher
-    logic [1:0]  fetch_index;
-    logic        fetch_busy;
-    logic        fetch_has;
-    logic        fetch_start;
-    logic        fetch_done;
-    logic [4:0]  fetch_word;
-    logic        fetch_select;
-    logic        tile_ok;
-    logic        tile_hit;
-    logic [4:0]  tile_slot;
-    logic        lookup_wait;
-    logic        word_claimed;
-    logic        ahead_full;
-    logic        head_fetched;
-    logic        head_claims;
-    logic        drop_word;
-    logic        word_here;
-    logic        discard;
-    logic [63:0] word_ahead;
-    logic        ahead_clk;
+    logic [1:0]           fetch_index;
+    logic                 fetch_busy;
+    logic                 fetch_has;
+    logic                 fetch_start;
+    logic                 fetch_done;
+    logic [4:0]           fetch_word;
+    logic                 fetch_select;
+    logic                 tile_ok;
+    logic                 tile_hit;
+    logic [SLOT_BITS-1:0] tile_slot;
+    logic                 lookup_wait;
+    logic                 word_claimed;
+    logic                 ahead_full;
+    logic                 head_fetched;
+    logic                 head_claims;
+    logic                 drop_word;
+    logic                 word_here;
+    logic                 discard;
+    logic [63:0]          word_ahead;
+    logic                 ahead_clk;
 
     // pass control
     logic [5:0]  word_next;
@@ -212,7 +215,7 @@ module blit_lane (
 
     assign read_request = fetch_busy && tile_ok && !word_claimed && (head_fetched || !ended);
     assign read_bank    = tile_slot[2:0];
-    assign read_addr    = {tile_slot[4:3], row, fetch_word[1:0]};
+    assign read_addr    = {tile_slot[SLOT_BITS-1:3], row, fetch_word[1:0]};
     assign read_zero    = !tile_hit;
 
     always_ff @(posedge clk or negedge rst_n) begin

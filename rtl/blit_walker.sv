@@ -4,46 +4,49 @@
 // After the last entry of the line it walks the string again for the line eight
 // field lines ahead and looks up those tiles as prefetches.
 
-module blit_walker (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
-    input  logic        flush,
-    input  logic        start,
-    input  logic        line_active,
-    input  logic [2:0]  line_tile_row,
-    input  logic [4:0]  line_row,
-    input  logic        ahead_active,
-    input  logic [2:0]  ahead_tile_row,
-    input  logic [7:0]  size,
-    input  logic [5:0]  count,
-    output logic [4:0]  entry_index,
-    input  logic [5:0]  entry_code,
-    input  logic [12:0] entry_x_q,
-    output logic        desc_request,
-    output logic [5:0]  desc_code,
-    input  logic        desc_grant,
-    input  logic        ink_valid,
-    input  logic [7:0]  ink_low,
-    input  logic [7:0]  ink_high,
-    input  logic        ink_blank,
-    output logic [2:0]  lookup_request,
-    output logic [21:0] lookup_key [3],
-    input  logic [2:0]  lookup_grant,
-    input  logic [1:0]  result_valid,
-    input  logic        result_hit,
-    input  logic [4:0]  result_slot,
-    output logic [1:0]  read_request,
-    output logic [2:0]  read_bank [2],
-    output logic [8:0]  read_addr [2],
-    output logic [1:0]  read_zero,
-    input  logic [1:0]  read_grant,
-    input  logic [1:0]  return_valid,
-    input  logic [63:0] return_data,
-    input  logic        scheduled,
-    output logic        pass,
-    output logic        pass_final,
-    output logic [63:0] coverage
+module blit_walker #(
+    parameter int  SLOT_BITS = 5,
+    localparam int ADDR_BITS = SLOT_BITS + 4
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
+    input  logic                 flush,
+    input  logic                 start,
+    input  logic                 line_active,
+    input  logic [2:0]           line_tile_row,
+    input  logic [4:0]           line_row,
+    input  logic                 ahead_active,
+    input  logic [2:0]           ahead_tile_row,
+    input  logic [7:0]           size,
+    input  logic [5:0]           count,
+    output logic [4:0]           entry_index,
+    input  logic [5:0]           entry_code,
+    input  logic [12:0]          entry_x_q,
+    output logic                 desc_request,
+    output logic [5:0]           desc_code,
+    input  logic                 desc_grant,
+    input  logic                 ink_valid,
+    input  logic [7:0]           ink_low,
+    input  logic [7:0]           ink_high,
+    input  logic                 ink_blank,
+    output logic [2:0]           lookup_request,
+    output logic [21:0]          lookup_key [3],
+    input  logic [2:0]           lookup_grant,
+    input  logic [1:0]           result_valid,
+    input  logic                 result_hit,
+    input  logic [SLOT_BITS-1:0] result_slot,
+    output logic [1:0]           read_request,
+    output logic [2:0]           read_bank [2],
+    output logic [ADDR_BITS-1:0] read_addr [2],
+    output logic [1:0]           read_zero,
+    input  logic [1:0]           read_grant,
+    input  logic [1:0]           return_valid,
+    input  logic [63:0]          return_data,
+    input  logic                 scheduled,
+    output logic                 pass,
+    output logic                 pass_final,
+    output logic [63:0]          coverage
 );
 
     typedef enum logic [2:0] {
@@ -218,7 +221,7 @@ module blit_walker (
     assign push_valid[1] = stage == PUSH && lane_choice && push_ready[1];
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-        blit_lane u_lane (
+        blit_lane #(.SLOT_BITS(SLOT_BITS)) u_lane (
             .clk             (clk),
             .rst_n           (rst_n),
             .test_mode       (test_mode),

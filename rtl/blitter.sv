@@ -4,44 +4,47 @@
 // bank read port. The compositor takes one group of one layer a cycle, layer
 // by layer over blocks of two groups, and writes each group once.
 
-module blitter (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
-    input  logic        cfg_wr_valid,
-    input  logic [1:0]  cfg_wr_target,
-    input  logic [6:0]  cfg_wr_index,
-    input  logic [47:0] cfg_wr_data,
-    input  logic        commit_apply,
-    input  logic        ev_line_end,
-    input  logic        ev_field_start,
-    input  logic        ev_field_bit,
-    output logic        desc_rd_valid,
-    output logic [5:0]  desc_rd_addr,
-    input  logic        desc_rd_ready,
-    input  logic        desc_data_valid,
-    input  logic [63:0] outline_rd_data,
-    output logic        lookup_valid,
-    output logic [21:0] lookup_key,
-    output logic        lookup_prefetch,
-    input  logic        result_valid,
-    input  logic        result_hit,
-    input  logic [4:0]  result_slot,
-    output logic        line_start,
-    output logic [7:0]  bank_rd_valid,
-    output logic [8:0]  bank_rd_addr,
-    input  logic [7:0]  bank_rd_ready,
-    input  logic [2:0]  channel_valid,
-    input  logic [63:0] channel_data [3],
-    output logic        lb_wr_valid,
-    output logic        lb_wr_buffer,
-    output logic [8:0]  lb_wr_addr,
-    output logic [63:0] lb_wr_data,
-    output logic        show_valid,
-    output logic        show_buffer,
-    output logic [8:0]  show_count,
-    output logic        blit_underrun,
-    output logic [11:0] compose_cycles
+module blitter #(
+    parameter int  SLOT_BITS = 5,
+    localparam int ADDR_BITS = SLOT_BITS + 4
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
+    input  logic                 cfg_wr_valid,
+    input  logic [1:0]           cfg_wr_target,
+    input  logic [6:0]           cfg_wr_index,
+    input  logic [47:0]          cfg_wr_data,
+    input  logic                 commit_apply,
+    input  logic                 ev_line_end,
+    input  logic                 ev_field_start,
+    input  logic                 ev_field_bit,
+    output logic                 desc_rd_valid,
+    output logic [5:0]           desc_rd_addr,
+    input  logic                 desc_rd_ready,
+    input  logic                 desc_data_valid,
+    input  logic [63:0]          outline_rd_data,
+    output logic                 lookup_valid,
+    output logic [21:0]          lookup_key,
+    output logic                 lookup_prefetch,
+    input  logic                 result_valid,
+    input  logic                 result_hit,
+    input  logic [SLOT_BITS-1:0] result_slot,
+    output logic                 line_start,
+    output logic [7:0]           bank_rd_valid,
+    output logic [ADDR_BITS-1:0] bank_rd_addr,
+    input  logic [7:0]           bank_rd_ready,
+    input  logic [2:0]           channel_valid,
+    input  logic [63:0]          channel_data [3],
+    output logic                 lb_wr_valid,
+    output logic                 lb_wr_buffer,
+    output logic [8:0]           lb_wr_addr,
+    output logic [63:0]          lb_wr_data,
+    output logic                 show_valid,
+    output logic                 show_buffer,
+    output logic [8:0]           show_count,
+    output logic                 blit_underrun,
+    output logic [11:0]          compose_cycles
 );
 
     // settings
@@ -148,26 +151,26 @@ module blitter (
     logic        lookup_clk;
 
     // bank read port
-    logic [1:0]  walker_read_request [4];
-    logic [2:0]  walker_read_bank [4][2];
-    logic [8:0]  walker_read_addr [4][2];
-    logic [1:0]  walker_read_zero [4];
-    logic [1:0]  walker_read_grant [4];
-    logic [1:0]  walker_return_valid [4];
-    logic [7:0]  read_request;
-    logic [2:0]  read_turn;
-    logic [2:0]  read_winner;
-    logic        read_any;
-    logic        issue_valid;
-    logic [2:0]  issue_bank;
-    logic        issue_zero;
-    logic [2:0]  issue_lane;
-    logic        issue_go;
-    logic        issue_free;
-    logic        issue_clk;
-    logic [3:0]  return_tag_valid;
-    logic [2:0]  return_tag_lane [4];
-    logic [63:0] return_data;
+    logic [1:0]           walker_read_request [4];
+    logic [2:0]           walker_read_bank [4][2];
+    logic [ADDR_BITS-1:0] walker_read_addr [4][2];
+    logic [1:0]           walker_read_zero [4];
+    logic [1:0]           walker_read_grant [4];
+    logic [1:0]           walker_return_valid [4];
+    logic [7:0]           read_request;
+    logic [2:0]           read_turn;
+    logic [2:0]           read_winner;
+    logic                 read_any;
+    logic                 issue_valid;
+    logic [2:0]           issue_bank;
+    logic                 issue_zero;
+    logic [2:0]           issue_lane;
+    logic                 issue_go;
+    logic                 issue_free;
+    logic                 issue_clk;
+    logic [3:0]           return_tag_valid;
+    logic [2:0]           return_tag_lane [4];
+    logic [63:0]          return_data;
 
     blit_settings u_settings (
         .clk           (clk),
@@ -306,7 +309,7 @@ module blitter (
 
     // walkers
     for (genvar index = 0; index < 4; index++) begin : g_walker
-        blit_walker u_walker (
+        blit_walker #(.SLOT_BITS(SLOT_BITS)) u_walker (
             .clk            (clk),
             .rst_n          (rst_n),
             .test_mode      (test_mode),

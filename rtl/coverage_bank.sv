@@ -1,40 +1,42 @@
-// Coverage bank: one 512x64 SRAM shared by blit reads and render writes.
-// Blit reads go first. A render write waits in its own holding register, goes
-// in the first cycle without a read, and after 4 blocked cycles takes the next
-// cycle, in which rd_ready is low.
+// Coverage bank: one SRAM shared by blit reads and render writes, 512x64 at a
+// 9-bit address and 1024x64 at a 10-bit one. Blit reads go first. A render
+// write waits in its own holding register, goes in the first cycle without a
+// read, and after 4 blocked cycles takes the next cycle, in which rd_ready is low.
 
-module coverage_bank (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
-    input  logic        rd_valid,
-    input  logic [8:0]  rd_addr,
-    output logic        rd_ready,
-    output logic        data_valid,
-    output logic [63:0] rd_data,
-    input  logic        wr_valid,
-    input  logic [8:0]  wr_addr,
-    input  logic [63:0] wr_data,
-    output logic        wr_ready
+module coverage_bank #(
+    parameter int ADDR_BITS = 9
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
+    input  logic                 rd_valid,
+    input  logic [ADDR_BITS-1:0] rd_addr,
+    output logic                 rd_ready,
+    output logic                 data_valid,
+    output logic [63:0]          rd_data,
+    input  logic                 wr_valid,
+    input  logic [ADDR_BITS-1:0] wr_addr,
+    input  logic [63:0]          wr_data,
+    output logic                 wr_ready
 );
 
-    logic        read_take;
-    logic        write_load;
-    logic        write_full;
-    logic        write_take;
-    logic [1:0]  write_wait;
-    logic [8:0]  write_addr;
-    logic [63:0] write_data;
-    logic        hold_clk;
+    logic                 read_take;
+    logic                 write_load;
+    logic                 write_full;
+    logic                 write_take;
+    logic [1:0]           write_wait;
+    logic [ADDR_BITS-1:0] write_addr;
+    logic [63:0]          write_data;
+    logic                 hold_clk;
 
-    logic        sram_enable;
-    logic        sram_write;
-    logic [8:0]  sram_address;
-    logic [63:0] sram_data;
-    logic        address_clk;
-    logic        data_clk;
-    logic        read_1;
-    logic        read_2;
+    logic                 sram_enable;
+    logic                 sram_write;
+    logic [ADDR_BITS-1:0] sram_address;
+    logic [63:0]          sram_data;
+    logic                 address_clk;
+    logic                 data_clk;
+    logic                 read_1;
+    logic                 read_2;
 
     assign read_take  = rd_valid & rd_ready;
     assign write_load = wr_valid & ~write_full;
@@ -116,15 +118,30 @@ module coverage_bank (
         sram_data <= write_data;
     end
 
-    sram_512x64 u_sram (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .enable     (sram_enable),
-        .write      (sram_write),
-        .address    (sram_address),
-        .write_data (sram_data),
-        .read_data  (rd_data)
-    );
+    // Both branches carry the same block name, so the macro's path is the same
+    // at either size.
+    if (ADDR_BITS == 10) begin : g_sram
+        sram_1024x64 u_sram (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .test_mode  (test_mode),
+            .enable     (sram_enable),
+            .write      (sram_write),
+            .address    (sram_address),
+            .write_data (sram_data),
+            .read_data  (rd_data)
+        );
+    end else begin : g_sram
+        sram_512x64 u_sram (
+            .clk        (clk),
+            .rst_n      (rst_n),
+            .test_mode  (test_mode),
+            .enable     (sram_enable),
+            .write      (sram_write),
+            .address    (sram_address),
+            .write_data (sram_data),
+            .read_data  (rd_data)
+        );
+    end
 
 endmodule

@@ -1,4 +1,4 @@
-// Glyph tile cache: 8 sets of 4 ways in flops, true LRU, render request queue
+// Glyph tile cache: 8 or 16 sets of 4 ways in flops, true LRU, render request queue
 //
 // A lookup hashes its key to a set, compares the four ways and registers the
 // result, any allocation and the set's new state in the same cycle. The new
@@ -7,37 +7,40 @@
 // Flushes, descriptor invalidations, completions and line starts are applied to
 // the tag store and the write-back register alike, ahead of the lookup.
 
-module glyph_cache (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
+module glyph_cache #(
+    parameter int  SETS      = 8,
+    localparam int SET_BITS  = $clog2(SETS),
+    localparam int SLOT_BITS = SET_BITS + 2
+) (
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
 
-    input  logic        lookup_valid,
-    input  logic [21:0] lookup_key,
-    input  logic        lookup_prefetch,
-    output logic        result_valid,
-    output logic        result_hit,
-    output logic [4:0]  result_slot,
+    input  logic                 lookup_valid,
+    input  logic [21:0]          lookup_key,
+    input  logic                 lookup_prefetch,
+    output logic                 result_valid,
+    output logic                 result_hit,
+    output logic [SLOT_BITS-1:0] result_slot,
 
-    input  logic        line_start,
-    input  logic        flush,
-    input  logic        inval_valid,
-    input  logic [5:0]  inval_code,
+    input  logic                 line_start,
+    input  logic                 flush,
+    input  logic                 inval_valid,
+    input  logic [5:0]           inval_code,
 
-    output logic        render_valid,
-    input  logic        render_ready,
-    output logic [21:0] render_key,
-    output logic [4:0]  render_slot,
-    output logic [3:0]  render_tag,
+    output logic                 render_valid,
+    input  logic                 render_ready,
+    output logic [21:0]          render_key,
+    output logic [SLOT_BITS-1:0] render_slot,
+    output logic [3:0]           render_tag,
 
-    input  logic        done_valid,
-    input  logic [4:0]  done_slot,
-    input  logic [3:0]  done_tag,
+    input  logic                 done_valid,
+    input  logic [SLOT_BITS-1:0] done_slot,
+    input  logic [3:0]           done_tag,
 
-    output logic        alloc_fail
+    output logic                 alloc_fail
 );
 
-    localparam int SETS     = 8;
     localparam int WAYS     = 4;
     localparam int SLOTS    = SETS * WAYS;
     localparam int KEY_BITS = 22;
@@ -81,13 +84,15 @@ module glyph_cache (
         return touched;
     endfunction
 
-    function automatic logic [2:0] set_of(input logic [KEY_BITS-1:0] key);
-        logic [23:0] padded;
-        logic [2:0]  folded;
+    // set hash: the key with two zero bits on top, folded into groups of SET_BITS
+    // bits (eight groups of 3 at 8 sets, six groups of 4 at 16)
+    function automatic logic [SET_BITS-1:0] set_of(input logic [KEY_BITS-1:0] key);
+        logic [23:0]         padded;
+        logic [SET_BITS-1:0] folded;
         padded = {2'b00, key};
         folded = '0;
-        for (int group = 0; group < 8; group++) begin
-            folded = folded ^ padded[3*group +: 3];
+        for (int group = 0; group < 24 / SET_BITS; group++) begin
+            folded = folded ^ padded[SET_BITS*group +: SET_BITS];
         end
         return folded;
     endfunction
@@ -113,7 +118,7 @@ module glyph_cache (
 
     // write-back register
     logic                write_back_valid;
-    logic [2:0]          write_back_set;
+    logic [SET_BITS-1:0] write_back_set;
     logic [KEY_BITS-1:0] write_back_key      [WAYS];
     logic [1:0]          write_back_status   [WAYS];
     logic [TAG_BITS-1:0] write_back_number   [WAYS];
@@ -137,7 +142,7 @@ module glyph_cache (
     logic [5:0]          event_order    [SETS];
 
     // lookup
-    logic [2:0]          lookup_set;
+    logic [SET_BITS-1:0] lookup_set;
     logic [KEY_BITS-1:0] read_key      [WAYS];
     logic [1:0]          read_status   [WAYS];
     logic [TAG_BITS-1:0] read_number   [WAYS];
@@ -163,16 +168,16 @@ module glyph_cache (
     logic [5:0]          next_order;
 
     // render request on its way into the queue
-    logic                push_valid;
-    logic [KEY_BITS-1:0] push_key;
-    logic [4:0]          push_slot;
-    logic [TAG_BITS-1:0] push_tag;
-    logic [3:0]          queue_count;
+    logic                 push_valid;
+    logic [KEY_BITS-1:0]  push_key;
+    logic [SLOT_BITS-1:0] push_slot;
+    logic [TAG_BITS-1:0]  push_tag;
+    logic [3:0]           queue_count;
 
     // write-back overlay and events, in priority order
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-            if (write_back_valid && write_back_set == 3'(slot / WAYS)) begin
+            if (write_back_valid && write_back_set == SET_BITS'(slot / WAYS)) begin
                 base_key[slot]      = write_back_key[slot % WAYS];
                 base_status[slot]   = write_back_status[slot % WAYS];
                 base_number[slot]   = write_back_number[slot % WAYS];
@@ -198,7 +203,7 @@ module glyph_cache (
             event_key[slot]    = base_key[slot];
             event_number[slot] = base_number[slot] + TAG_BITS'(killed[slot]);
             event_status[slot] = killed_status[slot];
-            if (done_valid && done_slot == 5'(slot)) begin
+            if (done_valid && done_slot == SLOT_BITS'(slot)) begin
                 if (killed_status[slot] == PENDING && base_number[slot] == done_tag) begin
                     event_status[slot] = VALID;
                 end
@@ -212,7 +217,7 @@ module glyph_cache (
         end
 
         for (int set = 0; set < SETS; set++) begin
-            if (write_back_valid && write_back_set == 3'(set)) begin
+            if (write_back_valid && write_back_set == SET_BITS'(set)) begin
                 event_order[set] = write_back_order;
             end else begin
                 event_order[set] = stored_order[set];
@@ -337,11 +342,11 @@ module glyph_cache (
         logic                previous [WAYS];
         logic [5:0]          order;
 
-        assign set_enable = (write_back_valid & (write_back_set == 3'(set)))
+        assign set_enable = (write_back_valid & (write_back_set == SET_BITS'(set)))
                           | flush
                           | inval_valid
                           | line_start
-                          | (done_valid & (done_slot[4:2] == 3'(set)));
+                          | (done_valid & (done_slot[SLOT_BITS-1:2] == SET_BITS'(set)));
 
         clock_gate u_clock_gate (
             .clk         (clk),
@@ -385,7 +390,7 @@ module glyph_cache (
 
     // render queue
     render_queue #(
-        .WIDTH     (KEY_BITS + 5 + TAG_BITS),
+        .WIDTH     (KEY_BITS + SLOT_BITS + TAG_BITS),
         .ADDR_BITS (3)
     ) u_render_queue (
         .clk        (clk),

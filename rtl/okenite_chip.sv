@@ -20,6 +20,13 @@ module okenite_chip (
     output logic [19:0] vid_fill
 );
 
+    // cache sets: 8 (32 tiles) unless the build defines OKENITE_CACHE_SETS as 16 (64 tiles)
+`ifdef OKENITE_CACHE_SETS
+    localparam int CACHE_SETS = `OKENITE_CACHE_SETS;
+`else
+    localparam int CACHE_SETS = 8;
+`endif
+
     logic        core_clk_core;
     logic        rst_n_core;
     logic        scan_en_core;
@@ -166,7 +173,7 @@ module okenite_chip (
         );
     end
 
-    okenite_core u_core (
+    okenite_core #(.CACHE_SETS(CACHE_SETS)) u_core (
         .core_clk   (core_clk_core),
         .rst_n      (rst_n_core),
         .host_clk   (host_clk_core),

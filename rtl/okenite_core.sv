@@ -1,6 +1,8 @@
 // okenite-cg core: units and crossings between the host, core and pixel domains
 
-module okenite_core (
+module okenite_core #(
+    parameter int CACHE_SETS = 8
+) (
     input  logic        core_clk,
     input  logic        rst_n,
     input  logic        host_clk,
@@ -18,6 +20,11 @@ module okenite_core (
     output logic [9:0]  vid_key,
     output logic [19:0] vid_fill
 );
+
+    // A slot is {set, way}. Its low three bits pick the bank, and the bank
+    // address holds the rest of the slot above the tile's 7-bit word.
+    localparam int SLOT_BITS      = $clog2(CACHE_SETS) + 2;
+    localparam int BANK_ADDR_BITS = SLOT_BITS + 4;
 
     // resets
     logic core_rst_n;
@@ -184,23 +191,23 @@ module okenite_core (
     );
 
     // glyph cache
-    logic        lookup_valid;
-    logic [21:0] lookup_key;
-    logic        lookup_prefetch;
-    logic        result_valid;
-    logic        result_hit;
-    logic [4:0]  result_slot;
-    logic        line_start;
-    logic        render_valid;
-    logic        render_ready;
-    logic [21:0] render_key;
-    logic [4:0]  render_slot;
-    logic [3:0]  render_tag;
-    logic        done_valid;
-    logic [4:0]  done_slot;
-    logic [3:0]  done_tag;
+    logic                 lookup_valid;
+    logic [21:0]          lookup_key;
+    logic                 lookup_prefetch;
+    logic                 result_valid;
+    logic                 result_hit;
+    logic [SLOT_BITS-1:0] result_slot;
+    logic                 line_start;
+    logic                 render_valid;
+    logic                 render_ready;
+    logic [21:0]          render_key;
+    logic [SLOT_BITS-1:0] render_slot;
+    logic [3:0]           render_tag;
+    logic                 done_valid;
+    logic [SLOT_BITS-1:0] done_slot;
+    logic [3:0]           done_tag;
 
-    glyph_cache u_glyph_cache (
+    glyph_cache #(.SETS(CACHE_SETS)) u_glyph_cache (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
         .test_mode       (test_mode),
@@ -226,14 +233,17 @@ module okenite_core (
     );
 
     // scan converter
-    logic        bank_wr_valid;
-    logic [2:0]  bank_wr_bank;
-    logic [8:0]  bank_wr_addr;
-    logic [63:0] bank_wr_data;
-    logic        bank_wr_ready;
-    logic [7:0]  bank_wr_ready_each;
+    logic                      bank_wr_valid;
+    logic [2:0]                bank_wr_bank;
+    logic [BANK_ADDR_BITS-1:0] bank_wr_addr;
+    logic [63:0]               bank_wr_data;
+    logic                      bank_wr_ready;
+    logic [7:0]                bank_wr_ready_each;
 
-    scan_converter #(.ACC_COLUMNS(16)) u_scan_converter (
+    scan_converter #(
+        .ACC_COLUMNS (16),
+        .SLOT_BITS   (SLOT_BITS)
+    ) u_scan_converter (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
         .test_mode        (test_mode),
@@ -260,16 +270,16 @@ module okenite_core (
     assign bank_wr_ready = bank_wr_ready_each[bank_wr_bank];
 
     // coverage banks and their read channels
-    logic [7:0]  bank_rd_valid;
-    logic [8:0]  bank_rd_addr;
-    logic [7:0]  bank_rd_ready;
-    logic [7:0]  bank_data_valid;
-    logic [63:0] bank_data [8];
-    logic [2:0]  channel_valid;
-    logic [63:0] channel_data [3];
+    logic [7:0]                bank_rd_valid;
+    logic [BANK_ADDR_BITS-1:0] bank_rd_addr;
+    logic [7:0]                bank_rd_ready;
+    logic [7:0]                bank_data_valid;
+    logic [63:0]               bank_data [8];
+    logic [2:0]                channel_valid;
+    logic [63:0]               channel_data [3];
 
     for (genvar i = 0; i < 8; i++) begin : g_bank
-        coverage_bank u_bank (
+        coverage_bank #(.ADDR_BITS(BANK_ADDR_BITS)) u_bank (
             .clk        (core_clk),
             .rst_n      (core_rst_n),
             .test_mode  (test_mode),
@@ -321,7 +331,7 @@ module okenite_core (
     logic        show_buffer;
     logic [8:0]  show_count;
 
-    blitter u_blitter (
+    blitter #(.SLOT_BITS(SLOT_BITS)) u_blitter (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
         .test_mode       (test_mode),

@@ -5,29 +5,31 @@
 // place. The flattener, crossing stage, divider and accumulator columns turn the words into coverage rows.
 
 module scan_converter #(
-    parameter int ACC_COLUMNS = 32
+    parameter int  ACC_COLUMNS = 32,
+    parameter int  SLOT_BITS   = 5,
+    localparam int ADDR_BITS   = SLOT_BITS + 4
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        test_mode,
-    input  logic        render_valid,
-    output logic        render_ready,
-    input  logic [21:0] render_key,
-    input  logic [4:0]  render_slot,
-    input  logic [3:0]  render_tag,
-    output logic        point_rd_valid,
-    output logic [8:0]  point_rd_addr,
-    input  logic        point_rd_ready,
-    input  logic        point_data_valid,
-    input  logic [63:0] outline_rd_data,
-    output logic        bank_wr_valid,
-    output logic [2:0]  bank_wr_bank,
-    output logic [8:0]  bank_wr_addr,
-    output logic [63:0] bank_wr_data,
-    input  logic        bank_wr_ready,
-    output logic        done_valid,
-    output logic [4:0]  done_slot,
-    output logic [3:0]  done_tag
+    input  logic                 clk,
+    input  logic                 rst_n,
+    input  logic                 test_mode,
+    input  logic                 render_valid,
+    output logic                 render_ready,
+    input  logic [21:0]          render_key,
+    input  logic [SLOT_BITS-1:0] render_slot,
+    input  logic [3:0]           render_tag,
+    output logic                 point_rd_valid,
+    output logic [8:0]           point_rd_addr,
+    input  logic                 point_rd_ready,
+    input  logic                 point_data_valid,
+    input  logic [63:0]          outline_rd_data,
+    output logic                 bank_wr_valid,
+    output logic [2:0]           bank_wr_bank,
+    output logic [ADDR_BITS-1:0] bank_wr_addr,
+    output logic [63:0]          bank_wr_data,
+    input  logic                 bank_wr_ready,
+    output logic                 done_valid,
+    output logic [SLOT_BITS-1:0] done_slot,
+    output logic [3:0]           done_tag
 );
 
     // ACC_COLUMNS may be 16 to 32. Columns beyond a multiple of 8 would split a bank word between
@@ -47,13 +49,13 @@ module scan_converter #(
     logic        begin_tile;
     logic        finish;
 
-    logic [7:0]  size;
-    logic [1:0]  phase;
-    logic [2:0]  trow;
-    logic [2:0]  tcol;
-    logic [4:0]  slot;
-    logic [3:0]  tag;
-    logic        request_clk;
+    logic [7:0]           size;
+    logic [1:0]           phase;
+    logic [2:0]           trow;
+    logic [2:0]           tcol;
+    logic [SLOT_BITS-1:0] slot;
+    logic [3:0]           tag;
+    logic                 request_clk;
 
     logic        descriptor_return;
     logic [8:0]  first_word;
@@ -169,7 +171,7 @@ module scan_converter #(
     assign done_slot    = slot;
     assign done_tag     = tag;
     assign bank_wr_bank = slot[2:0];
-    assign bank_wr_addr = {slot[4:3], write_position};
+    assign bank_wr_addr = {slot[SLOT_BITS-1:3], write_position};
 
     // descriptor
     clock_gate u_descriptor_gate (

@@ -1,17 +1,17 @@
 rtl/async_fifo.sv
 rtl/blit_compositor.sv
-rtl/blit_lane.sv
+release/2.0/blit_lane.sv
 rtl/blit_settings.sv
-rtl/blit_walker.sv
+release/2.0/blit_walker.sv
 release/1.3/blitter.sv
 rtl/channel_mux.sv
 rtl/clock_gate.sv
-rtl/coverage_bank.sv
-rtl/glyph_cache.sv
+release/2.0/coverage_bank.sv
+release/2.0/glyph_cache.sv
 rtl/host_port.sv
 rtl/line_buffer.sv
-rtl/okenite_chip.sv
-rtl/okenite_core.sv
+release/2.0/okenite_chip.sv
+release/2.0/okenite_core.sv
 rtl/outline_store.sv
 release/1.3/output_event_receiver.sv
 rtl/output_palette.sv
@@ -22,7 +22,7 @@ release/1.3/packet_parser.sv
 rtl/render_queue.sv
 rtl/reset_sync.sv
 rtl/scan_accumulator.sv
-rtl/scan_converter.sv
+release/2.0/scan_converter.sv
 rtl/scan_crossing.sv
 rtl/scan_divider.sv
 rtl/scan_flattener.sv

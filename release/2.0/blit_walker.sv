@@ -1,0 +1,280 @@
+// Tile walker of one layer. Its glyph stage reads each string entry and its
+// descriptor, clips the ink span to the screen and hands the glyph to one of
+// two lanes, so that two glyphs with ink on one group are drawn in one pass.
+// After the last entry of the line it walks the string again for the line eight
+// field lines ahead and looks up those tiles as prefetches.
+
+module blit_walker (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic        flush,
+    input  logic        start,
+    input  logic        line_active,
+    input  logic [2:0]  line_tile_row,
+    input  logic [4:0]  line_row,
+    input  logic        ahead_active,
+    input  logic [2:0]  ahead_tile_row,
+    input  logic [7:0]  size,
+    input  logic [5:0]  count,
+    output logic [4:0]  entry_index,
+    input  logic [5:0]  entry_code,
+    input  logic [12:0] entry_x_q,
+    output logic        desc_request,
+    output logic [5:0]  desc_code,
+    input  logic        desc_grant,
+    input  logic        ink_valid,
+    input  logic [7:0]  ink_low,
+    input  logic [7:0]  ink_high,
+    input  logic        ink_blank,
+    output logic [2:0]  lookup_request,
+    output logic [21:0] lookup_key [3],
+    input  logic [2:0]  lookup_grant,
+    input  logic [1:0]  result_valid,
+    input  logic        result_hit,
+    input  logic [4:0]  result_slot,
+    output logic [1:0]  read_request,
+    output logic [2:0]  read_bank [2],
+    output logic [8:0]  read_addr [2],
+    output logic [1:0]  read_zero,
+    input  logic [1:0]  read_grant,
+    input  logic [1:0]  return_valid,
+    input  logic [63:0] return_data,
+    input  logic        scheduled,
+    output logic        pass,
+    output logic        pass_final,
+    output logic [63:0] coverage
+);
+
+    typedef enum logic [2:0] {
+        IDLE,
+        ENTRY,
+        REQUEST,
+        INK,
+        PUSH,
+        PREFETCH
+    } stage_t;
+
+    stage_t      stage;
+    logic        ahead;
+    logic        records_done;
+    logic        context_ahead;
+    logic [2:0]  context_tile_row;
+    logic [4:0]  context_row;
+    logic [2:0]  context_ahead_row;
+    logic [5:0]  index;
+    logic [5:0]  glyph_code;
+    logic [10:0] glyph_x0;
+    logic [1:0]  glyph_phase;
+    logic [4:0]  glyph_first_word;
+    logic [4:0]  glyph_last_word;
+    logic [10:0] glyph_start;
+    logic [10:0] glyph_end;
+    logic [2:0]  column;
+    logic [10:0] lane_end [2];
+    logic        lane_choice;
+    logic        next_entry;
+    logic        entry_clk;
+    logic        ink_clk;
+    logic signed [11:0] room;
+    logic [7:0]  clipped;
+    logic        empty;
+    logic [8:0]  group;
+    logic [1:0]  push_valid;
+    logic [1:0]  push_ready;
+    logic [1:0]  lane_ready;
+    logic [1:0]  lane_hold;
+    logic [31:0] lane_coverage [2];
+
+    // line context, taken at the start of each line
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            context_ahead     <= 1'b0;
+            context_tile_row  <= '0;
+            context_row       <= '0;
+            context_ahead_row <= '0;
+        end else if (start) begin
+            context_ahead     <= ahead_active;
+            context_tile_row  <= line_tile_row;
+            context_row       <= line_row;
+            context_ahead_row <= ahead_tile_row;
+        end
+    end
+
+    // ink span on screen: pixels x0 + first to x0 + last, at most pixel 1919
+    assign room    = 12'sd1919 - $signed({1'b0, glyph_x0});
+    assign clipped = (room < $signed({4'b0, ink_high})) ? room[7:0] : ink_high;
+    assign empty   = ink_blank || room < $signed({4'b0, ink_low}) || ink_low > ink_high;
+
+    assign next_entry = (stage == INK && ink_valid && empty)
+                     || (stage == PUSH && push_valid != 2'b00)
+                     || (stage == PREFETCH && lookup_grant[2] && column == glyph_last_word[4:2]);
+
+    // the lane whose last glyph ends first takes the next one
+    assign lane_choice = lane_end[1] < lane_end[0];
+
+    // glyph stage
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage        <= IDLE;
+            ahead        <= 1'b0;
+            records_done <= 1'b0;
+            index        <= '0;
+            column       <= '0;
+            lane_end[0]  <= '0;
+            lane_end[1]  <= '0;
+        end else if (flush) begin
+            stage        <= IDLE;
+            records_done <= 1'b0;
+        end else if (start) begin
+            stage        <= (line_active || ahead_active) ? ENTRY : IDLE;
+            ahead        <= !line_active;
+            records_done <= !line_active;
+            index        <= '0;
+            lane_end[0]  <= '0;
+            lane_end[1]  <= '0;
+        end else begin
+            case (stage)
+                ENTRY: begin
+                    if (index >= count || index[5]) begin
+                        records_done <= 1'b1;
+                        ahead        <= 1'b1;
+                        index        <= '0;
+                        stage        <= (!ahead && context_ahead) ? ENTRY : IDLE;
+                    end else begin
+                        stage <= REQUEST;
+                    end
+                end
+                REQUEST: begin
+                    if (desc_grant) begin
+                        stage <= INK;
+                    end
+                end
+                INK: begin
+                    if (ink_valid && !empty) begin
+                        stage  <= ahead ? PREFETCH : PUSH;
+                        column <= ink_low[7:5];
+                    end
+                end
+                PUSH: begin
+                    if (push_valid != 2'b00) begin
+                        lane_end[lane_choice] <= glyph_end + 11'd1;
+                    end
+                end
+                PREFETCH: begin
+                    if (lookup_grant[2]) begin
+                        column <= column + 3'd1;
+                    end
+                end
+                default: begin
+                end
+            endcase
+
+            if (next_entry) begin
+                index <= index + 6'd1;
+                stage <= ENTRY;
+            end
+        end
+    end
+
+    // glyph registers: the entry, then its ink span
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (stage == ENTRY),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        glyph_code  <= entry_code;
+        glyph_x0    <= entry_x_q[12:2];
+        glyph_phase <= entry_x_q[1:0];
+    end
+
+    clock_gate u_ink_gate (
+        .clk         (clk),
+        .enable      (stage == INK && ink_valid),
+        .test_enable (test_mode),
+        .gated_clk   (ink_clk)
+    );
+
+    always_ff @(posedge ink_clk) begin
+        glyph_first_word <= ink_low[7:3];
+        glyph_last_word  <= clipped[7:3];
+        glyph_start      <= glyph_x0 + 11'(ink_low);
+        glyph_end        <= glyph_x0 + 11'(clipped);
+    end
+
+    assign entry_index  = index[4:0];
+    assign desc_request = stage == REQUEST;
+    assign desc_code    = glyph_code;
+
+    // prefetch lookups of the line ahead
+    assign lookup_request[2] = stage == PREFETCH;
+    assign lookup_key[2]     = {glyph_code, size, glyph_phase, context_ahead_row, column};
+
+    // lanes
+    assign push_valid[0] = stage == PUSH && !lane_choice && push_ready[0];
+    assign push_valid[1] = stage == PUSH && lane_choice && push_ready[1];
+
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+        blit_lane u_lane (
+            .clk             (clk),
+            .rst_n           (rst_n),
+            .test_mode       (test_mode),
+            .flush           (flush),
+            .size            (size),
+            .tile_row        (context_tile_row),
+            .row             (context_row),
+            .group           (group),
+            .records_done    (records_done),
+            .push_valid      (push_valid[lane]),
+            .push_code       (glyph_code),
+            .push_phase      (glyph_phase),
+            .push_first_word (glyph_first_word),
+            .push_last_word  (glyph_last_word),
+            .push_offset     (8'd3 - glyph_x0[7:0]),
+            .push_start      (glyph_start),
+            .push_end        (glyph_end),
+            .push_ready      (push_ready[lane]),
+            .lookup_request  (lookup_request[lane]),
+            .lookup_key      (lookup_key[lane]),
+            .lookup_grant    (lookup_grant[lane]),
+            .result_valid    (result_valid[lane]),
+            .result_hit      (result_hit),
+            .result_slot     (result_slot),
+            .read_request    (read_request[lane]),
+            .read_bank       (read_bank[lane]),
+            .read_addr       (read_addr[lane]),
+            .read_zero       (read_zero[lane]),
+            .read_grant      (read_grant[lane]),
+            .return_valid    (return_valid[lane]),
+            .return_data     (return_data),
+            .pass            (pass),
+            .pass_final      (pass_final),
+            .pass_ready      (lane_ready[lane]),
+            .pass_hold       (lane_hold[lane]),
+            .coverage        (lane_coverage[lane])
+        );
+    end
+
+    // A pass goes when the schedule is at this layer and both lanes are ready.
+    // A lane that takes up a new glyph inside the group holds the group for one
+    // more pass.
+    assign pass       = scheduled && lane_ready[0] && lane_ready[1];
+    assign pass_final = !(lane_hold[0] || lane_hold[1]);
+
+    // coverage of both lanes, the cycle after the pass
+    assign coverage = {lane_coverage[1], lane_coverage[0]};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group <= '0;
+        end else if (flush) begin
+            group <= '0;
+        end else if (pass && pass_final) begin
+            group <= group + 9'd1;
+        end
+    end
+
+endmodule
