@@ -679,6 +679,13 @@ equiv-release-2.0-fault: $(EQUIV_2_0_NETLIST)
 	@! cmp -s rtl/okenite_chip.sv $(EQUIV_2_0_FAULT_SOURCE) || { echo "no fault planted"; exit 1; }
 	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/fault,$<,$(patsubst rtl/okenite_chip.sv,$(EQUIV_2_0_FAULT_SOURCE),$(RTL_FILES)),different)
 
+# The bench's SRAM select check on three planted faults (signoff/okenite135.toml, [[fault]]):
+# a line buffer selected in idle cycles, an SRAM selected with neither read nor write, and
+# SRAM models that do not count themselves. Each must fail the bench.
+.PHONY: sram-select-fault
+sram-select-fault:
+	signoff run signoff/okenite135.toml --only faults --out $(BUILD)/sram-select-fault
+
 # The floorplan check on the placed design with the faults of tests/cases/floorplan_faults.tcl.
 # It must fail, and name each fault: a turned SRAM, two swapped pads and a core register
 # that shifts from the pixel chain, which makes that chain fork.

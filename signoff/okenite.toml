@@ -20,8 +20,11 @@ layout = "eco_metal"
 def = "build/flow/$layout.def"
 gds = "build/flow/$layout.gds"
 
+# The SRAM cells simulate with the bench's own models, which check that a selected SRAM
+# reads or writes and never reads a word that the run has not written.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # the pad ring's cells and bond pads beside the kit's core cells
 [platform]

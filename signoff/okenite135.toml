@@ -24,8 +24,11 @@ start = "build/flow/eco_metal.def"
 keep = ["pins", "pin_order"]
 reason = "release 2.0 is a full rebuild of the core at 7.407 ns inside release 1.3's die and pad ring; only the pins and their order are kept"
 
+# The SRAM cells simulate with the bench's own models, which check that a selected SRAM
+# reads or writes and never reads a word that the run has not written.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # the pad ring's cells and bond pads beside the kit's core cells
 [platform]
@@ -100,3 +103,20 @@ max = 2260
 top = "okenite_tb"
 files = ["tb/okenite_tb.sv"]
 plusargs = ["+test=dr12 +period_ns=8.333"]
+
+# The SRAM select check must fail on a line buffer selected in idle cycles, on an SRAM
+# selected with neither read nor write, and on models that do not count themselves.
+[[fault]]
+name = "sram_select_idle"
+patch = "tests/cases/sram_select_idle.patch"
+fails = "bench"
+
+[[fault]]
+name = "sram_select_bare"
+patch = "tests/cases/sram_select_bare.patch"
+fails = "bench"
+
+[[fault]]
+name = "sram_select_uncounted"
+patch = "tests/cases/sram_select_uncounted.patch"
+fails = "bench"

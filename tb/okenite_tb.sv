@@ -9,6 +9,7 @@ module okenite_tb;
     localparam int ACTIVE = 1920;
     localparam int LINE_CLOCKS = 2200;
     localparam int LATENCY = 4;
+    localparam int SRAMS = 11;
 
     // script opcodes
     localparam logic [7:0] OP_SEND = 8'h01;
@@ -820,6 +821,7 @@ module okenite_tb;
             begin
                 #30ns;
                 judging = 1'b1;
+                sram_select::judging = 1'b1;
             end
         join_none
         #1ns;
@@ -829,6 +831,11 @@ module okenite_tb;
             fail($sformatf("expected line of field %0d line %0d was never reached",
                            lines[line_ptr][23:12], lines[line_ptr][11:0]));
         $display("lines checked: %0d exact, %0d relaxed, %0d blank", checked_exact, checked_relaxed, checked_blank);
+        // Every SRAM must run the project's model, which carries the select check.
+        $display("SRAMs under the select check: %0d", sram_select::srams);
+        if (sram_select::srams != SRAMS)
+            fail($sformatf("%0d SRAMs ran the select check, expected %0d", sram_select::srams, SRAMS));
+        errors += sram_select::errors;
         if (errors == 0)
             $display("BENCH PASS");
         else
