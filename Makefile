@@ -736,10 +736,14 @@ UNIT_DIR := $(BUILD)/unit
 .PHONY: unit
 unit:
 	@mkdir -p $(UNIT_DIR)
-	$(SIMULATE) tb/unit/glyph_cache_tb.sv $(RTL_FILES) signoff/checks/clock_gate_cells.v --top glyph_cache_tb \
-		> $(UNIT_DIR)/glyph_cache.log 2>&1 || { tail -20 $(UNIT_DIR)/glyph_cache.log; exit 1; }
-	@tail -1 $(UNIT_DIR)/glyph_cache.log
-	@grep -q "^glyph_cache_tb: [0-9]* passed, 0 failed$$" $(UNIT_DIR)/glyph_cache.log
+	@for sets in 8 16; do \
+		log=$(UNIT_DIR)/glyph_cache_$$sets.log; \
+		printf '`define OKENITE_CACHE_SETS %s\n' $$sets > $(UNIT_DIR)/cache_sets_$$sets.sv; \
+		$(SIMULATE) $(UNIT_DIR)/cache_sets_$$sets.sv tb/unit/glyph_cache_tb.sv $(RTL_FILES) signoff/checks/clock_gate_cells.v \
+			--top glyph_cache_tb > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		echo "$$sets sets: $$(tail -1 $$log)"; \
+		grep -q "^glyph_cache_tb: [0-9]* passed, 0 failed$$" $$log || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------------------
 # Protocol models of the glyph cache, outside CI (a few minutes)

@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import okenite_model as m  # noqa: E402
@@ -59,6 +60,14 @@ READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE = 0, 1, 2,
 
 class PlanError(Exception):
     pass
+
+
+def tiles_suffix(name, sets):
+    """Name suffix of a case written for a cache other than 32 tiles (workload64, dr1_64)."""
+    if sets == 8:
+        return ""
+    tiles = str(sets * m.WAYS)
+    return f"_{tiles}" if name[-1].isdigit() else tiles
 
 
 # font
@@ -144,10 +153,10 @@ def tile_keys(code, name, size, phase, trows):
     return [(code, size, phase, trow, tcol) for trow in trows for tcol in range(lo >> 5, (min(hi, 255) >> 5) + 1)]
 
 
-def pick_codes(items, taken=(), limit=4):
+def pick_codes(items, taken=(), limit=4, sets=8):
     """Distinct codes for (name, size, phase, tile rows) items, so that no set holds more
     than limit of their keys. Returns the codes in the order of the items."""
-    counts = [0] * 8
+    counts = [0] * sets
     codes = []
 
     def place(i):
@@ -157,15 +166,15 @@ def pick_codes(items, taken=(), limit=4):
         for code in range(1, 64):
             if code in codes or code in taken:
                 continue
-            sets = [m.cache_set(key) for key in tile_keys(code, name, size, phase, trows)]
-            if all(counts[s] + sets.count(s) <= limit for s in set(sets)):
-                for s in sets:
+            numbers = [m.cache_set(key, sets) for key in tile_keys(code, name, size, phase, trows)]
+            if all(counts[s] + numbers.count(s) <= limit for s in set(numbers)):
+                for s in numbers:
                     counts[s] += 1
                 codes.append(code)
                 if place(i + 1):
                     return True
                 codes.pop()
-                for s in sets:
+                for s in numbers:
                     counts[s] -= 1
         return False
 
@@ -180,9 +189,12 @@ class Plan:
     """One bench run: its script, and the chip's expected lines, derived from the
     same sequence of packets, resets and video timing."""
 
-    def __init__(self, name, field_lines, core_ns=CORE_NS):
+    def __init__(self, name, field_lines, core_ns=CORE_NS, sets=8):
         self.core_ns = core_ns
-        self.name = name if core_ns == CORE_NS else f"{name}_{round(1000 / core_ns)}"
+        self.sets = sets
+        self.name = name + tiles_suffix(name, sets)
+        if core_ns != CORE_NS:
+            self.name += f"_{round(1000 / core_ns)}"
         self.field_lines = list(field_lines)
         self.script = []
         self.now = 1.0
@@ -200,6 +212,9 @@ class Plan:
         self.asserted = None
         self.checked = lambda f, n: True
         self.beyond_bound = False
+        self.crossed = False
+        self.lookups = []
+        self.late_reads = []
         self.cut_short = set()
         for f, lines in enumerate(self.field_lines):
             self.emit(OP_VIDEO, (f << 40) | lines)
@@ -326,7 +341,12 @@ class Plan:
         self.now = max(self.now, self.host_free) + HOST_NS * 8
 
     def read(self, base, bits, figure, op=READ_PRINT, value=0):
+        """Read a value through the interrupt selects. A callable value is worked out
+        from the plan once its expected lines are known."""
         self.blocked_check()
+        if callable(value):
+            self.late_reads.append((len(self.script), value))
+            value = 0
         self.emit(OP_READ, base | (bits << 8) | (op << 13) | (FIGURES.index(figure) << 16) | (value << 24))
         self.now = max(self.now, self.host_free) + HOST_NS * 10 * bits
         self.host_free = self.now
@@ -464,7 +484,7 @@ class Plan:
         chip = m.Chip()
         ready = {}
         resident = set()
-        ghosts = {number: [] for number in range(8)}
+        ghosts = {number: [] for number in range(self.sets)}
         last_use = {}
         queue_free = 0.0
         blank = True
@@ -556,8 +576,8 @@ class Plan:
         def evict(key, t):
             """The way a new key takes: the least recently used one that is invalid, or
             valid and not yet looked up on this line. Invalidated ways keep their age."""
-            number = m.cache_set(key)
-            same = [k for k in resident if m.cache_set(k) == number]
+            number = m.cache_set(key, self.sets)
+            same = [k for k in resident if m.cache_set(k, self.sets) == number]
             old = ghosts[number]
             if len(same) + len(old) < 4:
                 return True
@@ -585,7 +605,7 @@ class Plan:
             for k in keys:
                 resident.discard(k)
                 ready.pop(k, None)
-                ghosts[m.cache_set(k)].append(last_use.get(k, -1.0))
+                ghosts[m.cache_set(k, self.sets)].append(last_use.get(k, -1.0))
 
         palette = None
         counting, counted, previous = False, 0, 0
@@ -627,6 +647,8 @@ class Plan:
                     counted += 1
                 prefetch = line_keys(chip.active, self.frame_ahead(f, n, previous))
                 request(keys + prefetch, start)
+                uncertain = {key for key in keys if not (key in ready and ready[key] <= start)}
+                self.lookups.append((start, keys, prefetch, True, uncertain))
                 if disturbed(start, finish) or not self.checked(f, n):
                     continue
                 certain = all(key in ready and ready[key] <= start for key in keys)
@@ -670,8 +692,10 @@ class Plan:
                 if blank or start + 1000.0 > self.end_time or any(a <= start + 1000.0 and b >= fs for a, b in resets):
                     continue
                 apply_until(start)
-                request(line_keys(chip.active, m.frame_line(n, f & 1))
-                        + line_keys(chip.active, self.frame_ahead(f, n, previous)), start)
+                keys = line_keys(chip.active, m.frame_line(n, f & 1))
+                prefetch = line_keys(chip.active, self.frame_ahead(f, n, previous))
+                request(keys + prefetch, start)
+                self.lookups.append((start, keys, prefetch, False, set()))
         return records
 
     @staticmethod
@@ -697,11 +721,12 @@ class Plan:
         for frame in self.frames_touched(f, previous) | self.frames_touched(f + 1, self.line_count(f)):
             for layer in chip.active.layers:
                 keys |= {key for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)}
-        counts = [0] * 8
+        counts = [0] * self.sets
         for key in keys:
-            counts[m.cache_set(key)] += 1
+            counts[m.cache_set(key, self.sets)] += 1
         if max(counts) > 4 and not self.beyond_bound:
             raise PlanError(f"{self.name}: field {f} has {max(counts)} keys in one set ({sorted(keys)})")
+        self.crossed |= max(counts) > 4
         return counts
 
     def touches_in_use(self, chip, words):
@@ -722,6 +747,13 @@ class Plan:
     def write(self, folder=CASES):
         self.end()
         records = self.expected()
+
+        # a case meant to cross the bound must really put a fifth key into some set
+        if self.beyond_bound and not self.crossed:
+            raise PlanError(f"{self.name}: meant to cross the cache bound, but every set keeps within four keys")
+        # end() put the run's time limit in front of the script
+        for index, value in self.late_reads:
+            self.script[index + 1] |= value(self) << 32
         header = f"// {self.name}: generated by model/gen_cases.py, do not edit\n"
         with open(os.path.join(folder, f"{self.name}_script.hex"), "w") as out:
             out.write(header)
@@ -817,16 +849,18 @@ def load_two_layers(plan):
     plan.send(m.commit_packet())
 
 
-def workload(core_ns=CORE_NS):
-    plan = Plan("workload", [1, 17, 17, 17], core_ns)
+def workload(core_ns=CORE_NS, sets=8):
+    plan = Plan("workload", [1, 17, 17, 17], core_ns, sets)
     begin(plan)
 
-    # Four full-width layers at odd x, two glyphs each and 32 keys, four in every set.
+    # Four full-width layers at odd x, two glyphs each and 30 keys, at most four in a
+    # set at 8 sets and two at 16, so that the 64-tile cache holds keys in every set.
     # Layer 0 is a kerned string: pairs whose ink overlaps. The glyphs are the cheap
     # ones to render, so that a flush is rendered again within about ten lines.
     names = ["wedge", "slash", "box", "bar", "left", "right", "cross", "wide"]
     phases = [1, 3, 1, 3]
-    picked = pick_codes([(name, 48, phases[i // 2], (0, 1)) for i, name in enumerate(names)])
+    items = [(name, 48, phases[i // 2], (0, 1)) for i, name in enumerate(names)]
+    picked = pick_codes(items, limit=32 // sets, sets=sets)
     codes = [tuple(picked[2 * i:2 * i + 2]) for i in range(4)]
     for code, name in zip(picked, names):
         plan.load_glyph(code, name)
@@ -918,8 +952,8 @@ BAD_PACKETS = [
 ]
 
 
-def packets(core_ns=CORE_NS):
-    plan = Plan("packets", [1] + [SHORT] * 6, core_ns)
+def packets(core_ns=CORE_NS, sets=8):
+    plan = Plan("packets", [1] + [SHORT] * 6, core_ns, sets)
     start_two_layers(plan)
 
     # each bad packet raises status bit 0 on its own, and a good shadow write follows
@@ -988,8 +1022,8 @@ def packets(core_ns=CORE_NS):
     return plan
 
 
-def commit(core_ns=CORE_NS):
-    plan = Plan("commit", [1] + [SHORT] * 7, core_ns)
+def commit(core_ns=CORE_NS, sets=8):
+    plan = Plan("commit", [1] + [SHORT] * 7, core_ns, sets)
     start_two_layers(plan)
 
     # settings B in the shadow registers during field 2, with a disabled third layer
@@ -1049,8 +1083,8 @@ def commit(core_ns=CORE_NS):
     return plan
 
 
-def reload(core_ns=CORE_NS):
-    plan = Plan("reload", [1] + [SHORT] * 5, core_ns)
+def reload(core_ns=CORE_NS, sets=8):
+    plan = Plan("reload", [1] + [SHORT] * 5, core_ns, sets)
     begin(plan)
     plan.load_glyph(1, "bar")
     plan.load_glyph(4, "left")
@@ -1085,8 +1119,8 @@ def sweep_offsets(count, span_ns):
     return [0.37 + span_ns * k / count for k in range(count)]
 
 
-def resets(core_ns=CORE_NS):
-    plan = Plan("resets", [1] + [SHORT] * 6, core_ns)
+def resets(core_ns=CORE_NS, sets=8):
+    plan = Plan("resets", [1] + [SHORT] * 6, core_ns, sets)
     begin(plan, MINIMUM_RESET_NS["host"])
     spare = 300
 
@@ -1171,15 +1205,21 @@ def resets(core_ns=CORE_NS):
     return plan
 
 
-def dr1(core_ns=CORE_NS):
-    plan = Plan("dr1", [1] + [SHORT] * 5, core_ns)
+def dr1(core_ns=CORE_NS, sets=8):
+    plan = Plan("dr1", [1] + [SHORT] * 5, core_ns, sets)
     begin(plan)
-    size, phase = 5, 1
+    phase = 1
 
-    # five codes a set, one glyph shape each, in four sets
-    by_set = {s: [] for s in range(8)}
-    for code in range(1, 64):
-        by_set[m.cache_set((code, size, phase, 0, 0))].append(code)
+    # At 16 sets one size, phase and tile position give a set only four codes, so
+    # layer 1 draws at size 6 there and its keys differ from layer 0's by size too.
+    sizes = (5, 5) if sets == 8 else (5, 6)
+    numbers = [0, 3, 5, 6] if sets == 8 else [1, 6, 10, 13]
+
+    def codes_in(number, size):
+        return [code for code in range(1, 64) if m.cache_set((code, size, phase, 0, 0), sets) == number]
+
+    # five codes a set, one glyph shape each, in four sets: the kept key at the size of
+    # the layer that keeps it, and four new keys at the other layer's size
     shapes = ["left", "right", "slash", "bar", "wedge"]
     address = {}
     for name in shapes:
@@ -1187,13 +1227,18 @@ def dr1(core_ns=CORE_NS):
         plan.next_address += len(FONT[name][0])
         plan.send(m.outline_packet(address[name], list(FONT[name][0])))
     codes = {}
-    sets = [0, 3, 5, 6]
-    for s in sets:
-        for k, name in enumerate(shapes):
-            code = by_set[s][k]
+    used = set()
+    for i, number in enumerate(numbers):
+        kept_size, new_size = sizes[i % 2], sizes[1 - i % 2]
+        kept = next(code for code in codes_in(number, kept_size) if code not in used)
+        new = [code for code in codes_in(number, new_size) if code != kept and code not in used][:4]
+        if len(new) < 4:
+            raise PlanError(f"{plan.name}: set {number} has too few free codes at size {new_size}")
+        for k, (code, name) in enumerate(zip([kept] + new, shapes)):
             words, ink_min, ink_max = FONT[name]
             plan.send(m.descriptor_packet(code, m.descriptor(address[name], len(words), ink_min, ink_max)))
-            codes[s, k] = code
+            codes[number, k] = code
+            used.add(code)
     plan.send(m.palette_packet(0, PALETTE[:3]))
     plan.send(m.control_packet(True))
 
@@ -1203,15 +1248,15 @@ def dr1(core_ns=CORE_NS):
     # and at field 4 a fifth key, which must evict the way unused longest.
     def content(epoch):
         first, second = [], []
-        for i, s in enumerate(sets):
+        for i, number in enumerate(numbers):
             for copy in range(4):
                 x = 4 * (40 + 450 * i + 60 * copy) + phase
-                kept, changed = codes[s, 0], codes[s, epoch + 1]
+                kept, changed = codes[number, 0], codes[number, epoch + 1]
                 pair = (kept, changed) if i % 2 == 0 else (changed, kept)
                 first.append((pair[0], x))
                 second.append((pair[1], x))
-        set_layer(plan, 0, 0, size, 255, 1, first)
-        set_layer(plan, 1, 0, size, 200, 2, second)
+        set_layer(plan, 0, 0, sizes[0], 255, 1, first)
+        set_layer(plan, 1, 0, sizes[1], 200, 2, second)
         plan.send(m.commit_packet())
 
     content(0)
@@ -1222,8 +1267,8 @@ def dr1(core_ns=CORE_NS):
     return plan
 
 
-def cache_bound(core_ns=CORE_NS):
-    plan = Plan("cache_bound", [1] + [SHORT] * 7, core_ns)
+def cache_bound(core_ns=CORE_NS, sets=8):
+    plan = Plan("cache_bound", [1] + [SHORT] * 7, core_ns, sets)
     begin(plan)
     names = ["box", "left", "right", "slash", "wedge", "bar", "wide", "vee"]
     address = {}
@@ -1234,27 +1279,41 @@ def cache_bound(core_ns=CORE_NS):
     plan.send(m.palette_packet(0, PALETTE[:5]))
     plan.send(m.control_packet(True))
 
-    # five codes of one set for each layer, size 6 and phase i on layer i
-    sets = [1, 2, 4, 7]
-    codes = []
-    for i, target in enumerate(sets):
-        row = [c for c in range(1, 64) if m.cache_set((c, 6, i, 0, 0)) == target][:5]
-        codes.append(row)
-        for k, code in enumerate(row):
+    # Five keys of one set for each layer, at size 6. At 8 sets they are five codes at
+    # phase i on layer i. At 16 sets one phase gives a set only four codes, so the
+    # fifth key is another code at phase i + 2.
+    numbers = [1, 2, 4, 7] if sets == 8 else [1, 6, 11, 12]
+    keys = []
+    used = set()
+    for i, number in enumerate(numbers):
+        phases = [i] * 5 if sets == 8 else [i] * 4 + [(i + 2) % 4]
+        row = []
+        for phase in phases:
+            code = next((c for c in range(1, 64)
+                         if c not in used and m.cache_set((c, 6, phase, 0, 0), sets) == number), None)
+            if code is None:
+                raise PlanError(f"{plan.name}: set {number} has no free code at phase {phase}")
+            row.append((code, phase))
+            used.add(code)
+        keys.append(row)
+        for k, (code, _) in enumerate(row):
             name = names[(k + 2 * i) % len(names)]
             words, ink_min, ink_max = FONT[name]
             plan.send(m.descriptor_packet(code, m.descriptor(address[name], len(words), ink_min, ink_max)))
 
     def layers(pick, count=32, beyond_screen=0):
         for i in range(4):
-            entries = [(pick(codes[i], j), 4 * (5 + 60 * j + 15 * i) + i) for j in range(count)]
-            entries += [(codes[i][4], 4 * (1925 + 10 * j) + i) for j in range(beyond_screen)]
+            entries = []
+            for j in range(count):
+                code, phase = pick(keys[i], j)
+                entries.append((code, 4 * (5 + 60 * j + 15 * i) + phase))
+            entries += [(keys[i][4][0], 4 * (1925 + 10 * j) + keys[i][4][1]) for j in range(beyond_screen)]
             set_layer(plan, i, 0, 6, 255 - 40 * i, i + 1, entries)
         plan.send(m.commit_packet())
 
-    # Inside the bound: four keys in each of four sets, every set full. The fifth key
-    # of each set stands right of the screen, where no tile of it may be looked up,
-    # or it would find no way.
+    # Inside the bound: four keys in each of four sets, every set full. The fifth
+    # distinct key of each set stands right of the screen, where no tile of it may be
+    # looked up, or it would find no way.
     layers(lambda row, j: row[j % 4], count=30, beyond_screen=2)
     plan.at(4, 2, 0)
     plan.quiet(False)
@@ -1304,8 +1363,8 @@ def load_wrapped(plan, code, name):
     plan.send(m.descriptor_packet(code, m.descriptor(first, len(words), ink_min, ink_max)))
 
 
-def render(core_ns=CORE_NS):
-    plan = Plan("render", [1, 8, 18], core_ns)
+def render(core_ns=CORE_NS, sets=8):
+    plan = Plan("render", [1, 8, 18], core_ns, sets)
     begin(plan)
 
     # The first field after a reset prefetches as if the field before had no lines, so
@@ -1314,7 +1373,7 @@ def render(core_ns=CORE_NS):
              ("cross", 31, 0, (0,)), ("frame", 31, 1, (0,)), ("slash", 31, 2, (0,)), ("vee", 31, 3, (0,)),
              ("aye", 5, 0, (0,)), ("star", 5, 1, (0,)), ("empty", 5, 2, (0,)), ("wedge", 5, 3, (0,)),
              ("arch", 31, 0, (0,))]
-    codes = pick_codes(items)
+    codes = pick_codes(items, sets=sets)
     for code, (name, _, _, _) in zip(codes[:-1], items[:-1]):
         plan.load_glyph(code, name)
     load_wrapped(plan, codes[-1], "arch")
@@ -1358,8 +1417,8 @@ def render(core_ns=CORE_NS):
     return plan
 
 
-def underrun(core_ns=CORE_NS):
-    plan = Plan("underrun", [1, SHORT, 4, SHORT], core_ns)
+def underrun(core_ns=CORE_NS, sets=8):
+    plan = Plan("underrun", [1, SHORT, 4, SHORT], core_ns, sets)
     start_two_layers(plan)
     set_layer(plan, 0, 0, 6, 255, 1, row_of([1], STARVED_LENGTH - 40, 7, 0, 32))
     set_layer(plan, 1, 0, 8, 128, 2, [(2, 4 * 4 + 2)] + row_of([2], STARVED_LENGTH - 36, 7, 2, 31))
@@ -1456,8 +1515,8 @@ def status_after(plan, f, slot, h, unfinished):
     plan.quiet(True)
 
 
-def dr11(core_ns=CORE_NS):
-    plan = Plan("dr11", [1, SHORT, 4, SHORT, 4, SHORT], core_ns)
+def dr11(core_ns=CORE_NS, sets=8):
+    plan = Plan("dr11", [1, SHORT, 4, SHORT, 4, SHORT], core_ns, sets)
     broken_reference_content(plan)
 
     # A one-clock glitch of vid_de ends line 1 at the cut and makes lines 2 and 3,
@@ -1485,12 +1544,12 @@ def dr11(core_ns=CORE_NS):
     return plan
 
 
-def dr12(core_ns=CORE_NS):
+def dr12(core_ns=CORE_NS, sets=8):
     last_write = DR12_LAST_WRITE.get(round(1000 / core_ns))
     field_lines = [1, SHORT, 4, SHORT, 4, SHORT]
     if last_write:
         field_lines += [4, SHORT]
-    plan = Plan("dr12", field_lines, core_ns)
+    plan = Plan("dr12", field_lines, core_ns, sets)
     broken_reference_content(plan)
     length, short_length = dr12_lengths(core_ns)
 
@@ -1530,8 +1589,8 @@ def dr12(core_ns=CORE_NS):
     return plan
 
 
-def dr13(core_ns=CORE_NS):
-    plan = Plan("dr13", [1, SHORT, 4, SHORT], core_ns)
+def dr13(core_ns=CORE_NS, sets=8):
+    plan = Plan("dr13", [1, SHORT, 4, SHORT], core_ns, sets)
     broken_reference_content(plan)
 
     # Only line 0 starves: it is handed over long before it ends, and line 1 is
@@ -1545,34 +1604,187 @@ def dr13(core_ns=CORE_NS):
     return plan
 
 
+def load_outlines(plan, names):
+    """Each outline once, from the next free address. Returns the address of each."""
+    address = {}
+    for name in dict.fromkeys(names):
+        words = FONT[name][0]
+        address[name] = plan.next_address
+        plan.next_address += len(words)
+        plan.send(m.outline_packet(address[name], list(words)))
+    return address
+
+
+def describe(plan, code, name, address):
+    words, ink_min, ink_max = FONT[name]
+    plan.send(m.descriptor_packet(code, m.descriptor(address[name], len(words), ink_min, ink_max)))
+
+
+def overflowing_sets(plan):
+    """Sets into which more than four distinct keys of the run's lookups fall."""
+    keys = set()
+    for _, current, ahead, _, _ in plan.lookups:
+        keys |= set(current) | set(ahead)
+    counts = Counter(m.cache_set(key, plan.sets) for key in keys)
+    return {number for number, count in counts.items() if count > 4}
+
+
+def failures_at_least(plan):
+    """Failed allocations that the shown lines must give once every other tile is
+    rendered. A line that looks up k > 4 distinct keys of one set can give a way to
+    at most four of them, so at least k - 4 lookups find none."""
+    over = overflowing_sets(plan)
+    total = 0
+    for _, current, _, shown, uncertain in plan.lookups:
+        if not shown or any(m.cache_set(key, plan.sets) not in over for key in uncertain):
+            continue
+        counts = Counter(m.cache_set(key, plan.sets) for key in set(current))
+        total += sum(count - 4 for count in counts.values() if count > 4)
+    return total
+
+
+def failures_at_most(plan):
+    """Failed allocations that the lines can give: every lookup of a key of an
+    overflowing set on every line composed, prefetches included."""
+    over = overflowing_sets(plan)
+    return sum(sum(m.cache_set(key, plan.sets) in over for key in current + ahead)
+               for _, current, ahead, _, _ in plan.lookups)
+
+
+def show_caption(plan, lines, size, beyond):
+    """A caption of one layer a part, all from frame line 0, shown until two fields
+    before the plan's last and then taken down. Within the bound irq stays low
+    throughout and the counter reads 0. Beyond it status bit 1 is set and the counter
+    lies between the failures that the lines must give and those they can give."""
+    plan.send(m.palette_packet(0, PALETTE[:5]))
+    plan.send(m.control_packet(True))
+    for index, entries in enumerate(lines):
+        set_layer(plan, index, 0, size, 255 - 55 * index, index + 1, entries)
+    if beyond:
+        plan.beyond_bound = True
+        plan.quiet(False)
+    plan.send(m.commit_packet())
+
+    # the caption is taken down before the reads, so that the counter stands still
+    last = len(plan.field_lines) - 3
+    plan.at(last, 2, 0)
+    for index in range(len(lines)):
+        plan.send(m.layer_packet(index, 0, size, 255, 1, False, 0))
+    plan.send(m.commit_packet())
+    plan.at(last + 1, 1, 0)
+    if beyond:
+        plan.check_irq(2, 1)
+        plan.check_irq(0, 1)
+        plan.read(8, 8, "failed_allocations", READ_AT_LEAST, failures_at_least)
+        plan.read(8, 8, "failed_allocations", READ_AT_MOST, failures_at_most)
+        plan.send(m.status_clear_packet(2, counter=True))
+    plan.check_irq(2, 0)
+    plan.read(8, 8, "failed_allocations", READ_EQUAL, 0)
+    plan.check_irq(0, 0)
+    plan.quiet(True)
+    plan.at(last + 2, 0, 500)
+
+
+CAPTION_SHAPES = ["box", "wide", "wedge", "arch", "slash", "left", "right", "bar"]
+CAPTION_KEYS = 34
+
+
+def caption(core_ns=CORE_NS, sets=16):
+    """34 distinct keys on two layers, with codes that the picker places for 16 sets.
+    The 64-tile chip shows the caption whole once it is rendered. At 8 sets the same
+    caption puts a fifth key into some set (caption64_on32), and the 32-tile chip
+    leaves glyphs out."""
+    plan = Plan("caption" if sets == 16 else "caption64_on32", [1] + [SHORT] * 10, core_ns, sets)
+    begin(plan)
+    items = [(CAPTION_SHAPES[i % len(CAPTION_SHAPES)], 8, i % 4, (0,)) for i in range(CAPTION_KEYS)]
+    codes = pick_codes(items, sets=16)
+    address = load_outlines(plan, CAPTION_SHAPES)
+    for code, (name, _, _, _) in zip(codes, items):
+        describe(plan, code, name, address)
+
+    # 17 keys a layer, the first 15 of them twice
+    half = CAPTION_KEYS // 2
+    lines = []
+    for layer in range(2):
+        entries = []
+        for j in range(32):
+            item = layer * half + j % half
+            entries.append((codes[item], 4 * (16 + 56 * j + 9 * layer) + items[item][2]))
+        lines.append(entries)
+    show_caption(plan, lines, 8, beyond=sets == 8)
+    return plan
+
+
+STRING_TEXT = ["CITY WIN THE CUP", "NEW BRIDGE OPENS"]
+
+
+def string(core_ns=CORE_NS, sets=16):
+    """Two strings side by side in proportional type at quarter-pixel positions, with
+    glyph codes numbered in the order in which the letters first appear, as a host
+    would number them. Codes and phases fold so that one set takes a fifth key."""
+    plan = Plan("string", [1] + [SHORT] * 8, core_ns, sets)
+    begin(plan)
+    size = 8
+    numbers = {}
+    lines = []
+    for index, text in enumerate(STRING_TEXT):
+        x_q = 4 * (40 + 960 * index)
+        entries = []
+        for letter in text:
+            if letter == " ":
+                x_q += 4 * (size // 2)
+                continue
+            code = numbers.setdefault(letter, len(numbers) + 1)
+            _, ink_min, ink_max = FONT[CAPTION_SHAPES[(code - 1) % len(CAPTION_SHAPES)]]
+            entries.append((code, x_q))
+            x_q += (ink_max - ink_min) * size * 4 // 4096 + 4 * 2
+        lines.append(entries)
+    address = load_outlines(plan, CAPTION_SHAPES)
+    for code in numbers.values():
+        describe(plan, code, CAPTION_SHAPES[(code - 1) % len(CAPTION_SHAPES)], address)
+    show_caption(plan, lines, size, beyond=True)
+    return plan
+
+
 RUNS = [workload, resets, packets, commit, reload, dr1, cache_bound, render, underrun, dr11, dr12, dr13]
 
 # Runs whose corners are timed in core cycles and lost at 7.407 ns. underrun, dr11 and
 # dr13 still reach theirs there.
 GRADE_RUNS = [dr12]
 
+# The runs written for each cache size by default. At 16 sets only the runs whose
+# script or expected lines change are written again; the others run as they are. The
+# 64-tile caption is also judged at 8 sets (caption64_on32), and string64 is meant for
+# 16 sets alone.
+RUNS_BY_SETS = {8: RUNS + [caption], 16: [workload, dr1, cache_bound, caption, string]}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", metavar="RUN",
-                        help="runs to write (default: every run at 8.333 ns, otherwise those timed in core cycles)")
+                        help="runs to write (default: every run of the cache size at 8.333 ns, "
+                             "otherwise those timed in core cycles)")
     parser.add_argument("--core-ns", type=float, default=CORE_NS,
                         help="core_clk period; any other than 8.333 adds the grade in MHz to each name (dr12_135)")
+    parser.add_argument("--sets", type=int, choices=sorted(RUNS_BY_SETS), default=8,
+                        help="cache sets: 8 (32 tiles) or 16 (64 tiles, which adds 64 to each name: cache_bound64)")
     parser.add_argument("--out", default=CASES, help="folder for the files (default: tests/cases)")
     args = parser.parse_args()
 
-    by_name = {run.__name__: run for run in RUNS}
+    by_name = {run.__name__: run for run in RUNS_BY_SETS[args.sets]}
     unknown = [name for name in args.runs if name not in by_name]
     if unknown:
-        parser.error(f"unknown runs: {' '.join(unknown)}")
+        parser.error(f"no such runs at {args.sets} sets: {' '.join(unknown)}")
     if args.runs:
         runs = [by_name[name] for name in args.runs]
+    elif args.core_ns == CORE_NS:
+        runs = RUNS_BY_SETS[args.sets]
     else:
-        runs = RUNS if args.core_ns == CORE_NS else GRADE_RUNS
+        runs = [run for run in GRADE_RUNS if run in RUNS_BY_SETS[args.sets]]
 
     os.makedirs(args.out, exist_ok=True)
     for run in runs:
-        run(args.core_ns).write(args.out)
+        run(args.core_ns, args.sets).write(args.out)
 
 
 if __name__ == "__main__":

@@ -155,17 +155,35 @@ def key_bits(key):
     return (code << 16) | (size << 8) | (phase << 6) | (trow << 3) | tcol
 
 
-def cache_set(key):
-    """Set of a tile key: the XOR of the eight 3-bit groups of the key padded to 24 bits."""
+# cache sizes: 8 sets (32 tiles) and 16 sets (64 tiles), four ways each
+CACHE_SETS = (8, 16)
+WAYS = 4
+BANKS = 8
+
+
+def cache_set(key, sets=8):
+    """Set of a tile key: the XOR of the key's 3-bit groups at 8 sets, or of its 4-bit
+    groups at 16, with the key padded to 24 bits."""
+    if sets not in CACHE_SETS:
+        raise ValueError(f"no cache of {sets} sets")
+    width = sets.bit_length() - 1
     bits = key_bits(key)
     result = 0
-    for group in range(8):
-        result ^= (bits >> (3 * group)) & 7
+    for group in range(24 // width):
+        result ^= (bits >> (width * group)) & (sets - 1)
     return result
 
 
-def bank_address(slot, row, word):
-    return slot % 8, ((slot >> 3) << 7) | (row << 2) | word
+def slot_bits(sets=8):
+    return (sets * WAYS).bit_length() - 1
+
+
+def bank_address(slot, row, word, sets=8):
+    """Bank and address of a tile word: the bank is the slot's low three bits, and the
+    address is the slot's upper bits above 7 bits of row and word."""
+    if not 0 <= slot < sets * WAYS:
+        raise ValueError(f"slot {slot} outside a cache of {sets} sets")
+    return slot % BANKS, ((slot >> 3) << 7) | (row << 2) | word
 
 
 def ink_range(desc, size):

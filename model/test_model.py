@@ -129,6 +129,49 @@ def test_cache_set():
     assert m.cache_set((1, 48, 1, 0, 0)) == 0b010 ^ 0b011 ^ 0b001
 
 
+def test_cache_set_16():
+    # the glyph cache document's example falls in set 1 at 16 sets too: 3 ^ 5 ^ 0 ^ 2 ^ 5 ^ 0
+    assert m.cache_set((5, 32, 1, 2, 3), 16) == 1
+    assert m.cache_set((63, 255, 3, 7, 7), 16) == 0xF ^ 0x3 ^ 0xF ^ 0xF ^ 0xF ^ 0xF
+    assert m.cache_set((0, 0, 0, 0, 5), 16) == 5
+    assert m.cache_set((0, 0, 0, 1, 5), 16) == 13
+    assert m.cache_set((0, 0, 0, 2, 0), 16) == 1
+    assert m.cache_set((0, 0, 1, 0, 0), 16) == 4
+    assert m.cache_set((0, 0x12, 0, 0, 0), 16) == 3
+    assert m.cache_set((16, 0, 0, 0, 0), 16) == 1
+    assert m.cache_set((9, 0, 0, 0, 0), 16) == 9
+
+
+@pytest.mark.parametrize("size, phase, trow, tcol", [(32, 1, 2, 3), (6, 0, 0, 0), (48, 3, 1, 1), (255, 2, 7, 7)])
+def test_four_codes_a_set_at_16(size, phase, trow, tcol):
+    # for one size, phase and tile position every set takes exactly four of the 64 codes,
+    # those whose low four bits XOR their top two give the same value
+    by_set = {}
+    for code in range(64):
+        by_set.setdefault(m.cache_set((code, size, phase, trow, tcol), 16), []).append(code)
+    assert sorted(by_set) == list(range(16))
+    assert all(len(codes) == 4 for codes in by_set.values())
+    for codes in by_set.values():
+        assert len({(code & 15) ^ (code >> 4) for code in codes}) == 1
+
+
+def test_cache_sizes():
+    assert (m.slot_bits(8), m.slot_bits(16)) == (5, 6)
+    with pytest.raises(ValueError):
+        m.cache_set((1, 2, 3, 4, 5), 4)
+
+
+def test_bank_layout_16():
+    # the slot's upper three bits sit above the 7-bit word, so the address takes 10 bits
+    assert m.bank_address(63, 31, 3, 16) == (7, 1023)
+    assert m.bank_address(32, 0, 0, 16) == (0, 4 << 7)
+    assert m.bank_address(45, 2, 1, 16) == (5, (5 << 7) | (2 << 2) | 1)
+    with pytest.raises(ValueError):
+        m.bank_address(32, 0, 0, 8)
+    with pytest.raises(ValueError):
+        m.bank_address(64, 0, 0, 16)
+
+
 # compositing
 
 @pytest.mark.parametrize("a, b, product", [
@@ -307,3 +350,36 @@ def test_wrong_model_is_caught(monkeypatch):
         test_mul255(255, 255, 255)
     with pytest.raises(AssertionError):
         test_two_layers_composite_and_fill_index()
+
+
+# case generator
+
+def test_picker_keeps_the_bound_at_16():
+    import gen_cases as g
+    items = [(name, 48, phase, (0, 1)) for name in ("box", "wide", "wedge", "arch") for phase in range(4)]
+    codes = g.pick_codes(items, sets=16)
+    counts = [0] * 16
+    for code, (name, size, phase, rows) in zip(codes, items):
+        for key in g.tile_keys(code, name, size, phase, rows):
+            counts[m.cache_set(key, 16)] += 1
+    assert sum(counts) == 64 and max(counts) == 4
+
+
+def test_case_meant_to_cross_must_cross(monkeypatch):
+    import gen_cases as g
+    # numbered in string order at one phase, a short caption keeps within the bound
+    monkeypatch.setattr(g, "STRING_TEXT", ["ABCD", "EFGH"])
+    with pytest.raises(g.PlanError, match="meant to cross"):
+        g.string(g.CORE_NS, 16).write("/dev/null/never")
+
+
+def test_caption_fits_64_tiles_only():
+    import gen_cases as g
+    plan = g.caption(g.CORE_NS, 16)
+    plan.end()
+    plan.expected()
+    assert not plan.crossed and not g.overflowing_sets(plan)
+    plan = g.caption(g.CORE_NS, 8)
+    plan.end()
+    plan.expected()
+    assert plan.crossed and g.failures_at_least(plan) > 0

@@ -1,56 +1,77 @@
-// Directed unit tests of the glyph cache: adjacent lookups of one set and the model counterexamples
+// Directed unit tests of the glyph cache, at 8 or 16 sets
 `timescale 1ns / 1ps
 
 module glyph_cache_tb;
 
-    logic        clk;
-    logic        rst_n = 1'b0;
-    logic        test_mode = 1'b0;
-    logic        lookup_valid = 1'b0;
-    logic [21:0] lookup_key = '0;
-    logic        lookup_prefetch = 1'b0;
-    logic        result_valid;
-    logic        result_hit;
-    logic [4:0]  result_slot;
-    logic        line_start = 1'b0;
-    logic        flush = 1'b0;
-    logic        inval_valid = 1'b0;
-    logic [5:0]  inval_code = '0;
-    logic        render_valid;
-    logic        render_ready = 1'b0;
-    logic [21:0] render_key;
-    logic [4:0]  render_slot;
-    logic [3:0]  render_tag;
-    logic        done_valid = 1'b0;
-    logic [4:0]  done_slot = '0;
-    logic [3:0]  done_tag = '0;
-    logic        alloc_fail;
+`ifdef OKENITE_CACHE_SETS
+    localparam int SETS = `OKENITE_CACHE_SETS;
+`else
+    localparam int SETS = 8;
+`endif
+    localparam int SET_BITS = $clog2(SETS);
+    localparam int SLOT_BITS = SET_BITS + 2;
+    localparam int SLOTS = SETS * 4;
 
-    glyph_cache dut (.*);
+    logic                 clk;
+    logic                 rst_n = 1'b0;
+    logic                 test_mode = 1'b0;
+    logic                 lookup_valid = 1'b0;
+    logic [21:0]          lookup_key = '0;
+    logic                 lookup_prefetch = 1'b0;
+    logic                 result_valid;
+    logic                 result_hit;
+    logic [SLOT_BITS-1:0] result_slot;
+    logic                 line_start = 1'b0;
+    logic                 flush = 1'b0;
+    logic                 inval_valid = 1'b0;
+    logic [5:0]           inval_code = '0;
+    logic                 render_valid;
+    logic                 render_ready = 1'b0;
+    logic [21:0]          render_key;
+    logic [SLOT_BITS-1:0] render_slot;
+    logic [3:0]           render_tag;
+    logic                 done_valid = 1'b0;
+    logic [SLOT_BITS-1:0] done_slot = '0;
+    logic [3:0]           done_tag = '0;
+    logic                 alloc_fail;
+
+    glyph_cache #(.SETS(SETS)) dut (.*);
 
     initial clk = 1'b0;
     always #4.1665 clk = ~clk;
 
     typedef struct packed {
-        logic [21:0] key;
-        logic [4:0]  slot;
-        logic [3:0]  tag;
+        logic [21:0]          key;
+        logic [SLOT_BITS-1:0] slot;
+        logic [3:0]           tag;
     } request_t;
 
     int errors = 0;
 
-    function automatic logic [2:0] set_of(input logic [21:0] key);
-        logic [23:0] padded;
-        padded = {2'b00, key};
-        return padded[2:0] ^ padded[5:3] ^ padded[8:6] ^ padded[11:9]
-             ^ padded[14:12] ^ padded[17:15] ^ padded[20:18] ^ padded[23:21];
+    // Set of a key, written out field by field rather than as the RTL's loop over groups
+    // of the padded key.
+    function automatic int set_of(input logic [21:0] key);
+        logic [5:0] code;
+        logic [7:0] size;
+        logic [1:0] phase;
+        logic [2:0] trow;
+        logic [2:0] tcol;
+        {code, size, phase, trow, tcol} = key;
+        if (SETS == 16) begin
+            return int'(code[3:0] ^ {2'b00, code[5:4]} ^ size[7:4] ^ size[3:0]
+                        ^ {phase, trow[2:1]} ^ {trow[0], tcol});
+        end
+        return int'(tcol ^ trow ^ {size[0], phase} ^ size[3:1] ^ size[6:4]
+                    ^ {code[1:0], size[7]} ^ code[4:2] ^ {2'b00, code[5]});
     endfunction
 
-    // key number index (0 to 7) of glyph code in set
+    // key number index of glyph code in set: the size tells keys apart, and the low
+    // bits of the key, which form the first group of the hash, steer it into the set
     function automatic logic [21:0] key_in(input int set, input int index, input logic [5:0] code);
-        logic [21:0] base;
-        base = {code, 8'd32, 2'd0, 3'd0, 3'd0};
-        return {code, 8'd32, 2'd0, 3'(index), 3'(index) ^ 3'(set) ^ set_of(base)};
+        logic [21:0] key;
+        key = {code, 8'(32 + index), 8'd0};
+        key[SET_BITS-1:0] = SET_BITS'(set ^ set_of(key));
+        return key;
     endfunction
 
     // one clock edge; pulses last one cycle
@@ -77,7 +98,7 @@ module glyph_cache_tb;
         lookup_prefetch = prefetch;
     endtask
 
-    task automatic expect_result(input logic hit, input logic [4:0] slot = '0);
+    task automatic expect_result(input logic hit, input logic [SLOT_BITS-1:0] slot = '0);
         if (!result_valid || result_hit !== hit || (hit && result_slot !== slot)) begin
             fail($sformatf("result valid %b hit %b slot %0d, expected hit %b slot %0d",
                            result_valid, result_hit, result_slot, hit, slot));
@@ -105,11 +126,14 @@ module glyph_cache_tb;
     endtask
 
     // lookup, render and completion of one key; returns its slot
-    task automatic load(input logic [21:0] key, output logic [4:0] slot);
+    task automatic load(input logic [21:0] key, output logic [SLOT_BITS-1:0] slot);
         request_t request;
         present(key);
         tick();
         expect_result(1'b0);
+        if (alloc_fail) begin
+            fail($sformatf("alloc_fail for key %h", key));
+        end
         take(request, key);
         complete(request);
         present(key);
@@ -130,12 +154,15 @@ module glyph_cache_tb;
         tick();
     endtask
 
-    logic [21:0] key_a;
-    logic [21:0] key_b;
-    logic [21:0] key_c;
-    logic [4:0]  slots [4];
-    request_t    request_a;
-    request_t    request_b;
+    logic [21:0]          key_a;
+    logic [21:0]          key_b;
+    logic [21:0]          key_c;
+    logic [SLOT_BITS-1:0] slots [4];
+    logic [SLOT_BITS-1:0] slot_of [SLOTS];
+    logic [21:0]          key_of [SLOTS];
+    bit                   slot_taken [SLOTS];
+    request_t             request_a;
+    request_t             request_b;
 
     int tests = 0;
     int failed_tests = 0;
@@ -157,6 +184,8 @@ module glyph_cache_tb;
     endtask
 
     initial begin
+        $display("glyph_cache_tb: %0d sets, %0d tiles", SETS, SLOTS);
+
         // two misses of one set on adjacent cycles, both orders
         for (int order = 0; order < 2; order++) begin
             begin_test();
@@ -170,7 +199,7 @@ module glyph_cache_tb;
             expect_result(1'b0);
             take(request_a, key_a);
             take(request_b, key_b);
-            if (request_a.slot === request_b.slot || request_a.slot[4:2] !== 3'd3) begin
+            if (request_a.slot === request_b.slot || request_a.slot[SLOT_BITS-1:2] !== SET_BITS'(3)) begin
                 fail("adjacent misses took one way twice");
             end
             complete(request_b);
@@ -358,6 +387,83 @@ module glyph_cache_tb;
         tick();
         take(request_a, key_in(6, 5, 6'd5));
         end_test("failed allocation and prefetch");
+
+        // set hash: 0x052053 (set 1 at both sizes), then each key bit alone
+        begin_test();
+        for (int index = 0; index < 23; index++) begin
+            key_a = index == 0 ? 22'h052053 : 22'(1) << (index - 1);
+            if (index == 0 && set_of(key_a) != 1) begin
+                fail($sformatf("the bench's hash puts key %h in set %0d, the document in set 1", key_a, set_of(key_a)));
+            end
+            new_line();
+            load(key_a, slots[0]);
+            if (int'(slots[0][SLOT_BITS-1:2]) != set_of(key_a)) begin
+                fail($sformatf("key %h is in set %0d, expected set %0d", key_a, slots[0][SLOT_BITS-1:2], set_of(key_a)));
+            end
+            flush = 1'b1;
+            tick();
+        end
+        end_test("set hash");
+
+        // Capacity: four keys in every set, resident at once in slots of their own. At
+        // 16 sets they are the 64 codes of one size, phase and tile position.
+        begin_test();
+        for (int slot = 0; slot < SLOTS; slot++) begin
+            slot_taken[slot] = 1'b0;
+        end
+        for (int index = 0; index < SLOTS; index++) begin
+            key_of[index] = SETS == 16 ? {6'(index), 8'd48, 2'd1, 3'd0, 3'd0} : key_in(index / 4, index % 4, 6'd7);
+            load(key_of[index], slot_of[index]);
+            if (int'(slot_of[index][SLOT_BITS-1:2]) != set_of(key_of[index])) begin
+                fail($sformatf("key %h is in set %0d, expected set %0d", key_of[index],
+                               slot_of[index][SLOT_BITS-1:2], set_of(key_of[index])));
+            end
+            if (slot_taken[slot_of[index]]) begin
+                fail($sformatf("key %h took slot %0d a second time", key_of[index], slot_of[index]));
+            end
+            slot_taken[slot_of[index]] = 1'b1;
+        end
+        new_line();
+        for (int index = 0; index < SLOTS; index++) begin
+            present(key_of[index]);
+            tick();
+            expect_result(1'b1, slot_of[index]);
+            if (alloc_fail) begin
+                fail($sformatf("alloc_fail for resident key %h", key_of[index]));
+            end
+        end
+        end_test($sformatf("capacity of %0d tiles", SLOTS));
+
+        // a fifth key of a full set, on the line of the other four and on the next
+        begin_test();
+        for (int index = 0; index < 4; index++) begin
+            load(key_in(SETS - 1, index, 6'd11), slots[index]);
+        end
+        new_line();
+        for (int index = 3; index >= 0; index--) begin
+            present(key_in(SETS - 1, index, 6'd11));
+            tick();
+            expect_result(1'b1, slots[index]);
+        end
+        key_c = key_in(SETS - 1, 4, 6'd12);
+        present(key_c);
+        tick();
+        expect_result(1'b0);
+        if (!alloc_fail || render_valid) begin
+            fail($sformatf("fifth key of a protected set: alloc_fail %b, request valid %b", alloc_fail, render_valid));
+        end
+        new_line();
+        present(key_c);
+        tick();
+        expect_result(1'b0);
+        if (alloc_fail) begin
+            fail("fifth key failed on a line where no way was looked up");
+        end
+        take(request_a, key_c);
+        if (request_a.slot !== slots[3]) begin
+            fail($sformatf("fifth key took slot %0d, expected the least recently used slot %0d", request_a.slot, slots[3]));
+        end
+        end_test("fifth key of a full set");
 
         $display("glyph_cache_tb: %0d passed, %0d failed", tests - failed_tests, failed_tests);
         if (failed_tests != 0) begin

@@ -1,0 +1,72 @@
+include = ["signoff/okenite64.limits.toml", "signoff/cells_$cells.toml"]
+name = "okenite64-$cells"
+# The derivative's own design file: the 64-tile configuration of the RTL, at 8.333 ns.
+design = "design64.json"
+
+[vars]
+window = "busy_line"
+cells = "kit"
+
+# Release 3.0's layout: a full rebuild from synthesis, in build/flow64.
+[files]
+def = "build/flow64/final.def"
+gds = "build/flow64/final.gds"
+synth = "build/flow64/synth/okenite.v"
+
+# The same 84 pads on the same sides and in the same order as release 2.0, spaced anew
+# along each side of the larger die.
+[frozen]
+start = "build/flow135/final.def"
+keep = ["pin_order"]
+reason = "release 3.0 is a full rebuild on a larger die; its pads keep release 2.0's sides and order and are spaced anew"
+
+# The SRAM cells simulate with the bench's own models, which check that a selected SRAM
+# reads or writes and never reads a word that the run has not written.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout"
+
+[power]
+workload = "test=workload64"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_fifo.rd_gray", "u_core.u_host_fifo.wr_gray", "u_core.u_output_stage.u_pixel_fifo.rd_gray", "u_core.u_output_stage.u_pixel_fifo.wr_gray", "u_core.u_output_stage.u_pixel.field_toggle", "u_core.u_output_stage.u_pixel.line_end_toggle", "u_core.u_output_stage.u_pixel.underrun_toggle", "u_core.u_output_stage.u_pixel.field_bit", "u_core.u_parser.irq_level"]
+reason = "Gray-coded FIFO pointers; event toggles; the field bit, which changes one pixel clock before its toggle and holds until the next field start; the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_fifo.storage", "u_core.u_output_stage.u_pixel_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n", "pix_rst_n"]
+modes = ["func"]
+reason = "reset pads, each into reset synchronizers only"
+
+[[timing.macro_pin]]
+name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad_vid_key_*/pad", "u_pad_vid_fill_*/pad"]
+reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"
