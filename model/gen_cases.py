@@ -213,6 +213,8 @@ class Plan:
         self.checked = lambda f, n: True
         self.beyond_bound = False
         self.crossed = False
+        self.fills_cache = False
+        self.exact_keys = []
         self.lookups = []
         self.late_reads = []
         self.cut_short = set()
@@ -682,6 +684,8 @@ class Plan:
                 if chip.active.palette != palette:
                     palette = list(chip.active.palette)
                     records.append(("palette", palette))
+                if mode == EXACT:
+                    self.exact_keys.append(set(keys))
                 records.append((f, n, mode, high, low, self.line_length(f, n)))
 
             # the two lines after the last, composed but never shown
@@ -729,6 +733,11 @@ class Plan:
         self.crossed |= max(counts) > 4
         return counts
 
+    def full_sets(self, keys):
+        """Sets that hold four of the keys."""
+        counts = Counter(m.cache_set(key, self.sets) for key in keys)
+        return sum(count >= 4 for count in counts.values())
+
     def touches_in_use(self, chip, words):
         address = words[1] & 0x1FF
         count = (len(words) - 2) // 4
@@ -751,6 +760,9 @@ class Plan:
         # a case meant to cross the bound must really put a fifth key into some set
         if self.beyond_bound and not self.crossed:
             raise PlanError(f"{self.name}: meant to cross the cache bound, but every set keeps within four keys")
+        # and one meant to fill the cache must show four keys of every set on an exact line
+        if self.fills_cache and not any(self.full_sets(keys) == self.sets for keys in self.exact_keys):
+            raise PlanError(f"{self.name}: meant to fill every way, but no exact line looks up four keys of every set")
         # end() put the run's time limit in front of the script
         for index, value in self.late_reads:
             self.script[index + 1] |= value(self) << 32
@@ -1632,7 +1644,7 @@ def overflowing_sets(plan):
 def failures_at_least(plan):
     """Failed allocations that the shown lines must give once every other tile is
     rendered. A line that looks up k > 4 distinct keys of one set can give a way to
-    at most four of them, so at least k - 4 lookups find none."""
+    at most four of them, so at least k - 4 lookups find none. The counter stops at 255."""
     over = overflowing_sets(plan)
     total = 0
     for _, current, _, shown, uncertain in plan.lookups:
@@ -1640,7 +1652,7 @@ def failures_at_least(plan):
             continue
         counts = Counter(m.cache_set(key, plan.sets) for key in set(current))
         total += sum(count - 4 for count in counts.values() if count > 4)
-    return total
+    return min(total, 255)
 
 
 def failures_at_most(plan):
@@ -1652,10 +1664,11 @@ def failures_at_most(plan):
 
 
 def show_caption(plan, lines, size, beyond):
-    """A caption of one layer a part, all from frame line 0, shown until two fields
-    before the plan's last and then taken down. Within the bound irq stays low
-    throughout and the counter reads 0. Beyond it status bit 1 is set and the counter
-    lies between the failures that the lines must give and those they can give."""
+    """A caption of one layer a part, all from frame line 0. Within the bound it is
+    shown to the end, irq stays low throughout and the counter reads 0. Beyond it the
+    caption is taken down two fields before the plan's last, status bit 1 is set and
+    the counter lies between the failures that the lines must give and those they can
+    give."""
     plan.send(m.palette_packet(0, PALETTE[:5]))
     plan.send(m.control_packet(True))
     for index, entries in enumerate(lines):
@@ -1665,12 +1678,13 @@ def show_caption(plan, lines, size, beyond):
         plan.quiet(False)
     plan.send(m.commit_packet())
 
-    # the caption is taken down before the reads, so that the counter stands still
+    # a caption beyond the bound is taken down before the reads, so that the counter stands still
     last = len(plan.field_lines) - 3
-    plan.at(last, 2, 0)
-    for index in range(len(lines)):
-        plan.send(m.layer_packet(index, 0, size, 255, 1, False, 0))
-    plan.send(m.commit_packet())
+    if beyond:
+        plan.at(last, 2, 0)
+        for index in range(len(lines)):
+            plan.send(m.layer_packet(index, 0, size, 255, 1, False, 0))
+        plan.send(m.commit_packet())
     plan.at(last + 1, 1, 0)
     if beyond:
         plan.check_irq(2, 1)
@@ -1686,30 +1700,41 @@ def show_caption(plan, lines, size, beyond):
 
 
 CAPTION_SHAPES = ["box", "wide", "wedge", "arch", "slash", "left", "right", "bar"]
-CAPTION_KEYS = 34
+
+# Codes 16 to 31 fall into 16 different sets at one size, phase and tile position, and
+# so do codes 32 to 47, so each block drawn at one phase puts one key into every set.
+CAPTION_BLOCKS = (16, 32)
+
+# The model has all 64 tiles rendered just before field 12, so the caption is exact in
+# fields 12 and 13, the last two. That holds only with the seven shapes that render
+# fastest at size 8: with the bar as well, the last tile would be ready about 1 us
+# after field 12 starts.
+CAPTION_FONT = CAPTION_SHAPES[:7]
+CAPTION_FIELDS = 14
 
 
 def caption(core_ns=CORE_NS, sets=16):
-    """34 distinct keys on two layers, with codes that the picker places for 16 sets.
-    The 64-tile chip shows the caption whole once it is rendered. At 8 sets the same
-    caption puts a fifth key into some set (caption64_on32), and the 32-tile chip
-    leaves glyphs out."""
-    plan = Plan("caption" if sets == 16 else "caption64_on32", [1] + [SHORT] * 10, core_ns, sets)
+    """64 distinct keys on two layers, four in every set at 16 sets, so that once the
+    caption is rendered every way of every set holds a tile of an exact line. Fewer keys
+    a set would not show a way that loses its key, because the key is allocated again
+    on the next line into a way still free. At 8 sets the same caption puts eight keys
+    into every set (caption64_on32), and the 32-tile chip leaves glyphs out."""
+    plan = Plan("caption" if sets == 16 else "caption64_on32", [1] + [SHORT] * CAPTION_FIELDS, core_ns, sets)
+    plan.fills_cache = sets == 16
     begin(plan)
-    items = [(CAPTION_SHAPES[i % len(CAPTION_SHAPES)], 8, i % 4, (0,)) for i in range(CAPTION_KEYS)]
-    codes = pick_codes(items, sets=16)
-    address = load_outlines(plan, CAPTION_SHAPES)
-    for code, (name, _, _, _) in zip(codes, items):
-        describe(plan, code, name, address)
+    codes = [code for start in CAPTION_BLOCKS for code in range(start, start + 16)]
+    shapes = {code: CAPTION_FONT[i % len(CAPTION_FONT)] for i, code in enumerate(codes)}
+    address = load_outlines(plan, CAPTION_FONT)
+    for code in codes:
+        describe(plan, code, shapes[code], address)
 
-    # 17 keys a layer, the first 15 of them twice
-    half = CAPTION_KEYS // 2
+    # block i at phase i on layer 0 and at phase i + 2 on layer 1
     lines = []
     for layer in range(2):
         entries = []
-        for j in range(32):
-            item = layer * half + j % half
-            entries.append((codes[item], 4 * (16 + 56 * j + 9 * layer) + items[item][2]))
+        for j, code in enumerate(codes):
+            phase = j // 16 + 2 * layer
+            entries.append((code, 4 * (16 + 56 * j + 9 * layer) + phase))
         lines.append(entries)
     show_caption(plan, lines, 8, beyond=sets == 8)
     return plan

@@ -379,7 +379,16 @@ def test_caption_fits_64_tiles_only():
     plan.end()
     plan.expected()
     assert not plan.crossed and not g.overflowing_sets(plan)
+    assert any(plan.full_sets(keys) == 16 for keys in plan.exact_keys)
     plan = g.caption(g.CORE_NS, 8)
     plan.end()
     plan.expected()
-    assert plan.crossed and g.failures_at_least(plan) > 0
+    assert plan.crossed and g.failures_at_least(plan) == 255
+
+
+def test_caption_must_fill_every_way(monkeypatch):
+    import gen_cases as g
+    # one block of codes gives every set two keys, which leaves two ways of each unjudged
+    monkeypatch.setattr(g, "CAPTION_BLOCKS", (16,))
+    with pytest.raises(g.PlanError, match="meant to fill every way"):
+        g.caption(g.CORE_NS, 16).write("/dev/null/never")

@@ -121,9 +121,9 @@ name = "sram_select_uncounted"
 patch = "tests/cases/sram_select_uncounted.patch"
 fails = "bench"
 
-# The 64-tile derivative's caption of 34 keys within its bound, generated for 8 sets: here
-# sets 0 and 6 take five of its keys each, so those glyphs stay missing and status bit 1
-# and the failed-allocation counter are expected.
+# The 64-tile derivative's caption of 64 keys within its bound (four in every set at 16
+# sets), judged at 8 sets: here every set takes eight of its keys, so glyphs stay missing
+# and status bit 1 and the failed-allocation counter (at 255) are expected.
 [[extra_bench]]
 top = "okenite_tb"
 files = ["tb/okenite_tb.sv"]
