@@ -898,3 +898,88 @@ clean-flow:
 	rm -f $(FLOW)/*.def $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/scan_chains.txt
 
 FORCE:
+
+# ---------------------------------------------------------------------------------------
+# Release 3.0: the derivative with a 64-tile cache
+
+# A full rebuild in $(FLOW64) of today's RTL with 16 cache sets, at 8.333 ns and with the
+# kit's cell Liberty (revision 0.1.4) from synthesis on, on a die of its own. It runs
+# release 2.0's stages with the settings of flow/derivative64.tcl, whose coverage banks
+# are the 1024x64 SRAM.
+FLOW64 := $(BUILD)/flow64
+DERIVATIVE_NETLIST := $(FLOW64)/synth/okenite.v
+DERIVATIVE_SETTINGS := flow/derivative64.tcl
+DERIVATIVE_DEFINES := OKENITE_CACHE_SETS=16
+DERIVATIVE_BANK_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+DERIVATIVE_LAYOUT = FLOW_HOME=$(KIT_CELLS) FLOW_BUILD_DIR=$(FLOW64) FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(LAYOUT)
+
+$(FLOW64)/%.stamp: $$(DERIVATIVE_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(DERIVATIVE_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+DERIVATIVE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(CONSTRAINTS) $(RTL_FILES)
+$(DERIVATIVE_NETLIST): $(FLOW64)/synth.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	@mkdir -p $(@D)
+	SYNTH_DEFINES=$(DERIVATIVE_DEFINES) FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(@D) constraints/func.sdc $(RTL_FILES) \
+		> $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# $(call DERIVATIVE_STAGE,STAGE,SCRIPT,MORE_INPUTS,SUMMARY), as GRADE_STAGE above
+define DERIVATIVE_STAGE
+DERIVATIVE_INPUTS_$(1) = $(2) $(3) $(LAYOUT_SETUP) $(DERIVATIVE_SETTINGS) flow/timing.tcl tools/layout_options.tcl \
+	tools/repair_options.tcl $(CONSTRAINTS)
+$(FLOW64)/$(1).def: $(FLOW64)/$(1).stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	$$(DERIVATIVE_LAYOUT) $(2) > $(FLOW64)/$(1).log 2>&1 || { tail -20 $(FLOW64)/$(1).log; exit 1; }
+	@grep -E "$(4)" $(FLOW64)/$(1).log | tail -30 || true
+endef
+$(eval $(call DERIVATIVE_STAGE,floorplan,flow/floorplan.tcl,flow/pads.tcl $(DERIVATIVE_NETLIST),^floorplan))
+$(eval $(call DERIVATIVE_STAGE,scan_swap,flow/scan_swap.tcl,$(FLOW64)/floorplan.def,^scan))
+$(eval $(call DERIVATIVE_STAGE,grid,flow/grid.tcl,$(FLOW64)/scan_swap.def,^(grid|TopMetal2)))
+$(eval $(call DERIVATIVE_STAGE,place_global,flow/place_global.tcl,flow/scan_trace.tcl $(FLOW64)/grid.def,^slack))
+$(eval $(call DERIVATIVE_STAGE,scan_stitch,flow/scan_stitch.tcl,flow/scan_trace.tcl $(FLOW64)/place_global.def,^scan chain))
+$(eval $(call DERIVATIVE_STAGE,spares,flow/spares.tcl,$(FLOW64)/scan_stitch.def,^spares))
+$(eval $(call DERIVATIVE_STAGE,reset_tree,flow/reset_tree.tcl,$(FLOW64)/spares.def,^reset))
+$(eval $(call DERIVATIVE_STAGE,placed,flow/place_detail.tcl,$(FLOW64)/reset_tree.def,^slack))
+$(eval $(call DERIVATIVE_STAGE,cts,flow/clock_tree.tcl,$(FLOW64)/placed.def,$(GRADE_SLACKS)|^clock slow|^SRAM tap))
+$(eval $(call DERIVATIVE_STAGE,routed,flow/route.tcl,$(FLOW64)/cts.def,$(GRADE_SLACKS)|GRT-9010|Number of violations|ANT-0002))
+
+# The post-route ECO on sign-off's parasitics, as release 2.0's, with the bank SRAM's LEF
+# in the extraction. The figures are in $(DERIVATIVE_ECO)/figures.rst.
+DERIVATIVE_ECO := $(FLOW64)/eco
+DERIVATIVE_INPUTS_eco = flow/eco.tcl flow/eco_steps.tcl flow/extract.tcl flow/eco_timing.tcl flow/eco_library_table.py \
+	$(LAYOUT_SETUP) $(DERIVATIVE_SETTINGS) flow/timing.tcl tools/repair_options.tcl $(CONSTRAINTS) $(FLOW64)/routed.def
+$(FLOW64)/eco.def: ECO_TIMING_ENV = FLOW_GRADE=$(DERIVATIVE_SETTINGS)
+$(FLOW64)/eco.def: export EXTRACT_MACROS = $(DERIVATIVE_BANK_SRAM)
+$(FLOW64)/eco.def: $(FLOW64)/eco.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	rm -rf $(DERIVATIVE_ECO) && mkdir -p $(DERIVATIVE_ECO)
+	$(call EXTRACT,$(FLOW64)/routed.def,$(DERIVATIVE_ECO)/start)
+	$(call ECO_TIMING,$(FLOW64)/routed.def,$(DERIVATIVE_ECO)/start,$(DERIVATIVE_ECO)/before)
+	$(DERIVATIVE_LAYOUT) flow/eco.tcl > $(FLOW64)/eco.log 2>&1 || { rm -f $@; tail -20 $(FLOW64)/eco.log; exit 1; }
+	@grep -E "^eco changes|DRT-0199|ANT-0002" $(FLOW64)/eco.log | tail -3
+	$(call EXTRACT,$(FLOW64)/eco.def,$(DERIVATIVE_ECO)/after)
+	$(call ECO_TIMING,$(FLOW64)/eco.def,$(DERIVATIVE_ECO)/after,$(DERIVATIVE_ECO)/after)
+	$(PYTHON_EXE) flow/eco_library_table.py --stage eco figures --before $(DERIVATIVE_ECO)/before \
+		--after $(DERIVATIVE_ECO)/after --log $(FLOW64)/eco.log --out $(DERIVATIVE_ECO)/figures.rst || { rm -f $@; exit 1; }
+
+DERIVATIVE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(DERIVATIVE_SETTINGS) $(FLOW64)/eco.def
+$(FLOW64)/final.def $(FLOW64)/final.v &: $(FLOW64)/final.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
+	$(DERIVATIVE_LAYOUT) flow/finish.tcl > $(FLOW64)/final.log 2>&1 || { tail -20 $(FLOW64)/final.log; exit 1; }
+
+DERIVATIVE_INPUTS_gds = flow/gds.py $(FLOW64)/final.def
+$(FLOW64)/sealring.gds: $(FLOW64)/final.def
+	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000; exit }' $<); \
+	set -- $$size; \
+	$(KLAYOUT_KIT) -r $(SEAL_RING_SCRIPT) -rd width=$$1 -rd height=$$2 -rd output=$@ > $(FLOW64)/sealring.log 2>&1 \
+		|| { tail -20 $(FLOW64)/sealring.log; exit 1; }
+$(FLOW64)/final.gds: $(FLOW64)/gds.stamp $(FLOW64)/sealring.gds
+	$(PYTHON_EXE) flow/gds.py $(FLOW64)/final.def $@ --seal $(FLOW64)/sealring.gds --macro $(DERIVATIVE_BANK_SRAM) \
+		> $(FLOW64)/gds.log 2>&1 || { rm -f $@; tail -20 $(FLOW64)/gds.log; exit 1; }
+	@grep -E "^density" $(FLOW64)/gds.log
+
+.PHONY: derivative-synth derivative-place derivative-cts derivative-route derivative
+derivative-synth: $(DERIVATIVE_NETLIST)
+derivative-place: $(FLOW64)/placed.def
+derivative-cts: $(FLOW64)/cts.def
+derivative-route: $(FLOW64)/routed.def
+derivative: $(FLOW64)/final.def $(FLOW64)/final.v $(FLOW64)/final.gds

@@ -93,10 +93,10 @@ puts [format "pixel tree: %d delay cells, lead %.3f ns" $delays $lead]
 # ahead of every clock gate and carry the clock unturned, near the SRAM, so that the pin
 # is clocked about 0.5 ns (slow corner) before the mean register leaf. The read data then
 # has 0.5 ns more before its register, and the SRAM inputs need less hold buffering. The
-# buffer keeps the wire to the SRAM off the tree.
+# buffer keeps the wire to the SRAM off the tree. Coverage banks of another size may
+# take their clock earlier still (bank_clock_lead).
 estimate_parasitics -placement
 set core_mean [mean [dict values [register_latencies core_clk slow]]]
-set sram_target [expr {$core_mean - 0.5}]
 set tree_nets {}
 set search [list $core_root]
 while {[llength $search]} {
@@ -128,11 +128,17 @@ proc sram_latency {iterm} {
     expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}
 }
 
-# A buffer beside the tree net's driver takes the clock there and drives the SRAM pin.
+# A buffer beside the tree net's driver takes the clock there and drives the SRAM pin, an
+# 8-drive one where the pin lies beyond sram_tap_reach.
 proc hang_sram {iterm net x y} {
-    global block
+    global block dbu sram_tap_reach
     set name [[$iterm getInst] getName]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_clock_tap]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set master sg13g2_buf_4
+    if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) > $sram_tap_reach} {
+        set master sg13g2_buf_8
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_clock_tap]
     set output [odb::dbNet_create $block ${name}_clock]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -154,6 +160,11 @@ proc unhang_sram {iterm buffer} {
 # Up to three nets are tried for each SRAM, and the best one is kept.
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set lead $sram_clock_lead
+    if {[[[$iterm getInst] getMaster] getName] eq $bank_sram} {
+        set lead $bank_clock_lead
+    }
+    set sram_target [expr {$core_mean - $lead}]
     set buffer_delay 0.2
     set tried {}
     set best ""

@@ -1,7 +1,11 @@
 # okenite-cg: parasitics of a routed layout at nominal RC
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-foreach lef {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist} {
+set lefs {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist}
+if {[info exists ::env(EXTRACT_MACROS)]} {
+    lappend lefs {*}$::env(EXTRACT_MACROS)
+}
+foreach lef $lefs {
     read_lef $platform/lef/$lef.lef
 }
 read_def $::env(EXTRACT_DEF)

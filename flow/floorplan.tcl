@@ -26,12 +26,16 @@ link_design okenite_chip
 # seal ring on each side: 2,240 + 2 x 380 = 3,000 um. The pads alone need 2,640 um (25 on
 # the east side at 80 um, with the corners), so the die is core-limited.
 # A grade whose cells need more core sets its own size, and a margin that keeps the die.
+# A derivative on a die of its own sets the margin too.
 if {![info exists grade_core_size]} {
     set core_size 2240.0
     set core_margin 60.0
-} else {
+} elseif {![info exists grade_core_margin]} {
     set core_size $grade_core_size
     set core_margin [expr {60.0 - ($grade_core_size - 2240.0) / 2.0}]
+} else {
+    set core_size $grade_core_size
+    set core_margin $grade_core_margin
 }
 set pad_depth 180.0
 set pad_offset 140.0
@@ -121,11 +125,18 @@ set channel 190.0
 set halo 20.0
 set spine 190.0
 
+# A derivative with taller coverage banks shares its core anew.
+foreach setting {south_band channel spine} {
+    if {[info exists grade_$setting]} {
+        set $setting [set grade_$setting]
+    }
+}
+
 # Find each SRAM by its master and name it by the unit that holds it. Netlist names
 # escape the brackets of generate blocks.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $sram} continue
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
     set name [$inst getName]
     if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
         dict set srams bank_$index $inst
@@ -150,7 +161,6 @@ set site_width 0.48
 set row_height 3.78
 set sram_master [[ord::get_db] findMaster $sram]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
-set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 
 # The columns stand apart by the spine and both halos, centred on the core, on the site grid.
 set middle [expr {($core_left + $core_right) / 2.0}]
@@ -159,17 +169,19 @@ set east_x [expr {$core_left + ceil(($middle + $spine / 2.0 + $halo + $east_colu
 
 # Stack the rows from the south band up, each on the row grid. Above an MX row comes a
 # channel, above an R0 row the two halos of rows that stand back to back. The north band
-# keeps what is left.
+# keeps what is left. A row is as tall as its tallest SRAM.
 set bottom [expr {$core_bottom + $south_band + $halo}]
 set placed {}
 foreach entry [lreverse [lmap {row west east orientation} $sram_rows {list $west $east $orientation}]] {
     lassign $entry west east orientation
     set y [expr {$core_bottom + ceil(($bottom - $core_bottom) / $row_height) * $row_height}]
+    set sram_height 0.0
     foreach {key x} [list $west $west_x $east $east_x] {
         if {$key eq ""} continue
         set inst [dict get $srams $key]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
         lappend placed $inst $orientation
+        set sram_height [expr {max($sram_height, [[$inst getMaster] getHeight] / double($dbu))}]
     }
     if {$orientation eq "MX"} {
         set bottom [expr {$y + $sram_height + $channel}]

@@ -44,12 +44,12 @@ METAL_SPACE = {"TopMetal2": 3.2}
 DEFAULT_METAL_SPACE = 0.5
 
 
-def merge(def_file):
+def merge(def_file, macros):
     """The DEF's wires and instances, with each master's cell taken from the kit's GDS."""
     technology = db.Technology()
     technology.load(str(PLATFORM / "sg13g2.lyt"))
     options = technology.load_layout_options
-    options.lefdef_config.lef_files = [str(PLATFORM / "lef" / f"{name}.lef") for name in LEFS]
+    options.lefdef_config.lef_files = [str(PLATFORM / "lef" / f"{name}.lef") for name in LEFS + macros]
     options.lefdef_config.map_file = str(PLATFORM / "sg13g2.map")
     options.lefdef_config.read_lef_with_def = False
 
@@ -62,7 +62,7 @@ def merge(def_file):
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
-    for name in CELL_LAYOUTS:
+    for name in CELL_LAYOUTS + macros:
         layout.read(str(PLATFORM / "gds" / f"{name}.gds"))
 
     # The libraries' own top cells (the pad gallery) are not part of the chip.
@@ -133,7 +133,7 @@ def place(top, room, cell, footprint, x_pitch, y_pitch, margin=0):
     return left
 
 
-def fill(layout, top):
+def fill(layout, top, macros):
     um = lambda value: round(value / layout.dbu)
     die = top.bbox()
     edge_seal = db.Region(top.begin_shapes_rec(layer(layout, *EDGE_SEAL)))
@@ -141,7 +141,7 @@ def fill(layout, top):
     if inner.is_empty():
         sys.exit("the seal ring leaves no inside to fill")
     bond_pads = db.Region(top.begin_shapes_rec(layer(layout, *DFPAD))).sized(um(5.0))
-    srams = db.Region([instance.bbox() for instance in top.each_inst() if instance.cell.name == SRAM])
+    srams = db.Region([instance.bbox() for instance in top.each_inst() if instance.cell.name in [SRAM] + macros])
     placed = [instance.bbox() for instance in top.each_inst()
               if not instance.cell.name.startswith("VIA_") and instance.cell.name != SEAL_RING]
     cells = db.Region(placed).merged()
@@ -246,11 +246,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("gds_file")
     parser.add_argument("--seal", required=True)
+    parser.add_argument("--macro", action="append", default=[], help="another SRAM of the platform, by name")
     arguments = parser.parse_args()
 
-    layout, top = merge(arguments.def_file)
+    layout, top = merge(arguments.def_file, arguments.macro)
     add_seal_ring(layout, top, arguments.seal)
-    fill(layout, top)
+    fill(layout, top, arguments.macro)
     broken = check_densities(layout, top)
     # no time stamps, so that a rebuild of one layout has the same checksum
     options = db.SaveLayoutOptions()

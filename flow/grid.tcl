@@ -37,7 +37,7 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # periphery, VDDARRAY! over the array and VSS! throughout. Metal5 straps every 24 um cross
 # all of them and rise to the TopMetal1 mesh. They leave most of Metal5 over the strips
 # to the signals that cross there.
-define_pdn_grid -name sram_grid -macro -cells $sram -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name sram_grid -macro -cells $sram_masters -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 4.0 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}

@@ -7,10 +7,12 @@ if {[info exists ::env(FLOW_BUILD_DIR)]} {
 }
 set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# Settings that a speed grade may change, in the file that FLOW_GRADE names: the
-# functional constraints, the hold margin of the repairs ahead of the post-route stage,
-# stages of its own between the released ones, the core and a shift of the east SRAM
-# column, and the post-route stage's parasitics, margins and forwarded clock buffer.
+# Settings that a speed grade or derivative may change, in the file that FLOW_GRADE
+# names: the functional constraints, the hold margin of the repairs ahead of the
+# post-route stage, stages of its own between the released ones, the core and a shift of
+# the east SRAM column, the post-route stage's parasitics, margins and forwarded clock
+# buffer, an SRAM of another size for the coverage banks with the lead of its clock, and
+# the distance beyond which an SRAM clock tap takes a stronger buffer.
 set func_sdc constraints/func.sdc
 set early_hold_margin 0.1
 set stage_inputs {}
@@ -19,8 +21,16 @@ set eco_parasitics {}
 set eco_setup_margin 0.0
 set eco_hold_margin 0.1
 set forwarded_clock_buffer 0
+set sram_clock_lead 0.5
+set bank_sram {}
+set bank_clock_lead $sram_clock_lead
+set sram_tap_reach Inf
 if {[info exists ::env(FLOW_GRADE)]} {
     source $::env(FLOW_GRADE)
+}
+set sram_masters [list $sram]
+if {$bank_sram ne ""} {
+    lappend sram_masters $bank_sram
 }
 
 # Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the grid.
@@ -32,14 +42,21 @@ read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
 read_lef $platform/lef/bondpad_70x70.lef
-read_lef $platform/lef/$sram.lef
+foreach master $sram_masters {
+    read_lef $platform/lef/$master.lef
+}
 
 # Stages from the clock tree on repair hold at the fast corner too. They name their
 # corners before sourcing this file, since corners can't be added once a library is read.
 set corner_libraries [dict create \
-    slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C ${sram}_slow_1p08V_125C] \
-    typ [list sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C ${sram}_typ_1p20V_25C] \
-    fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C ${sram}_fast_1p32V_m55C]]
+    slow [list sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C] \
+    typ [list sg13g2_stdcell_typ_1p20V_25C sg13g2_io_typ_1p2V_3p3V_25C] \
+    fast [list sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C]]
+foreach master $sram_masters {
+    dict lappend corner_libraries slow ${master}_slow_1p08V_125C
+    dict lappend corner_libraries typ ${master}_typ_1p20V_25C
+    dict lappend corner_libraries fast ${master}_fast_1p32V_m55C
+}
 if {[info exists corners]} {
     define_corners {*}$corners
     foreach corner $corners {

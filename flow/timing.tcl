@@ -35,7 +35,7 @@ proc rise_arrival {pin clock corner} {
 proc register_latencies {clock corner} {
     set latencies {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram} continue
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $::sram_masters} continue
         set arrival [rise_arrival [get_full_name $pin] $clock $corner]
         if {$arrival ne ""} {
             dict set latencies [get_full_name $pin] [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
