@@ -5,6 +5,7 @@ include tools/tools.mk
 BUILD := build
 FLOW := $(BUILD)/flow
 FLOW135 := $(BUILD)/flow135
+FLOW64 := $(BUILD)/flow64
 NETLIST := $(FLOW)/synth/okenite.v
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # Releases 1.0 and 1.1 were built from the RTL that release/1.1/rtl.f lists: today's files
@@ -134,7 +135,8 @@ eco-fault: $(FLOW)/routed.def
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
 # 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4. RELEASE=1.0
 # builds and signs off the released layout alone. Release 2.0, the 135 MHz speed grade,
-# is a full rebuild in $(FLOW135) with a sign-off level of its own.
+# is a full rebuild in $(FLOW135) with a sign-off level of its own. RELEASE=3.0 takes the
+# 64-tile derivative in $(FLOW64), which is not released.
 RELEASE ?= 2.0
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
@@ -147,6 +149,12 @@ SIGNOFF_CONFIG := signoff/okenite135.toml
 SIGNOFF_LEVEL := okenite135
 SIGNOFF_LAYOUT :=
 RELEASE_FUNC_SDC := constraints/func135.sdc
+else ifeq ($(RELEASE),3.0)
+FINAL := $(FLOW64)/final
+SIGNOFF_CONFIG := signoff/okenite64.toml
+SIGNOFF_LEVEL := okenite64
+SIGNOFF_LAYOUT :=
+RELEASE_FUNC_SDC := constraints/func.sdc
 else
 FINAL := $(FLOW)/$(LAYOUT_STAGE)
 SIGNOFF_CONFIG := signoff/okenite.toml
@@ -634,9 +642,10 @@ early: $(FLOW)/placed.def
 
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff-grade ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault early
+CI_STEPS := ci-signoff-derivative ci-signoff-grade ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault \
+	equiv-release-2.0 equiv-release-2.0-fault early
 
-.PHONY: equiv equiv-fault equiv-release-2.0 equiv-release-2.0-fault check-floorplan-fault ci-signoff ci-signoff-grade ci-model ci
+.PHONY: equiv equiv-fault equiv-release-2.0 equiv-release-2.0-fault check-floorplan-fault ci-signoff ci-signoff-grade ci-signoff-derivative ci-model ci
 
 # netlist of the placed design
 $(FLOW)/placed.v: $(FLOW)/placed.def flow/write_netlist.tcl
@@ -709,6 +718,10 @@ ci-signoff:
 ci-signoff-grade:
 	signoff run signoff/okenite135.toml --only $(SIGNOFF_CI_CHECKS)
 
+# the 64-tile derivative's bench, coverage and mutants at 8.333 ns
+ci-signoff-derivative:
+	signoff run signoff/okenite64.toml --only $(SIGNOFF_CI_CHECKS)
+
 ci-model:
 	python3 -m pytest -q model
 
@@ -759,7 +772,7 @@ model:
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/CELLS/.
 OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew crossing_bound
-CHECKS_DIR = $(BUILD)/checks/$(CELLS)
+CHECKS_DIR = $(BUILD)/checks/$(if $(filter 3.0,$(RELEASE)),okenite64/)$(CELLS)
 CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
 # em_cold: the drop and electromigration script on the cold-cache line's currents
@@ -857,7 +870,7 @@ reset-assertion-fault:
 # fast one, and the endpoints that each exception reaches, as RST tables for a run record.
 # They time the final layout with the parasitics of the last sign-off run (PATH_GROUPS_SIGNOFF).
 # A group that matches nothing or finds no path fails the target.
-REPORTS = $(BUILD)/reports/$(CELLS)
+REPORTS = $(BUILD)/reports/$(if $(filter 3.0,$(RELEASE)),okenite64/)$(CELLS)
 PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
 PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
@@ -906,7 +919,6 @@ FORCE:
 # kit's cell Liberty (revision 0.1.4) from synthesis on, on a die of its own. It runs
 # release 2.0's stages with the settings of flow/derivative64.tcl, whose coverage banks
 # are the 1024x64 SRAM.
-FLOW64 := $(BUILD)/flow64
 DERIVATIVE_NETLIST := $(FLOW64)/synth/okenite.v
 DERIVATIVE_SETTINGS := flow/derivative64.tcl
 DERIVATIVE_DEFINES := OKENITE_CACHE_SETS=16
