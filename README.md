@@ -25,7 +25,7 @@ Each figure comes from the run and commit named in its column, at the slow corne
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.242%; 0.239% busy, 0.247% cold-cache line at sign-off; at 1.25 × at most 0.31% (own) | 0.214%; 0.212% at sign-off, at most 0.28% at 1.25 × (own) |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 40.1% worst segment (VSS, TopMetal1, cold-cache line), 35.0% on the busy line; VDD Metal1 at most 31.9% (own) | 36.8% worst segment (VSS, TopMetal1, cold-cache line) (own) |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) |
-| DRC, LVS, antenna, routing | clean | clean (0 router violations, 0 DRC markers of the main rules, LVS clean, 0 antenna violations); the extra rules were not run (open items) | clean; extra rules 0 markers |
+| DRC, LVS, antenna, routing | clean | clean (0 router violations, 0 DRC markers of the main rules, LVS clean, 0 antenna violations); the kit's 272 extra rules 0 markers (run 19) | clean; extra rules 0 markers |
 | global route | no overflow | one gcell edge one track over, with free tracks; detailed routing clean | 8 tracks over on 8 edges (run 13) |
 | scan | every chain shifts on the final netlist | 16 chains of 171 to 1,135 registers (own) | 16 chains of 171 to 1,137 registers (own) |
 | control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | the same |
@@ -47,9 +47,7 @@ These stand at release 2.0, and the release notes give each in full, with those 
 - The locked `dr12` case is timed in core cycles for 8.333 ns and fails at 7.407 ns (field 2 line 1 pixel 11), where the chip shows what the specification asks for at the corner that then happens. It runs at 8.333 ns as an extra bench, which counts for coverage and mutants but is not judged at a release, and `dr12_135` covers its corners at 7.407 ns among the twelve runs.
 - The link reset check leaves out the pixel FIFO's words and the line reader's group data, for the reasons that the specification gives, and takes a reset input that enters logic directly as held once it arrives before the earliest change of a cleared register. The host link tree is 1.70 ns deep (budget 2.0 ns), and its edge keeps +0.088 ns.
 - Setup at the slow corner keeps +0.093 ns under revision 0.1.4 (+0.291 ns under 0.1.3), and hold at the fast corner +0.031 ns (+0.058 ns), 11 ps above the 20 ps that the grade keeps.
-- The kit's extra DRC rules did not run on release 2.0's GDS: a release run of this size leaves them out, and a full run was stopped in the last of their six decks after 50 minutes, with the other five and the main decks clean.
-- A release sign-off of release 1.3 from this tree passed its first 21 checks (lock to equiv) and then stopped with no verdict, and was not run again. Release 1.3's layouts and netlists rebuild from this tree with run 17's checksums.
-- One control mutant survives (19 of 20 caught). It selects the outline store's SRAM while idle (`rtl/outline_store.sv`, line 42), and no pin shows it.
+- The SRAM select check of the bench's SRAM models sees an idle select only while the word it reads has not been written (run 19).
 - sign-off's RTL check proves 51,732 of 51,889 compare points and rests 157 on 20,000 random cycles.
 - The own drop and electromigration script judges 2,573 VDD and 2,452 VSS segments, mostly vias, at the narrowest width or one cut.
 - 52,966 synthesized cells stand against the plan's 31,000. The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
