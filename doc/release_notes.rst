@@ -49,6 +49,15 @@ Open at release 2.0
 * The own drop and electromigration script judges some supply segments, mostly vias, at the narrowest width or one cut, as in release 1.3.
 * A release sign-off of release 1.3 from this tree passed its first 21 checks (lock to equiv) and then stopped with no verdict, and was not run again. Release 1.3's layouts and netlists rebuild from this tree with run 17's checksums.
 
+Closed after release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 19 settled three of these items without a change to any released layout.
+
+* The kit's extra DRC rules ran to the end of all six decks on release 2.0's GDS (``make drc-extra``, 104 minutes): each of the 272 rules reads 0 markers, as do the main decks.
+* Release 1.3's release sign-off from release 2.0's tree ended ``SIGNOFF PASS`` under both cell revisions, 30 checks each, with every figure of run 17.
+* The bench's own SRAM models check that a selected SRAM reads or writes and never reads a word not yet written, and the bench requires all eleven SRAMs to run them. The surviving control mutant is now caught (20 of 20 at 135 MHz). The check sees an idle select only while the word it reads is unwritten.
+
 Release 1.3
 -----------
 
