@@ -223,3 +223,43 @@ A reading of the plan for the 135 MHz grade against the requirements, the specif
      - moderate
      - The plan and the specification say 12.5%.
      - ``render`` at 8.333 and 7.407 ns: tiles miss on 8 and 7 lines of the first field after the cache is emptied by the reset (the run has no flush); ``workload`` after its flush on 7 and 6 lines
+
+Derivative with a 64-tile cache (release 3.0)
+---------------------------------------------
+
+A reading of the plan for the 64-tile derivative against the requirements, the specification, the glyph cache document, the RTL, the flow and the SRAM macros' LEF and Liberty looked at ordinary operation, limits and mode changes, and the budgets. It was a reading and arithmetic only, so each finding names the test or run that then measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - The 64-tile gain holds only inside the per-set bound. Hashed at random, a caption of 40 distinct keys puts a fifth key in some set on about 90% of lines, and a fifth key finds its set protected, so its glyph never shows. The plan's claim that 64 tiles fit any caption was wrong, and the case generator's code picker kept every set within four keys.
+     - serious
+     - The capacity is stated as the bound at 16 sets. The hash folds the key into 4-bit groups, so that a host can place a caption within the bound (glyph cache document, interface section Glyph codes of the 64-tile derivative). The generator refuses a case meant to cross the bound that does not.
+     - ``caption64`` (64 keys, four in every set) exact on the 64-tile RTL, ``caption64_on32`` with status bit 1 and the counter at 255 on both 32-tile levels (extra bench), ``string64`` (codes in string order, 16 failed allocations) and ``cache_bound64`` (a fifth key of one set); ``caption64`` fails on the 32-tile RTL
+   * - DR-22
+     - The file lists of releases 1.1 to 1.3, both 32-tile design files and release 2.0's synthesis would have read the derivative's text.
+     - serious
+     - Release 2.0's text of every changed file is kept in ``release/2.0/``, and every earlier list, both design files and release 2.0's synthesis name it. Only ``design64.json`` reads the changed ``rtl/``.
+     - releases 1.0 to 2.0 rebuilt with run 18's checksums (run 20); ``make equiv-release-2.0`` proves release 2.0's netlist equal to ``release/2.0/rtl.f`` and to ``rtl/`` at 8 sets, and finds a planted pad inversion
+   * - DR-23
+     - The upright-bank arrangement did not fit the core, and costing it on a larger core would flatter it.
+     - serious
+     - Both arrangements are costed on one core, and B is counted only with all eleven strips and both side bands inside it.
+     - both placed on the 2,492.8 um core with bank-bus wire length, global route and path groups (specification, section Derivative with a 64-tile cache); rows kept
+   * - DR-24
+     - The cache's second half was under-counted.
+     - minor
+     - The synthesis of the 64-tile RTL sets the size and the outline.
+     - synthesis at 8.333 ns: +5,376 cells and +0.091 mm² against the plan's 3,000 cells and 0.10 mm², so the specification now plans 58,300 cells
+   * - DR-25
+     - The stack height and channel room were overstated.
+     - minor
+     - The rows keep no north band, and the channel width is judged on the congestion map.
+     - global route of the first pass on 189 um channels and a 230 um spine (run 20)

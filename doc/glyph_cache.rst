@@ -31,6 +31,24 @@ bits on top (``{2'b00, key}``). For example code 5, size 32, phase 1, row 2,
 column 3 gives key ``0x052053``, whose groups from the bottom are 3, 2, 1, 0,
 2, 2, 1 and 0, so it goes to set 1.
 
+The 64-tile derivative (release 3.0) has 16 sets of the same four ways, 64
+slots. The define ``OKENITE_CACHE_SETS`` chooses the size for the whole chip
+(8 when it is absent, 16 in the derivative's build), and the slot and bank
+address widen by one bit. Slot ``s`` is still ``set * 4 + way`` and its tile
+still lives in bank ``s mod 8``, now eight tiles to a bank. The set is the XOR
+of the six 4-bit groups of ``{2'b00, key}``. The same key ``0x052053`` has
+groups 3, 5, 0, 2, 5 and 0 and goes to set 1 there too.
+
+The glyph code (bits 21:16) falls into the two top groups, its low four bits
+in one and its top two bits in the other. For one size, phase and tile
+position the set is therefore ``code[3:0] XOR code[5:4]`` XOR a constant that
+the other fields give, and each set takes exactly four of the 64 codes: those
+whose ``code[3:0] XOR code[5:4]`` are equal. For size 32, phase 1, row 2 and
+column 3 the constant is 4, so set 1 holds codes 5, 20, 39 and 54, and codes
+0 to 15 fall into 16 different sets. The interface document (section Glyph
+codes of the 64-tile derivative) says how a host uses this to keep a caption
+within the bound.
+
 
 Ports
 -----
@@ -56,7 +74,7 @@ Ports
      - lookup of this cycle, prefetch for the next tile row
    * - ``result_valid``, ``result_hit``, ``result_slot``
      - out
-     - 1, 1, 5
+     - 1, 1, 5 (6 at 16 sets)
      - result of the previous cycle's lookup (slot is meaningful on a hit)
    * - ``line_start``
      - in
@@ -76,11 +94,11 @@ Ports
      - render request handshake, a transfer in every cycle with both high
    * - ``render_key``, ``render_slot``, ``render_tag``
      - out
-     - 22, 5, 4
+     - 22, 5 (6), 4
      - request at the head of the render queue
    * - ``done_valid``, ``done_slot``, ``done_tag``
      - in
-     - 1, 5, 4
+     - 1, 5 (6), 4
      - render completion, with the slot and number of its request
    * - ``alloc_fail``
      - out
@@ -382,10 +400,14 @@ is for.
 
 The unit testbench (``tb/unit/glyph_cache_tb.sv``) also covers a completion in
 the cycle of an invalidation, a fifth key of one set on a line, and a prefetch
-that must spare the ways looked up on the previous line. Its ten tests pass in
-Verilator and in the four-state simulator, and three altered copies of the RTL
-(no forwarding, no cancelled status, full check without the waiting request)
-each fail at least one of them.
+that must spare the ways looked up on the previous line. Three more tests check
+the set hash against this document's definition, the capacity (four keys in
+every set, all resident at once) and a fifth key of a full set. ``make unit``
+runs all thirteen at 8 and at 16 sets. The first ten pass in Verilator and in
+the four-state simulator, and three altered copies of the RTL (no forwarding,
+no cancelled status, full check without the waiting request) each fail at
+least one of them. A hash that leaves out its top group fails the hash test at
+both sizes.
 
 Synthesis at the slow corner with the lookup key arriving 2.7 ns after the
 clock edge, which leaves the 5.4 ns of the lookup, meets the 8.33 ns period by

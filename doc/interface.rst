@@ -258,6 +258,15 @@ Entries of one string must be in increasing order of ``x_q``, no entry's ink may
 
 The palette has 16 entries of 10-bit Y, Cb and Cr. After reset every entry is black (Y 64, Cb and Cr 512), every layer is disabled with all fields 0, every string entry is 0, and the output enable is 0.
 
+Glyph codes of the 64-tile derivative
+-------------------------------------
+
+The derivative (release 3.0) has the same pins, packets and registers. Its cache holds 64 tiles in 16 sets of four, twice the 32 tiles in 8 sets of the other releases, and the content bound keeps its form: at most four distinct keys of one set over any two adjacent tile rows, counting all layers (specification, section Glyph cache). A caption within the bound shows whole once its tiles are rendered, so the derivative shows up to 64 distinct keys where the other releases show up to 32.
+
+A tile's key is its glyph code, ``size``, phase (``x_q`` & 3), tile row and tile column, and its set follows from the key as the glyph cache document gives it. For one size, phase and tile position, each set takes exactly four of the 64 codes, those with equal ``code[3:0] XOR code[5:4]``. Codes 0 to 15 therefore fall into 16 different sets, as do codes 16 to 31, 32 to 47 and 48 to 63. A host that places a caption computes the set of every key that two adjacent tile rows need, and where a set would hold a fifth key it moves one of that set's glyphs to a code of another set (writing its outline and descriptor there) or moves an entry by a quarter pixel, which changes its phase. For example, at size 32, phase 1, tile row 2 and column 3, codes 5, 20, 39 and 54 share set 1. A fifth glyph needed at that size, phase and tile position beside those four takes a code of another set, such as 4, which falls in set 0.
+
+Codes numbered in string order, as a host would number the letters of a caption by first appearance, stay within the bound only by chance at 33 keys and more. Where a set takes a fifth key on a line whose other four ways are in use on that line, the fifth key cannot allocate. Its tiles stay missing (the glyph reads as transparent) on every such line, each such lookup sets status bit 1 and counts in the failed-allocation counter, and ``irq`` follows the interrupt select as for any status bit. The other glyphs of the line are not disturbed. The same caption on a 32-tile release loses the glyphs of every set that it fills beyond four keys, with the same status.
+
 Commit
 ------
 

@@ -541,3 +541,95 @@ Repairs
 ~~~~~~~
 
 The stages before routing repair setup with the margins of release 1.0 and hold only where it misses on estimated wires. The post-route stage times the routed layout on the flow's extraction scaled as sign-off scales it (1.12 times the capacitance at the slow corner and 0.88 times at the fast one), with sign-off's on-chip variation and port settings, in both modes at both corners, and repairs setup and hold to 0.03 ns: sign-off's bar, the 20 ps of hold that the grade keeps above it, and 10 ps for the stage's own wires. Every mode and corner is timed before and after it under both cell revisions. As from release 1.1, a 4-drive buffer beside the forwarded clock's mux drives the ``vid_clk_out`` pad.
+
+Derivative with a 64-tile cache (release 3.0)
+---------------------------------------------
+
+Release 3.0 is a derivative with twice the glyph cache: 64 tiles in 16 sets of four ways, behind eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` coverage banks of eight tiles each. Everything else is release 2.0's design at the mission's 120 MHz, with every budget of the 120 MHz grade, the same 84 pads in the same order on the same sides, and revision 0.1.4 of the cell Liberty from synthesis on. A caption within the content bound (section Glyph cache), at most four distinct keys of one set over any two adjacent tile rows, shows whole once rendered, so the derivative shows up to 64 distinct keys where the other releases show 32. The interface document (section Glyph codes of the 64-tile derivative) tells a host how to number its glyphs to stay within the bound. The sign-off level is ``okenite64``, with a design file of its own whose ``core_clk`` is 8.333 ns and whose define ``OKENITE_CACHE_SETS`` is 16.
+
+Cache and banks
+~~~~~~~~~~~~~~~
+
+The RTL in ``rtl/`` is one tree. ``okenite_chip`` reads the define once (8 sets when it is absent) and passes the size down as parameters. At 16 sets the slot is 6 bits and the bank address 10 bits. Tile slot s still lives in bank s mod 8, and row r, word w of the tile is at bank address {s[5:3], r[4:0], w[1:0]}. The set hash folds the key into 4-bit groups (glyph cache document, section on the key), so that for one size, phase and tile position each set takes exactly four of the 64 glyph codes. The tag lookup stays one core cycle, with one more multiplexer level in the set read. Each coverage bank chooses its SRAM by the size, ``sram_1024x64`` at 16 sets, which follows the rules of ``sram_512x64``: registered read data at the pin edge, loaded only after a read, ``A_DLY`` tied high and BIST tied off.
+
+The 1024x64's read data leaves 7.27 to 7.41 ns after its clock at the slow corner, 0.86 ns later than the 512x64's, so the coverage banks' clock pins are taken about 0.8 ns ahead of the mean register leaf instead of 0.5 ns. The outline store and the line buffers keep 0.5 ns. The SRAM inputs have the 512x64's setup and hold tables.
+
+Without the define the tree is release 2.0's design. Release 2.0's text of every file that the derivative changed is kept in ``release/2.0/``, and ``make equiv-release-2.0`` proves release 2.0's netlist equal both to ``release/2.0/rtl.f`` and to ``rtl/`` at 8 sets.
+
+Cost
+~~~~
+
+Synthesis at 8.333 ns under revision 0.1.4 gives these figures, against the plan's estimate of about 3,000 cells and 0.10 mm² for the cache's second half.
+
+.. list-table:: Synthesis at 32 and 64 tiles
+   :header-rows: 1
+
+   * - figure
+     - 32 tiles
+     - 64 tiles
+     - difference
+   * - cells
+     - 52,920
+     - 58,296
+     - +5,376
+   * - registers
+     - 16,306
+     - 17,351
+     - +1,045
+   * - standard-cell area
+     - 1.147 mm²
+     - 1.238 mm²
+     - +0.091 mm² (about 0.106 mm² once the new registers are scan flops)
+   * - glyph cache alone
+     - 7,108 cells, 0.124 mm²
+     - 12,890 cells, 0.216 mm²
+     - +5,782 cells, +0.091 mm²
+
+The area is as planned, but the cell count is 1.8 times the estimate: the wider set read and the write-back overlay of 64 slots take many small cells. The planned size of the derivative is therefore 58,300 synthesized cells, under the ceiling of 68,000.
+
+Outline
+~~~~~~~
+
+The utilization rule sets the core. Release 2.0's routed layout held 1.6016 mm² of cells, spare groups left out, against 1.1466 mm² synthesized, a ratio of 1.397. At that ratio the derivative's cells come to 1.729 mm², which asks for 1.729 / 0.52 = 3.324 mm² of free core. The eight banks and three 512x64 strips with their 20 um halos keep 8 × 824.48 × 356.46 + 3 × 824.48 × 211.34 um = 2.874 mm² from cells, so the core needs 6.198 mm², a square of 2,490 um. On the row grid a core of 2,490.8 um would leave 3.321 mm² (52.05%), so the core is 2,492.8 um (659 rows), 3.335 mm² free. The die keeps release 2.0's distance from core edge to die edge, 369.6 um, and is 3,232 um square (10.45 mm²). At 370.08 um the south-west corner pad's VDD and VSS connections to the core ring ran 4.95 um apart over 50 um of TopMetal2. The first routed layout holds 51.78% of the free core, 52.95% with its spare groups.
+
+The pads keep release 2.0's sides and order and are spaced anew at 108 um along each side of the larger die. Every side keeps at least one core VDD and one core VSS pad. Sign-off's frozen table keeps the pin order against release 2.0's layout.
+
+Floorplan
+~~~~~~~~~
+
+Release 2.0's stack of rows does not fit, since each bank row is 145 um taller. Two arrangements were placed on the same core, each to detailed placement with spare groups and reset trees, and routed globally. A keeps release 2.0's six rows of two strips with no north band: the outline store's halo meets the core's top row, and the channels take 189 um. B stood the banks upright in two tiers of four, each pair facing a vertical channel, with the outline store at the north-west and the line buffers at the south, all eleven strips and 250 um side bands inside the core.
+
+.. list-table:: The two arrangements at placement, 190 um between the bank columns
+   :header-rows: 1
+
+   * - figure
+     - A, rows
+     - B, upright banks
+   * - bank SRAM pin nets, placed length
+     - 49.2 mm
+     - 57.4 mm
+   * - longest bank input net
+     - 474 um
+     - 298 um
+   * - all nets, placed length
+     - 5.29 m
+     - 5.13 m
+   * - global route, gcell edges over the adjusted capacity
+     - 6 (6 tracks)
+     - 9 (9 tracks)
+   * - core registers, setup
+     - +0.211 ns
+     - +0.143 ns
+   * - tag lookup, key to hit
+     - +0.471 ns
+     - +0.390 ns
+   * - bank read, tap 0.8 ns early
+     - +0.775 ns
+     - +0.784 ns
+   * - Metal4 to Metal5 grid vias on one bank
+     - 1,904
+     - 36
+
+A is kept. Its bank buses are shorter and its lookup keeps more slack. B's shorter total wire does not pay for its grid, since upright banks turn their Metal4 supply pins along the Metal5 straps. The spine is 230 um rather than 190 um: at 190 um the routing stage's global route left 33 gcell edges over, most where the spine meets channel B, and at 230 um two builds left 12 and 29, each with free tracks. The placer puts the scan converter in the east band beside rows B and C and in channel B. Fenced into row A's east strip and channel A as the plan proposed, it pushed the glyph cache and the bank wrappers apart and placement ended 1.374 ns short, so no unit is fenced. The grid keeps its plan, a TopMetal1 and TopMetal2 mesh with Metal5 straps over every SRAM strip.
+
+At the placement of arrangement A, with ideal clocks and the SRAM taps, every path group keeps positive slack at the slow corner with scan flops, clock gates, 5% OCV and 0.25 ns of uncertainty in. The worst are the core registers (+0.211 ns), the tag lookup (+0.225 ns), its key-to-hit path (+0.471 ns) and the bank reads (+0.775 ns). No RTL change came from placement.
