@@ -235,9 +235,13 @@ eco-library: $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/eco_library.g
 
 # the release's final layout, netlist and GDS
 layout: $(FINAL).def $(FINAL).v $(FINAL).gds
-# Release 2.0's pins and pad order are judged against release 1.3's layout.
+# Release 2.0's pins and pad order are judged against release 1.3's layout, and the
+# derivative's pad order against release 2.0's.
 ifeq ($(RELEASE),2.0)
 layout: $(FLOW)/eco_metal.def
+endif
+ifeq ($(RELEASE),3.0)
+layout: $(FLOW135)/final.def
 endif
 
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
@@ -628,10 +632,11 @@ doc/placed.png: $(FLOW)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
 		|| { tail -20 $(FLOW)/picture.log; exit 1; }
 
-# picture of the routed chip, for the README
+# picture of the routed chip, for the README, and of the derivative in doc/routed64.png
+ROUTED_PICTURE = doc/routed$(if $(filter 3.0,$(RELEASE)),64).png
 routed-picture: $(FINAL).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/routed.png QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(FLOW)/routed_picture.log 2>&1 \
-		|| { tail -20 $(FLOW)/routed_picture.log; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(dir $(FINAL))routed_picture.log 2>&1 \
+		|| { tail -20 $(dir $(FINAL))routed_picture.log; exit 1; }
 
 # constraints and taps of the placed design at every mode and corner
 early: $(FLOW)/placed.def

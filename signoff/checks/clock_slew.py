@@ -73,7 +73,15 @@ def measure(lines, mode, corner):
     missing = [" or ".join(KINDS[kind] for kind in kinds) for kinds in REQUIRED if not any(counts[kind] for kind in kinds)]
     if missing:
         raise common.CannotRun(f"no {', no '.join(missing)} found on a clock in {mode} at {corner}")
-    srams = next(int(line.split()[1]) for line in lines if line.startswith("srams "))
+    # one clock pin on each SRAM of every master that the configuration names
+    masters = {line.split()[1]: int(line.split()[2]) for line in lines if line.startswith("srams ")}
+    unknown = sorted(set(masters) - set(common.srams()))
+    if unknown:
+        raise common.CannotRun(f"the layout holds {', '.join(unknown)}, which is no SRAM of the sign-off configuration")
+    absent = [name for name in common.srams() if name not in masters]
+    if absent:
+        raise common.CannotRun(f"the layout holds no {', no '.join(absent)}")
+    srams = sum(masters.values())
     if counts["sram"] != srams:
         raise common.CannotRun(f"{counts['sram']} of the {srams} SRAM clock pins carry a clock in {mode} at {corner}")
     return counts, worst, over
@@ -88,7 +96,7 @@ def check():
     over, texts, board = [], [], set()
     for mode in common.modes():
         worst = None
-        for corner in common.SRAM_LIBRARIES:
+        for corner in common.CORNERS:
             lines = timing.session(arguments, "clock_slew", corner, mode,
                                    environment={"CHECK_OUTPUT": str(folder / f"{mode}_{corner}.sdc")})
             counts, kinds, missed = measure(lines, mode, corner)

@@ -83,10 +83,11 @@ proc report_pin {kind name clocks} {
 # Every pin that a clock reaches as a clock: tree cells, gates, muxes, pads, bond pads,
 # antenna diodes and the clock pins of registers and SRAMs. Pins that case analysis holds
 # carry none.
-set srams 0
+set srams {}
 foreach instance [get_cells *] {
-    if {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
-        incr srams
+    set master [[sta::sta_to_db_inst $instance] getMaster]
+    if {[$master isBlock]} {
+        dict incr srams [$master getName]
     }
     foreach pin [get_pins -of_objects $instance] {
         if {![sta::is_clock $pin]} continue
@@ -101,5 +102,7 @@ foreach port [get_ports *] {
         report_pin port [get_full_name $port] $clocks
     }
 }
-puts "srams $srams"
+dict for {master count} $srams {
+    puts "srams $master $count"
+}
 puts "measured"

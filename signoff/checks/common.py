@@ -17,13 +17,15 @@ CONFIG = ROOT / (os.environ.get("SIGNOFF_CONFIG") or "signoff/okenite.toml")
 # cases must fail on the limit, so the two are kept apart.
 PASSED, MISSED, CANNOT_RUN = 0, 1, 2
 
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-SRAM_LIBRARIES = {
-    "slow_1p08V_125C": f"{SRAM}_slow_1p08V_125C",
-    "typ_1p20V_25C": f"{SRAM}_typ_1p20V_25C",
-    "fast_1p32V_m40C": f"{SRAM}_fast_1p32V_m55C",
+# Each sign-off corner and the SRAM Liberty that stands for it. The SRAMs are characterized
+# at -55 C, not at the cells' -40 C.
+SRAM_CORNERS = {
+    "slow_1p08V_125C": "slow_1p08V_125C",
+    "typ_1p20V_25C": "typ_1p20V_25C",
+    "fast_1p32V_m40C": "fast_1p32V_m55C",
 }
-LEF_FILES = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70", SRAM]
+CORNERS = list(SRAM_CORNERS)
+LEF_FILES = ["sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70"]
 
 
 def _configuration():
@@ -70,12 +72,26 @@ def platform():
     return pathlib.Path(environment("FLOW_HOME")) / "platforms/ihp-sg13g2"
 
 
+def srams():
+    """The SRAM masters that the sign-off configuration names under [[macro]], in its order."""
+    names = [macro["name"] for macro in configuration().get("macro", [])]
+    if not names:
+        raise CannotRun(f"{shown(CONFIG)} names no SRAM under [[macro]]")
+    return names
+
+
 def lef_paths():
-    return [existing(platform() / "lef" / f"{name}.lef") for name in LEF_FILES]
+    return [existing(platform() / "lef" / f"{name}.lef") for name in LEF_FILES + srams()]
+
+
+def sram_liberty_paths(corner):
+    if corner not in SRAM_CORNERS:
+        raise CannotRun(f"no SRAM Liberty stands for the corner {corner}")
+    return [existing(platform() / "lib" / f"{name}_{SRAM_CORNERS[corner]}.lib") for name in srams()]
 
 
 def liberty_paths(corner):
-    """The cell and pad Liberty that the sign-off configuration gives a corner, and the SRAM's."""
+    """The cell and pad Liberty that the sign-off configuration gives a corner, then each SRAM's."""
     libraries = []
     for path in [CONFIG, *included()]:
         with open(ROOT / path, "rb") as stream:
@@ -84,7 +100,7 @@ def liberty_paths(corner):
                     libraries += [pathlib.Path(expand(lib)) for lib in entry.get("lib", []) + entry.get("extra_lib", [])]
     if not libraries:
         raise CannotRun(f"the sign-off configuration gives the corner {corner} no Liberty")
-    return [existing(path) for path in libraries + [platform() / "lib" / f"{SRAM_LIBRARIES[corner]}.lib"]]
+    return [existing(path) for path in libraries] + sram_liberty_paths(corner)
 
 
 def included():

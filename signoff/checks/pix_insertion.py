@@ -14,7 +14,7 @@ def check():
     arguments = parser.parse_args()
 
     worst, texts = [], []
-    for corner in common.SRAM_LIBRARIES:
+    for corner in common.CORNERS:
         lines = timing.session(arguments, "pix_insertion", corner, "func")
         falling = [line.split()[1] for line in lines if line.startswith("falling ")]
         if falling:

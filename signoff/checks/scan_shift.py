@@ -37,12 +37,14 @@ def read_chains(path):
 
 
 def cell_models(folder, yosys, corner="typ_1p20V_25C"):
-    """Verilog of the kit's cells from their Liberty functions, and an empty SRAM."""
-    libraries = common.liberty_paths(corner)
+    """Verilog of the kit's cells from their Liberty functions, and an empty module for each SRAM."""
+    srams = common.sram_liberty_paths(corner)
+    libraries = [path for path in common.liberty_paths(corner) if path not in srams]
     cells, sram = folder / "cells.v", folder / "sram.v"
-    script = (f"read_liberty -ignore_miss_func {libraries[0]}; read_liberty -ignore_miss_func {libraries[1]}; "
-              f"write_verilog -noattr {cells}; design -reset; read_liberty -lib {libraries[2]}; "
-              f"write_verilog -noattr -blackboxes {sram}")
+    script = ("".join(f"read_liberty -ignore_miss_func {path}; " for path in libraries)
+              + f"write_verilog -noattr {cells}; design -reset; "
+              + "".join(f"read_liberty -lib {path}; " for path in srams)
+              + f"write_verilog -noattr -blackboxes {sram}")
     common.run(yosys + ["-q", "-p", script], folder / "cells.log", 300)
     return [cells, sram, common.ROOT / "signoff/checks/clock_gate_cells.v"]
 

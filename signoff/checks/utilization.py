@@ -9,6 +9,17 @@ import lefdef
 
 
 SPARE_PREFIX = "spare_"
+# the sides of a box (left, bottom, right, top) by the edge that each bounds
+SIDES = ("west", "south", "east", "north")
+# a pin shape within this distance of an outline edge lies on it, um
+EDGE_REACH = 1.0
+# the edge that each edge of the LEF outline becomes in a DEF orientation
+TURNS = {
+    "N": {},
+    "FN": {"west": "east", "east": "west"},
+    "FS": {"south": "north", "north": "south"},
+    "S": {"south": "north", "north": "south", "west": "east", "east": "west"},
+}
 
 
 def halo_setting(script):
@@ -16,6 +27,22 @@ def halo_setting(script):
     if len(set(settings)) != 1:
         raise common.CannotRun(f"{common.shown(script)} sets the halo {len(settings)} times, expected once")
     return float(settings[0])
+
+
+def pin_edge(macro):
+    """The one edge of a block's LEF outline that every signal pin touches."""
+    shared = None
+    for pin, shapes in macro.pins.items():
+        if pin in macro.supplies or not shapes:
+            continue
+        touched = set()
+        for _layer, x0, y0, x1, y1 in shapes:
+            touched |= {edge for edge, near in (("south", y0 <= EDGE_REACH), ("north", y1 >= macro.height - EDGE_REACH),
+                                                ("west", x0 <= EDGE_REACH), ("east", x1 >= macro.width - EDGE_REACH)) if near}
+        shared = touched if shared is None else shared & touched
+    if not shared or len(shared) > 1:
+        raise common.CannotRun(f"the signal pins of {macro.name} do not share one edge of its outline")
+    return shared.pop()
 
 
 def union_area(boxes):
@@ -54,9 +81,10 @@ def check():
     core = (left, bottom, right, top)
 
     # SRAMs with halos on their pinless sides
-    # The SRAM's pins lie on the south edge of its LEF, so they face south in R0 and MY and
-    # north in MX and R180. The halo grows every other edge.
+    # Each master's pin edge comes from its LEF and turns with the instance. The halo grows
+    # every other edge, as the floorplan's blockages do.
     keepouts, cell_area, cells, spare_area, spares = [], 0.0, 0, 0.0, 0
+    pin_edges = {}
     for name, (master, x, y, orientation, status) in design.instances.items():
         if master not in library.macros:
             raise common.CannotRun(f"{name} is a {master}, which no LEF describes")
@@ -65,10 +93,14 @@ def check():
             raise common.CannotRun(f"{name} is not placed")
         if macro.kind == "BLOCK":
             x0, y0, x1, y1 = lefdef.instance_box(design, library, name)
-            if orientation not in ("N", "FN", "FS", "S"):
+            if orientation not in TURNS:
                 raise common.CannotRun(f"{name} stands turned ({orientation}), so its pin edge is not known")
-            pins_south = orientation in ("N", "FN")
-            box = (x0 - halo, y0 if pins_south else y0 - halo, x1 + halo, y1 + halo if pins_south else y1)
+            if master not in pin_edges:
+                pin_edges[master] = pin_edge(macro)
+            edge = TURNS[orientation].get(pin_edges[master], pin_edges[master])
+            box = [x0 - halo, y0 - halo, x1 + halo, y1 + halo]
+            side = SIDES.index(edge)
+            box[side] = (x0, y0, x1, y1)[side]
             keepouts.append((max(box[0], left), max(box[1], bottom), min(box[2], right), min(box[3], top)))
         elif macro.kind.startswith("CORE") and macro.kind not in ("CORE SPACER", "CORE WELLTAP"):
             # Spare groups stand in sites that fillers held and are no logic of the design,

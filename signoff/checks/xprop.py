@@ -14,14 +14,22 @@ def kit_models():
     kit = common.pathlib.Path(common.environment("PDK_ROOT")) / "ihp-sg13g2/libs.ref"
     return [common.existing(kit / path) for path in (
         "sg13g2_stdcell/verilog/sg13g2_udp.v", "sg13g2_stdcell/verilog/sg13g2_stdcell.v", "sg13g2_io/verilog/sg13g2_io.v",
-        "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", f"sg13g2_sram/verilog/{common.SRAM}.v")]
+        "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        *(f"sg13g2_sram/verilog/{name}.v" for name in common.srams()))]
 
 
 def rtl(patch, folder):
-    """The design's sources, or a patched copy of them."""
-    files = [common.existing(common.ROOT / name) for name in json.loads((common.ROOT / "design.json").read_text())["files"]]
+    """The sources of the configuration's design file, or a patched copy of them, behind its defines."""
+    design = json.loads(common.existing(common.ROOT / common.configuration().get("design", "design.json")).read_text())
+    files = [common.existing(common.ROOT / name) for name in design["files"]]
+    # defines first, in a file of their own
+    defines = []
+    if design.get("defines"):
+        header = folder / "defines.sv"
+        header.write_text("".join(f"`define {name} {value}\n" for name, value in design["defines"].items()))
+        defines = [header]
     if not patch:
-        return files
+        return defines + files
     copy = folder / "patched"
     shutil.rmtree(copy, ignore_errors=True)
     for path in files:
@@ -29,7 +37,7 @@ def rtl(patch, folder):
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(path, target)
     common.run(["patch", "-p1", "--forward", "-i", str(common.existing(patch).resolve())], folder / "patch.log", 60, cwd=copy)
-    return [copy / path.relative_to(common.ROOT) for path in files]
+    return defines + [copy / path.relative_to(common.ROOT) for path in files]
 
 
 def simulate(arguments, name, design, folder):
