@@ -262,4 +262,4 @@ A reading of the plan for the 64-tile derivative against the requirements, the s
      - The stack height and channel room were overstated.
      - minor
      - The rows keep no north band, and the channel width is judged on the congestion map.
-     - global route of the first pass on 189 um channels and a 230 um spine (run 20)
+     - global route of the first pass on 189 um channels and a 230 um spine: 29 gcell edges 34 tracks over their adjusted capacity, all with free tracks, most where the spine meets channel B; detailed routing clean (run 20). Left for the derivative's closure

@@ -3,6 +3,11 @@ okenite-cg release notes
 
 Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
 
+Release 3.0, first pass
+-----------------------
+
+Release 3.0, the derivative with a 64-tile cache, is not released. Its RTL is frozen at commit a2880ce, and its first full pass (run 20, the layout of commit d21e092 on a 3,232 um die) ends ``SIGNOFF FAIL`` under both cell revisions with 29 checks passed. The electrical check finds 16 pins of two constant-high nets over their slew limit, and the record check finds no row for the derivative, which is not recorded until it is released. Setup keeps +0.119 ns and hold +0.030 ns under revision 0.1.4, utilization is 51.8% (53.0% with the spare groups), and the own scripts pass 9 of 9 under each revision. The README lists what stays open for its closure.
+
 Release 2.0
 -----------
 
