@@ -58,7 +58,9 @@ The derivative's first pass (release 3.0, run 20) leaves these open for its clos
 - Global routing ends with 29 gcell edges 34 tracks over their adjusted capacity, every one with free tracks, mostly where the spine meets channel B and at bank 1's north-east corner. Detailed routing is clean.
 - Utilization is 51.8%, 0.2 points under the rule, and hold at the fast corner +0.030 ns under revision 0.1.4.
 - The die area is not yet a goal of the limits, and the link resets' assertion edge and the hand-off views were not run on the derivative.
-- The kit's extra DRC rules were not run on its GDS.
+- The kit's extra DRC rules were not run on its GDS. The view read-back, the link reset assertion script and the grade cost script still read the 512x64's LEF alone.
+- The plan put the scan converter in row A's east strip and channel A; fenced there it left placement 1.374 ns short, so the placer's choice stands (east band beside rows B and C). The channels are 189 um on the 2,492.8 um core, against the plan's 177 um at 2,485 um.
+- The equivalence fault case of `make equiv-release-2.0-fault` inverts a pad, because a planted change of one hash bit ended without an answer after 263 s.
 - The post-route stage reads setup at the typical corner in functional mode 110 ps better than sign-off (+2.493 against +2.383 ns), where release 2.0 agreed within 1.5 ps. This was not traced.
 - The twelve bench runs took 43.2 s of simulation in the sign-off run under 0.1.3, which shared the machine with a layout rebuild, and 34.4 s in the one under 0.1.4, against 40 s.
 - The workload keeps 30 keys at 64 tiles: a flush of 64 keys takes about 44 lines to render, longer than a 17-line field.
