@@ -97,3 +97,8 @@ load_ff = 5000
 [[goal]]
 figure = "bench_blit_cycles"
 max = 2016
+
+# outline, set at the derivative's RTL freeze by the 52% utilization rule: a die of 3,232 um square
+[[goal]]
+figure = "die_area_um2"
+max = 10445824
