@@ -245,14 +245,18 @@ layout: $(FLOW135)/final.def
 endif
 
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
-# revisions: hold within 5 ps, setup within 20 ps, at every mode and corner.
+# revisions: hold within 5 ps, setup within 20 ps, at every mode and corner. Each setup
+# figure is the worse of the registers' and the output ports', as sign-off gives it.
+# Releases 2.0 and 3.0 take the post-route stage.
 ECO_DIR_1.1 = $(ECO_LIBRARY)
 ECO_DIR_1.2 = $(ECO_FUNCTION)
 ECO_DIR_1.3 = $(ECO_METAL)
+ECO_DIR_2.0 = $(FLOW135)/eco
+ECO_DIR_3.0 = $(FLOW64)/eco
 eco-correlation:
 	@test -n "$(ECO_DIR_$(RELEASE))" || { echo "release $(RELEASE) has no ECO stage"; exit 1; }
-	$(PYTHON_EXE) flow/eco_library_table.py --stage $(LAYOUT_STAGE) correlation --after $(ECO_DIR_$(RELEASE))/after \
-		$(foreach cells,$(CELL_REVISIONS),--signoff $(cells)=$(BUILD)/signoff/okenite-$(cells)/report.json) \
+	$(PYTHON_EXE) flow/eco_library_table.py --stage $(or $(LAYOUT_STAGE),eco) correlation --after $(ECO_DIR_$(RELEASE))/after \
+		$(foreach cells,$(CELL_REVISIONS),--signoff $(cells)=$(BUILD)/signoff/$(SIGNOFF_LEVEL)-$(cells)/report.json) \
 		--out $(ECO_DIR_$(RELEASE))/correlation.rst
 
 # Fault cases of the two tables. The released layout's own figures, given as the figures
@@ -425,9 +429,11 @@ eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
 
 # The kit's extra DRC rules, which a release run of this size leaves out, on the release's
 # GDS in a run of its own (over an hour), with the time-outs stretched: release 2.0 through
-# signoff/drc_extra135.toml, the 120 MHz releases through signoff/drc_extra.toml.
-DRC_EXTRA_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/drc_extra135.toml,signoff/drc_extra.toml)
-drc-extra: $(FINAL).gds
+# signoff/drc_extra135.toml, the derivative through signoff/drc_extra64.toml, the 120 MHz
+# releases through signoff/drc_extra.toml. It reads the GDS as it stands and rebuilds
+# nothing.
+DRC_EXTRA_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/drc_extra135.toml,$(if $(filter 3.0,$(RELEASE)),signoff/drc_extra64.toml,signoff/drc_extra.toml))
+drc-extra:
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D cells=$(CELLS) $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff-drc-extra-$(RELEASE)
 
 # ---------------------------------------------------------------------------------------
@@ -519,18 +525,21 @@ grade-cts: $(FLOW135)/cts.def
 grade-route: $(FLOW135)/routed.def
 grade: $(FLOW135)/final.def $(FLOW135)/final.v $(FLOW135)/final.gds
 
-# hand-off views in build/views: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at
-# each corner, both modes' constraints, the pad order table, and drop and electromigration
-# on both marked lines. Each view is then read back, and a manifest lists every file.
-# The SPEF views are sign-off's own extraction, the parasitics that it timed, and each
-# mode's SDC has common.sdc written into it and its clocks propagated, as sign-off times it.
-VIEWS := $(BUILD)/views
+# hand-off views in build/views, and the derivative's in build/views64: GDS, abstract LEF,
+# netlist, Liberty and sign-off's SPEF at each corner, both modes' constraints, the pad
+# order table, and drop and electromigration on both marked lines. Each view is then read
+# back, and a manifest lists every file. The SPEF views are sign-off's own extraction, the
+# parasitics that it timed, and each mode's SDC has common.sdc written into it and its
+# clocks propagated, as sign-off times it.
+VIEWS = $(BUILD)/views$(if $(filter 3.0,$(RELEASE)),64)
+VIEWS_SETTINGS = $(if $(filter 2.0,$(RELEASE)),$(GRADE_SETTINGS),$(if $(filter 3.0,$(RELEASE)),$(DERIVATIVE_SETTINGS)))
+PAD_ORDER = doc/pad_order$(if $(filter 3.0,$(RELEASE)),64).rst
 # The hand-off is timed with the kit's own cell Liberty, revision 0.1.4, which a chip that
 # takes this block signs off with. CELLS=platform gives revision 0.1.3 instead.
 CELLS ?= kit
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)-$(CELLS)
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl
+PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl $(if $(filter 3.0,$(RELEASE)),--release 3.0)
 .PHONY: views views-readback pad-table
 views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flow/flatten_sdc.py
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
@@ -539,7 +548,7 @@ views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flo
 		test -f $$spef || { echo "no sign-off parasitics in $$spef"; exit 1; }; \
 		cp $$spef $(VIEWS)/okenite_chip_$$corner.spef; \
 		VIEW_CORNER=$$corner VIEW_SPEF=$$spef VIEW_DEF=$(FINAL).def VIEW_DIR=$(VIEWS) FLOW_HOME=$(CELLS_HOME_$(CELLS)) \
-			$(if $(filter 2.0,$(RELEASE)),FLOW_GRADE=$(GRADE_SETTINGS)) $(LAYOUT) flow/views.tcl \
+			$(if $(VIEWS_SETTINGS),FLOW_GRADE=$(VIEWS_SETTINGS)) $(LAYOUT) flow/views.tcl \
 			> $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@for pair in func:$(RELEASE_FUNC_SDC) shift:constraints/shift.sdc; do \
@@ -552,8 +561,8 @@ views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flo
 	cp $(CHECKS_DIR)/em/busy_line.txt $(VIEWS)/ir_em_busy_line.txt
 	cp $(CHECKS_DIR)/em/cold_line.txt $(VIEWS)/ir_em_cold_line.txt
 	$(PAD_TABLE) $(VIEWS)/pad_order.rst
-	@cmp -s $(VIEWS)/pad_order.rst doc/pad_order.rst \
-		|| { diff doc/pad_order.rst $(VIEWS)/pad_order.rst | head -20; echo "doc/pad_order.rst is not the layout's: make pad-table"; exit 1; }
+	@cmp -s $(VIEWS)/pad_order.rst $(PAD_ORDER) \
+		|| { diff $(PAD_ORDER) $(VIEWS)/pad_order.rst | head -20; echo "$(PAD_ORDER) is not the layout's: make pad-table RELEASE=$(RELEASE)"; exit 1; }
 	$(MAKE) --no-print-directory views-readback
 	@commit=$$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain)" || echo -dirty); \
 	cd $(VIEWS) && { echo "file,bytes,sha256,commit"; \
@@ -584,29 +593,36 @@ power-cold:
 
 # Every stage from a clean build folder to the release's GDS, then under each cell
 # revision the whole sign-off, the cold line's power, the project's own scripts, the link
-# resets' assertion edge (release 2.0) and the path group report, and last the hand-off
-# views. The two revisions run side by side, each into build/signoff-CELLS.log, which is
-# printed when both have ended. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv. Each part runs even when one before it fails, and the target fails
-# when any did.
+# resets' assertion edge (releases 2.0 and 3.0) and the path group report, and last the
+# hand-off views. Each revision writes build/signoff-CELLS.log, which is printed when both
+# have ended. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Each
+# part runs even when one before it fails, and the target fails when any did, a part
+# that the kernel killed among them.
+#
+# The two revisions run side by side, except for the derivative. One of its sign-off
+# runs holds about 18 GB of the machine's 47 GB, and two side by side, or one beside a
+# layout rebuild or the extra DRC, were killed for memory. Its revisions run one after
+# the other, and nothing else big should run beside them.
 SIGNOFF_FLAGS ?=
+SIGNOFF_ONE_AT_A_TIME = $(filter 3.0,$(RELEASE))
 signoff:
 	$(MAKE) clean-flow
-	rm -f $(FLOW)/*.v $(FLOW)/*.gds
+	$(if $(filter 3.0,$(RELEASE)),,rm -f $(FLOW)/*.v $(FLOW)/*.gds)
 	$(MAKE) -j2 layout
-	@pids=; \
+	@pids=; status=0; \
 	for cells in $(CELL_REVISIONS); do \
 		( status=0; \
 		echo "sign-off with the $$cells cell Liberty"; \
 		signoff run $(SIGNOFF_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
-		$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1;) \
+		$(if $(filter 2.0 3.0,$(RELEASE)),$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1;) \
 		$(MAKE) --no-print-directory path-groups CELLS=$$cells || status=1; \
 		exit $$status ) > $(BUILD)/signoff-$$cells.log 2>&1 & \
-		pids="$$pids $$!"; \
+		pid=$$!; \
+		$(if $(SIGNOFF_ONE_AT_A_TIME),wait $$pid || status=1; pid=;) \
+		pids="$$pids $$pid"; \
 	done; \
-	status=0; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for cells in $(CELL_REVISIONS); do cat $(BUILD)/signoff-$$cells.log; done; \
 	$(MAKE) --no-print-directory views || status=1; \
@@ -852,21 +868,29 @@ spare-reach-fault: $(FLOW135)/final.def
 # clear pins and the cleared registers into the logic behind them, must settle within one
 # core period (the specification, section Clocks and resets). It is timed with preset and
 # clear arcs on, in functional mode at the slow corner, on sign-off's parasitics. The
-# fault case times it at a core period of 5 ns and must fail.
+# fault case times it at a core period of 5 ns and must fail on the edge itself.
+# The SRAM masters are those of the sign-off configuration's [[macro]] entries, as the own
+# scripts read them: the 512x64 alone up to release 2.0, and both sizes for the derivative.
+SIGNOFF_SRAMS = $(shell SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) python3 -c \
+	'import sys; sys.path.insert(0, "signoff/checks"); import common; print(*common.srams())')
 RESET_ASSERTION_LIBS = $(foreach lib,sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C \
-	RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C,$(CELLS_HOME_$(CELLS))/platforms/ihp-sg13g2/lib/$(lib).lib)
-RESET_ASSERTION = DEF=$(FINAL).def SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef LIBS="$(RESET_ASSERTION_LIBS)" \
-	FLOW_HOME=$(CELLS_HOME_$(CELLS)) $(LAYOUT) flow/reset_assertion.tcl
+	$(addsuffix _slow_1p08V_125C,$(SIGNOFF_SRAMS)),$(CELLS_HOME_$(CELLS))/platforms/ihp-sg13g2/lib/$(lib).lib)
+RESET_ASSERTION = SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) DEF=$(FINAL).def SPEF=$(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef \
+	LIBS="$(RESET_ASSERTION_LIBS)" FLOW_HOME=$(CELLS_HOME_$(CELLS)) $(LAYOUT) flow/reset_assertion.tcl
 .PHONY: reset-assertion reset-assertion-fault
 reset-assertion:
 	@mkdir -p $(REPORTS)
 	@SDC=$(RELEASE_FUNC_SDC) $(RESET_ASSERTION) > $(REPORTS)/reset_assertion.log 2>&1; status=$$?; \
 	grep -E "^(tree|assertion|  [a-z])" $(REPORTS)/reset_assertion.log; tail -1 $(REPORTS)/reset_assertion.log; exit $$status
+# The script's Tcl errors end with exit 1 as well, so the fault case also asks for the
+# miss line.
 reset-assertion-fault:
 	@mkdir -p $(REPORTS)
 	@SDC=tests/cases/reset_assertion_fault.sdc $(RESET_ASSERTION) > $(REPORTS)/reset_assertion_fault.log 2>&1; status=$$?; \
 	tail -1 $(REPORTS)/reset_assertion_fault.log; \
-	if [ $$status -ne 1 ]; then echo "the assertion check ended with exit $$status at a 5 ns core period, not 1"; exit 1; fi
+	if [ $$status -ne 1 ]; then echo "the assertion check ended with exit $$status at a 5 ns core period, not 1"; exit 1; fi; \
+	grep -q "^reset_assertion: FAIL, the assertion edge misses core_clk at 5 ns" $(REPORTS)/reset_assertion_fault.log \
+		|| { echo "the assertion check stopped at a 5 ns core period without timing the edge"; exit 1; }
 
 # ---------------------------------------------------------------------------------------
 # Path groups and exceptions
@@ -909,11 +933,17 @@ path-groups-fault:
 # ---------------------------------------------------------------------------------------
 # Clean
 
+# The derivative's layout also rebuilds release 2.0's in $(FLOW135) for the frozen pad
+# order, and nothing of the 120 MHz line, so RELEASE=3.0 empties those two folders alone.
 clean-flow:
 	rm -rf $(FLOW135)
+ifeq ($(RELEASE),3.0)
+	rm -rf $(FLOW64)
+else
 	rm -rf $(FLOW)/synth
 	rm -rf $(FLOW)/eco_library $(FLOW)/eco_function $(FLOW)/synth_function
 	rm -f $(FLOW)/*.def $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/scan_chains.txt
+endif
 
 FORCE:
 

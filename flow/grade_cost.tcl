@@ -1,10 +1,15 @@
-# okenite-cg: setup cost of a core period, from the project root: DEF=L.def [SPEF=slow.spef] SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAM.lib" $LAYOUT flow/grade_cost.tcl
+# okenite-cg: setup cost of a core period, from the project root: SIGNOFF_CONFIG=signoff/okenite135.toml DEF=L.def [SPEF=slow.spef] SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAMS.lib" $LAYOUT flow/grade_cost.tcl
 
 # The path groups of the report are set up by its own script, which loads the layout and
 # prints its lines at setup first. The rows of this script follow them, each with the
 # worst slack, the endpoints, those that fail and their summed negative slack.
-set ::env(CHECK_LEFS) [lmap name {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    string cat $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$name.lef
+
+# LEF of the cells, pads and every SRAM master that the sign-off configuration names
+set ::env(CHECK_LEFS) [exec python3 -c {
+import sys
+sys.path.insert(0, "signoff/checks")
+import common
+print(*common.lef_paths())
 }]
 set ::env(CHECK_LIBS) $::env(LIBS)
 set ::env(CHECK_DEF) $::env(DEF)

@@ -1,4 +1,4 @@
-# okenite-cg: assertion edge of the link resets, from the project root: DEF=L.def SPEF=slow.spef SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAM.lib" $LAYOUT flow/reset_assertion.tcl
+# okenite-cg: assertion edge of the link resets, from the project root: SIGNOFF_CONFIG=signoff/okenite135.toml DEF=L.def SPEF=slow.spef SDC=constraints/func135.sdc LIBS="CELLS.lib PADS.lib SRAMS.lib" $LAYOUT flow/reset_assertion.tcl
 
 # Both link resets are asserted on a core_clk edge, so that the registers they clear never
 # change the running core inside a setup window. The edge runs from the synchronizer
@@ -7,14 +7,36 @@
 # path at a clear pin unless its preset and clear arcs are on.
 set ::sta_preset_clear_arcs_enabled 1
 
-set ::env(CHECK_LEFS) [lmap name {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70 RM_IHPSG13_1P_512x64_c2_bm_bist} {
-    string cat $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/$name.lef
-}]
+# LEF of the cells, pads and every SRAM master that the sign-off configuration names
+if {[catch {exec python3 -c {
+import sys
+sys.path.insert(0, "signoff/checks")
+import common
+print(*common.lef_paths())
+}} lefs]} {
+    puts "reset_assertion: FAIL, cannot run: no LEF list from the sign-off configuration: $lefs"
+    exit 2
+}
+set ::env(CHECK_LEFS) $lefs
 set ::env(CHECK_LIBS) $::env(LIBS)
 set ::env(CHECK_DEF) $::env(DEF)
 set ::env(CHECK_SPEF) $::env(SPEF)
 set ::env(CHECK_SDC) $::env(SDC)
 source signoff/checks/load_layout.tcl
+
+# Every macro master must have a Liberty model. Without one the timer drops the paths into
+# that SRAM and says nothing.
+set unmodelled {}
+foreach instance [[ord::get_db_block] getInsts] {
+    set master [$instance getMaster]
+    if {[$master isBlock] && ![llength [get_lib_cells -quiet */[$master getName]]]} {
+        dict incr unmodelled [$master getName]
+    }
+}
+if {[dict size $unmodelled]} {
+    puts "reset_assertion: FAIL, cannot run: no Liberty in LIBS for [join [dict keys $unmodelled] {, }]"
+    exit 2
+}
 
 set period [format %g [get_property [get_clocks core_clk] period]]
 puts "core_clk period $period ns, preset and clear arcs [expr {$::sta_preset_clear_arcs_enabled ? {on} : {off}}]"
@@ -24,14 +46,15 @@ proc ns {seconds} {
 }
 
 # The loads of a reset net, through buffers, inverters and delay cells: clear pins, tree
-# cells and any other input.
+# cells and any other input, each other input with the level that the asserted reset
+# gives it.
 proc reset_tree {driver} {
     set clear {}
     set cells {}
     set other {}
-    set waiting [list $driver]
+    set waiting [list $driver 0]
     while {[llength $waiting]} {
-        set waiting [lassign $waiting pin]
+        set waiting [lassign $waiting pin level]
         foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
             set cell [get_cells -of_objects $load]
             set master [get_property $cell ref_name]
@@ -39,9 +62,11 @@ proc reset_tree {driver} {
                 lappend clear $load
             } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
                 lappend cells $cell
-                lappend waiting {*}[get_pins -of_objects $cell -filter "direction==output"]
+                foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                    lappend waiting $output [expr {$level ^ [string match sg13g2_inv* $master]}]
+                }
             } elseif {![string match sg13g2_antenna* $master]} {
-                lappend other $load
+                dict set other $load $level
             }
         }
     }
@@ -99,7 +124,7 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
     set arrivals [lsort -real [lmap pin $clear {get_property $pin arrival_max_fall}]]
     set earliest [lsort -real [lmap pin $clear {get_property $pin arrival_min_fall}]]
     puts [format "tree %s: %d clear pins, %d tree cells, %d other loads; late arrival %.3f to %.3f ns, early from %.3f ns; after the mux %.3f to %.3f ns" \
-        $signal [llength $clear] [llength $cells] [llength $other] [lindex $arrivals 0] [lindex $arrivals end] \
+        $signal [llength $clear] [llength $cells] [dict size $other] [lindex $arrivals 0] [lindex $arrivals end] \
         [lindex $earliest 0] [expr {[lindex $arrivals 0] - $start}] [expr {[lindex $arrivals end] - $start}]]
     set depth [expr {[lindex $arrivals end] - $start}]
     if {$depth > $tree_budget} {
@@ -108,10 +133,13 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
 
     # logic that the reset itself holds
     # Where the reset enters logic directly, such as the parser's read enable, that input
-    # holds the gate once it is low. It is timed at 0 when it arrives no later than the
-    # earliest change that a cleared register can bring to the gate's other inputs.
-    foreach pin $other {
-        set arrival [get_property $pin arrival_max_fall]
+    # holds the gate once it is asserted. It is held at its asserted level when it arrives
+    # no later than the earliest change that a cleared register can bring to the gate's
+    # other inputs. Behind an inverter of the tree the asserted level is 1 and the edge
+    # rises. Synthesis put one there on the derivative, whose read enable is an OR of the
+    # inverted reset, and before three of release 2.0's pixel link loads.
+    dict for {pin level} $other {
+        set arrival [get_property $pin [expr {$level ? "arrival_max_rise" : "arrival_max_fall"}]]
         set cell [get_cells -of_objects $pin]
         set inputs [get_pins -of_objects $cell -filter "direction==input"]
         set others [lsearch -all -inline -not -exact [lmap input $inputs {get_full_name $input}] [get_full_name $pin]]
@@ -127,11 +155,11 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
                 $signal [get_full_name $pin] $arrival $glitch]
             exit 1
         }
-        puts [format "  other load %s at %.3f ns, held at 0; earliest change from a clear pin at its other inputs %s" \
-            [get_full_name $pin] $arrival [expr {$glitch eq "" ? "none" : "$glitch ns"}]]
+        puts [format "  other load %s at %.3f ns, held at %d; earliest change from a clear pin at its other inputs %s" \
+            [get_full_name $pin] $arrival $level [expr {$glitch eq "" ? "none" : "$glitch ns"}]]
     }
-    if {[llength $other]} {
-        set_case_analysis 0 $other
+    dict for {pin level} $other {
+        set_case_analysis $level $pin
     }
 
     # assertion edge
@@ -194,8 +222,8 @@ foreach {signal synchronizer} {host_link_rst_n u_core.u_host_link_reset pix_link
     if {$worst eq "" || [$first slack] < [$worst slack]} {
         set worst $first
     }
-    if {[llength $other]} {
-        unset_case_analysis $other
+    if {[dict size $other]} {
+        unset_case_analysis [dict keys $other]
     }
 }
 

@@ -1,6 +1,7 @@
 """okenite-cg hand-off views, read back once with the tools an integrator would use."""
 
 import argparse
+import collections
 import concurrent.futures
 import hashlib
 import json
@@ -14,8 +15,8 @@ import klayout.db as db
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "signoff/checks"))
 import common  # noqa: E402
+import lefdef  # noqa: E402
 
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
 TOLERANCE = 0.02
@@ -49,17 +50,21 @@ def run(command, log, **variables):
 
 
 def read_def(path):
-    """Die size in um and the number of ports of each pin."""
-    die, pins, name = None, {}, None
+    """Die size in um, the number of ports of each pin and the number of instances of each SRAM master."""
+    die, pins, name, components, srams = None, {}, None, False, collections.Counter()
     with open(path) as stream:
         for line in stream:
             words = line.split()
             if words[:1] == ["DIEAREA"]:
                 die = (int(words[6]) / 1000, int(words[7]) / 1000)
+            elif words[:1] == ["COMPONENTS"] or words[:2] == ["END", "COMPONENTS"]:
+                components = words[0] == "COMPONENTS"
+            elif components and words[:1] == ["-"] and words[2:3] and words[2].startswith("RM_IHPSG13_"):
+                srams[words[2]] += 1
             elif words[:1] == ["PINS"]:
                 name = ""
             elif name is not None and words[:2] == ["END", "PINS"] and die:
-                return die, {pin: max(ports, 1) for pin, ports in pins.items()}
+                return die, {pin: max(ports, 1) for pin, ports in pins.items()}, srams
             elif name is not None and words[:1] == ["-"]:
                 name = words[1]
                 pins[name] = 0
@@ -82,7 +87,8 @@ def timing(views, logs, report):
     tolerance = TOLERANCE * figures["period_ns"]
     lines = [f"(a) netlist, SPEF and SDC in sta, against sign-off's slack (tolerance {tolerance:.3f} ns, "
              f"{100 * TOLERANCE:g}% of {figures['period_ns']:g} ns)",
-             "unannotated: drivers that the SPEF leaves bare (pad-to-pin nets, unloaded SRAM outputs)",
+             "unannotated: drivers that the SPEF leaves bare (pad-to-pin nets, unloaded SRAM and spare cell outputs),",
+             "the same number in every session, since every corner's SPEF comes from one extraction",
              f"{'mode':6}{'corner':7}{'setup':>9}{'sign-off':>10}{'hold':>9}{'sign-off':>10}{'unannotated':>13}"]
 
     def session(mode, corner):
@@ -99,10 +105,12 @@ def timing(views, logs, report):
     with concurrent.futures.ThreadPoolExecutor(len(sessions)) as pool:
         results = dict(zip(sessions, pool.map(lambda pair: session(*pair), sessions)))
     passed = True
+    fewest = min(unannotated for _setup, _hold, unannotated in results.values())
     for (mode, corner), (setup, hold, unannotated) in results.items():
         expected_setup = figures[f"setup_slack_{mode}_{CORNERS[corner]}_ns"]
         expected_hold = figures[f"hold_slack_{mode}_{CORNERS[corner]}_ns"]
-        agree = abs(setup - expected_setup) <= tolerance and abs(hold - expected_hold) <= tolerance
+        agree = (abs(setup - expected_setup) <= tolerance and abs(hold - expected_hold) <= tolerance
+                 and unannotated == fewest)
         passed &= agree
         lines.append(f"{mode:6}{corner:7}{setup:9.4f}{expected_setup:10.4f}{hold:9.4f}{expected_hold:10.4f}"
                      f"{unannotated:13d}  {'agrees' if agree else 'DIFFERS'}")
@@ -178,8 +186,8 @@ def liberty(views, logs):
     return passed, lines
 
 
-def gds(views, die):
-    """(d) The GDS's top cell and its box against the DEF's die."""
+def gds(views, die, srams):
+    """(d) The GDS's top cell and its box against the DEF's die, and each SRAM's cell against its master's LEF."""
     layout = db.Layout()
     try:
         layout.read(str(views / "okenite_chip.gds"))
@@ -188,25 +196,68 @@ def gds(views, die):
     tops = [cell.name for cell in layout.top_cells()]
     box = layout.top_cells()[0].dbbox() if tops else db.DBox()
     passed = tops == ["okenite_chip"] and (box.left, box.bottom, box.right, box.top) == (0, 0, *die)
-    return passed, ["(d) GDS in klayout",
-                    f"top cells {' '.join(tops) or 'none'}, box ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um, "
-                    f"DEF die (0, 0) to ({die[0]:g}, {die[1]:g}) um  {'agrees' if passed else 'DIFFERS'}"]
+    lines = ["(d) GDS in klayout, with the LEF of each SRAM master that the sign-off configuration names",
+             f"top cells {' '.join(tops) or 'none'}, box ({box.left:g}, {box.bottom:g}) to ({box.right:g}, {box.top:g}) um, "
+             f"DEF die (0, 0) to ({die[0]:g}, {die[1]:g}) um  {'agrees' if passed else 'DIFFERS'}"]
+
+    # Each SRAM's cell must be its master's layout: as many placements as the DEF has, its
+    # box to the LEF's size and a label on every LEF pin. The kit's layouts draw a bus bit
+    # as A_ADDR<0> where the LEF has A_ADDR[0], and reach a little below the LEF's origin.
+    masters = common.srams()
+    paths = [common.existing(common.platform() / "lef" / f"{name}.lef") for name in masters]
+    library = lefdef.read_lef(paths)
+    placed = collections.Counter()
+    top = layout.cell("okenite_chip")
+    for instance in top.each_inst() if top else []:
+        if instance.cell.name in masters:
+            placed[instance.cell.name] += instance.size()
+    for name in sorted(set(srams) - set(masters)):
+        passed = False
+        lines.append(f"{name}: {srams[name]} in the DEF, not an SRAM of the sign-off configuration  DIFFERS")
+    for name, path in zip(masters, paths):
+        macro = library.macros.get(name)
+        if macro is None:
+            raise CannotRun(f"{common.shown(path)} has no MACRO {name}")
+        cell = layout.cell(name)
+        if cell is None:
+            passed = False
+            lines.append(f"{name}: no cell in the GDS, {srams[name]} in the DEF  DIFFERS")
+            continue
+        cell_box = cell.dbbox()
+        labels = {text.text.string.replace("<", "[").replace(">", "]")
+                  for layer in layout.layer_indexes() for text in cell.shapes(layer).each(db.Shapes.STexts)}
+        unlabelled = sorted(set(macro.pins) - labels)
+        unknown = sorted(labels - set(macro.pins))
+        agree = (placed[name] == srams[name] > 0 and not unlabelled and not unknown and cell_box.left == 0
+                 and abs(cell_box.right - macro.width) < 0.001 and abs(cell_box.top - macro.height) < 0.001)
+        passed &= agree
+        lines.append(f"{name}: {placed[name]} in the GDS, {srams[name]} in the DEF; cell to ({cell_box.right:g}, "
+                     f"{cell_box.top:g}) um, LEF {macro.width:g} x {macro.height:g} um; {len(macro.pins)} LEF pins, "
+                     f"{len(labels)} labels  {'agrees' if agree else 'DIFFERS'}")
+        for kind, names in (("LEF pins without a label", unlabelled), ("labels that are no LEF pin", unknown)):
+            if names:
+                lines.append(f"  {kind}: {' '.join(names[:8])}{' ...' if len(names) > 8 else ''}")
+    return passed, lines
 
 
 def record(views, layout, gds_file, reports):
     """(e) The sign-off runs whose parasitics, figures and currents the views carry judged this layout."""
     layout_digest, gds_digest = sha256(layout), sha256(views / "okenite_chip.gds")
-    layout_key, gds_key = common.shown(layout), common.shown(gds_file)
+
+    # Sign-off names the files of the configuration, so the views' copies are looked up
+    # under those names, wherever they were made from.
+    layout_key = common.shown(common.final_file("def") or layout)
+    gds_key = common.shown(common.final_file("gds") or gds_file)
     lines, passed = ["(e) sign-off runs behind the views"], sha256(gds_file) == gds_digest
     if not passed:
-        lines.append(f"the GDS view is not {gds_key}  DIFFERS")
+        lines.append(f"the GDS view is not {common.shown(gds_file)}  DIFFERS")
     for path, report in reports.items():
         judged = report.get("inputs", {})
         same = judged.get(layout_key) == layout_digest and judged.get(gds_key, gds_digest) == gds_digest
         passed &= same
         lines.append(f"{path}: {report.get('verdict')}, {layout_key} {judged.get(layout_key, 'none')[:12]}"
                      + (f", {gds_key} {judged[gds_key][:12]}" if gds_key in judged else "")
-                     + f"; views from {layout_key} {layout_digest[:12]}, GDS {gds_digest[:12]}  {'agrees' if same else 'DIFFERS'}")
+                     + f"; views from {common.shown(layout)} {layout_digest[:12]}, GDS {gds_digest[:12]}  {'agrees' if same else 'DIFFERS'}")
     return passed, lines
 
 
@@ -225,7 +276,7 @@ def main():
     lines, results = [f"okenite_chip hand-off views in {views}, read back", ""], []
     try:
         reports = {path: json.loads(Path(path).read_text()) for path in (arguments.signoff, arguments.cold)}
-        die, pins = read_def(arguments.layout)
+        die, pins, srams = read_def(arguments.layout)
     except (CannotRun, OSError, ValueError) as error:
         reports, die = {}, None
         lines += [f"cannot run: {error}", ""]
@@ -234,14 +285,14 @@ def main():
         checks = [("(a) timing", lambda: timing(views, logs, reports[arguments.signoff])),
                   ("(b) LEF", lambda: lef(views, logs, die, pins)),
                   ("(c) Liberty", lambda: liberty(views, logs)),
-                  ("(d) GDS", lambda: gds(views, die)),
+                  ("(d) GDS", lambda: gds(views, die, srams)),
                   ("(e) sign-off runs", lambda: record(views, arguments.layout, arguments.gds, reports))]
         for name, check in checks:
             try:
                 passed, text = check()
             except Refused as error:
                 passed, text = False, [f"{name}: {error}"]
-            except (CannotRun, OSError, KeyError, ValueError) as error:
+            except (CannotRun, common.CannotRun, OSError, KeyError, ValueError) as error:
                 passed, text = None, [f"{name} cannot run: {error!r}"]
             results.append(passed)
             lines += text + [""]
