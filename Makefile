@@ -580,7 +580,7 @@ views-readback:
 
 # the committed pad order table, from the final layout
 pad-table: $(FINAL).def
-	$(PAD_TABLE) doc/pad_order.rst
+	$(PAD_TABLE) $(PAD_ORDER)
 
 # Sign-off's power window is the workload's busy line, whose power is the higher. The core
 # supplies carry more current on the cold-cache line, so power and drop are measured there
@@ -1009,9 +1009,10 @@ $(FLOW64)/eco.def: $(FLOW64)/eco.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	$(PYTHON_EXE) flow/eco_library_table.py --stage eco figures --before $(DERIVATIVE_ECO)/before \
 		--after $(DERIVATIVE_ECO)/after --log $(FLOW64)/eco.log --out $(DERIVATIVE_ECO)/figures.rst || { rm -f $@; exit 1; }
 
-DERIVATIVE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(DERIVATIVE_SETTINGS) $(FLOW64)/eco.def
+DERIVATIVE_INPUTS_final = flow/finish.tcl flow/check_ties.tcl $(LAYOUT_SETUP) $(DERIVATIVE_SETTINGS) $(FLOW64)/eco.def
 $(FLOW64)/final.def $(FLOW64)/final.v &: $(FLOW64)/final.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	$(DERIVATIVE_LAYOUT) flow/finish.tcl > $(FLOW64)/final.log 2>&1 || { tail -20 $(FLOW64)/final.log; exit 1; }
+	$(call CHECK_TIES,$(FLOW64)/final.def,$(FLOW64)/check_ties.log) || { rm -f $(FLOW64)/final.def; exit 1; }
 
 DERIVATIVE_INPUTS_gds = flow/gds.py $(FLOW64)/final.def
 $(FLOW64)/sealring.gds: $(FLOW64)/final.def
@@ -1023,6 +1024,27 @@ $(FLOW64)/final.gds: $(FLOW64)/gds.stamp $(FLOW64)/sealring.gds
 	$(PYTHON_EXE) flow/gds.py $(FLOW64)/final.def $@ --seal $(FLOW64)/sealring.gds --macro $(DERIVATIVE_BANK_SRAM) \
 		> $(FLOW64)/gds.log 2>&1 || { rm -f $@; tail -20 $(FLOW64)/gds.log; exit 1; }
 	@grep -E "^density" $(FLOW64)/gds.log
+
+# Tie nets: one tie cell each, no buffer behind it, and its loads within 80 um.
+# $(call CHECK_TIES,DEF,LOG) fails on any miss. The final stage runs it, and check-ties
+# runs it on TIES_DEF without rebuilding anything. The fault case plants a buffer behind
+# one tie and moves another 300 um from its loads, and must fail on both.
+CHECK_TIES = ( CHECK_DEF=$(1) FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_ties.tcl > $(2) 2>&1; status=$$?; \
+	grep -E "^(MISS|ties|Error)" $(2); exit $$status )
+TIES_DEF ?= $(FLOW64)/final.def
+.PHONY: check-ties check-ties-fault
+check-ties:
+	@mkdir -p $(CI_DIR)
+	@$(call CHECK_TIES,$(TIES_DEF),$(CI_DIR)/check_ties.log)
+check-ties-fault:
+	@mkdir -p $(CI_DIR)
+	@CHECK_DEF=$(TIES_DEF) CHECK_EDIT=tests/cases/tie_faults.tcl FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_ties.tcl \
+		> $(CI_DIR)/check_ties_fault.log 2>&1 && { echo "the tie check passed a layout with planted faults"; exit 1; }; \
+	grep -q "^MISS .* feeds sg13g2_buf_1 planted_tie_buffer" $(CI_DIR)/check_ties_fault.log \
+		|| { tail -20 $(CI_DIR)/check_ties_fault.log; echo "no miss for the planted buffer"; exit 1; }; \
+	grep -q "^MISS .* reaches .* [0-9.]* um away" $(CI_DIR)/check_ties_fault.log \
+		|| { tail -20 $(CI_DIR)/check_ties_fault.log; echo "no miss for the moved tie"; exit 1; }; \
+	echo "planted faults found: $$(grep -c '^MISS' $(CI_DIR)/check_ties_fault.log) misses"
 
 .PHONY: derivative-synth derivative-place derivative-cts derivative-route derivative
 derivative-synth: $(DERIVATIVE_NETLIST)

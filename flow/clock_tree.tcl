@@ -198,8 +198,15 @@ foreach iterm $sram_pins {
 }
 
 # timing behind the tree
+# Setup repair also pads the hold misses that it meets. Where a miss comes from a shared
+# input, such as a reset pad in shift mode, it pads the register's D pin, and the hold
+# repair after it then pads the shared net as well, which leaves the first cells on the
+# register's setup path for nothing. A grade can repair hold first.
 time_both_modes
 estimate_parasitics -placement
+if {$hold_before_setup} {
+    repair_timing -hold -hold_margin $early_hold_margin
+}
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin $early_hold_margin
 

@@ -14,6 +14,13 @@ set bank_clock_lead 0.8
 # than 0.44 ns ahead of the leaves.
 set sram_tap_reach 250.0
 
+# tie nets
+# Global placement's repair built the reset pins' tie net into chains of 1-drive buffers
+# across hundreds of microns, over the slew limit at sign-off. Kept whole there, the net
+# gets its ties at the loads in detailed placement, and repair_design shares each tie
+# among neighbours.
+set whole_tie_nets 1
+
 # spare groups and reset trees stand between the scan chains and detailed placement
 set stage_inputs {placed reset_tree}
 
@@ -53,6 +60,16 @@ set grade_south_band 60.0
 set grade_channel 189.0
 set grade_spine 230.0
 
+# pin edge ends
+# Global routing left its crowded gcell edges where the channels' bank buses meet the
+# spine and the side bands, within about 120 um of the ends of the pin edges, and beside
+# a bank's side where wires round its corner. Cells there are held to 40% density, in
+# boxes 120 um along each pin edge and 120 um out past its end, 40 um into the channel and
+# 120 um down the bank's side. With 40 um down the side, edges beside bank 1's east side
+# stayed over.
+set grade_pin_end_density 40
+set grade_pin_end_box {120 120 40 120}
+
 # Two arrangements were placed on this core with 190 um between the bank columns, each to
 # detailed placement with spares and reset trees, then routed globally. A is the rows
 # above. B stood the banks upright (R90 and R270) in two tiers of four, each pair facing a
@@ -77,6 +94,12 @@ set grade_spine 230.0
 # total wire does not pay for its grid: upright, the banks' Metal4 supply pins run along
 # the Metal5 straps instead of across them, so the straps reach each upright bank with 36
 # vias, against 1,904 on a bank in rows.
+
+# hold repair first
+# The worst core register path of the first pass carried two delay cells at its D pin
+# that setup repair had put there for a reset pad's hold in shift mode, before the hold
+# repair padded the reset pad's own net. Hold repair now comes first.
+set hold_before_setup 1
 
 # repair margins
 # As release 2.0: the post-route stage repairs setup and hold to 0.03 ns on sign-off's

@@ -206,7 +206,35 @@ foreach {inst orientation} $placed {
     }
     create_blockage -region [list $left $bottom $right $top]
 }
+
 cut_rows
+
+# pin edge ends
+# A bank's read and write buses leave along its whole pin edge and gather where the edge
+# ends, at the spine or a side band, and wires that round the bank's corner join them
+# there. A grade can hold the cell density down in a box at each end of each pin edge:
+# along the edge and out past its end, into the channel and down the bank's side.
+if {[info exists grade_pin_end_density]} {
+    lassign $grade_pin_end_box along out channel side
+    foreach {inst orientation} $placed {
+        set box [$inst getBBox]
+        if {$orientation eq "R0"} {
+            set edge [expr {[$box yMin] / double($dbu)}]
+            set bottom [expr {$edge - $channel}]
+            set top [expr {$edge + $side}]
+        } else {
+            set edge [expr {[$box yMax] / double($dbu)}]
+            set bottom [expr {$edge - $side}]
+            set top [expr {$edge + $channel}]
+        }
+        set west [expr {[$box xMin] / double($dbu)}]
+        set east [expr {[$box xMax] / double($dbu)}]
+        foreach {left right} [list [expr {$west - $out}] [expr {$west + $along}] [expr {$east - $along}] [expr {$east + $out}]] {
+            create_blockage -region [list [expr {max($left, $core_left)}] $bottom [expr {min($right, $core_right)}] $top] \
+                -max_density $grade_pin_end_density
+        }
+    }
+}
 
 # Pads and SRAMs keep their cells and places from here on.
 foreach inst [[ord::get_db_block] getInsts] {

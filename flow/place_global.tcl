@@ -61,6 +61,26 @@ foreach pad [$block getInsts] {
     }
 }
 
+# tie nets
+# Timing-driven placement buffers a tie net like any other net. The derivative's one tie
+# for the reset pins of unreset registers came out as 1,300 buffers in 31 levels, which
+# the ties of detailed placement then fed from their roots, so a grade can keep its tie
+# nets whole here.
+set tie_nets {}
+if {$whole_tie_nets} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend tie_nets [[$iterm getNet] getName]
+                }
+            }
+        }
+    }
+    set_dont_touch $tie_nets
+    puts "ties: [llength $tie_nets] tie nets kept whole"
+}
+
 # The standard cells fill under half of the free core. A target density of 0.6 keeps each
 # unit together near its SRAMs and pads instead of spreading it thinly over the core.
 global_placement -timing_driven -routability_driven -density 0.6
@@ -74,6 +94,10 @@ set gaps [sta::redirect_string_end]
 if {$gaps ne ""} {
     puts $gaps
     error "the constraints leave gaps"
+}
+
+if {[llength $tie_nets]} {
+    unset_dont_touch $tie_nets
 }
 
 estimate_parasitics -placement

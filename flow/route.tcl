@@ -28,6 +28,40 @@ foreach scene {slow fast shift_slow shift_fast} {
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $early_hold_margin
+
+# far tie loads
+# Ties that detailed placement shared among neighbours can end up far from a load once
+# the clock tree and the repairs have moved cells. Such a load gets a tie of its own.
+if {$whole_tie_nets} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set retied 0
+    foreach tie [$block getInsts] {
+        set master [$tie getMaster]
+        if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$tie getName]]} continue
+        set output [$tie findITerm [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+        lassign [$output getAvgXY] found tie_x tie_y
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found load_x load_y
+            if {abs($load_x - $tie_x) + abs($load_y - $tie_y) <= $tie_reach * $dbu} continue
+            set own [odb::dbInst_create $block $master [$tie getName]_$retied]
+            set net [odb::dbNet_create $block [$tie getName]_net_$retied]
+            set load [$iterm getInst]
+            set kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $load setDoNotTouch $kept
+            [$own findITerm [[$output getMTerm] getName]] connect $net
+            $own setLocation [expr {round($load_x)}] [expr {round($load_y)}]
+            $own setPlacementStatus PLACED
+            incr retied
+        }
+    }
+    puts "ties: $retied far loads given ties of their own"
+    global_connect
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

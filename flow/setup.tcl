@@ -12,7 +12,9 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 # post-route stage, stages of its own between the released ones, the core and a shift of
 # the east SRAM column, the post-route stage's parasitics, margins and forwarded clock
 # buffer, an SRAM of another size for the coverage banks with the lead of its clock, and
-# the distance beyond which an SRAM clock tap takes a stronger buffer.
+# the distance beyond which an SRAM clock tap takes a stronger buffer, whether tie nets
+# stay whole through global placement and how far the routing stage lets a tie stand from
+# its loads, and whether the clock tree stage repairs hold ahead of setup.
 set func_sdc constraints/func.sdc
 set early_hold_margin 0.1
 set stage_inputs {}
@@ -25,6 +27,9 @@ set sram_clock_lead 0.5
 set bank_sram {}
 set bank_clock_lead $sram_clock_lead
 set sram_tap_reach Inf
+set whole_tie_nets 0
+set tie_reach 60.0
+set hold_before_setup 0
 if {[info exists ::env(FLOW_GRADE)]} {
     source $::env(FLOW_GRADE)
 }
