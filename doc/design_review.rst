@@ -242,24 +242,24 @@ A reading of the plan for the 64-tile derivative against the requirements, the s
      - The 64-tile gain holds only inside the per-set bound. Hashed at random, a caption of 40 distinct keys puts a fifth key in some set on about 90% of lines, and a fifth key finds its set protected, so its glyph never shows. The plan's claim that 64 tiles fit any caption was wrong, and the case generator's code picker kept every set within four keys.
      - serious
      - The capacity is stated as the bound at 16 sets. The hash folds the key into 4-bit groups, so that a host can place a caption within the bound (glyph cache document, interface section Glyph codes of the 64-tile derivative). The generator refuses a case meant to cross the bound that does not.
-     - ``caption64`` (64 keys, four in every set) exact on the 64-tile RTL, ``caption64_on32`` with status bit 1 and the counter at 255 on both 32-tile levels (extra bench), ``string64`` (codes in string order, 16 failed allocations) and ``cache_bound64`` (a fifth key of one set); ``caption64`` fails on the 32-tile RTL
+     - In run 20 ``cache_bound64`` (a fifth key of one set) and ``caption64`` (64 keys, four in every set, exact once rendered) passed on the 64-tile RTL and failed on the 32-tile RTL, ``caption64_on32`` showed status bit 1 and the counter at 255 on both 32-tile levels (extra bench), and ``string64`` (codes in string order) passed with 16 failed allocations. ``caption64`` also caught control mutant 95, which the first 34-key caption let pass. In run 21 the twelve runs passed on the RTL and gatesim 24 of 24 on both netlists, with mutants 30 of 30 and 20 of 20 in control logic.
    * - DR-22
      - The file lists of releases 1.1 to 1.3, both 32-tile design files and release 2.0's synthesis would have read the derivative's text.
      - serious
      - Release 2.0's text of every changed file is kept in ``release/2.0/``, and every earlier list, both design files and release 2.0's synthesis name it. Only ``design64.json`` reads the changed ``rtl/``.
-     - releases 1.0 to 2.0 rebuilt with run 18's checksums (run 20); ``make equiv-release-2.0`` proves release 2.0's netlist equal to ``release/2.0/rtl.f`` and to ``rtl/`` at 8 sets, and finds a planted pad inversion
+     - In run 20 releases 1.0 to 2.0 rebuilt in a fresh clone with every checksum of run 18, and ``make equiv-release-2.0`` proved release 2.0's netlist equal to ``release/2.0/rtl.f`` and to ``rtl/`` at 8 sets and found a planted pad inversion. In run 21 releases 1.0 to 2.0 rebuilt from commit c5ce606 with every checksum of run 18, and the release run's build of release 2.0 had the same.
    * - DR-23
      - The upright-bank arrangement did not fit the core, and costing it on a larger core would flatter it.
      - serious
      - Both arrangements are costed on one core, and B is counted only with all eleven strips and both side bands inside it.
-     - both placed on the 2,492.8 um core with bank-bus wire length, global route and path groups (specification, section Derivative with a 64-tile cache); rows kept
+     - In run 20 both were placed on the 2,492.8 um core (specification, section Derivative with a 64-tile cache). A's bank SRAM pin nets were 49.2 mm long against B's 57.4 mm, its global route left 6 gcell edges over against 9, and its core registers kept +0.211 ns against +0.143 ns, so the rows are kept. Run 21 builds the rows.
    * - DR-24
      - The cache's second half was under-counted.
      - minor
      - The synthesis of the 64-tile RTL sets the size and the outline.
-     - synthesis at 8.333 ns: +5,376 cells and +0.091 mm² against the plan's 3,000 cells and 0.10 mm², so the specification now plans 58,300 cells
+     - In run 20 synthesis at 8.333 ns gave 58,296 cells, +5,376 cells and +0.091 mm² against the plan's 3,000 cells and 0.10 mm², so the specification now plans 58,300 cells. In run 21 synthesis gave the same 58,296 cells (58,261 by sign-off's count), and the layout held 1.770 mm² of standard cells.
    * - DR-25
      - The stack height and channel room were overstated.
      - minor
-     - The rows keep no north band, and the channel width is judged on the congestion map.
-     - global route of the first pass on 189 um channels and a 230 um spine: 29 gcell edges 34 tracks over their adjusted capacity, all with free tracks, most where the spine meets channel B; detailed routing clean (run 20). Left for the derivative's closure
+     - The rows keep no north band, and the channel width is judged on the congestion map. For the release, cells are held to 40% density at both ends of every SRAM pin edge, where the bank buses meet the spine and the side bands.
+     - In run 20 the global route on 189 um channels and a 230 um spine left 29 gcell edges 34 tracks over their adjusted capacity, all with free tracks, most where the spine meets channel B, and detailed routing was clean. In run 21, with the density boxes, the global route leaves 1 gcell edge 1 track over, beside bank 1's east side and detailed routing ends with 0 violations.

@@ -1,7 +1,7 @@
 okenite-cg integration notes
 ============================
 
-okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
+okenite-cg is a 3,000 um square die on IHP SG13G2 with one ring of 84 pads, 60 for signals and 24 for supplies. Release 3.0, the derivative with twice the glyph cache, is 3,232 um square with the same pads (section Release 3.0). Each pad cell has a 70 um bond pad outside it. The core runs from 1.2 V and the pad ring from 3.3 V. The chip takes three asynchronous clocks, a 16-bit host port and the two video references, and it drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock. The interface document (okenite-cg interface) describes what the pins do. These notes add what the board and its bring-up need on top of that.
 
 Release 1.3 changes the line reader and the blitter so that a reference that breaks the interface's rules for a moment disturbs only a line or two (section Starved lines), as a metal-only ECO on release 1.2's spare cells (section Spare cells). Every cell, fill and the supply layers stay as in release 1.2, and only signal wiring on Metal1 to Metal5 changes. Release 1.2 changes the pixel side's logic so that a starved line no longer disturbs the lines after it, as a functional ECO on release 1.1's layout, and adds the spare-cell groups. Pads, pin order, outline, clock trees and the place of every released cell stay as in release 1.1. Release 1.1 keeps the layout of release 1.0 and adds a timing ECO on it. The ECO added 32 hold buffers and an ``sg13g2_buf_4`` before the ``vid_clk_out`` pad, resized one cell and moved none. Release 1.1 is signed off under both revisions of the kit's core cell Liberty, the flow platform's 0.1.3 and the kit's own 0.1.4 (specification, section Cell Liberty). Measured figures come from run 17, the release 1.3 run (see its record), where a table names it, and from runs 16 and 15, the release 1.2 and 1.1 runs, where a table names those. Releases 1.2 and 1.3 move those figures by a few picoseconds at most, as the records of runs 16 and 17 show, but for the scan chain lengths and the supply figures, which are given for run 17. They are given under revision 0.1.4, with which the hand-off views are timed. Where revision 0.1.3 gives a different figure that matters to the board or to a chip that takes this block, both are given and each revision is named. Each table names the run that made its figures. Timing uses three corners:
 
@@ -69,6 +69,54 @@ Release 2.0 is the 135 MHz speed grade of the chip. A board sees no change at th
 
 Inside the chip the core is 2,260 um square instead of 2,240 um, the east SRAM column stands 7 um further east, and every cell is placed anew (specification, section Speed grade 135 MHz). The behaviour at the pins changes in two places, each a fix. Status bit 2 is now also set when a line end comes in the very cycle of line 0's last group write, where release 1.3 sent line 1 out empty without it. When a link reset asserts, a cache invalidation or an event already under way completes instead of being cut inside its cycle, and the parser takes no FIFO word in that cycle. The hand-off views of release 2.0 come from ``make views`` on its layout, timed with revision 0.1.4.
 
+Release 3.0
+-----------
+
+Release 3.0 is a derivative of the chip with twice the glyph cache. A board sees a larger die, 3,232 um square instead of 3,000 um, with the same 84 pads on release 2.0's sides and in release 2.0's order, so a package for the larger die can keep release 2.0's pin-out. The pads are spaced anew, each side again split into equal shares. They stand 108 um apart on the west and south sides (98.3 um in release 2.0), about 103.7 um apart on the east side (94.4 um) and about 235.6 um apart on the north side (214.6 um). Every side keeps the supply pads of section Supplies, and the bond pad centres stay 105 um in from the die edge. The derivative's pad table is the second one in section Pads. Pins, port budgets, the board load, clock edges and video timing are those of release 2.0, but ``core_clk`` runs at 120 MHz, as in releases 1.0 to 1.3. The figures of the other sections are not the derivative's, and this section gives its own, from its release run (run 21).
+
+.. list-table:: Release 3.0 against release 2.0, revision 0.1.4
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run 21)
+     - release 2.0 (run 18)
+   * - core clock at the slow corner
+     - 120 MHz, setup slack +0.270 ns
+     - 135 MHz, setup slack +0.093 ns
+   * - hold at the fast corner, both modes
+     - +0.032 ns
+     - +0.031 ns
+   * - power, busy line
+     - 55.7 mW (0.1.3: 55.4 mW)
+     - 57.3 mW (0.1.3: 57.0 mW)
+   * - power, cold-cache line
+     - 49.8 mW (0.1.3: 49.4 mW)
+     - 51.9 mW (0.1.3: 51.6 mW)
+   * - static drop at 1.25 times the peak
+     - 0.28% VDD and 0.28% VSS on the busy line, 0.28% VDD and 0.31% VSS on the cold-cache line (own); 0.23% and 0.25% at sign-off
+     - 0.30% VDD and 0.28% VSS on the busy line, 0.31% on both on the cold-cache line (own); 0.24% at sign-off
+   * - worst supply segment at 1.25 times the peak
+     - 37.7% (VDD, Metal1, busy line), 37.3% on the cold-cache line; VSS at most 34.5% (own)
+     - 40.1% (VSS, TopMetal1, cold-cache line), 35.0% on the busy line; VDD Metal1 at most 31.9% (own)
+   * - pixel clock insertion, slow / typical / fast
+     - 2.273 / 1.408 / 0.930 ns (own)
+     - 2.283 / 1.418 / 0.938 ns (own)
+   * - video outputs against ``vid_clk_out``, output setup (slow) and hold (fast)
+     - +1.448 ns and +0.305 ns
+     - +1.462 ns and +0.302 ns
+   * - scan chains
+     - 16 chains of 171 to 1,210 registers
+     - 16 chains of 171 to 1,135 registers
+   * - spare groups
+     - 169 groups of 16 cells, every register within 125.0 um of a group before legalization
+     - 161 groups of 11 cells, every register within 124.5 um of a whole group
+
+Inside the chip the core is 2,492.8 um square, 369.6 um in from each die edge, as the utilization rule set it at the derivative's RTL freeze (specification, section Derivative with a 64-tile cache (release 3.0)). It holds eleven SRAMs. The eight coverage banks are ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros of 784.48 × 336.46 um with eight tiles each, and the outline store and the two line buffers stay ``RM_IHPSG13_1P_512x64_c2_bm_bist``. They keep release 2.0's six rows of two strips with a spine between the columns, but without the logic band along the north edge. The 1024x64 gives its read data 7.27 to 7.41 ns after its clock at the slow corner, 0.86 ns later than the 512x64. We therefore take the coverage banks' clocks from the tree 0.8 ns ahead of the register leaves, and the other three SRAMs' 0.5 ns ahead as in release 2.0.
+
+The cache holds 64 tiles in 16 sets of four ways, where release 2.0 has 8 sets. The content bound keeps its form, at most four distinct keys of one set over any two adjacent tile rows, counting all layers, so a caption within it can now need up to 64 distinct keys. For one size, phase and tile position the four glyph codes with equal ``code[3:0] XOR code[5:4]`` share a set, and a host keeps a caption within the bound by giving a fifth glyph of a set a code of another set (interface, section Glyph codes of the 64-tile derivative). Such a caption of more than 32 keys shows whole on release 3.0, while release 2.0 leaves out the glyphs that find their set full and sets status bit 1.
+
+Nothing changes at the pins, and the host sees the same packets, status bits, interrupt selects and failed-allocation counter. Inside, the RTL is release 2.0's built with the cache size define at 16 sets (``OKENITE_CACHE_SETS``), so the glyph cache's tag and LRU registers double and the tile slot and bank address each take one more bit. The hand-off views of release 3.0 come from ``make views RELEASE=3.0``, which writes them to ``build/views64/`` with the derivative's pad table and reads each back as in section Hand-off views, timed with revision 0.1.4. The read-back in run 21 passed 5 of 5.
+
 Pads
 ----
 
@@ -79,6 +127,10 @@ Inputs use ``sg13g2_IOPadIn`` and outputs use the 16 mA ``sg13g2_IOPadOut16mA``.
 The table below is generated from the final DEF. Pads are numbered counter-clockwise as seen from above, from 1 at the north end of the west side (the IOVDD pad above ``host_ready``). The count runs down the west side, east along the south side, up the east side and west along the north side. Bond pad centres are in um from the lower left corner of the die.
 
 .. include:: pad_order.rst
+
+Release 3.0 keeps this numbering, the sides and the order on its 3,232 um die. Its pads stand at the positions of the table below, generated in the same way from its final DEF.
+
+.. include:: pad_order64.rst
 
 Supplies
 --------

@@ -3,10 +3,26 @@ okenite-cg release notes
 
 Every release is one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
 
-Release 3.0, first pass
------------------------
+Release 3.0
+-----------
 
-Release 3.0, the derivative with a 64-tile cache, is not released. Its RTL is frozen at commit a2880ce, and its first full pass (run 20, the layout of commit d21e092 on a 3,232 um die) ends ``SIGNOFF FAIL`` under both cell revisions with 29 checks passed. The electrical check finds 16 pins of two constant-high nets over their slew limit, and the record check finds no row for the derivative, which is not recorded until it is released. Setup keeps +0.119 ns and hold +0.030 ns under revision 0.1.4, utilization is 51.8% (53.0% with the spare groups), and the own scripts pass 9 of 9 under each revision. The README lists what stays open for its closure.
+Release 3.0 is commit 9412241, the derivative with twice the glyph cache. It holds 64 tiles in 16 sets behind eight 1024x64 coverage banks and runs ``core_clk`` at 120 MHz on a die of 3,232 um, with release 2.0's pads on the same sides and in the same order (specification, section Derivative with a 64-tile cache (release 3.0)). Its RTL is frozen at commit a2880ce. Run 21, ``make signoff RELEASE=3.0 SIGNOFF_FLAGS=--release`` on that commit, built release 2.0's layout for the frozen pad order and the derivative in ``build/flow64``, and ended ``SIGNOFF PASS okenite64-kit: 31 passed`` and ``SIGNOFF PASS okenite64-platform: 31 passed``, with the own scripts 9 of 9 and the link reset assertion passing under each, the views read back 5 of 5, and the kit's 272 extra DRC rules at 0 markers on its GDS. The integration notes (section Release 3.0) compare its figures with release 2.0's.
+
+The first pass (run 20, the layout of commit d21e092) ended ``SIGNOFF FAIL`` under both cell revisions with 29 checks passed, on 16 pins of two constant-high nets over their slew limit and on the missing record row. For the release run the tie nets stay whole through global placement, detailed placement and the routing stage give the tied pins ties near them, and the final stage checks every tie net for a buffer behind its tie or a load more than 80 um away. Cells are held to 40% density at both ends of every SRAM pin edge, where the first pass's global route crowded. The clock tree stage repairs hold before setup, because in the first pass setup repair had left delay cells for a reset pad's hold in shift mode on the worst core register path. The first pass's gap of 110 ps at the typical corner between the post-route stage and sign-off came from comparing the stage's register figure with sign-off's worst, which includes the output ports, and the comparison now takes the worse of the stage's register and output figures. The two cell revisions sign off one after the other to stay within the machine's memory, and ``make views RELEASE=3.0`` writes the hand-off views to ``build/views64/``.
+
+Against release 2.0 (0.1.4): setup at the slow corner +0.270 ns at 8.333 ns (release 2.0: +0.093 ns at 7.407 ns); hold at the fast corner +0.032 ns in both modes (+0.031 ns); the video output window +1.448 ns setup and +0.305 ns hold; power 55.7 mW on the busy line and 49.8 mW on the cold-cache line (57.3 and 51.9 mW); drop at 1.25 times the peak at most 0.31% and the worst supply segment 37.7% of its limit (0.31% and 40.1%). Utilization is 51.9% without the spare groups and 53.1% with them, on the 2,492.8 um core. Every tie net has one tie, none has a buffer, and the farthest load stands 76.8 um from its tie.
+
+Open at release 3.0
+~~~~~~~~~~~~~~~~~~~
+
+* Global routing ends with one gcell edge one track over its adjusted capacity, beside bank 1's east side, where the router finds free tracks and detailed routing is clean. Three attempts on the cell density at the ends of the SRAM pin edges took the first pass's 29 edges down to 1 and moved the rest from place to place (run 21).
+* Release 2.0's final layout, which is released and stays as it is, keeps two tie nets behind inverters, one of them with a load 417 um from its tie. The tie net check written for release 3.0 finds both. Its slews were within their limits at sign-off.
+* The derivative's workload keeps 30 keys, at most two a set, since a flush of 64 keys takes about 44 lines to render, longer than a 17-line field. ``caption64`` and ``cache_bound64`` cover the full cache.
+* The scan converter is not fenced into row A's east strip as the plan put it, because fenced there it left placement 1.374 ns short. The channels are 189 um.
+* The equivalence fault case of ``make equiv-release-2.0-fault`` inverts a pad, because a planted change of one hash bit ended without an answer.
+* 58,261 cells by sign-off's count against the plan's 58,300 and the ceiling of 68,000. The Liberty views leave out ``-through`` and ``-to`` exceptions, and the SPEF views keep sign-off's ``*DATE`` line, as in release 2.0.
+* Sign-off's RTL check rests 155 of 54,896 compare points on 20,000 random cycles.
+* The link reset check, the own drop and electromigration script and the bench's SRAM select check keep the limits that release 2.0's notes give.
 
 Release 2.0
 -----------

@@ -545,7 +545,7 @@ The stages before routing repair setup with the margins of release 1.0 and hold 
 Derivative with a 64-tile cache (release 3.0)
 ---------------------------------------------
 
-Release 3.0 is a derivative with twice the glyph cache: 64 tiles in 16 sets of four ways, behind eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` coverage banks of eight tiles each. Everything else is release 2.0's design at the mission's 120 MHz, with every budget of the 120 MHz grade, the same 84 pads in the same order on the same sides, and revision 0.1.4 of the cell Liberty from synthesis on. A caption within the content bound (section Glyph cache), at most four distinct keys of one set over any two adjacent tile rows, shows whole once rendered, so the derivative shows up to 64 distinct keys where the other releases show 32. The interface document (section Glyph codes of the 64-tile derivative) tells a host how to number its glyphs to stay within the bound. The sign-off level is ``okenite64``, with a design file of its own whose ``core_clk`` is 8.333 ns and whose define ``OKENITE_CACHE_SETS`` is 16.
+Release 3.0 is a derivative with twice the glyph cache: 64 tiles in 16 sets of four ways, behind eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` coverage banks of eight tiles each. Everything else is release 2.0's design at the mission's 120 MHz, with every budget of the 120 MHz grade, the same 84 pads in the same order on the same sides, and revision 0.1.4 of the cell Liberty from synthesis on. A caption within the content bound (section Glyph cache), at most four distinct keys of one set over any two adjacent tile rows, shows whole once rendered, so the derivative shows up to 64 distinct keys where the other releases show 32. The interface document (section Glyph codes of the 64-tile derivative) tells a host how to number its glyphs to stay within the bound. The sign-off level is ``okenite64``, with a design file of its own whose ``core_clk`` is 8.333 ns and whose define ``OKENITE_CACHE_SETS`` is 16. A first pass (run 20) failed sign-off, and the release run (run 21) builds the derivative with the changes of section Closure.
 
 Cache and banks
 ~~~~~~~~~~~~~~~
@@ -592,7 +592,7 @@ Outline
 
 The utilization rule sets the core. Release 2.0's routed layout held 1.6016 mm² of cells, spare groups left out, against 1.1466 mm² synthesized, a ratio of 1.397. At that ratio the derivative's cells come to 1.729 mm², which asks for 1.729 / 0.52 = 3.324 mm² of free core. The eight banks and three 512x64 strips with their 20 um halos keep 8 × 824.48 × 356.46 + 3 × 824.48 × 211.34 um = 2.874 mm² from cells, so the core needs 6.198 mm², a square of 2,490 um. On the row grid a core of 2,490.8 um would leave 3.321 mm² (52.05%), so the core is 2,492.8 um (659 rows), 3.335 mm² free. The die keeps release 2.0's distance from core edge to die edge, 369.6 um, and is 3,232 um square (10.45 mm²). At 370.08 um the south-west corner pad's VDD and VSS connections to the core ring ran 4.95 um apart over 50 um of TopMetal2. The first routed layout holds 51.78% of the free core, 52.95% with its spare groups.
 
-The pads keep release 2.0's sides and order and are spaced anew at 108 um along each side of the larger die. Every side keeps at least one core VDD and one core VSS pad. Sign-off's frozen table keeps the pin order against release 2.0's layout.
+The pads keep release 2.0's sides and order and are spaced anew along each side of the larger die, in equal shares as before, 108 um apart on the west and south sides. Every side keeps at least one core VDD and one core VSS pad. Sign-off's frozen table keeps the pin order against release 2.0's layout.
 
 Floorplan
 ~~~~~~~~~
@@ -633,3 +633,55 @@ Release 2.0's stack of rows does not fit, since each bank row is 145 um taller. 
 A is kept. Its bank buses are shorter and its lookup keeps more slack. B's shorter total wire does not pay for its grid, since upright banks turn their Metal4 supply pins along the Metal5 straps. The spine is 230 um rather than 190 um: at 190 um the routing stage's global route left 33 gcell edges over, most where the spine meets channel B, and at 230 um two builds left 12 and 29, each with free tracks. The placer puts the scan converter in the east band beside rows B and C and in channel B. Fenced into row A's east strip and channel A as the plan proposed, it pushed the glyph cache and the bank wrappers apart and placement ended 1.374 ns short, so no unit is fenced. The grid keeps its plan, a TopMetal1 and TopMetal2 mesh with Metal5 straps over every SRAM strip.
 
 At the placement of arrangement A, with ideal clocks and the SRAM taps, every path group keeps positive slack at the slow corner with scan flops, clock gates, 5% OCV and 0.25 ns of uncertainty in. The worst are the core registers (+0.211 ns), the tag lookup (+0.225 ns), its key-to-hit path (+0.471 ns) and the bank reads (+0.775 ns). No RTL change came from placement.
+
+Closure
+~~~~~~~
+
+The first pass (run 20) ended ``SIGNOFF FAIL`` under both cell revisions with 29 checks passed. The electrical check found 16 pins over their slew limit, and the record check found no row for the derivative, whose figures had not been recorded. The release run (run 21) takes three changes to the layout, each switched on by the derivative's layout settings, and a corrected comparison of the post-route stage with sign-off. None of them touches the RTL, the outline or the rows.
+
+The reset pins of the registers that have no reset, and the data input of the pixel reset synchronizer's first stage, are tied high. Global placement's timing repair buffered that tie net like any other net, into 1,300 1-drive buffers in 31 levels, and sign-off found 16 of its pins at up to 3.243 ns against a limit of 2.507 ns (run 20). The tie nets now stay whole through global placement. Detailed placement gives every tied pin a tie, and its repair shares each tie among neighbours up to about 100 um apart. The clock tree and the repairs still move cells after that, so the routing stage gives a load more than 60 um from its tie a tie of its own. The final stage then runs the tie net check (``make check-ties``), which fails on a buffer or inverter behind a tie and on a load more than 80 um from its tie. Its fault case (``make check-ties-fault``) plants a buffer behind one tie and moves another tie 300 um from its loads, and must report both.
+
+A bank's read and write buses leave along its pin edge and gather at the edge's ends, where the channels meet the spine and the side bands. The first pass's global route crowded there and left 29 gcell edges 34 tracks over their adjusted capacity, most where the spine meets channel B (run 20). Cells are now held to 40% density in a box at each end of every SRAM pin edge, 120 um along the edge and 120 um out past its end, reaching 40 um into the channel and 120 um down the bank's side. The global route then leaves one gcell edge one track over, beside bank 1's east side (run 21).
+
+The clock tree stage now repairs hold before setup. The first pass's worst core register path, from ``u_host_fifo.rd_binary[0]`` to ``u_parser.index[5]`` at +0.119 ns (run 20), carried delay cells at its D pin. Setup repair had put them there for the hold of the ``rst_n`` pad in shift mode, and the hold repair after it then padded the pad's own net, which left the cells on the setup path for nothing.
+
+The first pass's post-route stage read setup at the typical corner 110 ps better than sign-off (run 20). The stage's figure was that of the register paths alone, while sign-off's worst also includes the output ports. Compared like with like on the first pass's layout, the two agree within 3.7 ps. ``make eco-correlation`` now takes the worse of the stage's register and output figures, as sign-off does.
+
+``make signoff RELEASE=3.0`` runs the two cell revisions one after the other, because one of the derivative's sign-off runs holds about 18 GB and in run 20 the kernel stopped one of two that ran side by side. ``make views RELEASE=3.0`` writes the hand-off views to ``build/views64/``. The link reset assertion check, the view read-back and the cost script read both SRAM masters.
+
+.. list-table:: First pass and release run, revision 0.1.4
+   :header-rows: 1
+
+   * - figure
+     - first pass (run 20)
+     - release run (run 21)
+   * - sign-off verdict under 0.1.4 and 0.1.3
+     - ``SIGNOFF FAIL`` under both, 29 passed, electrical and record failed
+     - ``SIGNOFF PASS`` under both, 31 passed
+   * - pins over their slew limit
+     - 16, worst 3.243 ns against 2.507 ns
+     - none
+   * - tie net check
+     - a buffer behind the reset pins' tie (checked after the run)
+     - no miss, 4,366 ties for 14,078 loads, farthest load 76.8 um
+   * - global route, gcell edges over the adjusted capacity
+     - 29 edges, 34 tracks, all with free tracks
+     - 1 edge, 1 track, with free tracks
+   * - setup at the slow corner, func / shift
+     - +0.119 / +1.816 ns
+     - +0.270 / +2.078 ns
+   * - hold at the fast corner, func / shift
+     - +0.0302 / +0.0295 ns
+     - +0.0323 / +0.0323 ns
+   * - post-route stage against sign-off, setup
+     - within 1.1 ps (func, slow and fast) and 6.0 ps (shift), 110 ps off at typical (func)
+     - within 4.6 ps (func, typical, 0.1.3), hold within 0.4 ps
+   * - utilization, without and with the spare groups
+     - 51.8% and 53.0%
+     - 51.9% and 53.1%
+   * - link resets' assertion edge
+     - host link −0.866 ns, pixel link +3.127 ns (timed after the run)
+     - host link +1.162 ns, tree 0.59 ns after its mux; pixel link +3.019 ns, tree 1.35 ns
+   * - hand-off views read back
+     - 5 of 5 (written after the run)
+     - 5 of 5
