@@ -593,10 +593,11 @@ power-cold:
 
 # Every stage from a clean build folder to the release's GDS, then under each cell
 # revision the whole sign-off, the cold line's power, the project's own scripts, the link
-# resets' assertion edge (releases 2.0 and 3.0) and the path group report, and last the
-# hand-off views. Each revision writes build/signoff-CELLS.log, which is printed when both
-# have ended. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv. Each
-# part runs even when one before it fails, and the target fails when any did, a part
+# resets' assertion edge (releases 2.0 and 3.0) and the path group report, then the spare
+# reach (releases 2.0 and 3.0), and last the hand-off views. Each revision writes
+# build/signoff-CELLS.log, which is printed when both have ended. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv. Each part runs even when one before it
+# fails, and the target fails when any did, a part
 # that the kernel killed among them.
 #
 # The two revisions run side by side, except for the derivative. One of its sign-off
@@ -625,6 +626,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for cells in $(CELL_REVISIONS); do cat $(BUILD)/signoff-$$cells.log; done; \
+	$(if $(filter 2.0 3.0,$(RELEASE)),$(MAKE) --no-print-directory spare-reach || status=1;) \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -852,12 +854,14 @@ checks-faults:
 # ---------------------------------------------------------------------------------------
 # Spare reach
 
-# Every register of release 2.0 within 150 um of the centre of a whole spare group, on the
-# final layout. The fault case asks for 100 um, which the layout does not meet.
+# Every register within 150 um of the centre of a whole spare group, on the final layout of
+# release 2.0, or of the derivative with RELEASE=3.0. The fault case asks for 100 um, which
+# the layout does not meet.
+SPARE_REACH_DEF = $(if $(filter 3.0,$(RELEASE)),$(FLOW64),$(FLOW135))/final.def
 .PHONY: spare-reach spare-reach-fault
-spare-reach: $(FLOW135)/final.def
+spare-reach: $(SPARE_REACH_DEF)
 	$(PYTHON_EXE) flow/spare_reach.py $<
-spare-reach-fault: $(FLOW135)/final.def
+spare-reach-fault: $(SPARE_REACH_DEF)
 	@$(PYTHON_EXE) flow/spare_reach.py $< --limit 100; status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the spare reach ended with exit $$status at 100 um, not 1"; exit 1; fi
 

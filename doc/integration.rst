@@ -108,7 +108,7 @@ Release 3.0 is a derivative of the chip with twice the glyph cache. A board sees
      - 16 chains of 171 to 1,210 registers
      - 16 chains of 171 to 1,135 registers
    * - spare groups
-     - 169 groups of 16 cells, every register within 125.0 um of a group before legalization
+     - 169 groups of 16 cells, the farthest register 150.4 um from a whole group, 0.4 um over the 150 um target (own, after the release run)
      - 161 groups of 11 cells, every register within 124.5 um of a whole group
 
 Inside the chip the core is 2,492.8 um square, 369.6 um in from each die edge, as the utilization rule set it at the derivative's RTL freeze (specification, section Derivative with a 64-tile cache (release 3.0)). It holds eleven SRAMs. The eight coverage banks are ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros of 784.48 × 336.46 um with eight tiles each, and the outline store and the two line buffers stay ``RM_IHPSG13_1P_512x64_c2_bm_bist``. They keep release 2.0's six rows of two strips with a spine between the columns, but without the logic band along the north edge. The 1024x64 gives its read data 7.27 to 7.41 ns after its clock at the slow corner, 0.86 ns later than the 512x64. We therefore take the coverage banks' clocks from the tree 0.8 ns ahead of the register leaves, and the other three SRAMs' 0.5 ns ahead as in release 2.0.

@@ -679,6 +679,9 @@ The first pass's post-route stage read setup at the typical corner 110 ps better
    * - utilization, without and with the spare groups
      - 51.8% and 53.0%
      - 51.9% and 53.1%
+   * - farthest register from a whole spare group (at most 150 um)
+     - 126.3 um before legalization (flow), not measured after it
+     - 150.4 um, 0.4 um over (measured after the release run)
    * - link resets' assertion edge
      - host link −0.866 ns, pixel link +3.127 ns (timed after the run)
      - host link +1.162 ns, tree 0.59 ns after its mux; pixel link +3.019 ns, tree 1.35 ns

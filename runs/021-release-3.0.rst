@@ -317,7 +317,16 @@ The path group reports are ``021-path-groups-kit.rst`` and ``021-path-groups-pla
      - +3.035
      - ``u_core.u_core_reset.stage_2/Q`` to ``u_core.u_blitter.g_walker[3].u_walker.g_lane[0].u_lane.fetch_word[0]/RESET_B``
 
+Spare reach
+-----------
+
+The release run did not measure the spare reach, since ``make spare-reach`` read release 2.0's layout alone. Run afterwards on the same layout (``make spare-reach RELEASE=3.0``, which now takes the derivative's), it misses by 0.4 um::
+
+    spare_reach: FAIL, 17351 registers, 169 whole groups of 169; farthest register 150.4 um from a group's centre (u_core.u_blitter.g_walker\[2\].u_walker.g_lane\[0\].u_lane.head_start\[6\]$_DFF_P_), at most 150 um
+
+The spare stage placed 169 groups of 16 cells with every register within 125.0 um of a group before legalization. Detailed placement, with the density boxes at the SRAM pin edges, then moved registers, and this one ended 150.4 um from the nearest group's centre. ``make spare-reach-fault RELEASE=3.0`` fails at 100 um as it should. ``make signoff`` now runs the spare reach for releases 2.0 and 3.0, so release 3.0's sign-off target fails on it until a layout fixes it. It stays a listed miss of this release.
+
 Not run
 -------
 
-The derivative's spare reach was not measured by ``make spare-reach``, which reads release 2.0's layout; the spare stage reports every register within 125.0 um of a group before legalization. No release sign-off of releases 1.0 to 2.0 ran again, since their layouts rebuild with their checksums. The tie net check is not in CI, which builds no derivative layout.
+No release sign-off of releases 1.0 to 2.0 ran again, since their layouts rebuild with their checksums. The tie net check is not in CI, which builds no derivative layout.

@@ -36,7 +36,7 @@ Each column gives one release's figures from its release run, named with its com
 | keyer latency | at most 6 pixel clocks, fixed | 4 (bench assertion) | 4 | 4 |
 | testbench, coverage, mutants | 90% lines and branches | 99.74% and 99.48%; 30/30 and 20/20 | 99.74% and 99.48%; 30/30 and 19/20 | 99.74% and 99.47%; 30/30 and 19/20 |
 | testbench time | all runs under 40 s together | 35.4 s (0.1.4) and 33.2 s (0.1.3) of simulation for the twelve runs | 36.9 s and 37.9 s | 30.1 s and 32.1 s |
-| spare cells | a whole group within 150 um of every register | 169 groups, farthest register 125.0 um before legalization (flow) | 161 groups of 11 cells, farthest register 124.5 um (own) | 133 groups, 24 cells used |
+| spare cells | a whole group within 150 um of every register | 169 groups of 16 cells; farthest register 150.4 um from a whole group, 0.4 um over (own, `make spare-reach RELEASE=3.0`, run after the release run) | 161 groups of 11 cells, farthest register 124.5 um (own) | 133 groups, 24 cells used |
 | cells | about 31,000; ceiling 68,000 for release 3.0 | 58,261 synthesized, 84,731 placed | 52,966 synthesized, 77,048 placed | 52,728 synthesized |
 
 Every exception, the worst path of each path group and the post-route stage's figures before and after are in the run records.
@@ -45,6 +45,7 @@ Every exception, the worst path of each path group and the post-route stage's fi
 
 Release 3.0 closed the first pass's misses (run 21): the tie nets, the global route from 29 edges over to one, the worst setup path's delay cells, the post-route stage's comparison with sign-off, the derivative's own scripts and hand-off views, and the memory that two sign-off runs side by side took. These stay open, and the release notes give each in full:
 
+- Release 3.0 misses the spare reach by 0.4 um: one register of the blitter (`g_walker[2]` lane 0, `head_start[6]`) stands 150.4 um from the centre of its nearest whole spare group, against 150 um. The spare stage placed the groups with every register within 125.0 um before legalization, and detailed placement and the density boxes moved the registers after it. Its own script was not part of the release run and was run on the same layout after it. `make signoff` now runs it for releases 2.0 and 3.0, and fails release 3.0 on it until a layout fixes it.
 - Global routing of release 3.0 ends with one gcell edge one track over its adjusted capacity, beside bank 1's east side. Detailed routing is clean. Three attempts on the density at the SRAM pin edges' ends took it from 29 to 1 and moved it from place to place (run 21). Release 2.0 keeps one such edge beside bank 4.
 - Release 2.0's final layout keeps two tie nets behind inverters, one with a load 417 um from its tie, which the tie check written for release 3.0 finds. Its slews were within their limits at sign-off, and the released layout stays as it is.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for release 2.0; `dr12_135` covers its corners.
@@ -59,7 +60,7 @@ Release 3.0 closed the first pass's misses (run 21): the tie nets, the global ro
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers |
+| 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
 | 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 9 of 9 under each |
 | 1.3 | 3941229 | 17 | metal-only ECO on release 1.2's spare cells for a broken reference | SIGNOFF PASS under 0.1.3 and 0.1.4; own scripts 8 of 8 under each |
 | 1.2 | d317150 | 16 | functional ECO that fixes the starved line, and 133 spare-cell groups | SIGNOFF PASS under 0.1.3 and 0.1.4 |
