@@ -15,7 +15,7 @@ Against release 2.0 (0.1.4): setup at the slow corner +0.270 ns at 8.333 ns (rel
 Open at release 3.0
 ~~~~~~~~~~~~~~~~~~~
 
-* The spare reach misses by 0.4 um. One register of the blitter (``g_walker[2]`` lane 0, ``head_start[6]``) stands 150.4 um from the centre of its nearest whole spare group, where every register must be within 150 um. The spare stage placed 169 groups with every register within 125.0 um before legalization, and detailed placement and the density boxes at the SRAM pin edges moved registers after it. The release run did not run this script. It ran on the same layout afterwards, and ``make signoff`` now runs it for releases 2.0 and 3.0.
+* The spare reach misses by 0.4 um. One register of the blitter (``g_walker[2]`` lane 0, ``head_start[6]``) stands 150.4 um from the centre of its nearest whole spare group, where every register must be within 150 um. The spare stage placed 169 groups with every register within 125.0 um before legalization, and detailed placement and the density boxes at the SRAM pin edges moved registers after it. The release run did not run this script. It ran on the same layout afterwards, and ``make signoff`` now runs it for releases 2.0 and 3.0. The boxes that reach 120 um down the banks' sides cause it: with 40 um, a layout of run 21 kept every register within 133.8 um and left one more gcell edge over.
 * Global routing ends with one gcell edge one track over its adjusted capacity, beside bank 1's east side, where the router finds free tracks and detailed routing is clean. Three attempts on the cell density at the ends of the SRAM pin edges took the first pass's 29 edges down to 1 and moved the rest from place to place (run 21).
 * Release 2.0's final layout, which is released and stays as it is, keeps two tie nets behind inverters, one of them with a load 417 um from its tie. The tie net check written for release 3.0 finds both. Its slews were within their limits at sign-off.
 * The derivative's workload keeps 30 keys, at most two a set, since a flush of 64 keys takes about 44 lines to render, longer than a 17-line field. ``caption64`` and ``cache_bound64`` cover the full cache.

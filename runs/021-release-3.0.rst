@@ -326,6 +326,14 @@ The release run did not measure the spare reach, since ``make spare-reach`` read
 
 The spare stage placed 169 groups of 16 cells with every register within 125.0 um of a group before legalization. Detailed placement, with the density boxes at the SRAM pin edges, then moved registers, and this one ended 150.4 um from the nearest group's centre. ``make spare-reach-fault RELEASE=3.0`` fails at 100 um as it should. ``make signoff`` now runs the spare reach for releases 2.0 and 3.0, so release 3.0's sign-off target fails on it until a layout fixes it. It stays a listed miss of this release.
 
+The boxes' reach down the banks' sides is the cause. The same script on the other layouts of this run::
+
+    run 20's final layout                                  126.4 um
+    attempt 1 with hold repair first (40 um down the side)  133.8 um, global route 2 edges over, setup +0.191 ns after the post-route stage
+    attempt 3, released (120 um down the side)              150.4 um
+
+The 120 um boxes beside the banks push cells, and the registers with them, away from the groups that the spare stage placed before detailed placement. A layout with the boxes 40 um down the side keeps the reach at the cost of one more gcell edge over. This was found after the release run, and no new release was built from it.
+
 Not run
 -------
 

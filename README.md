@@ -45,7 +45,7 @@ Every exception, the worst path of each path group and the post-route stage's fi
 
 Release 3.0 closed the first pass's misses (run 21): the tie nets, the global route from 29 edges over to one, the worst setup path's delay cells, the post-route stage's comparison with sign-off, the derivative's own scripts and hand-off views, and the memory that two sign-off runs side by side took. These stay open, and the release notes give each in full:
 
-- Release 3.0 misses the spare reach by 0.4 um: one register of the blitter (`g_walker[2]` lane 0, `head_start[6]`) stands 150.4 um from the centre of its nearest whole spare group, against 150 um. The spare stage placed the groups with every register within 125.0 um before legalization, and detailed placement and the density boxes moved the registers after it. Its own script was not part of the release run and was run on the same layout after it. `make signoff` now runs it for releases 2.0 and 3.0, and fails release 3.0 on it until a layout fixes it.
+- Release 3.0 misses the spare reach by 0.4 um: one register of the blitter (`g_walker[2]` lane 0, `head_start[6]`) stands 150.4 um from the centre of its nearest whole spare group, against 150 um. The spare stage placed the groups with every register within 125.0 um before legalization, and detailed placement and the density boxes moved the registers after it. Its own script was not part of the release run and was run on the same layout after it. `make signoff` now runs it for releases 2.0 and 3.0, and fails release 3.0 on it until a layout fixes it. The density boxes that reach 120 um down the banks' sides cause it: with 40 um, a layout of run 21 kept 133.8 um and one more gcell edge over (run 21).
 - Global routing of release 3.0 ends with one gcell edge one track over its adjusted capacity, beside bank 1's east side. Detailed routing is clean. Three attempts on the density at the SRAM pin edges' ends took it from 29 to 1 and moved it from place to place (run 21). Release 2.0 keeps one such edge beside bank 4.
 - Release 2.0's final layout keeps two tie nets behind inverters, one with a load 417 um from its tie, which the tie check written for release 3.0 finds. Its slews were within their limits at sign-off, and the released layout stays as it is.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for release 2.0; `dr12_135` covers its corners.
