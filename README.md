@@ -94,7 +94,7 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
 Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the 64-tile derivative's bench at 8.333 ns), the same for `signoff/okenite135.toml` (the 135 MHz grade at 7.407 ns) and `signoff/okenite.toml` (8.333 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), release 1.0's flow through placement with the floorplan and scan check, the same check failing on planted faults, the equivalence proof of that placed netlist against the RTL that `release/1.1/rtl.f` lists, the same proof finding a changed gate, `make equiv-release-2.0` (release 2.0's netlist against `release/2.0/rtl.f` and against `rtl/` at 32 tiles) with its planted fault, and `signoff run --early` on the placed design.
 
-`make signoff` builds a release from a clean build folder to GDS and signs it off. `RELEASE` picks the release, and release 2.0 is built when none is given. For release 2.0 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, release 1.0's stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, and a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`. Beside it, `make -j2 layout` rebuilds release 1.3's layout, whose pins and pin order the grade's frozen table keeps. Then, for each cell revision, it runs the whole sign-off of the release's configuration (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. Last it writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make spare-reach` measures every register's distance to a whole spare group (`make spare-reach-fault` fails at 100 um), and `make drc-extra` runs the kit's extra DRC rules on the release's GDS.
+`make signoff` builds a release from a clean build folder to GDS and signs it off. `RELEASE` picks the release, and release 2.0 is built when none is given. For release 2.0 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, release 1.0's stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, and a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`. Beside it, `make -j2 layout` rebuilds release 1.3's layout, whose pins and pin order the grade's frozen table keeps. Then, for each cell revision, it runs the whole sign-off of the release's configuration (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. Last it writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make spare-reach` measures every register's distance to a whole spare group on release 2.0, or on the derivative with `RELEASE=3.0` (`make spare-reach-fault` fails at 100 um), and `make drc-extra` runs the kit's extra DRC rules on the release's GDS.
 
 `make signoff RELEASE=3.0` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, release 2.0's stages with the settings in `flow/derivative64.tcl`, the post-route stage, a check of every tie net and the GDS; `make derivative-place` and `make derivative-route` stop earlier) and release 2.0's layout for the frozen pad order, and signs off `signoff/okenite64.toml`. One of its sign-off runs holds about 18 GB, so its two cell revisions run one after the other, and nothing else big should run beside them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. `make check-ties` checks the tie nets of `TIES_DEF` and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults.
 
