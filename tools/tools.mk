@@ -36,7 +36,9 @@ EQUIV_LIBRARY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 EQUIV_STDCELLS = $(EQUIV_LIBRARY)/sg13g2_stdcell_slow_1p08V_125C.lib
 EQUIV_PADS = $(EQUIV_LIBRARY)/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQUIV_SRAM = $(EQUIV_LIBRARY)/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
-EQUIV_REFERENCE = gatesyn ref --top okenite_chip --lib $(EQUIV_STDCELLS) --lib $(EQUIV_PADS) --lib $(EQUIV_SRAM)
+EQUIV_BANK_SRAM = $(EQUIV_LIBRARY)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_REFERENCE = gatesyn ref --top okenite_chip --lib $(EQUIV_STDCELLS) --lib $(EQUIV_PADS) --lib $(EQUIV_SRAM) \
+	--lib $(EQUIV_BANK_SRAM)
 EQUIV_EXIT_equal = 0
 EQUIV_EXIT_different = 1
 
@@ -51,6 +53,7 @@ $(EQUIV_REFERENCE) --findings $(1)/findings.txt -o $(1)/in/reference.v $(3) > $(
 	|| { tail -20 $(1)/reference.log; exit 1; }
 cp $(EQUIV_STDCELLS) $(1)/in/stdcells.lib
 cp $(EQUIV_SRAM) $(1)/in/sram.lib
+cp $(EQUIV_BANK_SRAM) $(1)/in/bank_sram.lib
 grep -v 'pad_cell : true;' $(EQUIV_PADS) > $(1)/in/pads.lib
 cp tools/equiv.yaml $(1)/job.yaml
 @cd "$$(readlink -f $(1))" || exit 1; \
