@@ -27,8 +27,10 @@ set_clock_uncertainty -hold 0.050 [all_clocks]
 # The slow-corner equivalent of 150 ps at the register clock pins at the typical corner
 # (the specification, section Floorplan and clocking). vid_clk_out gets no limit. It is
 # defined on the port, so its only pins are on the board side of the output pad, which
-# drives the 5 pF board load and is held to the pad's own tables. The timer still reports
-# that pad pin and its bond pad over the limit of pix_clk.
+# drives the 5 pF board load and is held to the pad's own tables. The board side of the
+# three clock input pads carries the board's 0.5 ns edge, which no tree on the chip sets,
+# so those pads' outer pins are held to the pads' own Liberty limits instead. The timer
+# still reports these pad pins and their bond pads over the clock-path limit.
 set_max_transition -clock_path 0.232 [get_clocks {core_clk pix_clk host_clk}]
 
 # mode

@@ -10,7 +10,8 @@ set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.050 [all_clocks]
 
 # clock tree slew
-# The same limit as in functional mode (the specification, section Floorplan and clocking).
+# The same limit as in functional mode (the specification, section Floorplan and clocking),
+# with the clock input pads' outer pins held to the pads' own limits as there.
 set_max_transition -clock_path 0.232 [get_clocks {core_clk pix_clk host_clk}]
 
 # mode

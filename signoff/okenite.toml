@@ -67,7 +67,7 @@ modes = ["func"]
 reason = "reset pads, each into reset synchronizers only"
 
 # The output pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) lie below the
-# 5 pF board load of the specification, while their delay tables reach 30 pF.
+# 5 pF board load of the specification, while their delay tables reach 15 pF.
 [[timing.macro_pin]]
 name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad_vid_key_*/pad", "u_pad_vid_fill_*/pad"]
 reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"

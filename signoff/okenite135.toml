@@ -71,10 +71,17 @@ modes = ["func"]
 reason = "reset pads, each into reset synchronizers only"
 
 # The output pads' Liberty limits (2.1 pF and 1.2 ns at the slow corner) lie below the
-# 5 pF board load of the specification, while their delay tables reach 30 pF.
+# 5 pF board load of the specification, while their delay tables reach 15 pF.
 [[timing.macro_pin]]
 name = ["u_pad_host_ready/pad", "u_pad_irq/pad", "u_pad_vid_clk_out/pad", "u_pad_vid_key_*/pad", "u_pad_vid_fill_*/pad"]
 reason = "the board load of 5 pF lies beyond the output pads' own limits but inside their tables"
+
+# The clock input pads' outer pins carry the board's 0.5 ns edge, which reads about 0.67 ns
+# in the pads' measure, above the clock-path limit that the constraints set on each clock.
+# No cell on the chip sets that edge, so they are held to the pads' own Liberty limits.
+[[timing.macro_pin]]
+name = ["u_pad_core_clk/pad", "u_pad_pix_clk/pad", "u_pad_host_clk/pad"]
+reason = "the board drives each clock input with the same 0.5 ns edge as the data inputs, which lies beyond the clock-path slew limit but inside the input pads' own limits"
 
 # Release 1.3's die. The core is 2,260 um, from the utilization rule at the grade's RTL
 # freeze (the specification, section Speed grade 135 MHz), on the site and row grid: 597

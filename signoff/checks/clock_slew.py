@@ -24,8 +24,9 @@ KINDS = {
 
 # Kinds that every tree of the chip holds in both modes, where a tree may be built of
 # buffers or of inverters alone. A layout or mode without one of them was not read as
-# meant, and the check cannot judge it.
-REQUIRED = [["register"], ["sram"], ["buffer", "inverter"], ["clock_gate"], ["mux"], ["pad"], ["port"]]
+# meant, and the check cannot judge it. Every clock port lies on a board net, which is
+# left out, so no port is required.
+REQUIRED = [["register"], ["sram"], ["buffer", "inverter"], ["clock_gate"], ["mux"], ["pad"]]
 
 
 def clock_limits(lines):
@@ -114,7 +115,7 @@ def check():
         texts.append(f"{mode}: {read} at each corner, worst {worst[0]:.4f} ns of {worst[1]:g} at {worst[2]} ({worst[3]})")
 
     (folder / "over.txt").write_text("".join(line + "\n" for line in over))
-    text = "; ".join(texts) + f"; the board net of vid_clk_out ({', '.join(sorted(board))}) left out; {timing.source(arguments)}"
+    text = "; ".join(texts) + f"; the board nets of vid_clk_out and the clock inputs ({', '.join(sorted(board))}) left out; {timing.source(arguments)}"
     if over:
         text = f"{len(over)} clock pin slews over their limits, such as {over[0]}; " + text
     return not over, text

@@ -31,10 +31,14 @@ foreach line [split $report "\n"] {
 }
 
 # The vid_clk_out pad drives the board's 5 pF straight from its pad pin, through its bond
-# pad to the port. That net is held to the pad's own tables instead, so it is left out.
-set board_net [get_nets -of_objects [get_ports vid_clk_out]]
-set board [lmap pin [get_pins -of_objects $board_net] {get_full_name $pin}]
-lappend board vid_clk_out
+# pad to the port, and the three clock inputs arrive with the board's 0.5 ns edge at the
+# outer pins of their pads. The board sets the slew on these nets, which are held to the
+# pads' own limits instead, so they are left out.
+set board {}
+foreach port {vid_clk_out core_clk pix_clk host_clk} {
+    set board_net [get_nets -of_objects [get_ports $port]]
+    lappend board {*}[lmap pin [get_pins -of_objects $board_net] {get_full_name $pin}] $port
+}
 foreach name $board {
     puts "board $name"
 }
