@@ -86,7 +86,7 @@ Second review
    * - 2.2
      - The set limit of the content bound ignored prefetch. A prefetch of the next tile row could evict a key of the current line or fail when the set is full, and legal content lost tiles in every field.
      - serious
-     - The bound is four keys of one set over any two adjacent tile rows, counting all layers, with the hash stated. A prefetch evicts only ways that were looked up neither on the current nor on the previous line.
+     - The bound is four keys of one set over any two adjacent tile rows of a layer, counting the keys of every layer on their frame lines (specification, section Glyph cache), with the hash stated. A prefetch evicts only ways that were looked up neither on the current nor on the previous line.
      - lookup pipeline model; bench run ``cache_bound``
    * - 2.3
      - A layer's first tile row was never prefetched, so when the field's content exceeds the cache its top lines are missing in every field.
@@ -171,7 +171,7 @@ A reading of release 1.2's starved-line change against the specification and the
    * - DR-13
      - A ``vid_fld`` edge a few pixel clocks before line 0 would leave the blitter one line behind for the field, if line 0 were handed over only at its own line end.
      - moderate
-     - No change. Line 0 is composed while it is shown, at most 2,016 core cycles (16.8 us) against 25.9 us of active video, so it is handed over inside line 0 and its group 0 is dropped for it, and line 1 is composed in time. The run showed line 0 handed over 609 pixel clocks into the line, after 989 core cycles. The specification states the outcome (interface, section Video port).
+     - No change. Line 0 is composed while it is shown and handed over inside line 0 once it is complete, and its group 0 is dropped for it. Line 1 is composed only after that and is handed over at the end of line 0, so it is whole where lines 0 and 1 together compose within line 0's 25.9 us of active video, about 12.9 us each. With a heavier picture line 1 is handed over unfinished with status bit 2, and the field is right from line 2. The run showed line 0 handed over 609 pixel clocks into the line, after 989 core cycles. The specification states the outcome (interface, section Video port).
      - bench run ``dr13``, which passes on release 1.2 and 1.3: line 0 blank with status bit 3, lines 1 to 3 exact
    * - DR-14
      - ``owed_first`` holds at 3. Four lines that start within one round trip from a line end to its first group (about 100 ns) lose a count, and one first group too many stays in the FIFO.

@@ -113,7 +113,7 @@ Release 3.0 is a derivative of the chip with twice the glyph cache. A board sees
 
 Inside the chip the core is 2,492.8 um square, 369.6 um in from each die edge, as the utilization rule set it at the derivative's RTL freeze (specification, section Derivative with a 64-tile cache (release 3.0)). It holds eleven SRAMs. The eight coverage banks are ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros of 784.48 × 336.46 um with eight tiles each, and the outline store and the two line buffers stay ``RM_IHPSG13_1P_512x64_c2_bm_bist``. They keep release 2.0's six rows of two strips with a spine between the columns, but without the logic band along the north edge. The 1024x64 gives its read data 7.27 to 7.41 ns after its clock at the slow corner, 0.86 ns later than the 512x64. We therefore take the coverage banks' clocks from the tree 0.8 ns ahead of the register leaves, and the other three SRAMs' 0.5 ns ahead as in release 2.0.
 
-The cache holds 64 tiles in 16 sets of four ways, where release 2.0 has 8 sets. The content bound keeps its form, at most four distinct keys of one set over any two adjacent tile rows, counting all layers, so a caption within it can now need up to 64 distinct keys. For one size, phase and tile position the four glyph codes with equal ``code[3:0] XOR code[5:4]`` share a set, and a host keeps a caption within the bound by giving a fifth glyph of a set a code of another set (interface, section Glyph codes of the 64-tile derivative). Such a caption of more than 32 keys shows whole on release 3.0, while release 2.0 leaves out the glyphs that find their set full and sets status bit 1.
+The cache holds 64 tiles in 16 sets of four ways, where release 2.0 has 8 sets. The content bound keeps its form (specification, section Glyph cache), so a caption within it can now need up to 64 distinct keys. For one size, phase and tile position the four glyph codes with equal ``code[3:0] XOR code[5:4]`` share a set, and a host keeps a caption within the bound by giving a fifth glyph of a set a code of another set (interface, section Glyph codes of the 64-tile derivative). Such a caption of more than 32 keys shows whole on release 3.0, while release 2.0 leaves out the glyphs that find their set full and sets status bit 1.
 
 Nothing changes at the pins, and the host sees the same packets, status bits, interrupt selects and failed-allocation counter. Inside, the RTL is release 2.0's built with the cache size define at 16 sets (``OKENITE_CACHE_SETS``), so the glyph cache's tag and LRU registers double and the tile slot and bank address each take one more bit. The hand-off views of release 3.0 come from ``make views RELEASE=3.0``, which writes them to ``build/views64/`` with the derivative's pad table and reads each back as in section Hand-off views, timed with revision 0.1.4. The read-back in run 21 passed 5 of 5.
 
@@ -337,8 +337,8 @@ Each of the three reset pads is asynchronous and active low. Assertion takes eff
    * - ``rst_n``
      - north
      - 8 host clocks, 200 ns
-     - everything, including the host and pixel domains and both crossings
-     -
+     - everything but the outline store's words, including the host and pixel domains and both crossings
+     - the outline store's words, which are undefined after power-up, so the host writes outlines and descriptors after ``rst_n``
    * - ``host_rst_n``
      - west
      - 8 host clocks, 200 ns
@@ -350,7 +350,7 @@ Each of the three reset pads is asynchronous and active low. Assertion takes eff
      - pixel domain, pixel FIFO, the line being sent, received events
      - settings, outlines, cache, status
 
-A reset of one domain alone leaves the other domains running. While ``host_rst_n`` is low, ``host_ready`` stays low and the video outputs are not disturbed. A packet that the reset cuts is lost without setting the bad-packet status bit, and any shadow writes it already made stay. While ``pix_rst_n`` is low, the outputs show key 0, and the host port keeps taking packets. A pending commit is applied at once while the pixel domain is in reset. After the release, the fill is black, and the key stays 0 until the first field start. The two ends of each crossing are reset together, so neither end sees the other's pointers jump (specification, section Clocks and resets).
+A reset of one domain alone leaves the other domains running. While ``host_rst_n`` is low, ``host_ready`` stays low and the video outputs are not disturbed. A packet that the reset cuts is lost, and any outline or shadow writes that it already made stay. It sets the bad-packet status bit only where the parser had found it bad before the cut (interface, section Packets). While ``pix_rst_n`` is low, the outputs show key 0, and the host port keeps taking packets. A pending commit is applied at once while the pixel domain is in reset. After the release, the fill is black, and the key stays 0 until the first field start. The two ends of each crossing are reset together, so neither end sees the other's pointers jump (specification, section Clocks and resets).
 
 No order is required between the three pads. They can be asserted and released together or one at a time in any order. A board can drive all three from one power-on reset that stays low for at least 200 ns after the supplies and all three clocks are stable. After the release, bring-up goes as follows:
 
@@ -375,13 +375,13 @@ A reference that breaks the interface's rules for a moment, as one does when a r
    * - break
      - the video
    * - one or two short gaps of ``vid_de`` inside a line
-     - the high stretches after the gaps show key 0, and every later line of the field is right, numbered from the stretches
+     - the high stretches after the gaps show key 0, and the line after the last stretch shows what was composed of it by the stretch's end, with status bit 2 where that is not all of it. Every later line of the field is right, numbered from the stretches
    * - three or more short gaps within about 100 ns
      - the lines after them may show groups of the line before them until the next field start
    * - line 0 cut short, ending while or just after line 0 is composed
      - lines 0 and 1 show key 0, and the field is right from line 2
    * - ``vid_fld`` a few pixel clocks before line 0
-     - line 0 shows key 0, and the field is right from line 1
+     - line 0 shows key 0. The field is right from line 1 where lines 0 and 1 compose within line 0, about 12.9 us each, and otherwise from line 2, with status bit 2
 
 In releases 1.2 and earlier the first and third kinds left the rest of the field blank. The bench runs ``dr11``, ``dr12`` and ``dr13`` show each case on the RTL and on both netlists.
 

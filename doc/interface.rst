@@ -90,7 +90,7 @@ Host port
 
 A word is transferred at every rising edge of ``host_clk`` at which ``host_valid`` and ``host_ready`` are both high. ``host_ready`` is a registered output, so the host sees it before the edge and may hold ``host_valid`` high across any number of edges. ``host_data`` and ``host_valid`` are valid 12 ns after a ``host_clk`` edge and held 2 ns after the next one. ``host_ready`` and ``irq`` are valid 11 ns before the next edge.
 
-``host_ready`` is low while the host domain is in reset, while the packet buffer is full, and while a commit is waiting for its field start (see Commit). A word offered at the ``host_clk`` edge at which ``host_rst_n`` or ``rst_n`` is asserted may be lost.
+``host_ready`` is low while the host domain is in reset and while the packet buffer is full, which it becomes once 8 words wait behind a ``COMMIT`` that has not yet been applied. The words that a reset loses are given in section Resets.
 
 Packets
 -------
@@ -210,7 +210,7 @@ Payload fields:
      - 0
      - [3:0] status bits to clear, [4] clear the failed-allocation counter
 
-A packet is bad if its type is not in the table, if its length does not fit its type, or if a range check fails. The range checks are those on word 0 of ``OUTLINE``, ``STRING`` and ``PALETTE`` and the ``LAYER`` count (at most 32). Other field limits, such as ``x_q`` up to 7679, are not checked. The parser takes a bad packet's header and exactly the number of payload words that the header states, changes nothing, and sets status bit 0. The next word is then read as a header. The range checks of ``OUTLINE``, ``STRING`` and ``PALETTE`` depend on word 0, which arrives before any data, so a bad packet never writes part of its payload.
+A packet is bad if its type is not in the table, if its length does not fit its type, or if a range check fails. The range checks are those on word 0 of ``OUTLINE``, ``STRING`` and ``PALETTE`` and the ``LAYER`` count (at most 32). Other field limits, such as ``x_q`` up to 7679, are not checked. The parser takes a bad packet's header and exactly the number of payload words that the header states, changes nothing, and then reads the next word as a header. It sets status bit 0 at the word that shows the packet bad: the header for its type or length, word 0 of ``OUTLINE``, ``STRING`` or ``PALETTE``, or word 3 of ``LAYER`` for its count. The range checks of ``OUTLINE``, ``STRING`` and ``PALETTE`` depend on word 0, which arrives before any data, so a bad packet never writes part of its payload.
 
 Outline words and descriptors
 -----------------------------
@@ -261,16 +261,16 @@ The palette has 16 entries of 10-bit Y, Cb and Cr. After reset every entry is bl
 Glyph codes of the 64-tile derivative
 -------------------------------------
 
-The derivative (release 3.0) has the same pins, packets and registers. Its cache holds 64 tiles in 16 sets of four, twice the 32 tiles in 8 sets of the other releases, and the content bound keeps its form: at most four distinct keys of one set over any two adjacent tile rows, counting all layers (specification, section Glyph cache). A caption within the bound shows whole once its tiles are rendered, so the derivative shows up to 64 distinct keys where the other releases show up to 32.
+The derivative (release 3.0) has the same pins, packets and registers. Its cache holds 64 tiles in 16 sets of four, twice the 32 tiles in 8 sets of the other releases, and the content bound keeps its form (specification, section Glyph cache). A caption within the bound shows whole once its tiles are rendered, so the derivative shows up to 64 distinct keys where the other releases show up to 32.
 
-A tile's key is its glyph code, ``size``, phase (``x_q`` & 3), tile row and tile column, and its set follows from the key as the glyph cache document gives it. For one size, phase and tile position, each set takes exactly four of the 64 codes, those with equal ``code[3:0] XOR code[5:4]``. Codes 0 to 15 therefore fall into 16 different sets, as do codes 16 to 31, 32 to 47 and 48 to 63. A host that places a caption computes the set of every key that two adjacent tile rows need, and where a set would hold a fifth key it moves one of that set's glyphs to a code of another set (writing its outline and descriptor there) or moves an entry by a quarter pixel, which changes its phase. For example, at size 32, phase 1, tile row 2 and column 3, codes 5, 20, 39 and 54 share set 1. A fifth glyph needed at that size, phase and tile position beside those four takes a code of another set, such as 4, which falls in set 0.
+A tile's key is its glyph code, ``size``, phase (``x_q`` & 3), tile row and tile column, and its set follows from the key as the glyph cache document gives it. For one size, phase and tile position, each set takes exactly four of the 64 codes, those with equal ``code[3:0] XOR code[5:4]``. Codes 0 to 15 therefore fall into 16 different sets, as do codes 16 to 31, 32 to 47 and 48 to 63. A host that places a caption computes the set of every key that the bound counts together, and where a set would hold a fifth key it moves one of that set's glyphs to a code of another set (writing its outline and descriptor there) or moves an entry by a quarter pixel, which changes its phase. For example, at size 32, phase 1, tile row 2 and column 3, codes 5, 20, 39 and 54 share set 1. A fifth glyph needed at that size, phase and tile position beside those four takes a code of another set, such as 4, which falls in set 0.
 
 Codes numbered in string order, as a host would number the letters of a caption by first appearance, stay within the bound only by chance at 33 keys and more. Where a set takes a fifth key on a line whose other four ways are in use on that line, the fifth key cannot allocate. Its tiles stay missing (the glyph reads as transparent) on every such line, each such lookup sets status bit 1 and counts in the failed-allocation counter, and ``irq`` follows the interrupt select as for any status bit. The other glyphs of the line are not disturbed. The same caption on a 32-tile release loses the glyphs of every set that it fills beyond four keys, with the same status.
 
 Commit
 ------
 
-``LAYER``, ``STRING``, ``PALETTE`` and ``CONTROL`` packets write shadow registers, which the display does not use. A ``COMMIT`` packet makes every shadow register take effect together at the next field start, before line 0 of that field is composed. After a ``COMMIT`` the parser takes no further packet until the commit has been applied, so ``host_ready`` falls once the packet buffer is full. While the pixel domain is in reset the commit is applied at once.
+``LAYER``, ``STRING``, ``PALETTE`` and ``CONTROL`` packets write shadow registers, which the display does not use. A ``COMMIT`` packet makes every shadow register take effect together at the next field start, before line 0 of that field is composed. After a ``COMMIT`` the parser reads no further word until the commit has been applied, and the words that follow wait in the packet buffer (section Host port). While the pixel domain is in reset the commit is applied at once.
 
 Status and interrupt
 --------------------
@@ -295,6 +295,8 @@ Status and interrupt
      - pixel underrun
      - a pixel group due at the output when the pixel FIFO was empty
 
+A ``COMMIT`` that brings new keys can set status bit 1 on line 0 of the field that applies it. The picture loses no tile by it (specification, section Glyph cache).
+
 Status bits stay set until cleared by ``STATUS_CLEAR``. An event in the same cycle as the clear of its bit leaves the bit set, and a failed allocation in the cycle of a counter clear leaves the counter at 1. The failed-allocation counter has 8 bits, counts every miss that finds room in the render queue but no way of its set, and stops at 255. ``IRQ_SELECT`` chooses the value that drives ``irq``:
 
 .. list-table::
@@ -318,7 +320,24 @@ Status bits stay set until cleared by ``STATUS_CLEAR``. An event in the same cyc
    * - others
      - 0
 
-The host reads a counter by selecting its bits in turn. ``irq`` follows a change by the 6th ``host_clk`` edge after the edge that takes the last word of the packet that causes it, when the parser is not held by earlier packets.
+The host reads a counter by selecting its bits in turn. ``irq`` follows a change by the 6th ``host_clk`` edge after the edge that takes the last word of the packet that causes it, when the parser is not held by earlier packets. For the status bits that the chip sets itself, ``irq`` follows by the ``host_clk`` edge below, counted from a ``pix_clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 66 24
+
+   * - bit
+     - counted from the ``pix_clk`` edge that
+     - ``irq`` follows by
+   * - 1
+     - samples the first line end (``vid_de`` low) or field start (a change of ``vid_fld``) after the failed lookup
+     - the 7th ``host_clk`` edge
+   * - 2
+     - first samples ``vid_de`` low at the line end that hands the line over unfinished
+     - the 6th ``host_clk`` edge
+   * - 3
+     - puts on the pins the first pixel of the group that was due, which shows key 0
+     - the 4th ``host_clk`` edge
 
 Video port
 ----------
@@ -340,7 +359,7 @@ The outputs change on rising edges of ``pix_clk`` and leave with the forwarded c
    * - ``vid_fill[9:0]``
      - Cb of the palette entry at even pixels, and Cr of the entry of the even pixel before it at odd pixels
 
-Outside active pixels, and where the pixel FIFO has no proper group, the outputs show key 0 and black fill (Y 64, chroma 512). The outputs also show key 0 while the core or the pixel domain is in reset, and from a pixel reset until the first field start that follows it. The fill is black from the release of the pixel domain's reset synchronizer on. A host reset does not disturb the outputs.
+Outside active pixels, and where the pixel FIFO has no proper group, the outputs show key 0 and black fill (Y 64, chroma 512). A field start during a line ends that line, and the rest of it shows key 0 and black fill. The outputs also show key 0 while the core or the pixel domain is in reset, and from a pixel reset until the first field start that follows it. The fill is black from the release of the pixel domain's reset synchronizer on. A host reset does not disturb the outputs.
 
 A reference that breaks these rules for a moment, as one does when a router switches or a cable is plugged in, disturbs at most the rest of its field. Each high stretch of ``vid_de`` counts as a line, and every line that starts before the chip has its data shows key 0 and black fill, sets status bit 3 and raises ``irq``.
 
@@ -351,13 +370,13 @@ A reference that breaks these rules for a moment, as one does when a router swit
    * - input
      - outputs
    * - ``vid_de`` low for one to a few pixel clocks inside line n, then high again, once or twice
-     - line n ends at the first gap, and each high stretch after a gap, up to the line's normal end, is a line of its own that shows key 0. The lines of the field are numbered on from there, so the field has more lines than the reference, and every later line is right. Status bit 2 is set too, for the lines handed over unfinished.
+     - line n ends at the first gap, and each high stretch after a gap, up to the line's normal end, is a line of its own that shows key 0. The lines of the field are numbered on from there, so the field has more lines than the reference. The line after the last stretch is composed while that stretch is shown, and it shows what was composed of it by the stretch's end, with key 0 and the fill of palette entry 0 after that. Status bit 2 is set where that is not all of it, as for every line handed over unfinished. Every line after it is right. For example, with four full-width layers (1,946 cycles a line) and line 3 high for 1,880 pixel clocks, low for 2 and high for 38, line 4 shows key 0, line 5 shows its first 8 to 10 groups, and line 6 on is right.
    * - three or more such gaps within about 100 ns, the time that a line end takes to bring a first group back to the pixel side
      - as above up to the gaps. The lines after them may show groups of the line before them, with underruns, until the next field start. The next field is right.
    * - line 0 cut short, so that it ends while or just after line 0 is composed
      - line 0 shows key 0. Line 1 shows what was composed of it by the end of line 0, which is nothing when line 0 was still being composed, and status bit 2 is set. The field is right from line 2 on.
    * - a ``vid_fld`` edge a few pixel clocks before line 0, in place of one line period
-     - line 0 shows key 0, since it is composed while it is shown (at most 16.8 us of its 25.9 us). The field is right from line 1 on.
+     - line 0 shows key 0. Line 0 is composed while it is shown, and line 1 is composed after it and handed over at the end of line 0. Where the two compose within line 0's 25.9 us, about 12.9 us each (some 1,550 core cycles at 120 MHz and 1,745 at 135 MHz, as selects 16 to 27 read them), the field is right from line 1 on. Otherwise line 1 shows what was composed of it by the end of line 0, with key 0 and the fill of palette entry 0 after that, status bit 2 is set, and the field is right from line 2 on.
 
 
 Resets
@@ -379,10 +398,14 @@ Each reset pad is asynchronous and active low. A reset must stay asserted for at
      - the pixel domain, the pixel FIFO, the line being sent to it, received events
      - settings, outlines, cache, status
    * - ``rst_n``
-     - everything
-     -
+     - everything but the outline store's words
+     - the outline store's words, which are undefined after power-up, so the host writes outlines and descriptors after ``rst_n``
 
-A minimum length of 8 host clocks (200 ns) applies to ``rst_n`` and ``host_rst_n``, and 8 pixel clocks (108 ns) to ``pix_rst_n``. The port that a reset clears takes no word while it is asserted (``host_ready`` is low from the assertion on). After ``pix_rst_n`` the outputs stay at key 0 and no line is shown until a field start. A packet cut by ``host_rst_n`` is lost without setting status bit 0, and its shadow writes already made stay. After a release, the host may offer a word at the first edge at which ``host_ready`` is high.
+A minimum length of 8 host clocks (200 ns) applies to ``rst_n`` and ``host_rst_n``, and 8 pixel clocks (108 ns) to ``pix_rst_n``. The port that a reset clears takes no word while it is asserted (``host_ready`` is low from the assertion on). After ``pix_rst_n`` the outputs stay at key 0 and no line is shown until a field start.
+
+``host_rst_n`` loses every word that the parser has not read when the reset reaches it. When the parser is not held by earlier packets, these are at most the words taken at the last two ``host_clk`` edges before the assertion, and a word taken at the last one is always lost. Every word waiting behind a pending commit is lost. A packet cut by ``host_rst_n`` is lost and keeps its outline and shadow writes already made. It sets status bit 0 only where the parser had found it bad before the cut (section Packets).
+
+Once ``host_rst_n`` and ``rst_n`` are both released, ``host_ready`` rises by the third ``host_clk`` edge, and the host may offer a word at the first edge at which ``host_ready`` is high. While the host domain is in reset ``irq`` is 0, because its synchronizer and register belong to that domain, though the status bits and the interrupt select behind it are kept. It follows its source again by the fifth ``host_clk`` edge after the release. A release within the setup time of an edge counts from the next edge.
 
 Ordering
 --------
@@ -404,8 +427,8 @@ Ordering
    * - render completion and a blit read of the rendered tile
      - the completion is sent six cycles after the bank took the tile's last word, after that word is in the SRAM, so a hit always reads the new tile
    * - commit, and the field start that applies it
-     - a commit whose packet ends before the field start event reaches the core is applied at that field start, otherwise at the next
+     - when the parser is not held by earlier packets, a ``COMMIT`` taken at a ``host_clk`` edge more than two pixel clocks before the ``pix_clk`` edge that first samples the new level of ``vid_fld`` is applied at that field start, and one taken more than one pixel clock after that edge at the next. Within those three pixel clocks either may happen.
    * - a lookup, and the allocation made by the lookup of the cycle before
      - the second lookup sees the first one's allocation, LRU and looked-up bits (specification, section Glyph cache)
    * - two glyphs of one layer with ink on the same group
-     - their coverages add, saturating at 255, and the group costs one more cycle
+     - their coverages add, saturating at 255. The group costs one more cycle only where a third glyph of the layer starts in it after one of the two ends.

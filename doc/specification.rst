@@ -249,7 +249,9 @@ Tile slot s lives in bank s mod 8. Row r, word w of the tile is at bank address 
 Glyph cache
 -----------
 
-The tags, the lookup pipeline and the protocol are described in the glyph cache section of the specification (document "okenite-cg glyph cache"). The content bound that the host must keep is: at most four distinct keys of one set over any two adjacent tile rows, counting all layers. The set of a key is given there. Content beyond the bound is still drawn, but a tile can be missing from some lines, and each miss that cannot allocate sets status bit 1 and counts.
+The tags, the lookup pipeline, the protocol and the set of a key are described in the glyph cache section of the specification (document "okenite-cg glyph cache"). The content bound that the host must keep is: for each layer and any two adjacent tile rows of that layer, the keys that all layers look up on the frame lines of those two tile rows hold at most four distinct keys of one set. A field's last line and lines 0 to 7 of the next field count as two adjacent tile rows. Content beyond the bound is still drawn, but a tile can be missing from some lines, and each miss that cannot allocate sets status bit 1 and counts.
+
+A commit that brings new keys can set status bit 1 on line 0 of the field that applies it. The old picture's keys looked up on the last line of the field before still carry the previous-line bit on line 0, so a prefetch there cannot take their ways, and where old and new keys of one set together pass four it finds no way. From line 1 on those ways are free again, and the picture loses no tile by it.
 
 Blitter
 -------
@@ -284,11 +286,11 @@ The pixel's fill index is the ``fill`` of the highest layer with a(i) > 0, or 0 
 Walkers and rate
 ~~~~~~~~~~~~~~~~
 
-Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A group where two glyphs of one layer have ink costs one more cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits, and must take at most 2,016 when every tile is cached and no glyphs overlap, at any x.
+Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits, and must take at most 2,016 when every tile is cached and no glyphs overlap, at any x.
 
 Glyphs of a layer go to two lanes, and each new glyph takes the lane whose last glyph ends first. Two glyphs of one layer that have ink on one group are therefore drawn in one cycle, and a group costs one more cycle only when a third glyph starts in it after one of them ends. A glyph whose descriptor has no words, or whose ink has no pixel on screen, is skipped and none of its tiles is looked up. Each glyph looks up its own tiles once per line, so two glyphs with one key give two lookups. Within one string no entry's ink may start left of the ink of an earlier entry. If that rule is broken, a glyph whose ink lies wholly left of the group being composed is dropped, and the line still finishes.
 
-A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph, and it wraps into the next field: beyond the last line of the field (counted in the previous field) the line ahead is line n + 8 − N of the next field, with the other field bit. The line ahead is taken as computed even when a field has fewer than eight lines. The first field after a reset counts the previous field as 0 lines, so it prefetches up to 16 frame lines beyond its last line, and the content bound applies to every frame line that a field shows or prefetches. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
+A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph. Where n + 8 reaches the line count N of the field (counted in the previous field), the walkers turn to the next field only once every layer has reached the tile row that it shows on the field's last line, because a set cannot hold three tile rows at once. Until every shown layer is in the same tile row on line n − 1 as on line N − 1, or above or below the layer on both, the line ahead is line N − 1 of this field. From then on each walker prefetches tile row 0 of its layer where the layer covers any of lines 0 to 7 of the next field (frame lines with the other field bit), unless its current line lies in that row. The first field after a reset counts the previous field as 0 lines and takes line n + 8 with the other field bit as its line ahead, so it prefetches up to 16 frame lines beyond its last line. The content bound (section Glyph cache) applies to every frame line that a field shows or prefetches. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
 
 Lines and fields
 ~~~~~~~~~~~~~~~~
@@ -321,7 +323,7 @@ The pixel side samples ``vid_de`` and ``vid_fld`` into input registers. A fallin
 
 The fixed latency is four pixel clocks (interface, section Video port). Pixel k is in the output registers 4 + k edges after the edge that first samples ``vid_de`` high, through the input register, the group register (pop and group select), the pixel register (pixel select), a staging register and the output register.
 
-When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A line that starts this way (a starved line) was still handed over, so its group 0, or the stand-in for it, reaches the FIFO later. The pixel side counts such lines in ``owed_first``, which holds at 3, and for each of them drops the next first group that reaches the head between lines, clearing the wait for line 0 if that group was line 0's. The line after a starved one then starts with its own group 0. A field start clears the count. Four lines that start within one round trip from a line end to its first group in the FIFO (about 100 ns, three or more short gaps of ``vid_de`` in one line) pass the count, so that one first group too many stays, and the lines after them may show groups of the line before them until the next field start. Release 1.1 and earlier lack the count, so there the line after a starved one shows the starved line's first 32 pixels, and every later line of the field starves. Releases 1.2 and earlier lack the stand-in, so there a handover that cuts a stream before its group 0 leaves the count one too high, and every later line of the field drops its own group 0 and starves. A field start during active video ends the line in progress. The rest of it shows key 0 and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
+When a group is due and the FIFO holds no proper group (it is empty, or its head is the first group of another line), that group and the rest of the line show key 0 and black fill, each of them sends an underrun event, and the line's remaining groups are dropped. A line that starts this way (a starved line) was still handed over, so its group 0, or the stand-in for it, reaches the FIFO later. The pixel side counts such lines in ``owed_first``, which holds at 3, and for each of them drops the next first group that reaches the head between lines, clearing the wait for line 0 if that group was line 0's. The line after a starved one then starts with its own group 0. A field start clears the count. Four lines that start within one round trip from a line end to its first group in the FIFO (about 100 ns, three or more short gaps of ``vid_de`` in one line) pass the count, so that one first group too many stays, and the lines after them may show groups of the line before them until the next field start. Release 1.1 and earlier lack the count, so there the line after a starved one shows the starved line's first 32 pixels, and every later line of the field starves. Releases 1.2 and earlier lack the stand-in, so there a handover that cuts a stream before its group 0 leaves the count one too high, and every later line of the field drops its own group 0 and starves. A field start during active video ends the line in progress. The rest of it shows key 0 and black fill and sends no underrun and no line end. After a pixel reset a line counts only if it began after the first ``vid_fld`` edge.
 
 Memories
 --------
@@ -545,7 +547,7 @@ The stages before routing repair setup with the margins of release 1.0 and hold 
 Derivative with a 64-tile cache (release 3.0)
 ---------------------------------------------
 
-Release 3.0 is a derivative with twice the glyph cache: 64 tiles in 16 sets of four ways, behind eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` coverage banks of eight tiles each. Everything else is release 2.0's design at the mission's 120 MHz, with every budget of the 120 MHz grade, the same 84 pads in the same order on the same sides, and revision 0.1.4 of the cell Liberty from synthesis on. A caption within the content bound (section Glyph cache), at most four distinct keys of one set over any two adjacent tile rows, shows whole once rendered, so the derivative shows up to 64 distinct keys where the other releases show 32. The interface document (section Glyph codes of the 64-tile derivative) tells a host how to number its glyphs to stay within the bound. The sign-off level is ``okenite64``, with a design file of its own whose ``core_clk`` is 8.333 ns and whose define ``OKENITE_CACHE_SETS`` is 16. A first pass (run 20) failed sign-off, and the release run (run 21) builds the derivative with the changes of section Closure.
+Release 3.0 is a derivative with twice the glyph cache: 64 tiles in 16 sets of four ways, behind eight ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` coverage banks of eight tiles each. Everything else is release 2.0's design at the mission's 120 MHz, with every budget of the 120 MHz grade, the same 84 pads in the same order on the same sides, and revision 0.1.4 of the cell Liberty from synthesis on. A caption within the content bound (section Glyph cache) shows whole once rendered, so the derivative shows up to 64 distinct keys where the other releases show 32. The interface document (section Glyph codes of the 64-tile derivative) tells a host how to number its glyphs to stay within the bound. The sign-off level is ``okenite64``, with a design file of its own whose ``core_clk`` is 8.333 ns and whose define ``OKENITE_CACHE_SETS`` is 16. A first pass (run 20) failed sign-off, and the release run (run 21) builds the derivative with the changes of section Closure.
 
 Cache and banks
 ~~~~~~~~~~~~~~~
