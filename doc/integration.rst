@@ -286,7 +286,7 @@ The three clocks are mutually asynchronous, and the board need not relate their 
 Board timing
 ------------
 
-Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off timed every output with a 5 pF load, every data input with a 0.5 ns transition and the three clock inputs with 0.15 ns (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock edges are a board requirement, because the clock pads' outer pins are held to the clock-path slew limit (specification, section Floorplan and clocking). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 15).
+Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off times every output with a 5 pF load and every input, the three clock inputs included, with a 0.5 ns transition (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock pads' outer pins are held to the pads' own Liberty limits (specification, section Clock slew). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 15).
 
 .. list-table:: Board timing in functional mode, worst corner, revision 0.1.4, run 15
    :header-rows: 1
@@ -596,7 +596,7 @@ Known weaknesses and open items
 * Releases 1.0 and 1.1 misalign the lines after a starved line until the next field start (section Starved lines). Release 1.2 fixes it.
 * One control mutant survives, so 19 of 20 are caught. It selects the outline store's SRAM while the store is idle. No pin shows it, and sign-off keeps the bench out of the design.
 * Release 1.1 is signed off under both revisions of the cell Liberty, the platform's 0.1.3 (dated 13 June 2025) and the kit's own 0.1.4 (``libs.ref``, dated 4 November 2025). Hold at the fast corner lies closest to its limit. In both modes it reads +0.0203 ns under 0.1.4 and +0.0778 ns under 0.1.3, on the scan input of a blitter lane register, where release 1.0 read −0.0095 ns under 0.1.4. The ECO repaired hold to 20 ps against 0.1.4, and that margin is all that 0.1.4 leaves.
-* An ``sg13g2_buf_4`` now drives the core-side pin of the ``vid_clk_out`` pad, which reads 0.123 ns at the slow corner against the clock-path limit of 0.232 ns (0.2308 ns in release 1.0). The clock-path pin nearest the limit is now the core-side pin of a clock input pad at the slow corner. Under revision 0.1.4 it is that of ``u_pad_host_clk`` at 0.2156 ns, and under 0.1.3 that of ``u_pad_pix_clk`` at 0.2116 ns, both with the 0.15 ns clock edges of section Board timing.
+* An ``sg13g2_buf_4`` now drives the core-side pin of the ``vid_clk_out`` pad, which reads 0.123 ns at the slow corner against the clock-path limit of 0.232 ns (0.2308 ns in release 1.0). The clock-path pin nearest the limit is now the core-side pin of a clock input pad at the slow corner. Under revision 0.1.4 it is that of ``u_pad_host_clk`` at 0.2156 ns, and under 0.1.3 that of ``u_pad_pix_clk`` at 0.2116 ns.
 * The chip has 52,749 synthesized cells against the 31,000 that the plan estimated. Most of the difference is the flip-flops of the shadow string tables, the palette and the FIFOs.
 * The Liberty views leave out exceptions given with ``-through`` or ``-to``, so the scan chain heads ``host_data[1]`` to ``host_data[15]`` keep arcs to ``pix_clk`` and ``core_clk`` that only the chip's own SDC bounds (section Hand-off views).
 * Global routing of release 1.0 (run 13) leaves 8 tracks over the adjusted capacity on 8 gcell edges beside the SRAMs. Release 1.1 keeps that routing and reroutes only the nets of the ECO. The router finds free tracks on every one of those edges, and detailed routing is clean.

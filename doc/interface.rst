@@ -83,7 +83,7 @@ Pins
      - ``vid_clk_out``
      - 4:2:2 fill, luma in [19:10], chroma in [9:0]; scan outputs on [15:0] in shift mode
 
-The three clocks are mutually asynchronous. Each clock input must switch within 0.15 ns from 20% to 80% of its swing, and the data inputs within 0.5 ns. In functional mode ``scan_en`` and ``test_mode`` must be 0.
+The three clocks are mutually asynchronous. Every input, the three clock inputs included, must switch within 0.5 ns from 20% to 80% of its swing. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
 Host port
 ---------

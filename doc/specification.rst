@@ -442,9 +442,9 @@ The limit is the slow-corner edge of the tree's buffer at the load where it give
      - 231.5 ps
      - 232.2 ps
 
-The kit's core cells measure slew from 20% to 80% of the swing and its pads from 10% to 90%, and the timer holds each pin to the limit in the measure of its own library. The same edge therefore reads 4/3 longer at a pad pin. The forwarded clock's mux drives the core-side pin of its output pad with an edge of 0.173 ns in the core cells' measure, which reads 0.231 ns there, the closest pin to the limit in runs 9 and 13. From release 1.1 on, an ``sg13g2_buf_4`` placed beside the mux drives that pin instead, and the mux drives only the buffer's input. The pin then reads 0.123 ns at the slow corner, and the forwarded clock leaves 11 ps (fast corner) to 43 ps (slow corner) later than before, against data that still leaves through the mux alone. The outer pins of the clock input pads take the board's edge, and the 0.5 ns of the data inputs would read 0.667 ns. The constraints therefore give the three clock inputs an edge of 0.15 ns from 20% to 80%. It reads 0.20 ns at the pad pins, or 0.228 ns with the 1.6 pF of the bond pad's metal extracted, and the board must drive its clocks at least that sharply.
+The kit's core cells measure slew from 20% to 80% of the swing and its pads from 10% to 90%, and the timer holds each pin to the limit in the measure of its own library. The same edge therefore reads 4/3 longer at a pad pin. The forwarded clock's mux drives the core-side pin of its output pad with an edge of 0.173 ns in the core cells' measure, which reads 0.231 ns there, the closest pin to the limit in runs 9 and 13. From release 1.1 on, an ``sg13g2_buf_4`` placed beside the mux drives that pin instead, and the mux drives only the buffer's input. The pin then reads 0.123 ns at the slow corner, and the forwarded clock leaves 11 ps (fast corner) to 43 ps (slow corner) later than before, against data that still leaves through the mux alone. The outer pins of the clock input pads take the board's edge, 0.5 ns from 20% to 80% as at every other input, which reads 0.667 ns there. The constraints hold those pins to the pads' own Liberty limits, as they hold the board pin of ``vid_clk_out``, and not to the clock-path limit.
 
-``vid_clk_out`` has no limit. It is defined on its port, so its only pins lie on the board side of the output pad, whose pad pin drives the 5 pF board load (2.08 ns at the slow corner) and is held to the pad's own tables, as every output pad is. The timer still holds that pad pin and its bond pad to the limit of ``pix_clk`` and reports both over it. These two and the port are the only clock pins left out.
+``vid_clk_out`` has no limit. It is defined on its port, so its only pins lie on the board side of the output pad, whose pad pin drives the 5 pF board load (2.08 ns at the slow corner) and is held to the pad's own tables, as every output pad is. The timer still holds that pad pin and its bond pad to the limit of ``pix_clk`` and reports both over it. These two, the port and the outer pins of the three clock input pads are the only clock pins left out of the limit.
 
 The trees are built from buffers and inverters of drive strength 8 at most. A 16-drive inverter high in the core tree drew 50 uA through its supply pin, and the Metal1 rail beside it carried 79% of the current limit at 1.25 times the peak power, over the 70% target. The tree builder aims the leaves at 83.6 ps at the slow corner, which keeps register clock pins under 70 ps at the typical corner. The aim is well inside the limit on purpose, because a tree aimed at the limit itself came out later and cost setup slack. On the released layout (run 13), with its sign-off parasitics, every clock pin met the limit at each corner in both modes. The worst was the forwarded clock's pad pin above (0.2308 ns), and the worst other pin read 0.212 ns, the pixel clock pad's core-side pin, in both modes.
 
