@@ -16,14 +16,15 @@ RELEASED_RTL_FILES := $(shell cat release/1.1/rtl.f)
 # release 1.3's metal-only ECO from release/1.3/rtl.f.
 RELEASE_1_2_RTL_FILES := $(shell cat release/1.2/rtl.f)
 RELEASE_1_3_RTL_FILES := $(shell cat release/1.3/rtl.f)
-# Release 2.0 is synthesized from release/2.0/rtl.f, so that the cache size configuration
-# in rtl/ stays out of it.
-RELEASE_2_0_RTL_FILES := $(shell cat release/2.0/rtl.f)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 LAYOUT_SETUP := flow/setup.tcl
 
-.PHONY: all synth floorplan place ci-flow check-floorplan picture early clean-flow FORCE
-all: place
+.PHONY: all synth floorplan place check-floorplan picture clean-flow FORCE
+all: layout
+
+# Releases 1.0 to 1.3 take the stages below in $(FLOW) and the ECOs after them. They stay
+# for their scripts and fault cases, outside `make signoff` and CI, and give the released
+# layouts exactly only at commit c921f6b, since the constraints have changed since.
 
 # Content stamps: each stage reruns only when the text of one of its inputs changes,
 # not when a file is merely touched.
@@ -133,34 +134,31 @@ eco-fault: $(FLOW)/routed.def
 # Release 1.1: the library ECO on release 1.0's final layout
 
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
-# 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4. RELEASE=1.0
-# builds and signs off the released layout alone. Release 2.0, the 135 MHz speed grade,
-# is a full rebuild in $(FLOW135) with a sign-off level of its own. RELEASE=3.0 takes the
-# 64-tile derivative in $(FLOW64), which is not released.
-RELEASE ?= 2.0
+# 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4.
+#
+# RELEASE picks a shipped level for every target that takes one: release 2.1, the 135 MHz
+# speed grade in $(FLOW135), by default, or with RELEASE=3.1 the 64-tile derivative in
+# $(FLOW64). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b.
+RELEASE ?= 2.1
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
 LAYOUT_STAGE_1.2 = eco_function
 LAYOUT_STAGE_1.3 = eco_metal
 LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
-ifeq ($(RELEASE),2.0)
+ifeq ($(RELEASE),2.1)
 FINAL := $(FLOW135)/final
 SIGNOFF_CONFIG := signoff/okenite135.toml
 SIGNOFF_LEVEL := okenite135
 SIGNOFF_LAYOUT :=
 RELEASE_FUNC_SDC := constraints/func135.sdc
-else ifeq ($(RELEASE),3.0)
+else ifeq ($(RELEASE),3.1)
 FINAL := $(FLOW64)/final
 SIGNOFF_CONFIG := signoff/okenite64.toml
 SIGNOFF_LEVEL := okenite64
 SIGNOFF_LAYOUT :=
 RELEASE_FUNC_SDC := constraints/func.sdc
 else
-FINAL := $(FLOW)/$(LAYOUT_STAGE)
-SIGNOFF_CONFIG := signoff/okenite.toml
-SIGNOFF_LEVEL := okenite
-SIGNOFF_LAYOUT := -D layout=$(LAYOUT_STAGE)
-RELEASE_FUNC_SDC := constraints/func.sdc
+$(error release $(RELEASE) rebuilds at commit c921f6b; this tree builds releases 2.1 and 3.1)
 endif
 
 # The platform with the kit's cell Liberty in place of its own, for the stages and
@@ -235,24 +233,16 @@ eco-library: $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/eco_library.g
 
 # the release's final layout, netlist and GDS
 layout: $(FINAL).def $(FINAL).v $(FINAL).gds
-# Release 2.0's pins and pad order are judged against release 1.3's layout, and the
-# derivative's pad order against release 2.0's.
-ifeq ($(RELEASE),2.0)
-layout: $(FLOW)/eco_metal.def
-endif
-ifeq ($(RELEASE),3.0)
-layout: $(FLOW135)/final.def
-endif
 
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
 # revisions: hold within 5 ps, setup within 20 ps, at every mode and corner. Each setup
 # figure is the worse of the registers' and the output ports', as sign-off gives it.
-# Releases 2.0 and 3.0 take the post-route stage.
+# Releases 2.1 and 3.1 take the post-route stage.
 ECO_DIR_1.1 = $(ECO_LIBRARY)
 ECO_DIR_1.2 = $(ECO_FUNCTION)
 ECO_DIR_1.3 = $(ECO_METAL)
-ECO_DIR_2.0 = $(FLOW135)/eco
-ECO_DIR_3.0 = $(FLOW64)/eco
+ECO_DIR_2.1 = $(FLOW135)/eco
+ECO_DIR_3.1 = $(FLOW64)/eco
 eco-correlation:
 	@test -n "$(ECO_DIR_$(RELEASE))" || { echo "release $(RELEASE) has no ECO stage"; exit 1; }
 	$(PYTHON_EXE) flow/eco_library_table.py --stage $(or $(LAYOUT_STAGE),eco) correlation --after $(ECO_DIR_$(RELEASE))/after \
@@ -428,18 +418,17 @@ $(FLOW)/eco_metal.gds: $(FLOW)/eco_metal_gds.stamp $(FLOW)/sealring.gds
 eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
 
 # The kit's extra DRC rules, which a release run of this size leaves out, on the release's
-# GDS in a run of its own (over an hour), with the time-outs stretched: release 2.0 through
-# signoff/drc_extra135.toml, the derivative through signoff/drc_extra64.toml, the 120 MHz
-# releases through signoff/drc_extra.toml. It reads the GDS as it stands and rebuilds
-# nothing.
-DRC_EXTRA_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/drc_extra135.toml,$(if $(filter 3.0,$(RELEASE)),signoff/drc_extra64.toml,signoff/drc_extra.toml))
+# GDS in a run of its own (over an hour), with the time-outs stretched: the 135 MHz grade
+# through signoff/drc_extra135.toml and the derivative through signoff/drc_extra64.toml.
+# It reads the GDS as it stands and rebuilds nothing.
+DRC_EXTRA_CONFIG = $(if $(filter 3.1,$(RELEASE)),signoff/drc_extra64.toml,signoff/drc_extra135.toml)
 drc-extra:
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D cells=$(CELLS) $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff-drc-extra-$(RELEASE)
 
 # ---------------------------------------------------------------------------------------
-# Release 2.0: the 135 MHz speed grade
+# Release 2.1: the 135 MHz speed grade
 
-# A full rebuild of release/2.0/rtl.f at 7.407 ns in $(FLOW135), timed with the kit's cell
+# A full rebuild of rtl/ (8 cache sets) at 7.407 ns in $(FLOW135), timed with the kit's cell
 # Liberty (revision 0.1.4) from synthesis on. It runs release 1.0's stages with the
 # grade's constraints, with spare groups and reset trees as stages of their own between
 # the scan chains and detailed placement.
@@ -455,10 +444,10 @@ $(FLOW135)/%.stamp: $$(GRADE_INPUTS_$$*) FORCE
 	@sha256sum $(GRADE_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-GRADE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(GRADE_CONSTRAINTS) $(RELEASE_2_0_RTL_FILES)
+GRADE_INPUTS_synth = tools/synth.tcl tools/tools.mk $(GRADE_CONSTRAINTS) $(RTL_FILES)
 $(GRADE_NETLIST): $(FLOW135)/synth.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	@mkdir -p $(FLOW135)/synth
-	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(FLOW135)/synth $(GRADE_SDC) $(RELEASE_2_0_RTL_FILES) > $(FLOW135)/synth/synth.log 2>&1 \
+	FLOW_HOME=$(KIT_CELLS) $(SYNTHESIZE) $@ $(FLOW135)/synth $(GRADE_SDC) $(RTL_FILES) > $(FLOW135)/synth/synth.log 2>&1 \
 		|| { tail -20 $(FLOW135)/synth/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(FLOW135)/synth/synth.log
 
@@ -531,15 +520,15 @@ grade: $(FLOW135)/final.def $(FLOW135)/final.v $(FLOW135)/final.gds
 # back, and a manifest lists every file. The SPEF views are sign-off's own extraction, the
 # parasitics that it timed, and each mode's SDC has common.sdc written into it and its
 # clocks propagated, as sign-off times it.
-VIEWS = $(BUILD)/views$(if $(filter 3.0,$(RELEASE)),64)
-VIEWS_SETTINGS = $(if $(filter 2.0,$(RELEASE)),$(GRADE_SETTINGS),$(if $(filter 3.0,$(RELEASE)),$(DERIVATIVE_SETTINGS)))
-PAD_ORDER = doc/pad_order$(if $(filter 3.0,$(RELEASE)),64).rst
+VIEWS = $(BUILD)/views$(if $(filter 3.1,$(RELEASE)),64)
+VIEWS_SETTINGS = $(if $(filter 3.1,$(RELEASE)),$(DERIVATIVE_SETTINGS),$(GRADE_SETTINGS))
+PAD_ORDER = doc/pad_order$(if $(filter 3.1,$(RELEASE)),64).rst
 # The hand-off is timed with the kit's own cell Liberty, revision 0.1.4, which a chip that
 # takes this block signs off with. CELLS=platform gives revision 0.1.3 instead.
 CELLS ?= kit
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)-$(CELLS)
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl $(if $(filter 3.0,$(RELEASE)),--release 3.0)
+PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl $(if $(filter 3.1,$(RELEASE)),--release 3.1)
 .PHONY: views views-readback pad-table
 views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flow/flatten_sdc.py
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
@@ -593,8 +582,8 @@ power-cold:
 
 # Every stage from a clean build folder to the release's GDS, then under each cell
 # revision the whole sign-off, the cold line's power, the project's own scripts, the link
-# resets' assertion edge (releases 2.0 and 3.0) and the path group report, then the spare
-# reach (releases 2.0 and 3.0), and last the hand-off views. Each revision writes
+# resets' assertion edge and the path group report, then the spare reach, and last the
+# hand-off views. Each revision writes
 # build/signoff-CELLS.log, which is printed when both have ended. SIGNOFF_FLAGS=--record
 # writes the run's figures to runs/signoff.csv. Each part runs even when one before it
 # fails, and the target fails when any did, a part
@@ -605,10 +594,9 @@ power-cold:
 # layout rebuild or the extra DRC, were killed for memory. Its revisions run one after
 # the other, and nothing else big should run beside them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_ONE_AT_A_TIME = $(filter 3.0,$(RELEASE))
+SIGNOFF_ONE_AT_A_TIME = $(filter 3.1,$(RELEASE))
 signoff:
 	$(MAKE) clean-flow
-	$(if $(filter 3.0,$(RELEASE)),,rm -f $(FLOW)/*.v $(FLOW)/*.gds)
 	$(MAKE) -j2 layout
 	@pids=; status=0; \
 	for cells in $(CELL_REVISIONS); do \
@@ -617,7 +605,7 @@ signoff:
 		signoff run $(SIGNOFF_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
-		$(if $(filter 2.0 3.0,$(RELEASE)),$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1;) \
+		$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory path-groups CELLS=$$cells || status=1; \
 		exit $$status ) > $(BUILD)/signoff-$$cells.log 2>&1 & \
 		pid=$$!; \
@@ -626,90 +614,87 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for cells in $(CELL_REVISIONS); do cat $(BUILD)/signoff-$$cells.log; done; \
-	$(if $(filter 2.0 3.0,$(RELEASE)),$(MAKE) --no-print-directory spare-reach || status=1;) \
+	$(MAKE) --no-print-directory spare-reach || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-# Floorplan and scan targets, on the placed design or the DEF named by CHECK_DEF.
-CHECK_DEF ?= $(FLOW)/placed.def
+# Floorplan and scan targets of a level's placed design, or of the DEF named by CHECK_DEF,
+# with that level's settings (CHECK_SETTINGS).
+CHECK_DEF ?= $(FLOW135)/placed.def
+CHECK_SETTINGS ?= $(GRADE_SETTINGS)
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(FLOW)/check_floorplan.log 2>&1 \
-		|| { grep -E "^(MISS|Error)" $(FLOW)/check_floorplan.log; exit 1; }
-	@grep -E "^(utilization|floorplan)" $(FLOW)/check_floorplan.log
-
-# CI: synthesis through global placement, scan stitching and legalization. The stages
-# stop on a constraint that names nothing, an unconstrained endpoint or a supply that the
-# grid does not reach. The check then holds the legal placement to the floorplan and scan
-# targets, illegal macros among them; global placement alone still lets cells into halos.
-ci-flow: $(FLOW)/placed.def
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW)/placed.def
+	CHECK_DEF=$(CHECK_DEF) FLOW_GRADE=$(CHECK_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(CHECK_DEF:.def=_check.log) 2>&1 \
+		|| { grep -E "^(MISS|Error)" $(CHECK_DEF:.def=_check.log); exit 1; }
+	@grep -E "^(utilization|floorplan)" $(CHECK_DEF:.def=_check.log)
 
 # picture of the placed design
 picture: doc/placed.png
-doc/placed.png: $(FLOW)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
-		|| { tail -20 $(FLOW)/picture.log; exit 1; }
+doc/placed.png: $(FLOW135)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(FLOW135)/picture.log 2>&1 \
+		|| { tail -20 $(FLOW135)/picture.log; exit 1; }
 
 # picture of the routed chip, for the README, and of the derivative in doc/routed64.png
-ROUTED_PICTURE = doc/routed$(if $(filter 3.0,$(RELEASE)),64).png
+ROUTED_PICTURE = doc/routed$(if $(filter 3.1,$(RELEASE)),64).png
 routed-picture: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(dir $(FINAL))routed_picture.log 2>&1 \
 		|| { tail -20 $(dir $(FINAL))routed_picture.log; exit 1; }
 
-# constraints and taps of the placed design at every mode and corner
-early: $(FLOW)/placed.def
-	signoff run signoff/okenite.toml --early $(FLOW)/placed.def
-
 # ---------------------------------------------------------------------------------------
 # Equivalence and CI
 
+# CI takes both shipped levels from synthesis through global placement, scan stitching,
+# the spare groups, the reset trees and legalization, side by side. The stages stop on a
+# constraint that names nothing, an unconstrained endpoint or a supply that the grid does
+# not reach. The floorplan check then holds each legal placement to the floorplan and scan
+# targets, illegal macros among them, since global placement alone still lets cells into
+# halos. The placed netlists are proved equal to rtl/, and sign-off's early check reads
+# each placed design.
 CI_DIR := $(BUILD)/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-signoff-derivative ci-signoff-grade ci-signoff ci-model unit ci-flow check-floorplan-fault equiv equiv-fault \
-	equiv-release-2.0 equiv-release-2.0-fault early
+CI_STEPS := ci-signoff-derivative ci-signoff-grade ci-model unit ci-place ci-floorplan check-floorplan-fault \
+	equiv-grade equiv-derivative equiv-fault early-grade early-derivative
 
-.PHONY: equiv equiv-fault equiv-release-2.0 equiv-release-2.0-fault check-floorplan-fault ci-signoff ci-signoff-grade ci-signoff-derivative ci-model ci
+.PHONY: ci-place ci-floorplan early-grade early-derivative equiv-grade equiv-derivative equiv-fault check-floorplan-fault \
+	ci-signoff-grade ci-signoff-derivative ci-model ci
 
-# netlist of the placed design
-$(FLOW)/placed.v: $(FLOW)/placed.def flow/write_netlist.tcl
-	$(LAYOUT) flow/write_netlist.tcl > $(FLOW)/write_netlist.log 2>&1 || { tail -20 $(FLOW)/write_netlist.log; exit 1; }
+ci-place:
+	$(MAKE) --no-print-directory -j2 $(FLOW135)/placed.def $(FLOW64)/placed.def
 
-# The placed netlist, scan chains and buffers included, against the RTL in functional
-# mode (scan_en and test_mode held at 0). The scan outputs reach vid_fill only through
-# the pad muxes, which scan_en holds on the functional side, so no port is left out.
-equiv: $(FLOW)/placed.v
-	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv,$<,$(RELEASED_RTL_FILES),equal)
+ci-floorplan: $(FLOW135)/placed.def $(FLOW64)/placed.def
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW64)/placed.def CHECK_SETTINGS=$(DERIVATIVE_SETTINGS)
 
-# The same check on a netlist with one gate changed must find the difference.
-equiv-fault: $(FLOW)/placed.def
+# constraints and taps of each placed design at every mode and corner
+early-grade: $(FLOW135)/placed.def
+	signoff run signoff/okenite135.toml --early $< --out $(CI_DIR)/early135
+early-derivative: $(FLOW64)/placed.def
+	signoff run signoff/okenite64.toml --early $< --out $(CI_DIR)/early64
+
+# netlists of the placed designs
+$(FLOW135)/placed.v: $(FLOW135)/placed.def flow/write_netlist.tcl
+	$(GRADE_LAYOUT) flow/write_netlist.tcl > $(FLOW135)/write_netlist.log 2>&1 || { tail -20 $(FLOW135)/write_netlist.log; exit 1; }
+$(FLOW64)/placed.v: $(FLOW64)/placed.def flow/write_netlist.tcl
+	$(DERIVATIVE_LAYOUT) flow/write_netlist.tcl > $(FLOW64)/write_netlist.log 2>&1 || { tail -20 $(FLOW64)/write_netlist.log; exit 1; }
+
+# Each placed netlist, scan chains, spares and buffers included, against rtl/ in functional
+# mode (scan_en and test_mode held at 0), the derivative with 16 cache sets. The scan
+# outputs reach vid_fill only through the pad muxes, which scan_en holds on the functional
+# side, so no port is left out.
+$(CI_DIR)/cache_sets_16.sv:
+	@mkdir -p $(@D)
+	printf '`define OKENITE_CACHE_SETS 16\n' > $@
+equiv-grade: $(FLOW135)/placed.v
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv135,$<,$(RTL_FILES),equal)
+equiv-derivative: $(FLOW64)/placed.v $(CI_DIR)/cache_sets_16.sv
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv64,$<,$(CI_DIR)/cache_sets_16.sv $(RTL_FILES),equal)
+
+# The same check on the grade's netlist with one gate changed must find the difference.
+equiv-fault: $(FLOW135)/placed.def
 	@mkdir -p $(CI_DIR)
-	NETLIST_FILE=$(CI_DIR)/fault.v NETLIST_EDIT=tests/cases/equiv_fault.tcl $(LAYOUT) flow/write_netlist.tcl \
+	NETLIST_FILE=$(CI_DIR)/fault.v NETLIST_EDIT=tests/cases/equiv_fault.tcl $(GRADE_LAYOUT) flow/write_netlist.tcl \
 		> $(CI_DIR)/fault.log 2>&1 || { tail -20 $(CI_DIR)/fault.log; exit 1; }
 	@grep "^fault:" $(CI_DIR)/fault.log
-	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv_fault,$(CI_DIR)/fault.v,$(RELEASED_RTL_FILES),different)
-
-# rtl/ without the cache size define must be release 2.0's design. The equivalence checker
-# compares a netlist with RTL, so the two texts meet at release 2.0's netlist: it is proved
-# against release/2.0/rtl.f, and against rtl/ at 32 tiles once the bank SRAMs take the path
-# that rtl/ gives them (g_sram, the block that picks the SRAM of the bank's size).
-EQUIV_2_0 := $(BUILD)/equiv-release-2.0
-EQUIV_2_0_NETLIST := $(EQUIV_2_0)/netlist.v
-$(EQUIV_2_0_NETLIST): $(GRADE_NETLIST)
-	@mkdir -p $(@D)
-	sed 's/\.u_bank\.u_sram\./.u_bank.g_sram.u_sram./g' $< > $@
-equiv-release-2.0: $(GRADE_NETLIST) $(EQUIV_2_0_NETLIST)
-	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/release,$(GRADE_NETLIST),$(RELEASE_2_0_RTL_FILES),equal)
-	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/rtl,$(EQUIV_2_0_NETLIST),$(RTL_FILES),equal)
-
-# The proof against rtl/ must find the host_ready pad driven inverted. A fault in the set
-# hash lies too far behind the host link for the checker to find a trace: it ended without
-# an answer, which fails the proof above but proves nothing here.
-EQUIV_2_0_FAULT_SOURCE := $(EQUIV_2_0)/fault_source/okenite_chip.sv
-equiv-release-2.0-fault: $(EQUIV_2_0_NETLIST)
-	@mkdir -p $(dir $(EQUIV_2_0_FAULT_SOURCE))
-	sed 's/\.c2p(host_ready_core)/.c2p(~host_ready_core)/' rtl/okenite_chip.sv > $(EQUIV_2_0_FAULT_SOURCE)
-	@! cmp -s rtl/okenite_chip.sv $(EQUIV_2_0_FAULT_SOURCE) || { echo "no fault planted"; exit 1; }
-	$(call EQUIVALENCE_CHECK,$(EQUIV_2_0)/fault,$<,$(patsubst rtl/okenite_chip.sv,$(EQUIV_2_0_FAULT_SOURCE),$(RTL_FILES)),different)
+	$(call EQUIVALENCE_CHECK,$(CI_DIR)/equiv_fault,$(CI_DIR)/fault.v,$(RTL_FILES),different)
 
 # The bench's SRAM select check on three planted faults (signoff/okenite135.toml, [[fault]]):
 # a line buffer selected in idle cycles, an SRAM selected with neither read nor write, and
@@ -718,13 +703,14 @@ equiv-release-2.0-fault: $(EQUIV_2_0_NETLIST)
 sram-select-fault:
 	signoff run signoff/okenite135.toml --only faults --out $(BUILD)/sram-select-fault
 
-# The floorplan check on the placed design with the faults of tests/cases/floorplan_faults.tcl.
-# It must fail, and name each fault: a turned SRAM, two swapped pads and a core register
-# that shifts from the pixel chain, which makes that chain fork.
+# The floorplan check on the grade's placed design with the faults of
+# tests/cases/floorplan_faults.tcl. It must fail, and name each fault: a turned SRAM, two
+# swapped pads and a core register that shifts from the pixel chain, which makes that chain
+# fork.
 FLOORPLAN_FAULT_MISSES := "bank_3 in row C is MX" "the west pads stand as" "chain 1 forks"
-check-floorplan-fault: $(CHECK_DEF)
+check-floorplan-fault: $(FLOW135)/placed.def
 	@mkdir -p $(CI_DIR)
-	@if CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=tests/cases/floorplan_faults.tcl $(OPEN_LAYOUT) flow/check_floorplan.tcl \
+	@if CHECK_DEF=$< CHECK_EDIT=tests/cases/floorplan_faults.tcl FLOW_GRADE=$(GRADE_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl \
 		> $(CI_DIR)/check_floorplan_fault.log 2>&1; then \
 		echo "the floorplan check passed a layout with planted faults"; exit 1; \
 	fi
@@ -733,9 +719,6 @@ check-floorplan-fault: $(CHECK_DEF)
 			|| { tail -20 $(CI_DIR)/check_floorplan_fault.log; echo "no miss for: $$miss"; exit 1; }; \
 	done
 	@echo "planted faults found: $$(grep -c '^MISS' $(CI_DIR)/check_floorplan_fault.log) misses"
-
-ci-signoff:
-	signoff run signoff/okenite.toml --only $(SIGNOFF_CI_CHECKS)
 
 # the 135 MHz grade's bench, coverage and mutants at 7.407 ns
 ci-signoff-grade:
@@ -795,7 +778,7 @@ model:
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/CELLS/.
 OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew crossing_bound
-CHECKS_DIR = $(BUILD)/checks/$(if $(filter 3.0,$(RELEASE)),okenite64/)$(CELLS)
+CHECKS_DIR = $(BUILD)/checks/$(if $(filter 3.1,$(RELEASE)),okenite64/)$(CELLS)
 CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
 # em_cold: the drop and electromigration script on the cold-cache line's currents
@@ -855,9 +838,9 @@ checks-faults:
 # Spare reach
 
 # Every register within 150 um of the centre of a whole spare group, on the final layout of
-# release 2.0, or of the derivative with RELEASE=3.0. The fault case asks for 100 um, which
-# the layout does not meet.
-SPARE_REACH_DEF = $(if $(filter 3.0,$(RELEASE)),$(FLOW64),$(FLOW135))/final.def
+# the 135 MHz grade, or of the derivative with RELEASE=3.1. The fault case asks for 100 um,
+# which the layout does not meet.
+SPARE_REACH_DEF = $(if $(filter 3.1,$(RELEASE)),$(FLOW64),$(FLOW135))/final.def
 .PHONY: spare-reach spare-reach-fault
 spare-reach: $(SPARE_REACH_DEF)
 	$(PYTHON_EXE) flow/spare_reach.py $<
@@ -874,7 +857,7 @@ spare-reach-fault: $(SPARE_REACH_DEF)
 # clear arcs on, in functional mode at the slow corner, on sign-off's parasitics. The
 # fault case times it at a core period of 5 ns and must fail on the edge itself.
 # The SRAM masters are those of the sign-off configuration's [[macro]] entries, as the own
-# scripts read them: the 512x64 alone up to release 2.0, and both sizes for the derivative.
+# scripts read them: the 512x64 alone for the grade, and both sizes for the derivative.
 SIGNOFF_SRAMS = $(shell SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) python3 -c \
 	'import sys; sys.path.insert(0, "signoff/checks"); import common; print(*common.srams())')
 RESET_ASSERTION_LIBS = $(foreach lib,sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C \
@@ -903,7 +886,7 @@ reset-assertion-fault:
 # fast one, and the endpoints that each exception reaches, as RST tables for a run record.
 # They time the final layout with the parasitics of the last sign-off run (PATH_GROUPS_SIGNOFF).
 # A group that matches nothing or finds no path fails the target.
-REPORTS = $(BUILD)/reports/$(if $(filter 3.0,$(RELEASE)),okenite64/)$(CELLS)
+REPORTS = $(BUILD)/reports/$(if $(filter 3.1,$(RELEASE)),okenite64/)$(CELLS)
 PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
 PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
@@ -937,22 +920,14 @@ path-groups-fault:
 # ---------------------------------------------------------------------------------------
 # Clean
 
-# The derivative's layout also rebuilds release 2.0's in $(FLOW135) for the frozen pad
-# order, and nothing of the 120 MHz line, so RELEASE=3.0 empties those two folders alone.
+# Each level empties its own folder alone.
 clean-flow:
-	rm -rf $(FLOW135)
-ifeq ($(RELEASE),3.0)
-	rm -rf $(FLOW64)
-else
-	rm -rf $(FLOW)/synth
-	rm -rf $(FLOW)/eco_library $(FLOW)/eco_function $(FLOW)/synth_function
-	rm -f $(FLOW)/*.def $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/scan_chains.txt
-endif
+	rm -rf $(dir $(FINAL))
 
 FORCE:
 
 # ---------------------------------------------------------------------------------------
-# Release 3.0: the derivative with a 64-tile cache
+# Release 3.1: the derivative with a 64-tile cache
 
 # A full rebuild in $(FLOW64) of today's RTL with 16 cache sets, at 8.333 ns and with the
 # kit's cell Liberty (revision 0.1.4) from synthesis on, on a die of its own. It runs

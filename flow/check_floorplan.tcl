@@ -52,6 +52,9 @@ lassign $core core_left core_bottom core_right core_top
 set halo 20.0
 set band 60.0
 set north_band 180.0
+if {[info exists check_north_band]} {
+    set north_band $check_north_band
+}
 set spine 100.0
 set channel 100.0
 set utilization_limit 52.0
@@ -67,7 +70,7 @@ set row_plan {
 # SRAMs: found by master, named by unit
 set srams {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $sram} continue
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
     set name [$inst getName]
     if {[regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
         dict set srams bank_$index $inst
@@ -90,6 +93,7 @@ set previous_bottom ""
 set previous_orientation ""
 foreach {row west east orientation} $row_plan {
     set bottoms {}
+    set tops {}
     foreach {key column} [list $west west $east east] {
         if {$key eq "" || ![dict exists $srams $key]} continue
         set inst [dict get $srams $key]
@@ -126,17 +130,19 @@ foreach {row west east orientation} $row_plan {
         }
         dict set halos $key $keepout
         lappend bottoms $bottom
+        lappend tops $top
     }
     if {![llength $bottoms]} continue
     if {[llength [lsort -unique -real $bottoms]] > 1} {
         miss "the strips of row $row are not level"
     }
     set bottom [lindex $bottoms 0]
-    if {$row eq "A" && $core_top - ($bottom + [microns [[[ord::get_db] findMaster $sram] getHeight]]) - $halo < $north_band} {
+    set top [tcl::mathfunc::max {*}$tops]
+    if {$row eq "A" && $core_top - $top - $halo < $north_band} {
         miss "the north band is under $north_band um"
     }
     if {$previous_bottom ne ""} {
-        set gap [expr {$previous_bottom - ($bottom + [microns [[[ord::get_db] findMaster $sram] getHeight]])}]
+        set gap [expr {$previous_bottom - $top}]
         if {$previous_orientation eq "R0" && $orientation eq "MX" && $gap < $channel} {
             miss "the channel above row $row is [format %.1f $gap] um, under $channel um"
         }
@@ -197,7 +203,9 @@ foreach inst [$block getInsts] {
     }
     set box [box_of [$inst getBBox]]
     lassign $box x0 y0 x1 y1
-    set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
+    if {![string match spare_* [$inst getName]]} {
+        set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
     dict for {key keepout} $halos {
         if {[overlap $box $keepout] > 0} {
             dict lappend intruders $key [$inst getName]
@@ -209,7 +217,8 @@ dict for {key names} $intruders {
 }
 
 # utilization
-# Standard cells over the core that the SRAMs and their halos leave.
+# Standard cells over the core that the SRAMs and their halos leave, spare groups left
+# out as the utilization target has them.
 set taken 0.0
 dict for {key keepout} $halos {
     set taken [expr {$taken + [overlap $keepout $core]}]
@@ -310,10 +319,12 @@ foreach inst [$block getInsts] {
 }
 
 # scan chains
-# Trace each chain from its scan input pad to its scan mux, through any buffers.
+# Trace each chain from its scan input pad to its scan mux, through any buffers. Spare
+# groups hold registers that no chain takes.
 set domains {}
 set flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_df} $master]} {
         miss "[$inst getName] is a flip-flop without scan"

@@ -60,6 +60,9 @@ set grade_south_band 60.0
 set grade_channel 189.0
 set grade_spine 230.0
 
+# The floorplan check asks for no north band, since these rows leave none.
+set check_north_band 0.0
+
 # pin edge ends
 # Global routing left its crowded gcell edges where the channels' bank buses meet the
 # spine and the side bands, within about 120 um of the ends of the pin edges, and beside

@@ -5,24 +5,25 @@ name = "okenite135-$cells"
 design = "design135.json"
 
 # The power window and the core cells' Liberty, as for the 120 MHz grade (signoff/okenite.toml).
-# Release 2.0 is built with the kit's revision 0.1.4 from synthesis on and signed off
+# The grade is built with the kit's revision 0.1.4 from synthesis on and signed off
 # under both.
 [vars]
 window = "busy_line"
 cells = "kit"
 
-# Release 2.0's layout: a full rebuild from synthesis at 7.407 ns, in build/flow135.
+# Release 2.1's layout: a full rebuild of rtl/ from synthesis at 7.407 ns, in build/flow135.
 [files]
 def = "build/flow135/final.def"
 gds = "build/flow135/final.gds"
 synth = "build/flow135/synth/okenite.v"
 
-# The same die, pad ring and pad order as release 1.3, so that the grade drops into the
-# same package and board. The core inside is built anew.
+# The same die, pad ring and pad order as releases 1.3 and 2.0, so that the grade drops
+# into the same package and board. The core inside is built anew. The pins stand in
+# flow/frozen/, taken from release 2.0's final layout.
 [frozen]
-start = "build/flow/eco_metal.def"
+start = "flow/frozen/okenite135_pins.def"
 keep = ["pins", "pin_order"]
-reason = "release 2.0 is a full rebuild of the core at 7.407 ns inside release 1.3's die and pad ring; only the pins and their order are kept"
+reason = "release 2.1 is a full rebuild of the core at 7.407 ns inside release 2.0's die and pad ring; only the pins and their order are kept"
 
 # The SRAM cells simulate with the bench's own models, which check that a selected SRAM
 # reads or writes and never reads a word that the run has not written.

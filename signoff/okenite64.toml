@@ -7,18 +7,19 @@ design = "design64.json"
 window = "busy_line"
 cells = "kit"
 
-# Release 3.0's layout: a full rebuild from synthesis, in build/flow64.
+# Release 3.1's layout: a full rebuild from synthesis, in build/flow64.
 [files]
 def = "build/flow64/final.def"
 gds = "build/flow64/final.gds"
 synth = "build/flow64/synth/okenite.v"
 
-# The same 84 pads on the same sides and in the same order as release 2.0, spaced anew
-# along each side of the larger die.
+# The same die, 84 pads and pins as release 3.0, which kept release 2.0's sides and pad
+# order and spaced the pads anew along each side of the larger die. The pins stand in
+# flow/frozen/, taken from release 3.0's final layout.
 [frozen]
-start = "build/flow135/final.def"
-keep = ["pin_order"]
-reason = "release 3.0 is a full rebuild on a larger die; its pads keep release 2.0's sides and order and are spaced anew"
+start = "flow/frozen/okenite64_pins.def"
+keep = ["pins", "pin_order"]
+reason = "release 3.1 is a full rebuild of the derivative's core inside release 3.0's die and pad ring; only the pins and their order are kept"
 
 # The SRAM cells simulate with the bench's own models, which check that a selected SRAM
 # reads or writes and never reads a word that the run has not written.
