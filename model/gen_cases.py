@@ -54,8 +54,8 @@ OP_END = 0xFF
 
 EXACT, RELAXED, BLANK, KEY0 = 0, 1, 2, 3
 FIGURES = ["cold_line_start_ns", "cold_line_end_ns", "busy_line_start_ns", "busy_line_end_ns",
-           "blit_cycles", "failed_allocations"]
-READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE = 0, 1, 2, 3, 4
+           "blit_cycles", "failed_allocations", "one_layer_cycles", "overlap_cycles"]
+READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE, READ_RANGE = 0, 1, 2, 3, 4, 5
 
 
 class PlanError(Exception):
@@ -144,6 +144,9 @@ FONT = {
     "right": outline(rectangle(2200, 400, 3800, 3700)),
     "empty": ((), 0, 4095),
     "arch": outline([(300, 1200), (300, 3900), (3800, 3900), (3800, 1200), (1000, 0, 300, 1200)]),
+    "post": outline(rectangle(100, 100, 1200, 4000)),
+    "slab": outline(rectangle(0, 0, 3600, 4095)),
+    "full": outline(rectangle(0, 0, 4095, 4095)),
 }
 
 
@@ -212,12 +215,16 @@ class Plan:
         self.asserted = None
         self.checked = lambda f, n: True
         self.beyond_bound = False
+        self.bound_from = None
         self.crossed = False
         self.fills_cache = False
         self.exact_keys = []
         self.lookups = []
         self.late_reads = []
         self.cut_short = set()
+        self.must_be_exact = set()
+        self.timed_lines = []
+        self.composed = {}
         for f, lines in enumerate(self.field_lines):
             self.emit(OP_VIDEO, (f << 40) | lines)
 
@@ -352,6 +359,21 @@ class Plan:
         self.emit(OP_READ, base | (bits << 8) | (op << 13) | (FIGURES.index(figure) << 16) | (value << 24))
         self.now = max(self.now, self.host_free) + HOST_NS * 10 * bits
         self.host_free = self.now
+
+    def read_rate(self, f, n, figure):
+        """Composition time of line n of field f, read in the line before it is handed over,
+        at least 480 cycles a layer and at most that, plus one for each extra pass of a lane
+        and the allowance for pipeline fill. The tiles of the line must all be cached."""
+        self.at(f, n, 1650)
+        self.timed_lines.append((f, n))
+        self.read(16, 12, figure, READ_RANGE, lambda plan: plan.rate_range(f, n))
+        self.check_irq(0, 0)
+
+    def rate_range(self, f, n):
+        if (f, n) not in self.composed or not self.composed[f, n][2]:
+            raise PlanError(f"{self.name}: line {n} of field {f} is timed before all of its tiles are cached")
+        low, high = self.composed[f, n][3]
+        return low | (high << 16)
 
     def blocked_check(self):
         if self.commit_apply is not None and max(self.now, self.host_free) < self.commit_apply:
@@ -553,15 +575,17 @@ class Plan:
                 keys += [key for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)]
             return keys
 
-        def request(keys, t):
+        def request(keys, ahead, t, before):
             """Lookups of one line at time t: misses queue renders, and a miss in a full set
-            evicts the way used least recently, when the order of last use tells it."""
+            evicts the way used least recently, when the order of last use tells it. A
+            prefetch may not take a way looked up on the line that started at before."""
             nonlocal queue_free
             batch = []
-            for key in dict.fromkeys(keys):
+            ties = []
+            for key in dict.fromkeys(keys + ahead):
                 if key not in ready:
                     if key not in resident:
-                        if not evict(key, t):
+                        if not evict(key, t, t if key in keys else before, ties):
                             continue
                         resident.add(key)
                         last_use[key] = t
@@ -569,38 +593,54 @@ class Plan:
                     queue_free = max(t, queue_free) + self.core_ns * (RENDER_SLACK * m.render_cycles(words, *key[1:]) + BANK_WAITS + 40)
                     batch.append(key)
 
+            # Ways of equal age are taken in an unknown order, which is only certain when the line takes them all.
+            for tied in ties:
+                if tied & resident:
+                    unknown_way(sorted(tied)[0], t)
+
             # the queue may take a line's misses in any order
             for key in batch:
                 ready[key] = queue_free
-            for key in keys:
+            for key in keys + ahead:
                 last_use[key] = t
 
-        def evict(key, t):
+        def evict(key, t, protected_from, ties):
             """The way a new key takes: the least recently used one that is invalid, or
-            valid and not yet looked up on this line. Invalidated ways keep their age."""
+            valid and not looked up since protected_from. Invalidated ways keep their age."""
             number = m.cache_set(key, self.sets)
             same = [k for k in resident if m.cache_set(k, self.sets) == number]
             old = ghosts[number]
             if len(same) + len(old) < 4:
                 return True
-            ages = [(last_use.get(k, -1.0), k) for k in same if last_use.get(k, -1.0) < t]
+            ages = [(last_use.get(k, -1.0), k) for k in same if last_use.get(k, -1.0) < protected_from]
             ages += [(age, None) for age in old]
+            if not ages and protected_from < t and not self.beyond(self.field_at(t)):
+                raise PlanError(f"{self.name}: prefetch of key {key} finds every way of set {number} "
+                                f"looked up on this line or the one before at {t:.0f} ns")
             if ages:
                 oldest = min(age for age, _ in ages)
                 victims = [k for age, k in ages if age == oldest]
                 if all(k is None for k in victims):
                     old.remove(oldest)
                     return True
-                if len(victims) == 1 and victims[0] in ready and ready[victims[0]] <= t:
-                    resident.discard(victims[0])
-                    ready.pop(victims[0], None)
+                if None not in victims and all(k in ready and ready[k] <= t for k in victims):
+                    victim = sorted(victims)[0]
+                    if len(victims) > 1:
+                        ties.append(set(victims))
+                    resident.discard(victim)
+                    ready.pop(victim, None)
                     return True
-            if not self.beyond_bound:
+            return unknown_way(key, t)
+
+        def unknown_way(key, t):
+            if not self.beyond(self.field_at(t)):
                 raise PlanError(f"{self.name}: key {key} evicts an unknown way at {t:.0f} ns")
 
             # nothing known any more about this set, and the new key may find no way
-            for k in same:
-                ready.pop(k, None)
+            number = m.cache_set(key, self.sets)
+            for k in resident:
+                if m.cache_set(k, self.sets) == number:
+                    ready.pop(k, None)
             return False
 
         def invalidate(keys):
@@ -611,6 +651,7 @@ class Plan:
 
         palette = None
         counting, counted, previous = False, 0, 0
+        last_start = -1.0
         last_field = self.field_at(self.end_time)
         for f in range(last_field + 1):
             fs = self.field_time(f)
@@ -647,8 +688,11 @@ class Plan:
                 cut = self.line_cut(f, n)
                 if cut is None and not any(a <= self.line_end(f, n) and b >= fs for a, b in resets):
                     counted += 1
-                prefetch = line_keys(chip.active, self.frame_ahead(f, n, previous))
-                request(keys + prefetch, start)
+                prefetch = self.ahead_keys(chip.active, chip.store, f, n, previous)
+                request(keys, prefetch, start, last_start)
+                last_start = start
+                self.composed[f, n] = (start, keys, all(key in ready and ready[key] <= start for key in keys),
+                                       composition_cycles(chip.active, chip.store, frame) if (f, n) in self.timed_lines else None)
                 uncertain = {key for key in keys if not (key in ready and ready[key] <= start)}
                 self.lookups.append((start, keys, prefetch, True, uncertain))
                 if disturbed(start, finish) or not self.checked(f, n):
@@ -697,41 +741,113 @@ class Plan:
                     continue
                 apply_until(start)
                 keys = line_keys(chip.active, m.frame_line(n, f & 1))
-                prefetch = line_keys(chip.active, self.frame_ahead(f, n, previous))
-                request(keys + prefetch, start)
+                prefetch = self.ahead_keys(chip.active, chip.store, f, n, previous)
+                request(keys, prefetch, start, last_start)
+                last_start = start
+                self.composed[f, n] = (start, keys, all(key in ready and ready[key] <= start for key in keys),
+                                       composition_cycles(chip.active, chip.store, m.frame_line(n, f & 1))
+                                       if (f, n) in self.timed_lines else None)
                 self.lookups.append((start, keys, prefetch, False, set()))
         return records
 
-    @staticmethod
-    def frame_ahead(f, n, previous):
-        """Frame line that line n prefetches, with the line count of the field before."""
-        ahead = n + 8
-        if ahead < previous:
-            return m.frame_line(ahead, f & 1)
-        return m.frame_line(ahead - previous, 1 - (f & 1))
+    def beyond(self, f):
+        """Whether field f may show content beyond the cache bound."""
+        return self.beyond_bound and (self.bound_from is None or f < self.bound_from)
 
-    def frames_touched(self, f, previous):
-        """Frame lines that field f shows or prefetches."""
-        frames = set()
-        for n in range(self.line_count(f) + 2):
-            frames.add(m.frame_line(n, f & 1))
-            frames.add(self.frame_ahead(f, n, previous))
-        return frames
+    @staticmethod
+    def row_state(layer, frame):
+        """A frame line against a layer: the layer's tile row there, or above or below the layer."""
+        row = frame - layer.y_top
+        if row < 0:
+            return "above"
+        if row >= layer.size:
+            return "below"
+        return row >> 5
+
+    def ahead(self, settings, f, n, previous):
+        """What line n of field f prefetches, with the line count of the field before: a
+        list of (frame line, layers). Near the end of the field the line ahead is the
+        field's last line until every shown layer has reached the tile row of that line,
+        and then tile row 0 of each layer that covers any of lines 0 to 7 of the next field."""
+        bit = f & 1
+        every = range(len(settings.layers))
+        if previous == 0:
+            return [(m.frame_line(n + 8, 1 - bit), every)]
+        if n + 8 < previous:
+            return [(m.frame_line(n + 8, bit), every)]
+        last = m.frame_line(previous - 1, bit)
+        line_before = m.frame_line(n - 1, bit)
+        shown = [layer for layer in settings.layers if layer.enable and layer.count]
+        if any(self.row_state(layer, line_before) != self.row_state(layer, last) for layer in shown):
+            return [(last, every)]
+        ahead = []
+        for i, layer in enumerate(settings.layers):
+            covered = [frame for frame in (m.frame_line(k, 1 - bit) for k in range(8))
+                       if m.layer_row(layer, frame) is not None]
+            current = m.layer_row(layer, m.frame_line(n, bit))
+            if covered and (current is None or current >> 5 != 0):
+                ahead.append((covered[0], [i]))
+        return ahead
+
+    def ahead_keys(self, settings, store, f, n, previous):
+        keys = []
+        for frame, layers in self.ahead(settings, f, n, previous):
+            for i in layers:
+                keys += [key for _, key, _, _ in m.layer_tiles(settings.layers[i], store, frame)]
+        return keys
+
+    def bound_sequence(self, f, previous):
+        """Frame lines that field f shows or prefetches, in the order of the cache bound.
+        The first field after a reset prefetches lines of the other field bit, which fall
+        between its own. Any other field takes lines 0 to 7 of the next field after its last
+        line, as the tile row after the last."""
+        bit = f & 1
+        count = self.line_count(f) + 2
+        if previous == 0:
+            own = {m.frame_line(n, bit) for n in range(count)}
+            return sorted(own | {m.frame_line(n + 8, 1 - bit) for n in range(count)}), []
+        return [m.frame_line(n, bit) for n in range(max(count, previous))], [m.frame_line(n, 1 - bit) for n in range(8)]
 
     def check_bound(self, chip, f, previous):
-        """At most four keys of one set over the frame lines of the field and the next,
-        which is what the specification's two adjacent tile rows amount to in fields this short."""
-        keys = set()
-        for frame in self.frames_touched(f, previous) | self.frames_touched(f + 1, self.line_count(f)):
-            for layer in chip.active.layers:
-                keys |= {key for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)}
-        counts = [0] * self.sets
-        for key in keys:
-            counts[m.cache_set(key, self.sets)] += 1
-        if max(counts) > 4 and not self.beyond_bound:
-            raise PlanError(f"{self.name}: field {f} has {max(counts)} keys in one set ({sorted(keys)})")
-        self.crossed |= max(counts) > 4
-        return counts
+        """At most four keys of one set over any two adjacent tile rows of the frame lines
+        that field f shows or prefetches, counting all layers. Each layer's tile rows are
+        numbered in the order of those lines, and a window of lines is checked wherever every
+        layer spans at most two adjacent rows of it."""
+        own, after = self.bound_sequence(f, previous)
+        layers = [layer for layer in chip.active.layers if layer.enable and layer.count]
+        steps = []
+        for layer in layers:
+            numbers, rank, row = [], -1, None
+            for frame in own + after:
+                current = m.layer_row(layer, frame)
+                if current is not None and current >> 5 != row:
+                    rank, row = rank + 1, current >> 5
+                numbers.append(rank if current is not None else None)
+            steps.append(numbers)
+        keys = [{key for layer in layers for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)}
+                for frame in own + after]
+        worst = [0] * self.sets
+        reach = -1
+        for first in range(len(keys)):
+            last = first
+            while last + 1 < len(keys) and all(
+                    max(r for r in numbers[first:last + 2] if r is not None) -
+                    min(r for r in numbers[first:last + 2] if r is not None) <= 1
+                    for numbers in steps if any(r is not None for r in numbers[first:last + 2])):
+                last += 1
+            if last <= reach:
+                continue
+            reach = last
+            window = set().union(*keys[first:last + 1])
+            counts = [0] * self.sets
+            for key in window:
+                counts[m.cache_set(key, self.sets)] += 1
+            if max(counts) > 4 and not self.beyond(f):
+                raise PlanError(f"{self.name}: field {f} has {max(counts)} keys in one set over two adjacent "
+                                f"tile rows ({sorted(window)})")
+            self.crossed |= max(counts) > 4
+            worst = max(worst, counts, key=max)
+        return worst
 
     def full_sets(self, keys):
         """Sets that hold four of the keys."""
@@ -763,6 +879,10 @@ class Plan:
         # and one meant to fill the cache must show four keys of every set on an exact line
         if self.fills_cache and not any(self.full_sets(keys) == self.sets for keys in self.exact_keys):
             raise PlanError(f"{self.name}: meant to fill every way, but no exact line looks up four keys of every set")
+        # lines that a check is built on must be judged exactly
+        exact = {(r[0], r[1]) for r in records if r[0] != "palette" and r[2] == EXACT}
+        if self.must_be_exact - exact:
+            raise PlanError(f"{self.name}: lines not exact (field, line): {sorted(self.must_be_exact - exact)}")
         # end() put the run's time limit in front of the script
         for index, value in self.late_reads:
             self.script[index + 1] |= value(self) << 32
@@ -813,6 +933,41 @@ def run_length(keys, fills):
         else:
             runs.append([1, key, fill])
     return tuple(tuple(r) for r in runs)
+
+
+def lane_passes(layer, store, frame):
+    """Cycles above one a group that a layer's lanes take on a line: each new glyph takes
+    the lane whose last glyph ends first, and a lane with ink of k glyphs in a group
+    passes over it k times."""
+    ends = [-1, -1]
+    spans = [[], []]
+    for j in range(layer.count):
+        desc = m.unpack_descriptor(store[layer.codes[j]])
+        origin = layer.x_q[j] >> 2
+        lo, hi = m.ink_range(desc, layer.size)
+        first = max(0, origin + lo)
+        last = min(m.ACTIVE_PIXELS - 1, origin + hi, origin + 255)
+        if desc["words"] == 0 or first > last:
+            continue
+        lane = 0 if ends[0] <= ends[1] else 1
+        spans[lane].append((first >> 2, last >> 2))
+        ends[lane] = last
+    extra = 0
+    for group in range(m.GROUPS):
+        passes = [sum(first <= group <= last for first, last in lane) for lane in spans]
+        extra += max(1, *passes) - 1
+    return extra
+
+
+def composition_cycles(settings, store, frame):
+    """(fewest, most) core cycles of a line with every tile cached. Each layer costs every
+    group a cycle, and at most one more for each extra lane pass, plus the allowance for
+    pipeline fill."""
+    layers = [layer for layer in settings.layers if m.layer_row(layer, frame) is not None]
+    if len(layers) not in RATE_ALLOWANCE:
+        raise PlanError(f"no allowance for the composition time of {len(layers)} layers")
+    passes = sum(lane_passes(layer, store, frame) for layer in layers)
+    return m.GROUPS * len(layers), m.GROUPS * len(layers) + passes + RATE_ALLOWANCE[len(layers)]
 
 
 # runs
@@ -1281,6 +1436,15 @@ def dr1(core_ns=CORE_NS, sets=8):
 
 def cache_bound(core_ns=CORE_NS, sets=8):
     plan = Plan("cache_bound", [1] + [SHORT] * 7, core_ns, sets)
+    bound_checks(plan, sets)
+    plan.at(8, 0, 500)
+    plan.force([5, 6], RELAXED)
+    return plan
+
+
+def bound_checks(plan, sets):
+    """Fields 0 to 7: four keys in each of four sets, then a fifth, and the status cleared
+    with every layer off in field 7."""
     begin(plan)
     names = ["box", "left", "right", "slash", "wedge", "bar", "wide", "vee"]
     address = {}
@@ -1357,9 +1521,89 @@ def cache_bound(core_ns=CORE_NS, sets=8):
     plan.read(8, 8, "failed_allocations", READ_EQUAL, 0)
     plan.check_irq(0, 0)
     plan.quiet(True)
-    plan.at(8, 0, 500)
+
+
+# The field wrap needs fields long enough to show three tile rows of a glyph at y_top 0,
+# so line 32 (frame line 64 or 65) starts tile row 2. Two more lines in that row leave
+# three lines after the turn to the next field, enough to render tile row 0 again.
+WRAP_LINES = 34
+
+# Codes and phases of the wrap picture, one glyph every 200 pixels from pixel 40. Entries 1
+# and 2 put their tile row 0 into set 0, entries 3 and 4 their row 1, and entries 5 and 6
+# their row 2, while sets 1 to 3 take two keys of two rows each.
+WRAP_GLYPHS = {8: [(6, 3), (24, 0), (25, 3), (7, 0), (28, 3), (16, 0)],
+               16: [(6, 0), (2, 1), (14, 0), (10, 1), (7, 0), (3, 1)]}
+
+# Cycles for pipeline fill above 480 a layer. For four layers the specification allows 96
+# (2,016 against 1,920), bank waits included. One layer has its pipeline fill but few bank
+# waits, and is given 40.
+RATE_ALLOWANCE = {1: 40, 4: 96}
+
+
+def cache_wrap(core_ns=CORE_NS, sets=8):
+    """cache_bound, then the composition rate of one layer and of four layers of
+    overlapping pairs, and a glyph three tile rows high across the field wrap."""
+    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT], core_ns, sets)
+    bound_checks(plan, sets)
     plan.force([5, 6], RELAXED)
+    composition_rate(plan, 7)
+    field_wrap(plan, 10)
     return plan
+
+
+def composition_rate(plan, f):
+    """One layer applied at field f + 1 and timed in field f + 2, then four layers of
+    overlapping pairs applied at field f + 3 and timed there once cached."""
+    # After the fifth keys the model no longer knows which ways hold what, so the cache is
+    # flushed and the content is within the bound again.
+    plan.at(f, 2, 0)
+    plan.send(m.flush_packet())
+    plan.bound_from = f + 1
+    address = load_outlines(plan, ["slab", "full"])
+    describe(plan, 30, "slab", address)
+    describe(plan, 33, "full", address)
+
+    # one layer of 32 glyphs 58 pixels wide, at a pitch of 60
+    set_layer(plan, 0, 0, 64, 255, 1, [(30, 4 * (1 + 60 * j)) for j in range(32)])
+    plan.send(m.commit_packet())
+
+    # Four layers of glyphs 49 pixels wide at a pitch of 25, so that every pixel lies under
+    # two glyphs of a layer, and where one glyph ends two pixels before the next but one
+    # starts, some groups hold three.
+    plan.at(f + 1, 1, 0)
+    for index in range(4):
+        set_layer(plan, index, 0, 48, 255 - 40 * index, index + 1, [(33, 4 * (1 + index + 25 * j)) for j in range(32)])
+    plan.read_rate(f + 2, 2, "one_layer_cycles")
+    plan.send(m.commit_packet())
+    plan.read_rate(f + 3, 6, "overlap_cycles")
+
+
+def field_wrap(plan, f):
+    """A glyph three tile rows high in fields of WRAP_LINES lines, applied at field f + 1.
+    Field f + 1 is the first whose line count before it is WRAP_LINES. From its line 8 on,
+    every line and those of field f + 2 must be exact, with no failed allocation."""
+    glyphs = WRAP_GLYPHS[plan.sets]
+    rows = Counter()
+    for code, phase in glyphs:
+        for key in tile_keys(code, "post", 96, phase, range(3)):
+            rows[m.cache_set(key, plan.sets), key[3]] += 1
+    if not any(all(rows[number, row] == 2 for row in range(3)) for number in range(plan.sets)):
+        raise PlanError(f"{plan.name}: no set holds two keys of each of the three tile rows")
+
+    address = load_outlines(plan, ["post"])
+    for code, _ in glyphs:
+        describe(plan, code, "post", address)
+    set_layer(plan, 0, 0, 96, 255, 4, [(code, 4 * (40 + 200 * i) + phase) for i, (code, phase) in enumerate(glyphs)])
+    for index in range(1, 4):
+        plan.send(m.layer_packet(index, 0, 8, 255, 1, False, 0))
+    plan.send(m.commit_packet())
+    plan.must_be_exact |= {(f + 1, n) for n in range(8, WRAP_LINES)} | {(f + 2, n) for n in range(SHORT)}
+
+    plan.at(f + 2, 2, 0)
+    plan.check_irq(2, 0)
+    plan.read(8, 8, "failed_allocations", READ_EQUAL, 0)
+    plan.check_irq(0, 0)
+    plan.at(f + 3, 0, 500)
 
 
 def load_wrapped(plan, code, name):
@@ -1781,7 +2025,7 @@ GRADE_RUNS = [dr12]
 # script or expected lines change are written again; the others run as they are. The
 # 64-tile caption is also judged at 8 sets (caption64_on32), and string64 is meant for
 # 16 sets alone.
-RUNS_BY_SETS = {8: RUNS + [caption], 16: [workload, dr1, cache_bound, caption, string]}
+RUNS_BY_SETS = {8: RUNS + [caption, cache_wrap], 16: [workload, dr1, cache_bound, caption, string, cache_wrap]}
 
 
 def main():

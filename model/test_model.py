@@ -392,3 +392,111 @@ def test_caption_must_fill_every_way(monkeypatch):
     monkeypatch.setattr(g, "CAPTION_BLOCKS", (16,))
     with pytest.raises(g.PlanError, match="meant to fill every way"):
         g.caption(g.CORE_NS, 16).write("/dev/null/never")
+
+
+# prefetch at the field wrap, the content bound and the composition rate
+
+def wrap_picture(sets=8):
+    import gen_cases as g
+    chip = m.Chip()
+    words, ink_min, ink_max = g.FONT["post"]
+    glyphs = g.WRAP_GLYPHS[sets]
+    for i, word in enumerate(words):
+        chip.store[64 + i] = word
+    for code, _ in glyphs:
+        chip.store[code] = m.descriptor(64, len(words), ink_min, ink_max)
+    layer = chip.active.layers[0]
+    layer.y_top, layer.size, layer.alpha, layer.fill, layer.enable, layer.count = 0, 96, 255, 4, True, len(glyphs)
+    for j, (code, phase) in enumerate(glyphs):
+        layer.codes[j], layer.x_q[j] = code, 4 * (40 + 200 * j) + phase
+    return chip
+
+
+def test_prefetch_holds_until_the_last_tile_row():
+    import gen_cases as g
+    plan = g.Plan("wrap", [1, 34, 34])
+    settings = wrap_picture().active
+    every = list(range(4))
+
+    def ahead(n):
+        return [(frame, list(layers)) for frame, layers in plan.ahead(settings, 2, n, 34)]
+
+    # eight lines ahead within the field, frame line 2n + 16
+    assert ahead(25) == [(66, every)]
+    # from line 26 the last line (frame 66) until line n - 1 is in tile row 2 too
+    assert ahead(26) == ahead(32) == [(66, every)]
+    # then tile row 0 of the next field, whose lines 0 to 7 have field bit 1
+    assert ahead(33) == ahead(35) == [(1, [0])]
+    # the first field after a reset takes line n + 8 with the other field bit
+    assert list(plan.ahead(settings, 1, 30, 0)) == [(76, range(4))]
+
+
+def test_no_prefetch_of_the_row_the_line_shows():
+    import gen_cases as g
+    plan = g.Plan("short", [1, 2, 2])
+    settings = wrap_picture().active
+    settings.layers[0].size = 8
+    # line 0 holds on the last line, then the current line lies in tile row 0 itself
+    assert plan.ahead(settings, 2, 0, 2) == [(2, range(4))]
+    assert plan.ahead(settings, 2, 1, 2) == []
+
+
+def test_three_tile_rows_in_a_set_keep_the_bound():
+    import gen_cases as g
+    for sets in (8, 16):
+        plan = g.Plan("wrap", [1, 34, 34], sets=sets)
+        counts = plan.check_bound(wrap_picture(sets), 2, 34)
+        assert max(counts) == 4
+
+
+def test_last_row_and_next_field_count_as_adjacent():
+    import gen_cases as g
+    plan = g.Plan("wrap", [1, 34, 34])
+    chip = wrap_picture()
+    # Entry 4 moves to a code whose tile row 0 falls into set 0 like that of entries 1 and
+    # 2. Set 0 then takes three keys of row 0, one of row 1 and two of row 2, and only the
+    # last row with lines 0 to 7 of the next field holds five.
+    layer = chip.active.layers[0]
+    chip.store[3] = chip.store[7]
+    layer.codes[3], layer.x_q[3] = 3, 4 * 640
+    assert [m.cache_set((3, 96, 0, row, 0)) for row in range(3)] == [0, 1, 2]
+    with pytest.raises(g.PlanError, match="over two adjacent tile rows"):
+        plan.check_bound(chip, 2, 34)
+
+
+def test_prefetch_into_a_protected_way_is_caught(monkeypatch):
+    import gen_cases as g
+
+    def eight_ahead(self, settings, f, n, previous):
+        # the rule of release 2.0: line n + 8 - N of the next field from line N - 8 on
+        ahead = n + 8
+        if previous and ahead < previous:
+            return [(m.frame_line(ahead, f & 1), range(4))]
+        return [(m.frame_line(ahead - previous, 1 - (f & 1)), range(4))]
+
+    monkeypatch.setattr(g.Plan, "ahead", eight_ahead)
+    with pytest.raises(g.PlanError, match="looked up on this line or the one before"):
+        g.cache_wrap(g.CORE_NS, 8).write("/dev/null/never")
+
+
+def test_lane_passes():
+    import gen_cases as g
+    words, ink_min, ink_max = g.FONT["full"]
+    store = [0] * 512
+    store[33] = m.descriptor(64, len(words), ink_min, ink_max)
+    layer = m.Layer(0, 48, 255, 1, True, 32, [33] * 32, [4 * (1 + 25 * j) for j in range(32)])
+    # glyph j ends two pixels before glyph j + 2 starts, in one group when j is 0 or 3 mod 4
+    assert g.lane_passes(layer, store, 0) == 15
+    layer.x_q = [4 * (1 + 60 * j) for j in range(32)]
+    assert g.lane_passes(layer, store, 0) == 0
+    settings = m.Settings([layer, m.Layer(), m.Layer(), m.Layer()])
+    assert g.composition_cycles(settings, store, 0) == (480, 520)
+
+
+def test_rate_reads_carry_their_bounds():
+    import gen_cases as g
+    plan = g.cache_wrap(g.CORE_NS, 8)
+    plan.end()
+    plan.expected()
+    assert plan.rate_range(9, 2) == 480 | (520 << 16)
+    assert plan.rate_range(10, 6) == 1920 | ((1920 + 60 + 96) << 16)

@@ -660,6 +660,8 @@ module okenite_tb;
             3: return "busy_line_end_ns";
             4: return "blit_cycles";
             5: return "failed_allocations";
+            6: return "one_layer_cycles";
+            7: return "overlap_cycles";
             default: return $sformatf("figure_%0d", id);
         endcase
     endfunction
@@ -748,6 +750,9 @@ module okenite_tb;
                             fail($sformatf("%s reads %0d, expected at least %0d", figure_name(int'(arg[23:16])), value, arg[55:24]));
                         3'd3: if (value > int'(arg[55:24]))
                             fail($sformatf("%s reads %0d, expected at most %0d", figure_name(int'(arg[23:16])), value, arg[55:24]));
+                        3'd5: if (value < int'(arg[39:24]) || value > int'(arg[55:40]))
+                            fail($sformatf("%s reads %0d, expected %0d to %0d", figure_name(int'(arg[23:16])),
+                                           value, arg[39:24], arg[55:40]));
                         default: begin
                             $display("FIGURE %s %0d", figure_name(int'(arg[23:16])), value);
                             if (value < int'(arg[39:24]) || value > int'(arg[55:40]))
