@@ -79,6 +79,12 @@ module blitter #(
     logic [10:0] frame;
     logic [10:0] ahead_line;
     logic        ahead_wrap;
+    logic        ahead_turn;
+    logic        ahead_hold;
+    logic        ahead_head;
+    logic        line_first;
+    logic [10:0] last_frame;
+    logic [3:0]  layer_behind;
     logic [11:0] ahead_frame;
     logic [3:0]  line_active;
     logic [2:0]  line_tile_row [4];
@@ -270,20 +276,40 @@ module blitter #(
 
     // line context: frame line, and the line eight field lines ahead, which
     // past the end of the field is in the next field with the other field bit.
-    // The line ahead is registered in the line_start cycle and the walkers
-    // start one cycle later, to keep the adders off one path.
+    // Near the end of a field the walkers keep prefetching the field's last
+    // line until every shown layer has reached its state there, and only then
+    // turn to tile row 0 of the next field, because a set cannot hold three
+    // tile rows at once. The line's place in each layer and the line ahead are
+    // registered in the line_start cycle and the walkers start one cycle later,
+    // to keep the adders off one path.
     assign frame      = {line_number, field_bit};
     assign ahead_line = {1'b0, line_number} + 11'd8;
     assign ahead_wrap = ahead_line >= {1'b0, previous_lines};
+    assign ahead_turn = ahead_wrap && previous_lines != 10'd0;
+    assign ahead_hold = ahead_turn && layer_behind != 4'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             context_start <= 1'b0;
             ahead_frame   <= '0;
+            ahead_head    <= 1'b0;
+            line_first    <= 1'b0;
+            last_frame    <= '0;
         end else begin
             context_start <= line_start && !restart;
+            if (restart) begin
+                line_first <= ev_field_start;
+            end
+            if (ev_field_start) begin
+                last_frame <= {field_lines - 10'd1, ev_field_bit};
+            end
             if (line_start) begin
-                ahead_frame <= {ahead_wrap ? ahead_line - {1'b0, previous_lines} : ahead_line, field_bit ^ ahead_wrap};
+                if (ahead_hold) begin
+                    ahead_frame <= {1'b0, last_frame};
+                end else begin
+                    ahead_frame <= {ahead_wrap ? ahead_line - {1'b0, previous_lines} : ahead_line, field_bit ^ ahead_wrap};
+                end
+                ahead_head <= ahead_turn && layer_behind == 4'd0;
             end
         end
     end
@@ -291,20 +317,65 @@ module blitter #(
     for (genvar index = 0; index < 4; index++) begin : g_context
         logic signed [12:0] rho;
         logic signed [12:0] ahead_rho;
+        logic signed [12:0] last_rho;
         logic               shown;
+        logic               in_layer;
         logic               ahead_shown;
+        logic               head_shown;
+        logic               head_prefetch;
+        logic               active;
+        logic [7:0]         position;
+        logic [3:0]         previous_state;
+        logic [3:0]         last_state;
 
         assign rho       = $signed({2'b00, frame}) - $signed({2'b00, y_top[index]});
         assign ahead_rho = $signed({1'b0, ahead_frame}) - $signed({2'b00, y_top[index]});
+        assign last_rho  = $signed({2'b00, last_frame}) - $signed({2'b00, y_top[index]});
 
         assign shown       = enable[index] && count[index] != 6'd0;
+        assign in_layer    = shown && rho >= 13'sd0 && rho < $signed({5'b0, size[index]});
         assign ahead_shown = shown && ahead_rho >= 13'sd0 && ahead_rho < $signed({5'b0, size[index]});
 
-        assign line_active[index]    = shown && rho >= 13'sd0 && rho < $signed({5'b0, size[index]});
-        assign line_tile_row[index]  = rho[7:5];
-        assign line_row[index]       = rho[4:0];
-        assign ahead_tile_row[index] = ahead_rho[7:5];
-        assign ahead_active[index]   = ahead_shown && (!line_active[index] || ahead_rho[7:5] != rho[7:5]);
+        // the next field's lines 0 to 7 are frame lines 2k + !field_bit
+        assign head_shown = shown && y_top[index] <= 11'd14 + {10'b0, !field_bit}
+                         && {7'b0, y_top[index][0] ^ !field_bit} < size[index];
+
+        // state on a line: tile row r as {0, r}, 4'b1000 above the layer, 4'b1001 below it
+        // Line 0 compares the layer's top with the last line instead, because the
+        // registered last state may still be the previous field's. Line 0 turns
+        // only in fields of at most 8 lines, so that last frame line is below 16.
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                active         <= 1'b0;
+                position       <= '0;
+                head_prefetch  <= 1'b0;
+                previous_state <= 4'b1000;
+                last_state     <= 4'b1000;
+            end else begin
+                last_state <= (last_rho >= 13'sd0 && last_rho < $signed({5'b0, size[index]}))
+                            ? {1'b0, last_rho[7:5]} : {3'b100, !last_rho[12]};
+                if (line_start) begin
+                    active        <= in_layer;
+                    position      <= rho[7:0];
+                    head_prefetch <= head_shown && !(in_layer && rho[7:5] == 3'd0);
+                end
+                if (ev_field_start) begin
+                    previous_state <= 4'b1000;
+                end else if (handover) begin
+                    previous_state <= in_layer ? {1'b0, rho[7:5]} : {3'b100, !rho[12]};
+                end
+            end
+        end
+
+        assign layer_behind[index] = shown && (line_first ? y_top[index][10:4] == 7'd0 && y_top[index][3:0] <= last_frame[3:0]
+                                                          : previous_state != last_state);
+
+        assign line_active[index]    = active;
+        assign line_tile_row[index]  = position[7:5];
+        assign line_row[index]       = position[4:0];
+        assign ahead_tile_row[index] = ahead_head ? 3'd0 : ahead_rho[7:5];
+        assign ahead_active[index]   = ahead_head ? head_prefetch
+                                                  : ahead_shown && (!active || ahead_rho[7:5] != position[7:5]);
     end
 
     // walkers
