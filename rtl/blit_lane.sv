@@ -1,9 +1,11 @@
 // One glyph lane of a tile walker. The lane takes glyph records from its own
 // two-entry queue, looks up each tile of a record once and reads each word of
-// the record's ink once, in order, one word ahead. A pass takes the word that
-// holds the group's last ink pixel and keeps the previous one, and the cycle
-// after it selects the group's four bytes from the two, masked to the ink, so
-// a group straddling two words or two tiles costs no extra cycle.
+// the record's ink once, in order, running on into the next record. Up to four
+// words are granted and not yet taken, in flight or waiting in a return
+// buffer, so the words keep up with a pass every cycle. A pass takes the word
+// that holds the group's last ink pixel and keeps the previous one, and the
+// cycle after it selects the group's four bytes from the two, masked to the
+// ink, so a group straddling two words or two tiles costs no extra cycle.
 
 module blit_lane #(
     parameter int  SLOT_BITS = 5,
@@ -90,15 +92,23 @@ module blit_lane #(
     logic                 tile_hit;
     logic [SLOT_BITS-1:0] tile_slot;
     logic                 lookup_wait;
-    logic                 word_claimed;
-    logic                 ahead_full;
     logic                 head_fetched;
-    logic                 head_claims;
-    logic                 drop_word;
-    logic                 word_here;
-    logic                 discard;
+    logic [5:0]           head_granted;
+    logic [2:0]           head_left;
+
+    // return buffer
+    logic [2:0]           claimed;
+    logic [2:0]           held;
+    logic [2:0]           skip;
+    logic [1:0]           write_slot;
+    logic [1:0]           read_slot;
+    logic [63:0]          buffer [4];
+    logic [3:0]           buffer_clk;
+    logic                 skipping;
+    logic                 skip_pop;
+    logic                 take;
+    logic                 ahead_full;
     logic [63:0]          word_ahead;
-    logic                 ahead_clk;
 
     // pass control
     logic [5:0]  word_next;
@@ -201,7 +211,7 @@ module blit_lane #(
         end
     end
 
-    // fetcher: one lookup per tile, then one read per word, one word ahead
+    // fetcher: one lookup per tile, then one read per word, up to four words ahead
     assign fetch_has    = fetch_index < record_count;
     assign fetch_start  = !fetch_busy && fetch_has && (head_fetched || !ended);
     assign fetch_select = fetch_index[0];
@@ -213,7 +223,9 @@ module blit_lane #(
     assign lookup_key     = fetch_select ? {tail_code, size, tail_phase, tile_row, fetch_word[4:2]}
                                          : {head_code, size, head_phase, tile_row, fetch_word[4:2]};
 
-    assign read_request = fetch_busy && tile_ok && !word_claimed && (head_fetched || !ended);
+    // A word returns five cycles after its grant and its credit is free two
+    // cycles after that, so four credits carry one word every two passes.
+    assign read_request = fetch_busy && tile_ok && claimed != 3'd4 && (head_fetched || !ended);
     assign read_bank    = tile_slot[2:0];
     assign read_addr    = {tile_slot[SLOT_BITS-1:3], row, fetch_word[1:0]};
     assign read_zero    = !tile_hit;
@@ -227,17 +239,21 @@ module blit_lane #(
             tile_hit     <= 1'b0;
             tile_slot    <= '0;
             lookup_wait  <= 1'b0;
-            word_claimed <= 1'b0;
-            ahead_full   <= 1'b0;
-            discard      <= 1'b0;
+            claimed      <= '0;
+            held         <= '0;
+            skip         <= '0;
+            write_slot   <= '0;
+            read_slot    <= '0;
         end else if (flush) begin
             fetch_index  <= '0;
             fetch_busy   <= 1'b0;
             tile_ok      <= 1'b0;
             lookup_wait  <= 1'b0;
-            word_claimed <= 1'b0;
-            ahead_full   <= 1'b0;
-            discard      <= 1'b0;
+            claimed      <= '0;
+            held         <= '0;
+            skip         <= '0;
+            write_slot   <= '0;
+            read_slot    <= '0;
         end else begin
             fetch_index <= fetch_index + {1'b0, fetch_done} - {1'b0, record_pop && head_fetched};
 
@@ -265,39 +281,44 @@ module blit_lane #(
                 tile_ok <= 1'b0;
             end
 
-            // a dropped record's word is thrown away, now or when it arrives
-            if (read_grant) begin
-                word_claimed <= 1'b1;
-            end else if (word_pop || (drop_word && word_here) || (discard && return_valid)) begin
-                word_claimed <= 1'b0;
-            end
+            // credits, and words in the buffer
+            claimed    <= claimed + {2'b0, read_grant} - {2'b0, take};
+            held       <= held + {2'b0, return_valid} - {2'b0, take};
+            write_slot <= write_slot + {1'b0, return_valid};
+            read_slot  <= read_slot + {1'b0, take};
 
-            if (drop_word) begin
-                ahead_full <= 1'b0;
-            end else if (return_valid && !discard) begin
-                ahead_full <= 1'b1;
-            end else if (word_pop) begin
-                ahead_full <= 1'b0;
-            end
-
-            if (drop_word && !word_here) begin
-                discard <= 1'b1;
-            end else if (return_valid) begin
-                discard <= 1'b0;
+            // a dropped record's words are thrown away as they reach the front
+            if (drained) begin
+                skip <= head_left;
+            end else if (skip_pop) begin
+                skip <= skip - 3'd1;
             end
         end
     end
 
-    clock_gate u_ahead_gate (
-        .clk         (clk),
-        .enable      (return_valid),
-        .test_enable (test_mode),
-        .gated_clk   (ahead_clk)
-    );
+    // return buffer, in the order of the grants
+    for (genvar slot = 0; slot < 4; slot++) begin : g_buffer
+        clock_gate u_buffer_gate (
+            .clk         (clk),
+            .enable      (return_valid && write_slot == 2'(slot)),
+            .test_enable (test_mode),
+            .gated_clk   (buffer_clk[slot])
+        );
 
-    always_ff @(posedge ahead_clk) begin
-        word_ahead <= return_data;
+        logic [63:0] stored;
+
+        always_ff @(posedge buffer_clk[slot]) begin
+            stored <= return_data;
+        end
+
+        assign buffer[slot] = stored;
     end
+
+    assign word_ahead = buffer[read_slot];
+    assign skipping   = skip != 3'd0;
+    assign skip_pop   = skipping && held != 3'd0;
+    assign ahead_full = held != 3'd0 && !skipping;
+    assign take       = word_pop || skip_pop;
 
     // position of the group in the head record: the ink starts in group
     // start_group and ends in end_group; reach is the group's last pixel in
@@ -341,13 +362,13 @@ module blit_lane #(
     end
 
     // A record whose ink lies wholly left of the group (a string out of order)
-    // is dropped with the word it holds, once no lookup of it is in flight.
-    assign head_claims = word_claimed && (!head_fetched || word_next <= {1'b0, last_word});
-    assign drained     = record_count != 2'd0 && ended && !discard && (head_fetched || !lookup_wait);
-    assign drop_word   = drained && head_claims;
-    assign word_here   = ahead_full || return_valid;
-    assign record_pop  = finishing || drained;
-    assign word_pop    = (pass && pass_pop) || catch_pop;
+    // is dropped once no lookup of it is in flight, and so are its words that
+    // were granted and not taken.
+    assign head_granted = head_fetched ? {1'b0, last_word} + 6'd1 : fetch_busy ? {1'b0, fetch_word} : word_next;
+    assign head_left    = 3'(head_granted - word_next);
+    assign drained      = record_count != 2'd0 && ended && !skipping && (head_fetched || !lookup_wait);
+    assign record_pop   = finishing || drained;
+    assign word_pop     = (pass && pass_pop) || catch_pop;
 
     // the next record of this lane may start inside the same group
     always_comb begin
