@@ -492,9 +492,10 @@ $(FLOW135)/eco.def: $(FLOW135)/eco.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	$(PYTHON_EXE) flow/eco_library_table.py --stage eco figures --before $(GRADE_ECO)/before --after $(GRADE_ECO)/after \
 		--log $(FLOW135)/eco.log --out $(GRADE_ECO)/figures.rst || { rm -f $@; exit 1; }
 
-GRADE_INPUTS_final = flow/finish.tcl $(LAYOUT_SETUP) $(GRADE_SETTINGS) $(FLOW135)/eco.def
+GRADE_INPUTS_final = flow/finish.tcl flow/check_ties.tcl $(LAYOUT_SETUP) $(GRADE_SETTINGS) $(FLOW135)/eco.def
 $(FLOW135)/final.def $(FLOW135)/final.v &: $(FLOW135)/final.stamp | $(KIT_CELLS)/platforms/ihp-sg13g2/lib
 	$(GRADE_LAYOUT) flow/finish.tcl > $(FLOW135)/final.log 2>&1 || { tail -20 $(FLOW135)/final.log; exit 1; }
+	$(call CHECK_TIES,$(FLOW135)/final.def,$(FLOW135)/check_ties.log,$(GRADE_SETTINGS)) || { rm -f $(FLOW135)/final.def; exit 1; }
 
 GRADE_INPUTS_gds = flow/gds.py $(FLOW135)/final.def
 $(FLOW135)/sealring.gds: $(FLOW135)/final.def
@@ -1005,19 +1006,19 @@ $(FLOW64)/final.gds: $(FLOW64)/gds.stamp $(FLOW64)/sealring.gds
 	@grep -E "^density" $(FLOW64)/gds.log
 
 # Tie nets: one tie cell each, no buffer behind it, and its loads within 80 um.
-# $(call CHECK_TIES,DEF,LOG) fails on any miss. The final stage runs it, and check-ties
-# runs it on TIES_DEF without rebuilding anything. The fault case plants a buffer behind
+# $(call CHECK_TIES,DEF,LOG,SETTINGS) fails on any miss. Both levels' final stages run it,
+# and check-ties runs it on TIES_DEF (the level's final layout) without rebuilding anything. The fault case plants a buffer behind
 # one tie and moves another 300 um from its loads, and must fail on both.
-CHECK_TIES = ( CHECK_DEF=$(1) FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_ties.tcl > $(2) 2>&1; status=$$?; \
+CHECK_TIES = ( CHECK_DEF=$(1) FLOW_GRADE=$(or $(3),$(DERIVATIVE_SETTINGS)) $(OPEN_LAYOUT) flow/check_ties.tcl > $(2) 2>&1; status=$$?; \
 	grep -E "^(MISS|ties|Error)" $(2); exit $$status )
-TIES_DEF ?= $(FLOW64)/final.def
+TIES_DEF ?= $(FINAL).def
 .PHONY: check-ties check-ties-fault
 check-ties:
 	@mkdir -p $(CI_DIR)
-	@$(call CHECK_TIES,$(TIES_DEF),$(CI_DIR)/check_ties.log)
+	@$(call CHECK_TIES,$(TIES_DEF),$(CI_DIR)/check_ties.log,$(VIEWS_SETTINGS))
 check-ties-fault:
 	@mkdir -p $(CI_DIR)
-	@CHECK_DEF=$(TIES_DEF) CHECK_EDIT=tests/cases/tie_faults.tcl FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_ties.tcl \
+	@CHECK_DEF=$(TIES_DEF) CHECK_EDIT=tests/cases/tie_faults.tcl FLOW_GRADE=$(VIEWS_SETTINGS) $(OPEN_LAYOUT) flow/check_ties.tcl \
 		> $(CI_DIR)/check_ties_fault.log 2>&1 && { echo "the tie check passed a layout with planted faults"; exit 1; }; \
 	grep -q "^MISS .* feeds sg13g2_buf_1 planted_tie_buffer" $(CI_DIR)/check_ties_fault.log \
 		|| { tail -20 $(CI_DIR)/check_ties_fault.log; echo "no miss for the planted buffer"; exit 1; }; \

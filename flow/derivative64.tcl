@@ -68,10 +68,11 @@ set check_north_band 0.0
 # spine and the side bands, within about 120 um of the ends of the pin edges, and beside
 # a bank's side where wires round its corner. Cells there are held to 40% density, in
 # boxes 120 um along each pin edge and 120 um out past its end, 40 um into the channel and
-# 120 um down the bank's side. With 40 um down the side, edges beside bank 1's east side
-# stayed over.
+# 40 um down the bank's side. Boxes 120 um down the sides left one edge over instead of
+# two, but pushed the registers beside the banks away from their spare groups, one of
+# them 150.4 um from the nearest, over the 150 um of the spare reach.
 set grade_pin_end_density 40
-set grade_pin_end_box {120 120 40 120}
+set grade_pin_end_box {120 120 40 40}
 
 # Two arrangements were placed on this core with 190 um between the bank columns, each to
 # detailed placement with spares and reset trees, then routed globally. A is the rows

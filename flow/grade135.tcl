@@ -36,3 +36,9 @@ set eco_parasitics $build_dir/eco/start
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 set forwarded_clock_buffer 1
+
+# tie nets
+# Global placement's repair built the unreset registers' tie net into buffer chains on
+# release 2.0's layout, and two tie nets stayed behind inverters. Kept whole there, as
+# for the derivative, each net gets its ties at the loads in detailed placement.
+set whole_tie_nets 1
