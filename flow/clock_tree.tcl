@@ -156,8 +156,13 @@ proc unhang_sram {iterm buffer} {
     odb::dbNet_destroy $output
 }
 
+proc load_count {net} {
+    llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 # The buffer and its wire are first taken as 0.2 ns, then as measured on the last try.
-# Up to three nets are tried for each SRAM, and the best one is kept.
+# Up to three nets are tried for each SRAM, and the best one is kept. A net that already
+# drives eight loads, Liberty's fanout limit, takes no tap.
 foreach iterm $sram_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set lead $sram_clock_lead
@@ -172,7 +177,7 @@ foreach iterm $sram_pins {
         set choice ""
         foreach candidate $tree_nets {
             lassign $candidate net arrival x y
-            if {$net in $tried} continue
+            if {$net in $tried || [load_count $net] >= 8} continue
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
             set cost [expr {abs($arrival + $buffer_delay - $sram_target) + $distance * 0.0005}]
             if {$choice eq "" || $cost < [lindex $choice 0]} {
