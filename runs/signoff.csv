@@ -40,55 +40,55 @@ okenite135-kit,bench_busy_line_end_ns,1.53699e+06
 okenite135-kit,bench_busy_line_start_ns,1.50736e+06
 okenite135-kit,bench_cold_line_end_ns,1.21106e+06
 okenite135-kit,bench_cold_line_start_ns,1.18144e+06
-okenite135-kit,cell_area_um2,1.64046e+06
+okenite135-kit,cell_area_um2,1.79895e+06
 okenite135-kit,core_area_um2,5.09969e+06
 okenite135-kit,die_area_um2,9e+06
-okenite135-kit,excepted_endpoints,20260
+okenite135-kit,excepted_endpoints,20590
 okenite135-kit,exceptions,16
-okenite135-kit,hold_slack_ns,0.030529
+okenite135-kit,hold_slack_ns,0.03069
 okenite135-kit,max_delays_ns,27.407
 okenite135-kit,period_ns,7.407
-okenite135-kit,power_mw,57.3098
-okenite135-kit,setup_slack_ns,0.092682
-okenite135-kit,synth_cells,52966
-okenite135-kit,timed_endpoints,86078
-okenite135-kit,wire_length_um,5.46162e+06
+okenite135-kit,power_mw,60.0652
+okenite135-kit,setup_slack_ns,0.209114
+okenite135-kit,synth_cells,57989
+okenite135-kit,timed_endpoints,93260
+okenite135-kit,wire_length_um,5.87283e+06
 okenite135-platform,bench_blit_cycles,1946
 okenite135-platform,bench_busy_line_end_ns,1.53699e+06
 okenite135-platform,bench_busy_line_start_ns,1.50736e+06
 okenite135-platform,bench_cold_line_end_ns,1.21106e+06
 okenite135-platform,bench_cold_line_start_ns,1.18144e+06
-okenite135-platform,cell_area_um2,1.64046e+06
+okenite135-platform,cell_area_um2,1.79895e+06
 okenite135-platform,core_area_um2,5.09969e+06
 okenite135-platform,die_area_um2,9e+06
-okenite135-platform,excepted_endpoints,20260
+okenite135-platform,excepted_endpoints,20590
 okenite135-platform,exceptions,16
-okenite135-platform,hold_slack_ns,0.057548
+okenite135-platform,hold_slack_ns,0.042131
 okenite135-platform,max_delays_ns,27.407
 okenite135-platform,period_ns,7.407
-okenite135-platform,power_mw,56.9748
-okenite135-platform,setup_slack_ns,0.291415
-okenite135-platform,synth_cells,52966
-okenite135-platform,timed_endpoints,86078
-okenite135-platform,wire_length_um,5.46162e+06
+okenite135-platform,power_mw,59.7107
+okenite135-platform,setup_slack_ns,0.292211
+okenite135-platform,synth_cells,57989
+okenite135-platform,timed_endpoints,93260
+okenite135-platform,wire_length_um,5.87283e+06
 okenite64-kit,bench_blit_cycles,1946
 okenite64-kit,bench_busy_line_end_ns,1.53699e+06
 okenite64-kit,bench_busy_line_start_ns,1.50736e+06
 okenite64-kit,bench_cold_line_end_ns,1.21106e+06
 okenite64-kit,bench_cold_line_start_ns,1.18144e+06
-okenite64-kit,cell_area_um2,1.77023e+06
+okenite64-kit,cell_area_um2,1.94373e+06
 okenite64-kit,core_area_um2,6.20922e+06
 okenite64-kit,die_area_um2,1.04458e+07
-okenite64-kit,excepted_endpoints,22296
+okenite64-kit,excepted_endpoints,22626
 okenite64-kit,exceptions,16
-okenite64-kit,hold_slack_ns,0.032282
+okenite64-kit,hold_slack_ns,0.02993
 okenite64-kit,max_delays_ns,28.333
 okenite64-kit,period_ns,8.333
-okenite64-kit,power_mw,55.6989
-okenite64-kit,setup_slack_ns,0.270282
-okenite64-kit,synth_cells,58261
-okenite64-kit,timed_endpoints,92326
-okenite64-kit,wire_length_um,6.35532e+06
+okenite64-kit,power_mw,59.515
+okenite64-kit,setup_slack_ns,0.183125
+okenite64-kit,synth_cells,63307
+okenite64-kit,timed_endpoints,99508
+okenite64-kit,wire_length_um,6.98161e+06
 okenite64-platform,bench_blit_cycles,1946
 okenite64-platform,bench_busy_line_end_ns,1.53699e+06
 okenite64-platform,bench_busy_line_start_ns,1.50736e+06
