@@ -67,7 +67,7 @@ Release 2.0 is the 135 MHz speed grade of the chip. A board sees no change at th
      - 161 groups of 11 cells, every register within 124.5 um of a whole group
      - 133 groups of 9 cells, 24 cells used by release 1.3's patch
 
-Inside the chip the core is 2,260 um square instead of 2,240 um, the east SRAM column stands 7 um further east, and every cell is placed anew (specification, section Speed grade 135 MHz). The behaviour at the pins changes in two places, each a fix. Status bit 2 is now also set when a line end comes in the very cycle of line 0's last group write, where release 1.3 sent line 1 out empty without it. When a link reset asserts, a cache invalidation or an event already under way completes instead of being cut inside its cycle, and the parser takes no FIFO word in that cycle. The hand-off views of release 2.0 come from ``make views`` on its layout, timed with revision 0.1.4.
+Inside the chip the core is 2,260 um square instead of 2,240 um, the east SRAM column stands 7 um further east, and every cell is placed anew (specification, section Speed grade 135 MHz). The behaviour at the pins changes in two places, each a fix. Status bit 2 is now also set when a line end comes in the very cycle of line 0's last group write, where release 1.3 sent line 1 out empty without it. When a link reset asserts, a cache invalidation or an event already under way completes instead of being cut inside its cycle, and the parser takes no FIFO word in that cycle. The hand-off views of release 2.0 came from ``make views`` on its layout at its commit, timed with revision 0.1.4.
 
 Release 3.0
 -----------
@@ -115,7 +115,51 @@ Inside the chip the core is 2,492.8 um square, 369.6 um in from each die edge, a
 
 The cache holds 64 tiles in 16 sets of four ways, where release 2.0 has 8 sets. The content bound keeps its form (specification, section Glyph cache), so a caption within it can now need up to 64 distinct keys. For one size, phase and tile position the four glyph codes with equal ``code[3:0] XOR code[5:4]`` share a set, and a host keeps a caption within the bound by giving a fifth glyph of a set a code of another set (interface, section Glyph codes of the 64-tile derivative). Such a caption of more than 32 keys shows whole on release 3.0, while release 2.0 leaves out the glyphs that find their set full and sets status bit 1.
 
-Nothing changes at the pins, and the host sees the same packets, status bits, interrupt selects and failed-allocation counter. Inside, the RTL is release 2.0's built with the cache size define at 16 sets (``OKENITE_CACHE_SETS``), so the glyph cache's tag and LRU registers double and the tile slot and bank address each take one more bit. The hand-off views of release 3.0 come from ``make views RELEASE=3.0``, which writes them to ``build/views64/`` with the derivative's pad table and reads each back as in section Hand-off views, timed with revision 0.1.4. The read-back in run 21 passed 5 of 5.
+Nothing changes at the pins, and the host sees the same packets, status bits, interrupt selects and failed-allocation counter. Inside, the RTL is release 2.0's built with the cache size define at 16 sets (``OKENITE_CACHE_SETS``), so the glyph cache's tag and LRU registers double and the tile slot and bank address each take one more bit. The hand-off views of release 3.0 came from ``make views RELEASE=3.0`` at its commit, which writes them to ``build/views64/`` with the derivative's pad table and reads each back as in section Hand-off views, timed with revision 0.1.4. The read-back in run 21 passed 5 of 5.
+
+Releases 2.1 and 3.1
+--------------------
+
+Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, pins, packets and registers of releases 2.0 and 3.0. A board and a host see three changes. A caption within the content bound shows whole across the field wrap and sets no status bit 1 there, where releases 2.0 and 3.0 lost tiles on the first line of a field's last tile row when the glyphs were three or more tile rows high. One layer composes in about 506 core cycles instead of 1,471, and overlapping glyph pairs cost what the specification says, so the composition times that interrupt selects 16 to 27 read are shorter. The clock inputs are timed with the board's 0.5 ns edge, as every other input (section Board timing). Release 3.1's figures below come from sign-off's kit run on its layout, which did not reach DRC and LVS (run 22).
+
+.. list-table:: Releases 2.1 and 3.1, revision 0.1.4, run 22
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 3.1
+   * - core clock at the slow corner
+     - 135 MHz, setup slack +0.209 ns
+     - 120 MHz, setup slack +0.183 ns
+   * - hold at the fast corner, both modes
+     - +0.031 ns
+     - +0.030 ns
+   * - power, busy line
+     - 60.1 mW
+     - 59.5 mW
+   * - power, cold-cache line
+     - 52.7 mW
+     - 51.3 mW
+   * - pixel clock insertion, slow / typical / fast
+     - 2.320 / 1.444 / 0.955 ns (own)
+     - 2.316 / 1.427 / 0.925 ns (own)
+   * - video outputs against ``vid_clk_out``, output setup (slow) and hold (fast)
+     - +1.406 ns and +0.376 ns
+     - +1.408 ns and +0.299 ns
+   * - worst clock-path slew, board nets of the clock pins left out
+     - 0.2183 ns at a core tree buffer (own)
+     - 0.2133 ns at ``u_pad_pix_clk/p2c`` (own)
+   * - scan chains
+     - 16 chains of 171 to 1,257 registers
+     - 16 chains of 171 to 1,332 registers
+   * - spare groups
+     - 158 groups, every register within 126.5 um of a whole group
+     - 173 groups, every register within 137.1 um of a whole group
+   * - cells, synthesized (sign-off's count) and placed
+     - 57,989 and 83,478
+     - 63,307 and 92,032
+
+The hand-off views of release 2.1 come from ``make views``, and those of release 3.1 from ``make views RELEASE=3.1``, which was not run in run 22.
 
 Pads
 ----
@@ -286,9 +330,9 @@ The three clocks are mutually asynchronous, and the board need not relate their 
 Board timing
 ------------
 
-Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off times every output with a 5 pF load and every input, the three clock inputs included, with a 0.5 ns transition (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock pads' outer pins are held to the pads' own Liberty limits (specification, section Clock slew). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 15).
+Every budget is specified at the pins and counts from the edge of its clock at the clock pad. Sign-off times every output with a 5 pF load and every input, the three clock inputs included, with a 0.5 ns transition (20% to 80%). A heavier load or a slower edge on the board uses up the slack below. The clock pads' outer pins are held to the pads' own Liberty limits (specification, section Clock slew). The 5 pF load is more than the characterized limits of the output pads (2.1 pF and 1.2 ns at the slow corner), but it stays inside their delay tables, which reach 15 pF, and sign-off takes the delay from those tables. At 5 pF the output transition reaches 2.08 ns at the slow corner (run 15, the same pads and load).
 
-.. list-table:: Board timing in functional mode, worst corner, revision 0.1.4, run 15
+.. list-table:: Board timing in functional mode, worst corner, revision 0.1.4, run 22 (release 2.1; release 3.1 after the semicolon)
    :header-rows: 1
 
    * - interface
@@ -299,25 +343,25 @@ Every budget is specified at the pins and counts from the edge of its clock at t
    * - host inputs
      - ``host_data[15:0]``, ``host_valid``
      - valid 12 ns after a ``host_clk`` edge, held 2 ns after the next
-     - +8.012 ns (slow)
-     - +1.169 ns (slow)
+     - +9.843; +9.998 ns (slow)
+     - +1.540; +1.525 ns (fast)
    * - host outputs
      - ``host_ready``, ``irq``
      - valid 11 ns before the next ``host_clk`` edge, no change before the current one
-     - +7.589 ns (slow)
-     - +1.684 ns (fast)
+     - +6.785; +6.246 ns (slow)
+     - +1.946; +1.802 ns (fast)
    * - video inputs
      - ``vid_de``, ``vid_fld``
      - valid 8.75 ns after a ``pix_clk`` edge, held until the next
-     - +1.639 ns (slow)
-     - +0.394 ns (fast)
+     - +1.635; +1.510 ns (slow)
+     - +0.379; +0.348 ns (fast)
    * - video outputs
      - ``vid_key[9:0]``, ``vid_fill[19:0]``
      - valid 8.75 ns before the next ``vid_clk_out`` edge, no change before the current one
-     - +1.343 ns (slow; runs 17 and 16, +1.339 ns in run 15)
-     - +0.351 ns (fast; runs 17 and 16, +0.350 ns in run 15)
+     - +1.406; +1.408 ns (slow)
+     - +0.376; +0.299 ns (fast)
 
-Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.672 ns under revision 0.1.4 and +1.070 ns under 0.1.3 (slow corner, runs 16 and 17), so every interface has more. Under revision 0.1.3 the video outputs have +1.387 ns of setup slack (slow) and +0.365 ns of hold slack (fast) in runs 16 and 17.
+Every slack is counted after clock uncertainty. The worst setup slack of the chip in functional mode lies between core registers, +0.209 ns for release 2.1 at 7.407 ns and +0.183 ns for release 3.1 at 8.333 ns (slow corner, run 22), so every interface has more. Under revision 0.1.3 release 2.1's video outputs have +1.436 ns of setup slack (slow) and +0.390 ns of hold slack (fast). The figures come from the worst path of each path group (``runs/022-path-groups-*.rst``).
 
 The keyer latency is fixed at four pixel clocks. The key and fill of active pixel k of a line leave the chip after the rising ``pix_clk`` edge that comes exactly 4 + k edges after the first edge that samples ``vid_de`` high for that line. The keyer then takes them on the next rising edge of ``vid_clk_out``. The latency is the same on every line (interface, section Video port), and the workload bench asserts it on every line it runs.
 

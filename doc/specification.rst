@@ -508,7 +508,7 @@ The checks treat the spares as follows.
 Speed grade 135 MHz
 -------------------
 
-Release 2.0 runs ``core_clk`` at 135 MHz (7.407 ns) on release 1.3's die, pads and pad order, so it drops into the same package and board. ``pix_clk``, ``host_clk``, scan shift, every port budget, the board load and the keyer's latency stay as above. It is a full rebuild of today's RTL, synthesized, placed, clocked and routed at the new period with the kit's cell Liberty (revision 0.1.4) from synthesis on. Its sign-off level is ``okenite135``, with a design file of its own whose ``core_clk`` is 7.407 ns, so the bench, the netlist simulations, coverage, mutants and the power workload all run at the grade's clock.
+The 135 MHz grade (releases 2.0 and 2.1) runs ``core_clk`` at 135 MHz (7.407 ns) on release 1.3's die, pads and pad order, so it drops into the same package and board. ``pix_clk``, ``host_clk``, scan shift, every port budget, the board load and the keyer's latency stay as above. It is a full rebuild of today's RTL, synthesized, placed, clocked and routed at the new period with the kit's cell Liberty (revision 0.1.4) from synthesis on. Its sign-off level is ``okenite135``, with a design file of its own whose ``core_clk`` is 7.407 ns, so the bench, the netlist simulations, coverage, mutants and the power workload all run at the grade's clock.
 
 Clock and bounds
 ~~~~~~~~~~~~~~~~
@@ -530,7 +530,7 @@ Each of the five synchronized resets is distributed by a balanced buffer tree, b
 Outline and floorplan
 ~~~~~~~~~~~~~~~~~~~~~
 
-The die is 3,000 um square with the pads on release 1.3's sites, and sign-off's frozen table keeps the pins and their order against release 1.3's layout. The utilization rule sets the core at the grade's RTL freeze, with the spare groups left out as above. The first routed layouts on release 1.3's core of 2,240 um held 1.608 to 1.620 mm² of cells, 52.3% of the free core. They carry more hold cells than release 1.0, since revision 0.1.4 bounds input pin capacitance, and a clock tree of buffers where release 1.0's had inverters. The rule asks for 1.620 / 0.52 = 3.115 mm² of free core and, with the SRAMs' 1.917 mm², 5.032 mm² in all, a square of 2,243 um. The core is 2,260 um, 3.190 mm² free, which keeps the 1.4 points of release 1.0 for the spread of repair, and the core ring's margin to the pads shrinks from 60 to 50 um.
+The die is 3,000 um square with the pads on release 1.3's sites, and sign-off's frozen table keeps the pins and their order against those of release 2.0's final layout, which are release 1.3's (``flow/frozen/okenite135_pins.def``). The utilization rule sets the core at the grade's RTL freeze, with the spare groups left out as above. The first routed layouts on release 1.3's core of 2,240 um held 1.608 to 1.620 mm² of cells, 52.3% of the free core. They carry more hold cells than release 1.0, since revision 0.1.4 bounds input pin capacitance, and a clock tree of buffers where release 1.0's had inverters. The rule asks for 1.620 / 0.52 = 3.115 mm² of free core and, with the SRAMs' 1.917 mm², 5.032 mm² in all, a square of 2,243 um. The core is 2,260 um, 3.190 mm² free, which keeps the 1.4 points of release 1.0 for the spread of repair, and the core ring's margin to the pads shrinks from 60 to 50 um.
 
 The SRAM rows, channels and spine keep their order and orientations. The east column stands 7 um east of the middle. The TopMetal1 straps stand in pairs every 60 um, and their via stacks down to every Metal1 rail take tracks on Metal2 to Metal5. On the first layouts the global route overflowed only in gcells of an SRAM halo that held such a pair, where the SRAMs' data turn out of the channels, and with the column 7 um east both of its halos fall between two pairs, as the west column's already do. The global route of the released layout still ends with one gcell edge one track over, beside the east halo of bank 4, where detailed routing finds the track.
 
@@ -556,7 +556,7 @@ The RTL in ``rtl/`` is one tree. ``okenite_chip`` reads the define once (8 sets 
 
 The 1024x64's read data leaves 7.27 to 7.41 ns after its clock at the slow corner, 0.86 ns later than the 512x64's, so the coverage banks' clock pins are taken about 0.8 ns ahead of the mean register leaf instead of 0.5 ns. The outline store and the line buffers keep 0.5 ns. The SRAM inputs have the 512x64's setup and hold tables.
 
-Without the define the tree is release 2.0's design. Release 2.0's text of every file that the derivative changed is kept in ``release/2.0/``, and ``make equiv-release-2.0`` proves release 2.0's netlist equal both to ``release/2.0/rtl.f`` and to ``rtl/`` at 8 sets.
+Without the define the tree is the 135 MHz grade's design (release 2.1). Release 2.0's text of every file changed since is kept in ``release/2.0/``, and release 2.0 rebuilds at commit c921f6b, where ``make equiv-release-2.0`` proved its netlist equal both to ``release/2.0/rtl.f`` and to ``rtl/`` at 8 sets.
 
 Cost
 ~~~~
@@ -649,7 +649,7 @@ The clock tree stage now repairs hold before setup. The first pass's worst core 
 
 The first pass's post-route stage read setup at the typical corner 110 ps better than sign-off (run 20). The stage's figure was that of the register paths alone, while sign-off's worst also includes the output ports. Compared like with like on the first pass's layout, the two agree within 3.7 ps. ``make eco-correlation`` now takes the worse of the stage's register and output figures, as sign-off does.
 
-``make signoff RELEASE=3.0`` runs the two cell revisions one after the other, because one of the derivative's sign-off runs holds about 18 GB and in run 20 the kernel stopped one of two that ran side by side. ``make views RELEASE=3.0`` writes the hand-off views to ``build/views64/``. The link reset assertion check, the view read-back and the cost script read both SRAM masters.
+``make signoff RELEASE=3.1`` runs the two cell revisions one after the other, because one of the derivative's sign-off runs holds about 18 GB and in run 20 the kernel stopped one of two that ran side by side. ``make views RELEASE=3.1`` writes the hand-off views to ``build/views64/``. The link reset assertion check, the view read-back and the cost script read both SRAM masters.
 
 .. list-table:: First pass and release run, revision 0.1.4
    :header-rows: 1
@@ -690,3 +690,20 @@ The first pass's post-route stage read setup at the typical corner 110 ps better
    * - hand-off views read back
      - 5 of 5 (written after the run)
      - 5 of 5
+
+Releases 2.1 and 3.1
+--------------------
+
+Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) lay out both shipped levels again from one RTL, ``rtl/`` at 8 and at 16 cache sets, on the dies, pads and pins of releases 2.0 and 3.0. Three changes reach the pins.
+
+The walkers' prefetch near the end of a field follows section Walkers and rate. Release 2.0 and 3.0 prefetched the next field's tile row 0 from line N − 8 on, while the field still had its last tile row to show, which had been prefetched before. A set then had to hold three tile rows, and content within the bound lost the last row's first line. For six glyphs three tile rows high in fields of 36 lines, line 32 showed 106 of 159 lit pixels and status bit 1 was set in every field. Both releases now show every line whole with status bit 1 clear, and so do fields of 40 lines and glyphs four tile rows high in fields of 52.
+
+Each blitter lane keeps up to four bank words granted and not yet used, in flight or in a return buffer of four words, where release 2.0's lane asked for a word only once the one before it was used and so waited a whole bank read (about five cycles) for every word. One full-width layer composes in 506 cycles (1,471 before), which is the 480 of section Walkers and rate plus 26 of pipeline fill. Two, three and four layers take 986, 1,466 and 1,946 cycles. Four layers of overlapping glyph pairs at odd x take 2,036 cycles (2,604 before), against the bound of 2,016 plus one for each of the 60 groups where a third glyph starts. The buffers add 202 registers and three clock gates to each of the eight lanes.
+
+The clock inputs are timed with the board's 0.5 ns edge (section Clock slew).
+
+The grade is built from ``rtl/`` (release 2.0 read ``release/2.0/``), and both levels keep the layout settings of release 3.0's closure with three more. The grade keeps its tie nets whole through global placement and checks them in its final stage, as the derivative does. The derivative's density boxes at the ends of the SRAM pin edges reach 40 um down the banks' sides instead of 120 um, because the longer boxes pushed registers away from their spare groups (run 21). The clock tree stage hangs an SRAM's clock tap only on a tree net that drives fewer than eight loads, because on the grade's first new layout the outline store's tap made a leaf buffer drive nine.
+
+The return buffers take cell area that the cores, set by the utilization rule at the earlier RTL freezes, do not have. Synthesis gives 58,024 cells for the grade (52,966 in release 2.0) and 63,342 for the derivative (58,261). The final layouts hold 55.3% and 57.0% of the free core, spare groups left out, against the rule's 52%. The rule would ask for cores of about 2,305 um and 2,557 um. The grade's die is frozen at 3,000 um with release 1.3's pad ring, which leaves its core ring 50 um from the pads, and the derivative's die of 3,232 um is the locked die area goal. Neither core was grown, and both figures are listed as misses.
+
+Release 2.1 passes sign-off under revision 0.1.4 (31 checks, run 22) with setup +0.209 ns and hold +0.031 ns. Release 3.1 passed 28 checks under 0.1.4 with setup +0.183 ns and hold +0.030 ns, but its DRC and LVS were not run to the end, so it is not signed off (run 22).
