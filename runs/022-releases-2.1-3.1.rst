@@ -109,14 +109,14 @@ Under revision 0.1.3 the grade ran sign-off's layout, timing and power checks al
             error run: files.gds: there is no file build/flow64/final.gds
     SIGNOFF FAIL okenite64-kit (not signed off): 28 passed; failed: drc, lvs; not applicable: rebuilt, levels, faults, record
 
-Two later kit runs of the derivative, each beside the grade's, were stopped by the kernel when the DRC decks of both ran together, and a run of DRC and LVS alone (``--only drc,lvs``) was stopped by hand, since the deck's longest part took over two hours on the grade and would not end within this run. Release 3.1 is therefore not signed off, and it stands in ``signoff/pending``. Its run under 0.1.3 was not made.
+Two later kit runs of the derivative, each beside the grade's, were stopped by the kernel when the DRC decks of both ran together, and a run of DRC and LVS alone (``--only drc,lvs``) was stopped by hand, since the deck's longest part took over two hours on the grade and would not end within this run. Release 3.1 is therefore not signed off, and it stands in ``signoff/pending``. Under 0.1.3 its layout, timing and power checks ran alone, as the grade's did, and passed (20 passed, the bench-figure goal errored, setup +0.297 ns, hold +0.043 ns, 59.2 mW).
 
 Figures of sign-off and of the project's scripts on the same layouts (0.1.4 unless named)::
 
     figure                                  release 2.1                       release 3.1
     setup, func / shift, slow               +0.209 / +1.497 ns                +0.183 / +2.960 ns
-    setup, func, slow, 0.1.3                +0.292 ns                         +0.297 ns (post-route stage)
-    hold, fast, both modes                  +0.0307 ns (0.1.3: +0.0421)       +0.0299 ns
+    setup, func, slow, 0.1.3                +0.292 ns                         +0.297 ns
+    hold, fast, both modes                  +0.0307 ns (0.1.3: +0.0421)       +0.0299 ns (0.1.3: +0.0434)
     clock latency, skew, slew at typical    3.49 ns, 0.368 ns, 58 ps          3.87 ns, 0.383 ns, 60 ps
     post-route stage against sign-off       0.4 ps hold, 11.6 ps setup        1.9 ps hold, 1.3 ps setup (0.1.4 only)
     power, busy / cold-cache line           60.1 / 52.7 mW                    59.5 / 51.3 mW
@@ -139,5 +139,5 @@ The own scripts pass 8 of 9 in each run made, utilization being the miss. The de
 Not run
 -------
 
-The release run on a clean checkout, the kit's 272 extra DRC rules (``make drc-extra``), release 3.1's DRC, LVS, 0.1.3 run and hand-off views, and ``make checks-faults`` on the new layouts. The bench's CPU time is over the 40 s on both levels (69.5 s and 58.7 s, on a machine also running layouts and sign-off), and global routing ends with six edges over on each.
+The release run on a clean checkout, the kit's 272 extra DRC rules (``make drc-extra``), release 3.1's DRC, LVS and hand-off views, the project's own scripts on release 3.1 under 0.1.3, and ``make checks-faults`` on the new layouts. ``.ci/run`` passed 12 of 12 steps again in a clean clone of commit c2e586a. The bench's CPU time is over the 40 s on both levels (69.5 s and 58.7 s, on a machine also running layouts and sign-off), and global routing ends with six edges over on each.
 

@@ -94,16 +94,16 @@ okenite64-platform,bench_busy_line_end_ns,1.53699e+06
 okenite64-platform,bench_busy_line_start_ns,1.50736e+06
 okenite64-platform,bench_cold_line_end_ns,1.21106e+06
 okenite64-platform,bench_cold_line_start_ns,1.18144e+06
-okenite64-platform,cell_area_um2,1.77023e+06
+okenite64-platform,cell_area_um2,1.94373e+06
 okenite64-platform,core_area_um2,6.20922e+06
 okenite64-platform,die_area_um2,1.04458e+07
-okenite64-platform,excepted_endpoints,22296
+okenite64-platform,excepted_endpoints,22626
 okenite64-platform,exceptions,16
-okenite64-platform,hold_slack_ns,0.041122
+okenite64-platform,hold_slack_ns,0.043376
 okenite64-platform,max_delays_ns,28.333
 okenite64-platform,period_ns,8.333
-okenite64-platform,power_mw,55.3773
-okenite64-platform,setup_slack_ns,0.390831
-okenite64-platform,synth_cells,58261
-okenite64-platform,timed_endpoints,92326
-okenite64-platform,wire_length_um,6.35532e+06
+okenite64-platform,power_mw,59.1677
+okenite64-platform,setup_slack_ns,0.296673
+okenite64-platform,synth_cells,63307
+okenite64-platform,timed_endpoints,99508
+okenite64-platform,wire_length_um,6.98161e+06

@@ -12,10 +12,10 @@ Each column gives one release's figures, named with its run and commit: releases
 
 | target | limit or goal | release 3.1, 64 tiles, 120 MHz (run 22) | release 2.1, 135 MHz (run 22) | release 3.0 (run 21) | release 2.0 (run 18) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | not signed off: under 0.1.4, 28 checks pass and DRC and LVS did not run (the GDS merge had not finished when that run read it, and two later runs were stopped by the kernel for memory); 0.1.3 not run | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) | SIGNOFF PASS under 0.1.4 and 0.1.3 | SIGNOFF PASS under 0.1.4 and 0.1.3 |
-| core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.183; +0.297 ns (func, 0.1.3 from the post-route stage); shift +2.960 ns | setup +0.209; +0.292 ns (func); shift +1.497; +1.531 ns | setup +0.270; +0.391 ns (func); shift +2.078; +2.185 ns | setup +0.093; +0.291 ns (func); shift +1.080; +1.164 ns |
-| hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0299 ns, both modes; +0.044 ns (0.1.3, post-route stage) | +0.0307 ns, both modes; +0.042 ns, both modes | +0.032; +0.041 ns | +0.031; +0.058 ns |
-| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 1.9 ps of hold and 1.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.1`; 0.1.3 not run) | within 0.4 ps of hold and 11.6 ps of setup at every mode and corner under both revisions (`make eco-correlation`) | within 0.4 ps and 4.6 ps | within 0.6 ps and 1.5 ps |
+| sign-off | SIGNOFF PASS | not signed off: under 0.1.4, 28 checks pass and DRC and LVS did not run (the GDS merge had not finished when that run read it, and two later runs were stopped by the kernel for memory); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade) | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) | SIGNOFF PASS under 0.1.4 and 0.1.3 | SIGNOFF PASS under 0.1.4 and 0.1.3 |
+| core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.183; +0.297 ns (func); shift +2.960; +3.044 ns | setup +0.209; +0.292 ns (func); shift +1.497; +1.531 ns | setup +0.270; +0.391 ns (func); shift +2.078; +2.185 ns | setup +0.093; +0.291 ns (func); shift +1.080; +1.164 ns |
+| hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0299; +0.0434 ns, both modes | +0.0307 ns, both modes; +0.042 ns, both modes | +0.032; +0.041 ns | +0.031; +0.058 ns |
+| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 1.9 ps of hold and 1.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.1`) | within 0.4 ps of hold and 11.6 ps of setup at every mode and corner under both revisions (`make eco-correlation`) | within 0.4 ps and 4.6 ps | within 0.6 ps and 1.5 ps |
 | clocks | built trees, clock-pin slew ≤ 150 ps at typical | latency 3.87 ns, skew 0.383 ns, slew 60 ps | latency 3.49 ns, skew 0.368 ns, slew 58 ps; 0.1.3 latency 3.49 ns, skew 0.368 ns, slew 56 ps | slew 59; 58 ps, skew 0.382 ns | skew 0.346 ns, slew 57; 55 ps |
 | clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2133 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2183 ns at worst, `clkbuf_2_3__f__001214_/A`; 0.2151 ns (own) | 0.2216 ns (own) | 0.2161 ns (own) |
 | board edge at the clock inputs | the data inputs' 0.5 ns | 0.5 ns; the clock pads' outer pins held to the pads' own limits | 0.5 ns, the same | 0.15 ns | 0.15 ns |
@@ -25,7 +25,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | crossing bounds | at most one core period | 8.333 ns (own) | 7.407 ns (own) | 8.333 ns | 7.407 ns |
 | die area | 3,000 um square for the grade; 3,232 um square (10,445,824 um2) for the derivative | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) | 10,445,824 um2 | 9,000,000 um2 |
 | core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | **57.0%** on a 2,492.8 um core, 58.3% with the spare groups (own): a miss | **55.3%** on 2,260 um, 56.5% with them (own): a miss | 51.9% and 53.1% | 50.3% and 51.5% |
-| power | the higher of the workload's two marked lines | 59.5 mW busy line, 51.3 mW cold-cache line | 60.1 mW busy line, 52.7 mW cold-cache line; 59.7 mW busy line (0.1.3) | 55.7; 55.4 mW busy, 49.8; 49.4 mW cold | 57.3; 57.0 mW busy, 51.9 mW cold |
+| power | the higher of the workload's two marked lines | 59.5; 59.2 mW busy line, 51.3 mW cold-cache line | 60.1 mW busy line, 52.7 mW cold-cache line; 59.7 mW busy line (0.1.3) | 55.7; 55.4 mW busy, 49.8; 49.4 mW cold | 57.3; 57.0 mW busy, 51.9 mW cold |
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.263% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.237% at sign-off (busy line), 0.255% cold-cache line; at most 0.32% at 1.25 × (own); 0.234% at sign-off, at most 0.31% at 1.25 × (0.1.3, own) | 0.228% and 0.247%; at most 0.31% | 0.242% and 0.247%; at most 0.31% |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 35.7% worst VDD segment (Metal1, busy line) ; 52.8% worst VSS segment (Metal1, busy line) (own) | 43.0% worst (VSS, TopMetal1, cold-cache line), 39.0% on the busy line (own); 42.6% worst (VSS, TopMetal1, cold-cache line, 0.1.3, own) | 37.7% | 40.1% |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer | no place closer |
@@ -51,7 +51,7 @@ These stay open at releases 2.1 and 3.1. The release notes give each in full.
 - Utilization misses on both levels: release 2.1 holds 55.3% of the free core and release 3.1 57.0%, against 52% (own, `make own-checks`). The blitter lanes' return buffers add 1,616 registers, and synthesis now gives 58,024 cells for the grade (52,966 for release 2.0) and 63,342 for the derivative (58,261 for release 3.0). The utilization rule would ask for cores of about 2,305 um and 2,557 um, which the grade's frozen die and pad ring and the derivative's locked die area goal (10,445,824 um2) leave no room for. Both are rows of `signoff/pending`.
 - The bench's twelve runs take 69.5 s (grade) and 58.7 s (derivative) of CPU together in sign-off's bench check, against 40 s. The new field wrap case needs two fields of 34 lines, and the same runs read 47 to 48 s on this machine under load before it. A row of `signoff/pending`.
 - Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks; detailed routing is clean (0 router violations). Release 2.0 and 3.0 ended with one edge.
-- Release 3.1 is not signed off. Sign-off's kit run on its layout passed 28 checks, but DRC and LVS did not run: the GDS merge had not finished when that run read it, and two later kit runs were stopped by the kernel for memory beside the grade's, whose DRC alone took 2 h 21 min. Its DRC and LVS, its run under revision 0.1.3 and its hand-off views are the next work. Release 2.1 passed the whole sign-off under 0.1.4 (31 checks) and the layout, timing and power checks under 0.1.3. Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) or the kit's 272 extra DRC rules (`make drc-extra`).
+- Release 3.1 is not signed off. Sign-off's kit run on its layout passed 28 checks, but DRC and LVS did not run: the GDS merge had not finished when that run read it, and two later kit runs were stopped by the kernel for memory beside the grade's, whose DRC alone took 2 h 21 min. Its DRC and LVS and its hand-off views are the next work. Under revision 0.1.3 both levels passed sign-off's layout, timing and power checks, and release 2.1 passed the whole sign-off under 0.1.4 (31 checks). Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) or the kit's 272 extra DRC rules (`make drc-extra`).
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle, as in releases 2.0 and 3.0.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
@@ -67,7 +67,7 @@ These stay open at releases 2.1 and 3.1. The release notes give each in full.
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.1 | 9ac83a0 | 22 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | not signed off: under 0.1.4, 28 checks pass and DRC and LVS did not run (the GDS merge had not finished when that run read it, and two later runs were stopped by the kernel for memory); 0.1.3 not run |
+| 3.1 | 9ac83a0 | 22 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | not signed off: under 0.1.4, 28 checks pass and DRC and LVS did not run (the GDS merge had not finished when that run read it, and two later runs were stopped by the kernel for memory); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade) |
 | 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
 | 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
 | 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 9 of 9 under each |
