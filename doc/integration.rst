@@ -120,7 +120,7 @@ Nothing changes at the pins, and the host sees the same packets, status bits, in
 Releases 2.1 and 3.1
 --------------------
 
-Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, pins, packets and registers of releases 2.0 and 3.0. A board and a host see three changes. A caption within the content bound shows whole across the field wrap and sets no status bit 1 there, where releases 2.0 and 3.0 lost tiles on the first line of a field's last tile row when the glyphs were three or more tile rows high. One layer composes in about 506 core cycles instead of 1,471, and overlapping glyph pairs cost what the specification says, so the composition times that interrupt selects 16 to 27 read are shorter. The clock inputs are timed with the board's 0.5 ns edge, as every other input (section Board timing). Release 3.1's figures below come from sign-off's kit run on its layout, which did not reach DRC and LVS (run 22).
+Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, pins, packets and registers of releases 2.0 and 3.0. A board and a host see three changes. A caption within the content bound shows whole across the field wrap and sets no status bit 1 there, where releases 2.0 and 3.0 lost tiles on the first line of a field's last tile row when the glyphs were three or more tile rows high. One layer composes in about 506 core cycles instead of 1,471, and overlapping glyph pairs cost what the specification says, so the composition times that interrupt selects 16 to 27 read are shorter. The clock inputs are timed with the board's 0.5 ns edge, as every other input (section Board timing). Release 3.1's figures below come from sign-off's kit run on its layout in run 22, and its whole sign-off in run 23 gave the same figures on the same layout.
 
 .. list-table:: Releases 2.1 and 3.1, revision 0.1.4, run 22
    :header-rows: 1
@@ -159,7 +159,7 @@ Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, p
      - 57,989 and 83,478
      - 63,307 and 92,032
 
-The hand-off views of release 2.1 come from ``make views``, and those of release 3.1 from ``make views RELEASE=3.1``, which was not run in run 22.
+The hand-off views of release 2.1 come from ``make views`` (run 22), and those of release 3.1 from ``make views RELEASE=3.1`` (run 23). Each set read back 5 of 5.
 
 Pads
 ----

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. Runs 14 to 18 give the figures under cell revision 0.1.4, and their records give 0.1.3's. Run 18 is the 135 MHz grade, at 7.407 ns. Run 20 is the 64-tile derivative at 8.333 ns, a first pass, and run 21 its release run. A dash marks a figure that the stage does not give yet.
+Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. Runs 14 to 18 give the figures under cell revision 0.1.4, and their records give 0.1.3's. Run 18 is the 135 MHz grade, at 7.407 ns. Run 20 is the 64-tile derivative at 8.333 ns, a first pass, and run 21 its release run. Run 22 lays out both shipped levels again, and run 23 signs off run 22's derivative layout as it stood in the build, with no new flow run. A dash marks a figure that the stage does not give yet.
 
 .. list-table::
    :header-rows: 1
@@ -225,5 +225,14 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 6 edges, 6 tracks
      - not run
      - 1.94
+   * - 23
+     - d550699
+     - release 3.1 signed off on run 22's layout (final.def 6dea2ea9): SIGNOFF PASS under 0.1.4 (30 checks), the first run stopped by the kernel for memory beside the extra DRC rules; views read back 5 of 5; the own scripts' planted faults found on both levels
+     - +0.183
+     - 0
+     - +0.030
+     - 6 edges, 6 tracks
+     - 0
+     - 1.94
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``), ``019-release-2.0-open-runs.rst``, ``020-derivative-first-pass.rst`` (with ``020-path-groups-kit.rst`` and ``020-path-groups-platform.rst``), ``021-release-3.0.rst`` (with ``021-path-groups-kit.rst`` and ``021-path-groups-platform.rst``), ``022-releases-2.1-3.1.rst`` (with ``022-path-groups-kit.rst``, ``022-path-groups-platform.rst`` and ``022-path-groups-64-kit.rst``).
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``), ``019-release-2.0-open-runs.rst``, ``020-derivative-first-pass.rst`` (with ``020-path-groups-kit.rst`` and ``020-path-groups-platform.rst``), ``021-release-3.0.rst`` (with ``021-path-groups-kit.rst`` and ``021-path-groups-platform.rst``), ``022-releases-2.1-3.1.rst`` (with ``022-path-groups-kit.rst``, ``022-path-groups-platform.rst`` and ``022-path-groups-64-kit.rst``), ``023-release-3.1-signoff.rst``.

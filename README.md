@@ -8,11 +8,11 @@ okenite-cg is a broadcast character generator that keys anti-aliased outline-fon
 
 ## Targets
 
-Each column gives one release's figures, named with its run and commit: releases 3.1 and 2.1 are run 22 on commit 9ac83a0, release 3.0 run 21 on 9412241 and release 2.0 run 18 on 8e4b3b9. Figures are at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4) with the platform's (0.1.3) after it where they differ. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout. Release 1.3 and earlier are in the [release notes](doc/release_notes.rst).
+Each column gives one release's figures, named with its run and commit: releases 3.1 and 2.1 are run 22's layouts of commit 9ac83a0, release 3.1 signed off in run 23 on the same layout, release 3.0 run 21 on 9412241 and release 2.0 run 18 on 8e4b3b9. Figures are at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4) with the platform's (0.1.3) after it where they differ. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout. Release 1.3 and earlier are in the [release notes](doc/release_notes.rst).
 
-| target | limit or goal | release 3.1, 64 tiles, 120 MHz (run 22) | release 2.1, 135 MHz (run 22) | release 3.0 (run 21) | release 2.0 (run 18) |
+| target | limit or goal | release 3.1, 64 tiles, 120 MHz (runs 22 and 23) | release 2.1, 135 MHz (run 22) | release 3.0 (run 21) | release 2.0 (run 18) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | not signed off: under 0.1.4, 28 checks pass and DRC and LVS did not run (the GDS merge had not finished when that run read it, and two later runs were stopped by the kernel for memory); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade) | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) | SIGNOFF PASS under 0.1.4 and 0.1.3 | SIGNOFF PASS under 0.1.4 and 0.1.3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under 0.1.4, 30 checks (run 23); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade, run 22) | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) | SIGNOFF PASS under 0.1.4 and 0.1.3 | SIGNOFF PASS under 0.1.4 and 0.1.3 |
 | core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.183; +0.297 ns (func); shift +2.960; +3.044 ns | setup +0.209; +0.292 ns (func); shift +1.497; +1.531 ns | setup +0.270; +0.391 ns (func); shift +2.078; +2.185 ns | setup +0.093; +0.291 ns (func); shift +1.080; +1.164 ns |
 | hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0299; +0.0434 ns, both modes | +0.0307 ns, both modes; +0.042 ns, both modes | +0.032; +0.041 ns | +0.031; +0.058 ns |
 | post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 1.9 ps of hold and 1.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.1`) | within 0.4 ps of hold and 11.6 ps of setup at every mode and corner under both revisions (`make eco-correlation`) | within 0.4 ps and 4.6 ps | within 0.6 ps and 1.5 ps |
@@ -29,7 +29,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.263% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.237% at sign-off (busy line), 0.255% cold-cache line; at most 0.32% at 1.25 × (own); 0.234% at sign-off, at most 0.31% at 1.25 × (0.1.3, own) | 0.228% and 0.247%; at most 0.31% | 0.242% and 0.247%; at most 0.31% |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 35.7% worst VDD segment (Metal1, busy line) ; 52.8% worst VSS segment (Metal1, busy line) (own) | 43.0% worst (VSS, TopMetal1, cold-cache line), 39.0% on the busy line (own); 42.6% worst (VSS, TopMetal1, cold-cache line, 0.1.3, own) | 37.7% | 40.1% |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer | no place closer |
-| DRC, LVS, antenna, routing, electrical | clean | DRC and LVS not run to the end (see sign-off); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers of the main rules, LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | clean; the kit's 272 extra rules 0 markers | clean; the kit's 272 extra rules 0 markers |
+| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers of the main rules, LVS clean (run 23); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers of the main rules, LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | clean; the kit's 272 extra rules 0 markers | clean; the kit's 272 extra rules 0 markers |
 | tie nets | one tie each, no buffer behind it, loads within 80 um | 4,658 ties for 15,722 loads, farthest 79.5 um (`make check-ties`) | 4,309 ties for 15,282 loads, farthest 59.5 um | 4,366 ties, farthest 76.8 um | two tie nets behind inverters |
 | global route | no overflow | **6 gcell edges 6 tracks over**, with free tracks; detailed routing clean | **6 edges 6 tracks over**, with free tracks; detailed routing clean | 1 edge 1 track over | 1 edge 1 track over |
 | scan | every chain shifts on the final netlist | 16 chains of 171 to 1,332 registers (own) | 16 chains of 171 to 1,257 registers (own) | 171 to 1,210 | 171 to 1,135 |
@@ -38,7 +38,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, bit 1 clear (`cache_wrap64`) | whole, bit 1 clear (`cache_wrap`) | line 32 misses two glyphs, bit 1 set | the same |
 | keyer latency | at most 6 pixel clocks, fixed | 4 (bench assertion) | 4 | 4 | 4 |
 | testbench, coverage, mutants | 90% lines and branches | 99.75% and 99.50%; 30/30 and 20/20 | 99.75% and 99.49%; 30/30 and 20/20 | 99.74% and 99.48%; 30/30 and 20/20 | 99.74% and 99.48%; 30/30 and 19/20 |
-| testbench time | all runs under 40 s together | **58.7 s** of simulation for the twelve runs (sign-off's bench check): a miss | **69.5 s**: a miss | 35.4 s | 36.9 s |
+| testbench time | all runs under 40 s together | **42 s** and **56 s** for the twelve runs in run 23's two sign-off runs (sign-off's bench check): a miss | **48 s** in the bench check alone (run 23): a miss | 35.4 s | 36.9 s |
 | spare cells | a whole group within 150 um of every register | 173 groups; farthest register 137.1 um (own, `make spare-reach RELEASE=3.1`) | 158 groups; farthest register 126.5 um (own) | 150.4 um, 0.4 um over | 124.5 um |
 | cells | about 31,000; ceiling 68,000 for the derivative | 63,307 synthesized (sign-off's count), 92,032 placed | 57,989 synthesized (sign-off's count), 83,478 placed | 58,261 synthesized, 84,731 placed | 52,966 synthesized, 77,048 placed |
 
@@ -49,15 +49,15 @@ Every exception, the worst path of each path group and the post-route stage's fi
 These stay open at releases 2.1 and 3.1. The release notes give each in full.
 
 - Utilization misses on both levels: release 2.1 holds 55.3% of the free core and release 3.1 57.0%, against 52% (own, `make own-checks`). The blitter lanes' return buffers add 1,616 registers, and synthesis now gives 58,024 cells for the grade (52,966 for release 2.0) and 63,342 for the derivative (58,261 for release 3.0). The utilization rule would ask for cores of about 2,305 um and 2,557 um, which the grade's frozen die and pad ring and the derivative's locked die area goal (10,445,824 um2) leave no room for. Both are rows of `signoff/pending`.
-- The bench's twelve runs take 69.5 s (grade) and 58.7 s (derivative) of CPU together in sign-off's bench check, against 40 s. The new field wrap case needs two fields of 34 lines, and the same runs read 47 to 48 s on this machine under load before it. A row of `signoff/pending`.
+- The bench's twelve runs take more than the 40 s together that sign-off asks for: 48 s for the grade in a bench check alone, and 42 s and 56 s for the derivative in run 23's two sign-off runs, with other checks beside it. Timed alone, the grade's runs add up to 46 s, of which the field wrap case `cache_wrap` takes 13.4 s: it needs two fields of 34 lines. A row of `signoff/pending`.
 - Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks; detailed routing is clean (0 router violations). Release 2.0 and 3.0 ended with one edge.
-- Release 3.1 is not signed off. Sign-off's kit run on its layout passed 28 checks, but DRC and LVS did not run: the GDS merge had not finished when that run read it, and two later kit runs were stopped by the kernel for memory beside the grade's, whose DRC alone took 2 h 21 min. Its DRC and LVS and its hand-off views are the next work. Under revision 0.1.3 both levels passed sign-off's layout, timing and power checks, and release 2.1 passed the whole sign-off under 0.1.4 (31 checks). Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) or the kit's 272 extra DRC rules (`make drc-extra`).
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 3.1's whole sign-off and its own scripts under revision 0.1.3 were not run; under 0.1.3 both levels passed sign-off's layout, timing and power checks (run 22). Neither new layout has had the kit's 272 extra DRC rules run to a verdict (`make drc-extra`).
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle, as in releases 2.0 and 3.0.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
 - The link reset check leaves out the pixel FIFO's words and the line reader's group data, and takes a reset input that enters logic directly as held once it arrives before the earliest change of a cleared register.
 - The bench's SRAM select check sees an idle select only while the word it reads has not been written.
-- Sign-off's RTL check rests 220 of 56,992 compare points on 20,000 random cycles for release 2.1 and 205 of 59,999 for release 3.1.
+- Sign-off's RTL check rests 220 of 56,992 compare points on 20,000 random cycles for release 2.1 and 155 of 59,999 for release 3.1 (run 23).
 - The own drop and electromigration script judges vias and the narrowest segments at one cut or the narrowest width.
 - The cells stand against the plan's 31,000 (figures above). The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
 - The derivative's workload keeps 30 keys, since a flush of 64 takes longer than a field to render. The scan converter is not fenced as the plan put it.
@@ -67,7 +67,7 @@ These stay open at releases 2.1 and 3.1. The release notes give each in full.
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.1 | 9ac83a0 | 22 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | not signed off: under 0.1.4, 28 checks pass and DRC and LVS did not run (the GDS merge had not finished when that run read it, and two later runs were stopped by the kernel for memory); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade) |
+| 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | SIGNOFF PASS under 0.1.4, 30 checks (run 23, on run 22's layout); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade, run 22); hand-off views read back 5 of 5 |
 | 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
 | 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
 | 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 9 of 9 under each |
@@ -107,7 +107,7 @@ Its steps run in order, and the first failure ends the run: `signoff run signoff
 
 `make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.1 is built when none is given. For release 2.1 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`, and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make drc-extra` runs the kit's extra DRC rules on the level's GDS.
 
-`make signoff RELEASE=3.1` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. One of its sign-off runs holds about 18 GB, so its two cell revisions run one after the other, and nothing else big should run beside them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
+`make signoff RELEASE=3.1` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. One of its sign-off runs holds about 18 GB, so its two cell revisions run one after the other, and nothing else big, the kit's extra DRC rules included, should run beside them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
 
 `build/` holds every result and is never committed.
 
