@@ -31,7 +31,7 @@ The steps after it, on this run's parasitics:
 - Path groups: the same worst path in every group and the same exception endpoints as ``022-path-groups-64-kit.rst``, whose text differs from this run's output only in its generated header, so no new file is kept.
 - Hand-off views (``make views RELEASE=3.1``) in ``build/views64``, read back 5 of 5 (``readback: PASS, 5 of 5 read-backs agree``); sta on the views gives sign-off's setup and hold at every mode and corner, and every board budget meets at each corner. The manifest names commit d550699.
 
-Release 3.1 is signed off under revision 0.1.4. Under 0.1.3 run 22 ran its layout, timing and power checks alone (20 passed); the whole sign-off and the own scripts under 0.1.3 were not run.
+Release 3.1 is signed off under revision 0.1.4. Under 0.1.3 run 22 ran its layout, timing and power checks alone (20 passed), and this run added the same steps on that run's parasitics (``CELLS=platform``): the cold-cache line passes power and drop at 50.97 mW; the own scripts pass 8 of 9, utilization being the miss, with pixel clock insertion 2.304 / 1.418 / 0.918 ns, drop at 1.25 times the peak 0.33% with the worst segment at 52.4% of its limit, and the worst clock-path slew 0.2127 ns; the link reset assertion passes with +0.476 ns (host link) and +2.685 ns (pixel link); and the path groups are in ``023-path-groups-64-platform.rst``. The whole sign-off under 0.1.3 was not run.
 
 Planted faults on the new layouts
 ---------------------------------
@@ -63,4 +63,4 @@ The kit's extra DRC rules
 Not run
 -------
 
-The release run on a clean checkout (``make signoff SIGNOFF_FLAGS=--release``) of either level, the kit's extra DRC rules to a verdict, and the whole sign-off and own scripts of release 3.1 under revision 0.1.3.
+The release run on a clean checkout (``make signoff SIGNOFF_FLAGS=--release``) of either level, the kit's extra DRC rules to a verdict, and the whole sign-off of release 3.1 under revision 0.1.3.

@@ -17,15 +17,15 @@ Each column gives one release's figures, named with its run and commit: releases
 | hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0299; +0.0434 ns, both modes | +0.0307 ns, both modes; +0.042 ns, both modes | +0.032; +0.041 ns | +0.031; +0.058 ns |
 | post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 1.9 ps of hold and 1.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.1`) | within 0.4 ps of hold and 11.6 ps of setup at every mode and corner under both revisions (`make eco-correlation`) | within 0.4 ps and 4.6 ps | within 0.6 ps and 1.5 ps |
 | clocks | built trees, clock-pin slew ≤ 150 ps at typical | latency 3.87 ns, skew 0.383 ns, slew 60 ps | latency 3.49 ns, skew 0.368 ns, slew 58 ps; 0.1.3 latency 3.49 ns, skew 0.368 ns, slew 56 ps | slew 59; 58 ps, skew 0.382 ns | skew 0.346 ns, slew 57; 55 ps |
-| clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2133 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2183 ns at worst, `clkbuf_2_3__f__001214_/A`; 0.2151 ns (own) | 0.2216 ns (own) | 0.2161 ns (own) |
+| clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2133 ns at worst, `u_pad_pix_clk/p2c`; 0.2127 ns (0.1.3) (own) | 0.2183 ns at worst, `clkbuf_2_3__f__001214_/A`; 0.2151 ns (own) | 0.2216 ns (own) | 0.2161 ns (own) |
 | board edge at the clock inputs | the data inputs' 0.5 ns | 0.5 ns; the clock pads' outer pins held to the pads' own limits | 0.5 ns, the same | 0.15 ns | 0.15 ns |
 | video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.408 ns (slow), output hold +0.299 ns (fast) | output setup +1.406 ns, output hold +0.376 ns; +1.436 ns and +0.390 ns (0.1.3) | +1.448 ns and +0.305 ns | +1.462 ns and +0.302 ns |
-| pixel clock insertion | at most 3.5 ns | 2.316 / 1.427 / 0.925 ns at slow / typical / fast (own) | 2.320 / 1.444 / 0.955 ns (own); 2.294 / 1.423 / 0.936 ns (0.1.3, own) | 2.273 / 1.408 / 0.930 ns | 2.283 / 1.418 / 0.938 ns |
-| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.356 ns, tree 0.94 ns after its mux; pixel link +2.568 ns, tree 0.94 ns (`make reset-assertion`) | host link +0.245 ns, tree 1.71 ns after its mux; pixel link +1.592 ns, tree 0.73 ns; host link +0.460 ns, pixel link +1.734 ns (0.1.3) | host link +1.162 ns, pixel link +3.019 ns | host link +0.088 ns, pixel link +2.034 ns |
+| pixel clock insertion | at most 3.5 ns | 2.316 / 1.427 / 0.925 ns at slow / typical / fast (own); 2.304 / 1.418 / 0.918 ns (0.1.3, own, run 23) | 2.320 / 1.444 / 0.955 ns (own); 2.294 / 1.423 / 0.936 ns (0.1.3, own) | 2.273 / 1.408 / 0.930 ns | 2.283 / 1.418 / 0.938 ns |
+| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.356 ns, tree 0.94 ns after its mux; pixel link +2.568 ns, tree 0.94 ns (`make reset-assertion`); host link +0.476 ns, pixel link +2.685 ns (0.1.3, run 23) | host link +0.245 ns, tree 1.71 ns after its mux; pixel link +1.592 ns, tree 0.73 ns; host link +0.460 ns, pixel link +1.734 ns (0.1.3) | host link +1.162 ns, pixel link +3.019 ns | host link +0.088 ns, pixel link +2.034 ns |
 | crossing bounds | at most one core period | 8.333 ns (own) | 7.407 ns (own) | 8.333 ns | 7.407 ns |
 | die area | 3,000 um square for the grade; 3,232 um square (10,445,824 um2) for the derivative | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) | 10,445,824 um2 | 9,000,000 um2 |
 | core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | **57.0%** on a 2,492.8 um core, 58.3% with the spare groups (own): a miss | **55.3%** on 2,260 um, 56.5% with them (own): a miss | 51.9% and 53.1% | 50.3% and 51.5% |
-| power | the higher of the workload's two marked lines | 59.5; 59.2 mW busy line, 51.3 mW cold-cache line | 60.1 mW busy line, 52.7 mW cold-cache line; 59.7 mW busy line (0.1.3) | 55.7; 55.4 mW busy, 49.8; 49.4 mW cold | 57.3; 57.0 mW busy, 51.9 mW cold |
+| power | the higher of the workload's two marked lines | 59.5; 59.2 mW busy line, 51.3; 51.0 mW cold-cache line | 60.1 mW busy line, 52.7 mW cold-cache line; 59.7 mW busy line (0.1.3) | 55.7; 55.4 mW busy, 49.8; 49.4 mW cold | 57.3; 57.0 mW busy, 51.9 mW cold |
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.263% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.237% at sign-off (busy line), 0.255% cold-cache line; at most 0.32% at 1.25 × (own); 0.234% at sign-off, at most 0.31% at 1.25 × (0.1.3, own) | 0.228% and 0.247%; at most 0.31% | 0.242% and 0.247%; at most 0.31% |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 35.7% worst VDD segment (Metal1, busy line) ; 52.8% worst VSS segment (Metal1, busy line) (own) | 43.0% worst (VSS, TopMetal1, cold-cache line), 39.0% on the busy line (own); 42.6% worst (VSS, TopMetal1, cold-cache line, 0.1.3, own) | 37.7% | 40.1% |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer | no place closer |
@@ -51,7 +51,7 @@ These stay open at releases 2.1 and 3.1. The release notes give each in full.
 - Utilization misses on both levels: release 2.1 holds 55.3% of the free core and release 3.1 57.0%, against 52% (own, `make own-checks`). The blitter lanes' return buffers add 1,616 registers, and synthesis now gives 58,024 cells for the grade (52,966 for release 2.0) and 63,342 for the derivative (58,261 for release 3.0). The utilization rule would ask for cores of about 2,305 um and 2,557 um, which the grade's frozen die and pad ring and the derivative's locked die area goal (10,445,824 um2) leave no room for. Both are rows of `signoff/pending`.
 - The bench's twelve runs take more than the 40 s together that sign-off asks for: 48 s for the grade in a bench check alone, and 42 s and 56 s for the derivative in run 23's two sign-off runs, with other checks beside it. Timed alone, the grade's runs add up to 46 s, of which the field wrap case `cache_wrap` takes 13.4 s: it needs two fields of 34 lines. A row of `signoff/pending`.
 - Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks; detailed routing is clean (0 router violations). Release 2.0 and 3.0 ended with one edge.
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 3.1's whole sign-off and its own scripts under revision 0.1.3 were not run; under 0.1.3 both levels passed sign-off's layout, timing and power checks (run 22). Neither new layout has had the kit's 272 extra DRC rules run to a verdict (`make drc-extra`).
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 3.1's whole sign-off under revision 0.1.3 was not run; under 0.1.3 both levels passed sign-off's layout, timing and power checks (run 22), and release 3.1's own scripts pass 8 of 9 there as under 0.1.4 (run 23). Neither new layout has had the kit's 272 extra DRC rules run to a verdict (`make drc-extra`).
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle, as in releases 2.0 and 3.0.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
