@@ -18,7 +18,7 @@ Open at releases 2.1 and 3.1
 * Utilization is 55.3% for release 2.1 and 57.0% for release 3.1, against 52%. The lanes' return buffers add 1,616 registers (58,024 and 63,342 synthesized cells, from 52,966 and 58,261). The rule would ask for cores of about 2,305 um and 2,557 um, which the frozen die of the grade and the locked die area goal of the derivative leave no room for.
 * The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (48 s for the grade in a bench check alone, 42 s and 56 s for the derivative in sign-off runs, run 23). The field wrap case needs two fields of 34 lines.
 * Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks. Detailed routing is clean.
-* The release run on a clean checkout has not been run on either level, nor release 3.1's whole sign-off under revision 0.1.3. Under 0.1.3 both levels ran sign-off's layout, timing and power checks alone, and passed them. The kit's 272 extra DRC rules have not been run to a verdict on either new layout.
+* The release run on a clean checkout has not been run on either level, nor release 3.1's whole sign-off under revision 0.1.3. Under 0.1.3 both levels ran sign-off's layout, timing and power checks alone, and passed them. The kit's extra DRC rules read 0 markers on both levels, within their sign-off runs.
 * The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
 * A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle.
 * The items that release 3.0 and 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.

@@ -1,7 +1,7 @@
 Run 23: sign-off of release 3.1
 ================================
 
-Run 22 laid out both shipped levels and signed off release 2.1, but release 3.1's DRC and LVS never ran to the end. This run signs off release 3.1 on run 22's layout, as it stands in the project's build (``build/flow64/final.def`` sha256 6dea2ea9, ``final.gds`` merged from it), with the tree at commit d550699, whose RTL, constraints, flow and sign-off configuration are those of commit 9ac83a0. It also runs the planted-fault cases of the project's own scripts on both new layouts, the kit's extra DRC rules, and times the bench. Nothing in the design or the flow changed. Figures are under cell Liberty revision 0.1.4 unless named.
+Run 22 laid out both shipped levels and signed off release 2.1, but release 3.1's DRC and LVS never ran to the end. This run signs off release 3.1 on run 22's layout, as it stands in the project's build (``build/flow64/final.def`` sha256 6dea2ea9, ``final.gds`` merged from it), with the tree at commit d550699, whose RTL, constraints, flow and sign-off configuration are those of commit 9ac83a0. It also runs the planted-fault cases of the project's own scripts on both new layouts, runs the kit's extra DRC rules on the grade's GDS, and times the bench. Nothing in the design or the flow changed. Figures are under cell Liberty revision 0.1.4 unless named.
 
 Memory
 ------
@@ -53,14 +53,24 @@ The bench's twelve runs read 42 s in the stopped run and 56 s in the whole run, 
     cache_wrap 13.44   workload 6.80   commit 3.75   dr12_135 3.70   render 3.45   dr11 3.22
     resets 2.39        dr1 2.18        packets 2.13  reload 2.04     underrun 1.57 dr13 1.53
 
-That is 46 s, over the 40 s that sign-off asks for. cache_wrap simulates 89 lines, 68 of them in the two fields of 34 lines that the field wrap needs: the prefetch rule takes a field's length from the field before it, and tile row 2 begins on line 32. The rest are release 1.3's locked cases. A profile of the simulation spread its time over the design's evaluation, with no single part of the bench standing out, so nothing was changed. It stays a row of ``signoff/pending``.
+That is 46 s, over the 40 s that sign-off asks for. cache_wrap simulates 89 lines, 68 of them in the two fields of 34 lines that the field wrap needs: the prefetch rule takes a field's length from the field before it, and tile row 2 begins on line 32. The other eleven runs are the cases that earlier releases kept passing. A profile of the simulation spread its time over the design's evaluation, with no single part of the bench standing out, so nothing was changed. It stays a row of ``signoff/pending``.
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 9c3b47a, with an empty home, beside the grade's extra DRC rules::
+
+    ci-signoff-derivative 160 s, ci-signoff-grade 173 s, ci-model 2 s, unit 0 s, ci-place 27 s,
+    ci-floorplan 49 s, check-floorplan-fault 23 s, equiv-grade 9 s, equiv-derivative 10 s,
+    equiv-fault 18 s, early-grade 53 s, early-derivative 56 s
+    12 passed, 0 failed
 
 The kit's extra DRC rules
 -------------------------
 
-``make drc-extra`` on the grade's GDS was stopped with the first whole run above, and ran again once this run's DRC had ended; the derivative's ran beside it for 12 minutes and was stopped for memory (39.7 GB in use). Neither had given a verdict when this record was written.
+Sign-off's DRC runs the kit's main and extra rules together unless ``--release`` is given, which for a design of over 10,000 cells leaves the extra ones out. Neither run 22's sign-off of the grade nor this run of the derivative was a release run, so each ran them: both read ``ran 863 KLayout rules, density``, and each of their six extra decks ends with ``Number of DRC errors for maximum rule set: 0``. Run 22's record lists the extra rules as not run, but its grade run had run them. ``make drc-extra`` on the grade's GDS ran them again in a run of its own in 4,776 s, with the same result (``PASS  drc  3 of 3 items passed``, 0 markers). The derivative's ``make drc-extra`` would only have repeated this run's own decks on the same GDS, so it was stopped after 48 minutes.
 
 Not run
 -------
 
-The release run on a clean checkout (``make signoff SIGNOFF_FLAGS=--release``) of either level, the kit's extra DRC rules to a verdict, and the whole sign-off of release 3.1 under revision 0.1.3.
+The release run on a clean checkout (``make signoff SIGNOFF_FLAGS=--release``) of either level, and the whole sign-off of release 3.1 under revision 0.1.3.

@@ -29,7 +29,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.263% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.237% at sign-off (busy line), 0.255% cold-cache line; at most 0.32% at 1.25 × (own); 0.234% at sign-off, at most 0.31% at 1.25 × (0.1.3, own) | 0.228% and 0.247%; at most 0.31% | 0.242% and 0.247%; at most 0.31% |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 35.7% worst VDD segment (Metal1, busy line) ; 52.8% worst VSS segment (Metal1, busy line) (own) | 43.0% worst (VSS, TopMetal1, cold-cache line), 39.0% on the busy line (own); 42.6% worst (VSS, TopMetal1, cold-cache line, 0.1.3, own) | 37.7% | 40.1% |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer | no place closer |
-| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers of the main rules, LVS clean (run 23); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers of the main rules, LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | clean; the kit's 272 extra rules 0 markers | clean; the kit's 272 extra rules 0 markers |
+| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers, the kit's extra rules included, LVS clean (run 23); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included (run 22, and again in `make drc-extra`, run 23), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | clean; the kit's 272 extra rules 0 markers | clean; the kit's 272 extra rules 0 markers |
 | tie nets | one tie each, no buffer behind it, loads within 80 um | 4,658 ties for 15,722 loads, farthest 79.5 um (`make check-ties`) | 4,309 ties for 15,282 loads, farthest 59.5 um | 4,366 ties, farthest 76.8 um | two tie nets behind inverters |
 | global route | no overflow | **6 gcell edges 6 tracks over**, with free tracks; detailed routing clean | **6 edges 6 tracks over**, with free tracks; detailed routing clean | 1 edge 1 track over | 1 edge 1 track over |
 | scan | every chain shifts on the final netlist | 16 chains of 171 to 1,332 registers (own) | 16 chains of 171 to 1,257 registers (own) | 171 to 1,210 | 171 to 1,135 |
@@ -51,7 +51,7 @@ These stay open at releases 2.1 and 3.1. The release notes give each in full.
 - Utilization misses on both levels: release 2.1 holds 55.3% of the free core and release 3.1 57.0%, against 52% (own, `make own-checks`). The blitter lanes' return buffers add 1,616 registers, and synthesis now gives 58,024 cells for the grade (52,966 for release 2.0) and 63,342 for the derivative (58,261 for release 3.0). The utilization rule would ask for cores of about 2,305 um and 2,557 um, which the grade's frozen die and pad ring and the derivative's locked die area goal (10,445,824 um2) leave no room for. Both are rows of `signoff/pending`.
 - The bench's twelve runs take more than the 40 s together that sign-off asks for: 48 s for the grade in a bench check alone, and 42 s and 56 s for the derivative in run 23's two sign-off runs, with other checks beside it. Timed alone, the grade's runs add up to 46 s, of which the field wrap case `cache_wrap` takes 13.4 s: it needs two fields of 34 lines. A row of `signoff/pending`.
 - Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks; detailed routing is clean (0 router violations). Release 2.0 and 3.0 ended with one edge.
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 3.1's whole sign-off under revision 0.1.3 was not run; under 0.1.3 both levels passed sign-off's layout, timing and power checks (run 22), and release 3.1's own scripts pass 8 of 9 there as under 0.1.4 (run 23). Neither new layout has had the kit's 272 extra DRC rules run to a verdict (`make drc-extra`).
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 3.1's whole sign-off under revision 0.1.3 was not run; under 0.1.3 both levels passed sign-off's layout, timing and power checks (run 22), and release 3.1's own scripts pass 8 of 9 there as under 0.1.4 (run 23).
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle, as in releases 2.0 and 3.0.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
@@ -103,9 +103,9 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
     make ci
 
-Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`), the same check failing on planted faults, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit 9ac83a0 it passed 12 of 12 steps in 19 minutes while layouts and a sign-off run shared the machine (run 22).
+Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`), the same check failing on planted faults, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit 9c3b47a, with an empty home, it passed 12 of 12 steps in 10 minutes beside the kit's extra DRC rules (run 23); in run 22 it took 19 minutes while layouts and a sign-off run shared the machine.
 
-`make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.1 is built when none is given. For release 2.1 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`, and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make drc-extra` runs the kit's extra DRC rules on the level's GDS.
+`make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.1 is built when none is given. For release 2.1 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`, and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`. `make drc-extra` runs the kit's extra DRC rules on the level's GDS, for a run with `--release`, which leaves them out; sign-off runs them itself otherwise.
 
 `make signoff RELEASE=3.1` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. One of its sign-off runs holds about 18 GB, so its two cell revisions run one after the other, and nothing else big, the kit's extra DRC rules included, should run beside them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
 
