@@ -10,7 +10,7 @@ Releases 2.1 (the 135 MHz grade) and 3.1 (the 64-tile derivative) are the layout
 
 At the pins three things change. Content within the cache bound now shows whole across the field wrap: for six glyphs three tile rows high in fields of 36 lines, releases 2.0 and 3.0 lost two glyphs on line 32 and set status bit 1 in every field. The blitter composes one layer in 506 cycles (1,471 before) and four layers of overlapping pairs in 2,036 (2,604), and the four full-width layers of the workload stay at 1,946. The clock inputs are timed with the board's 0.5 ns edge, and the documents no longer ask the board for 0.15 ns.
 
-Release 2.1 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 22) and sign-off's layout, timing and power checks under 0.1.3. Against release 2.0 (0.1.4): setup +0.209 ns at 7.407 ns (+0.093 ns); hold +0.0307 ns in both modes (+0.031 ns); power 60.1 mW on the busy line (57.3 mW); 57,989 synthesized cells by sign-off's count (52,966). Release 3.1 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite64-kit: 30 passed``, run 23) and sign-off's layout, timing and power checks under 0.1.3 (run 22). Against release 3.0 (0.1.4): setup +0.183 ns at 8.333 ns (+0.270 ns), hold +0.0299 ns (+0.032 ns), power 59.5 mW (55.7 mW), 63,307 cells (58,261); its hand-off views read back 5 of 5. Under 0.1.3 setup is +0.297 ns and hold +0.043 ns. Both levels keep the pins and pin order of releases 2.0 and 3.0 (the frozen check passes), their spare reach (126.5 um and 137.1 um) and their tie nets (farthest load 59.5 um and 79.5 um). The project's own scripts pass 8 of 9 under each run made, utilization being the miss.
+Release 2.1 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 22) and sign-off's layout, timing and power checks under 0.1.3. Against release 2.0 (0.1.4): setup +0.209 ns at 7.407 ns (+0.093 ns); hold +0.0307 ns in both modes (+0.031 ns); power 60.1 mW on the busy line (57.3 mW); 57,989 synthesized cells by sign-off's count (52,966). Release 3.1 passes the whole sign-off under 0.1.4 and 0.1.3 (``SIGNOFF PASS okenite64-kit: 30 passed`` and ``SIGNOFF PASS okenite64-platform: 30 passed``, run 23). Against release 3.0 (0.1.4): setup +0.183 ns at 8.333 ns (+0.270 ns), hold +0.0299 ns (+0.032 ns), power 59.5 mW (55.7 mW), 63,307 cells (58,261); its hand-off views read back 5 of 5. Under 0.1.3 setup is +0.297 ns and hold +0.043 ns. Both levels keep the pins and pin order of releases 2.0 and 3.0 (the frozen check passes), their spare reach (126.5 um and 137.1 um) and their tie nets (farthest load 59.5 um and 79.5 um). The project's own scripts pass 8 of 9 under each run made, utilization being the miss.
 
 Open at releases 2.1 and 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -18,7 +18,7 @@ Open at releases 2.1 and 3.1
 * Utilization is 55.3% for release 2.1 and 57.0% for release 3.1, against 52%. The lanes' return buffers add 1,616 registers (58,024 and 63,342 synthesized cells, from 52,966 and 58,261). The rule would ask for cores of about 2,305 um and 2,557 um, which the frozen die of the grade and the locked die area goal of the derivative leave no room for.
 * The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (48 s for the grade in a bench check alone, 42 s and 56 s for the derivative in sign-off runs, run 23). The field wrap case needs two fields of 34 lines.
 * Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks. Detailed routing is clean.
-* The release run on a clean checkout has not been run on either level, nor release 3.1's whole sign-off under revision 0.1.3. Under 0.1.3 both levels ran sign-off's layout, timing and power checks alone, and passed them. The kit's extra DRC rules read 0 markers on both levels, within their sign-off runs.
+* The release run on a clean checkout has not been run on either level, nor release 2.1's whole sign-off under revision 0.1.3. Under 0.1.3 release 2.1 ran sign-off's layout, timing and power checks alone, and passed them. The kit's extra DRC rules read 0 markers on both levels, within their sign-off runs.
 * The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
 * A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle.
 * The items that release 3.0 and 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.

@@ -706,4 +706,4 @@ The grade is built from ``rtl/`` (release 2.0 read ``release/2.0/``), and both l
 
 The return buffers take cell area that the cores, set by the utilization rule at the earlier RTL freezes, do not have. Synthesis gives 58,024 cells for the grade (52,966 in release 2.0) and 63,342 for the derivative (58,261). The final layouts hold 55.3% and 57.0% of the free core, spare groups left out, against the rule's 52%. The rule would ask for cores of about 2,305 um and 2,557 um. The grade's die is frozen at 3,000 um with release 1.3's pad ring, which leaves its core ring 50 um from the pads, and the derivative's die of 3,232 um is the locked die area goal. Neither core was grown, and both figures are listed as misses.
 
-Release 2.1 passes sign-off under revision 0.1.4 (31 checks, run 22) with setup +0.209 ns and hold +0.031 ns. Release 3.1 passes sign-off under revision 0.1.4 (30 checks, run 23, on run 22's layout) with setup +0.183 ns and hold +0.030 ns.
+Release 2.1 passes sign-off under revision 0.1.4 (31 checks, run 22) with setup +0.209 ns and hold +0.031 ns. Release 3.1 passes sign-off under revisions 0.1.4 and 0.1.3 (30 checks each, run 23, on run 22's layout) with setup +0.183 ns and hold +0.030 ns.

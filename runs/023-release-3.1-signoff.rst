@@ -1,7 +1,7 @@
 Run 23: sign-off of release 3.1
 ================================
 
-Run 22 laid out both shipped levels and signed off release 2.1, but release 3.1's DRC and LVS never ran to the end. This run signs off release 3.1 on run 22's layout, as it stands in the project's build (``build/flow64/final.def`` sha256 6dea2ea9, ``final.gds`` merged from it), with the tree at commit d550699, whose RTL, constraints, flow and sign-off configuration are those of commit 9ac83a0. It also runs the planted-fault cases of the project's own scripts on both new layouts, runs the kit's extra DRC rules on the grade's GDS, and times the bench. Nothing in the design or the flow changed. Figures are under cell Liberty revision 0.1.4 unless named.
+Run 22 laid out both shipped levels and signed off release 2.1, but release 3.1's DRC and LVS never ran to the end. This run signs off release 3.1 on run 22's layout under both cell revisions, as it stands in the project's build (``build/flow64/final.def`` sha256 6dea2ea9, ``final.gds`` merged from it), with the tree at commit d550699, whose RTL, constraints, flow and sign-off configuration are those of commit 9ac83a0. It also runs the planted-fault cases of the project's own scripts on both new layouts, runs the kit's extra DRC rules on the grade's GDS, and times the bench. Nothing in the design or the flow changed. Figures are under cell Liberty revision 0.1.4 unless named.
 
 Memory
 ------
@@ -31,7 +31,13 @@ The steps after it, on this run's parasitics:
 - Path groups: the same worst path in every group and the same exception endpoints as ``022-path-groups-64-kit.rst``, whose text differs from this run's output only in its generated header, so no new file is kept.
 - Hand-off views (``make views RELEASE=3.1``) in ``build/views64``, read back 5 of 5 (``readback: PASS, 5 of 5 read-backs agree``); sta on the views gives sign-off's setup and hold at every mode and corner, and every board budget meets at each corner. The manifest names commit d550699.
 
-Release 3.1 is signed off under revision 0.1.4. Under 0.1.3 run 22 ran its layout, timing and power checks alone (20 passed), and this run added the same steps on that run's parasitics (``CELLS=platform``): the cold-cache line passes power and drop at 50.97 mW; the own scripts pass 8 of 9, utilization being the miss, with pixel clock insertion 2.304 / 1.418 / 0.918 ns, drop at 1.25 times the peak 0.33% with the worst segment at 52.4% of its limit, and the worst clock-path slew 0.2127 ns; the link reset assertion passes with +0.476 ns (host link) and +2.685 ns (pixel link); and the path groups are in ``023-path-groups-64-platform.rst``. The whole sign-off under 0.1.3 was not run.
+Release 3.1 is signed off under revision 0.1.4. Under 0.1.3 run 22 ran its layout, timing and power checks alone (20 passed), and this run added the same steps on that run's parasitics (``CELLS=platform``): the cold-cache line passes power and drop at 50.97 mW; the own scripts pass 8 of 9, utilization being the miss, with pixel clock insertion 2.304 / 1.418 / 0.918 ns, drop at 1.25 times the peak 0.33% with the worst segment at 52.4% of its limit, and the worst clock-path slew 0.2127 ns; the link reset assertion passes with +0.476 ns (host link) and +2.685 ns (pixel link); and the path groups are in ``023-path-groups-64-platform.rst``. Once these had run, the whole sign-off under 0.1.3 ran alone, ``signoff run signoff/okenite64.toml -D cells=platform --record``, in 69 minutes::
+
+    PASS  lvs          25 of 25 items passed, 2410 s
+    PASS  drc          3 of 3 items passed, 4109 s
+    SIGNOFF PASS okenite64-platform: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its recorded figures equal run 22's 0.1.3 rows (setup +0.297 ns, hold +0.043 ns, 59.2 mW), and its bench check read 42 s. The own scripts, cold-cache line, link reset assertion and path groups above had read run 22's 0.1.3 parasitics, which this run wrote again from the same layout.
 
 Planted faults on the new layouts
 ---------------------------------
@@ -48,7 +54,7 @@ Each own script must fail on its planted fault. On both levels, with the parasit
 Bench time
 ----------
 
-The bench's twelve runs read 42 s in the stopped run and 56 s in the whole run, where coverage, mutants and the netlist simulations ran beside it. The grade's bench check alone (``signoff run signoff/okenite135.toml --only bench``), with one routing check of the derivative's run on the machine, read 48 s. Each of the grade's runs timed alone from sign-off's build, in seconds of user time::
+The bench's twelve runs read 42 s in the stopped run, 56 s in the whole 0.1.4 run and 42 s in the 0.1.3 run, where coverage, mutants and the netlist simulations ran beside it. The grade's bench check alone (``signoff run signoff/okenite135.toml --only bench``), with one routing check of the derivative's run on the machine, read 48 s. Each of the grade's runs timed alone from sign-off's build, in seconds of user time::
 
     cache_wrap 13.44   workload 6.80   commit 3.75   dr12_135 3.70   render 3.45   dr11 3.22
     resets 2.39        dr1 2.18        packets 2.13  reload 2.04     underrun 1.57 dr13 1.53
@@ -73,4 +79,4 @@ Sign-off's DRC runs the kit's main and extra rules together unless ``--release``
 Not run
 -------
 
-The release run on a clean checkout (``make signoff SIGNOFF_FLAGS=--release``) of either level, and the whole sign-off of release 3.1 under revision 0.1.3.
+The release run on a clean checkout (``make signoff SIGNOFF_FLAGS=--release``) of either level, and the whole sign-off of release 2.1 under revision 0.1.3.

@@ -227,7 +227,7 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 1.94
    * - 23
      - d550699
-     - release 3.1 signed off on run 22's layout (final.def 6dea2ea9): SIGNOFF PASS under 0.1.4 (30 checks), the first run stopped by the kernel for memory beside the extra DRC rules; views read back 5 of 5; the own scripts' planted faults found on both levels; the kit's extra DRC rules, run by both levels' sign-off, again in a run of their own on the grade's GDS with 0 markers
+     - release 3.1 signed off on run 22's layout (final.def 6dea2ea9): SIGNOFF PASS under 0.1.4 and 0.1.3 (30 checks each), the first run stopped by the kernel for memory beside the extra DRC rules; views read back 5 of 5; the own scripts' planted faults found on both levels; the kit's extra DRC rules, run by both levels' sign-off, again in a run of their own on the grade's GDS with 0 markers
      - +0.183
      - 0
      - +0.030

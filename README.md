@@ -12,7 +12,7 @@ Each column gives one release's figures, named with its run and commit: releases
 
 | target | limit or goal | release 3.1, 64 tiles, 120 MHz (runs 22 and 23) | release 2.1, 135 MHz (run 22) | release 3.0 (run 21) | release 2.0 (run 18) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under 0.1.4, 30 checks (run 23); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade, run 22) | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) | SIGNOFF PASS under 0.1.4 and 0.1.3 | SIGNOFF PASS under 0.1.4 and 0.1.3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23) | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) | SIGNOFF PASS under 0.1.4 and 0.1.3 | SIGNOFF PASS under 0.1.4 and 0.1.3 |
 | core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.183; +0.297 ns (func); shift +2.960; +3.044 ns | setup +0.209; +0.292 ns (func); shift +1.497; +1.531 ns | setup +0.270; +0.391 ns (func); shift +2.078; +2.185 ns | setup +0.093; +0.291 ns (func); shift +1.080; +1.164 ns |
 | hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0299; +0.0434 ns, both modes | +0.0307 ns, both modes; +0.042 ns, both modes | +0.032; +0.041 ns | +0.031; +0.058 ns |
 | post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 1.9 ps of hold and 1.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.1`) | within 0.4 ps of hold and 11.6 ps of setup at every mode and corner under both revisions (`make eco-correlation`) | within 0.4 ps and 4.6 ps | within 0.6 ps and 1.5 ps |
@@ -38,7 +38,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, bit 1 clear (`cache_wrap64`) | whole, bit 1 clear (`cache_wrap`) | line 32 misses two glyphs, bit 1 set | the same |
 | keyer latency | at most 6 pixel clocks, fixed | 4 (bench assertion) | 4 | 4 | 4 |
 | testbench, coverage, mutants | 90% lines and branches | 99.75% and 99.50%; 30/30 and 20/20 | 99.75% and 99.49%; 30/30 and 20/20 | 99.74% and 99.48%; 30/30 and 20/20 | 99.74% and 99.48%; 30/30 and 19/20 |
-| testbench time | all runs under 40 s together | **42 s** and **56 s** for the twelve runs in run 23's two sign-off runs (sign-off's bench check): a miss | **48 s** in the bench check alone (run 23): a miss | 35.4 s | 36.9 s |
+| testbench time | all runs under 40 s together | **42 s** and **56 s** for the twelve runs in run 23's sign-off runs (sign-off's bench check): a miss | **48 s** in the bench check alone (run 23): a miss | 35.4 s | 36.9 s |
 | spare cells | a whole group within 150 um of every register | 173 groups; farthest register 137.1 um (own, `make spare-reach RELEASE=3.1`) | 158 groups; farthest register 126.5 um (own) | 150.4 um, 0.4 um over | 124.5 um |
 | cells | about 31,000; ceiling 68,000 for the derivative | 63,307 synthesized (sign-off's count), 92,032 placed | 57,989 synthesized (sign-off's count), 83,478 placed | 58,261 synthesized, 84,731 placed | 52,966 synthesized, 77,048 placed |
 
@@ -49,9 +49,9 @@ Every exception, the worst path of each path group and the post-route stage's fi
 These stay open at releases 2.1 and 3.1. The release notes give each in full.
 
 - Utilization misses on both levels: release 2.1 holds 55.3% of the free core and release 3.1 57.0%, against 52% (own, `make own-checks`). The blitter lanes' return buffers add 1,616 registers, and synthesis now gives 58,024 cells for the grade (52,966 for release 2.0) and 63,342 for the derivative (58,261 for release 3.0). The utilization rule would ask for cores of about 2,305 um and 2,557 um, which the grade's frozen die and pad ring and the derivative's locked die area goal (10,445,824 um2) leave no room for. Both are rows of `signoff/pending`.
-- The bench's twelve runs take more than the 40 s together that sign-off asks for: 48 s for the grade in a bench check alone, and 42 s and 56 s for the derivative in run 23's two sign-off runs, with other checks beside it. Timed alone, the grade's runs add up to 46 s, of which the field wrap case `cache_wrap` takes 13.4 s: it needs two fields of 34 lines. A row of `signoff/pending`.
+- The bench's twelve runs take more than the 40 s together that sign-off asks for: 48 s for the grade in a bench check alone, and 42 s and 56 s for the derivative in run 23's sign-off runs, with other checks beside it. Timed alone, the grade's runs add up to 46 s, of which the field wrap case `cache_wrap` takes 13.4 s: it needs two fields of 34 lines. A row of `signoff/pending`.
 - Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks; detailed routing is clean (0 router violations). Release 2.0 and 3.0 ended with one edge.
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 3.1's whole sign-off under revision 0.1.3 was not run; under 0.1.3 both levels passed sign-off's layout, timing and power checks (run 22), and release 3.1's own scripts pass 8 of 9 there as under 0.1.4 (run 23).
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`). Release 2.1's whole sign-off under revision 0.1.3 was not run; under 0.1.3 its layout, timing and power checks pass (run 22). Release 3.1 passes the whole sign-off under both revisions, and its own scripts pass 8 of 9 under each (run 23).
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle, as in releases 2.0 and 3.0.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
@@ -67,7 +67,7 @@ These stay open at releases 2.1 and 3.1. The release notes give each in full.
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | SIGNOFF PASS under 0.1.4, 30 checks (run 23, on run 22's layout); under 0.1.3 the layout, timing and power checks pass (20 of 21, as for the grade, run 22); hand-off views read back 5 of 5 |
+| 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23, on run 22's layout); hand-off views read back 5 of 5 |
 | 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
 | 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
 | 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 9 of 9 under each |
