@@ -1,6 +1,8 @@
 // One glyph lane of a tile walker. The lane takes glyph records from its own
 // two-entry queue, looks up each tile of a record once and reads each word of
-// the record's ink once, in order, running on into the next record. Up to four
+// the record's ink once, in order, running on into the next record. A glyph
+// that the walker holds for a full queue has its first tile looked up already,
+// so its words are asked for as soon as it is pushed. Up to four
 // words are granted and not yet taken, in flight or waiting in a return
 // buffer, so the words keep up with a pass every cycle. A pass takes the word
 // that holds the group's last ink pixel and keeps the previous one, and the
@@ -21,6 +23,7 @@ module blit_lane #(
     input  logic [8:0]           group,
     input  logic                 records_done,
     input  logic                 push_valid,
+    input  logic                 push_pending,
     input  logic [5:0]           push_code,
     input  logic [1:0]           push_phase,
     input  logic [4:0]           push_first_word,
@@ -87,7 +90,12 @@ module blit_lane #(
     logic                 fetch_start;
     logic                 fetch_done;
     logic [4:0]           fetch_word;
-    logic                 fetch_select;
+    logic [1:0]           fetch_select;
+    logic                 fetch_pushed;
+    logic [5:0]           select_code;
+    logic [1:0]           select_phase;
+    logic [4:0]           select_first_word;
+    logic [4:0]           select_last_word;
     logic                 tile_ok;
     logic                 tile_hit;
     logic [SLOT_BITS-1:0] tile_slot;
@@ -212,20 +220,46 @@ module blit_lane #(
     end
 
     // fetcher: one lookup per tile, then one read per word, up to four words ahead
-    assign fetch_has    = fetch_index < record_count;
+    // The glyph that the walker holds for this lane, behind a head record, is
+    // the record after the queue: its first tile is looked up, and its reads
+    // wait until it is pushed.
+    assign fetch_pushed = fetch_index == record_count;
+    assign fetch_has    = fetch_index < record_count || (push_pending && fetch_pushed && record_count != 2'd0);
     assign fetch_start  = !fetch_busy && fetch_has && (head_fetched || !ended);
-    assign fetch_select = fetch_index[0];
+    assign fetch_select = fetch_pushed ? 2'd2 : {1'b0, fetch_index[0]};
     assign head_fetched = fetch_index != 2'd0;
-    assign fetch_done   = read_grant && fetch_word == (fetch_select ? tail_last_word : head_last_word);
+    assign fetch_done   = read_grant && fetch_word == select_last_word;
+
+    always_comb begin
+        case (fetch_select)
+            2'd0: begin
+                select_code       = head_code;
+                select_phase      = head_phase;
+                select_first_word = head_first_word;
+                select_last_word  = head_last_word;
+            end
+            2'd1: begin
+                select_code       = tail_code;
+                select_phase      = tail_phase;
+                select_first_word = tail_first_word;
+                select_last_word  = tail_last_word;
+            end
+            default: begin
+                select_code       = push_code;
+                select_phase      = push_phase;
+                select_first_word = push_first_word;
+                select_last_word  = push_last_word;
+            end
+        endcase
+    end
 
     // nothing more is fetched for a head record that is dropped
     assign lookup_request = fetch_busy && !tile_ok && !lookup_wait && (head_fetched || !ended);
-    assign lookup_key     = fetch_select ? {tail_code, size, tail_phase, tile_row, fetch_word[4:2]}
-                                         : {head_code, size, head_phase, tile_row, fetch_word[4:2]};
+    assign lookup_key     = {select_code, size, select_phase, tile_row, fetch_word[4:2]};
 
     // A word returns five cycles after its grant and its credit is free two
     // cycles after that, so four credits carry one word every two passes.
-    assign read_request = fetch_busy && tile_ok && claimed != 3'd4 && (head_fetched || !ended);
+    assign read_request = fetch_busy && tile_ok && claimed != 3'd4 && (head_fetched || !ended) && !fetch_pushed;
     assign read_bank    = tile_slot[2:0];
     assign read_addr    = {tile_slot[SLOT_BITS-1:3], row, fetch_word[1:0]};
     assign read_zero    = !tile_hit;
@@ -259,7 +293,7 @@ module blit_lane #(
 
             if (fetch_start) begin
                 fetch_busy <= 1'b1;
-                fetch_word <= fetch_select ? tail_first_word : head_first_word;
+                fetch_word <= select_first_word;
             end else if (fetch_done || (drained && !head_fetched)) begin
                 fetch_busy <= 1'b0;
             end else if (read_grant) begin

@@ -1,8 +1,11 @@
 // Tile walker of one layer. Its glyph stage reads each string entry and its
 // descriptor, clips the ink span to the screen and hands the glyph to one of
 // two lanes, so that two glyphs with ink on one group are drawn in one pass.
-// After the last entry of the line it walks the string again for the line eight
-// field lines ahead and looks up those tiles as prefetches.
+// While a glyph of the line waits for its ink or for a lane, the stage already
+// reads the next entry and asks for its descriptor, so narrow glyphs side by
+// side reach the lanes as fast as the passes take them. After the last entry of
+// the line it walks the string again for the line eight field lines ahead and
+// looks up those tiles as prefetches.
 
 module blit_walker #(
     parameter int  SLOT_BITS = 5,
@@ -89,6 +92,29 @@ module blit_walker #(
     logic [1:0]  lane_hold;
     logic [31:0] lane_coverage [2];
 
+    // the next entry of the line, read ahead
+    logic [5:0]  follow_index;
+    logic        follow_load;
+    logic        follow_loaded;
+    logic        follow_requested;
+    logic        follow_granted;
+    logic        follow_inked;
+    logic        follow_take;
+    logic        follow_move;
+    logic        follow_clk;
+    logic        follow_ink_clk;
+    logic [5:0]  follow_code;
+    logic [10:0] follow_x0;
+    logic [1:0]  follow_phase;
+    logic [7:0]  follow_low;
+    logic [7:0]  follow_high;
+    logic        follow_blank;
+    logic        held_ink;
+    logic        ink_here;
+    logic [7:0]  use_low;
+    logic [7:0]  use_high;
+    logic        use_blank;
+
     // line context, taken at the start of each line
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,14 +130,35 @@ module blit_walker #(
         end
     end
 
+    // A glyph whose descriptor was read ahead finds its ink in the follow
+    // registers; any other takes it from the port as it arrives.
+    assign ink_here  = held_ink || ink_valid;
+    assign use_low   = held_ink ? follow_low : ink_low;
+    assign use_high  = held_ink ? follow_high : ink_high;
+    assign use_blank = held_ink ? follow_blank : ink_blank;
+
     // ink span on screen: pixels x0 + first to x0 + last, at most pixel 1919
     assign room    = 12'sd1919 - $signed({1'b0, glyph_x0});
-    assign clipped = (room < $signed({4'b0, ink_high})) ? room[7:0] : ink_high;
-    assign empty   = ink_blank || room < $signed({4'b0, ink_low}) || ink_low > ink_high;
+    assign clipped = (room < $signed({4'b0, use_high})) ? room[7:0] : use_high;
+    assign empty   = use_blank || room < $signed({4'b0, use_low}) || use_low > use_high;
 
-    assign next_entry = (stage == INK && ink_valid && empty)
+    assign next_entry = (stage == INK && ink_here && empty)
                      || (stage == PUSH && push_valid != 2'b00)
                      || (stage == PREFETCH && lookup_grant[2] && column == glyph_last_word[4:2]);
+
+    // The next entry is read while this glyph of the line waits for its ink or
+    // for a lane, and its descriptor asked for at once. Descriptors come back
+    // in order, so an ink that arrives while this glyph waits to be pushed is
+    // the next entry's. The line's first glyph waits for its ink alone: the
+    // line's first pass waits for its words, and the next glyph's lookup and
+    // reads would otherwise take the ports first and cost that pass a cycle.
+    assign follow_index   = index + 6'd1;
+    assign follow_load    = !ahead && !follow_loaded && !next_entry
+                         && (stage == PUSH || (stage == INK && index != 6'd0))
+                         && follow_index < count && !follow_index[5];
+    assign follow_granted = follow_loaded && !follow_requested && stage != REQUEST && desc_grant;
+    assign follow_take    = stage == PUSH && ink_valid;
+    assign follow_move    = next_entry && follow_loaded;
 
     // the lane whose last glyph ends first takes the next one
     assign lane_choice = lane_end[1] < lane_end[0];
@@ -126,9 +173,11 @@ module blit_walker #(
             column       <= '0;
             lane_end[0]  <= '0;
             lane_end[1]  <= '0;
+            held_ink     <= 1'b0;
         end else if (flush) begin
             stage        <= IDLE;
             records_done <= 1'b0;
+            held_ink     <= 1'b0;
         end else if (start) begin
             stage        <= (line_active || ahead_active) ? ENTRY : IDLE;
             ahead        <= !line_active;
@@ -136,6 +185,7 @@ module blit_walker #(
             index        <= '0;
             lane_end[0]  <= '0;
             lane_end[1]  <= '0;
+            held_ink     <= 1'b0;
         end else begin
             case (stage)
                 ENTRY: begin
@@ -154,9 +204,9 @@ module blit_walker #(
                     end
                 end
                 INK: begin
-                    if (ink_valid && !empty) begin
+                    if (ink_here && !empty) begin
                         stage  <= ahead ? PREFETCH : PUSH;
-                        column <= ink_low[7:5];
+                        column <= use_low[7:5];
                     end
                 end
                 PUSH: begin
@@ -174,43 +224,107 @@ module blit_walker #(
             endcase
 
             if (next_entry) begin
-                index <= index + 6'd1;
-                stage <= ENTRY;
+                index    <= index + 6'd1;
+                held_ink <= follow_move && (follow_inked || follow_take);
+                if (!follow_loaded) begin
+                    stage <= ENTRY;
+                end else if (follow_inked || follow_take || follow_requested || follow_granted) begin
+                    stage <= INK;
+                end else begin
+                    stage <= REQUEST;
+                end
+            end else if (stage == INK && ink_here) begin
+                held_ink <= 1'b0;
             end
         end
+    end
+
+    // next entry of the line
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            follow_loaded    <= 1'b0;
+            follow_requested <= 1'b0;
+            follow_inked     <= 1'b0;
+        end else if (flush || start || follow_move) begin
+            follow_loaded    <= 1'b0;
+            follow_requested <= 1'b0;
+            follow_inked     <= 1'b0;
+        end else begin
+            if (follow_load) begin
+                follow_loaded <= 1'b1;
+            end
+            if (follow_granted) begin
+                follow_requested <= 1'b1;
+            end
+            if (follow_take) begin
+                follow_inked <= 1'b1;
+            end
+        end
+    end
+
+    clock_gate u_follow_gate (
+        .clk         (clk),
+        .enable      (follow_load),
+        .test_enable (test_mode),
+        .gated_clk   (follow_clk)
+    );
+
+    always_ff @(posedge follow_clk) begin
+        follow_code  <= entry_code;
+        follow_x0    <= entry_x_q[12:2];
+        follow_phase <= entry_x_q[1:0];
+    end
+
+    clock_gate u_follow_ink_gate (
+        .clk         (clk),
+        .enable      (follow_take),
+        .test_enable (test_mode),
+        .gated_clk   (follow_ink_clk)
+    );
+
+    always_ff @(posedge follow_ink_clk) begin
+        follow_low   <= ink_low;
+        follow_high  <= ink_high;
+        follow_blank <= ink_blank;
     end
 
     // glyph registers: the entry, then its ink span
     clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (stage == ENTRY),
+        .enable      (stage == ENTRY || follow_move),
         .test_enable (test_mode),
         .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-        glyph_code  <= entry_code;
-        glyph_x0    <= entry_x_q[12:2];
-        glyph_phase <= entry_x_q[1:0];
+        if (follow_move) begin
+            glyph_code  <= follow_code;
+            glyph_x0    <= follow_x0;
+            glyph_phase <= follow_phase;
+        end else begin
+            glyph_code  <= entry_code;
+            glyph_x0    <= entry_x_q[12:2];
+            glyph_phase <= entry_x_q[1:0];
+        end
     end
 
     clock_gate u_ink_gate (
         .clk         (clk),
-        .enable      (stage == INK && ink_valid),
+        .enable      (stage == INK && ink_here),
         .test_enable (test_mode),
         .gated_clk   (ink_clk)
     );
 
     always_ff @(posedge ink_clk) begin
-        glyph_first_word <= ink_low[7:3];
+        glyph_first_word <= use_low[7:3];
         glyph_last_word  <= clipped[7:3];
-        glyph_start      <= glyph_x0 + 11'(ink_low);
+        glyph_start      <= glyph_x0 + 11'(use_low);
         glyph_end        <= glyph_x0 + 11'(clipped);
     end
 
-    assign entry_index  = index[4:0];
-    assign desc_request = stage == REQUEST;
-    assign desc_code    = glyph_code;
+    assign entry_index  = follow_load ? follow_index[4:0] : index[4:0];
+    assign desc_request = stage == REQUEST || (follow_loaded && !follow_requested);
+    assign desc_code    = stage == REQUEST ? glyph_code : follow_code;
 
     // prefetch lookups of the line ahead
     assign lookup_request[2] = stage == PREFETCH;
@@ -232,6 +346,7 @@ module blit_walker #(
             .group           (group),
             .records_done    (records_done),
             .push_valid      (push_valid[lane]),
+            .push_pending    (stage == PUSH && lane_choice == 1'(lane)),
             .push_code       (glyph_code),
             .push_phase      (glyph_phase),
             .push_first_word (glyph_first_word),

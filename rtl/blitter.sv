@@ -80,8 +80,7 @@ module blitter #(
     logic [10:0] ahead_line;
     logic        ahead_wrap;
     logic        ahead_turn;
-    logic        ahead_hold;
-    logic        ahead_head;
+    logic [3:0]  ahead_head;
     logic        line_first;
     logic [10:0] last_frame;
     logic [3:0]  layer_behind;
@@ -276,23 +275,23 @@ module blitter #(
 
     // line context: frame line, and the line eight field lines ahead, which
     // past the end of the field is in the next field with the other field bit.
-    // Near the end of a field the walkers keep prefetching the field's last
-    // line until every shown layer has reached its state there, and only then
-    // turn to tile row 0 of the next field, because a set cannot hold three
-    // tile rows at once. The line's place in each layer and the line ahead are
-    // registered in the line_start cycle and the walkers start one cycle later,
-    // to keep the adders off one path.
+    // Near the end of a field each layer keeps prefetching the field's last
+    // line until it has reached its own state there, and only then turns to
+    // tile row 0 of the next field, because a set cannot hold three tile rows
+    // of a layer at once. Each layer turns on its own, so a layer that enters
+    // late never holds back another layer's prefetch. The line's place in each
+    // layer and the line ahead are registered in the line_start cycle and the
+    // walkers start one cycle later, to keep the adders off one path.
     assign frame      = {line_number, field_bit};
     assign ahead_line = {1'b0, line_number} + 11'd8;
     assign ahead_wrap = ahead_line >= {1'b0, previous_lines};
     assign ahead_turn = ahead_wrap && previous_lines != 10'd0;
-    assign ahead_hold = ahead_turn && layer_behind != 4'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             context_start <= 1'b0;
             ahead_frame   <= '0;
-            ahead_head    <= 1'b0;
+            ahead_head    <= '0;
             line_first    <= 1'b0;
             last_frame    <= '0;
         end else begin
@@ -304,12 +303,12 @@ module blitter #(
                 last_frame <= {field_lines - 10'd1, ev_field_bit};
             end
             if (line_start) begin
-                if (ahead_hold) begin
+                if (ahead_turn) begin
                     ahead_frame <= {1'b0, last_frame};
                 end else begin
                     ahead_frame <= {ahead_wrap ? ahead_line - {1'b0, previous_lines} : ahead_line, field_bit ^ ahead_wrap};
                 end
-                ahead_head <= ahead_turn && layer_behind == 4'd0;
+                ahead_head <= {4{ahead_turn}} & ~layer_behind;
             end
         end
     end
@@ -373,8 +372,8 @@ module blitter #(
         assign line_active[index]    = active;
         assign line_tile_row[index]  = position[7:5];
         assign line_row[index]       = position[4:0];
-        assign ahead_tile_row[index] = ahead_head ? 3'd0 : ahead_rho[7:5];
-        assign ahead_active[index]   = ahead_head ? head_prefetch
+        assign ahead_tile_row[index] = ahead_head[index] ? 3'd0 : ahead_rho[7:5];
+        assign ahead_active[index]   = ahead_head[index] ? head_prefetch
                                                   : ahead_shown && (!active || ahead_rho[7:5] != position[7:5]);
     end
 
