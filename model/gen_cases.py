@@ -54,7 +54,7 @@ OP_END = 0xFF
 
 EXACT, RELAXED, BLANK, KEY0 = 0, 1, 2, 3
 FIGURES = ["cold_line_start_ns", "cold_line_end_ns", "busy_line_start_ns", "busy_line_end_ns",
-           "blit_cycles", "failed_allocations", "one_layer_cycles", "overlap_cycles"]
+           "blit_cycles", "failed_allocations", "one_layer_cycles", "overlap_cycles", "narrow_cycles"]
 READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE, READ_RANGE = 0, 1, 2, 3, 4, 5
 
 
@@ -147,6 +147,7 @@ FONT = {
     "post": outline(rectangle(100, 100, 1200, 4000)),
     "slab": outline(rectangle(0, 0, 3600, 4095)),
     "full": outline(rectangle(0, 0, 4095, 4095)),
+    "narrow": outline(rectangle(648, 0, 960, 4095)),
 }
 
 
@@ -766,9 +767,9 @@ class Plan:
 
     def ahead(self, settings, f, n, previous):
         """What line n of field f prefetches, with the line count of the field before: a
-        list of (frame line, layers). Near the end of the field the line ahead is the
-        field's last line until every shown layer has reached the tile row of that line,
-        and then tile row 0 of each layer that covers any of lines 0 to 7 of the next field."""
+        list of (frame line, layers). Near the end of the field each layer takes the field's
+        last line until it has reached its own state there, and then tile row 0 if it covers
+        any of lines 0 to 7 of the next field. A layer that enters late holds back no other."""
         bit = f & 1
         every = range(len(settings.layers))
         if previous == 0:
@@ -777,11 +778,11 @@ class Plan:
             return [(m.frame_line(n + 8, bit), every)]
         last = m.frame_line(previous - 1, bit)
         line_before = m.frame_line(n - 1, bit)
-        shown = [layer for layer in settings.layers if layer.enable and layer.count]
-        if any(self.row_state(layer, line_before) != self.row_state(layer, last) for layer in shown):
-            return [(last, every)]
         ahead = []
         for i, layer in enumerate(settings.layers):
+            if layer.enable and layer.count and self.row_state(layer, line_before) != self.row_state(layer, last):
+                ahead.append((last, [i]))
+                continue
             covered = [frame for frame in (m.frame_line(k, 1 - bit) for k in range(8))
                        if m.layer_row(layer, frame) is not None]
             current = m.layer_row(layer, m.frame_line(n, bit))
@@ -1524,30 +1525,43 @@ def bound_checks(plan, sets):
 
 
 # The field wrap needs fields long enough to show three tile rows of a glyph at y_top 0,
-# so line 32 (frame line 64 or 65) starts tile row 2. Two more lines in that row leave
-# three lines after the turn to the next field, enough to render tile row 0 again.
-WRAP_LINES = 34
+# so line 32 (frame line 64 or 65) starts tile row 2. Layer 0 turns to the next field on
+# line 33, and by the model's count the eight tiles of row 0 that row 2 evicted are
+# rendered again before line 0 only in fields of 40 lines or more.
+WRAP_LINES = 40
 
 # Codes and phases of the wrap picture, one glyph every 200 pixels from pixel 40. Entries 1
 # and 2 put their tile row 0 into set 0, entries 3 and 4 their row 1, and entries 5 and 6
-# their row 2, while sets 1 to 3 take two keys of two rows each.
-WRAP_GLYPHS = {8: [(6, 3), (24, 0), (25, 3), (7, 0), (28, 3), (16, 0)],
-               16: [(6, 0), (2, 1), (14, 0), (10, 1), (7, 0), (3, 1)]}
+# their row 2. Entries 7 and 8 fill sets 1 to 3 the same way, so each of sets 0 to 3
+# (0, 1, 8 and 9 at 16 sets) takes two keys of every tile row.
+WRAP_GLYPHS = {8: [(6, 3), (24, 0), (25, 3), (7, 0), (28, 3), (16, 0), (3, 3), (15, 0)],
+               16: [(6, 0), (2, 1), (14, 0), (10, 1), (7, 0), (3, 1), (15, 0), (11, 1)]}
+
+# Code and x_q of the one glyph of layer 1, which enters on the wrap field's last line.
+# Its key lies in set 6 at 8 sets and in set 12 at 16.
+WRAP_LATE = (57, 4 * 960 + 1)
 
 # Cycles for pipeline fill above 480 a layer. For four layers the specification allows 96
 # (2,016 against 1,920), bank waits included. One layer has its pipeline fill but few bank
 # waits, and is given 40.
 RATE_ALLOWANCE = {1: 40, 4: 96}
 
+# Code of the narrow glyph. Its key falls into set 4 (set 2 at 16 sets), which the wrap
+# picture leaves empty. Code 32 would fall into a set whose ways hold wrap keys of equal
+# age, and the model could not tell which of them it takes.
+NARROW_CODE = 17
+
 
 def cache_wrap(core_ns=CORE_NS, sets=8):
     """cache_bound, then the composition rate of one layer and of four layers of
-    overlapping pairs, and a glyph three tile rows high across the field wrap."""
-    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT], core_ns, sets)
+    overlapping pairs, glyphs three tile rows high across the field wrap beside a layer
+    that enters on the last line, and the composition rate of narrow glyphs side by side."""
+    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT] * 2, core_ns, sets)
     bound_checks(plan, sets)
     plan.force([5, 6], RELAXED)
     composition_rate(plan, 7)
     field_wrap(plan, 10)
+    narrow_rate(plan, 12)
     return plan
 
 
@@ -1559,9 +1573,10 @@ def composition_rate(plan, f):
     plan.at(f, 2, 0)
     plan.send(m.flush_packet())
     plan.bound_from = f + 1
-    address = load_outlines(plan, ["slab", "full"])
+    address = load_outlines(plan, ["slab", "full", "narrow"])
     describe(plan, 30, "slab", address)
     describe(plan, 33, "full", address)
+    describe(plan, NARROW_CODE, "narrow", address)
 
     # one layer of 32 glyphs 58 pixels wide, at a pitch of 60
     set_layer(plan, 0, 0, 64, 255, 1, [(30, 4 * (1 + 60 * j)) for j in range(32)])
@@ -1579,9 +1594,10 @@ def composition_rate(plan, f):
 
 
 def field_wrap(plan, f):
-    """A glyph three tile rows high in fields of WRAP_LINES lines, applied at field f + 1.
-    Field f + 1 is the first whose line count before it is WRAP_LINES. From its line 8 on,
-    every line and those of field f + 2 must be exact, with no failed allocation."""
+    """Glyphs three tile rows high in fields of WRAP_LINES lines, applied at field f + 1,
+    and a layer that enters on the field's last line. Field f + 1 is the first whose line
+    count before it is WRAP_LINES. From its line 8 on, every line and those of field f + 2
+    must be exact, with no failed allocation."""
     glyphs = WRAP_GLYPHS[plan.sets]
     rows = Counter()
     for code, phase in glyphs:
@@ -1591,10 +1607,15 @@ def field_wrap(plan, f):
         raise PlanError(f"{plan.name}: no set holds two keys of each of the three tile rows")
 
     address = load_outlines(plan, ["post"])
-    for code, _ in glyphs:
+    for code, _ in glyphs + [WRAP_LATE]:
         describe(plan, code, "post", address)
     set_layer(plan, 0, 0, 96, 255, 4, [(code, 4 * (40 + 200 * i) + phase) for i, (code, phase) in enumerate(glyphs)])
-    for index in range(1, 4):
+
+    # Layer 1 prefetches the last line until it gets there, while layer 0 turns to the
+    # next field on line 33. Were layer 0 held with it, it would turn only on the two
+    # lines after the last, and line 1 of field f + 2 would miss glyphs.
+    set_layer(plan, 1, 2 * (WRAP_LINES - 1), 32, 200, 3, [WRAP_LATE])
+    for index in range(2, 4):
         plan.send(m.layer_packet(index, 0, 8, 255, 1, False, 0))
     plan.send(m.commit_packet())
     plan.must_be_exact |= {(f + 1, n) for n in range(8, WRAP_LINES)} | {(f + 2, n) for n in range(SHORT)}
@@ -1603,7 +1624,19 @@ def field_wrap(plan, f):
     plan.check_irq(2, 0)
     plan.read(8, 8, "failed_allocations", READ_EQUAL, 0)
     plan.check_irq(0, 0)
-    plan.at(f + 3, 0, 500)
+
+
+def narrow_rate(plan, f):
+    """Four layers of narrow glyphs side by side, written in field f once its lines are
+    composed, applied at field f + 1 and timed on line 2 there."""
+    # Each glyph's ink is pixels 5 to 8 of the glyph at size 32, so it straddles two groups
+    # and the next glyph starts in the group where it ends. No two glyphs share a pixel.
+    for index in range(4):
+        entries = [(NARROW_CODE, 4 * (37 + 160 * index + 4 * j)) for j in range(32)]
+        set_layer(plan, index, 0, 32, 200, index + 1, entries)
+    plan.send(m.commit_packet())
+    plan.read_rate(f + 1, 2, "narrow_cycles")
+    plan.at(f + 2, 0, 500)
 
 
 def load_wrapped(plan, code, name):

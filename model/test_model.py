@@ -1,5 +1,7 @@
 """Hand-computed cases for the reference model."""
 
+from collections import Counter
+
 import pytest
 
 import okenite_model as m
@@ -396,19 +398,26 @@ def test_caption_must_fill_every_way(monkeypatch):
 
 # prefetch at the field wrap, the content bound and the composition rate
 
-def wrap_picture(sets=8):
+def wrap_picture(sets=8, count=None, late=False):
+    """Layer 0 of cache_wrap's wrap picture, its first count glyphs, and with late the
+    glyph of layer 1 that enters on the last line of a field of WRAP_LINES lines."""
     import gen_cases as g
     chip = m.Chip()
     words, ink_min, ink_max = g.FONT["post"]
-    glyphs = g.WRAP_GLYPHS[sets]
+    glyphs = g.WRAP_GLYPHS[sets][:count]
     for i, word in enumerate(words):
         chip.store[64 + i] = word
-    for code, _ in glyphs:
+    for code, _ in glyphs + [g.WRAP_LATE]:
         chip.store[code] = m.descriptor(64, len(words), ink_min, ink_max)
     layer = chip.active.layers[0]
     layer.y_top, layer.size, layer.alpha, layer.fill, layer.enable, layer.count = 0, 96, 255, 4, True, len(glyphs)
     for j, (code, phase) in enumerate(glyphs):
         layer.codes[j], layer.x_q[j] = code, 4 * (40 + 200 * j) + phase
+    if late:
+        layer = chip.active.layers[1]
+        layer.y_top, layer.size, layer.alpha, layer.fill, layer.enable, layer.count = \
+            2 * (g.WRAP_LINES - 1), 32, 200, 3, True, 1
+        layer.codes[0], layer.x_q[0] = g.WRAP_LATE
     return chip
 
 
@@ -424,7 +433,7 @@ def test_prefetch_holds_until_the_last_tile_row():
     # eight lines ahead within the field, frame line 2n + 16
     assert ahead(25) == [(66, every)]
     # from line 26 the last line (frame 66) until line n - 1 is in tile row 2 too
-    assert ahead(26) == ahead(32) == [(66, every)]
+    assert ahead(26) == ahead(32) == [(66, [0])]
     # then tile row 0 of the next field, whose lines 0 to 7 have field bit 1
     assert ahead(33) == ahead(35) == [(1, [0])]
     # the first field after a reset takes line n + 8 with the other field bit
@@ -437,22 +446,46 @@ def test_no_prefetch_of_the_row_the_line_shows():
     settings = wrap_picture().active
     settings.layers[0].size = 8
     # line 0 holds on the last line, then the current line lies in tile row 0 itself
-    assert plan.ahead(settings, 2, 0, 2) == [(2, range(4))]
+    assert plan.ahead(settings, 2, 0, 2) == [(2, [0])]
     assert plan.ahead(settings, 2, 1, 2) == []
+
+
+def test_each_layer_turns_on_its_own():
+    import gen_cases as g
+    lines = g.WRAP_LINES
+    plan = g.Plan("wrap", [1, lines, lines])
+    settings = wrap_picture(late=True).active
+    last = 2 * (lines - 1)
+
+    def ahead(n):
+        return [(frame, list(layers)) for frame, layers in plan.ahead(settings, 2, n, lines)]
+
+    # layer 1 enters on the last line, so it holds there until line 39, while layer 0
+    # holds only until line 32 lies in tile row 2
+    assert ahead(lines - 9) == [(last, [0, 1, 2, 3])]
+    assert ahead(32) == [(last, [0]), (last, [1])]
+    assert ahead(33) == ahead(lines - 1) == [(1, [0]), (last, [1])]
+    # layer 1 covers none of the next field's lines 0 to 7
+    assert ahead(lines) == [(1, [0])]
 
 
 def test_three_tile_rows_in_a_set_keep_the_bound():
     import gen_cases as g
     for sets in (8, 16):
-        plan = g.Plan("wrap", [1, 34, 34], sets=sets)
-        counts = plan.check_bound(wrap_picture(sets), 2, 34)
-        assert max(counts) == 4
+        plan = g.Plan("wrap", [1, g.WRAP_LINES, g.WRAP_LINES], sets=sets)
+        chip = wrap_picture(sets, late=True)
+        assert max(plan.check_bound(chip, 2, g.WRAP_LINES)) == 4
+
+        # four sets take two keys of every tile row, six over the field
+        keys = {key for layer in chip.active.layers for frame in range(96)
+                for _, key, _, _ in m.layer_tiles(layer, chip.store, frame)}
+        assert sorted(Counter(m.cache_set(key, sets) for key in keys).values())[-5:] == [1, 6, 6, 6, 6]
 
 
 def test_last_row_and_next_field_count_as_adjacent():
     import gen_cases as g
     plan = g.Plan("wrap", [1, 34, 34])
-    chip = wrap_picture()
+    chip = wrap_picture(count=6)
     # Entry 4 moves to a code whose tile row 0 falls into set 0 like that of entries 1 and
     # 2. Set 0 then takes three keys of row 0, one of row 1 and two of row 2, and only the
     # last row with lines 0 to 7 of the next field holds five.
@@ -500,3 +533,17 @@ def test_rate_reads_carry_their_bounds():
     plan.expected()
     assert plan.rate_range(9, 2) == 480 | (520 << 16)
     assert plan.rate_range(10, 6) == 1920 | ((1920 + 60 + 96) << 16)
+    assert plan.rate_range(13, 2) == 1920 | (2016 << 16)
+
+
+def test_narrow_glyphs_take_no_extra_pass():
+    import gen_cases as g
+    words, ink_min, ink_max = g.FONT["narrow"]
+    store = [0] * 512
+    store[g.NARROW_CODE] = m.descriptor(64, len(words), ink_min, ink_max)
+    assert m.ink_range(m.unpack_descriptor(store[g.NARROW_CODE]), 32) == (5, 8)
+    layers = [m.Layer(0, 32, 200, index + 1, True, 32, [g.NARROW_CODE] * 32,
+                      [4 * (37 + 160 * index + 4 * j) for j in range(32)]) for index in range(4)]
+    # each glyph straddles two groups and starts in the group where the one before it ends
+    assert all(g.lane_passes(layer, store, 0) == 0 for layer in layers)
+    assert g.composition_cycles(m.Settings(layers), store, 0) == (1920, 2016)

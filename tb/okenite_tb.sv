@@ -662,6 +662,7 @@ module okenite_tb;
             5: return "failed_allocations";
             6: return "one_layer_cycles";
             7: return "overlap_cycles";
+            8: return "narrow_cycles";
             default: return $sformatf("figure_%0d", id);
         endcase
     endfunction
