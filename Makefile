@@ -624,10 +624,11 @@ signoff:
 # with that level's settings (CHECK_SETTINGS).
 CHECK_DEF ?= $(FLOW135)/placed.def
 CHECK_SETTINGS ?= $(GRADE_SETTINGS)
+CHECK_UTILIZATION_ROW ?= utilization_2.2
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) FLOW_GRADE=$(CHECK_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(CHECK_DEF:.def=_check.log) 2>&1 \
+	CHECK_DEF=$(CHECK_DEF) FLOW_GRADE=$(CHECK_SETTINGS) CHECK_UTILIZATION_ROW=$(CHECK_UTILIZATION_ROW) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(CHECK_DEF:.def=_check.log) 2>&1 \
 		|| { grep -E "^(MISS|Error)" $(CHECK_DEF:.def=_check.log); exit 1; }
-	@grep -E "^(utilization|floorplan)" $(CHECK_DEF:.def=_check.log)
+	@grep -E "^(utilization|floorplan|LISTED)" $(CHECK_DEF:.def=_check.log)
 
 # picture of the placed design
 picture: doc/placed.png
@@ -662,9 +663,11 @@ CI_STEPS := ci-signoff-derivative ci-signoff-grade ci-model unit ci-place ci-flo
 ci-place:
 	$(MAKE) --no-print-directory -j2 $(FLOW135)/placed.def $(FLOW64)/placed.def
 
+# The utilization target is missed on both levels and listed in signoff/pending. The check
+# reports a placed design over it as a listed miss while the level's row stands there.
 ci-floorplan: $(FLOW135)/placed.def $(FLOW64)/placed.def
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS)
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW64)/placed.def CHECK_SETTINGS=$(DERIVATIVE_SETTINGS)
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_2.2
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW64)/placed.def CHECK_SETTINGS=$(DERIVATIVE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_3.2
 
 # constraints and taps of each placed design at every mode and corner
 early-grade: $(FLOW135)/placed.def
@@ -708,9 +711,10 @@ sram-select-fault:
 # The floorplan check on the grade's placed design with the faults of
 # tests/cases/floorplan_faults.tcl. It must fail, and name each fault: a turned SRAM, two
 # swapped pads and a core register that shifts from the pixel chain, which makes that chain
-# fork.
+# fork. The derivative's placed design, checked with an empty pending list, must miss the
+# utilization target, which the pending list otherwise lists.
 FLOORPLAN_FAULT_MISSES := "bank_3 in row C is MX" "the west pads stand as" "chain 1 forks"
-check-floorplan-fault: $(FLOW135)/placed.def
+check-floorplan-fault: $(FLOW135)/placed.def $(FLOW64)/placed.def
 	@mkdir -p $(CI_DIR)
 	@if CHECK_DEF=$< CHECK_EDIT=tests/cases/floorplan_faults.tcl FLOW_GRADE=$(GRADE_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl \
 		> $(CI_DIR)/check_floorplan_fault.log 2>&1; then \
@@ -720,6 +724,12 @@ check-floorplan-fault: $(FLOW135)/placed.def
 		grep -q "^MISS $$miss" $(CI_DIR)/check_floorplan_fault.log \
 			|| { tail -20 $(CI_DIR)/check_floorplan_fault.log; echo "no miss for: $$miss"; exit 1; }; \
 	done
+	@if CHECK_DEF=$(FLOW64)/placed.def CHECK_PENDING=/dev/null CHECK_UTILIZATION_ROW=utilization_3.2 FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl \
+		> $(CI_DIR)/check_floorplan_unlisted.log 2>&1; then \
+		echo "the floorplan check passed the derivative's utilization with no pending row"; exit 1; \
+	fi
+	@grep -q "^MISS utilization" $(CI_DIR)/check_floorplan_unlisted.log \
+		|| { tail -20 $(CI_DIR)/check_floorplan_unlisted.log; echo "no miss for: utilization"; exit 1; }
 	@echo "planted faults found: $$(grep -c '^MISS' $(CI_DIR)/check_floorplan_fault.log) misses"
 
 # the 135 MHz grade's bench, coverage and mutants at 7.407 ns

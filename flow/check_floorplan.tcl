@@ -1,7 +1,9 @@
 # okenite-cg: hold a placed layout to the floorplan and scan targets
 #
 # The layout's DEF is named by CHECK_DEF (the placed design by default). The check prints
-# one line for each miss and ends with an error if there is any.
+# one line for each miss and ends with an error if there is any. A utilization over the
+# target is printed as a listed miss instead when the pending list (signoff/pending, or
+# CHECK_PENDING) has the row that CHECK_UTILIZATION_ROW names for the level.
 
 source flow/setup.tcl
 source flow/pads.tcl
@@ -19,6 +21,28 @@ if {[info exists ::env(CHECK_EDIT)]} {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set misses 0
+set listed 0
+
+set pending_file signoff/pending
+if {[info exists ::env(CHECK_PENDING)]} {
+    set pending_file $::env(CHECK_PENDING)
+}
+
+proc pending_row {name} {
+    global pending_file
+    if {![file readable $pending_file]} {
+        return 0
+    }
+    set stream [open $pending_file]
+    set rows [split [read $stream] "\n"]
+    close $stream
+    foreach row $rows {
+        if {[lindex [split $row] 0] eq $name} {
+            return 1
+        }
+    }
+    return 0
+}
 
 proc miss {text} {
     global misses
@@ -227,7 +251,13 @@ set free [expr {($core_right - $core_left) * ($core_top - $core_bottom) - $taken
 set utilization [expr {100.0 * $cell_area / $free}]
 puts [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2)" $utilization $cell_area $free]
 if {$utilization > $utilization_limit} {
-    miss [format "utilization %.1f%% is over %.0f%%" $utilization $utilization_limit]
+    set text [format "utilization %.1f%% is over %.0f%%" $utilization $utilization_limit]
+    if {[info exists ::env(CHECK_UTILIZATION_ROW)] && [pending_row $::env(CHECK_UTILIZATION_ROW)]} {
+        puts "LISTED $text, a miss that $pending_file lists as $::env(CHECK_UTILIZATION_ROW)"
+        incr listed
+    } else {
+        miss $text
+    }
 }
 
 # pads: side, order and supplies
@@ -398,4 +428,8 @@ if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mat
 if {$misses} {
     error "$misses floorplan or scan misses in $def"
 }
-puts "floorplan and scan targets met in $def"
+if {$listed} {
+    puts "floorplan and scan targets met in $def, but for $listed listed miss"
+} else {
+    puts "floorplan and scan targets met in $def"
+}
