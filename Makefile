@@ -418,8 +418,8 @@ $(FLOW)/eco_metal.gds: $(FLOW)/eco_metal_gds.stamp $(FLOW)/sealring.gds
 .PHONY: synth-metal eco-metal drc-extra
 eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
 
-# The kit's extra DRC rules, which a release run of this size leaves out, on the release's
-# GDS in a run of its own (over an hour), with the time-outs stretched: the 135 MHz grade
+# The kit's extra DRC rules, which the whole run of make signoff and a release run leave out,
+# on the release's GDS in a run of its own (over an hour), with the time-outs stretched: the 135 MHz grade
 # through signoff/drc_extra135.toml and the derivative through signoff/drc_extra64.toml.
 # It reads the GDS as it stands and rebuilds nothing.
 DRC_EXTRA_CONFIG = $(if $(filter 3.2,$(RELEASE)),signoff/drc_extra64.toml,signoff/drc_extra135.toml)
@@ -597,6 +597,9 @@ power-cold:
 # the other, and nothing else big should run beside them.
 SIGNOFF_FLAGS ?=
 SIGNOFF_ONE_AT_A_TIME = $(filter 3.2,$(RELEASE))
+# The whole run leaves the kit's extra DRC rules to drc-extra, a sign-off run of their own on
+# the same GDS ($(SIGNOFF_CONFIG:.toml=_main.toml) sets decks.extra_rules false).
+SIGNOFF_RUN_CONFIG = $(SIGNOFF_CONFIG:.toml=_main.toml)
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) -j2 layout
@@ -604,7 +607,7 @@ signoff:
 	for cells in $(CELL_REVISIONS); do \
 		( status=0; \
 		echo "sign-off with the $$cells cell Liberty"; \
-		signoff run $(SIGNOFF_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
+		signoff run $(SIGNOFF_RUN_CONFIG) -D cells=$$cells $(SIGNOFF_LAYOUT) $(SIGNOFF_FLAGS) || status=1; \
 		$(MAKE) --no-print-directory power-cold CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory own-checks CELLS=$$cells || status=1; \
 		$(MAKE) --no-print-directory reset-assertion CELLS=$$cells || status=1; \
@@ -616,6 +619,7 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for cells in $(CELL_REVISIONS); do cat $(BUILD)/signoff-$$cells.log; done; \
+	$(MAKE) --no-print-directory drc-extra || status=1; \
 	$(MAKE) --no-print-directory spare-reach || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
