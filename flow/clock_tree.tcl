@@ -9,19 +9,6 @@ load_stage placed
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# spare groups
-# The tree and the repairs of this stage move placed cells. One such move took a spare
-# flop of the derivative 87 um away from the ties of its group, past the 80 um of the tie
-# check, and the routing stage gives spare ties no new place. The spares are fixed until
-# the stage is saved.
-set spares {}
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus FIRM
-        lappend spares $inst
-    }
-}
-
 # Pins of fixed cells are moved with their mark lifted for the moment.
 proc move_pin {iterm net} {
     set inst [$iterm getInst]
@@ -225,7 +212,7 @@ estimate_parasitics -placement
 if {$hold_before_setup} {
     repair_timing -hold -hold_margin $early_hold_margin
 }
-repair_timing -setup -setup_margin 0.2 {*}$clock_tree_setup_options
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin $early_hold_margin
 
 detailed_placement
@@ -242,7 +229,4 @@ foreach scene {slow fast shift_slow shift_fast} {
 report_checks -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -path_delay min -scenes fast -group_path_count 3 -format end
 
-foreach inst $spares {
-    $inst setPlacementStatus PLACED
-}
 save_stage cts

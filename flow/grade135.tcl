@@ -30,24 +30,12 @@ set east_column_shift 7.0
 # 20 ps of hold that the grade keeps above it, and 10 ps for the stage's own wires. The
 # stages before it repair only what misses on estimated wires. With 0.1 ns there, and 0.1
 # on the flow's own extraction after routing, the first layout took 7,666 hold cells
-# (79,365 um2, a point of utilization), against 4,269 in release 1.0. At exactly 0, on
-# release 2.1's layout, the routing stage's repair still padded the 2,998 endpoints that
-# met hold narrowly, with 2,261 cells (20,000 um2). Just under 0 it pads only the misses.
-# On nine layouts built that way, the post-route stage added 9 to 88 hold cells to reach
-# its 0.03 ns.
-set early_hold_margin -0.001
+# (79,365 um2, a point of utilization), against 4,269 in release 1.0.
+set early_hold_margin 0.0
 set eco_parasitics $build_dir/eco/start
 set eco_setup_margin 0.03
 set eco_hold_margin 0.03
 set forwarded_clock_buffer 1
-
-# SRAM clocks
-# The SRAMs' data inputs need 0.3 to 0.4 ns of hold at the fast corner. With the SRAM
-# clocks taken 0.5 ns ahead of the register leaves, hold cells stood before 663 of the 704
-# data inputs and 75 of the 99 address inputs. Taken 1.0 ns ahead, they stood before 62
-# data inputs and no address input. The inputs kept 4.4 ns of setup slack or more, and the
-# SRAM clock pins at most 0.182 ns of slew, at the slow corner on sign-off's parasitics.
-set sram_clock_lead 1.0
 
 # tie nets
 # Global placement's repair built the unreset registers' tie net into buffer chains on
