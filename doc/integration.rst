@@ -120,7 +120,7 @@ Nothing changes at the pins, and the host sees the same packets, status bits, in
 Releases 2.1 and 3.1
 --------------------
 
-Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, pins, packets and registers of releases 2.0 and 3.0. A board and a host see three changes. A caption within the content bound shows whole across the field wrap and sets no status bit 1 there, where releases 2.0 and 3.0 lost tiles on the first line of a field's last tile row when the glyphs were three or more tile rows high. One layer composes in about 506 core cycles instead of 1,471, and overlapping glyph pairs cost what the specification says, so the composition times that interrupt selects 16 to 27 read are shorter. The clock inputs are timed with the board's 0.5 ns edge, as every other input (section Board timing). Release 3.1's figures below come from sign-off's kit run on its layout in run 22, and its whole sign-off in run 23 gave the same figures on the same layout.
+Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, pins, packets and registers of releases 2.0 and 3.0. A board and a host see three changes. Content within the bound keeps the first line of a field's last tile row whole and sets no status bit 1 there, where releases 2.0 and 3.0 lost tiles on it when the glyphs were three or more tile rows high. The next field's first lines are whole where the tiles of its first tile row that the cache gave up render before line 0 is composed (specification, section Glyph cache). A fault of both releases at the field wrap is listed in the release notes (section Open at releases 2.1 and 3.1). One layer composes in about 506 core cycles instead of 1,471, and overlapping glyph pairs cost what the specification says, so the composition times that interrupt selects 16 to 27 read are shorter. The clock inputs are timed with the board's 0.5 ns edge, as every other input (section Board timing). Release 3.1's figures below come from sign-off's kit run on its layout in run 22, and its whole sign-off in run 23 gave the same figures on the same layout.
 
 .. list-table:: Releases 2.1 and 3.1, revision 0.1.4, run 22
    :header-rows: 1
@@ -160,6 +160,50 @@ Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, p
      - 63,307 and 92,032
 
 The hand-off views of release 2.1 come from ``make views`` (run 22), and those of release 3.1 from ``make views RELEASE=3.1`` (run 23). Each set read back 5 of 5.
+
+Releases 2.2 and 3.2
+--------------------
+
+Releases 2.2 (the grade) and 3.2 (the derivative) keep the dies, pads, pins, packets and registers of the releases before. A host sees two changes. Near a field's end each layer turns its prefetch to the next field on its own, so a layer that enters on a field's last line no longer holds back the others, whose glyphs releases 2.1 and 3.1 could lose on lines 0 and 1 of the next field. Narrow glyphs side by side compose within the specified rate (1,984 core cycles for four layers of 32 glyphs four pixels wide, 2,376 before), so the composition times that interrupt selects 16 to 27 read for such lines are shorter. Inside, the clock trees are built with other settings, and the grade's SRAMs take their clocks 1.0 ns ahead of the register leaves (specification, section Releases 2.2 and 3.2).
+
+.. list-table:: Releases 2.2 and 3.2, revision 0.1.4, run 24
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 3.2
+   * - core clock at the slow corner
+     - 135 MHz, setup slack +0.354 ns
+     - 120 MHz, setup slack +0.409 ns
+   * - hold at the fast corner, both modes
+     - +0.031 ns
+     - +0.030 ns
+   * - power, busy line
+     - 61.1 mW
+     - 58.3 mW
+   * - power, cold-cache line
+     - 53.5 mW
+     - 50.4 mW
+   * - pixel clock insertion, slow / typical / fast
+     - 2.282 / 1.413 / 0.917 ns (own)
+     - 2.287 / 1.432 / 0.949 ns (own)
+   * - video outputs against ``vid_clk_out``, output setup (slow) and hold (fast)
+     - +1.415 ns and +0.328 ns
+     - +1.383 ns and +0.291 ns
+   * - worst clock-path slew, board nets of the clock pins left out
+     - 0.2210 ns at ``u_pad_pix_clk/p2c`` (own)
+     - 0.2299 ns at ``u_pad_pix_clk/p2c`` (own)
+   * - scan chains
+     - 16 chains of 171 to 1,269 registers
+     - 16 chains of 171 to 1,343 registers
+   * - spare groups
+     - 165 groups, every register within 125.2 um of a whole group
+     - 175 groups, every register within 132.0 um of a whole group
+   * - cells, synthesized (sign-off's count) and placed
+     - 58,646 and 84,277
+     - 64,122 and 91,011
+
+The hand-off views of releases 2.2 and 3.2 have not been written.
 
 Pads
 ----

@@ -261,7 +261,7 @@ The palette has 16 entries of 10-bit Y, Cb and Cr. After reset every entry is bl
 Glyph codes of the 64-tile derivative
 -------------------------------------
 
-The derivative (release 3.0) has the same pins, packets and registers. Its cache holds 64 tiles in 16 sets of four, twice the 32 tiles in 8 sets of the other releases, and the content bound keeps its form (specification, section Glyph cache). A caption within the bound shows whole once its tiles are rendered, so the derivative shows up to 64 distinct keys where the other releases show up to 32.
+The derivative (release 3.0) has the same pins, packets and registers. Its cache holds 64 tiles in 16 sets of four, twice the 32 tiles in 8 sets of the other releases, and the content bound keeps its form (specification, section Glyph cache). A caption within the bound shows whole once its tiles are rendered, so the derivative shows up to 64 distinct keys where the other releases show up to 32. At the field wrap the chip fetches a layer's first tile row again only once the layer has reached the tile row of the field's last line, so tiles of it that the cache gave up and that have not rendered by the time line 0 is composed are missing from the field's first lines (specification, section Glyph cache).
 
 A tile's key is its glyph code, ``size``, phase (``x_q`` & 3), tile row and tile column, and its set follows from the key as the glyph cache document gives it. For one size, phase and tile position, each set takes exactly four of the 64 codes, those with equal ``code[3:0] XOR code[5:4]``. Codes 0 to 15 therefore fall into 16 different sets, as do codes 16 to 31, 32 to 47 and 48 to 63. A host that places a caption computes the set of every key that the bound counts together, and where a set would hold a fifth key it moves one of that set's glyphs to a code of another set (writing its outline and descriptor there) or moves an entry by a quarter pixel, which changes its phase. For example, at size 32, phase 1, tile row 2 and column 3, codes 5, 20, 39 and 54 share set 1. A fifth glyph needed at that size, phase and tile position beside those four takes a code of another set, such as 4, which falls in set 0.
 

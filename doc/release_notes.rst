@@ -1,14 +1,35 @@
 okenite-cg release notes
 ========================
 
-Releases 1.0 to 3.0 are each one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+Releases 1.0 to 3.0 are each one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, and releases 2.2 and 3.2 once more with the blitter's later mends. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Releases 2.2 and 3.2
+--------------------
+
+Releases 2.2 (the 135 MHz grade) and 3.2 (the 64-tile derivative) are new layouts of both shipped levels from the RTL of commit 0dd74e0, with the layout settings of releases 2.1 and 3.1, on the same dies, pads and pins (specification, section Releases 2.2 and 3.2). Run 24 signs both off on the layouts of the project's build. The release run on a clean checkout has not been made.
+
+At the pins two things change. Near a field's end each layer turns its prefetch to the next field on its own, so a layer that enters on a field's last line no longer holds back the others: in one caption within the bound, releases 2.1 and 3.1 lost glyphs of another layer on lines 0 and 1 of every field. Four layers of narrow glyphs side by side compose in 1,984 cycles (2,376 in releases 2.1 and 3.1), while one layer stays at 506 cycles, overlapping pairs at 2,036 and the workload's four full-width layers at 1,946.
+
+Release 2.2 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 24), with the kit's extra DRC rules left to a run of their own (``make drc-extra``), which had not finished when these notes were written. Against release 2.1 (0.1.4): setup +0.354 ns at 7.407 ns (+0.209 ns); hold +0.0306 ns in both modes (+0.0307 ns); power 61.1 mW on the busy line (60.1 mW) and 53.5 mW on the cold-cache line (52.7 mW); 58,646 synthesized cells by sign-off's count (57,989). Release 3.2 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite64-kit: 30 passed``, run 24), with the extra rules likewise. Against release 3.1 (0.1.4): setup +0.409 ns at 8.333 ns (+0.183 ns), hold +0.0304 ns (+0.0299 ns), power 58.3 mW (59.5 mW), 64,122 cells (63,307). Both levels keep the pins and pin order of the releases before (the frozen check passes), and their spare reach (125.2 um and 132.0 um) and tie nets (farthest load 59.4 um and 73.3 um) meet their targets. The project's own scripts pass 8 of 9 on each level under revision 0.1.4, utilization being the miss. Neither level was signed off under revision 0.1.3.
+
+Open at releases 2.2 and 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Utilization is 55.6% for release 2.2 and 56.7% for release 3.2, against 52%, and the derivative's placed design is at 52.5%. Return buffers of three words, synthesis at high effort and for area, and layout settings that reached 53.9% and 56.0% all missed, the last because it left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns.
+* The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (43.0 s for the grade and 45.2 s for the derivative in run 24's sign-off runs). The field wrap case now needs two fields of 40 lines.
+* Four layers of glyphs four pixels wide that each straddle two words, all at the same x, take 2,041 cycles against 2,016, because the lanes share one bank read a cycle.
+* The bench's lines keep 280 pixel clocks of horizontal blanking, where the interface allows 64, so its field wrap case gives the renders before line 0 more time than the tightest video timing.
+* Global routing ends with 5 gcell edges over on the grade and 2 on the derivative, all with free tracks. Detailed routing is clean.
+* The release run on a clean checkout, the whole sign-off under revision 0.1.3 and the hand-off views have not been run on either level, and the runs of the kit's extra DRC rules on both GDS files had not finished when these notes were written.
+* The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
+* The items that releases 3.1, 3.0 and 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.
 
 Releases 2.1 and 3.1
 --------------------
 
 Releases 2.1 (the 135 MHz grade) and 3.1 (the 64-tile derivative) are the layouts of commit 9ac83a0, new layouts of both shipped levels from ``rtl/`` on the dies, pads and pins of releases 2.0 and 3.0 (specification, section Releases 2.1 and 3.1). Run 22 signs release 2.1 off and run 23 release 3.1, on the layouts of the project's build. The release run on a clean checkout has not been made.
 
-At the pins three things change. Content within the cache bound now shows whole across the field wrap: for six glyphs three tile rows high in fields of 36 lines, releases 2.0 and 3.0 lost two glyphs on line 32 and set status bit 1 in every field. The blitter composes one layer in 506 cycles (1,471 before) and four layers of overlapping pairs in 2,036 (2,604), and the four full-width layers of the workload stay at 1,946. The clock inputs are timed with the board's 0.5 ns edge, and the documents no longer ask the board for 0.15 ns.
+At the pins three things change. Content within the cache bound no longer loses tiles on the first line of a field's last tile row. For six glyphs three tile rows high in fields of 36 lines, releases 2.0 and 3.0 lost two glyphs on line 32 and set status bit 1 in every field. The next field's first lines are whole where the tiles of its first tile row that the cache gave up render before line 0 is composed (specification, section Glyph cache). The blitter composes one layer in 506 cycles (1,471 before) and four layers of overlapping pairs in 2,036 (2,604), and the four full-width layers of the workload stay at 1,946. The clock inputs are timed with the board's 0.5 ns edge, and the documents no longer ask the board for 0.15 ns.
 
 Release 2.1 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 22) and sign-off's layout, timing and power checks under 0.1.3. Against release 2.0 (0.1.4): setup +0.209 ns at 7.407 ns (+0.093 ns); hold +0.0307 ns in both modes (+0.031 ns); power 60.1 mW on the busy line (57.3 mW); 57,989 synthesized cells by sign-off's count (52,966). Release 3.1 passes the whole sign-off under 0.1.4 and 0.1.3 (``SIGNOFF PASS okenite64-kit: 30 passed`` and ``SIGNOFF PASS okenite64-platform: 30 passed``, run 23). Against release 3.0 (0.1.4): setup +0.183 ns at 8.333 ns (+0.270 ns), hold +0.0299 ns (+0.032 ns), power 59.5 mW (55.7 mW), 63,307 cells (58,261); its hand-off views read back 5 of 5. Under 0.1.3 setup is +0.297 ns and hold +0.043 ns. Both levels keep the pins and pin order of releases 2.0 and 3.0 (the frozen check passes), their spare reach (126.5 um and 137.1 um) and their tie nets (farthest load 59.5 um and 79.5 um). The project's own scripts pass 8 of 9 under each run made, utilization being the miss.
 
@@ -19,8 +40,9 @@ Open at releases 2.1 and 3.1
 * The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (48 s for the grade in a bench check alone, 42 s and 56 s for the derivative in sign-off runs, run 23). The field wrap case needs two fields of 34 lines.
 * Global routing ends with 6 gcell edges 6 tracks over their adjusted capacity on each level, all with free tracks. Detailed routing is clean.
 * The release run on a clean checkout has not been run on either level, nor release 2.1's whole sign-off under revision 0.1.3. Under 0.1.3 release 2.1 ran sign-off's layout, timing and power checks alone, and passed them. The kit's extra DRC rules read 0 markers on both levels, within their sign-off runs.
+* Near a field's end releases 2.1 and 3.1 turn the prefetch to the next field only once every shown layer has reached the tile row of the field's last line. A layer that first shows on the field's last line therefore holds back every layer's turn until about one line period before the field start, and in one caption within the bound three of eleven glyphs of another layer are missing on lines 0 and 1 of every field. Releases 2.2 and 3.2 turn each layer on its own.
 * The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
-* A glyph that starts in the group right after the previous glyph of its lane ends, with its ink from byte 5 to 7 of a word, costs one more cycle.
+* Narrow glyphs side by side compose more slowly than the specification allows: four layers of 32 glyphs four pixels wide at a pitch of four pixels take 2,376 cycles against 2,016, because a walker spends about eight cycles on each glyph while such glyphs need one a group. Releases 2.2 and 3.2 take 1,984.
 * The items that release 3.0 and 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.
 
 Release 3.0

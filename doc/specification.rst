@@ -249,7 +249,7 @@ Tile slot s lives in bank s mod 8. Row r, word w of the tile is at bank address 
 Glyph cache
 -----------
 
-The tags, the lookup pipeline, the protocol and the set of a key are described in the glyph cache section of the specification (document "okenite-cg glyph cache"). The content bound that the host must keep is: for each layer and any two adjacent tile rows of that layer, the keys that all layers look up on the frame lines of those two tile rows hold at most four distinct keys of one set. A field's last line and lines 0 to 7 of the next field count as two adjacent tile rows. Content beyond the bound is still drawn, but a tile can be missing from some lines, and each miss that cannot allocate sets status bit 1 and counts.
+The tags, the lookup pipeline, the protocol and the set of a key are described in the glyph cache section of the specification (document "okenite-cg glyph cache"). The content bound that the host must keep is: for each layer and any two adjacent tile rows of that layer, the keys that all layers look up on the frame lines of those two tile rows hold at most four distinct keys of one set. A field's last line and lines 0 to 7 of the next field count as two adjacent tile rows, but a layer prefetches the next field's tile row 0 only once it has reached the tile row of the field's last line (section Walkers and rate), so the tiles of tile row 0 that the cache gave up must render between that turn and the composition of line 0, or they are missing from the field's first lines. Content beyond the bound is still drawn, but a tile can be missing from some lines, and each miss that cannot allocate sets status bit 1 and counts.
 
 A commit that brings new keys can set status bit 1 on line 0 of the field that applies it. The old picture's keys looked up on the last line of the field before still carry the previous-line bit on line 0, so a prefetch there cannot take their ways, and where old and new keys of one set together pass four it finds no way. From line 1 on those ways are free again, and the picture loses no tile by it.
 
@@ -288,9 +288,11 @@ Walkers and rate
 
 Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits, and must take at most 2,016 when every tile is cached and no glyphs overlap, at any x.
 
+While a glyph waits for its ink or for a lane, the walker already reads the next string entry and asks for its descriptor, so that glyphs narrower than a group, side by side, reach the lanes one a group. A lane also looks up the first tile of the glyph that the walker holds for it while its queue is full. The lanes of all walkers share one bank read a cycle, so a line whose layers need more than one word a pass over a stretch takes longer than this bound. Four layers of 32 glyphs four pixels wide, each straddling two words and all at the same x, take 2,041 cycles.
+
 Glyphs of a layer go to two lanes, and each new glyph takes the lane whose last glyph ends first. Two glyphs of one layer that have ink on one group are therefore drawn in one cycle, and a group costs one more cycle only when a third glyph starts in it after one of them ends. A glyph whose descriptor has no words, or whose ink has no pixel on screen, is skipped and none of its tiles is looked up. Each glyph looks up its own tiles once per line, so two glyphs with one key give two lookups. Within one string no entry's ink may start left of the ink of an earlier entry. If that rule is broken, a glyph whose ink lies wholly left of the group being composed is dropped, and the line still finishes.
 
-A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph. Where n + 8 reaches the line count N of the field (counted in the previous field), the walkers turn to the next field only once every layer has reached the tile row that it shows on the field's last line, because a set cannot hold three tile rows at once. Until every shown layer is in the same tile row on line n − 1 as on line N − 1, or above or below the layer on both, the line ahead is line N − 1 of this field. From then on each walker prefetches tile row 0 of its layer where the layer covers any of lines 0 to 7 of the next field (frame lines with the other field bit), unless its current line lies in that row. The first field after a reset counts the previous field as 0 lines and takes line n + 8 with the other field bit as its line ahead, so it prefetches up to 16 frame lines beyond its last line. The content bound (section Glyph cache) applies to every frame line that a field shows or prefetches. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
+A lookup with a miss reads as transparent for the rest of the line, and costs no bank read. Walkers also look ahead: in cycles in which no lookup of the current line is due, each walker looks up, as a prefetch, the tiles of the line eight field lines ahead, wherever that line lies in another tile row of its layer. After its last entry of the line, each walker reads its string again for the line ahead, and looks up those tiles whenever no lookup of the current line is requested, until the next line starts. This covers a layer's first tile row, whose lines above it have no glyph. A line n prefetches line n + 8 of its field while that lies below the line count N of the field before. From there on each layer turns to the next field on its own, because a set cannot hold three tile rows of one layer at once. A shown layer prefetches line N − 1 of this field until it is in the same tile row on line n − 1 as on line N − 1 (or above or below the layer on both). From then on its walker prefetches tile row 0 of the layer where the layer covers any of lines 0 to 7 of the next field (frame lines with the other field bit), unless the layer's current line lies in that row. A layer that first shows on the field's last line therefore does not hold back the turn of the other layers. The first field after a reset counts the previous field as 0 lines and takes line n + 8 with the other field bit as its line ahead, so it prefetches up to 16 frame lines beyond its last line. The content bound (section Glyph cache) applies to every frame line that a field shows or prefetches. A prefetch allocates only a way that was looked up neither on the current line nor on the one before.
 
 Lines and fields
 ~~~~~~~~~~~~~~~~
@@ -696,7 +698,7 @@ Releases 2.1 and 3.1
 
 Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) lay out both shipped levels again from one RTL, ``rtl/`` at 8 and at 16 cache sets, on the dies, pads and pins of releases 2.0 and 3.0. Three changes reach the pins.
 
-The walkers' prefetch near the end of a field follows section Walkers and rate. Release 2.0 and 3.0 prefetched the next field's tile row 0 from line N − 8 on, while the field still had its last tile row to show, which had been prefetched before. A set then had to hold three tile rows, and content within the bound lost the last row's first line. For six glyphs three tile rows high in fields of 36 lines, line 32 showed 106 of 159 lit pixels and status bit 1 was set in every field. Both releases now show every line whole with status bit 1 clear, and so do fields of 40 lines and glyphs four tile rows high in fields of 52.
+In releases 2.1 and 3.1 the walkers prefetch the next field's tile row 0 only once the field's last tile row has been reached (section Walkers and rate). Release 2.0 and 3.0 prefetched the next field's tile row 0 from line N − 8 on, while the field still had its last tile row to show, which had been prefetched before. A set then had to hold three tile rows, and content within the bound lost the last row's first line. For six glyphs three tile rows high in fields of 36 lines, line 32 showed 106 of 159 lit pixels and status bit 1 was set in every field. Both releases now show every line whole with status bit 1 clear, and so do fields of 40 lines and glyphs four tile rows high in fields of 52.
 
 Each blitter lane keeps up to four bank words granted and not yet used, in flight or in a return buffer of four words, where release 2.0's lane asked for a word only once the one before it was used and so waited a whole bank read (about five cycles) for every word. One full-width layer composes in 506 cycles (1,471 before), which is the 480 of section Walkers and rate plus 26 of pipeline fill. Two, three and four layers take 986, 1,466 and 1,946 cycles. Four layers of overlapping glyph pairs at odd x take 2,036 cycles (2,604 before), against the bound of 2,016 plus one for each of the 60 groups where a third glyph starts. The buffers add 202 registers and three clock gates to each of the eight lanes.
 
@@ -705,5 +707,17 @@ The clock inputs are timed with the board's 0.5 ns edge (section Clock slew).
 The grade is built from ``rtl/`` (release 2.0 read ``release/2.0/``), and both levels keep the layout settings of release 3.0's closure with three more. The grade keeps its tie nets whole through global placement and checks them in its final stage, as the derivative does. The derivative's density boxes at the ends of the SRAM pin edges reach 40 um down the banks' sides instead of 120 um, because the longer boxes pushed registers away from their spare groups (run 21). The clock tree stage hangs an SRAM's clock tap only on a tree net that drives fewer than eight loads, because on the grade's first new layout the outline store's tap made a leaf buffer drive nine.
 
 The return buffers take cell area that the cores, set by the utilization rule at the earlier RTL freezes, do not have. Synthesis gives 58,024 cells for the grade (52,966 in release 2.0) and 63,342 for the derivative (58,261). The final layouts hold 55.3% and 57.0% of the free core, spare groups left out, against the rule's 52%. The rule would ask for cores of about 2,305 um and 2,557 um. The grade's die is frozen at 3,000 um with release 1.3's pad ring, which leaves its core ring 50 um from the pads, and the derivative's die of 3,232 um is the locked die area goal. Neither core was grown, and both figures are listed as misses.
+
+Releases 2.2 and 3.2
+--------------------
+
+Releases 2.2 (the 135 MHz grade) and 3.2 (the derivative) lay out both shipped levels again from the RTL of commit 0dd74e0, with the layout settings of releases 2.1 and 3.1, on the same dies, pads and pins. Two changes reach the pins.
+
+Near a field's end each layer turns its prefetch to the next field on its own (section Walkers and rate). In releases 2.1 and 3.1 every layer waited until each shown layer had reached its state on the field's last line, so a layer that first showed on that line held the others back until about one line period before the field start. The tiles of the next field's tile row 0 that the cache had given up were then still rendering when lines 0 and 1 were composed. For eleven glyphs three tile rows high in fields of 41 lines, with a second layer entering on line 40, glyphs were missing from the first lines of every field.
+
+The walkers read the next string entry ahead and the lanes look up a held glyph's first tile, as section Walkers and rate describes. Four layers of 32 glyphs four pixels wide at a pitch of four pixels compose in 1,984 cycles (2,376 in releases 2.1 and 3.1), one layer in 506 and four layers of overlapping pairs in 2,036, as before. Each walker gains 40 registers and two clock gates.
+
+Both levels keep the layout settings of releases 2.1 and 3.1. Clock trees aimed at 130 ps with buffers of drive 2, 4 and 8, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead of the register leaves took the grade's layout from 55.6% to 53.9% of the free core, but left ten clock-path pins over 0.232 ns (section Clock slew) and the host link reset's tree at 2.558 ns against its 2.0 ns, so they were not kept.
+
 
 Release 2.1 passes sign-off under revision 0.1.4 (31 checks, run 22) with setup +0.209 ns and hold +0.031 ns. Release 3.1 passes sign-off under revisions 0.1.4 and 0.1.3 (30 checks each, run 23, on run 22's layout) with setup +0.183 ns and hold +0.030 ns.

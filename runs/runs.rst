@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. Runs 14 to 18 give the figures under cell revision 0.1.4, and their records give 0.1.3's. Run 18 is the 135 MHz grade, at 7.407 ns. Run 20 is the 64-tile derivative at 8.333 ns, a first pass, and run 21 its release run. Run 22 lays out both shipped levels again, and run 23 signs off run 22's derivative layout as it stood in the build, with no new flow run. A dash marks a figure that the stage does not give yet.
+Each row is one run of the flow from a clean build of the named commit. Slacks are at the slow corner (1.08 V, 125 C) in functional mode, with scan flops, clock gates, 5% OCV and the 3% setup uncertainty in. Before the clock tree they use ideal clocks and placement parasitics. From the clock tree on, hold is the worst over functional mode and scan shift at the fast corner (1.32 V, −40 C), and routed figures use extracted wires. Area is the standard-cell area in the core, SRAMs and pads excluded. Runs 14 to 18 give the figures under cell revision 0.1.4, and their records give 0.1.3's. Run 18 is the 135 MHz grade, at 7.407 ns. Run 20 is the 64-tile derivative at 8.333 ns, a first pass, and run 21 its release run. Run 22 lays out both shipped levels again, and run 23 signs off run 22's derivative layout as it stood in the build, with no new flow run. Run 24 lays out both levels again from new RTL, first with trial settings that were taken back. A dash marks a figure that the stage does not give yet.
 
 .. list-table::
    :header-rows: 1
@@ -235,4 +235,31 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 0
      - 1.94
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``), ``019-release-2.0-open-runs.rst``, ``020-derivative-first-pass.rst`` (with ``020-path-groups-kit.rst`` and ``020-path-groups-platform.rst``), ``021-release-3.0.rst`` (with ``021-path-groups-kit.rst`` and ``021-path-groups-platform.rst``), ``022-releases-2.1-3.1.rst`` (with ``022-path-groups-kit.rst``, ``022-path-groups-platform.rst`` and ``022-path-groups-64-kit.rst``), ``023-release-3.1-signoff.rst`` (with ``023-path-groups-64-platform.rst``).
+   * - 24
+     - 0d978d5
+     - both levels laid out with trial settings toward the utilization target (trees at 130 ps, setup repair on failing paths only, the grade's hold margin and SRAM clock lead): grade 53.9%, derivative 56.0%; the grade's own clock slew and link reset scripts failed, so the settings were taken back; the grade's first sign-off run failed DRC and LVS on a GDS rewritten during the run
+     - +0.334
+     - 0
+     - +0.031
+     - 5 edges, 5 tracks
+     - not run
+     - 1.75
+   * - 24
+     - 9d77158
+     - release 2.2, the 135 MHz grade laid out again from the RTL of 0dd74e0 with the settings of release 2.1: SIGNOFF PASS under 0.1.4 (31 checks), own scripts 8 of 9
+     - +0.354
+     - 0
+     - +0.031
+     - 5 edges, 5 tracks
+     - 0
+     - 1.81
+   * - 24
+     - 9d77158
+     - release 3.2, the derivative laid out again with the same RTL and the settings of release 3.1: SIGNOFF PASS under 0.1.4 (30 checks)
+     - +0.409
+     - 0
+     - +0.030
+     - 2 edges, 2 tracks
+     - 0
+     - 1.93
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``), ``019-release-2.0-open-runs.rst``, ``020-derivative-first-pass.rst`` (with ``020-path-groups-kit.rst`` and ``020-path-groups-platform.rst``), ``021-release-3.0.rst`` (with ``021-path-groups-kit.rst`` and ``021-path-groups-platform.rst``), ``022-releases-2.1-3.1.rst`` (with ``022-path-groups-kit.rst``, ``022-path-groups-platform.rst`` and ``022-path-groups-64-kit.rst``), ``023-release-3.1-signoff.rst`` (with ``023-path-groups-64-platform.rst``), ``024-releases-2.2-3.2.rst`` (with ``024-path-groups-kit.rst`` and ``024-path-groups-64-kit.rst``).
