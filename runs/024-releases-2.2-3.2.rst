@@ -113,4 +113,6 @@ Against releases 2.1 and 3.1 (run 22, the same settings on the RTL of 9ac83a0), 
     global route edges over             6          5          6          2
     bench, sign-off's check (s)         48 (alone) 43.0       42, 56     45.2
 
-Not run in this record: the whole sign-off and the own scripts under revision 0.1.3, the hand-off views, the release run on a clean checkout, and the planted-fault cases of the own scripts (``make checks-faults``) on the new layouts.
+The planted-fault cases of the own scripts (``make checks-faults``) found 9 of 9 on each new layout. A first attempt beside both extra-rule runs was stopped when the machine had 8 GB left, and both ran again once memory allowed.
+
+Not run in this record: the whole sign-off and the own scripts under revision 0.1.3, the hand-off views and the release run on a clean checkout.

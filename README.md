@@ -68,8 +68,8 @@ These stay open at releases 2.2 and 3.2. The release notes give each in full.
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules not finished at this commit; own scripts 8 of 9, utilization the miss |
-| 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules not finished at this commit; own scripts 8 of 9, utilization the miss |
+| 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules not finished at this commit; own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
+| 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules not finished at this commit; own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
 | 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23, on run 22's layout); hand-off views read back 5 of 5 |
 | 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
 | 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
