@@ -10,7 +10,7 @@ Releases 2.2 (the 135 MHz grade) and 3.2 (the 64-tile derivative) are new layout
 
 At the pins two things change. Near a field's end each layer turns its prefetch to the next field on its own, so a layer that enters on a field's last line no longer holds back the others: in one caption within the bound, releases 2.1 and 3.1 lost glyphs of another layer on lines 0 and 1 of every field. Four layers of narrow glyphs side by side compose in 1,984 cycles (2,376 in releases 2.1 and 3.1), while one layer stays at 506 cycles, overlapping pairs at 2,036 and the workload's four full-width layers at 1,946.
 
-Release 2.2 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 24), with the kit's extra DRC rules left to a run of their own (``make drc-extra``), which had not finished when these notes were written. Against release 2.1 (0.1.4): setup +0.354 ns at 7.407 ns (+0.209 ns); hold +0.0306 ns in both modes (+0.0307 ns); power 61.1 mW on the busy line (60.1 mW) and 53.5 mW on the cold-cache line (52.7 mW); 58,646 synthesized cells by sign-off's count (57,989). Release 3.2 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite64-kit: 30 passed``, run 24), with the extra rules likewise. Against release 3.1 (0.1.4): setup +0.409 ns at 8.333 ns (+0.183 ns), hold +0.0304 ns (+0.0299 ns), power 58.3 mW (59.5 mW), 64,122 cells (63,307). Both levels keep the pins and pin order of the releases before (the frozen check passes), and their spare reach (125.2 um and 132.0 um) and tie nets (farthest load 59.4 um and 73.3 um) meet their targets. The project's own scripts pass 8 of 9 on each level under revision 0.1.4, utilization being the miss. Neither level was signed off under revision 0.1.3.
+Release 2.2 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 24), with the kit's extra DRC rules left to a run of their own (``make drc-extra``: 863 rules, 0 markers). Against release 2.1 (0.1.4): setup +0.354 ns at 7.407 ns (+0.209 ns); hold +0.0306 ns in both modes (+0.0307 ns); power 61.1 mW on the busy line (60.1 mW) and 53.5 mW on the cold-cache line (52.7 mW); 58,646 synthesized cells by sign-off's count (57,989). Release 3.2 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite64-kit: 30 passed``, run 24), with the extra rules likewise (0 markers). Against release 3.1 (0.1.4): setup +0.409 ns at 8.333 ns (+0.183 ns), hold +0.0304 ns (+0.0299 ns), power 58.3 mW (59.5 mW), 64,122 cells (63,307). Both levels keep the pins and pin order of the releases before (the frozen check passes), and their spare reach (125.2 um and 132.0 um) and tie nets (farthest load 59.4 um and 73.3 um) meet their targets. The project's own scripts pass 8 of 9 on each level under revision 0.1.4, utilization being the miss. Neither level was signed off under revision 0.1.3.
 
 Open at releases 2.2 and 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -20,7 +20,7 @@ Open at releases 2.2 and 3.2
 * Four layers of glyphs four pixels wide that each straddle two words, all at the same x, take 2,041 cycles against 2,016, because the lanes share one bank read a cycle.
 * The bench's lines keep 280 pixel clocks of horizontal blanking, where the interface allows 64, so its field wrap case gives the renders before line 0 more time than the tightest video timing.
 * Global routing ends with 5 gcell edges over on the grade and 2 on the derivative, all with free tracks. Detailed routing is clean.
-* The release run on a clean checkout, the whole sign-off under revision 0.1.3 and the hand-off views have not been run on either level, and the runs of the kit's extra DRC rules on both GDS files had not finished when these notes were written.
+* The release run on a clean checkout, the whole sign-off under revision 0.1.3 and the hand-off views have not been run on either level.
 * The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
 * The items that releases 3.1, 3.0 and 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.
 

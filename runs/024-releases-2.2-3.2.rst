@@ -98,7 +98,7 @@ Release 3.2, ``signoff run signoff/okenite64_main.toml -D cells=kit --record``, 
 
 DRC ran the same 591 rules with 0 markers, and LVS compared 205,460 instances, 91,787 nets and 64 ports. Setup +0.409 ns (func) and +1.143 ns (shift), hold +0.0304 ns, 58.3 mW on the busy line, 64,122 synthesized cells, coverage 99.76% and 99.68%, mutants 100% and 100%, bench 45.2 s. The steps after it: cold-cache line 50.4 mW; own scripts 8 of 9, utilization the miss (56.7%), with scan 16 chains of 171 to 1,343 registers, pixel clock insertion 2.287 / 1.432 / 0.949 ns, drop at 1.25 times the peak 0.31% and the worst segment at 36.4% of its limit (VSS, Metal1, busy line), worst clock-path slew 0.2299 ns at ``u_pad_pix_clk/p2c`` and crossing bound 8.333 ns; link reset assertion +0.654 ns (host link, tree 0.41 ns after its mux) and +1.998 ns (pixel link, tree 1.32 ns); path groups in ``024-path-groups-64-kit.rst``; the post-route stage within 0.6 ps of sign-off's hold and 8.3 ps of its setup; spare reach 132.0 um over 175 groups; tie nets 4,617 ties for 15,920 loads, farthest 73.3 um.
 
-The kit's extra DRC rules, ``make drc-extra`` and ``make drc-extra RELEASE=3.2`` on the same GDS files, each beside the other level's sign-off or steps, started at 02:06 and 02:18; they had not finished when this record was written, and their results follow in the next commit.
+The kit's extra DRC rules, ``make drc-extra`` and ``make drc-extra RELEASE=3.2`` on the same GDS files, each beside the other level's sign-off or steps, ran the kit's 863 rules and density on ``final.gds`` with 0 markers (``PASS  drc  3 of 3 items passed``), 4,841 s for the grade and 3,796 s for the derivative.
 
 CI (``.ci/run`` with an empty home) passed 12 of 12 steps in a clean clone of commit 67ae280 in 11 minutes while the grade's sign-off shared the machine, and in a clean clone of commit 9d77158 in 13 minutes beside both extra-rule runs and the derivative's own scripts.
 

@@ -29,7 +29,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.250% at sign-off (busy line); at most 0.31% at 1.25 × (own) | 0.240% at sign-off (busy line); at most 0.32% at 1.25 × (own) | 0.263% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.237% at sign-off (busy line), 0.255% cold-cache line; at most 0.32% at 1.25 × (own); 0.234% at sign-off, at most 0.31% at 1.25 × (0.1.3, own) |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.4% worst (VSS, Metal1, busy line), 36.2% on the cold-cache line (own) | 43.7% worst (VSS, TopMetal1, cold-cache line), 39.6% on the busy line (own) | 35.7% worst VDD segment (Metal1, busy line) ; 52.8% worst VSS segment (Metal1, busy line) (own) | 43.0% worst (VSS, TopMetal1, cold-cache line), 39.0% on the busy line (own); 42.6% worst (VSS, TopMetal1, cold-cache line, 0.1.3, own) |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer (own) | no place closer (own) |
-| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (main rules; extra rules in `make drc-extra RELEASE=3.2`, not finished at this commit), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; extra rules in `make drc-extra`, not finished at this commit), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included, LVS clean (run 23); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included (run 22, and again in `make drc-extra`, run 23), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
+| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.2`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included, LVS clean (run 23); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included (run 22, and again in `make drc-extra`, run 23), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
 | tie nets | one tie each, no buffer behind it, loads within 80 um | 4,617 ties for 15,920 loads, farthest 73.3 um | 4,338 ties for 15,615 loads, farthest 59.4 um | 4,658 ties for 15,722 loads, farthest 79.5 um (`make check-ties`) | 4,309 ties for 15,282 loads, farthest 59.5 um |
 | global route | no overflow | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **5 gcell edges 5 tracks over**, with free tracks; detailed routing clean | **6 gcell edges 6 tracks over**, with free tracks; detailed routing clean | **6 edges 6 tracks over**, with free tracks; detailed routing clean |
 | scan | every chain shifts on the final netlist | 16 chains of 171 to 1,343 registers (own) | 16 chains of 171 to 1,269 registers (own) | 16 chains of 171 to 1,332 registers (own) | 16 chains of 171 to 1,257 registers (own) |
@@ -52,7 +52,7 @@ These stay open at releases 2.2 and 3.2. The release notes give each in full.
 - The bench's twelve runs take more than the 40 s together that sign-off asks for: 43.0 s for the grade and 45.2 s for the derivative in run 24's sign-off runs, which ran side by side, and 43 s and 46 s in the CI checks of a clean clone. The field wrap case `cache_wrap` now needs two fields of 40 lines. A row of `signoff/pending`.
 - Four layers of glyphs four pixels wide, each straddling two words and all at the same x, compose in 2,041 cycles, over the 2,016 asked for any x: every pass needs two bank words, and the lanes share one bank read a cycle. The same glyphs spread over the line take 1,984.
 - Global routing ends with 5 gcell edges 5 tracks over their adjusted capacity on the grade and 2 edges 2 tracks on the derivative, all with free tracks; detailed routing is clean (0 router violations).
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The runs of the kit's extra DRC rules on both levels' GDS (`make drc-extra`) had not finished at this commit. The hand-off views of releases 2.2 and 3.2 have not been written (`make views`). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date; in run 24 this spoiled the grade's first sign-off run.
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.2 and 3.2 have not been written (`make views`). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date; in run 24 this spoiled the grade's first sign-off run.
 - The interface allows 64 pixel clocks of horizontal blanking, and the bench's lines keep 280, so the field wrap case and the directed runs of run 24 give the renders before line 0 more time than the tightest video timing would.
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
@@ -68,8 +68,8 @@ These stay open at releases 2.2 and 3.2. The release notes give each in full.
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules not finished at this commit; own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
-| 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules not finished at this commit; own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
+| 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
+| 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
 | 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23, on run 22's layout); hand-off views read back 5 of 5 |
 | 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
 | 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
