@@ -1,11 +1,12 @@
 // Tile walker of one layer. Its glyph stage reads each string entry and its
 // descriptor, clips the ink span to the screen and hands the glyph to one of
 // two lanes, so that two glyphs with ink on one group are drawn in one pass.
-// While a glyph of the line waits for its ink or for a lane, the stage already
-// reads the next entry and asks for its descriptor, so narrow glyphs side by
-// side reach the lanes as fast as the passes take them. After the last entry of
-// the line it walks the string again for the line eight field lines ahead and
-// looks up those tiles as prefetches.
+// While a glyph of the line waits for its ink or for a lane, a queue already
+// reads the next entries and asks for their descriptors one after another, so
+// narrow glyphs side by side reach the lanes as fast as the passes take them,
+// and an entry that is skipped costs the glyph stage one cycle. After the last
+// entry of the line it walks the string again for the line eight field lines
+// ahead and looks up those tiles as prefetches.
 
 module blit_walker #(
     parameter int  SLOT_BITS = 5,
@@ -92,28 +93,37 @@ module blit_walker #(
     logic [1:0]  lane_hold;
     logic [31:0] lane_coverage [2];
 
-    // the next entry of the line, read ahead
-    logic [5:0]  follow_index;
-    logic        follow_load;
-    logic        follow_loaded;
-    logic        follow_requested;
-    logic        follow_granted;
-    logic        follow_inked;
-    logic        follow_take;
-    logic        follow_move;
-    logic        follow_clk;
-    logic        follow_ink_clk;
-    logic [5:0]  follow_code;
-    logic [10:0] follow_x0;
-    logic [1:0]  follow_phase;
-    logic [7:0]  follow_low;
-    logic [7:0]  follow_high;
-    logic        follow_blank;
-    logic        held_ink;
-    logic        ink_here;
-    logic [7:0]  use_low;
-    logic [7:0]  use_high;
-    logic        use_blank;
+    // entries of the line read ahead, oldest at queue_head
+    localparam int QUEUE_DEPTH = 4;
+    localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
+
+    logic [QUEUE_BITS-1:0] queue_head;
+    logic [QUEUE_BITS:0]   queue_loaded;
+    logic [QUEUE_BITS:0]   queue_asked;
+    logic [QUEUE_BITS:0]   queue_inked;
+    logic [QUEUE_BITS-1:0] load_slot;
+    logic [QUEUE_BITS-1:0] ask_slot;
+    logic [QUEUE_BITS-1:0] take_slot;
+    logic [QUEUE_BITS-1:0] held_slot;
+    logic [5:0]            follow_index;
+    logic                  follow_load;
+    logic                  follow_ask;
+    logic                  follow_take;
+    logic                  follow_move;
+    logic                  head_asked;
+    logic                  head_inked;
+    logic                  glyph_waiting;
+    logic [5:0]            queue_code  [QUEUE_DEPTH];
+    logic [10:0]           queue_x0    [QUEUE_DEPTH];
+    logic [1:0]            queue_phase [QUEUE_DEPTH];
+    logic [7:0]            queue_low   [QUEUE_DEPTH];
+    logic [7:0]            queue_high  [QUEUE_DEPTH];
+    logic                  queue_blank [QUEUE_DEPTH];
+    logic                  held_ink;
+    logic                  ink_here;
+    logic [7:0]            use_low;
+    logic [7:0]            use_high;
+    logic                  use_blank;
 
     // line context, taken at the start of each line
     always_ff @(posedge clk or negedge rst_n) begin
@@ -130,12 +140,12 @@ module blit_walker #(
         end
     end
 
-    // A glyph whose descriptor was read ahead finds its ink in the follow
-    // registers; any other takes it from the port as it arrives.
+    // A glyph whose ink came while it was queued finds it in its queue slot;
+    // any other takes it from the port as it arrives.
     assign ink_here  = held_ink || ink_valid;
-    assign use_low   = held_ink ? follow_low : ink_low;
-    assign use_high  = held_ink ? follow_high : ink_high;
-    assign use_blank = held_ink ? follow_blank : ink_blank;
+    assign use_low   = held_ink ? queue_low[held_slot] : ink_low;
+    assign use_high  = held_ink ? queue_high[held_slot] : ink_high;
+    assign use_blank = held_ink ? queue_blank[held_slot] : ink_blank;
 
     // ink span on screen: pixels x0 + first to x0 + last, at most pixel 1919
     assign room    = 12'sd1919 - $signed({1'b0, glyph_x0});
@@ -146,19 +156,30 @@ module blit_walker #(
                      || (stage == PUSH && push_valid != 2'b00)
                      || (stage == PREFETCH && lookup_grant[2] && column == glyph_last_word[4:2]);
 
-    // The next entry is read while this glyph of the line waits for its ink or
-    // for a lane, and its descriptor asked for at once. Descriptors come back
-    // in order, so an ink that arrives while this glyph waits to be pushed is
-    // the next entry's. The line's first glyph waits for its ink alone: the
-    // line's first pass waits for its words, and the next glyph's lookup and
+    // The queue reads the entries after this glyph of the line while it waits
+    // for its ink or for a lane, and asks for their descriptors in order behind
+    // its own. Descriptors come back in that order, so an ink that arrives
+    // while the glyph is not waiting for its own belongs to the oldest queued
+    // entry still without one. The line's first glyph waits for its ink alone:
+    // the line's first pass waits for its words, and the next glyph's lookup and
     // reads would otherwise take the ports first and cost that pass a cycle.
-    assign follow_index   = index + 6'd1;
-    assign follow_load    = !ahead && !follow_loaded && !next_entry
-                         && (stage == PUSH || (stage == INK && index != 6'd0))
-                         && follow_index < count && !follow_index[5];
-    assign follow_granted = follow_loaded && !follow_requested && stage != REQUEST && desc_grant;
-    assign follow_take    = stage == PUSH && ink_valid;
-    assign follow_move    = next_entry && follow_loaded;
+    assign follow_index  = index + 6'd1 + 6'(queue_loaded);
+    assign load_slot     = queue_head + QUEUE_BITS'(queue_loaded);
+    assign ask_slot      = queue_head + QUEUE_BITS'(queue_asked);
+    assign take_slot     = queue_head + QUEUE_BITS'(queue_inked);
+    assign glyph_waiting = stage == INK && !held_ink;
+
+    assign follow_load = !ahead && queue_loaded != (QUEUE_BITS+1)'(QUEUE_DEPTH)
+                      && (stage == PUSH || (stage == INK && index != 6'd0))
+                      && (queue_loaded != '0 || !next_entry)
+                      && follow_index < count && !follow_index[5];
+    assign follow_ask  = queue_asked != queue_loaded && stage != REQUEST && desc_grant;
+    assign follow_take = ink_valid && !glyph_waiting && queue_inked != queue_asked;
+    assign follow_move = next_entry && queue_loaded != '0;
+
+    // the head entry has its descriptor asked for, or its ink, by this cycle's end
+    assign head_asked = queue_asked != '0 || follow_ask;
+    assign head_inked = queue_inked != '0 || follow_take;
 
     // the lane whose last glyph ends first takes the next one
     assign lane_choice = lane_end[1] < lane_end[0];
@@ -174,6 +195,7 @@ module blit_walker #(
             lane_end[0]  <= '0;
             lane_end[1]  <= '0;
             held_ink     <= 1'b0;
+            held_slot    <= '0;
         end else if (flush) begin
             stage        <= IDLE;
             records_done <= 1'b0;
@@ -224,11 +246,12 @@ module blit_walker #(
             endcase
 
             if (next_entry) begin
-                index    <= index + 6'd1;
-                held_ink <= follow_move && (follow_inked || follow_take);
-                if (!follow_loaded) begin
+                index     <= index + 6'd1;
+                held_ink  <= follow_move && head_inked;
+                held_slot <= queue_head;
+                if (!follow_move) begin
                     stage <= ENTRY;
-                end else if (follow_inked || follow_take || follow_requested || follow_granted) begin
+                end else if (head_asked) begin
                     stage <= INK;
                 end else begin
                     stage <= REQUEST;
@@ -239,53 +262,69 @@ module blit_walker #(
         end
     end
 
-    // next entry of the line
+    // queue pointers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            follow_loaded    <= 1'b0;
-            follow_requested <= 1'b0;
-            follow_inked     <= 1'b0;
-        end else if (flush || start || follow_move) begin
-            follow_loaded    <= 1'b0;
-            follow_requested <= 1'b0;
-            follow_inked     <= 1'b0;
+            queue_head   <= '0;
+            queue_loaded <= '0;
+            queue_asked  <= '0;
+            queue_inked  <= '0;
+        end else if (flush || start) begin
+            queue_head   <= '0;
+            queue_loaded <= '0;
+            queue_asked  <= '0;
+            queue_inked  <= '0;
         end else begin
-            if (follow_load) begin
-                follow_loaded <= 1'b1;
-            end
-            if (follow_granted) begin
-                follow_requested <= 1'b1;
-            end
-            if (follow_take) begin
-                follow_inked <= 1'b1;
-            end
+            queue_head   <= queue_head + QUEUE_BITS'(follow_move);
+            queue_loaded <= queue_loaded + (QUEUE_BITS+1)'(follow_load) - (QUEUE_BITS+1)'(follow_move);
+            queue_asked  <= queue_asked + (QUEUE_BITS+1)'(follow_ask) - (QUEUE_BITS+1)'(follow_move && head_asked);
+            queue_inked  <= queue_inked + (QUEUE_BITS+1)'(follow_take) - (QUEUE_BITS+1)'(follow_move && head_inked);
         end
     end
 
-    clock_gate u_follow_gate (
-        .clk         (clk),
-        .enable      (follow_load),
-        .test_enable (test_mode),
-        .gated_clk   (follow_clk)
-    );
+    // queue slots
+    for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
+        logic        slot_clk;
+        logic        slot_ink_clk;
+        logic [5:0]  code;
+        logic [10:0] x0;
+        logic [1:0]  phase;
+        logic [7:0]  low;
+        logic [7:0]  high;
+        logic        blank;
 
-    always_ff @(posedge follow_clk) begin
-        follow_code  <= entry_code;
-        follow_x0    <= entry_x_q[12:2];
-        follow_phase <= entry_x_q[1:0];
-    end
+        clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (follow_load && load_slot == QUEUE_BITS'(slot)),
+            .test_enable (test_mode),
+            .gated_clk   (slot_clk)
+        );
 
-    clock_gate u_follow_ink_gate (
-        .clk         (clk),
-        .enable      (follow_take),
-        .test_enable (test_mode),
-        .gated_clk   (follow_ink_clk)
-    );
+        always_ff @(posedge slot_clk) begin
+            code  <= entry_code;
+            x0    <= entry_x_q[12:2];
+            phase <= entry_x_q[1:0];
+        end
 
-    always_ff @(posedge follow_ink_clk) begin
-        follow_low   <= ink_low;
-        follow_high  <= ink_high;
-        follow_blank <= ink_blank;
+        clock_gate u_slot_ink_gate (
+            .clk         (clk),
+            .enable      (follow_take && take_slot == QUEUE_BITS'(slot)),
+            .test_enable (test_mode),
+            .gated_clk   (slot_ink_clk)
+        );
+
+        always_ff @(posedge slot_ink_clk) begin
+            low   <= ink_low;
+            high  <= ink_high;
+            blank <= ink_blank;
+        end
+
+        assign queue_code[slot]  = code;
+        assign queue_x0[slot]    = x0;
+        assign queue_phase[slot] = phase;
+        assign queue_low[slot]   = low;
+        assign queue_high[slot]  = high;
+        assign queue_blank[slot] = blank;
     end
 
     // glyph registers: the entry, then its ink span
@@ -298,9 +337,9 @@ module blit_walker #(
 
     always_ff @(posedge entry_clk) begin
         if (follow_move) begin
-            glyph_code  <= follow_code;
-            glyph_x0    <= follow_x0;
-            glyph_phase <= follow_phase;
+            glyph_code  <= queue_code[queue_head];
+            glyph_x0    <= queue_x0[queue_head];
+            glyph_phase <= queue_phase[queue_head];
         end else begin
             glyph_code  <= entry_code;
             glyph_x0    <= entry_x_q[12:2];
@@ -323,8 +362,8 @@ module blit_walker #(
     end
 
     assign entry_index  = follow_load ? follow_index[4:0] : index[4:0];
-    assign desc_request = stage == REQUEST || (follow_loaded && !follow_requested);
-    assign desc_code    = stage == REQUEST ? glyph_code : follow_code;
+    assign desc_request = stage == REQUEST || queue_asked != queue_loaded;
+    assign desc_code    = stage == REQUEST ? glyph_code : queue_code[ask_slot];
 
     // prefetch lookups of the line ahead
     assign lookup_request[2] = stage == PREFETCH;
