@@ -3,10 +3,11 @@
 // two lanes, so that two glyphs with ink on one group are drawn in one pass.
 // While a glyph of the line waits for its ink or for a lane, a queue already
 // reads the next entries and asks for their descriptors one after another, so
-// narrow glyphs side by side reach the lanes as fast as the passes take them,
-// and an entry that is skipped costs the glyph stage one cycle. After the last
-// entry of the line it walks the string again for the line eight field lines
-// ahead and looks up those tiles as prefetches.
+// narrow glyphs side by side reach the lanes as fast as the passes take them.
+// An entry whose descriptor has no words or whose x is past the screen is
+// passed over as it is read, without its descriptor. After the last entry of
+// the line it walks the string again for the line eight field lines ahead and
+// looks up those tiles as prefetches.
 
 module blit_walker #(
     parameter int  SLOT_BITS = 5,
@@ -27,6 +28,7 @@ module blit_walker #(
     output logic [4:0]           entry_index,
     input  logic [5:0]           entry_code,
     input  logic [12:0]          entry_x_q,
+    input  logic                 entry_blank,
     output logic                 desc_request,
     output logic [5:0]           desc_code,
     input  logic                 desc_grant,
@@ -105,7 +107,9 @@ module blit_walker #(
     logic [QUEUE_BITS-1:0] ask_slot;
     logic [QUEUE_BITS-1:0] take_slot;
     logic [QUEUE_BITS-1:0] held_slot;
-    logic [5:0]            follow_index;
+    logic                  first_glyph;
+    logic                  entry_skip;
+    logic                  follow_read;
     logic                  follow_load;
     logic                  follow_ask;
     logic                  follow_take;
@@ -156,6 +160,9 @@ module blit_walker #(
                      || (stage == PUSH && push_valid != 2'b00)
                      || (stage == PREFETCH && lookup_grant[2] && column == glyph_last_word[4:2]);
 
+    // An entry at x 1920 or beyond has no pixel on screen, whatever its ink.
+    assign entry_skip = entry_blank || entry_x_q[12:9] == 4'b1111;
+
     // The queue reads the entries after this glyph of the line while it waits
     // for its ink or for a lane, and asks for their descriptors in order behind
     // its own. Descriptors come back in that order, so an ink that arrives
@@ -163,16 +170,16 @@ module blit_walker #(
     // entry still without one. The line's first glyph waits for its ink alone:
     // the line's first pass waits for its words, and the next glyph's lookup and
     // reads would otherwise take the ports first and cost that pass a cycle.
-    assign follow_index  = index + 6'd1 + 6'(queue_loaded);
     assign load_slot     = queue_head + QUEUE_BITS'(queue_loaded);
     assign ask_slot      = queue_head + QUEUE_BITS'(queue_asked);
     assign take_slot     = queue_head + QUEUE_BITS'(queue_inked);
     assign glyph_waiting = stage == INK && !held_ink;
 
-    assign follow_load = !ahead && queue_loaded != (QUEUE_BITS+1)'(QUEUE_DEPTH)
-                      && (stage == PUSH || (stage == INK && index != 6'd0))
+    assign follow_read = !ahead && queue_loaded != (QUEUE_BITS+1)'(QUEUE_DEPTH)
+                      && (stage == PUSH || (stage == INK && !first_glyph))
                       && (queue_loaded != '0 || !next_entry)
-                      && follow_index < count && !follow_index[5];
+                      && index < count && !index[5];
+    assign follow_load = follow_read && !entry_skip;
     assign follow_ask  = queue_asked != queue_loaded && stage != REQUEST && desc_grant;
     assign follow_take = ink_valid && !glyph_waiting && queue_inked != queue_asked;
     assign follow_move = next_entry && queue_loaded != '0;
@@ -196,6 +203,7 @@ module blit_walker #(
             lane_end[1]  <= '0;
             held_ink     <= 1'b0;
             held_slot    <= '0;
+            first_glyph  <= 1'b1;
         end else if (flush) begin
             stage        <= IDLE;
             records_done <= 1'b0;
@@ -208,6 +216,7 @@ module blit_walker #(
             lane_end[0]  <= '0;
             lane_end[1]  <= '0;
             held_ink     <= 1'b0;
+            first_glyph  <= 1'b1;
         end else begin
             case (stage)
                 ENTRY: begin
@@ -217,7 +226,10 @@ module blit_walker #(
                         index        <= '0;
                         stage        <= (!ahead && context_ahead) ? ENTRY : IDLE;
                     end else begin
-                        stage <= REQUEST;
+                        index <= index + 6'd1;
+                        if (!entry_skip) begin
+                            stage <= REQUEST;
+                        end
                     end
                 end
                 REQUEST: begin
@@ -234,6 +246,7 @@ module blit_walker #(
                 PUSH: begin
                     if (push_valid != 2'b00) begin
                         lane_end[lane_choice] <= glyph_end + 11'd1;
+                        first_glyph           <= 1'b0;
                     end
                 end
                 PREFETCH: begin
@@ -245,8 +258,11 @@ module blit_walker #(
                 end
             endcase
 
+            if (follow_read) begin
+                index <= index + 6'd1;
+            end
+
             if (next_entry) begin
-                index     <= index + 6'd1;
                 held_ink  <= follow_move && head_inked;
                 held_slot <= queue_head;
                 if (!follow_move) begin
@@ -361,7 +377,7 @@ module blit_walker #(
         glyph_end        <= glyph_x0 + 11'(clipped);
     end
 
-    assign entry_index  = follow_load ? follow_index[4:0] : index[4:0];
+    assign entry_index  = index[4:0];
     assign desc_request = stage == REQUEST || queue_asked != queue_loaded;
     assign desc_code    = stage == REQUEST ? glyph_code : queue_code[ask_slot];
 

@@ -24,6 +24,9 @@ module blitter #(
     input  logic                 desc_rd_ready,
     input  logic                 desc_data_valid,
     input  logic [63:0]          outline_rd_data,
+    input  logic                 outline_wr_valid,
+    input  logic [8:0]           outline_wr_addr,
+    input  logic [63:0]          outline_wr_data,
     output logic                 lookup_valid,
     output logic [21:0]          lookup_key,
     output logic                 lookup_prefetch,
@@ -57,6 +60,7 @@ module blitter #(
     logic [4:0]  entry_index [4];
     logic [5:0]  entry_code [4];
     logic [12:0] entry_x_q [4];
+    logic [63:0] code_blank;
 
     // lines and fields
     logic        started;
@@ -377,6 +381,17 @@ module blitter #(
                                                   : ahead_shown && (!active || ahead_rho[7:5] != position[7:5]);
     end
 
+    // Codes whose descriptor has no words, taken from the host's writes to the
+    // descriptor words, so that a walker passes over such an entry without
+    // reading its descriptor. A code not yet written reads its descriptor.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            code_blank <= '0;
+        end else if (outline_wr_valid && outline_wr_addr[8:6] == 3'd0) begin
+            code_blank[outline_wr_addr[5:0]] <= outline_wr_data[17:9] == 9'd0;
+        end
+    end
+
     // walkers
     for (genvar index = 0; index < 4; index++) begin : g_walker
         blit_walker #(.SLOT_BITS(SLOT_BITS)) u_walker (
@@ -395,6 +410,7 @@ module blitter #(
             .entry_index    (entry_index[index]),
             .entry_code     (entry_code[index]),
             .entry_x_q      (entry_x_q[index]),
+            .entry_blank    (code_blank[entry_code[index]]),
             .desc_request   (desc_request[index]),
             .desc_code      (desc_code[index]),
             .desc_grant     (desc_grant[index]),
