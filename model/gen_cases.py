@@ -54,7 +54,8 @@ OP_END = 0xFF
 
 EXACT, RELAXED, BLANK, KEY0 = 0, 1, 2, 3
 FIGURES = ["cold_line_start_ns", "cold_line_end_ns", "busy_line_start_ns", "busy_line_end_ns",
-           "blit_cycles", "failed_allocations", "one_layer_cycles", "overlap_cycles", "narrow_cycles"]
+           "blit_cycles", "failed_allocations", "one_layer_cycles", "overlap_cycles", "narrow_cycles",
+           "blank_cycles"]
 READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE, READ_RANGE = 0, 1, 2, 3, 4, 5
 
 
@@ -1551,17 +1552,22 @@ RATE_ALLOWANCE = {1: 40, 4: 96}
 # age, and the model could not tell which of them it takes.
 NARROW_CODE = 17
 
+# Code of the blank string entries. No other picture of cache_wrap describes it at either size.
+BLANK_CODE = 40
+
 
 def cache_wrap(core_ns=CORE_NS, sets=8):
     """cache_bound, then the composition rate of one layer and of four layers of
     overlapping pairs, glyphs three tile rows high across the field wrap beside a layer
-    that enters on the last line, and the composition rate of narrow glyphs side by side."""
-    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT] * 2, core_ns, sets)
+    that enters on the last line, and the composition rate of narrow glyphs side by side,
+    without and with blank entries between them."""
+    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT] * 3, core_ns, sets)
     bound_checks(plan, sets)
     plan.force([5, 6], RELAXED)
     composition_rate(plan, 7)
     field_wrap(plan, 10)
     narrow_rate(plan, 12)
+    blank_rate(plan, 13)
     return plan
 
 
@@ -1628,14 +1634,38 @@ def field_wrap(plan, f):
 
 def narrow_rate(plan, f):
     """Four layers of narrow glyphs side by side, written in field f once its lines are
-    composed, applied at field f + 1 and timed on line 2 there."""
+    composed and applied at field f + 1. blank_rate times them on line 2 there."""
     # Each glyph's ink is pixels 5 to 8 of the glyph at size 32, so it straddles two groups
     # and the next glyph starts in the group where it ends. No two glyphs share a pixel.
     for index in range(4):
         entries = [(NARROW_CODE, 4 * (37 + 160 * index + 4 * j)) for j in range(32)]
         set_layer(plan, index, 0, 32, 200, index + 1, entries)
     plan.send(m.commit_packet())
-    plan.read_rate(f + 1, 2, "narrow_cycles")
+
+
+def blank_rate(plan, f):
+    """Line 2 of field f, which shows the narrow glyphs of narrow_rate, is timed. Then the
+    first 16 of those glyphs, each but the first after an entry of a code whose descriptor
+    has no words, are applied at field f + 1 and timed on line 2 there. The chip must skip
+    the blank entries and look up none of their tiles."""
+    # The strings take about 7 us of the host port, more than field f has left after the
+    # read, so they go into the shadow settings as soon as the commit of the narrow glyphs
+    # has been applied.
+    for index in range(4):
+        entries = []
+        for j in range(16):
+            x = 37 + 160 * index + 4 * j
+            if j:
+                entries.append((BLANK_CODE, 4 * x))
+            entries.append((NARROW_CODE, 4 * x))
+        set_layer(plan, index, 0, 32, 200, index + 1, entries)
+    plan.read_rate(f, 2, "narrow_cycles")
+
+    # The descriptor is written after the read, because the model leaves every line
+    # composed during a descriptor write unchecked.
+    plan.send(m.descriptor_packet(BLANK_CODE, m.descriptor(0, 0, 0, 0)))
+    plan.send(m.commit_packet())
+    plan.read_rate(f + 1, 2, "blank_cycles")
     plan.at(f + 2, 0, 500)
 
 

@@ -240,6 +240,8 @@ def layer_tiles(layer, store, frame_line):
     for j in range(layer.count):
         code, x_q = layer.codes[j], layer.x_q[j]
         desc = unpack_descriptor(store[code])
+        if desc["words"] == 0:
+            continue
         origin, phase = x_q >> 2, x_q & 3
         lo, hi = ink_range(desc, layer.size)
         first = max(0, origin + lo)

@@ -663,6 +663,7 @@ module okenite_tb;
             6: return "one_layer_cycles";
             7: return "overlap_cycles";
             8: return "narrow_cycles";
+            9: return "blank_cycles";
             default: return $sformatf("figure_%0d", id);
         endcase
     endfunction
