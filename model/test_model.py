@@ -246,6 +246,13 @@ def test_two_layers_composite_and_fill_index():
     assert keys[0] == 128 and fills[0] == 3
 
 
+def test_entry_with_no_words_looks_up_nothing():
+    store = store_with({1: (square(0, 0, 4095, 4095), 0, 4095)})
+    store[2] = m.descriptor(0, 0, 0, 4095)
+    layer = ink_layer([(2, 0), (1, 128), (2, 256)])
+    assert [key[0] for _, key, _, _ in m.layer_tiles(layer, store, 0)] == [1, 1]
+
+
 def test_missing_tile_reads_transparent():
     store = store_with({1: (square(0, 0, 4095, 4095), 0, 4095)})
     settings = m.Settings()
