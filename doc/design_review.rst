@@ -222,7 +222,7 @@ A reading of the plan for the 135 MHz grade against the requirements, the specif
      - The plan gave the render gain as 27%; renders run in every cycle, so the gain is 4,000 / 3,556, 12.5%.
      - moderate
      - The plan and the specification say 12.5%.
-     - ``render`` at 8.333 and 7.407 ns: tiles miss on 8 and 7 lines of the first field after the cache is emptied by the reset (the run has no flush); ``workload`` after its flush on 7 and 6 lines
+     - ``render`` at 8.333 and 7.407 ns: tiles miss on 7 lines of the first field at both periods after the cache is emptied by the reset (the run has no flush); ``workload`` after its flush on 7 and 6 lines
 
 Derivative with a 64-tile cache (release 3.0)
 ---------------------------------------------

@@ -149,6 +149,7 @@ FONT = {
     "slab": outline(rectangle(0, 0, 3600, 4095)),
     "full": outline(rectangle(0, 0, 4095, 4095)),
     "narrow": outline(rectangle(648, 0, 960, 4095)),
+    "dash": outline(rectangle(2800, 780, 3800, 1020)),
 }
 
 
@@ -1691,14 +1692,14 @@ def render(core_ns=CORE_NS, sets=8):
     items = [("ring", 255, 2, (0, 1)), ("dot", 100, 1, (0, 1)),
              ("cross", 31, 0, (0,)), ("frame", 31, 1, (0,)), ("slash", 31, 2, (0,)), ("vee", 31, 3, (0,)),
              ("aye", 5, 0, (0,)), ("star", 5, 1, (0,)), ("empty", 5, 2, (0,)), ("wedge", 5, 3, (0,)),
-             ("arch", 31, 0, (0,))]
+             ("dash", 100, 1, (0, 1)), ("arch", 31, 0, (0,))]
     codes = pick_codes(items, sets=sets)
     for code, (name, _, _, _) in zip(codes[:-1], items[:-1]):
         plan.load_glyph(code, name)
     load_wrapped(plan, codes[-1], "arch")
     plan.send(m.palette_packet(0, PALETTE))
     plan.send(m.palette_packet(9, [(100 + 60 * i, 900 - 70 * i, 64 + 80 * i) for i in range(7)]))
-    ring, dot, cross, frame, slash, vee, aye, star, empty, wedge, arch = codes
+    ring, dot, cross, frame, slash, vee, aye, star, empty, wedge, dash, arch = codes
     set_layer(plan, 0, 0, 255, 255, 9, [(ring, 4 * 0 + 2), (ring, 4 * 1500 + 2)])
 
     # At pixel 480 the cross on lane 0 ends and the frame behind it on the same lane
@@ -1707,7 +1708,13 @@ def render(core_ns=CORE_NS, sets=8):
                                         (vee, 4 * 195 + 3), (cross, 4 * 451), (vee, 4 * 468 + 3),
                                         (frame, 4 * 479 + 1), (cross, 4 * 700), (vee, 4 * 1301 + 3),
                                         (arch, 4 * 1500)])
-    set_layer(plan, 2, 3, 100, 180, 10, [(dot, 4 * 200 + 1), (dot, 4 * 260 + 1), (dot, 4 * 1880 + 1)])
+    # Dots (ink on pixels 37 to 63) and dashes (68 to 93) come in pairs, so that each
+    # entry that the walker reads ahead has one of the other kind two places before and
+    # after it. The dash is six rows high because a taller one renders too late for
+    # line 6 of field 2 to be exact.
+    dots_and_dashes = [(dot, 200), (dot, 260), (dash, 320), (dash, 380), (dot, 440), (dot, 500),
+                       (dash, 560), (dash, 620), (dot, 1880)]
+    set_layer(plan, 2, 3, 100, 180, 10, [(code, 4 * x + 1) for code, x in dots_and_dashes])
     tiny = [(aye, 0), (star, 1), (empty, 2), (wedge, 3)]
     set_layer(plan, 3, 20, 5, 255, 12, [(tiny[j % 4][0], 4 * (7 * j) + tiny[j % 4][1]) for j in range(31)]
               + [(wedge, 7679)])
