@@ -140,6 +140,68 @@ if {[dict get $before "max slew violations"] || [dict get $before "max capacitan
 repair_timing -setup -setup_margin $setup_margin {*}$eco_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
 
+# SRAM inputs over their slew limit
+# The counts above leave SRAM pins out for the output capacitance limit, but sign-off
+# judges the slew at an SRAM's inputs. On the derivative's first layout of release 3.3 a
+# 1-drive buffer drove a line buffer's A_DIN[59] over 479 um, 8.7 ps over the limit, and
+# repair_design would also rebuffer the reset and tie nets. The driver of such a pin takes
+# the next drive strength of its cell instead, up to four times.
+proc sram_input_slew_violators {} {
+    global block
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/([^/\s]+)\s.*\(VIOLATED\)$} $line -> cell pin]} {
+            continue
+        }
+        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $cell]]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getIoType] eq "INPUT"} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc stronger_master {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
+        return NULL
+    }
+    foreach factor {2 4} {
+        set stronger [[ord::get_db] findMaster $stem[expr {$drive * $factor}]]
+        if {$stronger ne "NULL"} {
+            return $stronger
+        }
+    }
+    return NULL
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+    set violators [sram_input_slew_violators]
+    if {![llength $violators]} {
+        break
+    }
+    foreach iterm $violators {
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver getIoType] ne "OUTPUT"} {
+                continue
+            }
+            set cell [$driver getInst]
+            set stronger [stronger_master [$cell getMaster]]
+            if {$stronger ne "NULL"} {
+                puts "eco: [$cell getName] [[$cell getMaster] getName] -> [$stronger getName] for\
+                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                $cell swapMaster $stronger
+            }
+        }
+    }
+}
+
 # legalize new, resized and moved cells
 set locked {}
 foreach inst [$block getInsts] {
