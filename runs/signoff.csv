@@ -40,19 +40,19 @@ okenite135-kit,bench_busy_line_end_ns,1.53699e+06
 okenite135-kit,bench_busy_line_start_ns,1.50736e+06
 okenite135-kit,bench_cold_line_end_ns,1.21106e+06
 okenite135-kit,bench_cold_line_start_ns,1.18144e+06
-okenite135-kit,cell_area_um2,1.80917e+06
+okenite135-kit,cell_area_um2,1.89091e+06
 okenite135-kit,core_area_um2,5.09969e+06
 okenite135-kit,die_area_um2,9e+06
-okenite135-kit,excepted_endpoints,20628
+okenite135-kit,excepted_endpoints,20844
 okenite135-kit,exceptions,16
-okenite135-kit,hold_slack_ns,0.030552
+okenite135-kit,hold_slack_ns,0.029807
 okenite135-kit,max_delays_ns,27.407
 okenite135-kit,period_ns,7.407
-okenite135-kit,power_mw,61.0873
-okenite135-kit,setup_slack_ns,0.353531
-okenite135-kit,synth_cells,58646
-okenite135-kit,timed_endpoints,93966
-okenite135-kit,wire_length_um,6.01263e+06
+okenite135-kit,power_mw,63.4701
+okenite135-kit,setup_slack_ns,0.06721
+okenite135-kit,synth_cells,60885
+okenite135-kit,timed_endpoints,96390
+okenite135-kit,wire_length_um,6.18105e+06
 okenite135-platform,bench_blit_cycles,1946
 okenite135-platform,bench_busy_line_end_ns,1.53699e+06
 okenite135-platform,bench_busy_line_start_ns,1.50736e+06
@@ -76,19 +76,19 @@ okenite64-kit,bench_busy_line_end_ns,1.53699e+06
 okenite64-kit,bench_busy_line_start_ns,1.50736e+06
 okenite64-kit,bench_cold_line_end_ns,1.21106e+06
 okenite64-kit,bench_cold_line_start_ns,1.18144e+06
-okenite64-kit,cell_area_um2,1.93329e+06
+okenite64-kit,cell_area_um2,1.98411e+06
 okenite64-kit,core_area_um2,6.20922e+06
 okenite64-kit,die_area_um2,1.04458e+07
-okenite64-kit,excepted_endpoints,22664
+okenite64-kit,excepted_endpoints,22880
 okenite64-kit,exceptions,16
-okenite64-kit,hold_slack_ns,0.030363
+okenite64-kit,hold_slack_ns,0.022136
 okenite64-kit,max_delays_ns,28.333
 okenite64-kit,period_ns,8.333
-okenite64-kit,power_mw,58.2644
-okenite64-kit,setup_slack_ns,0.408752
-okenite64-kit,synth_cells,64122
-okenite64-kit,timed_endpoints,100214
-okenite64-kit,wire_length_um,6.94634e+06
+okenite64-kit,power_mw,59.8206
+okenite64-kit,setup_slack_ns,0.557635
+okenite64-kit,synth_cells,66270
+okenite64-kit,timed_endpoints,102638
+okenite64-kit,wire_length_um,6.97178e+06
 okenite64-platform,bench_blit_cycles,1946
 okenite64-platform,bench_busy_line_end_ns,1.53699e+06
 okenite64-platform,bench_busy_line_start_ns,1.50736e+06
