@@ -161,10 +161,54 @@ Releases 2.1 (the 135 MHz grade) and 3.1 (the derivative) keep the dies, pads, p
 
 The hand-off views of release 2.1 come from ``make views`` (run 22), and those of release 3.1 from ``make views RELEASE=3.1`` (run 23). Each set read back 5 of 5.
 
+Releases 2.3 and 3.3
+--------------------
+
+Releases 2.3 (the grade) and 3.3 (the derivative) keep the dies, pads, pins, packets and registers of the releases before. A host sees one change. A string entry that is skipped, such as a space whose descriptor has no words, no longer holds back the glyphs after it, so lines with such entries compose faster (1,945 core cycles for four layers of 16 narrow glyphs with a blank entry between each two, 2,164 before). The blitter keeps one bit a glyph code, set from the host's writes of the code's descriptor, so that a walker passes over such an entry without reading the descriptor (specification, section Walkers and rate). Neither release is signed off: sign-off fails the derivative on its RTL check, and the project's own scripts find misses on both (release notes, section Releases 2.3 and 3.3).
+
+.. list-table:: Releases 2.3 and 3.3, revision 0.1.4, run 25
+   :header-rows: 1
+
+   * - figure
+     - release 2.3
+     - release 3.3
+   * - core clock at the slow corner
+     - 135 MHz, setup slack +0.067 ns
+     - 120 MHz, setup slack +0.558 ns
+   * - hold at the fast corner, both modes
+     - +0.030 ns
+     - +0.022 ns
+   * - power, busy line
+     - 63.5 mW
+     - 59.8 mW
+   * - power, cold-cache line
+     - 56.0 mW
+     - 51.7 mW
+   * - pixel clock insertion, slow / typical / fast
+     - 2.269 / 1.409 / 0.928 ns (own)
+     - 2.230 / 1.392 / 0.915 ns (own)
+   * - video outputs against ``vid_clk_out``, output setup (slow) and hold (fast)
+     - +1.414 ns and +0.323 ns
+     - +1.516 ns and +0.286 ns
+   * - worst clock-path slew, board nets of the clock pins left out
+     - 0.2863 ns at a leaf buffer input of a gated clock net, over the 0.232 ns target (own)
+     - 0.2160 ns at ``u_pad_pix_clk/p2c`` (own)
+   * - scan chains
+     - 16 chains of 171 to 1,307 registers
+     - 16 chains of 171 to 1,382 registers
+   * - spare groups
+     - 167 groups, every register within 127.2 um of a whole group
+     - 171 groups, every register within 133.1 um of a whole group
+   * - cells, synthesized (sign-off's count) and placed
+     - 60,885 and 89,053
+     - 66,270 and 93,127
+
+The hand-off views of releases 2.3 and 3.3 have not been written.
+
 Releases 2.2 and 3.2
 --------------------
 
-Releases 2.2 (the grade) and 3.2 (the derivative) keep the dies, pads, pins, packets and registers of the releases before. A host sees two changes. Near a field's end each layer turns its prefetch to the next field on its own, so a layer that enters on a field's last line no longer holds back the others, whose glyphs releases 2.1 and 3.1 could lose on lines 0 and 1 of the next field. Narrow glyphs side by side compose within the specified rate (1,984 core cycles for four layers of 32 glyphs four pixels wide, 2,376 before), so the composition times that interrupt selects 16 to 27 read for such lines are shorter. Inside, the clock trees are built with other settings, and the grade's SRAMs take their clocks 1.0 ns ahead of the register leaves (specification, section Releases 2.2 and 3.2).
+Releases 2.2 (the grade) and 3.2 (the derivative) keep the dies, pads, pins, packets and registers of the releases before. A host sees two changes. Near a field's end each layer turns its prefetch to the next field on its own, so a layer that enters on a field's last line no longer holds back the others, whose glyphs releases 2.1 and 3.1 could lose on lines 0 and 1 of the next field. Narrow glyphs side by side compose within the specified rate (1,984 core cycles for four layers of 32 glyphs four pixels wide, 2,376 before), so the composition times that interrupt selects 16 to 27 read for such lines are shorter. Inside, both levels keep the layout settings of releases 2.1 and 3.1 (specification, section Releases 2.2 and 3.2).
 
 .. list-table:: Releases 2.2 and 3.2, revision 0.1.4, run 24
    :header-rows: 1
@@ -203,7 +247,7 @@ Releases 2.2 (the grade) and 3.2 (the derivative) keep the dies, pads, pins, pac
      - 58,646 and 84,277
      - 64,122 and 91,011
 
-The hand-off views of releases 2.2 and 3.2 have not been written.
+The hand-off views of releases 2.2 and 3.2 were not written.
 
 Pads
 ----

@@ -1,23 +1,48 @@
 okenite-cg release notes
 ========================
 
-Releases 1.0 to 3.0 are each one commit, signed off by ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, and releases 2.2 and 3.2 once more with the blitter's later mends. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+Releases 1.0 to 3.0 are each one commit whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, gave SIGNOFF PASS. A release is signed off when that run passes and so do the project's own scripts. Releases 1.0 to 2.0 were signed off at their release, though the tie net check written for release 3.0 later found two tie nets behind inverters on release 2.0's layout, a target that its own scripts did not then measure. Release 3.0 is not, because its spare reach misses, and neither are releases 2.1 to 2.3 and 3.1 to 3.3, because their utilization misses, as do the grade's clock-path slew and link reset assertion edge in release 2.3. Each miss is listed with its figure and cause among the open items of its release below. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, releases 2.2 and 3.2 once more with the blitter's later mends, and releases 2.3 and 3.3 with the walkers' mend for skipped entries. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Releases 2.3 and 3.3
+--------------------
+
+Releases 2.3 (the 135 MHz grade) and 3.3 (the 64-tile derivative) are new layouts of both shipped levels from the RTL of commit d8bd813, with the layout settings of releases 2.2 and 3.2 and a post-route stage that gives an SRAM input over its slew limit a stronger driver (commit 814c60f), on the same dies, pads and pins (specification, section Releases 2.3 and 3.3). Run 25 gives SIGNOFF PASS for the grade and SIGNOFF FAIL for the derivative, on its RTL check alone, on the layouts of the project's build. Neither is signed off: the derivative fails that check, and the project's own scripts find the utilization target missed on both, and on the grade the clock-path slew and the host link reset's assertion edge as well. Each miss is listed. The release run on a clean checkout has not been made.
+
+At the pins one thing changes. A skipped string entry no longer holds back the glyphs after it. Each walker reads up to four entries ahead, and passes over an entry whose code has a descriptor with no words, or whose ``x_q`` is 7680 or more, without reading its descriptor. Four layers of 16 narrow glyphs with a blank entry before each but the first compose in 1,945 cycles (2,164 in releases 2.2 and 3.2), and four layers of 32 narrow glyphs side by side in 1,944 (1,984). One layer stays at 506 cycles, overlapping pairs at 2,036 and the workload's four full-width layers at 1,946.
+
+Release 2.3 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 25), with the kit's extra DRC rules in a run of their own (``make drc-extra``: 0 markers). Against release 2.2 (0.1.4): setup +0.067 ns at 7.407 ns (+0.354 ns); hold +0.0298 ns in both modes (+0.0306 ns); power 63.5 mW on the busy line (61.1 mW) and 56.0 mW on the cold-cache line (53.5 mW); 60,885 synthesized cells by sign-off's count (58,646). Release 3.3 fails the whole sign-off under 0.1.4 on one check (``SIGNOFF FAIL okenite64-kit (not signed off): 29 passed; failed: rtl``, run 25): the RTL check reports 165 glyph cache registers whose next states differ from the RTL, while CI's equivalence proof of the placed netlist against ``rtl/`` at 16 sets ends EQUIVALENT. The cause was not found, and the kit's extra DRC rules were not run on it. Against release 3.2 (0.1.4): setup +0.558 ns at 8.333 ns (+0.409 ns), hold +0.0221 ns (+0.0304 ns), power 59.8 mW (58.3 mW), 66,270 cells (64,122). Both levels keep the pins and pin order of the releases before (the frozen check passes), and their spare reach (127.2 um and 133.1 um) and tie nets (farthest load 58.9 um and 74.2 um) meet their targets. The project's own scripts pass 7 of 9 on the grade (utilization and clock-path slew the misses) with the link reset assertion missing by 0.366 ns, and 8 of 9 on the derivative (utilization) with the assertion at +0.297 ns, so neither level is signed off. Neither level ran sign-off under revision 0.1.3.
+
+Open at releases 2.3 and 3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Sign-off's RTL check fails on the derivative: it reports 165 glyph cache registers (``write_back_key``, ``push_key`` and others) whose next states differ from the RTL. CI's equivalence proof of the same placed netlist against ``rtl/`` at 16 sets, with registers free, ends EQUIVALENT, and the grade passes the check. The cause was not found.
+* The derivative's post-route stage reads setup in shift mode at the slow corner 20.7 ps apart from sign-off, against the 20 ps allowed.
+* Utilization is 58.2% for release 2.3 and 58.3% for release 3.3, against 52%. The walkers' entry queues and the blitter's bits for codes with no words add 540 registers (60,885 and 66,270 synthesized cells). The three attempts of releases 2.2 and 3.2 stand, with 53.9% and 56.0% the best figures.
+* On the grade eight clock-path pins read over 0.232 ns, worst 0.2863 ns, at the inputs of four leaf buffers that one 8-drive buffer drives over 1,704 um of wire. The post-route stage repairs no clock net. No attempt has been made.
+* On the grade the host link reset's assertion edge misses 7.407 ns by 0.366 ns at 20 scan converter endpoints, through the cleared register ``outline_wr_valid``, whose net now also loads the blitter's 64 code bits. No attempt has been made. A register in front of the code bits would take those loads off the net.
+* Entries left of x 1920 whose ink lies past the screen's edge still cost a descriptor read, and the four walkers share one a cycle, so one glyph and 31 such entries on each of four layers take 2,064 cycles against 2,016.
+* The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs).
+* The bench's lines keep 280 pixel clocks of horizontal blanking, where the interface allows 64.
+* Global routing ends with 2 gcell edges over on the grade and 1 on the derivative, all with free tracks. Detailed routing is clean.
+* The release run on a clean checkout, the whole sign-off under revision 0.1.3, the hand-off views and the own scripts' planted faults have not been run on either level, nor the kit's extra DRC rules on the derivative.
+* The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
+* The items that releases 3.2 to 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.
 
 Releases 2.2 and 3.2
 --------------------
 
-Releases 2.2 (the 135 MHz grade) and 3.2 (the 64-tile derivative) are new layouts of both shipped levels from the RTL of commit 0dd74e0, with the layout settings of releases 2.1 and 3.1, on the same dies, pads and pins (specification, section Releases 2.2 and 3.2). Run 24 signs both off on the layouts of the project's build. The release run on a clean checkout has not been made.
+Releases 2.2 (the 135 MHz grade) and 3.2 (the 64-tile derivative) are new layouts of both shipped levels from the RTL of commit 0dd74e0, with the layout settings of releases 2.1 and 3.1, on the same dies, pads and pins (specification, section Releases 2.2 and 3.2). Run 24 gives SIGNOFF PASS for both on the layouts of the project's build, but neither is signed off, because the utilization target, which the project's own script measures, misses on both and is listed. The release run on a clean checkout has not been made.
 
 At the pins two things change. Near a field's end each layer turns its prefetch to the next field on its own, so a layer that enters on a field's last line no longer holds back the others: in one caption within the bound, releases 2.1 and 3.1 lost glyphs of another layer on lines 0 and 1 of every field. Four layers of narrow glyphs side by side compose in 1,984 cycles (2,376 in releases 2.1 and 3.1), while one layer stays at 506 cycles, overlapping pairs at 2,036 and the workload's four full-width layers at 1,946.
 
-Release 2.2 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 24), with the kit's extra DRC rules left to a run of their own (``make drc-extra``: 863 rules, 0 markers). Against release 2.1 (0.1.4): setup +0.354 ns at 7.407 ns (+0.209 ns); hold +0.0306 ns in both modes (+0.0307 ns); power 61.1 mW on the busy line (60.1 mW) and 53.5 mW on the cold-cache line (52.7 mW); 58,646 synthesized cells by sign-off's count (57,989). Release 3.2 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite64-kit: 30 passed``, run 24), with the extra rules likewise (0 markers). Against release 3.1 (0.1.4): setup +0.409 ns at 8.333 ns (+0.183 ns), hold +0.0304 ns (+0.0299 ns), power 58.3 mW (59.5 mW), 64,122 cells (63,307). Both levels keep the pins and pin order of the releases before (the frozen check passes), and their spare reach (125.2 um and 132.0 um) and tie nets (farthest load 59.4 um and 73.3 um) meet their targets. The project's own scripts pass 8 of 9 on each level under revision 0.1.4, utilization being the miss. Neither level was signed off under revision 0.1.3.
+Release 2.2 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 24), with the kit's extra DRC rules left to a run of their own (``make drc-extra``: 863 rules, 0 markers). Against release 2.1 (0.1.4): setup +0.354 ns at 7.407 ns (+0.209 ns); hold +0.0306 ns in both modes (+0.0307 ns); power 61.1 mW on the busy line (60.1 mW) and 53.5 mW on the cold-cache line (52.7 mW); 58,646 synthesized cells by sign-off's count (57,989). Release 3.2 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite64-kit: 30 passed``, run 24), with the extra rules likewise (0 markers). Against release 3.1 (0.1.4): setup +0.409 ns at 8.333 ns (+0.183 ns), hold +0.0304 ns (+0.0299 ns), power 58.3 mW (59.5 mW), 64,122 cells (63,307). Both levels keep the pins and pin order of the releases before (the frozen check passes), and their spare reach (125.2 um and 132.0 um) and tie nets (farthest load 59.4 um and 73.3 um) meet their targets. The project's own scripts pass 8 of 9 on each level under revision 0.1.4, utilization being the miss, so neither level is signed off. Neither level ran sign-off under revision 0.1.3.
 
 Open at releases 2.2 and 3.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Utilization is 55.6% for release 2.2 and 56.7% for release 3.2, against 52%, and the derivative's placed design is at 52.5%. Return buffers of three words, synthesis at high effort and for area, and layout settings that reached 53.9% and 56.0% all missed, the last because it left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns.
 * The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (43.0 s for the grade and 45.2 s for the derivative in run 24's sign-off runs). The field wrap case now needs two fields of 40 lines.
-* Four layers of glyphs four pixels wide that each straddle two words, all at the same x, take 2,041 cycles against 2,016, because the lanes share one bank read a cycle.
+* A skipped string entry between narrow glyphs stalls the walker, because the entry after it is read only once the skipped one reaches the glyph stage. Four layers of 16 glyphs four pixels wide with a blank entry between each two compose in 2,164 cycles against 2,016.
 * The bench's lines keep 280 pixel clocks of horizontal blanking, where the interface allows 64, so its field wrap case gives the renders before line 0 more time than the tightest video timing.
 * Global routing ends with 5 gcell edges over on the grade and 2 on the derivative, all with free tracks. Detailed routing is clean.
 * The release run on a clean checkout, the whole sign-off under revision 0.1.3 and the hand-off views have not been run on either level.
@@ -27,11 +52,11 @@ Open at releases 2.2 and 3.2
 Releases 2.1 and 3.1
 --------------------
 
-Releases 2.1 (the 135 MHz grade) and 3.1 (the 64-tile derivative) are the layouts of commit 9ac83a0, new layouts of both shipped levels from ``rtl/`` on the dies, pads and pins of releases 2.0 and 3.0 (specification, section Releases 2.1 and 3.1). Run 22 signs release 2.1 off and run 23 release 3.1, on the layouts of the project's build. The release run on a clean checkout has not been made.
+Releases 2.1 (the 135 MHz grade) and 3.1 (the 64-tile derivative) are the layouts of commit 9ac83a0, new layouts of both shipped levels from ``rtl/`` on the dies, pads and pins of releases 2.0 and 3.0 (specification, section Releases 2.1 and 3.1). Run 22 gives SIGNOFF PASS for release 2.1 and run 23 for release 3.1, on the layouts of the project's build, but neither is signed off, because the utilization target, which the project's own script measures, misses on both and is listed. The release run on a clean checkout has not been made.
 
 At the pins three things change. Content within the cache bound no longer loses tiles on the first line of a field's last tile row. For six glyphs three tile rows high in fields of 36 lines, releases 2.0 and 3.0 lost two glyphs on line 32 and set status bit 1 in every field. The next field's first lines are whole where the tiles of its first tile row that the cache gave up render before line 0 is composed (specification, section Glyph cache). The blitter composes one layer in 506 cycles (1,471 before) and four layers of overlapping pairs in 2,036 (2,604), and the four full-width layers of the workload stay at 1,946. The clock inputs are timed with the board's 0.5 ns edge, and the documents no longer ask the board for 0.15 ns.
 
-Release 2.1 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 22) and sign-off's layout, timing and power checks under 0.1.3. Against release 2.0 (0.1.4): setup +0.209 ns at 7.407 ns (+0.093 ns); hold +0.0307 ns in both modes (+0.031 ns); power 60.1 mW on the busy line (57.3 mW); 57,989 synthesized cells by sign-off's count (52,966). Release 3.1 passes the whole sign-off under 0.1.4 and 0.1.3 (``SIGNOFF PASS okenite64-kit: 30 passed`` and ``SIGNOFF PASS okenite64-platform: 30 passed``, run 23). Against release 3.0 (0.1.4): setup +0.183 ns at 8.333 ns (+0.270 ns), hold +0.0299 ns (+0.032 ns), power 59.5 mW (55.7 mW), 63,307 cells (58,261); its hand-off views read back 5 of 5. Under 0.1.3 setup is +0.297 ns and hold +0.043 ns. Both levels keep the pins and pin order of releases 2.0 and 3.0 (the frozen check passes), their spare reach (126.5 um and 137.1 um) and their tie nets (farthest load 59.5 um and 79.5 um). The project's own scripts pass 8 of 9 under each run made, utilization being the miss.
+Release 2.1 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS okenite135-kit: 31 passed``, run 22) and sign-off's layout, timing and power checks under 0.1.3. Against release 2.0 (0.1.4): setup +0.209 ns at 7.407 ns (+0.093 ns); hold +0.0307 ns in both modes (+0.031 ns); power 60.1 mW on the busy line (57.3 mW); 57,989 synthesized cells by sign-off's count (52,966). Release 3.1 passes the whole sign-off under 0.1.4 and 0.1.3 (``SIGNOFF PASS okenite64-kit: 30 passed`` and ``SIGNOFF PASS okenite64-platform: 30 passed``, run 23). Against release 3.0 (0.1.4): setup +0.183 ns at 8.333 ns (+0.270 ns), hold +0.0299 ns (+0.032 ns), power 59.5 mW (55.7 mW), 63,307 cells (58,261); its hand-off views read back 5 of 5. Under 0.1.3 setup is +0.297 ns and hold +0.043 ns. Both levels keep the pins and pin order of releases 2.0 and 3.0 (the frozen check passes), their spare reach (126.5 um and 137.1 um) and their tie nets (farthest load 59.5 um and 79.5 um). The project's own scripts pass 8 of 9 under each run made, utilization being the miss, so neither level is signed off.
 
 Open at releases 2.1 and 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,7 +73,7 @@ Open at releases 2.1 and 3.1
 Release 3.0
 -----------
 
-Release 3.0 is commit 9412241, the derivative with twice the glyph cache. It holds 64 tiles in 16 sets behind eight 1024x64 coverage banks and runs ``core_clk`` at 120 MHz on a die of 3,232 um, with release 2.0's pads on the same sides and in the same order (specification, section Derivative with a 64-tile cache (release 3.0)). Its RTL is frozen at commit a2880ce. Run 21, ``make signoff RELEASE=3.0 SIGNOFF_FLAGS=--release`` on that commit, built release 2.0's layout for the frozen pad order and the derivative in ``build/flow64``, and ended ``SIGNOFF PASS okenite64-kit: 31 passed`` and ``SIGNOFF PASS okenite64-platform: 31 passed``, with the own scripts 9 of 9 and the link reset assertion passing under each, the views read back 5 of 5, and the kit's 272 extra DRC rules at 0 markers on its GDS. The integration notes (section Release 3.0) compare its figures with release 2.0's.
+Release 3.0 is commit 9412241, the derivative with twice the glyph cache. It holds 64 tiles in 16 sets behind eight 1024x64 coverage banks and runs ``core_clk`` at 120 MHz on a die of 3,232 um, with release 2.0's pads on the same sides and in the same order (specification, section Derivative with a 64-tile cache (release 3.0)). Its RTL is frozen at commit a2880ce. Run 21, ``make signoff RELEASE=3.0 SIGNOFF_FLAGS=--release`` on that commit, built release 2.0's layout for the frozen pad order and the derivative in ``build/flow64``, and ended ``SIGNOFF PASS okenite64-kit: 31 passed`` and ``SIGNOFF PASS okenite64-platform: 31 passed``, with the own scripts 9 of 9 and the link reset assertion passing under each, the views read back 5 of 5, and the kit's 272 extra DRC rules at 0 markers on its GDS. Release 3.0 is not signed off, because the project's spare reach script, run on the same layout after the release run, misses by 0.4 um. The integration notes (section Release 3.0) compare its figures with release 2.0's.
 
 The first pass (run 20, the layout of commit d21e092) ended ``SIGNOFF FAIL`` under both cell revisions with 29 checks passed, on 16 pins of two constant-high nets over their slew limit and on the missing record row. For the release run the tie nets stay whole through global placement, detailed placement and the routing stage give the tied pins ties near them, and the final stage checks every tie net for a buffer behind its tie or a load more than 80 um away. Cells are held to 40% density at both ends of every SRAM pin edge, where the first pass's global route crowded. The clock tree stage repairs hold before setup, because in the first pass setup repair had left delay cells for a reset pad's hold in shift mode on the worst core register path. The first pass's gap of 110 ps at the typical corner between the post-route stage and sign-off came from comparing the stage's register figure with sign-off's worst, which includes the output ports, and the comparison now takes the worse of the stage's register and output figures. The two cell revisions sign off one after the other to stay within the machine's memory, and ``make views RELEASE=3.0`` writes the hand-off views to ``build/views64/``.
 

@@ -286,9 +286,9 @@ The pixel's fill index is the ``fill`` of the highest layer with a(i) > 0, or 0 
 Walkers and rate
 ~~~~~~~~~~~~~~~~
 
-Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits, and must take at most 2,016 when every tile is cached and no glyphs overlap, at any x.
+Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits. At any x it must take at most 2,016 when every tile is cached, no two glyphs of one layer overlap and no group needs more than four bank words of all layers together.
 
-While a glyph waits for its ink or for a lane, the walker already reads the next string entry and asks for its descriptor, so that glyphs narrower than a group, side by side, reach the lanes one a group. A lane also looks up the first tile of the glyph that the walker holds for it while its queue is full. The lanes of all walkers share one bank read a cycle, so a line whose layers need more than one word a pass over a stretch takes longer than this bound. Four layers of 32 glyphs four pixels wide, each straddling two words and all at the same x, take 2,041 cycles.
+While a glyph waits for its ink or for a lane, the walker already reads up to four more string entries and asks for their descriptors one after another, so that glyphs narrower than a group, side by side, reach the lanes one a group. An entry whose glyph code has a descriptor with no words, or whose ``x_q`` is 7680 or more (past the screen), is passed over as it is read, without its descriptor. The blitter keeps one bit a code for this, set or cleared by each host write to the code's descriptor word, so a code whose descriptor has not been written since reset reads its descriptor. Every other entry costs a descriptor read, and the four walkers share one a cycle. A lane also looks up the first tile of the glyph that the walker holds for it while its queue is full. The lanes of all walkers share one bank read a cycle, and a pass over a glyph that straddles two words needs both, which is why the bound counts the bank words of a group.
 
 Glyphs of a layer go to two lanes, and each new glyph takes the lane whose last glyph ends first. Two glyphs of one layer that have ink on one group are therefore drawn in one cycle, and a group costs one more cycle only when a third glyph starts in it after one of them ends. A glyph whose descriptor has no words, or whose ink has no pixel on screen, is skipped and none of its tiles is looked up. Each glyph looks up its own tiles once per line, so two glyphs with one key give two lookups. Within one string no entry's ink may start left of the ink of an earlier entry. If that rule is broken, a glyph whose ink lies wholly left of the group being composed is dropped, and the line still finishes.
 
@@ -517,7 +517,7 @@ Clock and bounds
 
 The functional constraints of the grade set the core period to 7.407 ns and its setup uncertainty to 0.223 ns (3% of the period, rounded up), and then read those of the 120 MHz grade, which derive every bound that follows the core period from it. Those bounds are the four max-delays between the clocks. A Gray pointer of a FIFO can step in every core cycle, so the bits of one pointer value must all arrive within one core period of each other, or the far side could see a pointer two steps on. Sign-off does not judge Gray coding, so this bound is the only guard, and it is 7.407 ns in this grade. The own check ``crossing_bound`` reads every max-delay between two clocks back from the timer and fails where one exceeds the core period. The reset pads' and scan inputs' bounds of 20 ns only keep those paths finite and do not follow the core clock.
 
-A 1080i line of 2,200 pixel clocks lasts 29.63 us, 4,000 core cycles at 135 MHz (4,004 at 74.176 MHz) against 3,556 at 120 MHz. The blitter's 12-bit composition counter holds 4,095 and restarts at each line end, so the longer line fits. The blit rate is stated in cycles and does not change. A tile's render cost is fixed in cycles too, so the renderer does 12.5% more per line. After the cache is emptied, the ``render`` run's first field has tiles missing on 8 lines at 8.333 ns and 7 at 7.407 ns, and the ``workload`` run after its flush on 7 and 6 lines.
+A 1080i line of 2,200 pixel clocks lasts 29.63 us, 4,000 core cycles at 135 MHz (4,004 at 74.176 MHz) against 3,556 at 120 MHz. The blitter's 12-bit composition counter holds 4,095 and restarts at each line end, so the longer line fits. The blit rate is stated in cycles and does not change. A tile's render cost is fixed in cycles too, so the renderer does 12.5% more per line. After the cache is emptied, the ``render`` run's first field has tiles missing on 7 lines at both 8.333 ns and 7.407 ns, and the ``workload`` run after its flush on 7 and 6 lines.
 
 Link resets
 ~~~~~~~~~~~
@@ -720,4 +720,13 @@ The walkers read the next string entry ahead and the lanes look up a held glyph'
 Both levels keep the layout settings of releases 2.1 and 3.1. Clock trees aimed at 130 ps with buffers of drive 2, 4 and 8, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead of the register leaves took the grade's layout from 55.6% to 53.9% of the free core, but left ten clock-path pins over 0.232 ns (section Clock slew) and the host link reset's tree at 2.558 ns against its 2.0 ns, so they were not kept.
 
 
-Release 2.1 passes sign-off under revision 0.1.4 (31 checks, run 22) with setup +0.209 ns and hold +0.031 ns. Release 3.1 passes sign-off under revisions 0.1.4 and 0.1.3 (30 checks each, run 23, on run 22's layout) with setup +0.183 ns and hold +0.030 ns.
+Release 2.1 passes sign-off under revision 0.1.4 (31 checks, run 22) with setup +0.209 ns and hold +0.031 ns. Release 3.1 passes sign-off under revisions 0.1.4 and 0.1.3 (30 checks each, run 23, on run 22's layout) with setup +0.183 ns and hold +0.030 ns. Neither release is signed off, because both miss the utilization target (section Releases 2.1 and 3.1).
+
+Releases 2.3 and 3.3
+--------------------
+
+Releases 2.3 (the 135 MHz grade) and 3.3 (the derivative) lay out both shipped levels again from the RTL of commit d8bd813, with the layout settings of releases 2.2 and 3.2, on the same dies, pads and pins. One change reaches the pins. Each walker reads up to four string entries ahead of the glyph in hand, and passes over an entry whose code has a descriptor with no words, or whose ``x_q`` is 7680 or more, without reading its descriptor (section Walkers and rate). Four layers of 16 narrow glyphs with a blank entry before each but the first compose in 1,945 cycles, and four layers of 32 narrow glyphs side by side in 1,944. One layer stays at 506 cycles, four layers of overlapping pairs at 2,036 and the workload's four full-width layers at 1,946. The queue and the code bits add 540 registers, and synthesis gives 60,920 cells for the grade and 66,305 for the derivative.
+
+The post-route stage also gives an SRAM input over its slew limit a stronger driver, because its counts of slew violations leave SRAM pins out.
+
+Sign-off gives release 2.3 SIGNOFF PASS under revision 0.1.4 (run 25) and fails release 3.3 on its RTL check, which reports glyph cache registers whose next states differ from the RTL while the equivalence proof of the placed netlist finds none. Neither is signed off, because of that failure and because the utilization target misses on both, and on the grade the clock-path slew (section Clock slew) and the host link reset's assertion edge miss as well.

@@ -1,92 +1,100 @@
 # okenite-cg
 
-okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: 11 SRAMs and 84 pads. Two levels ship from this tree, both built from `rtl/`. Release 2.2 is the 135 MHz speed grade of the core (slow corner) on the 3,000 um die, pads and pin order of the 120 MHz line (releases 1.0 to 1.3) and of release 2.0. Release 3.2 is the derivative with twice the glyph cache (64 tiles behind eight 1024x64 coverage banks) at 120 MHz on release 3.0's die of 3,232 um with the same pads in the same order. Both turn each layer's prefetch to the next field on its own, so a layer that enters on a field's last line holds no other back, and compose narrow glyphs side by side within the specified rate, two faults of releases 2.1 and 3.1.
+okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: 11 SRAMs and 84 pads. Two levels ship from this tree, both built from `rtl/`. Release 2.3 is the 135 MHz speed grade of the core (slow corner) on the 3,000 um die, pads and pin order of the 120 MHz line (releases 1.0 to 1.3) and of release 2.0. Release 3.3 is the derivative with twice the glyph cache (64 tiles behind eight 1024x64 coverage banks) at 120 MHz on release 3.0's die of 3,232 um with the same pads in the same order. In both a string entry that is skipped (a glyph code whose descriptor has no words, or no ink on screen) no longer holds back the glyphs after it, a fault of releases 2.2 and 3.2. Neither level is signed off. Sign-off gives SIGNOFF PASS for the grade and fails the derivative on its RTL check alone, and the project's own scripts find the utilization target missed on both and, on the grade, two more misses, all listed under Open items.
 
-![Routed chip, release 2.2](doc/routed.png)
+![Routed chip, release 2.3](doc/routed.png)
 
-![Routed derivative, release 3.2](doc/routed64.png)
+![Routed derivative, release 3.3](doc/routed64.png)
 
 ## Targets
 
-Each column gives one release's figures, named with its run and commit: releases 3.2 and 2.2 are run 24's layouts of the RTL of commit 0dd74e0 with the flow of commit 9d77158, releases 3.1 and 2.1 run 22's layouts of commit 9ac83a0, release 3.1 signed off in run 23 on the same layout. Releases 3.0 and 2.0 are in the release notes. Figures are at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4), with the platform's (0.1.3) after it where they differ for releases 3.1 and 2.1; releases 3.2 and 2.2 were not run under 0.1.3. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout. Release 1.3 and earlier are in the [release notes](doc/release_notes.rst).
+Each column gives one release's figures, named with its run and commit: releases 3.3 and 2.3 are run 25's layouts of the RTL of commit d8bd813 with the flow of commit 814c60f, and releases 3.2 and 2.2 run 24's layouts of the RTL of commit 0dd74e0 with the flow of commit 9d77158. Releases 3.1 to 2.0 are in the release notes. Figures are at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4); releases 3.3 to 2.2 were not run under 0.1.3. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout. Release 1.3 and earlier are in the [release notes](doc/release_notes.rst).
 
-| target | limit or goal | release 3.2, 64 tiles, 120 MHz (run 24) | release 2.2, 135 MHz (run 24) | release 3.1 (runs 22 and 23) | release 2.1 (run 22) |
+| target | limit or goal | release 3.3, 64 tiles, 120 MHz (run 25) | release 2.3, 135 MHz (run 25) | release 3.2 (run 24) | release 2.2 (run 24) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under 0.1.4, 30 checks, the kit's extra DRC rules in a run of their own (run 24) | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 24) | SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23) | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
-| core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.409 ns (func); shift +1.143 ns | setup +0.354 ns (func); shift +3.222 ns | setup +0.183; +0.297 ns (func); shift +2.960; +3.044 ns | setup +0.209; +0.292 ns (func); shift +1.497; +1.531 ns |
-| hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0304 ns, both modes | +0.0306 ns, both modes | +0.0299; +0.0434 ns, both modes | +0.0307 ns, both modes; +0.042 ns, both modes |
-| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 0.6 ps of hold and 8.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.2`) | within 0.5 ps of hold and 8.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) | within 1.9 ps of hold and 1.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.1`) | within 0.4 ps of hold and 11.6 ps of setup at every mode and corner under both revisions (`make eco-correlation`) |
-| clocks | built trees, clock-pin slew ≤ 150 ps at typical | latency 3.75 ns, skew 0.417 ns, slew 61 ps | latency 2.93 ns, skew 0.348 ns, slew 57 ps | latency 3.87 ns, skew 0.383 ns, slew 60 ps | latency 3.49 ns, skew 0.368 ns, slew 58 ps; 0.1.3 latency 3.49 ns, skew 0.368 ns, slew 56 ps |
-| clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2299 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2210 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2133 ns at worst, `u_pad_pix_clk/p2c`; 0.2127 ns (0.1.3) (own) | 0.2183 ns at worst, `clkbuf_2_3__f__001214_/A`; 0.2151 ns (own) |
-| board edge at the clock inputs | the data inputs' 0.5 ns | 0.5 ns | 0.5 ns | 0.5 ns; the clock pads' outer pins held to the pads' own limits | 0.5 ns, the same |
-| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.383 ns (slow), output hold +0.291 ns (fast) | output setup +1.415 ns (slow), output hold +0.328 ns (fast) | output setup +1.408 ns (slow), output hold +0.299 ns (fast) | output setup +1.406 ns, output hold +0.376 ns; +1.436 ns and +0.390 ns (0.1.3) |
-| pixel clock insertion | at most 3.5 ns | 2.287 / 1.432 / 0.949 ns at slow / typical / fast (own) | 2.282 / 1.413 / 0.917 ns at slow / typical / fast (own) | 2.316 / 1.427 / 0.925 ns at slow / typical / fast (own); 2.304 / 1.418 / 0.918 ns (0.1.3, own, run 23) | 2.320 / 1.444 / 0.955 ns (own); 2.294 / 1.423 / 0.936 ns (0.1.3, own) |
-| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.654 ns, tree 0.41 ns after its mux; pixel link +1.998 ns, tree 1.32 ns (`make reset-assertion`) | host link +0.608 ns, tree 1.83 ns after its mux; pixel link +2.491 ns, tree 0.96 ns (`make reset-assertion`) | host link +0.356 ns, tree 0.94 ns after its mux; pixel link +2.568 ns, tree 0.94 ns (`make reset-assertion`); host link +0.476 ns, pixel link +2.685 ns (0.1.3, run 23) | host link +0.245 ns, tree 1.71 ns after its mux; pixel link +1.592 ns, tree 0.73 ns; host link +0.460 ns, pixel link +1.734 ns (0.1.3) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS under 0.1.4, **SIGNOFF FAIL** under 0.1.4, 29 checks passed and `rtl` failed: 165 glyph cache registers whose next states differ from the RTL, where equivalence proves the placed netlist equal to `rtl/` (run 25); the kit's extra DRC rules not run; **not signed off** | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 25); **not signed off**: utilization, clock-path slew and the host link reset's assertion edge (own) miss and are listed | SIGNOFF PASS under 0.1.4, 30 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed |
+| core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.558 ns (func); shift +2.633 ns | setup +0.067 ns (func); shift +2.514 ns | setup +0.409 ns (func); shift +1.143 ns | setup +0.354 ns (func); shift +3.222 ns |
+| hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0221 ns, both modes | +0.0298 ns, both modes | +0.0304 ns, both modes | +0.0306 ns, both modes |
+| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 0.8 ps of hold and 8.4 ps of setup, but **20.7 ps** of setup in shift mode at the slow corner, under 0.1.4 (`make eco-correlation RELEASE=3.3`): a miss | within 0.8 ps of hold and 13.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) | within 0.6 ps of hold and 8.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.2`) | within 0.5 ps of hold and 8.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) |
+| clocks | built trees, clock-pin slew ≤ 150 ps at typical | latency 3.57 ns, skew 0.362 ns, slew 64 ps | latency 3.60 ns, skew 0.424 ns, slew 61 ps | latency 3.75 ns, skew 0.417 ns, slew 61 ps | latency 2.93 ns, skew 0.348 ns, slew 57 ps |
+| clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2160 ns at worst, `u_pad_pix_clk/p2c` (own) | **0.2863 ns** at `clkbuf_leaf_0__001198_/A`, eight pins over (own): a miss | 0.2299 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2210 ns at worst, `u_pad_pix_clk/p2c` (own) |
+| board edge at the clock inputs | the data inputs' 0.5 ns | 0.5 ns | 0.5 ns | 0.5 ns | 0.5 ns |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.516 ns (slow), output hold +0.286 ns (fast) | output setup +1.414 ns (slow), output hold +0.323 ns (fast) | output setup +1.383 ns (slow), output hold +0.291 ns (fast) | output setup +1.415 ns (slow), output hold +0.328 ns (fast) |
+| pixel clock insertion | at most 3.5 ns | 2.230 / 1.392 / 0.915 ns at slow / typical / fast (own) | 2.269 / 1.409 / 0.928 ns at slow / typical / fast (own) | 2.287 / 1.432 / 0.949 ns at slow / typical / fast (own) | 2.282 / 1.413 / 0.917 ns at slow / typical / fast (own) |
+| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.297 ns, tree 0.61 ns after its mux; pixel link +2.493 ns, tree 1.24 ns (`make reset-assertion`) | host link **−0.366 ns** at 20 scan converter endpoints, tree 1.50 ns after its mux: a miss; pixel link +0.809 ns, tree 1.83 ns (`make reset-assertion`) | host link +0.654 ns, tree 0.41 ns after its mux; pixel link +1.998 ns, tree 1.32 ns (`make reset-assertion`) | host link +0.608 ns, tree 1.83 ns after its mux; pixel link +2.491 ns, tree 0.96 ns (`make reset-assertion`) |
 | crossing bounds | at most one core period | 8.333 ns (own) | 7.407 ns (own) | 8.333 ns (own) | 7.407 ns (own) |
 | die area | 3,000 um square for the grade; 3,232 um square (10,445,824 um2) for the derivative | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) |
-| core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | **56.7%** on a 2,492.8 um core, 58.0% with the spare groups (own): a miss; 56.0% at best with the trial settings of run 24 | **55.6%** on 2,260 um, 56.8% with them (own): a miss; 53.9% at best with the trial settings of run 24 | **57.0%** on a 2,492.8 um core, 58.3% with the spare groups (own): a miss | **55.3%** on 2,260 um, 56.5% with them (own): a miss |
-| power | the higher of the workload's two marked lines | 58.3 mW busy line, 50.4 mW cold-cache line | 61.1 mW busy line, 53.5 mW cold-cache line | 59.5; 59.2 mW busy line, 51.3; 51.0 mW cold-cache line | 60.1 mW busy line, 52.7 mW cold-cache line; 59.7 mW busy line (0.1.3) |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.250% at sign-off (busy line); at most 0.31% at 1.25 × (own) | 0.240% at sign-off (busy line); at most 0.32% at 1.25 × (own) | 0.263% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.237% at sign-off (busy line), 0.255% cold-cache line; at most 0.32% at 1.25 × (own); 0.234% at sign-off, at most 0.31% at 1.25 × (0.1.3, own) |
-| electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.4% worst (VSS, Metal1, busy line), 36.2% on the cold-cache line (own) | 43.7% worst (VSS, TopMetal1, cold-cache line), 39.6% on the busy line (own) | 35.7% worst VDD segment (Metal1, busy line) ; 52.8% worst VSS segment (Metal1, busy line) (own) | 43.0% worst (VSS, TopMetal1, cold-cache line), 39.0% on the busy line (own); 42.6% worst (VSS, TopMetal1, cold-cache line, 0.1.3, own) |
+| core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | **58.3%** on a 2,492.8 um core, 59.5% with the spare groups (own): a miss | **58.2%** on 2,260 um, 59.4% with them (own): a miss | **56.7%** on a 2,492.8 um core, 58.0% with the spare groups (own): a miss; 56.0% at best with the trial settings of run 24 | **55.6%** on 2,260 um, 56.8% with them (own): a miss; 53.9% at best with the trial settings of run 24 |
+| power | the higher of the workload's two marked lines | 59.8 mW busy line, 51.7 mW cold-cache line | 63.5 mW busy line, 56.0 mW cold-cache line | 58.3 mW busy line, 50.4 mW cold-cache line | 61.1 mW busy line, 53.5 mW cold-cache line |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.258% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.260% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.250% at sign-off (busy line); at most 0.31% at 1.25 × (own) | 0.240% at sign-off (busy line); at most 0.32% at 1.25 × (own) |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.9% worst (VSS, Metal1, cold-cache line), 35.4% on the busy line (own) | 44.2% worst (VSS, TopMetal1, cold-cache line), 43.0% on the busy line (own) | 36.4% worst (VSS, Metal1, busy line), 36.2% on the cold-cache line (own) | 43.7% worst (VSS, TopMetal1, cold-cache line), 39.6% on the busy line (own) |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer (own) | no place closer (own) |
-| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.2`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included, LVS clean (run 23); 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers, the kit's extra rules included (run 22, and again in `make drc-extra`, run 23), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
-| tie nets | one tie each, no buffer behind it, loads within 80 um | 4,617 ties for 15,920 loads, farthest 73.3 um | 4,338 ties for 15,615 loads, farthest 59.4 um | 4,658 ties for 15,722 loads, farthest 79.5 um (`make check-ties`) | 4,309 ties for 15,282 loads, farthest 59.5 um |
-| global route | no overflow | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **5 gcell edges 5 tracks over**, with free tracks; detailed routing clean | **6 gcell edges 6 tracks over**, with free tracks; detailed routing clean | **6 edges 6 tracks over**, with free tracks; detailed routing clean |
-| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,343 registers (own) | 16 chains of 171 to 1,269 registers (own) | 16 chains of 171 to 1,332 registers (own) | 16 chains of 171 to 1,257 registers (own) |
+| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (591 main rules; the extra rules not run: the run was stopped for memory), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.2`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
+| tie nets | one tie each, no buffer behind it, loads within 80 um | 4,663 ties for 16,244 loads, farthest 74.2 um | 4,411 ties for 16,101 loads, farthest 58.9 um | 4,617 ties for 15,920 loads, farthest 73.3 um | 4,338 ties for 15,615 loads, farthest 59.4 um |
+| global route | no overflow | **1 gcell edge 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **5 gcell edges 5 tracks over**, with free tracks; detailed routing clean |
+| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,382 registers (own) | 16 chains of 171 to 1,307 registers (own) | 16 chains of 171 to 1,343 registers (own) | 16 chains of 171 to 1,269 registers (own) |
 | control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | the same | none in 21,935 samples, RTL and final netlist (own) | the same |
-| blit rate | four full-width layers at odd x at most 2,016 cycles; about 480 a layer plus fill; overlapping pairs at most 2,016 plus one per group where a third glyph starts | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,984; **2,041** with four layers of them at one x (bench and run 24) | the same | 1,946; one layer 506; overlapping pairs 2,036 against 2,076 (bench) | the same |
-| content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) | whole, bit 1 clear (`cache_wrap64`) | whole, bit 1 clear (`cache_wrap`) |
+| blit rate | at any x at most 2,016 cycles with every tile cached, no two glyphs of a layer overlapping and at most four bank words a group; about 480 a layer plus fill; overlapping pairs at most 2,016 plus one per group where a third glyph starts | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,944; narrow glyphs with blank entries between them 1,945 (bench); **2,064** for 31 entries a layer left of x 1920 with their ink past the screen (a probe, run 25) | the same | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,984; **2,164** with a blank entry between narrow glyphs (bench of run 25 on its RTL); 2,045 with four layers of narrow glyphs at one x, beyond the four words a group | the same |
+| content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) |
 | keyer latency | at most 6 pixel clocks, fixed | 4 (bench assertion) | 4 | 4 (bench assertion) | 4 |
-| testbench, coverage, mutants | 90% lines and branches | 99.76% and 99.68%; 30/30 and 20/20 | 99.76% and 99.51%; 30/30 and 20/20 | 99.75% and 99.50%; 30/30 and 20/20 | 99.75% and 99.49%; 30/30 and 20/20 |
-| testbench time | all runs under 40 s together | **45.2 s** for the twelve runs in run 24's sign-off run: a miss | **43.0 s** in run 24's sign-off run: a miss | **42 s** and **56 s** for the twelve runs in run 23's sign-off runs (sign-off's bench check): a miss | **48 s** in the bench check alone (run 23): a miss |
-| spare cells | a whole group within 150 um of every register | 175 groups; farthest register 132.0 um (own) | 165 groups; farthest register 125.2 um (own) | 173 groups; farthest register 137.1 um (own, `make spare-reach RELEASE=3.1`) | 158 groups; farthest register 126.5 um (own) |
-| cells | about 31,000; ceiling 68,000 for the derivative | 64,122 synthesized (sign-off's count), 91,011 placed | 58,646 synthesized (sign-off's count), 84,277 placed | 63,307 synthesized (sign-off's count), 92,032 placed | 57,989 synthesized (sign-off's count), 83,478 placed |
+| testbench, coverage, mutants | 90% lines and branches | 99.64% and 99.52%; 30/30 and 20/20 | 99.64% and 99.35%; 30/30 and 20/20 | 99.76% and 99.68%; 30/30 and 20/20 | 99.76% and 99.51%; 30/30 and 20/20 |
+| testbench time | all runs under 40 s together | **50.2 s** for the twelve runs in run 25's sign-off run: a miss | **44.2 s** in run 25's sign-off run: a miss | **45.2 s** for the twelve runs in run 24's sign-off run: a miss | **43.0 s** in run 24's sign-off run: a miss |
+| spare cells | a whole group within 150 um of every register | 171 groups; farthest register 133.1 um (own) | 167 groups; farthest register 127.2 um (own) | 175 groups; farthest register 132.0 um (own) | 165 groups; farthest register 125.2 um (own) |
+| cells | about 31,000; ceiling 68,000 for the derivative | 66,270 synthesized (sign-off's count), 93,127 placed | 60,885 synthesized (sign-off's count), 89,053 placed | 64,122 synthesized (sign-off's count), 91,011 placed | 58,646 synthesized (sign-off's count), 84,277 placed |
 
 Every exception, the worst path of each path group and the post-route stage's figures before and after are in the run records.
 
 ## Open items
 
-These stay open at releases 2.2 and 3.2. The release notes give each in full.
+These stay open at releases 2.3 and 3.3. The release notes give each in full.
 
-- Utilization misses on both levels: release 2.2 holds 55.6% of the free core and release 3.2 56.7%, against 52% (own, `make own-checks`). The cores were sized before the blitter lanes' return buffers (1,616 registers, releases 2.1 and 3.1) and the walkers' read-ahead (160 registers), inside the grade's frozen die and the derivative's locked die area goal. Three attempts missed: three-word return buffers (one layer then took 523 cycles against 506), synthesis at high effort and for area (no smaller netlist), and layout settings (clock trees aimed at 130 ps, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead), which reached 53.9% and 56.0%, the best figures, but left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns, so the layouts keep the settings of releases 2.1 and 3.1 (run 24). Both are rows of `signoff/pending`. The derivative's placed design is over the target as well (52.5%), which CI's floorplan check reports as that listed miss.
-- The bench's twelve runs take more than the 40 s together that sign-off asks for: 43.0 s for the grade and 45.2 s for the derivative in run 24's sign-off runs, which ran side by side, and 43 s and 46 s in the CI checks of a clean clone. The field wrap case `cache_wrap` now needs two fields of 40 lines. A row of `signoff/pending`.
-- Four layers of glyphs four pixels wide, each straddling two words and all at the same x, compose in 2,041 cycles, over the 2,016 asked for any x: every pass needs two bank words, and the lanes share one bank read a cycle. The same glyphs spread over the line take 1,984.
-- Global routing ends with 5 gcell edges 5 tracks over their adjusted capacity on the grade and 2 edges 2 tracks on the derivative, all with free tracks; detailed routing is clean (0 router violations).
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.2 and 3.2 have not been written (`make views`). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date; in run 24 this spoiled the grade's first sign-off run.
-- The interface allows 64 pixel clocks of horizontal blanking, and the bench's lines keep 280, so the field wrap case and the directed runs of run 24 give the renders before line 0 more time than the tightest video timing would.
+- Sign-off's RTL check fails on the derivative (release 3.3): it reports 165 glyph cache registers (`write_back_key`, `push_key` and others) whose next states differ from the RTL. The equivalence proof of the same placed netlist against `rtl/` at 16 sets (`make equiv-derivative`, registers free) ends EQUIVALENT, the grade passes the check, and release 3.2's netlist passed it. The cause was not found in run 25. A row of `signoff/pending`.
+- The derivative's post-route stage reads setup in shift mode at the slow corner 20.7 ps apart from sign-off, against the 20 ps allowed (`make eco-correlation RELEASE=3.3`).
+- Utilization misses on both levels: release 2.3 holds 58.2% of the free core and release 3.3 58.3%, against 52% (own, `make own-checks`). The cores were sized before the blitter lanes' return buffers (1,616 registers, releases 2.1 and 3.1), the walkers' read-ahead (160 registers, releases 2.2 and 3.2) and their entry queues with the blitter's bits for codes with no words (540 registers), inside the grade's frozen die and the derivative's locked die area goal. Three attempts missed on the RTL of releases 2.2 and 3.2: three-word return buffers (one layer then took 523 cycles against 506), synthesis at high effort and for area (no smaller netlist), and layout settings (clock trees aimed at 130 ps, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead), which reached 53.9% and 56.0%, the best figures, but left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns, so the layouts keep the settings of releases 2.1 and 3.1 (run 24). Both are rows of `signoff/pending`, and CI's floorplan check reports each placed design over the target as that listed miss.
+- Clock-path slew on the grade: eight pins over 0.232 ns, the inputs of the four leaf buffers of one gated clock net in each mode, worst 0.2863 ns (own, `make own-checks`). One 8-drive buffer drives them over 1,704 um of wire, and the post-route stage repairs no clock net. Not attempted yet; a row of `signoff/pending`.
+- The host link reset's assertion edge on the grade misses 7.407 ns by 0.366 ns at 20 scan converter endpoints (`make reset-assertion`). The path runs through the cleared register `u_core.u_parser.outline_wr_valid`, whose net gained the blitter's 64 bits for codes with no words as loads and was rebuffered into a slow chain. The derivative keeps +0.297 ns at 8.333 ns. Not attempted yet; registering the blitter's copy of the descriptor writes would take those loads off the net. A row of `signoff/pending`.
+- The bench's twelve runs take more than the 40 s together that sign-off asks for: 44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs. A row of `signoff/pending`.
+- Entries left of x 1920 whose ink lies past the screen's edge still need their descriptors, and the four walkers share one descriptor read a cycle. One glyph and 31 such entries on each of four layers compose in 2,064 cycles, over the 2,016 of the specification (a directed run of the bench, run 25). Blank entries and entries at x 1920 or beyond cost no descriptor read.
+- Global routing ends with 2 gcell edges 2 tracks over their adjusted capacity on the grade and 1 edge 2 tracks on the derivative, all with free tracks; detailed routing is clean (0 router violations).
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.3 and 3.3 have not been written (`make views`), and the own scripts' planted faults (`make checks-faults`) were not run on the new layouts. A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date.
+- The interface allows 64 pixel clocks of horizontal blanking, and the bench's lines keep 280, so the field wrap case and the directed runs of runs 24 and 25 give the renders before line 0 more time than the tightest video timing would.
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
 - The link reset check leaves out the pixel FIFO's words and the line reader's group data, and takes a reset input that enters logic directly as held once it arrives before the earliest change of a cleared register.
 - The bench's SRAM select check sees an idle select only while the word it reads has not been written.
-- Sign-off's RTL check rests 155 of 57,481 compare points on 20,000 random cycles for release 2.2 and 153 of 60,488 for release 3.2 (run 24).
+- Sign-off's RTL check rests 155 of 59,101 compare points on 20,000 random cycles for release 2.3 and 206 undecided with 165 reported as differing for release 3.3 (run 25).
 - The own drop and electromigration script judges vias and the narrowest segments at one cut or the narrowest width.
 - The cells stand against the plan's 31,000 (figures above). The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
 - The derivative's workload keeps 30 keys, since a flush of 64 takes longer than a field to render. The scan converter is not fenced as the plan put it.
-- Releases 2.0 to 3.1, which are released and stay as they are, keep their faults: releases 2.0 and 3.0 the field wrap and lane faults, and releases 2.1 and 3.1 the late layer's hold on the prefetch and the narrow glyphs' rate. Release 2.0's layout also keeps two tie nets behind inverters, and release 3.0 misses the spare reach by 0.4 um (150.4 um against 150 um).
+- Releases 2.0 to 3.2, which are released and stay as they are, keep their faults: releases 2.0 and 3.0 the field wrap and lane faults, releases 2.1 and 3.1 the late layer's hold on the prefetch and the narrow glyphs' rate, and releases 2.2 and 3.2 the stall on skipped string entries (2,164 cycles for narrow glyphs with a blank entry between them). Release 2.0's layout also keeps two tie nets behind inverters, and release 3.0 misses the spare reach by 0.4 um (150.4 um against 150 um).
 
 ## Releases
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
-| 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
-| 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23, on run 22's layout); hand-off views read back 5 of 5 |
-| 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run) |
-| 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
-| 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 9 of 9 under each |
+| 3.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the derivative laid out again with walkers that read four entries ahead and pass over blank entries and entries past the screen without their descriptors, and a post-route stage that gives a slow SRAM input a stronger driver | **not signed off**: SIGNOFF FAIL under 0.1.4, 29 checks passed and `rtl` failed (run 25); the kit's extra DRC rules not run; own scripts 8 of 9, utilization the miss |
+| 2.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the 135 MHz grade laid out again with the same mends | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 25); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 7 of 9, utilization and clock-path slew the misses, and the host link reset's assertion edge misses by 0.366 ns |
+| 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | **not signed off**: SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
+| 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
+| 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | **not signed off**: SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23, on run 22's layout); hand-off views read back 5 of 5; own scripts 8 of 9, utilization the miss |
+| 2.1 | 9ac83a0 | 22 | the 135 MHz grade laid out again from `rtl/` with the same mends, its tie nets whole through global placement | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 22); under 0.1.3 the layout, timing and power checks pass (20 of 21, the goal of the bench figure not measured in that run); own scripts 8 of 9, utilization the miss |
+| 3.0 | 9412241 | 21 | the derivative with a 64-tile cache (16 sets, eight 1024x64 coverage banks) at 120 MHz on a 3,232 um die with release 2.0's pads in the same order | **not signed off**: SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 31 checks each, frozen pin order, die area goal met; own scripts 9 of 9 and the link reset assertion under each; views read back 5 of 5; the kit's 272 extra DRC rules 0 markers; spare reach 150.4 um against 150 um, run after the release run (a listed miss) |
+| 2.0 | 8e4b3b9 | 18 | the 135 MHz speed grade on release 1.3's die, pads and pin order | SIGNOFF PASS under cell Liberty 0.1.3 and 0.1.4, 30 checks each; own scripts 9 of 9 under each; the tie net check written for release 3.0 later finds two tie nets behind inverters |
 | 1.3 | 3941229 | 17 | metal-only ECO on release 1.2's spare cells for a broken reference | SIGNOFF PASS under 0.1.3 and 0.1.4; own scripts 8 of 8 under each |
 | 1.2 | d317150 | 16 | functional ECO that fixes the starved line, and 133 spare-cell groups | SIGNOFF PASS under 0.1.3 and 0.1.4 |
 | 1.1 | 059e218 | 15 | library ECO for cell Liberty 0.1.4 | SIGNOFF PASS under 0.1.3 and 0.1.4 |
 | 1.0 | 4f2139b | 13 | first release | SIGNOFF PASS under 0.1.3 |
 
-This tree builds releases 2.2 and 3.2. `make signoff` picks the level by `RELEASE`, and builds release 2.2 when none is given; `RELEASE=3.2` takes every target to the derivative. Releases 2.1 and 3.1 rebuild at commit bd7ea06 (`make signoff RELEASE=3.1` there). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b (`make signoff RELEASE=1.3` and so on there): run 22 rebuilt releases 2.0 and 3.0 there with their released checksums (`final.def` 01291662 and 68e2ce31). The stages of the 120 MHz line, the library, functional and metal-only ECO scripts, their patches and unchanged-netlist script stay in `flow/` and `tests/cases/`, outside `make signoff` and CI, and run at that commit. Release 2.0's and 3.0's text of every RTL file changed since stands in `release/`.
+This tree builds releases 2.3 and 3.3. `make signoff` picks the level by `RELEASE`, and builds release 2.3 when none is given; `RELEASE=3.3` takes every target to the derivative. Releases 2.2 and 3.2 rebuild at commit 9889b81 and releases 2.1 and 3.1 at commit bd7ea06 (`make signoff RELEASE=3.2` and so on there). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b (`make signoff RELEASE=1.3` and so on there): run 22 rebuilt releases 2.0 and 3.0 there with their released checksums (`final.def` 01291662 and 68e2ce31). The stages of the 120 MHz line, the library, functional and metal-only ECO scripts, their patches and unchanged-netlist script stay in `flow/` and `tests/cases/`, outside `make signoff` and CI, and run at that commit. Release 2.0's and 3.0's text of every RTL file changed since stands in `release/`.
 
 ## RTL freeze
 
-The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that the utilization rule gave then (a core of 2,240 um in a die of 3,000 um) holds for releases 1.0 to 1.3. The grade's core of 2,260 um and the derivative's core of 2,492.8 um in a die of 3,232 um come from the same rule at the freezes of releases 2.0 (commit 941653b) and 3.0 (commit a2880ce), held by the locked die area goals and by goals in `signoff/okenite135.toml`. Releases 2.1, 2.2, 3.1 and 3.2 keep those outlines (see Open items). `rtl/` holds one design: without the define it is the 135 MHz grade (8 cache sets), and with `OKENITE_CACHE_SETS=16` (`design64.json`) the derivative. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
+The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that the utilization rule gave then (a core of 2,240 um in a die of 3,000 um) holds for releases 1.0 to 1.3. The grade's core of 2,260 um and the derivative's core of 2,492.8 um in a die of 3,232 um come from the same rule at the freezes of releases 2.0 (commit 941653b) and 3.0 (commit a2880ce), held by the locked die area goals and by goals in `signoff/okenite135.toml`. Releases 2.1 to 2.3 and 3.1 to 3.3 keep those outlines (see Open items). `rtl/` holds one design: without the define it is the 135 MHz grade (8 cache sets), and with `OKENITE_CACHE_SETS=16` (`design64.json`) the derivative. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
 
 | commit | change | reason |
 |---|---|---|
+| d8bd813 | `rtl/blitter.sv`: one bit for each glyph code, set when the host writes a descriptor with no words, and `rtl/blit_walker.sv`: an entry whose code has that bit, or whose `x_q` is 7680 or more, is passed over as it is read, without its descriptor (`rtl/okenite_core.sv` takes the outline writes to the blitter) | one glyph and 31 blank entries on each of four layers composed in 2,064 cycles against 2,016, because every entry cost a descriptor read (directed runs of the bench) |
+| fd59326 | `rtl/blit_walker.sv`: a queue of four string entries read ahead of the glyph in hand, with their descriptors asked for one after another and their inks kept in the queue | a blank entry between narrow glyphs stalled the walker: the failing bench run `cache_wrap` (`blank_cycles reads 2164, expected 1920 to 2016`) |
 | 0dd74e0 | `rtl/blitter.sv`: near a field's end each layer turns to tile row 0 of the next field on its own, once it has reached its own state on the field's last line. `rtl/blit_walker.sv`: the walker reads the next string entry and asks for its descriptor while a glyph waits for its ink or for a lane. `rtl/blit_lane.sv`: a lane looks up the first tile of the glyph that the walker holds for it while its queue is full | a layer entering on a field's last line held every layer's turn back, and glyphs were missing on lines 0 and 1 of the next field; four layers of narrow glyphs side by side composed in 2,376 cycles against 2,016: the failing bench run `cache_wrap` (`field 12 line 1 pixel 642 : key 000 ... expected key 1f9`, `narrow_cycles reads 2376, expected 1920 to 2016`) |
 | 32da5cd | `rtl/blit_lane.sv`: up to four bank words granted and not yet used, in flight or in a four-word return buffer, where one word waited a whole bank read | one layer composed in 1,471 cycles against about 480 a layer plus fill, and four layers of overlapping pairs in 2,604 against 2,016 plus one for each group where a third glyph starts; the failing bench run `cache_wrap` (`one_layer_cycles reads 1471, expected 480 to 520`) |
 | 8a60aab | `rtl/blitter.sv`: near a field's end the line ahead stays on the field's last line until every layer has reached the tile row it shows there, and only then turns to tile row 0 of the next field | content within the bound lost tiles at the field wrap: the failing bench run `cache_wrap` (field 11 line 32 missing two glyphs, status bit 1 set) |
@@ -97,7 +105,7 @@ The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that t
 | 2c1b0ad | `rtl/output_pixel.sv`: a line that starts without its group 0 is counted in `owed_first` (two bits, held at 3), and the first group that arrives for it later is dropped between lines, so the next line starts with its own group 0 | the failing bench run `underrun` (pending row bench_underrun of releases 1.0 and 1.1): after a starved line the next line showed 6 lit pixels against the model's 227, and every later line of the field starved |
 | fd82e74 | `rtl/output_reader.sv`: a handover that cuts a stream before its group 0 reaches the pixel FIFO leaves a stand-in first group with the cut line's line-0 flag (`cut_first`, `cut_line0`). `rtl/blitter.sv`: a line end that finds line 0 unfinished also hands line 1 over, with no group written, in the next cycle (`show_again`) | the failing bench runs `dr11` (field 2 line 4 pixel 9, key 000 against 27e) and `dr12` (`irq` raised before line 1, video first wrong at field 2 line 2 pixel 9) on release 1.2's RTL: after a `vid_de` glitch or a line 0 cut short, every later line of the field starved |
 
-The first and second changes above are carried into the layout of the 120 MHz line as a functional ECO (release 1.2) and a metal-only ECO on release 1.2's spare cells (release 1.3). The next three are built into release 2.0 and the first commit (a2880ce) into release 3.0. The two before the newest are built into releases 2.1 and 3.1, and the newest (0dd74e0) into releases 2.2 and 3.2.
+The first and second changes above are carried into the layout of the 120 MHz line as a functional ECO (release 1.2) and a metal-only ECO on release 1.2's spare cells (release 1.3). The next three are built into release 2.0 and the first commit (a2880ce) into release 3.0. The next two are built into releases 2.1 and 3.1, 0dd74e0 into releases 2.2 and 3.2, and the two newest (fd59326 and d8bd813) into releases 2.3 and 3.3.
 
 ## Building and testing
 
@@ -109,9 +117,9 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
 Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`, which reports a utilization over the target as a listed miss while the level's row stands in `signoff/pending`), the same check failing on planted faults and on the derivative's placed design with an empty pending list, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit 9d77158, with an empty home, it passed 12 of 12 steps in 13 minutes beside the kit's extra DRC rules on both levels and a level's own scripts (run 24).
 
-`make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.2 is built when none is given. For release 2.2 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`, and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration through `signoff/okenite135_main.toml` or `signoff/okenite64_main.toml`, which leave the kit's extra DRC rules out (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. It then runs the kit's extra DRC rules on the level's GDS in a sign-off run of their own (`make drc-extra`, `signoff/drc_extra135.toml` or `signoff/drc_extra64.toml`, over an hour on one core). Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`.
+`make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.3 is built when none is given. For release 2.3 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics with the figures before and after it in `build/flow135/eco/figures.rst`, and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration through `signoff/okenite135_main.toml` or `signoff/okenite64_main.toml`, which leave the kit's extra DRC rules out (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. It then runs the kit's extra DRC rules on the level's GDS in a sign-off run of their own (`make drc-extra`, `signoff/drc_extra135.toml` or `signoff/drc_extra64.toml`, over an hour on one core). Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`.
 
-`make signoff RELEASE=3.2` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. Its two cell revisions run one after the other. In run 24 the whole runs of both levels without the extra rules ran side by side with 3.5 GB left of the machine's 47 GB at the lowest, so nothing else big should run beside two of them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
+`make signoff RELEASE=3.3` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. Its two cell revisions run one after the other. In run 25 the whole runs of both levels side by side took the machine's 47 GB twice, and the kernel stopped the derivative's run each time, so the two levels must run one after the other, with at most the extra DRC rules beside one of them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
 
 `build/` holds every result and is never committed.
 
