@@ -15,7 +15,7 @@ Release 2.3 passes the whole sign-off under cell Liberty 0.1.4 (``SIGNOFF PASS o
 Open at releases 2.3 and 3.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Sign-off's RTL check fails on the derivative: it reports 165 glyph cache registers (``write_back_key``, ``push_key`` and others) whose next states differ from the RTL. CI's equivalence proof of the same placed netlist against ``rtl/`` at 16 sets, with registers free, ends EQUIVALENT, and the grade passes the check. The cause was not found.
+* Sign-off's RTL check fails on the derivative: it reports 165 glyph cache registers (``write_back_key``, ``push_key`` and others) whose next states differ from the RTL. CI's equivalence proof of the same placed netlist against ``rtl/`` at 16 sets, with registers free, ends EQUIVALENT, as does the same proof of the final netlist, and the grade passes the check. Run alone on the derivative's stage layouts, the check passes the placed layout and fails the layouts from the clock tree stage on (run 26). The cause was not found.
 * The derivative's post-route stage reads setup in shift mode at the slow corner 20.7 ps apart from sign-off, against the 20 ps allowed.
 * Utilization is 58.2% for release 2.3 and 58.3% for release 3.3, against 52%. The walkers' entry queues and the blitter's bits for codes with no words add 540 registers (60,885 and 66,270 synthesized cells). The three attempts of releases 2.2 and 3.2 stand, with 53.9% and 56.0% the best figures.
 * On the grade eight clock-path pins read over 0.232 ns, worst 0.2863 ns, at the inputs of four leaf buffers that one 8-drive buffer drives over 1,704 um of wire. The post-route stage repairs no clock net. No attempt has been made.
@@ -24,7 +24,7 @@ Open at releases 2.3 and 3.3
 * The bench's twelve runs of each level take more than the 40 s together that sign-off asks for (44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs).
 * The bench's lines keep 280 pixel clocks of horizontal blanking, where the interface allows 64.
 * Global routing ends with 2 gcell edges over on the grade and 1 on the derivative, all with free tracks. Detailed routing is clean.
-* The release run on a clean checkout, the whole sign-off under revision 0.1.3, the hand-off views and the own scripts' planted faults have not been run on either level, nor the kit's extra DRC rules on the derivative.
+* The release run on a clean checkout, the whole sign-off under revision 0.1.3 and the hand-off views have not been run on either level. The own scripts' planted faults were found 9 of 9 on both levels, and the kit's extra DRC rules gave 0 markers on the derivative (``make drc-extra RELEASE=3.3``), in run 26.
 * The prefetch rule counts a field's lines from the field before it, so fields of unequal length can miss a tile row's prefetch at the wrap. 1080i's fields are equal.
 * The items that releases 3.2 to 2.0 left open for the link reset check, the own drop and electromigration script, the bench's SRAM select check, the Liberty and SPEF views, the derivative's workload keys and the unfenced scan converter stay as they were.
 

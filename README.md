@@ -12,7 +12,7 @@ Each column gives one release's figures, named with its run and commit: releases
 
 | target | limit or goal | release 3.3, 64 tiles, 120 MHz (run 25) | release 2.3, 135 MHz (run 25) | release 3.2 (run 24) | release 2.2 (run 24) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS under 0.1.4, **SIGNOFF FAIL** under 0.1.4, 29 checks passed and `rtl` failed: 165 glyph cache registers whose next states differ from the RTL, where equivalence proves the placed netlist equal to `rtl/` (run 25); the kit's extra DRC rules not run; **not signed off** | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 25); **not signed off**: utilization, clock-path slew and the host link reset's assertion edge (own) miss and are listed | SIGNOFF PASS under 0.1.4, 30 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** under 0.1.4, 29 checks passed and `rtl` failed: 165 glyph cache registers whose next states differ from the RTL, where equivalence proves the placed and final netlists equal to `rtl/` (run 25; the check alone passes the placed layout and fails from the clock tree stage on, run 26); the kit's extra DRC rules 0 markers in a run of their own (run 26); **not signed off** | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 25); **not signed off**: utilization, clock-path slew and the host link reset's assertion edge (own) miss and are listed | SIGNOFF PASS under 0.1.4, 30 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed |
 | core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.558 ns (func); shift +2.633 ns | setup +0.067 ns (func); shift +2.514 ns | setup +0.409 ns (func); shift +1.143 ns | setup +0.354 ns (func); shift +3.222 ns |
 | hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0221 ns, both modes | +0.0298 ns, both modes | +0.0304 ns, both modes | +0.0306 ns, both modes |
 | post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 0.8 ps of hold and 8.4 ps of setup, but **20.7 ps** of setup in shift mode at the slow corner, under 0.1.4 (`make eco-correlation RELEASE=3.3`): a miss | within 0.8 ps of hold and 13.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) | within 0.6 ps of hold and 8.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.2`) | within 0.5 ps of hold and 8.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) |
@@ -29,7 +29,7 @@ Each column gives one release's figures, named with its run and commit: releases
 | static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.258% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.260% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.250% at sign-off (busy line); at most 0.31% at 1.25 × (own) | 0.240% at sign-off (busy line); at most 0.32% at 1.25 × (own) |
 | electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.9% worst (VSS, Metal1, cold-cache line), 35.4% on the busy line (own) | 44.2% worst (VSS, TopMetal1, cold-cache line), 43.0% on the busy line (own) | 36.4% worst (VSS, Metal1, busy line), 36.2% on the cold-cache line (own) | 43.7% worst (VSS, TopMetal1, cold-cache line), 39.6% on the busy line (own) |
 | TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer (own) | no place closer (own) |
-| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (591 main rules; the extra rules not run: the run was stopped for memory), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.2`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
+| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.3`, run 26), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.2`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
 | tie nets | one tie each, no buffer behind it, loads within 80 um | 4,663 ties for 16,244 loads, farthest 74.2 um | 4,411 ties for 16,101 loads, farthest 58.9 um | 4,617 ties for 15,920 loads, farthest 73.3 um | 4,338 ties for 15,615 loads, farthest 59.4 um |
 | global route | no overflow | **1 gcell edge 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **5 gcell edges 5 tracks over**, with free tracks; detailed routing clean |
 | scan | every chain shifts on the final netlist | 16 chains of 171 to 1,382 registers (own) | 16 chains of 171 to 1,307 registers (own) | 16 chains of 171 to 1,343 registers (own) | 16 chains of 171 to 1,269 registers (own) |
@@ -48,7 +48,7 @@ Every exception, the worst path of each path group and the post-route stage's fi
 
 These stay open at releases 2.3 and 3.3. The release notes give each in full.
 
-- Sign-off's RTL check fails on the derivative (release 3.3): it reports 165 glyph cache registers (`write_back_key`, `push_key` and others) whose next states differ from the RTL. The equivalence proof of the same placed netlist against `rtl/` at 16 sets (`make equiv-derivative`, registers free) ends EQUIVALENT, the grade passes the check, and release 3.2's netlist passed it. The cause was not found in run 25. A row of `signoff/pending`.
+- Sign-off's RTL check fails on the derivative (release 3.3): it reports 165 glyph cache registers (`write_back_key`, `push_key` and others) whose next states differ from the RTL. The equivalence proof of the same placed netlist against `rtl/` at 16 sets (`make equiv-derivative`, registers free) ends EQUIVALENT, and so does the same proof of the final netlist (run 26), the grade passes the check, and release 3.2's netlist passed it. Run 26 ran the check alone (`--only rtl`) on the derivative's stage layouts: the placed layout passes it, and the layouts after the clock tree stage, after routing and after the post-route stage fail it on the same 165 registers. The cause lies in the clock tree stage, which builds the trees and repairs timing, but is not found yet: a tie cell that the post-route stage added with a register's name is not it (the check fails the same with it renamed). A row of `signoff/pending`.
 - The derivative's post-route stage reads setup in shift mode at the slow corner 20.7 ps apart from sign-off, against the 20 ps allowed (`make eco-correlation RELEASE=3.3`).
 - Utilization misses on both levels: release 2.3 holds 58.2% of the free core and release 3.3 58.3%, against 52% (own, `make own-checks`). The cores were sized before the blitter lanes' return buffers (1,616 registers, releases 2.1 and 3.1), the walkers' read-ahead (160 registers, releases 2.2 and 3.2) and their entry queues with the blitter's bits for codes with no words (540 registers), inside the grade's frozen die and the derivative's locked die area goal. Three attempts missed on the RTL of releases 2.2 and 3.2: three-word return buffers (one layer then took 523 cycles against 506), synthesis at high effort and for area (no smaller netlist), and layout settings (clock trees aimed at 130 ps, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead), which reached 53.9% and 56.0%, the best figures, but left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns, so the layouts keep the settings of releases 2.1 and 3.1 (run 24). Both are rows of `signoff/pending`, and CI's floorplan check reports each placed design over the target as that listed miss.
 - Clock-path slew on the grade: eight pins over 0.232 ns, the inputs of the four leaf buffers of one gated clock net in each mode, worst 0.2863 ns (own, `make own-checks`). One 8-drive buffer drives them over 1,704 um of wire, and the post-route stage repairs no clock net. Not attempted yet; a row of `signoff/pending`.
@@ -56,7 +56,7 @@ These stay open at releases 2.3 and 3.3. The release notes give each in full.
 - The bench's twelve runs take more than the 40 s together that sign-off asks for: 44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs. A row of `signoff/pending`.
 - Entries left of x 1920 whose ink lies past the screen's edge still need their descriptors, and the four walkers share one descriptor read a cycle. One glyph and 31 such entries on each of four layers compose in 2,064 cycles, over the 2,016 of the specification (a directed run of the bench, run 25). Blank entries and entries at x 1920 or beyond cost no descriptor read.
 - Global routing ends with 2 gcell edges 2 tracks over their adjusted capacity on the grade and 1 edge 2 tracks on the derivative, all with free tracks; detailed routing is clean (0 router violations).
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.3 and 3.3 have not been written (`make views`), and the own scripts' planted faults (`make checks-faults`) were not run on the new layouts. A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date.
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.3 and 3.3 have not been written (`make views`). The own scripts' planted faults (`make checks-faults`) found 9 of 9 on both new layouts (run 26). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date.
 - The interface allows 64 pixel clocks of horizontal blanking, and the bench's lines keep 280, so the field wrap case and the directed runs of runs 24 and 25 give the renders before line 0 more time than the tightest video timing would.
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
@@ -72,8 +72,8 @@ These stay open at releases 2.3 and 3.3. The release notes give each in full.
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
-| 3.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the derivative laid out again with walkers that read four entries ahead and pass over blank entries and entries past the screen without their descriptors, and a post-route stage that gives a slow SRAM input a stronger driver | **not signed off**: SIGNOFF FAIL under 0.1.4, 29 checks passed and `rtl` failed (run 25); the kit's extra DRC rules not run; own scripts 8 of 9, utilization the miss |
-| 2.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the 135 MHz grade laid out again with the same mends | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 25); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 7 of 9, utilization and clock-path slew the misses, and the host link reset's assertion edge misses by 0.366 ns |
+| 3.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the derivative laid out again with walkers that read four entries ahead and pass over blank entries and entries past the screen without their descriptors, and a post-route stage that gives a slow SRAM input a stronger driver | **not signed off**: SIGNOFF FAIL under 0.1.4, 29 checks passed and `rtl` failed (run 25); the kit's extra DRC rules 0 markers (`make drc-extra RELEASE=3.3`, run 26); own scripts' planted faults 9 of 9 (run 26); own scripts 8 of 9, utilization the miss |
+| 2.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the 135 MHz grade laid out again with the same mends | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 25); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 7 of 9, utilization and clock-path slew the misses, and the host link reset's assertion edge misses by 0.366 ns; own scripts' planted faults 9 of 9 (run 26) |
 | 3.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the derivative laid out again with each layer turning its prefetch at the field wrap on its own and the walkers reading the next entry ahead | **not signed off**: SIGNOFF PASS under 0.1.4, 30 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
 | 2.2 | 0dd74e0 (RTL), 9d77158 (flow) | 24 | the 135 MHz grade laid out again with the same mends | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 24); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 8 of 9, utilization the miss, and their planted faults 9 of 9 |
 | 3.1 | 9ac83a0 | 22, 23 | the derivative laid out again with the prefetch at the field wrap and the lanes' four-word read-ahead mended, the clock inputs at the board's 0.5 ns edge, and the derivative's density boxes 40 um down the banks' sides | **not signed off**: SIGNOFF PASS under 0.1.4 and under 0.1.3, 30 checks each (run 23, on run 22's layout); hand-off views read back 5 of 5; own scripts 8 of 9, utilization the miss |
