@@ -133,6 +133,107 @@ set hold_margin $eco_hold_margin
 # repair_design runs only where a limit is broken, since it also buffers reset nets
 # against crosstalk, which no limit asks for.
 global_route -start_incremental
+
+# clock nets over their slew limit
+# The tree builder prices its wires before routing, and the repair commands leave clock
+# nets alone, so a tree net whose route came out long can hold its loads over the
+# clock-path limit. Such a net's loads are grouped: two loads within clock_split_reach of
+# each other share a group. Each group whose centre lies farther than that from the
+# driver gets a buffer of the tree's leaf strength midway between them, which takes the
+# group off the long wire. The timing repair below then sees the new delays.
+proc clock_slew_nets {} {
+    global block fixed_cells
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/([^/\s]+)\s.*\(VIOLATED\)$} $line -> cell pin] || [dict exists $fixed_cells $cell]} {
+            continue
+        }
+        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $cell]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+proc split_clock_net {net} {
+    global block dbu clock_split_reach
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    # groups by single linkage
+    set groups [lmap iterm $loads {list $iterm}]
+    set reach [expr {$clock_split_reach * $dbu}]
+    set joined 1
+    while {$joined} {
+        set joined 0
+        for {set i 0} {$i < [llength $groups] && !$joined} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < [llength $groups] && !$joined} {incr j} {
+                foreach a [lindex $groups $i] {
+                    lassign [$a getAvgXY] found ax ay
+                    foreach b [lindex $groups $j] {
+                        lassign [$b getAvgXY] found bx by
+                        if {abs($ax - $bx) + abs($ay - $by) <= $reach} {
+                            set joined 1
+                        }
+                    }
+                }
+                if {$joined} {
+                    set groups [lreplace [lreplace $groups $j $j] $i $i [concat [lindex $groups $i] [lindex $groups $j]]]
+                }
+            }
+        }
+    }
+    set buffers 0
+    foreach group $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        if {$distance <= $reach} {
+            continue
+        }
+        set pins [lmap iterm $group {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        set x [expr {($driver_x + $centre_x) / 2.0 / $dbu}]
+        set y [expr {($driver_y + $centre_y) / 2.0 / $dbu}]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+            -location [list $x $y] -buffer_name clock_split -net_name clock_split]
+        set inst [$block findInst [get_full_name $buffer]]
+        set output [[$inst findITerm X] getNet]
+        $output setSigType CLOCK
+        puts [format "eco: clock net %s split, buffer %s at (%.1f, %.1f) um for %d loads %.1f um from the driver" \
+            [$net getName] [$inst getName] $x $y [llength $group] [expr {$distance / double($dbu)}]]
+        incr buffers
+    }
+    return $buffers
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set split_nets [clock_slew_nets]
+foreach net $split_nets {
+    if {![split_clock_net $net]} {
+        puts "eco: clock net [$net getName] is over its slew limit with no group beyond $clock_split_reach um"
+    }
+}
+puts "eco: [llength $split_nets] clock nets over their slew limit before the split"
+
 if {[dict get $before "max slew violations"] || [dict get $before "max capacitance violations"]
     || [dict get $before "max fanout violations"]} {
     repair_design

@@ -9,7 +9,7 @@ import sys
 REVISIONS = {"platform": "0.1.3", "kit": "0.1.4"}
 MODES = ["func", "shift"]
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
-CHECKS = ["setup", "hold", "output_setup", "output_hold", "clock_slew"]
+CHECKS = ["setup", "hold", "output_setup", "output_hold", "clock_slew", "tree_slew"]
 LINE = re.compile(r"^timing (\S+) (\S+) (\S+) (\S+) (-?[0-9.]+) ns at (\S+)$")
 
 # differences allowed between the stage's figures and sign-off's
@@ -85,12 +85,15 @@ def figures(arguments):
                     if check == "clock_slew":
                         if mode == "func" and new > limit:
                             misses.append(f"{cells} {mode} {corner}: clock slew {new:.4f} ns over {limit} at {where}")
+                    elif check == "tree_slew":
+                        if new > limit:
+                            misses.append(f"{cells} {mode} {corner}: clock tree slew {new:.4f} ns over {limit} at {where}")
                     elif new < 0:
                         misses.append(f"{cells} {mode} {corner}: {check} {new:+.4f} ns at {where}")
                 rows.append(row)
 
     header = ["cells", "mode", "corner", "setup (ns)", "hold (ns)", "output setup (ns)", "output hold (ns)",
-              "vid_clk_out c2p slew (ns)"]
+              "vid_clk_out c2p slew (ns)", "tree pin slew (ns)"]
     text = [f"{TITLES[arguments.stage]}: worst slacks before -> after", "", f"Changes: {changes.group(1)}", ""]
     text += table(header, rows)
     pathlib.Path(arguments.out).write_text("\n".join(text))

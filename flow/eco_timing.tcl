@@ -58,4 +58,26 @@ foreach {delay check} {max setup min hold} {
 set pin [get_pins u_pad_vid_clk_out/c2p]
 set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
 puts [format "timing %s clock_slew %.4f ns at u_pad_vid_clk_out/c2p" $label $slew]
+
+# every other pin of the clock trees against the clock-path limit, pads and bond pads
+# left out: the board sets the slew on their nets
+set worst_slew 0.0
+set worst_pin ""
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || [$master isPad] || [$master isCover]} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+if {$worst_pin eq ""} {
+    error "no clock tree pin in $::env(TIMING_DEF)"
+}
+puts [format "timing %s tree_slew %.4f ns at %s" $label $worst_slew $worst_pin]
 puts "timing $label measured"

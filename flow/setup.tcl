@@ -14,7 +14,8 @@ set sram RM_IHPSG13_1P_512x64_c2_bm_bist
 # buffer, an SRAM of another size for the coverage banks with the lead of its clock, and
 # the distance beyond which an SRAM clock tap takes a stronger buffer, whether tie nets
 # stay whole through global placement and how far the routing stage lets a tie stand from
-# its loads, and whether the clock tree stage repairs hold ahead of setup.
+# its loads, whether the clock tree stage repairs hold ahead of setup, and the reach in um
+# of the post-route stage's split of clock nets over their slew limit.
 set func_sdc constraints/func.sdc
 set early_hold_margin 0.1
 set stage_inputs {}
@@ -30,6 +31,7 @@ set sram_tap_reach Inf
 set whole_tie_nets 0
 set tie_reach 60.0
 set hold_before_setup 0
+set clock_split_reach 200.0
 if {[info exists ::env(FLOW_GRADE)]} {
     source $::env(FLOW_GRADE)
 }
