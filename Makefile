@@ -136,17 +136,18 @@ eco-fault: $(FLOW)/routed.def
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
 # 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4.
 #
-# RELEASE picks a shipped level for every target that takes one: release 2.3, the 135 MHz
+# RELEASE picks a shipped level for every target that takes one: release 2.4, the 135 MHz
 # speed grade in $(FLOW135), by default, or with RELEASE=3.3 the 64-tile derivative in
 # $(FLOW64). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b, releases 2.1 and 3.1
-# at commit bd7ea06, and releases 2.2 and 3.2 at commit 9889b81.
-RELEASE ?= 2.3
+# at commit bd7ea06, releases 2.2 and 3.2 at commit 9889b81, and release 2.3 at commit
+# 8708aca.
+RELEASE ?= 2.4
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
 LAYOUT_STAGE_1.2 = eco_function
 LAYOUT_STAGE_1.3 = eco_metal
 LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
-ifeq ($(RELEASE),2.3)
+ifeq ($(RELEASE),2.4)
 FINAL := $(FLOW135)/final
 SIGNOFF_CONFIG := signoff/okenite135.toml
 SIGNOFF_LEVEL := okenite135
@@ -159,7 +160,7 @@ SIGNOFF_LEVEL := okenite64
 SIGNOFF_LAYOUT :=
 RELEASE_FUNC_SDC := constraints/func.sdc
 else
-$(error release $(RELEASE) rebuilds at commit c921f6b (1.0 to 3.0), bd7ea06 (2.1 and 3.1) or 9889b81 (2.2 and 3.2); this tree builds releases 2.3 and 3.3)
+$(error release $(RELEASE) rebuilds at commit c921f6b (1.0 to 3.0), bd7ea06 (2.1 and 3.1), 9889b81 (2.2 and 3.2) or 8708aca (2.3); this tree builds releases 2.4 and 3.3)
 endif
 
 # The platform with the kit's cell Liberty in place of its own, for the stages and
@@ -229,7 +230,7 @@ $(FLOW)/eco_library.gds: $(FLOW)/eco_library_gds.stamp $(FLOW)/sealring.gds
 		|| { rm -f $@; tail -20 $(FLOW)/eco_library_gds.log; exit 1; }
 	@grep -E "^density" $(FLOW)/eco_library_gds.log
 
-.PHONY: eco-library layout kit-cells eco-correlation eco-library-fault
+.PHONY: eco-library layout kit-cells eco-correlation eco-library-fault eco-tree-slew-fault
 eco-library: $(FLOW)/eco_library.def $(FLOW)/eco_library.v $(FLOW)/eco_library.gds
 
 # the release's final layout, netlist and GDS
@@ -238,11 +239,11 @@ layout: $(FINAL).def $(FINAL).v $(FINAL).gds
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
 # revisions: hold within 5 ps, setup within 20 ps, at every mode and corner. Each setup
 # figure is the worse of the registers' and the output ports', as sign-off gives it.
-# Releases 2.3 and 3.3 take the post-route stage.
+# Releases 2.4 and 3.3 take the post-route stage.
 ECO_DIR_1.1 = $(ECO_LIBRARY)
 ECO_DIR_1.2 = $(ECO_FUNCTION)
 ECO_DIR_1.3 = $(ECO_METAL)
-ECO_DIR_2.3 = $(FLOW135)/eco
+ECO_DIR_2.4 = $(FLOW135)/eco
 ECO_DIR_3.3 = $(FLOW64)/eco
 eco-correlation:
 	@test -n "$(ECO_DIR_$(RELEASE))" || { echo "release $(RELEASE) has no ECO stage"; exit 1; }
@@ -265,6 +266,20 @@ eco-library-fault:
 		|| { tail -5 $(ECO_LIBRARY)/correlation_fault.log; echo "the correlation table passed figures of another layout"; exit 1; }
 	@grep -h "^eco_library_table: MISS" $(ECO_LIBRARY)/figures_fault.log $(ECO_LIBRARY)/correlation_fault.log
 	@echo "both tables failed on the released layout's figures"
+
+# Fault case of the tree pin slew in the post-route stage's table. The grade's routed
+# layout, ahead of the stage's split of clock nets, given as the layout after the stage,
+# must miss the clock-path limit at the slow corner in both modes under both revisions.
+eco-tree-slew-fault: $(FLOW135)/eco.def
+	@$(PYTHON_EXE) flow/eco_library_table.py --stage eco figures --before $(GRADE_ECO)/before --after $(GRADE_ECO)/before \
+		--log $(FLOW135)/eco.log --out $(GRADE_ECO)/figures_fault.rst > $(GRADE_ECO)/figures_fault.log; \
+	test $$? -eq 1 || { tail -5 $(GRADE_ECO)/figures_fault.log; echo "the figures table passed the routed layout"; exit 1; }
+	@for case in "kit func" "kit shift" "platform func" "platform shift"; do \
+		grep -q "^eco_library_table: MISS $$case slow: clock tree slew" $(GRADE_ECO)/figures_fault.log \
+			|| { echo "no tree slew miss for $$case slow"; exit 1; }; \
+	done
+	@grep -h "^eco_library_table: MISS .*clock tree slew" $(GRADE_ECO)/figures_fault.log
+	@echo "the figures table failed on the routed layout's tree pin slew"
 
 # ---------------------------------------------------------------------------------------
 # Release 1.2: the functional ECO on release 1.1's layout
@@ -427,7 +442,7 @@ drc-extra:
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D cells=$(CELLS) $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff-drc-extra-$(RELEASE)
 
 # ---------------------------------------------------------------------------------------
-# Release 2.3: the 135 MHz speed grade
+# Release 2.4: the 135 MHz speed grade
 
 # A full rebuild of rtl/ (8 cache sets) at 7.407 ns in $(FLOW135), timed with the kit's cell
 # Liberty (revision 0.1.4) from synthesis on. It runs release 1.0's stages with the
@@ -628,7 +643,7 @@ signoff:
 # with that level's settings (CHECK_SETTINGS).
 CHECK_DEF ?= $(FLOW135)/placed.def
 CHECK_SETTINGS ?= $(GRADE_SETTINGS)
-CHECK_UTILIZATION_ROW ?= utilization_2.3
+CHECK_UTILIZATION_ROW ?= utilization_2.4
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) FLOW_GRADE=$(CHECK_SETTINGS) CHECK_UTILIZATION_ROW=$(CHECK_UTILIZATION_ROW) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(CHECK_DEF:.def=_check.log) 2>&1 \
 		|| { grep -E "^(MISS|Error)" $(CHECK_DEF:.def=_check.log); exit 1; }
@@ -670,7 +685,7 @@ ci-place:
 # The utilization target is missed on both levels and listed in signoff/pending. The check
 # reports a placed design over it as a listed miss while the level's row stands there.
 ci-floorplan: $(FLOW135)/placed.def $(FLOW64)/placed.def
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_2.3
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_2.4
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW64)/placed.def CHECK_SETTINGS=$(DERIVATIVE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_3.3
 
 # constraints and taps of each placed design at every mode and corner
