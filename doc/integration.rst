@@ -205,6 +205,11 @@ Releases 2.3 (the grade) and 3.3 (the derivative) keep the dies, pads, pins, pac
 
 The hand-off views of releases 2.3 and 3.3 have not been written.
 
+Release 2.4
+-----------
+
+Release 2.4 (the grade) keeps release 2.3's die, pads, pins, packets, registers and RTL. Its post-route stage splits one long net of a gated clock tree, so every clock-path pin, the board nets of the clock pins left out, lies within 0.232 ns: worst 0.2178 ns at a core tree buffer input under revision 0.1.4 and 0.2169 ns under 0.1.3 (own, run 27). Its other figures in the table above are release 2.3's: setup +0.067 ns, hold +0.030 ns, 63.5 mW on the busy line and 56.0 mW on the cold-cache line, pixel clock insertion 2.269 / 1.409 / 0.928 ns, output setup +1.414 ns and output hold +0.323 ns, 89,055 placed cells. Its hand-off views have not been written.
+
 Releases 2.2 and 3.2
 --------------------
 

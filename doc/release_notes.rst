@@ -1,7 +1,23 @@
 okenite-cg release notes
 ========================
 
-Releases 1.0 to 3.0 are each one commit whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, gave SIGNOFF PASS. A release is signed off when that run passes and so do the project's own scripts. Releases 1.0 to 2.0 were signed off at their release, though the tie net check written for release 3.0 later found two tie nets behind inverters on release 2.0's layout, a target that its own scripts did not then measure. Release 3.0 is not, because its spare reach misses, and neither are releases 2.1 to 2.3 and 3.1 to 3.3, because their utilization misses, as do the grade's clock-path slew and link reset assertion edge in release 2.3. Each miss is listed with its figure and cause among the open items of its release below. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, releases 2.2 and 3.2 once more with the blitter's later mends, and releases 2.3 and 3.3 with the walkers' mend for skipped entries. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+Releases 1.0 to 3.0 are each one commit whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, gave SIGNOFF PASS. A release is signed off when that run passes and so do the project's own scripts. Releases 1.0 to 2.0 were signed off at their release, though the tie net check written for release 3.0 later found two tie nets behind inverters on release 2.0's layout, a target that its own scripts did not then measure. Release 3.0 is not, because its spare reach misses, and neither are releases 2.1 to 2.4 and 3.1 to 3.3, because their utilization misses, as do the grade's clock-path slew in release 2.3 and its link reset assertion edge in releases 2.3 and 2.4, and release 3.3 fails sign-off's RTL check. Each miss is listed with its figure and cause among the open items of its release below. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, releases 2.2 and 3.2 once more with the blitter's later mends, and releases 2.3 and 3.3 with the walkers' mend for skipped entries. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Release 2.4
+-----------
+
+Release 2.4 is the 135 MHz grade laid out again from the RTL of commit d8bd813, as release 2.3, by a flow whose post-route stage splits clock nets over their slew limit (commit dc7b3ad). Nothing changes at the pins, in the packets or in the registers. On release 2.3 one 8-drive buffer of the gated clock tree of compositor slot 1 drove four leaf buffers in two groups about 1,000 um apart over 1,704 um of routed wire, and their inputs read 0.2862 ns under cell Liberty 0.1.4 and 0.2836 ns under 0.1.3 at the slow corner, in both modes, against the constraints' clock-path limit of 0.232 ns. The post-route stage now groups such a net's loads and puts a buffer midway between the driver and each distant group, here two, and its table fails where a clock tree pin stays over the limit. Every clock-path pin of release 2.4 is within the limit: worst 0.2178 ns (0.1.4) and 0.2169 ns (0.1.3) at ``clkbuf_2_0_0__001223_/A`` (own, run 27), and sign-off's electrical check finds no pin over at any corner or mode under either revision. The derivative's layout is unchanged by the new stage (release 3.3, ``final.def`` f4498253).
+
+Release 2.4 passes the whole sign-off under 0.1.4 (``SIGNOFF PASS okenite135-kit: 32 passed``, run 27), with the kit's extra DRC rules in a run of their own (``make drc-extra``: 0 markers). Under 0.1.3 only the timing, clock and electrical checks ran, and passed. Setup +0.067 ns at 7.407 ns, hold +0.0298 ns, power 63.5 mW on the busy line and 56.0 mW on the cold-cache line, the link resets' assertion edges and the utilization are release 2.3's. It is not signed off, for the reasons below.
+
+Open at release 2.4
+~~~~~~~~~~~~~~~~~~~
+
+* The host link reset's assertion edge misses 7.407 ns by 0.366 ns at 20 scan converter endpoints, as on release 2.3.
+* Utilization is 58.2% against 52%, as on release 2.3.
+* The bench's twelve runs took 96 s together in run 27's sign-off run, with the extra DRC rules and a GDS merge running beside it.
+* The release run on a clean checkout, the whole sign-off and the drop and electromigration scripts under 0.1.3, and the hand-off views have not been run.
+* The other items open at release 2.3 stay open.
 
 Releases 2.3 and 3.3
 --------------------

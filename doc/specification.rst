@@ -730,3 +730,8 @@ Releases 2.3 (the 135 MHz grade) and 3.3 (the derivative) lay out both shipped l
 The post-route stage also gives an SRAM input over its slew limit a stronger driver, because its counts of slew violations leave SRAM pins out.
 
 Sign-off gives release 2.3 SIGNOFF PASS under revision 0.1.4 (run 25) and fails release 3.3 on its RTL check, which reports glyph cache registers whose next states differ from the RTL while the equivalence proof of the placed netlist finds none. Neither is signed off, because of that failure and because the utilization target misses on both, and on the grade the clock-path slew (section Clock slew) and the host link reset's assertion edge miss as well.
+
+Release 2.4
+-----------
+
+Release 2.4 lays out the 135 MHz grade again from the RTL of release 2.3, with a post-route stage that splits a clock net whose load pins are over their slew limit (section Clock slew): it groups the net's loads and puts an 8-drive buffer midway between the driver and each group farther than 200 um from it. On the grade one net of a gated clock tree is split this way, and every clock-path pin lies within 0.232 ns at the slow corner. Nothing changes at the pins. Sign-off gives release 2.4 SIGNOFF PASS under revision 0.1.4 (run 27); it is not signed off, because the utilization target and the host link reset's assertion edge miss, as on release 2.3.
