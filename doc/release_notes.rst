@@ -15,7 +15,7 @@ Open at release 2.4
 
 * The host link reset's assertion edge misses 7.407 ns by 0.366 ns at 20 scan converter endpoints, as on release 2.3.
 * Utilization is 58.2% against 52%, as on release 2.3.
-* The bench's twelve runs took 96 s together in run 27's sign-off run, with the extra DRC rules and a GDS merge running beside it.
+* The bench's twelve runs took 96 s together in run 27's sign-off run, with the extra DRC rules and a GDS merge running beside it, and 84 s in CI with nothing beside them, against 40 s.
 * The release run on a clean checkout, the whole sign-off and the drop and electromigration scripts under 0.1.3, and the hand-off views have not been run.
 * The other items open at release 2.3 stay open.
 

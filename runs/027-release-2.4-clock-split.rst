@@ -45,7 +45,7 @@ Under revision 0.1.4, the whole run (``signoff/okenite135_main.toml -D cells=kit
     PASS  drc          3 of 3 items passed, 4897 s
     SIGNOFF PASS okenite135-kit: 32 passed; not applicable: rebuilt, levels
 
-Setup +0.067 ns (func, slow) and +2.514 ns (shift), hold +0.0298 ns in both modes, latency 3.60 ns, skew 0.424 ns, clock-pin slew 61 ps at typical, power 63.5 mW on the busy line and 56.0 mW on the cold-cache line: release 2.3's figures. The bench runs took 96 s together, with the extra DRC rules and the derivative's GDS merge running beside them.
+Setup +0.067 ns (func, slow) and +2.514 ns (shift), hold +0.0298 ns in both modes, latency 3.60 ns, skew 0.424 ns, clock-pin slew 61 ps at typical, power 63.5 mW on the busy line and 56.0 mW on the cold-cache line: release 2.3's figures. The bench runs took 96 s together, with the extra DRC rules and the derivative's GDS merge running beside them. CI's runs of the bench with nothing beside them took 84 s for the grade and 98 s for the derivative (below).
 
 Under revision 0.1.3 only the timing checks ran (``--only parasitics,slack,clocks,electrical``)::
 
@@ -70,3 +70,8 @@ The kit's extra DRC rules on release 2.4's GDS (``make drc-extra``), run beside 
 Spare reach (``make spare-reach``): 167 whole groups, farthest register 127.2 um, as on release 2.3. The post-route stage against sign-off under 0.1.4 (``make eco-correlation CELL_REVISIONS=kit``): within 0.8 ps of hold and 13.5 ps of setup at every mode and corner.
 
 Not run: the release run on a clean checkout, the whole run under 0.1.3, the cold-cache line under 0.1.3 and the hand-off views of release 2.4. The host link reset assertion miss, the utilization misses and the derivative's items are unchanged and stay open (``signoff/pending``).
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 6c6d533, with an empty home and the machine's PATH, PDK_ROOT and FLOW_HOME: ``12 passed, 0 failed`` in 19 minutes. Its bench runs took 98 s (derivative) and 84 s (grade) in all.

@@ -38,7 +38,7 @@ Each column gives one release's figures, named with its run and commit: release 
 | content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) |
 | keyer latency | at most 6 pixel clocks, fixed | 4 (bench assertion) | 4 | 4 (bench assertion) | 4 |
 | testbench, coverage, mutants | 90% lines and branches | 99.64% and 99.52%; 30/30 and 20/20 | 99.64% and 99.35%; 30/30 and 20/20 | 99.76% and 99.68%; 30/30 and 20/20 | 99.76% and 99.51%; 30/30 and 20/20 |
-| testbench time | all runs under 40 s together | **50.2 s** for the twelve runs in run 25's sign-off run: a miss | **96 s** in run 27's sign-off run, with the extra DRC rules and a GDS merge beside it: a miss | **45.2 s** for the twelve runs in run 24's sign-off run: a miss | **43.0 s** in run 24's sign-off run: a miss |
+| testbench time | all runs under 40 s together | **50.2 s** for the twelve runs in run 25's sign-off run: a miss | **96 s** in run 27's sign-off run, with the extra DRC rules and a GDS merge beside it, and 84 s in CI with nothing beside it: a miss | **45.2 s** for the twelve runs in run 24's sign-off run: a miss | **43.0 s** in run 24's sign-off run: a miss |
 | spare cells | a whole group within 150 um of every register | 171 groups; farthest register 133.1 um (own) | 167 groups; farthest register 127.2 um (own) | 175 groups; farthest register 132.0 um (own) | 165 groups; farthest register 125.2 um (own) |
 | cells | about 31,000; ceiling 68,000 for the derivative | 66,270 synthesized (sign-off's count), 93,127 placed | 60,885 synthesized (sign-off's count), 89,055 placed | 64,122 synthesized (sign-off's count), 91,011 placed | 58,646 synthesized (sign-off's count), 84,277 placed |
 
@@ -52,7 +52,7 @@ These stay open at releases 2.4 and 3.3. The release notes give each in full.
 - The derivative's post-route stage reads setup in shift mode at the slow corner 20.7 ps apart from sign-off, against the 20 ps allowed (`make eco-correlation RELEASE=3.3`).
 - Utilization misses on both levels: release 2.4 holds 58.2% of the free core and release 3.3 58.3%, against 52% (own, `make own-checks`). The cores were sized before the blitter lanes' return buffers (1,616 registers, releases 2.1 and 3.1), the walkers' read-ahead (160 registers, releases 2.2 and 3.2) and their entry queues with the blitter's bits for codes with no words (540 registers), inside the grade's frozen die and the derivative's locked die area goal. Three attempts missed on the RTL of releases 2.2 and 3.2: three-word return buffers (one layer then took 523 cycles against 506), synthesis at high effort and for area (no smaller netlist), and layout settings (clock trees aimed at 130 ps, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead), which reached 53.9% and 56.0%, the best figures, but left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns, so the layouts keep the settings of releases 2.1 and 3.1 (run 24). Both are rows of `signoff/pending`, and CI's floorplan check reports each placed design over the target as that listed miss.
 - The host link reset's assertion edge on the grade misses 7.407 ns by 0.366 ns at 20 scan converter endpoints (`make reset-assertion`). The path runs through the cleared register `u_core.u_parser.outline_wr_valid`, whose net gained the blitter's 64 bits for codes with no words as loads and was rebuffered into a slow chain. The derivative keeps +0.297 ns at 8.333 ns. Not attempted yet; registering the blitter's copy of the descriptor writes would take those loads off the net. A row of `signoff/pending`.
-- The bench's twelve runs take more than the 40 s together that sign-off asks for: 44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs, and 96 s for release 2.4 in run 27's, with the extra DRC rules and a GDS merge running beside it. A row of `signoff/pending`.
+- The bench's twelve runs take more than the 40 s together that sign-off asks for: 44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs, and 96 s for release 2.4 in run 27's, with the extra DRC rules and a GDS merge running beside it. CI's runs in run 27, with nothing beside them, took 84 s for the grade and 98 s for the derivative, so the machine of run 27 runs the bench about twice as slowly as that of run 25. A row of `signoff/pending`.
 - Entries left of x 1920 whose ink lies past the screen's edge still need their descriptors, and the four walkers share one descriptor read a cycle. One glyph and 31 such entries on each of four layers compose in 2,064 cycles, over the 2,016 of the specification (a directed run of the bench, run 25). Blank entries and entries at x 1920 or beyond cost no descriptor read.
 - Global routing ends with 2 gcell edges 2 tracks over their adjusted capacity on the grade and 1 edge 2 tracks on the derivative, all with free tracks; detailed routing is clean (0 router violations).
 - Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.4 and 3.3 have not been written (`make views`). Release 2.4 ran sign-off's timing, clock and electrical checks under 0.1.3 and passed them, and its own clock slew script passes there too (run 27). The own scripts' planted faults (`make checks-faults`) found 9 of 9 on both new layouts (run 26). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date.
@@ -115,7 +115,7 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
     make ci
 
-Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`, which reports a utilization over the target as a listed miss while the level's row stands in `signoff/pending`), the same check failing on planted faults and on the derivative's placed design with an empty pending list, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit 47f62aa, with an empty home, it passed 12 of 12 steps in 8 minutes beside the derivative's own scripts (run 25).
+Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`, which reports a utilization over the target as a listed miss while the level's row stands in `signoff/pending`), the same check failing on planted faults and on the derivative's placed design with an empty pending list, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit 6c6d533, with an empty home, it passed 12 of 12 steps in 19 minutes (run 27); its bench runs took 98 s for the derivative and 84 s for the grade together, with nothing else of the project running.
 
 `make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.4 is built when none is given. For release 2.4 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics, which splits clock nets over their slew limit and repairs timing, with the figures before and after it, the worst clock tree pin slew among them, in `build/flow135/eco/figures.rst` (`make eco-tree-slew-fault` shows its table failing on the routed layout ahead of the split), and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration through `signoff/okenite135_main.toml` or `signoff/okenite64_main.toml`, which leave the kit's extra DRC rules out (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. It then runs the kit's extra DRC rules on the level's GDS in a sign-off run of their own (`make drc-extra`, `signoff/drc_extra135.toml` or `signoff/drc_extra64.toml`, over an hour on one core). Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`.
 
