@@ -55,7 +55,7 @@ OP_END = 0xFF
 EXACT, RELAXED, BLANK, KEY0 = 0, 1, 2, 3
 FIGURES = ["cold_line_start_ns", "cold_line_end_ns", "busy_line_start_ns", "busy_line_end_ns",
            "blit_cycles", "failed_allocations", "one_layer_cycles", "overlap_cycles", "narrow_cycles",
-           "blank_cycles"]
+           "blank_cycles", "offscreen_cycles", "skipped_cycles"]
 READ_PRINT, READ_EQUAL, READ_AT_LEAST, READ_AT_MOST, READ_PRINT_RANGE, READ_RANGE = 0, 1, 2, 3, 4, 5
 
 
@@ -150,6 +150,7 @@ FONT = {
     "full": outline(rectangle(0, 0, 4095, 4095)),
     "narrow": outline(rectangle(648, 0, 960, 4095)),
     "dash": outline(rectangle(2800, 780, 3800, 1020)),
+    "sliver": outline(rectangle(3968, 0, 4031, 4095)),
 }
 
 
@@ -259,8 +260,19 @@ class Plan:
         return self.pulses.get((f, slot), [(0, m.ACTIVE_PIXELS)])
 
     def lines(self, f):
-        """(slot, begin, length) of each line of field f. Every high stretch of vid_de is a line."""
-        return [(slot, *pulse) for slot in range(1, self.lines_in(f) + 1) for pulse in self.slot_pulses(f, slot)]
+        """(slot, begin, length) of each line of field f. Every high stretch of vid_de is a
+        line, and a pulse that runs to the end of its slot goes on into a pulse at pixel
+        clock 0 of the next slot."""
+        lines = []
+        for slot in range(1, self.lines_in(f) + 1):
+            for begin, length in self.slot_pulses(f, slot):
+                if not length:
+                    continue
+                if begin == 0 and lines and sum(lines[-1][1:]) == LINE_CLOCKS * (slot - lines[-1][0]):
+                    lines[-1] = (lines[-1][0], lines[-1][1], lines[-1][2] + length)
+                else:
+                    lines.append((slot, begin, length))
+        return lines
 
     def line_count(self, f):
         return len(self.lines(f))
@@ -367,7 +379,10 @@ class Plan:
         """Composition time of line n of field f, read in the line before it is handed over,
         at least 480 cycles a layer and at most that, plus one for each extra pass of a lane
         and the allowance for pipeline fill. The tiles of the line must all be cached."""
-        self.at(f, n, 1650)
+        if not 0 <= n <= self.line_count(f):
+            raise PlanError(f"{self.name}: field {f} has no line {n - 1} to read line {n} in")
+        slot, begin = (0, 0) if n == 0 else self.lines(f)[n - 1][:2]
+        self.at(f, slot + (begin + 1650) // LINE_CLOCKS, (begin + 1650) % LINE_CLOCKS)
         self.timed_lines.append((f, n))
         self.read(16, 12, figure, READ_RANGE, lambda plan: plan.rate_range(f, n))
         self.check_irq(0, 0)
@@ -445,6 +460,27 @@ class Plan:
         self.pulses[(f, slot)] = [(0, h)] + [(h + 1 + 2 * i, 1) for i in range(pulses)] + [(rest, m.ACTIVE_PIXELS - rest)]
         for begin, length in self.pulses[(f, slot)]:
             self.emit(OP_SHORT, (f << 40) | (slot << 24) | (begin << 12) | length)
+
+    def tight_lines(self, f, blanking):
+        """The lines of field f follow each other from the start of slot 1 with blanking
+        pixel clocks between them. A line that reaches the end of its slot goes on in the
+        next, and the slots after the last line stay low."""
+        slots = range(1, self.lines_in(f) + 1)
+        if any((f, slot) in self.pulses for slot in slots) or not 0 < blanking <= LINE_CLOCKS - m.ACTIVE_PIXELS:
+            raise PlanError(f"{self.name}: field {f} cannot take lines with {blanking} pixel clocks of blanking")
+        pulses = {slot: [] for slot in slots}
+        for n in range(self.lines_in(f)):
+            begin = n * (m.ACTIVE_PIXELS + blanking)
+            end = begin + m.ACTIVE_PIXELS
+            while begin < end:
+                h = begin % LINE_CLOCKS
+                length = min(end - begin, LINE_CLOCKS - h)
+                pulses[1 + begin // LINE_CLOCKS].append((h, length))
+                begin += length
+        for slot in slots:
+            self.pulses[(f, slot)] = pulses[slot] or [(0, 0)]
+            for begin, length in self.pulses[(f, slot)]:
+                self.emit(OP_SHORT, (f << 40) | (slot << 24) | (begin << 12) | length)
 
     def field_edge(self, f, n, h):
         """The vid_fld edge that starts field f + 1 comes at pixel clock h of line n of field f."""
@@ -1560,15 +1596,17 @@ BLANK_CODE = 40
 def cache_wrap(core_ns=CORE_NS, sets=8):
     """cache_bound, then the composition rate of one layer and of four layers of
     overlapping pairs, glyphs three tile rows high across the field wrap beside a layer
-    that enters on the last line, and the composition rate of narrow glyphs side by side,
-    without and with blank entries between them."""
-    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT] * 3, core_ns, sets)
+    that enters on the last line, the composition rate of narrow glyphs side by side,
+    without and with blank entries between them, and that of strings whose entries after
+    the first have ink past the screen or no words."""
+    plan = Plan("cache_wrap", [1] + [SHORT] * 9 + [WRAP_LINES] * 2 + [SHORT] * 4 + [8] * 2, core_ns, sets)
     bound_checks(plan, sets)
     plan.force([5, 6], RELAXED)
     composition_rate(plan, 7)
     field_wrap(plan, 10)
     narrow_rate(plan, 12)
     blank_rate(plan, 13)
+    offscreen_rate(plan, 15)
     return plan
 
 
@@ -1668,6 +1706,54 @@ def blank_rate(plan, f):
     plan.send(m.commit_packet())
     plan.read_rate(f + 1, 2, "blank_cycles")
     plan.at(f + 2, 0, 500)
+
+
+# The interface's least horizontal blanking, in pixel clocks
+TIGHT_BLANKING = 64
+
+# Codes of the box and of the sliver of offscreen_rate. The box's key falls into set 5 (set
+# 6 at 16 sets), which no key takes after composition_rate's flush, and the sliver is
+# never looked up.
+OFFSCREEN_CODES = (32, 37)
+
+
+def offscreen_strings(index, follower):
+    """Layer index of offscreen_rate: the box, then 31 entries of code follower left of x
+    1920. The sliver's ink is pixels 62 and 63 of the glyph at size 64, so its entry k + 1
+    has ink on pixels 1920 + 2k and 1921 + 2k only."""
+    box = OFFSCREEN_CODES[0]
+    return [(box, 4 * (37 + 160 * index))] + [(follower, 4 * (1858 + 2 * k)) for k in range(31)]
+
+
+def offscreen_rate(plan, f):
+    """Four layers of one narrow box, each followed by 31 entries whose ink lies past the
+    screen, written in field f and applied at field f + 1. Fields f + 1 and f + 2 have eight
+    lines with the interface's least blanking. Line 2 of field f + 1 is timed, then the same
+    strings with blank entries in place of the slivers are applied at field f + 2 and timed
+    on line 2 there. The chip must skip both kinds of entry and look up none of their tiles."""
+    box, sliver = OFFSCREEN_CODES
+    for field in (f + 1, f + 2):
+        plan.tight_lines(field, TIGHT_BLANKING)
+
+    # Line 1 of field f is composed by the end of line 0, so the descriptor writes after
+    # it leave every shown line of the field checked.
+    plan.at(f, 2, 0)
+    address = load_outlines(plan, ["narrow", "sliver"])
+    describe(plan, box, "narrow", address)
+    describe(plan, sliver, "sliver", address)
+    for index in range(4):
+        set_layer(plan, index, 0, 64, 200, index + 1, offscreen_strings(index, sliver))
+    plan.send(m.commit_packet())
+    plan.read_rate(f + 1, 2, "offscreen_cycles")
+
+    # blank_rate has given BLANK_CODE a descriptor with no words
+    for index in range(4):
+        set_layer(plan, index, 0, 64, 200, index + 1, offscreen_strings(index, BLANK_CODE))
+    plan.send(m.commit_packet())
+    plan.read_rate(f + 2, 2, "skipped_cycles")
+
+    # line 3 ends at pixel clock 1272 of slot 4
+    plan.at(f + 2, 4, 1400)
 
 
 def load_wrapped(plan, code, name):

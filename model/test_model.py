@@ -554,3 +554,24 @@ def test_narrow_glyphs_take_no_extra_pass():
     # each glyph straddles two groups and starts in the group where the one before it ends
     assert all(g.lane_passes(layer, store, 0) == 0 for layer in layers)
     assert g.composition_cycles(m.Settings(layers), store, 0) == (1920, 2016)
+
+
+@pytest.mark.parametrize("sets", [8, 16])
+def test_entries_with_ink_past_the_screen_are_skipped(sets):
+    import gen_cases as g
+    plan = g.cache_wrap(g.CORE_NS, sets)
+    plan.end()
+    plan.expected()
+    for f in (16, 17):
+        starts = [begin + g.LINE_CLOCKS * slot for slot, begin, _ in plan.lines(f)]
+        assert len(starts) == 8
+        assert {b - a for a, b in zip(starts, starts[1:])} == {m.ACTIVE_PIXELS + g.TIGHT_BLANKING}
+    _, ink_min, ink_max = g.FONT["sliver"]
+    assert m.ink_range({"ink_min": ink_min, "ink_max": ink_max}, 64) == (62, 63)
+
+    # from field 16 on only the box's tile is looked up, and neither line costs an extra pass
+    box = (g.OFFSCREEN_CODES[0], 64, 0, 0, 0)
+    assert {key for start, keys, ahead, _, _ in plan.lookups if start >= plan.field_time(16)
+            for key in keys + ahead} == {box}
+    assert plan.rate_range(16, 2) == 1920 | (2016 << 16)
+    assert plan.rate_range(17, 2) == 1920 | (2016 << 16)

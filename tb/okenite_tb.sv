@@ -664,6 +664,8 @@ module okenite_tb;
             7: return "overlap_cycles";
             8: return "narrow_cycles";
             9: return "blank_cycles";
+            10: return "offscreen_cycles";
+            11: return "skipped_cycles";
             default: return $sformatf("figure_%0d", id);
         endcase
     endfunction
