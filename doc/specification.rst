@@ -288,7 +288,7 @@ Walkers and rate
 
 Each layer has a tile walker that reads the descriptor of each glyph, looks up each tile of the line once, ahead of use, reads each 64-bit word of a tile row once and keeps the previous word. A group that straddles two words or two tiles therefore costs one cycle. A layer with no glyph at a group still costs its cycle. With four active layers a line takes 4 · 480 = 1,920 cycles plus pipeline fill and bank waits. At any x it must take at most 2,016 when every tile is cached, no two glyphs of one layer overlap and no group needs more than four bank words of all layers together.
 
-While a glyph waits for its ink or for a lane, the walker already reads up to four more string entries and asks for their descriptors one after another, so that glyphs narrower than a group, side by side, reach the lanes one a group. An entry whose glyph code has a descriptor with no words, or whose ``x_q`` is 7680 or more (past the screen), is passed over as it is read, without its descriptor. The blitter keeps one bit a code for this, set or cleared by each host write to the code's descriptor word, so a code whose descriptor has not been written since reset reads its descriptor. Every other entry costs a descriptor read, and the four walkers share one a cycle. A lane also looks up the first tile of the glyph that the walker holds for it while its queue is full. The lanes of all walkers share one bank read a cycle, and a pass over a glyph that straddles two words needs both, which is why the bound counts the bank words of a group.
+While a glyph waits for its ink or for a lane, the walker already reads up to four more string entries and asks for their descriptors one after another, so that glyphs narrower than a group, side by side, reach the lanes one a group. An entry whose glyph code has a descriptor with no words, or whose ``x_q`` is 7680 or more (past the screen), is passed over as it is read, without its descriptor. The blitter keeps one bit a code for this, set or cleared in the cycle after each host write to the code's descriptor word, so a code whose descriptor has not been written since reset reads its descriptor. Every other entry costs a descriptor read, and the four walkers share one a cycle. Because the entries of a string rise in ``x_q``, no entry still to be read has ink left of the origin of the entry being read, so a lane with no glyph to draw lets the passes go on up to the group before that origin and waits only there. An entry whose ink lies past the screen's edge costs its descriptor read but holds back no pass, and a glyph's last group is passed again for a following glyph only when that glyph can start in it. A lane also looks up the first tile of the glyph that the walker holds for it while its queue is full. The lanes of all walkers share one bank read a cycle, and a pass over a glyph that straddles two words needs both, which is why the bound counts the bank words of a group.
 
 Glyphs of a layer go to two lanes, and each new glyph takes the lane whose last glyph ends first. Two glyphs of one layer that have ink on one group are therefore drawn in one cycle, and a group costs one more cycle only when a third glyph starts in it after one of them ends. A glyph whose descriptor has no words, or whose ink has no pixel on screen, is skipped and none of its tiles is looked up. Each glyph looks up its own tiles once per line, so two glyphs with one key give two lookups. Within one string no entry's ink may start left of the ink of an earlier entry. If that rule is broken, a glyph whose ink lies wholly left of the group being composed is dropped, and the line still finishes.
 

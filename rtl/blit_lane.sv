@@ -21,7 +21,7 @@ module blit_lane #(
     input  logic [2:0]           tile_row,
     input  logic [4:0]           row,
     input  logic [8:0]           group,
-    input  logic                 records_done,
+    input  logic                 records_clear,
     input  logic                 push_valid,
     input  logic                 push_pending,
     input  logic [5:0]           push_code,
@@ -375,7 +375,7 @@ module blit_lane #(
 
     always_comb begin
         if (record_count == 2'd0) begin
-            pass_ready = records_done;
+            pass_ready = records_clear;
         end else if (active) begin
             pass_ready = word_next >= {1'b0, target} && (word_next != {1'b0, target} || ahead_full);
         end else begin
@@ -409,7 +409,7 @@ module blit_lane #(
         if (record_count == 2'd2) begin
             next_here = group >= tail_start[10:2] && group <= tail_end[10:2];
         end else begin
-            next_here = !records_done;
+            next_here = !records_clear;
         end
     end
 

@@ -5,7 +5,10 @@
 // reads the next entries and asks for their descriptors one after another, so
 // narrow glyphs side by side reach the lanes as fast as the passes take them.
 // An entry whose descriptor has no words or whose x is past the screen is
-// passed over as it is read, without its descriptor. After the last entry of
+// passed over as it is read, without its descriptor. Strings rise in x, so no
+// entry still to come has ink left of the x of the entry being read, and the
+// lanes run ahead up to that x without waiting for the rest of the string.
+// After the last entry of
 // the line it walks the string again for the line eight field lines ahead and
 // looks up those tiles as prefetches.
 
@@ -67,6 +70,8 @@ module blit_walker #(
     stage_t      stage;
     logic        ahead;
     logic        records_done;
+    logic        records_clear;
+    logic        x0_taken;
     logic        context_ahead;
     logic [2:0]  context_tile_row;
     logic [4:0]  context_row;
@@ -204,10 +209,12 @@ module blit_walker #(
             held_ink     <= 1'b0;
             held_slot    <= '0;
             first_glyph  <= 1'b1;
+            x0_taken     <= 1'b0;
         end else if (flush) begin
             stage        <= IDLE;
             records_done <= 1'b0;
             held_ink     <= 1'b0;
+            x0_taken     <= 1'b0;
         end else if (start) begin
             stage        <= (line_active || ahead_active) ? ENTRY : IDLE;
             ahead        <= !line_active;
@@ -217,9 +224,11 @@ module blit_walker #(
             lane_end[1]  <= '0;
             held_ink     <= 1'b0;
             first_glyph  <= 1'b1;
+            x0_taken     <= 1'b0;
         end else begin
             case (stage)
                 ENTRY: begin
+                    x0_taken <= 1'b1;
                     if (index >= count || index[5]) begin
                         records_done <= 1'b1;
                         ahead        <= 1'b1;
@@ -385,6 +394,10 @@ module blit_walker #(
     assign lookup_request[2] = stage == PREFETCH;
     assign lookup_key[2]     = {glyph_code, size, glyph_phase, context_ahead_row, column};
 
+    // No record can still start at or before a group left of the walker's x.
+    // glyph_x0 holds the x of the entry being read, or of the last one read.
+    assign records_clear = records_done || (x0_taken && group < glyph_x0[10:2]);
+
     // lanes
     assign push_valid[0] = stage == PUSH && !lane_choice && push_ready[0];
     assign push_valid[1] = stage == PUSH && lane_choice && push_ready[1];
@@ -399,7 +412,7 @@ module blit_walker #(
             .tile_row        (context_tile_row),
             .row             (context_row),
             .group           (group),
-            .records_done    (records_done),
+            .records_clear   (records_clear),
             .push_valid      (push_valid[lane]),
             .push_pending    (stage == PUSH && lane_choice == 1'(lane)),
             .push_code       (glyph_code),

@@ -61,6 +61,9 @@ module blitter #(
     logic [5:0]  entry_code [4];
     logic [12:0] entry_x_q [4];
     logic [63:0] code_blank;
+    logic        descriptor_write;
+    logic [5:0]  descriptor_code;
+    logic        descriptor_blank;
 
     // lines and fields
     logic        started;
@@ -384,11 +387,25 @@ module blitter #(
     // Codes whose descriptor has no words, taken from the host's writes to the
     // descriptor words, so that a walker passes over such an entry without
     // reading its descriptor. A code not yet written reads its descriptor.
+    // The write is registered first, so that the 64 bits do not load the
+    // parser's write strobe, which the host link reset clears.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            descriptor_write <= 1'b0;
+            descriptor_code  <= '0;
+            descriptor_blank <= 1'b0;
+        end else begin
+            descriptor_write <= outline_wr_valid && outline_wr_addr[8:6] == 3'd0;
+            descriptor_code  <= outline_wr_addr[5:0];
+            descriptor_blank <= outline_wr_data[17:9] == 9'd0;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             code_blank <= '0;
-        end else if (outline_wr_valid && outline_wr_addr[8:6] == 3'd0) begin
-            code_blank[outline_wr_addr[5:0]] <= outline_wr_data[17:9] == 9'd0;
+        end else if (descriptor_write) begin
+            code_blank[descriptor_code] <= descriptor_blank;
         end
     end
 
