@@ -32,37 +32,109 @@ repair_timing -hold -hold_margin $early_hold_margin
 # far tie loads
 # Ties that detailed placement shared among neighbours can end up far from a load once
 # the clock tree and the repairs have moved cells. Such a load gets a tie of its own.
-if {$whole_tie_nets} {
+# The spare groups' own ties are left as they stand, but a design tie that placement
+# named after a spare cell is treated as any other, and its new ties drop the spare
+# prefix so that no check counts them as spares.
+proc tie_output {tie} {
+    set master [[$tie getMaster] getName]
+    if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+        return ""
+    }
+    $tie findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+}
+
+proc far_tie_loads {} {
+    global tie_reach
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set retied 0
+    set far {}
     foreach tie [$block getInsts] {
-        set master [$tie getMaster]
-        if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo} || [string match spare_* [$tie getName]]} continue
-        set output [$tie findITerm [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+        set output [tie_output $tie]
+        if {$output eq "" || [string match spare_*_tie_* [$tie getName]]} continue
         lassign [$output getAvgXY] found tie_x tie_y
         foreach iterm [[$output getNet] getITerms] {
             if {![$iterm isInputSignal]} continue
             lassign [$iterm getAvgXY] found load_x load_y
-            if {abs($load_x - $tie_x) + abs($load_y - $tie_y) <= $tie_reach * $dbu} continue
-            set own [odb::dbInst_create $block $master [$tie getName]_$retied]
-            set net [odb::dbNet_create $block [$tie getName]_net_$retied]
-            set load [$iterm getInst]
-            set kept [$load isDoNotTouch]
-            $load setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $net
-            $load setDoNotTouch $kept
-            [$own findITerm [[$output getMTerm] getName]] connect $net
-            $own setLocation [expr {round($load_x)}] [expr {round($load_y)}]
-            $own setPlacementStatus PLACED
-            incr retied
+            if {abs($load_x - $tie_x) + abs($load_y - $tie_y) > $tie_reach * $dbu} {
+                lappend far [list $tie $iterm]
+            }
         }
+    }
+    return $far
+}
+
+proc move_tie_load {iterm net} {
+    set load [$iterm getInst]
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $load setDoNotTouch $kept
+}
+
+if {$whole_tie_nets} {
+    set block [ord::get_db_block]
+    set retied 0
+    foreach far [far_tie_loads] {
+        lassign $far tie iterm
+        set output [tie_output $tie]
+        set base [$tie getName]
+        if {[string match spare_* $base]} {
+            set base tie_$base
+        }
+        set own [odb::dbInst_create $block [$tie getMaster] ${base}_far_$retied]
+        set net [odb::dbNet_create $block ${base}_far_net_$retied]
+        move_tie_load $iterm $net
+        [$own findITerm [[$output getMTerm] getName]] connect $net
+        lassign [$iterm getAvgXY] found load_x load_y
+        $own setLocation [expr {round($load_x)}] [expr {round($load_y)}]
+        $own setPlacementStatus PLACED
+        incr retied
     }
     puts "ties: $retied far loads given ties of their own"
     global_connect
 }
 detailed_placement
+
+# Legalizing the new ties beside an SRAM's tied pins, where the rows are full, moved some
+# of them out of reach again. Such a load takes the nearest tie of the same kind below
+# Liberty's fanout limit of 8, which moves no cell. Beside the banks' 64 tied mask pins
+# the nearest such tie can stand over 60 um away, so it may reach up to 75 um, 5 um
+# inside the final stage's bound.
+set tie_share_reach 75.0
+if {$whole_tie_nets} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set shared 0
+    foreach far [far_tie_loads] {
+        lassign $far tie iterm
+        lassign [$iterm getAvgXY] found load_x load_y
+        set best ""
+        foreach other [$block getInsts] {
+            if {[$other getMaster] ne [$tie getMaster] || [string match spare_*_tie_* [$other getName]]} continue
+            set output [tie_output $other]
+            set loads [llength [lmap pin [[$output getNet] getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]
+            if {$loads >= 8} continue
+            lassign [$output getAvgXY] found tie_x tie_y
+            set distance [expr {abs($load_x - $tie_x) + abs($load_y - $tie_y)}]
+            if {$distance <= $tie_share_reach * $dbu && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance [$output getNet]]
+            }
+        }
+        if {$best eq ""} {
+            error "ties: no tie within $tie_share_reach um of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        set old_net [$iterm getNet]
+        move_tie_load $iterm [lindex $best 1]
+        incr shared
+
+        # a tie left with no load goes
+        if {![llength [lmap pin [$old_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $old_net
+        }
+    }
+    puts "ties: $shared far loads moved to a nearer tie"
+}
 check_placement -verbose
 global_route -end_incremental
 
