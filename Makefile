@@ -136,31 +136,31 @@ eco-fault: $(FLOW)/routed.def
 # Release 1.0 ends at the final stage, timed with the platform's cell Liberty (revision
 # 0.1.3). Release 1.1 adds a timing ECO for the kit's own revision 0.1.4.
 #
-# RELEASE picks a shipped level for every target that takes one: release 2.4, the 135 MHz
-# speed grade in $(FLOW135), by default, or with RELEASE=3.3 the 64-tile derivative in
+# RELEASE picks a shipped level for every target that takes one: release 2.5, the 135 MHz
+# speed grade in $(FLOW135), by default, or with RELEASE=3.4 the 64-tile derivative in
 # $(FLOW64). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b, releases 2.1 and 3.1
-# at commit bd7ea06, releases 2.2 and 3.2 at commit 9889b81, and release 2.3 at commit
-# 8708aca.
-RELEASE ?= 2.4
+# at commit bd7ea06, releases 2.2 and 3.2 at commit 9889b81, release 2.3 at commit
+# 8708aca, and releases 2.4 and 3.3 at commit 76d30a8.
+RELEASE ?= 2.5
 LAYOUT_STAGE_1.0 = final
 LAYOUT_STAGE_1.1 = eco_library
 LAYOUT_STAGE_1.2 = eco_function
 LAYOUT_STAGE_1.3 = eco_metal
 LAYOUT_STAGE := $(LAYOUT_STAGE_$(RELEASE))
-ifeq ($(RELEASE),2.4)
+ifeq ($(RELEASE),2.5)
 FINAL := $(FLOW135)/final
 SIGNOFF_CONFIG := signoff/okenite135.toml
 SIGNOFF_LEVEL := okenite135
 SIGNOFF_LAYOUT :=
 RELEASE_FUNC_SDC := constraints/func135.sdc
-else ifeq ($(RELEASE),3.3)
+else ifeq ($(RELEASE),3.4)
 FINAL := $(FLOW64)/final
 SIGNOFF_CONFIG := signoff/okenite64.toml
 SIGNOFF_LEVEL := okenite64
 SIGNOFF_LAYOUT :=
 RELEASE_FUNC_SDC := constraints/func.sdc
 else
-$(error release $(RELEASE) rebuilds at commit c921f6b (1.0 to 3.0), bd7ea06 (2.1 and 3.1), 9889b81 (2.2 and 3.2) or 8708aca (2.3); this tree builds releases 2.4 and 3.3)
+$(error release $(RELEASE) rebuilds at commit c921f6b (1.0 to 3.0), bd7ea06 (2.1 and 3.1), 9889b81 (2.2 and 3.2), 8708aca (2.3) or 76d30a8 (2.4 and 3.3); this tree builds releases 2.5 and 3.4)
 endif
 
 # The platform with the kit's cell Liberty in place of its own, for the stages and
@@ -239,12 +239,12 @@ layout: $(FINAL).def $(FINAL).v $(FINAL).gds
 # The ECO stage's figures against those of the sign-off runs of its layout, under both
 # revisions: hold within 5 ps, setup within 20 ps, at every mode and corner. Each setup
 # figure is the worse of the registers' and the output ports', as sign-off gives it.
-# Releases 2.4 and 3.3 take the post-route stage.
+# Releases 2.5 and 3.4 take the post-route stage.
 ECO_DIR_1.1 = $(ECO_LIBRARY)
 ECO_DIR_1.2 = $(ECO_FUNCTION)
 ECO_DIR_1.3 = $(ECO_METAL)
-ECO_DIR_2.4 = $(FLOW135)/eco
-ECO_DIR_3.3 = $(FLOW64)/eco
+ECO_DIR_2.5 = $(FLOW135)/eco
+ECO_DIR_3.4 = $(FLOW64)/eco
 eco-correlation:
 	@test -n "$(ECO_DIR_$(RELEASE))" || { echo "release $(RELEASE) has no ECO stage"; exit 1; }
 	$(PYTHON_EXE) flow/eco_library_table.py --stage $(or $(LAYOUT_STAGE),eco) correlation --after $(ECO_DIR_$(RELEASE))/after \
@@ -437,12 +437,12 @@ eco-metal: $(FLOW)/eco_metal.def $(FLOW)/eco_metal.v $(FLOW)/eco_metal.gds
 # on the release's GDS in a run of its own (over an hour), with the time-outs stretched: the 135 MHz grade
 # through signoff/drc_extra135.toml and the derivative through signoff/drc_extra64.toml.
 # It reads the GDS as it stands and rebuilds nothing.
-DRC_EXTRA_CONFIG = $(if $(filter 3.3,$(RELEASE)),signoff/drc_extra64.toml,signoff/drc_extra135.toml)
+DRC_EXTRA_CONFIG = $(if $(filter 3.4,$(RELEASE)),signoff/drc_extra64.toml,signoff/drc_extra135.toml)
 drc-extra:
 	signoff run $(DRC_EXTRA_CONFIG) --only drc -D cells=$(CELLS) $(SIGNOFF_LAYOUT) --out $(BUILD)/signoff-drc-extra-$(RELEASE)
 
 # ---------------------------------------------------------------------------------------
-# Release 2.4: the 135 MHz speed grade
+# Release 2.5: the 135 MHz speed grade
 
 # A full rebuild of rtl/ (8 cache sets) at 7.407 ns in $(FLOW135), timed with the kit's cell
 # Liberty (revision 0.1.4) from synthesis on. It runs release 1.0's stages with the
@@ -537,15 +537,15 @@ grade: $(FLOW135)/final.def $(FLOW135)/final.v $(FLOW135)/final.gds
 # back, and a manifest lists every file. The SPEF views are sign-off's own extraction, the
 # parasitics that it timed, and each mode's SDC has common.sdc written into it and its
 # clocks propagated, as sign-off times it.
-VIEWS = $(BUILD)/views$(if $(filter 3.3,$(RELEASE)),64)
-VIEWS_SETTINGS = $(if $(filter 3.3,$(RELEASE)),$(DERIVATIVE_SETTINGS),$(GRADE_SETTINGS))
-PAD_ORDER = doc/pad_order$(if $(filter 3.3,$(RELEASE)),64).rst
+VIEWS = $(BUILD)/views$(if $(filter 3.4,$(RELEASE)),64)
+VIEWS_SETTINGS = $(if $(filter 3.4,$(RELEASE)),$(DERIVATIVE_SETTINGS),$(GRADE_SETTINGS))
+PAD_ORDER = doc/pad_order$(if $(filter 3.4,$(RELEASE)),64).rst
 # The hand-off is timed with the kit's own cell Liberty, revision 0.1.4, which a chip that
 # takes this block signs off with. CELLS=platform gives revision 0.1.3 instead.
 CELLS ?= kit
 SIGNOFF_DIR = $(BUILD)/signoff/$(SIGNOFF_LEVEL)-$(CELLS)
 VIEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl $(if $(filter 3.3,$(RELEASE)),--release 3.3)
+PAD_TABLE = python3 flow/pad_table.py --def $(FINAL).def --pads flow/pads.tcl $(if $(filter 3.4,$(RELEASE)),--release 3.4)
 .PHONY: views views-readback pad-table
 views: $(FINAL).def $(FINAL).v $(FINAL).gds flow/views.tcl flow/pad_table.py flow/flatten_sdc.py
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)/logs
@@ -611,7 +611,7 @@ power-cold:
 # layout rebuild or the extra DRC, were killed for memory. Its revisions run one after
 # the other, and nothing else big should run beside them.
 SIGNOFF_FLAGS ?=
-SIGNOFF_ONE_AT_A_TIME = $(filter 3.3,$(RELEASE))
+SIGNOFF_ONE_AT_A_TIME = $(filter 3.4,$(RELEASE))
 # The whole run leaves the kit's extra DRC rules to drc-extra, a sign-off run of their own on
 # the same GDS ($(SIGNOFF_CONFIG:.toml=_main.toml) sets decks.extra_rules false).
 SIGNOFF_RUN_CONFIG = $(SIGNOFF_CONFIG:.toml=_main.toml)
@@ -643,7 +643,7 @@ signoff:
 # with that level's settings (CHECK_SETTINGS).
 CHECK_DEF ?= $(FLOW135)/placed.def
 CHECK_SETTINGS ?= $(GRADE_SETTINGS)
-CHECK_UTILIZATION_ROW ?= utilization_2.4
+CHECK_UTILIZATION_ROW ?= utilization_2.5
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) FLOW_GRADE=$(CHECK_SETTINGS) CHECK_UTILIZATION_ROW=$(CHECK_UTILIZATION_ROW) $(OPEN_LAYOUT) flow/check_floorplan.tcl > $(CHECK_DEF:.def=_check.log) 2>&1 \
 		|| { grep -E "^(MISS|Error)" $(CHECK_DEF:.def=_check.log); exit 1; }
@@ -656,7 +656,7 @@ doc/placed.png: $(FLOW135)/placed.def flow/picture.tcl
 		|| { tail -20 $(FLOW135)/picture.log; exit 1; }
 
 # picture of the routed chip, for the README, and of the derivative in doc/routed64.png
-ROUTED_PICTURE = doc/routed$(if $(filter 3.3,$(RELEASE)),64).png
+ROUTED_PICTURE = doc/routed$(if $(filter 3.4,$(RELEASE)),64).png
 routed-picture: $(FINAL).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(ROUTED_PICTURE) QT_QPA_PLATFORM=offscreen $(OPEN_LAYOUT) flow/picture.tcl > $(dir $(FINAL))routed_picture.log 2>&1 \
 		|| { tail -20 $(dir $(FINAL))routed_picture.log; exit 1; }
@@ -685,8 +685,8 @@ ci-place:
 # The utilization target is missed on both levels and listed in signoff/pending. The check
 # reports a placed design over it as a listed miss while the level's row stands there.
 ci-floorplan: $(FLOW135)/placed.def $(FLOW64)/placed.def
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_2.4
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW64)/placed.def CHECK_SETTINGS=$(DERIVATIVE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_3.3
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW135)/placed.def CHECK_SETTINGS=$(GRADE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_2.5
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(FLOW64)/placed.def CHECK_SETTINGS=$(DERIVATIVE_SETTINGS) CHECK_UTILIZATION_ROW=utilization_3.4
 
 # constraints and taps of each placed design at every mode and corner
 early-grade: $(FLOW135)/placed.def
@@ -743,7 +743,7 @@ check-floorplan-fault: $(FLOW135)/placed.def $(FLOW64)/placed.def
 		grep -q "^MISS $$miss" $(CI_DIR)/check_floorplan_fault.log \
 			|| { tail -20 $(CI_DIR)/check_floorplan_fault.log; echo "no miss for: $$miss"; exit 1; }; \
 	done
-	@if CHECK_DEF=$(FLOW64)/placed.def CHECK_PENDING=/dev/null CHECK_UTILIZATION_ROW=utilization_3.3 FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl \
+	@if CHECK_DEF=$(FLOW64)/placed.def CHECK_PENDING=/dev/null CHECK_UTILIZATION_ROW=utilization_3.4 FLOW_GRADE=$(DERIVATIVE_SETTINGS) $(OPEN_LAYOUT) flow/check_floorplan.tcl \
 		> $(CI_DIR)/check_floorplan_unlisted.log 2>&1; then \
 		echo "the floorplan check passed the derivative's utilization with no pending row"; exit 1; \
 	fi
@@ -809,7 +809,7 @@ model:
 # files that signoff/okenite.toml names. A script ends with one result line and exits 0 on
 # a pass, 1 on a missed limit and 2 when it cannot run. Logs go to build/checks/CELLS/.
 OWN_CHECKS := scan_shift xprop pix_insertion utilization em em_cold tm2_spacing clock_slew crossing_bound
-CHECKS_DIR = $(BUILD)/checks/$(if $(filter 3.3,$(RELEASE)),okenite64/)$(CELLS)
+CHECKS_DIR = $(BUILD)/checks/$(if $(filter 3.4,$(RELEASE)),okenite64/)$(CELLS)
 CHECKS_RUN = LAYOUT='$(LAYOUT)' FOUR_STATE_SIM='$(FOUR_STATE_SIM)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 signoff/checks/$(or $(CHECKS_SCRIPT_$(1)),$(1)).py
 # em_cold: the drop and electromigration script on the cold-cache line's currents
@@ -869,9 +869,9 @@ checks-faults:
 # Spare reach
 
 # Every register within 150 um of the centre of a whole spare group, on the final layout of
-# the 135 MHz grade, or of the derivative with RELEASE=3.3. The fault case asks for 100 um,
+# the 135 MHz grade, or of the derivative with RELEASE=3.4. The fault case asks for 100 um,
 # which the layout does not meet.
-SPARE_REACH_DEF = $(if $(filter 3.3,$(RELEASE)),$(FLOW64),$(FLOW135))/final.def
+SPARE_REACH_DEF = $(if $(filter 3.4,$(RELEASE)),$(FLOW64),$(FLOW135))/final.def
 .PHONY: spare-reach spare-reach-fault
 spare-reach: $(SPARE_REACH_DEF)
 	$(PYTHON_EXE) flow/spare_reach.py $<
@@ -917,7 +917,7 @@ reset-assertion-fault:
 # fast one, and the endpoints that each exception reaches, as RST tables for a run record.
 # They time the final layout with the parasitics of the last sign-off run (PATH_GROUPS_SIGNOFF).
 # A group that matches nothing or finds no path fails the target.
-REPORTS = $(BUILD)/reports/$(if $(filter 3.3,$(RELEASE)),okenite64/)$(CELLS)
+REPORTS = $(BUILD)/reports/$(if $(filter 3.4,$(RELEASE)),okenite64/)$(CELLS)
 PATH_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
 PATH_GROUPS_RUN = LAYOUT='$(LAYOUT)' SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_VAR_CELLS=$(CELLS) SIGNOFF_VAR_LAYOUT=$(LAYOUT_STAGE) \
 	python3 flow/path_groups.py --signoff $(PATH_GROUPS_SIGNOFF)
@@ -958,7 +958,7 @@ clean-flow:
 FORCE:
 
 # ---------------------------------------------------------------------------------------
-# Release 3.3: the derivative with a 64-tile cache
+# Release 3.4: the derivative with a 64-tile cache
 
 # A full rebuild in $(FLOW64) of today's RTL with 16 cache sets, at 8.333 ns and with the
 # kit's cell Liberty (revision 0.1.4) from synthesis on, on a die of its own. It runs

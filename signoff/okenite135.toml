@@ -11,7 +11,7 @@ design = "design135.json"
 window = "busy_line"
 cells = "kit"
 
-# Release 2.4's layout: a full rebuild of rtl/ from synthesis at 7.407 ns, in build/flow135.
+# Release 2.5's layout: a full rebuild of rtl/ from synthesis at 7.407 ns, in build/flow135.
 [files]
 def = "build/flow135/final.def"
 gds = "build/flow135/final.gds"
@@ -23,7 +23,7 @@ synth = "build/flow135/synth/okenite.v"
 [frozen]
 start = "flow/frozen/okenite135_pins.def"
 keep = ["pins", "pin_order"]
-reason = "release 2.4 is a full rebuild of the core at 7.407 ns inside release 2.0's die and pad ring; only the pins and their order are kept"
+reason = "release 2.5 is a full rebuild of the core at 7.407 ns inside release 2.0's die and pad ring; only the pins and their order are kept"
 
 # The SRAM cells simulate with the bench's own models, which check that a selected SRAM
 # reads or writes and never reads a word that the run has not written.

@@ -7,7 +7,7 @@ design = "design64.json"
 window = "busy_line"
 cells = "kit"
 
-# Release 3.3's layout: a full rebuild from synthesis, in build/flow64.
+# Release 3.4's layout: a full rebuild from synthesis, in build/flow64.
 [files]
 def = "build/flow64/final.def"
 gds = "build/flow64/final.gds"
@@ -19,7 +19,7 @@ synth = "build/flow64/synth/okenite.v"
 [frozen]
 start = "flow/frozen/okenite64_pins.def"
 keep = ["pins", "pin_order"]
-reason = "release 3.3 is a full rebuild of the derivative's core inside release 3.0's die and pad ring; only the pins and their order are kept"
+reason = "release 3.4 is a full rebuild of the derivative's core inside release 3.0's die and pad ring; only the pins and their order are kept"
 
 # The SRAM cells simulate with the bench's own models, which check that a selected SRAM
 # reads or writes and never reads a word that the run has not written.
