@@ -1,7 +1,23 @@
 okenite-cg release notes
 ========================
 
-Releases 1.0 to 3.0 are each one commit whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, gave SIGNOFF PASS. A release is signed off when that run passes and so do the project's own scripts. Releases 1.0 to 2.0 were signed off at their release, though the tie net check written for release 3.0 later found two tie nets behind inverters on release 2.0's layout, a target that its own scripts did not then measure. Release 3.0 is not, because its spare reach misses, and neither are releases 2.1 to 2.4 and 3.1 to 3.3, because their utilization misses, as do the grade's clock-path slew in release 2.3 and its link reset assertion edge in releases 2.3 and 2.4, and release 3.3 fails sign-off's RTL check. Each miss is listed with its figure and cause among the open items of its release below. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, releases 2.2 and 3.2 once more with the blitter's later mends, and releases 2.3 and 3.3 with the walkers' mend for skipped entries. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+Releases 1.0 to 3.0 are each one commit whose release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of it, gave SIGNOFF PASS. A release is signed off when that run passes and so do the project's own scripts. Releases 1.0 to 2.0 were signed off at their release, though the tie net check written for release 3.0 later found two tie nets behind inverters on release 2.0's layout, a target that its own scripts did not then measure. Release 3.0 is not, because its spare reach misses, and neither are releases 2.1 to 2.5 and 3.1 to 3.4, because their utilization misses, as do the grade's clock-path slew in release 2.3 and its link reset assertion edge in releases 2.3 and 2.4, and release 3.3 fails sign-off's RTL check. Each miss is listed with its figure and cause among the open items of its release below. Release 1.0 is the whole layout built from the frozen RTL. Releases 1.1, 1.2 and 1.3 are ECOs on the layout of the release before, so each rebuilds the earlier layouts exactly on the way. Release 2.0 is the 135 MHz speed grade, a full rebuild on release 1.3's die, and release 3.0 the derivative with a 64-tile cache. Releases 2.1 and 3.1 lay out both levels again from one RTL, releases 2.2 and 3.2 once more with the blitter's later mends, releases 2.3 and 3.3 with the walkers' mend for skipped entries, and releases 2.5 and 3.4 with the lanes that run ahead of the walker. The record of each release run in ``runs/`` gives the full account, and the figures below are the ones that stood at each release.
+
+Releases 2.5 and 3.4
+--------------------
+
+Releases 2.5 (the 135 MHz grade) and 3.4 (the 64-tile derivative) are new layouts of both shipped levels from the RTL of commit 3b78b80, with the layout settings of releases 2.4 and 3.3 and a routing stage that keeps every tie load within reach (commit 5df96c5), on the same dies, pads and pins (specification, section Releases 2.5 and 3.4). A host sees one change: four layers of a glyph followed by entries whose ink lies past the screen, or by blank entries, compose within the specified rate (1,929 cycles, 2,065 and 1,969 before), and narrow glyphs side by side in 1,929 (1,944). Neither level is signed off.
+
+Release 2.5's whole sign-off run under cell Liberty 0.1.4 (run 28) passed 31 checks and failed ``record``, whose figures in ``runs/signoff.csv`` were release 2.4's (wire length 6.181 m against 6.357 m, excepted endpoints 20,844 against 20,868). A run of the routing and exceptions checks with ``--record`` renewed them. Against release 2.4 (0.1.4): setup +0.136 ns at 7.407 ns (+0.067 ns), hold +0.0305 ns (+0.0298 ns), power 62.5 mW on the busy line (63.5 mW) and 54.8 mW on the cold-cache line (56.0 mW), 60,847 synthesized cells by sign-off's count (60,885). The host link reset's assertion edge, which release 2.4 missed by 0.366 ns, now settles within the period at +0.464 ns. Release 3.4's whole sign-off was not run, because the machine runs one at a time. Its parasitics, slack, clocks, electrical and corners checks pass under 0.1.4 in a run of their own, with setup +0.128 ns at 8.333 ns and hold +0.0225 ns, and its RTL check alone passes, where release 3.3 failed on 165 glyph cache registers. The host link reset's assertion edge reads +0.424 ns on those parasitics (release 3.3: +0.297 ns), and the post-route stage lies within 2.0 ps of setup and 0.5 ps of hold of them at every mode and corner (release 3.3: 20.7 ps in shift mode).
+
+Open at releases 2.5 and 3.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Release 3.4's whole sign-off, its drop, electromigration, spare reach, scan and clock slew scripts, and both levels' runs under 0.1.3, the release runs and the hand-off views have not been run.
+* Utilization is 57.9% on the grade and 58.7% on the derivative against 52%.
+* The bench's twelve runs took 88 s together in release 2.5's sign-off run and 86 s and 98 s in CI, against 40 s.
+* Why release 3.3's layout failed the RTL check on 165 registers from its clock tree stage on was not found. The new layouts do not show it.
+* The other items open at release 2.4 stay open.
 
 Release 2.4
 -----------

@@ -731,6 +731,13 @@ The post-route stage also gives an SRAM input over its slew limit a stronger dri
 
 Sign-off gives release 2.3 SIGNOFF PASS under revision 0.1.4 (run 25) and fails release 3.3 on its RTL check, which reports glyph cache registers whose next states differ from the RTL while the equivalence proof of the placed netlist finds none. Neither is signed off, because of that failure and because the utilization target misses on both, and on the grade the clock-path slew (section Clock slew) and the host link reset's assertion edge miss as well.
 
+Releases 2.5 and 3.4
+--------------------
+
+Releases 2.5 (the 135 MHz grade) and 3.4 (the derivative) lay out both shipped levels again from the RTL of commit 3b78b80, with the layout settings of releases 2.4 and 3.3, on the same dies, pads and pins. One change reaches the pins. A lane with no glyph to draw no longer waits for its walker to read the whole string, only up to the origin of the entry being read (section Walkers and rate), so entries whose ink lies past the screen's edge hold back no pass. Four layers of one narrow glyph followed by 31 such entries compose in 1,929 cycles (2,065 before), and with 31 blank entries in their place in 1,929 (1,969). Four layers of narrow glyphs side by side, with and without blank entries between them, now take 1,929 cycles (1,944 and 1,945), one layer stays at 506 and overlapping pairs at 2,036. The blitter's bits for codes with no words load from a register that takes the host's descriptor writes, a cycle after the write, so that they no longer load the parser's write strobe, which the host link reset clears. The two changes add 12 registers.
+
+The routing stage gives a far tie load a tie of its own as before, and after legalization moves a load that is still beyond 60 um to the nearest tie of its kind below the fanout limit, within 75 um.
+
 Release 2.4
 -----------
 

@@ -299,4 +299,4 @@ Each row is one run of the flow from a clean build of the named commit. Slacks a
      - 0
      - 1.89
 
-Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``), ``019-release-2.0-open-runs.rst``, ``020-derivative-first-pass.rst`` (with ``020-path-groups-kit.rst`` and ``020-path-groups-platform.rst``), ``021-release-3.0.rst`` (with ``021-path-groups-kit.rst`` and ``021-path-groups-platform.rst``), ``022-releases-2.1-3.1.rst`` (with ``022-path-groups-kit.rst``, ``022-path-groups-platform.rst`` and ``022-path-groups-64-kit.rst``), ``023-release-3.1-signoff.rst`` (with ``023-path-groups-64-platform.rst``), ``024-releases-2.2-3.2.rst`` (with ``024-path-groups-kit.rst`` and ``024-path-groups-64-kit.rst``), ``025-releases-2.3-3.3.rst`` (with ``025-path-groups-kit.rst`` and ``025-path-groups-64-kit.rst``), ``026-rtl-check-stages.rst``, ``027-release-2.4-clock-split.rst``.
+Records: ``001-first-placement.rst``, ``002-whole-chip-placement.rst``, ``003-clock-tree.rst``, ``004-global-route.rst``, ``005-shift-mode-repair.rst``, ``006-first-signoff.rst``, ``007-second-signoff.rst``, ``008-outline-and-power-window.rst``, ``009-signoff-pass.rst``, ``010-release-bars-on-run-9.rst``, ``011-release-attempts.rst``, ``013-release-1.0.rst`` (with ``013-path-groups.rst``), ``014-library-baseline-and-eco.rst``, ``015-release-1.1.rst`` (with ``015-path-groups-kit.rst`` and ``015-path-groups-platform.rst``), ``016-release-1.2.rst`` (with ``016-path-groups-kit.rst`` and ``016-path-groups-platform.rst``), ``017-release-1.3.rst`` (with ``017-path-groups-kit.rst`` and ``017-path-groups-platform.rst``), ``018-release-2.0.rst`` (with ``018-path-groups-kit.rst`` and ``018-path-groups-platform.rst``), ``019-release-2.0-open-runs.rst``, ``020-derivative-first-pass.rst`` (with ``020-path-groups-kit.rst`` and ``020-path-groups-platform.rst``), ``021-release-3.0.rst`` (with ``021-path-groups-kit.rst`` and ``021-path-groups-platform.rst``), ``022-releases-2.1-3.1.rst`` (with ``022-path-groups-kit.rst``, ``022-path-groups-platform.rst`` and ``022-path-groups-64-kit.rst``), ``023-release-3.1-signoff.rst`` (with ``023-path-groups-64-platform.rst``), ``024-releases-2.2-3.2.rst`` (with ``024-path-groups-kit.rst`` and ``024-path-groups-64-kit.rst``), ``025-releases-2.3-3.3.rst`` (with ``025-path-groups-kit.rst`` and ``025-path-groups-64-kit.rst``), ``026-rtl-check-stages.rst``, ``027-release-2.4-clock-split.rst``, ``028-releases-2.5-3.4.rst``.

@@ -43,7 +43,7 @@ okenite135-kit,bench_cold_line_start_ns,1.18144e+06
 okenite135-kit,cell_area_um2,1.89091e+06
 okenite135-kit,core_area_um2,5.09969e+06
 okenite135-kit,die_area_um2,9e+06
-okenite135-kit,excepted_endpoints,20844
+okenite135-kit,excepted_endpoints,20868
 okenite135-kit,exceptions,16
 okenite135-kit,hold_slack_ns,0.029807
 okenite135-kit,max_delays_ns,27.407
@@ -52,7 +52,7 @@ okenite135-kit,power_mw,63.4701
 okenite135-kit,setup_slack_ns,0.06721
 okenite135-kit,synth_cells,60885
 okenite135-kit,timed_endpoints,96390
-okenite135-kit,wire_length_um,6.18105e+06
+okenite135-kit,wire_length_um,6.35662e+06
 okenite135-platform,bench_blit_cycles,1946
 okenite135-platform,bench_busy_line_end_ns,1.53699e+06
 okenite135-platform,bench_busy_line_start_ns,1.50736e+06

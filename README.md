@@ -1,76 +1,75 @@
 # okenite-cg
 
-okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: 11 SRAMs and 84 pads. Two levels ship from this tree, both built from `rtl/`. Release 2.4 is the 135 MHz speed grade of the core (slow corner) on the 3,000 um die, pads and pin order of the 120 MHz line (releases 1.0 to 1.3) and of release 2.0. Release 3.3 is the derivative with twice the glyph cache (64 tiles behind eight 1024x64 coverage banks) at 120 MHz on release 3.0's die of 3,232 um with the same pads in the same order. In both a string entry that is skipped (a glyph code whose descriptor has no words, or no ink on screen) no longer holds back the glyphs after it, a fault of releases 2.2 and 3.2. Neither level is signed off. Sign-off gives SIGNOFF PASS for the grade and fails the derivative on its RTL check alone, and the project's own scripts find the utilization target missed on both and, on the grade, the host link reset's assertion edge missed, all listed under Open items. Release 2.4 differs from release 2.3 only in its post-route stage, which splits a clock net whose pins are over their slew limit: one long net of a gated clock tree held four pins at 0.2862 ns against 0.232 ns in release 2.3.
+okenite-cg is a broadcast character generator that keys anti-aliased outline-font text over 1080i video. A host loads glyph outlines, strings and settings as packets over a 16-bit port. The chip renders glyph tiles into a coverage cache, composites up to four text layers one line ahead of the video, and drives 10-bit key and 20-bit 4:2:2 fill with a forwarded pixel clock at a fixed latency from the keyer's reference. It is one flat IHP SG13G2 chip, with no partition, so flat timing across a hierarchy does not apply: 11 SRAMs and 84 pads. Two levels ship from this tree, both built from `rtl/`. Release 2.5 is the 135 MHz speed grade of the core (slow corner) on the 3,000 um die, pads and pin order of the 120 MHz line (releases 1.0 to 1.3) and of release 2.0. Release 3.4 is the derivative with twice the glyph cache (64 tiles behind eight 1024x64 coverage banks) at 120 MHz on release 3.0's die of 3,232 um with the same pads in the same order. In both a string entry that is skipped, a glyph code whose descriptor has no words or a glyph whose ink has no pixel on screen, no longer holds back the line: the lanes of a layer pass the groups left of the entry that the walker is reading without waiting for the rest of the string. Neither level is signed off. Release 2.5's whole sign-off run passed 31 checks and failed only `record`, because `runs/signoff.csv` still held release 2.4's wire length and excepted endpoints, which a run of those checks with `--record` then renewed. Release 3.4's whole sign-off has not been run, because the machine runs one at a time; its timing, clock, electrical and RTL checks pass in runs of their own. The project's own utilization script finds the target missed on both levels, as listed under Open items.
 
-![Routed chip, release 2.4](doc/routed.png)
+![Routed chip, release 2.5](doc/routed.png)
 
-![Routed derivative, release 3.3](doc/routed64.png)
+![Routed derivative, release 3.4](doc/routed64.png)
 
 ## Targets
 
-Each column gives one release's figures, named with its run and commit: release 2.4 is run 27's layout of the RTL of commit d8bd813 with the flow of commit dc7b3ad, release 3.3 run 25's layout of the same RTL with the flow of commit 814c60f (the flow of dc7b3ad gives it again, `final.def` f4498253), and releases 3.2 and 2.2 run 24's layouts of the RTL of commit 0dd74e0 with the flow of commit 9d77158. Releases 2.3 and 3.1 to 2.0 are in the release notes. Figures are at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4); releases 3.3 to 2.2 were not run under 0.1.3, and release 2.4 only in its timing, clock and electrical checks. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout. Release 1.3 and earlier are in the [release notes](doc/release_notes.rst).
+Each column gives one release's figures, named with its run and commit: releases 2.5 and 3.4 are run 28's layouts of the RTL of commit 3b78b80 with the flow of commit 5df96c5, release 2.4 is run 27's layout of the RTL of commit d8bd813 with the flow of commit dc7b3ad, and release 3.3 run 25's layout of the same RTL with the flow of commit 814c60f. Releases 3.2 to 2.0 are in the release notes. Figures are at the slow corner unless stated, under the kit's cell Liberty (revision 0.1.4); none of releases 3.4 to 2.2 was signed off under 0.1.3 as a whole. Figures named as own come from the project's scripts in `signoff/checks/` and `flow/` on the same layout. Release 3.4's whole sign-off was not run, so its column gives the checks that ran on their own and marks the rest. Release 1.3 and earlier are in the [release notes](doc/release_notes.rst).
 
-| target | limit or goal | release 3.3, 64 tiles, 120 MHz (run 25) | release 2.4, 135 MHz (run 27) | release 3.2 (run 24) | release 2.2 (run 24) |
+| target | limit or goal | release 3.4, 64 tiles, 120 MHz (run 28) | release 2.5, 135 MHz (run 28) | release 3.3 (run 25) | release 2.4 (run 27) |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** under 0.1.4, 29 checks passed and `rtl` failed: 165 glyph cache registers whose next states differ from the RTL, where equivalence proves the placed and final netlists equal to `rtl/` (run 25; the check alone passes the placed layout and fails from the clock tree stage on, run 26); the kit's extra DRC rules 0 markers in a run of their own (run 26); **not signed off** | SIGNOFF PASS under 0.1.4, 32 checks, every clock-path pin within its slew limits, the kit's extra DRC rules in a run of their own (run 27); under 0.1.3 only the timing, clock and electrical checks ran, and passed; **not signed off**: utilization and the host link reset's assertion edge (own) miss and are listed | SIGNOFF PASS under 0.1.4, 30 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed | SIGNOFF PASS under 0.1.4, 31 checks, the kit's extra DRC rules in a run of their own (run 24); **not signed off**: utilization (own) misses and is listed |
-| core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.558 ns (func); shift +2.633 ns | setup +0.067 ns (func); shift +2.514 ns | setup +0.409 ns (func); shift +1.143 ns | setup +0.354 ns (func); shift +3.222 ns |
-| hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0221 ns, both modes | +0.0298 ns, both modes | +0.0304 ns, both modes | +0.0306 ns, both modes |
-| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 0.8 ps of hold and 8.4 ps of setup, but **20.7 ps** of setup in shift mode at the slow corner, under 0.1.4 (`make eco-correlation RELEASE=3.3`): a miss | within 0.8 ps of hold and 13.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) | within 0.6 ps of hold and 8.3 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation RELEASE=3.2`) | within 0.5 ps of hold and 8.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) |
-| clocks | built trees, clock-pin slew ≤ 150 ps at typical | latency 3.57 ns, skew 0.362 ns, slew 64 ps | latency 3.60 ns, skew 0.424 ns, slew 61 ps | latency 3.75 ns, skew 0.417 ns, slew 61 ps | latency 2.93 ns, skew 0.348 ns, slew 57 ps |
-| clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2160 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2178 ns at worst, `clkbuf_2_0_0__001223_/A`, none over (own; 0.2169 ns under 0.1.3); the post-route stage split one long gated clock net that read 0.2862 ns in release 2.3 | 0.2299 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2210 ns at worst, `u_pad_pix_clk/p2c` (own) |
+| sign-off | SIGNOFF PASS | **whole run not made**: parasitics, slack, clocks, electrical and corners pass under 0.1.4 in a run of their own, and the RTL check alone passes with every register matching the RTL (run 28); **not signed off** | the whole run under 0.1.4 passed 31 checks and failed `record` on release 2.4's recorded wire length and excepted endpoints, which a run of those checks with `--record` renewed (run 28); **not signed off**: utilization (own) misses and is listed | **SIGNOFF FAIL** under 0.1.4, 29 checks passed and `rtl` failed: 165 glyph cache registers whose next states differ from the RTL, where equivalence proves the placed and final netlists equal to `rtl/` (run 25; the check alone passes the placed layout and fails from the clock tree stage on, run 26); the kit's extra DRC rules 0 markers in a run of their own (run 26); **not signed off** | SIGNOFF PASS under 0.1.4, 32 checks, every clock-path pin within its slew limits, the kit's extra DRC rules in a run of their own (run 27); under 0.1.3 only the timing, clock and electrical checks ran, and passed; **not signed off**: utilization and the host link reset's assertion edge (own) miss and are listed |
+| core clock at the slow corner | setup slack ≥ 0 at 120 MHz (8.333 ns) or 135 MHz (7.407 ns) | setup +0.128 ns (func); shift +2.778 ns | setup +0.136 ns (func); shift +2.013 ns | setup +0.558 ns (func); shift +2.633 ns | setup +0.067 ns (func); shift +2.514 ns |
+| hold at the fast corner | ≥ 0, and at least 20 ps above it under 0.1.4 | +0.0225 ns, both modes | +0.0305 ns, both modes | +0.0221 ns, both modes | +0.0298 ns, both modes |
+| post-route stage against sign-off | within 5 ps of hold and 20 ps of setup | within 0.5 ps of hold and 2.0 ps of setup at every mode and corner under 0.1.4, against the partial run's parasitics; 0.1.3 not run | within 0.7 ps of hold and 8.6 ps of setup at every mode and corner under 0.1.4; 0.1.3 not run | within 0.8 ps of hold and 8.4 ps of setup, but **20.7 ps** of setup in shift mode at the slow corner, under 0.1.4 (`make eco-correlation RELEASE=3.3`): a miss | within 0.8 ps of hold and 13.5 ps of setup at every mode and corner under 0.1.4 (`make eco-correlation`) |
+| clocks | built trees, clock-pin slew ≤ 150 ps at typical | latency 3.55 ns, skew 0.441 ns, slew 61 ps | latency 3.44 ns, skew 0.478 ns, slew 58 ps | latency 3.57 ns, skew 0.362 ns, slew 64 ps | latency 3.60 ns, skew 0.424 ns, slew 61 ps |
+| clock-path slew | 0.232 ns at every tree pin, each corner and mode, the board nets of the clock pins left out | 0.2235 ns at worst on the post-route stage's copy of sign-off's parasitics, `clkbuf_7_4__f__001047_/A`; sign-off's electrical check finds no pin over; own script not run | 0.2305 ns at worst, `clkbuf_2_0_0__001214_/A`, none over (own) | 0.2160 ns at worst, `u_pad_pix_clk/p2c` (own) | 0.2178 ns at worst, `clkbuf_2_0_0__001223_/A`, none over (own; 0.2169 ns under 0.1.3); the post-route stage split one long gated clock net that read 0.2862 ns in release 2.3 |
 | board edge at the clock inputs | the data inputs' 0.5 ns | 0.5 ns | 0.5 ns | 0.5 ns | 0.5 ns |
-| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.516 ns (slow), output hold +0.286 ns (fast) | output setup +1.414 ns (slow), output hold +0.323 ns (fast) | output setup +1.383 ns (slow), output hold +0.291 ns (fast) | output setup +1.415 ns (slow), output hold +0.328 ns (fast) |
-| pixel clock insertion | at most 3.5 ns | 2.230 / 1.392 / 0.915 ns at slow / typical / fast (own) | 2.269 / 1.409 / 0.928 ns at slow / typical / fast (own) | 2.287 / 1.432 / 0.949 ns at slow / typical / fast (own) | 2.282 / 1.413 / 0.917 ns at slow / typical / fast (own) |
-| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.297 ns, tree 0.61 ns after its mux; pixel link +2.493 ns, tree 1.24 ns (`make reset-assertion`) | host link **−0.366 ns** at 20 scan converter endpoints, tree 1.50 ns after its mux: a miss; pixel link +0.809 ns, tree 1.83 ns (`make reset-assertion`) | host link +0.654 ns, tree 0.41 ns after its mux; pixel link +1.998 ns, tree 1.32 ns (`make reset-assertion`) | host link +0.608 ns, tree 1.83 ns after its mux; pixel link +2.491 ns, tree 0.96 ns (`make reset-assertion`) |
+| video outputs against `vid_clk_out` | 8.75 ns before the edge, no change before it | output setup +1.360 ns (slow), output hold +0.327 ns (fast), post-route stage | output setup +1.362 ns (slow), output hold +0.428 ns (fast), post-route stage | output setup +1.516 ns (slow), output hold +0.286 ns (fast) | output setup +1.414 ns (slow), output hold +0.323 ns (fast) |
+| pixel clock insertion | at most 3.5 ns | not run (own) | 2.420 / 1.535 / 1.029 ns at slow / typical / fast (own) | 2.230 / 1.392 / 0.915 ns at slow / typical / fast (own) | 2.269 / 1.409 / 0.928 ns at slow / typical / fast (own) |
+| link resets' assertion edge | one core period, trees at most 2.0 ns | host link +0.424 ns, tree 1.68 ns after its mux; pixel link +2.789 ns, tree 1.27 ns (`flow/reset_assertion.tcl` on the partial run's parasitics) | host link +0.464 ns, tree 0.85 ns after its mux; pixel link +2.153 ns, tree 1.00 ns (`make reset-assertion`) | host link +0.297 ns, tree 0.61 ns after its mux; pixel link +2.493 ns, tree 1.24 ns (`make reset-assertion`) | host link **−0.366 ns** at 20 scan converter endpoints, tree 1.50 ns after its mux: a miss; pixel link +0.809 ns, tree 1.83 ns (`make reset-assertion`) |
 | crossing bounds | at most one core period | 8.333 ns (own) | 7.407 ns (own) | 8.333 ns (own) | 7.407 ns (own) |
-| die area | 3,000 um square for the grade; 3,232 um square (10,445,824 um2) for the derivative | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) |
-| core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | **58.3%** on a 2,492.8 um core, 59.5% with the spare groups (own): a miss | **58.2%** on 2,260 um, 59.4% with them (own): a miss | **56.7%** on a 2,492.8 um core, 58.0% with the spare groups (own): a miss; 56.0% at best with the trial settings of run 24 | **55.6%** on 2,260 um, 56.8% with them (own): a miss; 53.9% at best with the trial settings of run 24 |
-| power | the higher of the workload's two marked lines | 59.8 mW busy line, 51.7 mW cold-cache line | 63.5 mW busy line, 56.0 mW cold-cache line | 58.3 mW busy line, 50.4 mW cold-cache line | 61.1 mW busy line, 53.5 mW cold-cache line |
-| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | 0.258% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.260% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.250% at sign-off (busy line); at most 0.31% at 1.25 × (own) | 0.240% at sign-off (busy line); at most 0.32% at 1.25 × (own) |
-| electromigration at 1.25 × peak | 70% of the limit at 125 C | 36.9% worst (VSS, Metal1, cold-cache line), 35.4% on the busy line (own) | 44.2% worst (VSS, TopMetal1, cold-cache line), 43.0% on the busy line (own) | 36.4% worst (VSS, Metal1, busy line), 36.2% on the cold-cache line (own) | 43.7% worst (VSS, TopMetal1, cold-cache line), 39.6% on the busy line (own) |
-| TopMetal2 wide-line spacing | 5 um | no place closer (own) | no place closer (own) | no place closer (own) | no place closer (own) |
-| DRC, LVS, antenna, routing, electrical | clean | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.3`, run 26), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`, run 27), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.2`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
-| tie nets | one tie each, no buffer behind it, loads within 80 um | 4,663 ties for 16,244 loads, farthest 74.2 um | 4,411 ties for 16,101 loads, farthest 58.9 um | 4,617 ties for 15,920 loads, farthest 73.3 um | 4,338 ties for 15,615 loads, farthest 59.4 um |
-| global route | no overflow | **1 gcell edge 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean | **5 gcell edges 5 tracks over**, with free tracks; detailed routing clean |
-| scan | every chain shifts on the final netlist | 16 chains of 171 to 1,382 registers (own) | 16 chains of 171 to 1,307 registers (own) | 16 chains of 171 to 1,343 registers (own) | 16 chains of 171 to 1,269 registers (own) |
-| control outputs after reset | none unknown | none in 21,935 samples, RTL and final netlist (own) | the same | none in 21,935 samples, RTL and final netlist (own) | the same |
-| blit rate | at any x at most 2,016 cycles with every tile cached, no two glyphs of a layer overlapping and at most four bank words a group; about 480 a layer plus fill; overlapping pairs at most 2,016 plus one per group where a third glyph starts | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,944; narrow glyphs with blank entries between them 1,945 (bench); **2,064** for 31 entries a layer left of x 1920 with their ink past the screen (a probe, run 25) | the same | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,984; **2,164** with a blank entry between narrow glyphs (bench of run 25 on its RTL); 2,045 with four layers of narrow glyphs at one x, beyond the four words a group | the same |
-| content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) |
+| die area | 3,000 um square for the grade; 3,232 um square (10,445,824 um2) for the derivative | 10,445,824 um2; pins and pin order not judged (frozen check not run) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) | 10,445,824 um2, pins and pin order as release 3.0 (frozen) | 9,000,000 um2, pins and pin order as release 2.0 (frozen) |
+| core utilization | 52% of the core left by SRAMs, halos and pads, spare groups left out | **58.7%** on a 2,492.8 um core, 59.9% with the spare groups (own): a miss | **57.9%** on 2,260 um, 59.2% with them (own): a miss | **58.3%** on a 2,492.8 um core, 59.5% with the spare groups (own): a miss | **58.2%** on 2,260 um, 59.4% with them (own): a miss |
+| power | the higher of the workload's two marked lines | not run | 62.5 mW busy line, 54.8 mW cold-cache line | 59.8 mW busy line, 51.7 mW cold-cache line | 63.5 mW busy line, 56.0 mW cold-cache line |
+| static IR drop at 1.25 × peak | 2% per rail (1.6% at sign-off power) | not run | 0.245% at sign-off (busy line); at most 0.32% at 1.25 × (own) | 0.258% at sign-off (busy line); at most 0.33% at 1.25 × (own) | 0.260% at sign-off (busy line); at most 0.33% at 1.25 × (own) |
+| electromigration at 1.25 × peak | 70% of the limit at 125 C | not run | 45.5% worst (VSS, TopMetal1, cold-cache line), 42.5% on the busy line (own) | 36.9% worst (VSS, Metal1, cold-cache line), 35.4% on the busy line (own) | 44.2% worst (VSS, TopMetal1, cold-cache line), 43.0% on the busy line (own) |
+| TopMetal2 wide-line spacing | 5 um | not run | no place closer (own) | no place closer (own) | no place closer (own) |
+| DRC, LVS, antenna, routing, electrical | clean | DRC, LVS, antenna and routing not run; no pin over its electrical limits | 0 DRC markers (main rules; the extra rules not run), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra RELEASE=3.3`, run 26), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits | 0 DRC markers (591 main rules; the kit's 863 main and extra rules 0 markers in `make drc-extra`, run 27), LVS clean; 0 router violations, 0 antenna violations, no pin over its limits |
+| tie nets | one tie each, no buffer behind it, loads within 80 um | 4,568 ties for 16,244 loads, farthest 63.0 um | 4,438 ties for 16,182 loads, farthest 59.9 um | 4,663 ties for 16,244 loads, farthest 74.2 um | 4,411 ties for 16,101 loads, farthest 58.9 um |
+| global route | no overflow | no congestion marker after the incremental route; detailed routing clean | **12 gcell edges 13 tracks over**, with free tracks; detailed routing clean | **1 gcell edge 2 tracks over**, with free tracks; detailed routing clean | **2 gcell edges 2 tracks over**, with free tracks; detailed routing clean |
+| scan | every chain shifts on the final netlist | not run (own) | 16 chains of 171 to 1,308 registers (own) | 16 chains of 171 to 1,382 registers (own) | 16 chains of 171 to 1,307 registers (own) |
+| control outputs after reset | none unknown | not run (own) | none in 21,935 samples, RTL and final netlist (own) | none in 21,935 samples, RTL and final netlist (own) | the same |
+| blit rate | at any x at most 2,016 cycles with every tile cached, no two glyphs of a layer overlapping and at most four bank words a group; about 480 a layer plus fill; overlapping pairs at most 2,016 plus one per group where a third glyph starts | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,929; with blank entries between them 1,929; one glyph and 31 entries with ink past the screen 1,929, and with 31 blank entries 1,929 (bench, `cache_wrap64`) | the same (`cache_wrap`); narrow glyphs straddling two tiles 1,981 (a probe) | 1,946; one layer 506; overlapping pairs 2,036 against 2,076; narrow glyphs side by side 1,944; narrow glyphs with blank entries between them 1,945 (bench); **2,064** for 31 entries a layer left of x 1920 with their ink past the screen (a probe, run 25) | the same |
+| content within the cache bound across the field wrap | every line whole, status bit 1 clear | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`) | whole, the same (`cache_wrap`) | whole, a late layer holding no other back, bit 1 clear (`cache_wrap64`), with the bench's 280 pixel clocks of blanking | whole, the same (`cache_wrap`) |
 | keyer latency | at most 6 pixel clocks, fixed | 4 (bench assertion) | 4 | 4 (bench assertion) | 4 |
-| testbench, coverage, mutants | 90% lines and branches | 99.64% and 99.52%; 30/30 and 20/20 | 99.64% and 99.35%; 30/30 and 20/20 | 99.76% and 99.68%; 30/30 and 20/20 | 99.76% and 99.51%; 30/30 and 20/20 |
-| testbench time | all runs under 40 s together | **50.2 s** for the twelve runs in run 25's sign-off run: a miss | **96 s** in run 27's sign-off run, with the extra DRC rules and a GDS merge beside it, and 84 s in CI with nothing beside it: a miss | **45.2 s** for the twelve runs in run 24's sign-off run: a miss | **43.0 s** in run 24's sign-off run: a miss |
-| spare cells | a whole group within 150 um of every register | 171 groups; farthest register 133.1 um (own) | 167 groups; farthest register 127.2 um (own) | 175 groups; farthest register 132.0 um (own) | 165 groups; farthest register 125.2 um (own) |
-| cells | about 31,000; ceiling 68,000 for the derivative | 66,270 synthesized (sign-off's count), 93,127 placed | 60,885 synthesized (sign-off's count), 89,055 placed | 64,122 synthesized (sign-off's count), 91,011 placed | 58,646 synthesized (sign-off's count), 84,277 placed |
+| testbench, coverage, mutants | 90% lines and branches | bench, coverage and mutants pass in CI (run 28) | 99.6% and 99.4%; mutants 100% and 100% | 99.64% and 99.52%; 30/30 and 20/20 | 99.64% and 99.35%; 30/30 and 20/20 |
+| testbench time | all runs under 40 s together | **98 s** in CI's run of run 28: a miss | **88 s** in run 28's sign-off run and 86 s in CI: a miss | **50.2 s** for the twelve runs in run 25's sign-off run: a miss | **96 s** in run 27's sign-off run, with the extra DRC rules and a GDS merge beside it, and 84 s in CI with nothing beside it: a miss |
+| spare cells | a whole group within 150 um of every register | not run (own) | not run (own) | 171 groups; farthest register 133.1 um (own) | 167 groups; farthest register 127.2 um (own) |
+| cells | about 31,000; ceiling 68,000 for the derivative | 66,227 synthesized (synthesis's count) | 60,847 synthesized (sign-off's count), 87,970 placed | 66,270 synthesized (sign-off's count), 93,127 placed | 60,885 synthesized (sign-off's count), 89,055 placed |
 
 Every exception, the worst path of each path group and the post-route stage's figures before and after are in the run records.
 
 ## Open items
 
-These stay open at releases 2.4 and 3.3. The release notes give each in full.
+These stay open at releases 2.5 and 3.4. The release notes give each in full.
 
-- Sign-off's RTL check fails on the derivative (release 3.3): it reports 165 glyph cache registers (`write_back_key`, `push_key` and others) whose next states differ from the RTL. The equivalence proof of the same placed netlist against `rtl/` at 16 sets (`make equiv-derivative`, registers free) ends EQUIVALENT, and so does the same proof of the final netlist (run 26), the grade passes the check, and release 3.2's netlist passed it. Run 26 ran the check alone (`--only rtl`) on the derivative's stage layouts: the placed layout passes it, and the layouts after the clock tree stage, after routing and after the post-route stage fail it on the same 165 registers. The cause lies in the clock tree stage, which builds the trees and repairs timing, but is not found yet: a tie cell that the post-route stage added with a register's name is not it (the check fails the same with it renamed). A row of `signoff/pending`.
-- The derivative's post-route stage reads setup in shift mode at the slow corner 20.7 ps apart from sign-off, against the 20 ps allowed (`make eco-correlation RELEASE=3.3`).
-- Utilization misses on both levels: release 2.4 holds 58.2% of the free core and release 3.3 58.3%, against 52% (own, `make own-checks`). The cores were sized before the blitter lanes' return buffers (1,616 registers, releases 2.1 and 3.1), the walkers' read-ahead (160 registers, releases 2.2 and 3.2) and their entry queues with the blitter's bits for codes with no words (540 registers), inside the grade's frozen die and the derivative's locked die area goal. Three attempts missed on the RTL of releases 2.2 and 3.2: three-word return buffers (one layer then took 523 cycles against 506), synthesis at high effort and for area (no smaller netlist), and layout settings (clock trees aimed at 130 ps, setup repair behind the tree on failing paths only, and on the grade hold repaired only where it misses before the post-route stage and SRAM clocks 1.0 ns ahead), which reached 53.9% and 56.0%, the best figures, but left ten clock-path pins over 0.232 ns and the host link reset's tree over its 2.0 ns, so the layouts keep the settings of releases 2.1 and 3.1 (run 24). Both are rows of `signoff/pending`, and CI's floorplan check reports each placed design over the target as that listed miss.
-- The host link reset's assertion edge on the grade misses 7.407 ns by 0.366 ns at 20 scan converter endpoints (`make reset-assertion`). The path runs through the cleared register `u_core.u_parser.outline_wr_valid`, whose net gained the blitter's 64 bits for codes with no words as loads and was rebuffered into a slow chain. The derivative keeps +0.297 ns at 8.333 ns. Not attempted yet; registering the blitter's copy of the descriptor writes would take those loads off the net. A row of `signoff/pending`.
-- The bench's twelve runs take more than the 40 s together that sign-off asks for: 44.2 s for the grade and 50.2 s for the derivative in run 25's sign-off runs, and 96 s for release 2.4 in run 27's, with the extra DRC rules and a GDS merge running beside it. CI's runs in run 27, with nothing beside them, took 84 s for the grade and 98 s for the derivative, so the machine of run 27 runs the bench about twice as slowly as that of run 25. A row of `signoff/pending`.
-- Entries left of x 1920 whose ink lies past the screen's edge still need their descriptors, and the four walkers share one descriptor read a cycle. One glyph and 31 such entries on each of four layers compose in 2,064 cycles, over the 2,016 of the specification (a directed run of the bench, run 25). Blank entries and entries at x 1920 or beyond cost no descriptor read.
-- Global routing ends with 2 gcell edges 2 tracks over their adjusted capacity on the grade and 1 edge 2 tracks on the derivative, all with free tracks; detailed routing is clean (0 router violations).
-- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.4 and 3.3 have not been written (`make views`). Release 2.4 ran sign-off's timing, clock and electrical checks under 0.1.3 and passed them, and its own clock slew script passes there too (run 27). The own scripts' planted faults (`make checks-faults`) found 9 of 9 on both new layouts (run 26). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes the GDS from the same DEF after any edit of the Makefile, because that folder depends on the Makefile by date.
-- The interface allows 64 pixel clocks of horizontal blanking, and the bench's lines keep 280, so the field wrap case and the directed runs of runs 24 and 25 give the renders before line 0 more time than the tightest video timing would.
+- Release 3.4's whole sign-off has not been run. The machine runs one whole sign-off at a time, and release 2.5's took the time left in run 28. Its parasitics, slack, clocks, electrical and corners checks pass in a run of their own under 0.1.4 (setup +0.128 ns, hold +0.0225 ns), and so does its RTL check alone, in which every register's next state now matches the RTL. The 165 glyph cache registers that release 3.3's layout failed on no longer differ on the new layout. What made them differ on release 3.3's layout, from its clock tree stage on, was not found. The drop, electromigration, spare reach and hand-off view scripts need that run's power and parasitics, and were not run on release 3.4.
+- Release 2.5's whole sign-off run (run 28) failed only its `record` check, because `runs/signoff.csv` still held release 2.4's wire length (6.181 against 6.357 m) and excepted endpoints (20,844 against 20,868). A run of the routing and exceptions checks with `--record` renewed those rows, so the next whole run must give the verdict again.
+- Utilization misses on both levels: release 2.5 holds 57.9% of the free core and release 3.4 58.7%, against 52% (own, `signoff/checks/utilization.py`). The cores are held by the grade's core goals and frozen die, and by the derivative's locked die area goal, and were sized before the blitter's repairs added about 2,300 registers. The 18,722 scan flops of release 2.5 alone take 37% of its free core. Both are rows of `signoff/pending`, and CI's floorplan check reports each placed design over the target as that listed miss.
+- The bench's twelve runs take more than the 40 s together that sign-off asks for: 88 s for release 2.5 in run 28's sign-off run, beside the derivative's partial checks, and 86 s for the grade and 98 s for the derivative in CI's run of run 28. `cache_wrap` grew from 3.56 to 4.05 ms of simulated time with the two strings of entries past the screen. A row of `signoff/pending`.
+- Global routing ends with 12 gcell edges 13 tracks over their adjusted capacity on the grade, all with free tracks, and detailed routing is clean (0 router violations). The derivative's incremental global route stores no congestion marker.
+- Neither level has had the release run on a clean checkout (`make signoff SIGNOFF_FLAGS=--release`), and neither has had its whole sign-off or its own scripts under revision 0.1.3. The hand-off views of releases 2.5 and 3.4 have not been written (`make views`). A make target that depends on the kit cell folder (`make views`, `make routed-picture`, `make pad-table`, `make spare-reach`) remakes synthesis and the GDS from the same inputs after any edit of the Makefile, because that folder depends on the Makefile by date.
 - The prefetch rule takes a field's line count from the field before it. Where two fields differ in length, a tile row that begins on a longer field's last line is not prefetched, and where a shorter field never reaches the counted last line the next field's first tile row is not prefetched. 1080i has 540 active lines in both fields, so this does not arise there.
 - The locked `dr12` case fails at 7.407 ns and runs at 8.333 ns as an extra bench for the grade; `dr12_135` covers its corners.
 - The link reset check leaves out the pixel FIFO's words and the line reader's group data, and takes a reset input that enters logic directly as held once it arrives before the earliest change of a cleared register.
 - The bench's SRAM select check sees an idle select only while the word it reads has not been written.
-- Sign-off's RTL check rests 212 of 59,101 compare points on 20,000 random cycles for release 2.4 (run 27; 155 for release 2.3) and 206 undecided with 165 reported as differing for release 3.3 (run 25).
+- Sign-off's RTL check rests 207 of 59,137 compare points on 20,000 random cycles for release 2.5 and 212 of 62,144 for release 3.4 (run 28). Release 3.3 reported 165 registers as differing (run 25).
 - The own drop and electromigration script judges vias and the narrowest segments at one cut or the narrowest width.
 - The cells stand against the plan's 31,000 (figures above). The Liberty views leave out `-through` and `-to` exceptions, and the SPEF views keep sign-off's `*DATE` line.
 - The derivative's workload keeps 30 keys, since a flush of 64 takes longer than a field to render. The scan converter is not fenced as the plan put it.
-- Releases 2.0 to 3.2, which are released and stay as they are, keep their faults: releases 2.0 and 3.0 the field wrap and lane faults, releases 2.1 and 3.1 the late layer's hold on the prefetch and the narrow glyphs' rate, and releases 2.2 and 3.2 the stall on skipped string entries (2,164 cycles for narrow glyphs with a blank entry between them). Release 2.0's layout also keeps two tie nets behind inverters, and release 3.0 misses the spare reach by 0.4 um (150.4 um against 150 um).
+- Releases 2.0 to 2.4 and 3.0 to 3.3, which are released and stay as they are, keep their faults: releases 2.0 and 3.0 the field wrap and lane faults, releases 2.1 and 3.1 the late layer's hold on the prefetch and the narrow glyphs' rate, and releases 2.2 and 3.2 the stall on skipped string entries (2,164 cycles for narrow glyphs with a blank entry between them), and releases 2.3, 2.4 and 3.3 the stall on entries whose ink lies past the screen (2,065 cycles) and, on release 2.4, the host link reset's assertion edge (−0.366 ns). Release 2.0's layout also keeps two tie nets behind inverters, and release 3.0 misses the spare reach by 0.4 um (150.4 um against 150 um).
 
 ## Releases
 
 | release | commit | run | what changed | verdict |
 |---|---|---|---|---|
+| 2.5 | 3b78b80 (RTL), 5df96c5 (flow) | 28 | the 135 MHz grade laid out again with lanes that run ahead of the walker to the entry it reads, so that entries with ink past the screen hold back no pass, and registered descriptor writes for the host link reset's assertion edge | **not signed off**: the whole run under 0.1.4 passed 31 checks and failed `record` on two stale figures, then renewed (run 28); utilization (own) misses |
+| 3.4 | 3b78b80 (RTL), 5df96c5 (flow) | 28 | the derivative laid out again with the same changes | **not signed off**: whole sign-off not run; its timing, clock, electrical and RTL checks pass in runs of their own (run 28); utilization (own) misses |
 | 2.4 | d8bd813 (RTL), dc7b3ad (flow) | 27 | the 135 MHz grade laid out again with a post-route stage that splits clock nets over their slew limit | **not signed off**: SIGNOFF PASS under 0.1.4, 32 checks (run 27); own scripts 8 of 9 (utilization) and the host link reset assertion −0.366 ns miss and are listed |
 | 3.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the derivative laid out again with walkers that read four entries ahead and pass over blank entries and entries past the screen without their descriptors, and a post-route stage that gives a slow SRAM input a stronger driver | **not signed off**: SIGNOFF FAIL under 0.1.4, 29 checks passed and `rtl` failed (run 25); the kit's extra DRC rules 0 markers (`make drc-extra RELEASE=3.3`, run 26); own scripts' planted faults 9 of 9 (run 26); own scripts 8 of 9, utilization the miss |
 | 2.3 | d8bd813 (RTL), 814c60f (flow) | 25 | the 135 MHz grade laid out again with the same mends | **not signed off**: SIGNOFF PASS under 0.1.4, 31 checks (run 25); the kit's extra DRC rules 0 markers (`make drc-extra`); own scripts 7 of 9, utilization and clock-path slew the misses, and the host link reset's assertion edge misses by 0.366 ns; own scripts' planted faults 9 of 9 (run 26) |
@@ -85,14 +84,15 @@ These stay open at releases 2.4 and 3.3. The release notes give each in full.
 | 1.1 | 059e218 | 15 | library ECO for cell Liberty 0.1.4 | SIGNOFF PASS under 0.1.3 and 0.1.4 |
 | 1.0 | 4f2139b | 13 | first release | SIGNOFF PASS under 0.1.3 |
 
-This tree builds releases 2.4 and 3.3. `make signoff` picks the level by `RELEASE`, and builds release 2.4 when none is given; `RELEASE=3.3` takes every target to the derivative. Release 2.3 rebuilds at commit 8708aca, releases 2.2 and 3.2 at commit 9889b81 and releases 2.1 and 3.1 at commit bd7ea06 (`make signoff RELEASE=3.2` and so on there). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b (`make signoff RELEASE=1.3` and so on there): run 22 rebuilt releases 2.0 and 3.0 there with their released checksums (`final.def` 01291662 and 68e2ce31). The stages of the 120 MHz line, the library, functional and metal-only ECO scripts, their patches and unchanged-netlist script stay in `flow/` and `tests/cases/`, outside `make signoff` and CI, and run at that commit. Release 2.0's and 3.0's text of every RTL file changed since stands in `release/`.
+This tree builds releases 2.5 and 3.4. `make signoff` picks the level by `RELEASE`, and builds release 2.5 when none is given; `RELEASE=3.4` takes every target to the derivative. Releases 2.4 and 3.3 rebuild at commit 76d30a8, release 2.3 at commit 8708aca, releases 2.2 and 3.2 at commit 9889b81 and releases 2.1 and 3.1 at commit bd7ea06 (`make signoff RELEASE=3.2` and so on there). Releases 1.0 to 3.0 rebuild exactly at commit c921f6b (`make signoff RELEASE=1.3` and so on there): run 22 rebuilt releases 2.0 and 3.0 there with their released checksums (`final.def` 01291662 and 68e2ce31). The stages of the 120 MHz line, the library, functional and metal-only ECO scripts, their patches and unchanged-netlist script stay in `flow/` and `tests/cases/`, outside `make signoff` and CI, and run at that commit. Release 2.0's and 3.0's text of every RTL file changed since stands in `release/`.
 
 ## RTL freeze
 
-The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that the utilization rule gave then (a core of 2,240 um in a die of 3,000 um) holds for releases 1.0 to 1.3. The grade's core of 2,260 um and the derivative's core of 2,492.8 um in a die of 3,232 um come from the same rule at the freezes of releases 2.0 (commit 941653b) and 3.0 (commit a2880ce), held by the locked die area goals and by goals in `signoff/okenite135.toml`. Releases 2.1 to 2.4 and 3.1 to 3.3 keep those outlines (see Open items). `rtl/` holds one design: without the define it is the 135 MHz grade (8 cache sets), and with `OKENITE_CACHE_SETS=16` (`design64.json`) the derivative. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
+The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that the utilization rule gave then (a core of 2,240 um in a die of 3,000 um) holds for releases 1.0 to 1.3. The grade's core of 2,260 um and the derivative's core of 2,492.8 um in a die of 3,232 um come from the same rule at the freezes of releases 2.0 (commit 941653b) and 3.0 (commit a2880ce), held by the locked die area goals and by goals in `signoff/okenite135.toml`. Releases 2.1 to 2.5 and 3.1 to 3.4 keep those outlines (see Open items). `rtl/` holds one design: without the define it is the 135 MHz grade (8 cache sets), and with `OKENITE_CACHE_SETS=16` (`design64.json`) the derivative. A later change to `rtl/` needs a reason from a report, a review finding or a failing test, and is listed here with it.
 
 | commit | change | reason |
 |---|---|---|
+| 3b78b80 | `rtl/blit_walker.sv`: the lanes take `records_clear`, true once the string is read or while the group lies left of the origin of the entry being read, in place of `records_done`; `rtl/blit_lane.sv`: a dry lane passes such a group, and a closing glyph holds its group only when a following glyph can start in it; `rtl/blitter.sv`: the code bits load from registered descriptor writes | four layers of one narrow glyph and 31 entries with ink past the screen composed in 2,065 cycles against 2,016: the failing bench run `cache_wrap` (`offscreen_cycles reads 2065, expected 1920 to 2016`); the host link reset's assertion edge missed 7.407 ns by 0.366 ns through the parser's write strobe, which fed the 64 code bits (`make reset-assertion`, run 27) |
 | d8bd813 | `rtl/blitter.sv`: one bit for each glyph code, set when the host writes a descriptor with no words, and `rtl/blit_walker.sv`: an entry whose code has that bit, or whose `x_q` is 7680 or more, is passed over as it is read, without its descriptor (`rtl/okenite_core.sv` takes the outline writes to the blitter) | one glyph and 31 blank entries on each of four layers composed in 2,064 cycles against 2,016, because every entry cost a descriptor read (directed runs of the bench) |
 | fd59326 | `rtl/blit_walker.sv`: a queue of four string entries read ahead of the glyph in hand, with their descriptors asked for one after another and their inks kept in the queue | a blank entry between narrow glyphs stalled the walker: the failing bench run `cache_wrap` (`blank_cycles reads 2164, expected 1920 to 2016`) |
 | 0dd74e0 | `rtl/blitter.sv`: near a field's end each layer turns to tile row 0 of the next field on its own, once it has reached its own state on the field's last line. `rtl/blit_walker.sv`: the walker reads the next string entry and asks for its descriptor while a glyph waits for its ink or for a lane. `rtl/blit_lane.sv`: a lane looks up the first tile of the glyph that the walker holds for it while its queue is full | a layer entering on a field's last line held every layer's turn back, and glyphs were missing on lines 0 and 1 of the next field; four layers of narrow glyphs side by side composed in 2,376 cycles against 2,016: the failing bench run `cache_wrap` (`field 12 line 1 pixel 642 : key 000 ... expected key 1f9`, `narrow_cycles reads 2376, expected 1920 to 2016`) |
@@ -105,7 +105,7 @@ The RTL of the 120 MHz line was frozen at commit 4dab5e9, and the outline that t
 | 2c1b0ad | `rtl/output_pixel.sv`: a line that starts without its group 0 is counted in `owed_first` (two bits, held at 3), and the first group that arrives for it later is dropped between lines, so the next line starts with its own group 0 | the failing bench run `underrun` (pending row bench_underrun of releases 1.0 and 1.1): after a starved line the next line showed 6 lit pixels against the model's 227, and every later line of the field starved |
 | fd82e74 | `rtl/output_reader.sv`: a handover that cuts a stream before its group 0 reaches the pixel FIFO leaves a stand-in first group with the cut line's line-0 flag (`cut_first`, `cut_line0`). `rtl/blitter.sv`: a line end that finds line 0 unfinished also hands line 1 over, with no group written, in the next cycle (`show_again`) | the failing bench runs `dr11` (field 2 line 4 pixel 9, key 000 against 27e) and `dr12` (`irq` raised before line 1, video first wrong at field 2 line 2 pixel 9) on release 1.2's RTL: after a `vid_de` glitch or a line 0 cut short, every later line of the field starved |
 
-The first and second changes above are carried into the layout of the 120 MHz line as a functional ECO (release 1.2) and a metal-only ECO on release 1.2's spare cells (release 1.3). The next three are built into release 2.0 and the first commit (a2880ce) into release 3.0. The next two are built into releases 2.1 and 3.1, 0dd74e0 into releases 2.2 and 3.2, and the two newest (fd59326 and d8bd813) into releases 2.3, 2.4 and 3.3.
+The first and second changes above are carried into the layout of the 120 MHz line as a functional ECO (release 1.2) and a metal-only ECO on release 1.2's spare cells (release 1.3). The next three are built into release 2.0 and the first commit (a2880ce) into release 3.0. The next two are built into releases 2.1 and 3.1, 0dd74e0 into releases 2.2 and 3.2, fd59326 and d8bd813 into releases 2.3, 2.4 and 3.3, and the newest (3b78b80) into releases 2.5 and 3.4.
 
 ## Building and testing
 
@@ -115,11 +115,11 @@ CI (`.ci/run`) installs pytest and NumPy, stops at once if a design tool of the 
 
     make ci
 
-Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`, which reports a utilization over the target as a listed miss while the level's row stands in `signoff/pending`), the same check failing on planted faults and on the derivative's placed design with an empty pending list, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit 6c6d533, with an empty home, it passed 12 of 12 steps in 19 minutes (run 27); its bench runs took 98 s for the derivative and 84 s for the grade together, with nothing else of the project running.
+Its steps run in order, and the first failure ends the run: `signoff run signoff/okenite64.toml --only lock,design,bench,coverage,mutants` (the derivative's bench at 8.333 ns) and the same for `signoff/okenite135.toml` (the grade at 7.407 ns), the reference model's tests (`python3 -m pytest -q model`), the glyph cache's unit testbench (`make unit`), both levels' flows through placement side by side (`make ci-place`: synthesis, floorplan, scan swap, grid, global placement, scan stitching, spare groups, reset trees and detailed placement), the floorplan and scan check on each placed design with its own settings (`make ci-floorplan`, which reports a utilization over the target as a listed miss while the level's row stands in `signoff/pending`), the same check failing on planted faults and on the derivative's placed design with an empty pending list, the equivalence proofs of both placed netlists against `rtl/` (`make equiv-grade`, `make equiv-derivative`, the derivative at 16 sets), the grade's proof finding a changed gate (`make equiv-fault`), and `signoff run --early` on both placed designs (`make early-grade`, `make early-derivative`). In a clean clone of commit da94bc5, with an empty home, it passed 12 of 12 steps in 29 minutes (run 28), beside release 2.5's sign-off run; its bench runs took 98 s for the derivative and 86 s for the grade together.
 
-`make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.4 is built when none is given. For release 2.4 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics, which splits clock nets over their slew limit and repairs timing, with the figures before and after it, the worst clock tree pin slew among them, in `build/flow135/eco/figures.rst` (`make eco-tree-slew-fault` shows its table failing on the routed layout ahead of the split), and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration through `signoff/okenite135_main.toml` or `signoff/okenite64_main.toml`, which leave the kit's extra DRC rules out (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. It then runs the kit's extra DRC rules on the level's GDS in a sign-off run of their own (`make drc-extra`, `signoff/drc_extra135.toml` or `signoff/drc_extra64.toml`, over an hour on one core). Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`.
+`make signoff` builds a level from a clean build folder to GDS and signs it off. `RELEASE` picks the level, and release 2.5 is built when none is given. For release 2.5 it runs `make grade` in `build/flow135`: synthesis of `rtl/` at 7.407 ns with the kit's cell Liberty, the stages with the grade's settings in `flow/grade135.tcl`, the spare groups (`flow/spares.tcl`) and reset trees (`flow/reset_tree.tcl`) as stages of their own before detailed placement, a post-route stage on sign-off's parasitics, which splits clock nets over their slew limit and repairs timing, with the figures before and after it, the worst clock tree pin slew among them, in `build/flow135/eco/figures.rst` (`make eco-tree-slew-fault` shows its table failing on the routed layout ahead of the split), and a check of every tie net in the final stage. For each cell revision it then runs the whole sign-off of the level's configuration through `signoff/okenite135_main.toml` or `signoff/okenite64_main.toml`, which leave the kit's extra DRC rules out (`SIGNOFF_FLAGS=--release` for the release bars, `--record` to write the figures to `runs/signoff.csv`), measures power and drop on the cold-cache line as well (`make power-cold`), runs the project's own scripts in `signoff/checks/` (`make own-checks`; `make checks-faults` shows each failing on its planted fault), times the link resets' assertion edge (`make reset-assertion`; `make reset-assertion-fault` fails at a 5 ns core period) and writes the worst path of each path group and the endpoints of each exception to `build/reports/CELLS/path_groups.rst` (`make path-groups`; `make path-groups-fault` shows it failing on a bad group). Each revision's output goes to `build/signoff-CELLS.log`. It then runs the kit's extra DRC rules on the level's GDS in a sign-off run of their own (`make drc-extra`, `signoff/drc_extra135.toml` or `signoff/drc_extra64.toml`, over an hour on one core). Last it measures every register's distance to a whole spare group (`make spare-reach`; `make spare-reach-fault` fails at 100 um) and writes the hand-off views to `build/views/` (`make views`: GDS, abstract LEF, netlist, Liberty and sign-off's SPEF at the slow, typical and fast corners, both modes' SDC, the pad order table, and the drop and electromigration reports of both marked lines), reads each back (`make views-readback`) and lists every file with its size, checksum and commit in `build/views/MANIFEST.csv`.
 
-`make signoff RELEASE=3.3` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. Its two cell revisions run one after the other. In run 25 the whole runs of both levels side by side took the machine's 47 GB twice, and the kernel stopped the derivative's run each time, so the two levels must run one after the other, with at most the extra DRC rules beside one of them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
+`make signoff RELEASE=3.4` builds the 64-tile derivative with `make derivative` in `build/flow64` (synthesis of `rtl/` with `OKENITE_CACHE_SETS=16`, the same stages with the settings in `flow/derivative64.tcl`; `make derivative-place` and `make derivative-route` stop earlier) and signs off `signoff/okenite64.toml`. Its two cell revisions run one after the other. In run 25 the whole runs of both levels side by side took the machine's 47 GB twice, and the kernel stopped the derivative's run each time, so the two levels must run one after the other, with at most the extra DRC rules beside one of them. Its views go to `build/views64/` and its reports to `build/reports/okenite64/`. Both levels' frozen pin checks start from `flow/frozen/`, the die, pad ring and pins of release 2.0's and 3.0's final layouts, written by `flow/pins_def.py` at commit c921f6b. `make check-ties` checks the tie nets of `TIES_DEF` (the level's final layout) and `make check-ties-fault` shows it failing on planted faults. `make sram-select-fault` shows the bench's SRAM select check failing on three planted faults. The targets that run for one revision take `CELLS=kit` (the default) or `CELLS=platform`. Other targets: `make grade-place`, `make grade-route`, `make picture`, `make routed-picture` and `make model` (the protocol models, outside CI).
 
 `build/` holds every result and is never committed.
 
