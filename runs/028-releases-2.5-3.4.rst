@@ -103,3 +103,8 @@ Release 2.5, whole run under 0.1.4 (``signoff/okenite135_main.toml``)::
 The recorded figures were release 2.4's. ``--only routing,exceptions,record --record`` wrote the four figures of those checks to ``runs/signoff.csv``. Setup +0.136 ns, hold +0.0305 ns, power 62.5 mW (busy line) and 54.8 mW (cold-cache line), DRC 0 markers in 4,785 s, LVS clean in 3,785 s. Own scripts 8 of 9, utilization 57.9% the miss. Link reset assertion: host +0.464 ns (release 2.4: −0.366 ns), pixel +2.153 ns. The post-route stage lies within 8.6 ps of setup and 0.7 ps of hold of sign-off under 0.1.4.
 
 Release 3.4: the whole run was started beside release 2.5's and stopped after eight minutes, because the machine runs one whole sign-off at a time. ``--only parasitics,slack,clocks,electrical,corners`` passed 5 of 5 (setup +0.128 ns, hold +0.0225 ns), and ``--only rtl`` passed every register (654 s); release 3.3's 165 differing glyph cache registers do not appear on this layout, and their cause was not found. On those parasitics the post-route stage lies within 2.0 ps of setup and 0.5 ps of hold, and the host link reset's assertion edge reads +0.424 ns. Utilization 58.7%. Not run on release 3.4: the whole sign-off, power, drop, electromigration, DRC, LVS, the other own scripts, and anything under 0.1.3. CI (``.ci/run``, empty home, clean clone of da94bc5): 12 of 12 steps passed in 29 minutes.
+
+Release 3.3's RTL check
+-----------------------
+
+The check alone was run on copies of release 3.3's stage layouts, on the RTL of commit 76d30a8. The clock tree stage run again from ``placed.def`` gave the same ``cts.def`` (3f1ab930...). The layout written after tree building and hold repair passes, and the layout after ``repair_timing -setup -setup_margin 0.2`` fails, on the same 165 registers. That repair swaps the inputs of 249 cells (``RSZ-0043``). Putting back the pin order of all 211 swapped instances that remain in ``cts.def`` passes, and a bisection leaves one cell, ``_092773_``, a 4-input AND in the glyph cache's allocation logic, whose inputs were rotated (A, B, C, D from net11782, _046184_, _046612_, net16488 to net16488, net11782, _046184_, _046612_). The same rotation planted into the passing layout fails on the same 165 registers. The swap leaves the function unchanged, and the failing registers include ``g_set[3].current`` and ``g_set[3].previous``, which the cell does not feed. The check's verdict therefore depends on the pin order of one commutative cell. The clock tree stage run again with ``-skip_pin_swap`` on that repair passes the check, with the stage's core setup slack 0.464 ns against 0.519 ns. Release 3.4's layout swaps pins too and passes, so the flow is unchanged here. Routing, the post-route stage and the final stage were not run on the layout without pin swaps.
